@@ -1,0 +1,189 @@
+Tetbury-L0TP interface
+======================
+
+This is what you see at the ports and registers of ``l0tp``, exactly enough
+to verify the block from. The function behind it is in the specification
+(doc/specification.rst). Every input and output of the core domain is timed
+to ``clk``, and every ``axil_*`` port to ``axil_clk``. All buses are
+little-endian and all counters saturate.
+
+Ports
+-----
+
+=========================  =====  ========  ==============  ================================================
+port                       dir    width     clock           function
+=========================  =====  ========  ==============  ================================================
+``clk``                    in     1                         core clock, 155 MHz
+``rst_n``                  in     1         async assert    core reset, active low
+``adc_sample``             in     384       clk             channel c in bits 12c+11 to 12c, unsigned
+``primitive_valid``        out    1         clk             1 in every cycle once the pipeline runs
+``primitive_timestamp``    out    48        clk             ts(m − 24) in cycle m
+``primitive_low``          out    16        clk             sector sum above THRESHOLD_LOW
+``primitive_high``         out    16        clk             sector sum above THRESHOLD_HIGH
+``primitive_hit``          out    32        clk             channel's hit bit
+``accept_valid``           in     1         clk             Level-0 accept request
+``accept_ready``           out    1         clk             accept taken when both are 1
+``accept_timestamp``       in     48        clk             T, timestamp of the window's first sample
+``readout_tdata``          out    64        clk             AXI4-Stream data
+``readout_tvalid``         out    1         clk
+``readout_tready``         in     1         clk
+``readout_tlast``          out    1         clk             last word of a packet
+``axil_clk``               in     1                         register clock, 77.5 MHz, from clk divided by 2
+``axil_rst_n``             in     1         async assert    register interface reset, active low
+``axil_aw*``, ``axil_w*``  in/out           axil_clk        AXI4-Lite write: awaddr[11:0], wdata[31:0],
+                                                            wstrb[3:0], bresp[1:0]
+``axil_ar*``, ``axil_r*``  in/out           axil_clk        AXI4-Lite read: araddr[11:0], rdata[31:0],
+                                                            rresp[1:0]
+``power_off_request``      in     1         asynchronous    1 asks to switch VDD_CH off, 0 says it is on
+``power_off_ack``          out    1         clk             1 while the clamps are closed: from core reset to
+                                                            the end of the first power-up, and from each
+                                                            power-off to the end of the next power-up
+``scan_enable``            in     1         scan            shift enable
+``scan_mode``              in     1         static          test mode: clamps open, partition resets released
+``scan_in``                in     20        scan            chains 4p to 4p+3 in partition p, 16 to 18 top
+                                                            clk chains, 19 top axil_clk chain
+``scan_out``               out    20        scan            chain outputs, in the same order
+=========================  =====  ========  ==============  ================================================
+
+In functional use ``scan_enable`` and ``scan_mode`` are 0. Outputs are
+driven from registers, except ``scan_out`` in scan mode.
+
+Registers
+---------
+
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
+ignore writes. Writes honour ``wstrb``. An address not in the table reads 0
+and answers SLVERR; so does any access while the core domain is in reset.
+
+=============  ==================  ====  ==========  ======================================================
+address        name                type  default     fields
+=============  ==================  ====  ==========  ======================================================
+0x000          ID                  RO    0x4C305450
+0x004          STATUS              RO                [2:0] sequencer state (0 running, 1 draining, 2 saving,
+                                                     3 off, 4 resetting, 5 restoring, 6 settling),
+                                                     [3] clamps closed, [4] power_off_ack
+0x008          TIMESTAMP_LOW       RO                timestamp [31:0]; the read holds [47:32] for the next
+0x00C          TIMESTAMP_HIGH      RO                timestamp [47:32] held by the last TIMESTAMP_LOW read
+0x010          PIPELINE            RW    0x00008A1C  [3:0] W, [6:4] C − 1, [9:7] k, [11:10] D, [15:12] F
+0x014          THRESHOLD_LOW       RW    0x000FFFFF  [19:0] low sector threshold
+0x018          THRESHOLD_HIGH      RW    0x000FFFFF  [19:0] high sector threshold
+0x020          BIST_CONTROL        WO                [0] 1 starts memory BIST on all 22 SRAMs
+0x024          BIST_STATUS         RO    0           [0] done, [1] running, [21:2] partition SRAM failures
+                                                     (5 a partition, partition 0 lowest), [23:22] top
+                                                     buffer failures
+0x028          ACCEPTS             RO    0           accepts taken
+0x040 + 4p     DROPPED p           RO    0           hit records partition p dropped for lack of room
+0x050 + 4p     MASKED p            RO    0           windows of partition p masked during power-off
+0x060 + 4p     LOST p              RO    0           words of partition p dropped at the drain limit
+0x100 + 4ch    CHANNEL ch          RW    0x00080FFF  [11:0] threshold θ, [21:12] gain g, [22] type τ
+0x200 + 4i     SHAPE 0, entry i    RW    0           [9:0], i = 0 to 31 (lead glass)
+0x280 + 4i     SHAPE 1, entry i    RW    0           [9:0], i = 0 to 31 (lead scintillator)
+0x300 + 4ch    BASELINE ch         RW    0           [18:0] baseline B, signed, 6 fraction bits
+=============  ==================  ====  ==========  ======================================================
+
+DROPPED, MASKED and the baselines live in the partitions while they run and
+are read over their status buses; while a partition is off the values saved
+at power-off are returned. A write of BASELINE sets the value restored at the
+next power-up and, when the partition is running, loads the channel's
+baseline at once. BIST takes the SRAMs from their function: start it only
+with ``readout_tready`` held and no accepts, and reset the core after it. It
+ends within 6,000 cycles.
+
+Packets
+-------
+
+Each packet ends with ``readout_tlast``.
+
+Window packet, 97 words, one for each accept, in the order of the accepts:
+
+=====  =============================================================
+word   content
+=====  =============================================================
+0      [63:60] 0xA, [59:52] status of partitions 3 to 0, two bits each
+       (0 ok, 1 late, 2 early, 3 absent; partition 0 in [53:52]),
+       [51:48] 0, [47:0] T
+1–96   partition p's 24 window words at 1 + 24p to 24 + 24p, zero
+       unless its status is ok
+=====  =============================================================
+
+Hit packet, 2 to 17 words:
+
+=====  =============================================================
+word   content
+=====  =============================================================
+0      [63:60] 0x5, [57:56] partition, [55:48] record count N (1 to
+       16), other bits 0
+1–N    hit records of that partition (specification, Hit records)
+=====  =============================================================
+
+When requests meet
+------------------
+
+======================================  ===============================================================
+case                                    outcome
+======================================  ===============================================================
+accept while a partition lacks room     ``accept_ready`` is 0; the accept waits on the port
+accept during power-off or while off    taken if the queue has room; all four windows absent
+accept at age 16 or 192                 ok; at age 15 early, at age 193 late
+hit records beyond the reserved room    dropped and counted in DROPPED; windows are never refused for them
+readout back-pressure                   packets wait in the buffers and derandomizers; records are dropped
+                                        only as above; windows keep their order
+drain limit reached at power-off        remaining words counted in LOST; outstanding accepts complete with
+                                        absent windows, a partly written packet too
+register write during the restore       the master copy takes it at once and the partition holds the new
+                                        value when the clamps open
+write of W or C during a pulse          takes effect at the next window (W) or the next energy (C)
+read and write of one register at once  the order is free: the read returns the old or the new value
+AW and W channels                       taken in either order; one write and one read are outstanding at
+                                        most
+======================================  ===============================================================
+
+Partition pins
+--------------
+
+The partition is hardened once and placed four times. Its pins are internal
+to the block and listed here for integration and test.
+
+=====================  =====  ======  ===============================================================
+pin                    dir    width   function
+=====================  =====  ======  ===============================================================
+``clk``                in     1       core clock
+``rst_n``              in     1       partition reset from the power sequencer, synchronous to clk
+``partition_index``    in     2       tied by the top to 0 to 3
+``adc_sample``         in     96      the partition's eight channels
+``timestamp``          in     32      ts(m) [31:0] in cycle m
+``config_valid``       in     1       write of config_data to config_address in this cycle
+``config_address``     in     8       0x00 + c channel c, 0x08 block settings (PIPELINE's format),
+                                      0x10 + c baseline load of channel c, 0x20 + i shape 0,
+                                      0x40 + i shape 1
+``config_data``        in     32      fields as in the matching register
+``status_address``     in     4       0 to 7 baseline of channel c, 8 dropped, 9 masked, 10 windows
+                                      copied, 11 derandomizer occupancy, 12 rows written
+``status_data``        out    32      value for the address of the previous cycle
+``hit_mask``           in     1       power-off: windows produce no energy and no record
+``energy_bus``         out    152     lane c in bits 19c+18 to 19c: {hit, energy[17:0]}
+``window_valid``       in     1       one-cycle request to copy a window
+``window_timestamp``   in     32      T [31:0]
+``window_status``      in     2       the top's status (ok, late or early)
+``window_ready``       out    1       the partition can take one more request
+``stream_data``        out    64      record or window word
+``stream_window``      out    1       the word belongs to a window (header or data)
+``stream_valid``       out    1
+``stream_ready``       in     1
+``stream_empty``       out    1       no record or window is held anywhere in the partition
+``bist_start``         in     1       one-cycle start of memory BIST
+``bist_done``          out    1       BIST has ended since the last start
+``bist_fail``          out    5       SRAMs that failed: history 0 to 2, derandomizer 3 and 4
+``scan_enable``        in     1
+``scan_mode``          in     1
+``scan_in``            in     4
+``scan_out``           out    4
+=====================  =====  ======  ===============================================================
+
+A partition sends each window as 25 words with ``stream_window`` set: a
+header with the final status in bits [1:0] (the top's status, or absent when
+a row was presented before the partition's reset ended), the partition in
+[63:62] and T [31:0] in [47:16], then 24 window words, zero unless the
+status is ok. The top sends ``window_valid`` only while ``window_ready`` is 1
+and never in the three cycles after a request. ``window_ready`` is 0 while
+the partition is in reset.

@@ -1,0 +1,316 @@
+Tetbury-L0TP specification
+==========================
+
+Tetbury-L0TP is the photon-veto ring energy-sum trigger of the Level-0 ASIC.
+It takes 32 calorimeter channels from the flash-ADC deserializers, one 12-bit
+sample per channel in every cycle of the 155 MHz core clock, and emits one
+timestamped veto primitive per cycle at a fixed latency of 24 cycles. On a
+Level-0 accept it reads out a 16-sample window of every channel, and it sends
+hit records continuously, over one 64-bit AXI4-Stream. Registers sit behind
+AXI4-Lite.
+
+The block is built in IHP SG13G2 as a top level (``l0tp``) on the always-on
+supply VDD_AON and four identical channel partitions (``l0tp_partition``,
+instances ``u_partition0`` to ``u_partition3`` from west to east) on the
+switched supply VDD_CH. Ports, registers and packet formats are in the
+interface description (doc/interface.rst). This document gives the function
+exactly enough to write a reference model from it, then the clocking, power,
+test and physical plan.
+
+Sizes
+-----
+
+=================================  =========  ==========================================
+parameter                          value      note
+=================================  =========  ==========================================
+``CHANNELS_PER_PARTITION``         8          accepted range 4 to 8, set in ``l0tp_pkg``
+channels                           32         four partitions
+sectors                            16         sector *s* sums channels 2s to 2s+3 (mod 32)
+history                            256 rows   one row a cycle, three 256x32 two-port SRAMs
+derandomizer                       256 words  64-bit, two 256x32 two-port SRAMs
+readout buffers                    2 x 256    64-bit, single-port SRAMs in the top
+=================================  =========  ==========================================
+
+Channel numbering is global: channel *c* of partition *p* is channel
+``8p + c``, and its sample arrives on ``adc_sample[12(8p+c)+11 : 12(8p+c)]``.
+
+Time
+----
+
+The core domain holds a 48-bit timestamp counter. Core reset clears it, and it
+then counts up by one in every ``clk`` cycle. The timestamp of a sample,
+written ts(n), is the counter's value in cycle *n*, the cycle in which the
+sample is presented on ``adc_sample`` (it is captured by the rising edge that
+ends that cycle). The partitions receive the counter's low 32 bits.
+
+Channel pipeline
+----------------
+
+Every channel runs the same pipeline on its own samples, one sample a cycle.
+The quantities below are defined for the sample x[n] presented in cycle *n*.
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right (floor
+division by a power of two), ``>>`` a logical one.
+
+Configuration (interface description, partition configuration):
+
+* per channel: threshold θ (12 bits, unsigned), gain g (10 bits, unit 1/128),
+  detector type τ (0 lead glass, 1 lead scintillator);
+* per block: window length W (4 to 12), coincidence time C (1 to 8), baseline
+  shift k (1 to 6), CFD delay D (1 to 3) and CFD fraction F (0 to 15, unit
+  1/16);
+* two pulse shapes S₀ and S₁ of 32 entries, 10 bits each, unit 1/1024.
+
+Field values outside a range are taken as the nearest end of it.
+
+State of a channel, all cleared by the partition reset: the baseline B (19-bit
+signed, 6 fraction bits), the compare level L (14-bit signed), the window and
+hold-off state, the tail parameters A (amplitude) and P (peak time) with a
+valid flag, and the run counter R.
+
+1. Tail. While the tail is valid and 0 ≤ n − P ≤ 31,
+   tail[n] = (A · S_τ[n − P]) >> 10. Otherwise tail[n] = 0.
+2. Corrected sample: y[n] = x[n] − tail[n] (13-bit signed).
+3. Residual: r[n] = y[n] − (B[n] >>> 6) (14-bit signed).
+4. In-pulse compare: above[n] = y[n] > L[n], where L[n+1] = (B[n] >>> 6) + θ
+   and L is 0 after reset. The compare therefore uses the baseline of the
+   previous cycle. This keeps the baseline loop to one adder stage.
+5. Busy: busy[n] is 1 when sample *n* lies inside an open window after its
+   first sample, or in the hold-off of 4 samples that follows each window.
+6. Baseline shift: R[n+1] = min(63, R[n] + 1) when above[n] = 1, else 0,
+   with R = 0 after reset, and shift[n] = (R[n] ≥ 48). A level that stays
+   above the threshold for much longer than the 32-sample pulse shape is so
+   taken as a baseline step, not as pulses.
+7. Baseline update: upd[n] = shift[n] or (not above[n] and not busy[n]).
+   When upd[n] is 1, B[n+1] = B[n] + (y[n] << (6 − k)) − (B[n] >>> k);
+   otherwise B[n+1] = B[n]. This closes in one cycle.
+8. Window opening: sample *n* opens a window when above[n] = 1,
+   busy[n] = 0 and shift[n] = 0. The window covers the W samples s₀ = n to
+   s₀ + W − 1, with W taken at s₀, so a write of W takes effect at the next
+   window. The hold-off covers s₀ + W to s₀ + W + 3. While ``hit_mask`` is
+   set (power-off), windows open as usual but produce no energy and no
+   record, and each one is counted as a masked hit.
+9. Window energy: E = Σ r[s₀ + i] for i = 0 to W − 1 (signed). The pulse
+   amplitude is the largest residual of the window, A' = min(4095, max(0,
+   max r)), and P' is the first sample at which it occurs.
+10. Tail hand-over: the pair (A', P') becomes the tail parameters from
+    sample s₀ + W + 4 on (the first sample after the hold-off), replacing
+    the previous pulse's, and the tail is valid from then until the next
+    partition reset. Until then the previous tail continues. Masked windows
+    hand over too.
+11. Gain: energy = min(2¹⁸ − 1, (max(E, 0) · g) >> 7); the saturated flag is
+    set when the minimum takes the limit.
+12. Constant-fraction timing on the residual:
+    cf[n] = ((F · r[n − D]) >>> 4) − r[n]. The crossing of a window is the
+    first sample *m* in s₀ to s₀ + W − 1 with cf[m − 1] < 0 and cf[m] ≥ 0.
+    With a = −cf[m − 1] and b = cf[m], the fine time is
+    min(31, ⌊32a / (a + b)⌋) and the hit time is ts(m − 1) plus fine time
+    in units of 1/32 cycle. Without a crossing the no-crossing flag is set,
+    the fine time is 0 and the hit time is ts(s₀).
+
+Because the hit time is taken at the crossing and not at the opening sample,
+pulses of different amplitude that cross at the same time report the same
+time, whatever sample first passed the threshold.
+
+The pileup flag of a window is set when the tail was non-zero at s₀.
+
+Energy bus and latency
+----------------------
+
+Each channel drives a 19-bit lane ``{hit, energy[17:0]}`` to the top. For a
+window opened by the sample presented in cycle s₀ (not masked), the lane
+carries ``{1, energy}`` at the partition's pins in cycles s₀ + 18 to
+s₀ + 18 + C − 1, and ``{0, 0}`` otherwise. A shorter window is padded, so the
+latency does not depend on W. C is taken when the energy first appears. The
+next window's energy cannot arrive sooner than W + 4 ≥ 8 cycles later, so
+the lane never holds two energies.
+
+The top captures the lanes behind the isolation clamps and forms the sectors:
+pair sums of channels (2j, 2j+1), then sector *s* = pair *s* + pair *s* + 1
+(mod 16), so sector *s* holds channels 2s to 2s+3 (mod 32). Each sector sum
+(20 bits) is compared with two registers:
+
+* ``primitive_low[s]`` = sum > THRESHOLD_LOW
+* ``primitive_high[s]`` = sum > THRESHOLD_HIGH
+* ``primitive_hit[ch]`` = the lane's hit bit.
+
+The primitive on the ports in cycle *m* uses the lanes of cycle m − 6 and
+carries ``primitive_timestamp`` = ts(m − 24). A hit opened by the sample of
+cycle s₀ therefore shows in the primitives of cycles s₀ + 24 to s₀ + 23 + C.
+The latency of 24 cycles is within the specification's 26.
+``primitive_valid`` is 1 in every cycle from at most 32 cycles after the
+core reset ends, so the primitive rate equals the clock rate.
+
+History, accepts and windows
+----------------------------
+
+Each partition writes the raw samples of its eight channels as one 96-bit row
+at address ts(n)[7:0] of its history, every cycle while it is out of reset.
+Channel *c* occupies bits 12c+11 to 12c.
+
+A Level-0 accept carries T = ``accept_timestamp``, and asks for the window of
+samples ts = T to T + 15. With the accept taken in cycle *m*
+(``accept_valid`` and ``accept_ready`` both 1 at the rising edge ending
+cycle *m*), its age is ts(m) − T as a signed 48-bit number. The window of
+each partition is then:
+
+============  ===========================================================
+status        when
+============  ===========================================================
+late          age > 192, because the oldest row may be overwritten before
+              the copy ends
+early         age < 16, because the newest row may not be written yet
+absent        the partition is off or not running (clamps closed), or any
+              of the 16 rows was presented before its reset ended
+ok            otherwise
+============  ===========================================================
+
+Late and early apply to all four partitions at once. A window with any status
+but ok is sent as 24 zero words. A window is copied when its accept is taken,
+never later: the top sends the request to every running partition in the
+cycle after the accept, and the partition copies the 16 rows through the
+history's read port into 24 words of its derandomizer within 60 cycles. The
+96-bit rows are packed in order into 64-bit words: row *i* of the window is
+bits 96i+95 to 96i of a 1,536-bit vector, and word *j* is bits 64j+63 to 64j
+of it.
+
+To keep room for windows at any hit rate, a partition keeps space for two
+windows (2 × 25 entries) beyond those reserved for requests it holds. A hit
+record that would use that space is dropped and counted, so records never
+block accepts and never stall the channel pipelines.
+``accept_ready`` is 0 when any running partition cannot take one more
+window, when the top's queue of four outstanding accepts is full, in the
+three cycles after each accept, and while the core domain is in reset.
+
+Hit records
+-----------
+
+Every window that is not masked gives one 64-bit hit record:
+
+=======  ===========================================================
+bits     field
+=======  ===========================================================
+63:62    partition
+61       0
+60:58    channel within the partition
+57       pileup flag
+56       saturated flag
+55       no-crossing flag
+54:50    fine time
+49:32    energy (as on the energy bus)
+31:0     hit time ts(m − 1), low 32 bits
+=======  ===========================================================
+
+The eight channels' records pass a round-robin arbiter into the
+derandomizer, a 256-entry FIFO in two 256x32 SRAMs side by side. Records of
+one channel leave in the order of their windows.
+
+Readout
+-------
+
+The top merges the four partitions' streams into packets, stores them in two
+single-port 256x64 buffers used as a ping-pong pair (one fills while the
+other drains), and sends them on ``readout_*``. The packet formats are in the
+interface description. Window packets leave in the order of their accepts.
+Hit packets carry 1 to 16 records of one partition. The order of hit packets
+against window packets, and the grouping of records into packets, is free.
+
+Configuration and status
+------------------------
+
+The top holds the master copy of every register. Each partition holds a
+working copy of its channels' configuration, the block settings and the
+shapes, written over its configuration bus whenever the master copy changes
+and the partition is running, and in full by the restore sweep after each
+power-up. A status bus returns a running partition's baselines and counters.
+While a partition is off, reads return the values saved at power-off.
+
+Power sequence
+--------------
+
+``power_off_request`` passes a two-flop synchronizer into the power sequencer.
+Counts below are ``clk`` cycles after the synchronizer's output changes.
+
+Power-off, on the request rising:
+
+1. ``hit_mask`` is set in every partition and later accepts are sent to no
+   partition (their windows are absent).
+2. The top drains the derandomizers into its buffers, as hit packets, until
+   every partition reports itself empty, for at most 1,024 cycles. Words left
+   at the limit are counted as lost, and outstanding accepts are completed
+   with the missing windows absent.
+3. The sequencer reads each partition's baselines and counters into
+   always-on registers (16 cycles).
+4. The clamps close, the partition resets are asserted and ``power_off_ack``
+   rises. This is at most 1,100 cycles after the request. The chip may then
+   switch VDD_CH off.
+
+Power-up, on the request falling (VDD_CH stable):
+
+1. The partition resets are held for 16 cycles.
+2. The resets are released and the restore sweep writes the channel
+   settings, the block settings, the saved baselines and both shapes into
+   every partition (96 writes, one a cycle).
+3. The channel pipelines run for 64 cycles with the restored baselines,
+   longer than their depth plus the longest window and hold-off.
+4. The clamps open and ``power_off_ack`` falls, about 180 cycles after the
+   request fell, within the specification's 2,000.
+
+After a core reset the sequencer runs the power-up sequence with the
+registers' default values, so the partitions start the same way.
+
+While the partitions are off the top keeps its timestamp, answers register
+accesses, drains its buffers and takes accepts, whose packets carry absent
+windows.
+
+Resets
+------
+
+===============  =========  ===========================================  ===============
+reset            domain     what it clears                               minimum length
+===============  =========  ===========================================  ===============
+``rst_n``        clk        timestamp, registers, sequencer, accept      4 ``clk``
+                            queue, merge and buffers, all partitions
+                            (through the sequencer)
+``axil_rst_n``   axil_clk   the AXI4-Lite slave only; registers keep     4 ``axil_clk``
+                            their values
+partition reset  clk        one partition's pipelines, derandomizer,     16 ``clk``
+                            window engine and working copy
+===============  =========  ===========================================  ===============
+
+Both outside resets are asserted asynchronously and released through a
+two-flop synchronizer in their own domain. No port accepts a transfer while
+the logic behind it is in reset: ``accept_ready``, ``axil_awready``,
+``axil_wready`` and ``axil_arready`` are 0, and ``readout_tvalid`` and
+``primitive_valid`` are 0. An AXI4-Lite transaction whose address was taken
+before the core reset asserted completes with SLVERR. A core reset ends any
+readout packet in progress: its remaining words are not sent.
+
+Clocks and modes
+----------------
+
+==========  ============  ==========  =====================================
+clock       port          period      relation
+==========  ============  ==========  =====================================
+core        ``clk``       6.45 ns     main clock
+register    ``axil_clk``  12.90 ns    divided outside, rising edges aligned
+                                      with ``clk``, timed as related
+scan        both          50 ns       shift at 20 MHz, each chain on one clock
+==========  ============  ==========  =====================================
+
+========================  ==========  ========================================
+mode                      level       held by case analysis
+========================  ==========  ========================================
+``functional``            both        scan_enable = 0, scan_mode = 0
+``channel_off``           top         as functional, clamps closed
+``scan_shift``            both        scan_enable = 1, scan_mode = 1
+========================  ==========  ========================================
+
+Test
+----
+
+Each partition has four scan chains and the top three on ``clk`` and one on
+``axil_clk``. No chain crosses between power domains or clocks, and none ends
+on a synchronizer's first stage. ``scan_mode`` holds the clamps open and the
+partition resets released through always-on gates, so shifting the top's
+chains never cuts or clears a partition chain. Memory BIST runs a March test
+on every SRAM through its BIST port, started and read through registers.
