@@ -15,12 +15,12 @@ port                       dir    width     clock           function
 =========================  =====  ========  ==============  ================================================
 ``clk``                    in     1                         core clock, 155 MHz
 ``rst_n``                  in     1         async assert    core reset, active low
-``adc_sample``             in     384       clk             channel c in bits 12c+11 to 12c, unsigned
+``adc_sample``             in     288       clk             channel c in bits 12c+11 to 12c, unsigned
 ``primitive_valid``        out    1         clk             1 in every cycle once the pipeline runs
 ``primitive_timestamp``    out    48        clk             ts(m − 24) in cycle m
-``primitive_low``          out    16        clk             sector sum above THRESHOLD_LOW
-``primitive_high``         out    16        clk             sector sum above THRESHOLD_HIGH
-``primitive_hit``          out    32        clk             channel's hit bit
+``primitive_low``          out    12        clk             sector sum above THRESHOLD_LOW
+``primitive_high``         out    12        clk             sector sum above THRESHOLD_HIGH
+``primitive_hit``          out    24        clk             channel's hit bit
 ``accept_valid``           in     1         clk             Level-0 accept request
 ``accept_ready``           out    1         clk             accept taken when both are 1
 ``accept_timestamp``       in     48        clk             T, timestamp of the window's first sample
@@ -52,8 +52,10 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
-ignore writes. Writes honour ``wstrb``. An address not in the table reads 0
-and answers SLVERR; so does any access while the core domain is in reset.
+ignore writes. Writes honour ``wstrb``, and writes to read-only registers are
+ignored with OKAY. An address not in the table, or not a multiple of four,
+reads 0 and answers SLVERR; so does any access while the core domain is in
+reset.
 
 =============  ==================  ====  ==========  ======================================================
 address        name                type  default     fields
@@ -75,10 +77,10 @@ address        name                type  default     fields
 0x040 + 4p     DROPPED p           RO    0           hit records partition p dropped for lack of room
 0x050 + 4p     MASKED p            RO    0           windows of partition p masked during power-off
 0x060 + 4p     LOST p              RO    0           words of partition p dropped at the drain limit
-0x100 + 4ch    CHANNEL ch          RW    0x00080FFF  [11:0] threshold θ, [21:12] gain g, [22] type τ
+0x100 + 4ch    CHANNEL ch          RW    0x00080FFF  [11:0] threshold θ, [21:12] gain g, [22] type τ; ch < 24
 0x200 + 4i     SHAPE 0, entry i    RW    0           [9:0], i = 0 to 31 (lead glass)
 0x280 + 4i     SHAPE 1, entry i    RW    0           [9:0], i = 0 to 31 (lead scintillator)
-0x300 + 4ch    BASELINE ch         RW    0           [18:0] baseline B, signed, 6 fraction bits
+0x300 + 4ch    BASELINE ch         RW    0           [18:0] baseline B, signed, 6 fraction bits; ch < 24
 =============  ==================  ====  ==========  ======================================================
 
 DROPPED, MASKED and the baselines live in the partitions while they run and
@@ -150,18 +152,18 @@ pin                    dir    width   function
 ``clk``                in     1       core clock
 ``rst_n``              in     1       partition reset from the power sequencer, synchronous to clk
 ``partition_index``    in     2       tied by the top to 0 to 3
-``adc_sample``         in     96      the partition's eight channels
+``adc_sample``         in     72      the partition's six channels
 ``timestamp``          in     32      ts(m) [31:0] in cycle m
 ``config_valid``       in     1       write of config_data to config_address in this cycle
-``config_address``     in     8       0x00 + c channel c, 0x08 block settings (PIPELINE's format),
+``config_address``     in     8       0x00 + c channel c (c < 6), 0x08 block settings (PIPELINE's format),
                                       0x10 + c baseline load of channel c, 0x20 + i shape 0,
                                       0x40 + i shape 1
 ``config_data``        in     32      fields as in the matching register
-``status_address``     in     4       0 to 7 baseline of channel c, 8 dropped, 9 masked, 10 windows
+``status_address``     in     4       0 to 5 baseline of channel c, 8 dropped, 9 masked, 10 windows
                                       copied, 11 derandomizer occupancy, 12 rows written
 ``status_data``        out    32      value for the address of the previous cycle
 ``hit_mask``           in     1       power-off: windows produce no energy and no record
-``energy_bus``         out    152     lane c in bits 19c+18 to 19c: {hit, energy[17:0]}
+``energy_bus``         out    114     lane c in bits 19c+18 to 19c: {hit, energy[17:0]}
 ``window_valid``       in     1       one-cycle request to copy a window
 ``window_timestamp``   in     32      T [31:0]
 ``window_status``      in     2       the top's status (ok, late or early)

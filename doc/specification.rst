@@ -2,7 +2,7 @@ Tetbury-L0TP specification
 ==========================
 
 Tetbury-L0TP is the photon-veto ring energy-sum trigger of the Level-0 ASIC.
-It takes 32 calorimeter channels from the flash-ADC deserializers, one 12-bit
+It takes 24 calorimeter channels from the flash-ADC deserializers, one 12-bit
 sample per channel in every cycle of the 155 MHz core clock, and emits one
 timestamped veto primitive per cycle at a fixed latency of 24 cycles. On a
 Level-0 accept it reads out a 16-sample window of every channel, and it sends
@@ -23,16 +23,23 @@ Sizes
 =================================  =========  ==========================================
 parameter                          value      note
 =================================  =========  ==========================================
-``CHANNELS_PER_PARTITION``         8          accepted range 4 to 8, set in ``l0tp_pkg``
-channels                           32         four partitions
-sectors                            16         sector *s* sums channels 2s to 2s+3 (mod 32)
+``CHANNELS_PER_PARTITION``         6          accepted range 4 to 8, set in ``l0tp_pkg``
+channels                           24         four partitions
+sectors                            12         sector *s* sums channels 2s to 2s+3 (mod 24)
 history                            256 rows   one row a cycle, three 256x32 two-port SRAMs
 derandomizer                       256 words  64-bit, two 256x32 two-port SRAMs
 readout buffers                    2 x 256    64-bit, single-port SRAMs in the top
 =================================  =========  ==========================================
 
 Channel numbering is global: channel *c* of partition *p* is channel
-``8p + c``, and its sample arrives on ``adc_sample[12(8p+c)+11 : 12(8p+c)]``.
+``6p + c``, and its sample arrives on ``adc_sample[12(6p+c)+11 : 12(6p+c)]``.
+
+The plan had eight channels a partition. The first synthesis gave 38,300
+cells and 4,762 flops a partition at eight, and an outline of 910 x 1,830 um
+at 62% utilization, so the die came to 8.4 mm² against the limit of 7 mm².
+Six channels is the smallest count whose history row (72 bits) needs all
+three history SRAMs that the requirements fix, and it brings the partition
+near its planned flop budget. The record of that run is in runs/.
 
 Time
 ----
@@ -98,7 +105,7 @@ valid flag, and the run counter R.
     partition reset. Until then the previous tail continues. Masked windows
     hand over too.
 11. Gain: energy = min(2¹⁸ − 1, (max(E, 0) · g) >> 7); the saturated flag is
-    set when the minimum takes the limit.
+    set when (max(E, 0) · g) >> 7 ≥ 2¹⁸ − 1.
 12. Constant-fraction timing on the residual:
     cf[n] = ((F · r[n − D]) >>> 4) − r[n]. The crossing of a window is the
     first sample *m* in s₀ to s₀ + W − 1 with cf[m − 1] < 0 and cf[m] ≥ 0.
@@ -106,6 +113,11 @@ valid flag, and the run counter R.
     min(31, ⌊32a / (a + b)⌋) and the hit time is ts(m − 1) plus fine time
     in units of 1/32 cycle. Without a crossing the no-crossing flag is set,
     the fine time is 0 and the hit time is ts(s₀).
+
+The crossing falls after the pulse's peak, where the prompt residual drops
+below F/16 of the delayed one, so F is chosen close to 16 (for example 14)
+for pulses that decay slowly. With a small F a slow pulse may not cross
+within the window and its record carries the no-crossing flag.
 
 Because the hit time is taken at the crossing and not at the opening sample,
 pulses of different amplitude that cross at the same time report the same
@@ -126,7 +138,9 @@ the lane never holds two energies.
 
 The top captures the lanes behind the isolation clamps and forms the sectors:
 pair sums of channels (2j, 2j+1), then sector *s* = pair *s* + pair *s* + 1
-(mod 16), so sector *s* holds channels 2s to 2s+3 (mod 32). Each sector sum
+(mod 12), so sector *s* holds channels 2s to 2s+3 (mod 24). Sectors 2, 5 and
+8 straddle two partitions, and sector 11 joins partition 3's last two
+channels with partition 0's first two. Each sector sum
 (20 bits) is compared with two registers:
 
 * ``primitive_low[s]`` = sum > THRESHOLD_LOW
@@ -143,9 +157,9 @@ core reset ends, so the primitive rate equals the clock rate.
 History, accepts and windows
 ----------------------------
 
-Each partition writes the raw samples of its eight channels as one 96-bit row
+Each partition writes the raw samples of its six channels as one 96-bit row
 at address ts(n)[7:0] of its history, every cycle while it is out of reset.
-Channel *c* occupies bits 12c+11 to 12c.
+Channel *c* occupies bits 12c+11 to 12c, and bits 95 to 72 are 0.
 
 A Level-0 accept carries T = ``accept_timestamp``, and asks for the window of
 samples ts = T to T + 15. With the accept taken in cycle *m*
@@ -200,7 +214,7 @@ bits     field
 31:0     hit time ts(m − 1), low 32 bits
 =======  ===========================================================
 
-The eight channels' records pass a round-robin arbiter into the
+The six channels' records pass a round-robin arbiter into the
 derandomizer, a 256-entry FIFO in two 256x32 SRAMs side by side. Records of
 one channel leave in the order of their windows.
 
@@ -235,7 +249,9 @@ Power-off, on the request rising:
 1. ``hit_mask`` is set in every partition and later accepts are sent to no
    partition (their windows are absent).
 2. The top drains the derandomizers into its buffers, as hit packets, until
-   every partition reports itself empty, for at most 1,024 cycles. Words left
+   every partition reports itself empty and the merge is idle, after at
+   least 32 cycles (so that windows still open in the channel pipelines
+   finish) and at most 1,024 cycles. Words left
    at the limit are counted as lost, and outstanding accepts are completed
    with the missing windows absent.
 3. The sequencer reads each partition's baselines and counters into
@@ -249,14 +265,17 @@ Power-up, on the request falling (VDD_CH stable):
 1. The partition resets are held for 16 cycles.
 2. The resets are released and the restore sweep writes the channel
    settings, the block settings, the saved baselines and both shapes into
-   every partition (96 writes, one a cycle).
+   every partition (81 writes spread over 96 cycles, one address a cycle).
+   ``hit_mask`` stays set from the request until the clamps open.
 3. The channel pipelines run for 64 cycles with the restored baselines,
    longer than their depth plus the longest window and hold-off.
 4. The clamps open and ``power_off_ack`` falls, about 180 cycles after the
    request fell, within the specification's 2,000.
 
 After a core reset the sequencer runs the power-up sequence with the
-registers' default values, so the partitions start the same way.
+registers' default values, so the partitions start the same way. A request
+that rises during a power-up goes straight back to off, without a drain or
+a save, and the values saved before are kept.
 
 While the partitions are off the top keeps its timestamp, answers register
 accesses, drains its buffers and takes accepts, whose packets carry absent

@@ -3,7 +3,7 @@
 package l0tp_pkg;
 
   // sizing
-  localparam int CHANNELS_PER_PARTITION = 8;
+  localparam int CHANNELS_PER_PARTITION = 6;
   localparam int PARTITIONS = 4;
   localparam int CHANNELS = PARTITIONS * CHANNELS_PER_PARTITION;
   localparam int SECTORS = CHANNELS / 2;
@@ -40,7 +40,7 @@ package l0tp_pkg;
   localparam int TIMESTAMP_BITS = 48;
   localparam int PARTITION_TIMESTAMP_BITS = 32;
   localparam int HISTORY_ROWS = 256;
-  localparam int HISTORY_ROW_BITS = ADC_BITS;
+  localparam int HISTORY_ROW_BITS = 96;
   localparam int WINDOW_ROWS = 16;
   localparam int WINDOW_WORDS = WINDOW_ROWS * 96 / 64;
   localparam int WINDOW_ENTRIES = WINDOW_WORDS + 1;
@@ -65,7 +65,7 @@ package l0tp_pkg;
   localparam logic [7:0] CFG_PIPELINE = 8'h08;
   localparam logic [7:0] CFG_BASELINE = 8'h10;
   localparam logic [7:0] CFG_SHAPE = 8'h20;
-  localparam int CFG_WORDS = 8'h60;
+  localparam int CFG_WORDS = 96;
 
   // partition status bus addresses
   localparam logic [3:0] STATUS_BASELINE = 4'h0;

@@ -60,4 +60,419 @@ module l0tp
   output logic [SCAN_CHAINS-1:0]        scan_out
 );
 
+  localparam int PARTITION_CHAINS = PARTITIONS * PARTITION_SCAN_CHAINS;
+
+  // buffered ports
+  logic [CHANNELS*SAMPLE_BITS-1:0]  adc_buffered;
+  logic [PARTITION_CHAINS-1:0]      scan_in_buffered;
+  logic                             scan_enable_buffered;
+  logic                             scan_mode_buffered;
+  logic                             accept_valid_buffered;
+  logic [TIMESTAMP_BITS-1:0]        accept_timestamp_buffered;
+
+  // core domain
+  logic                             core_rst_n;
+  logic [TIMESTAMP_BITS-1:0]        timestamp;
+
+  // register requests between the two clock domains
+  logic                             request_valid;
+  logic                             request_write;
+  logic [11:0]                      request_address;
+  logic [31:0]                      request_data;
+  logic [3:0]                       request_strobe;
+  logic                             response_valid;
+  logic [31:0]                      response_data;
+  logic                             response_error;
+  logic                             core_running;
+
+  // power sequencer
+  logic [2:0]                       sequencer_state;
+  logic [PARTITIONS-1:0]            partition_reset_n;
+  logic [PARTITIONS-1:0]            clamp_open;
+  logic [PARTITIONS-1:0]            partition_rst_n;
+  logic [PARTITIONS-1:0]            clamp_enable;
+  logic                             hit_mask;
+  logic                             accept_enable;
+  logic                             save_valid;
+  logic [3:0]                       save_address;
+  logic                             restore_valid;
+  logic [6:0]                       restore_address;
+  logic                             restore_ready;
+
+  // settings and buses to the partitions
+  logic [SECTOR_BITS-1:0]           threshold_low;
+  logic [SECTOR_BITS-1:0]           threshold_high;
+  logic [PARTITIONS-1:0]            config_valid;
+  logic [7:0]                       config_address;
+  logic [PARTITIONS*32-1:0]         config_data;
+  logic [3:0]                       status_address;
+  logic [PARTITIONS-1:0]            window_valid;
+  logic [31:0]                      window_timestamp;
+  logic [1:0]                       window_status;
+  logic [PARTITIONS-1:0]            stream_ready;
+  logic                             bist_start;
+
+  // partition outputs before the clamps
+  logic [PARTITIONS-1:0][ENERGY_BUS_BITS-1:0]       energy_raw;
+  logic [PARTITIONS-1:0][31:0]                      status_raw;
+  logic [PARTITIONS-1:0]                            window_ready_raw;
+  logic [PARTITIONS-1:0][63:0]                      stream_data_raw;
+  logic [PARTITIONS-1:0]                            stream_window_raw;
+  logic [PARTITIONS-1:0]                            stream_valid_raw;
+  logic [PARTITIONS-1:0]                            stream_empty_raw;
+  logic [PARTITIONS-1:0]                            bist_done_raw;
+  logic [PARTITIONS-1:0][PARTITION_SRAMS-1:0]       bist_fail_raw;
+  logic [PARTITIONS-1:0][PARTITION_SCAN_CHAINS-1:0] scan_out_raw;
+
+  // partition outputs behind the clamps
+  logic [PARTITIONS-1:0][ENERGY_BUS_BITS-1:0]       energy_bus;
+  logic [PARTITIONS-1:0][31:0]                      status_data;
+  logic [PARTITIONS-1:0]                            window_ready;
+  logic [PARTITIONS-1:0][63:0]                      stream_data;
+  logic [PARTITIONS-1:0]                            stream_window;
+  logic [PARTITIONS-1:0]                            stream_valid;
+  logic [PARTITIONS-1:0]                            stream_empty;
+  logic [PARTITIONS-1:0]                            partition_bist_done;
+  logic [PARTITIONS-1:0][PARTITION_SRAMS-1:0]       partition_bist_fail;
+  logic [PARTITIONS-1:0][PARTITION_SCAN_CHAINS-1:0] scan_out_clamped;
+  logic [PARTITION_CHAINS-1:0]                      scan_out_gated;
+
+  // readout
+  logic [31:0]                      accept_count;
+  logic                             readout_idle;
+  logic                             readout_bist_done;
+  logic [TOP_SRAMS-1:0]             readout_bist_fail;
+
+  // buffer the inputs
+  l0tp_buffer #(.WIDTH(CHANNELS*SAMPLE_BITS)) u_adc_buffer (
+    .data_in  (adc_sample),
+    .data_out (adc_buffered)
+  );
+
+  l0tp_buffer #(.WIDTH(PARTITION_CHAINS)) u_scan_in_buffer (
+    .data_in  (scan_in[PARTITION_CHAINS-1:0]),
+    .data_out (scan_in_buffered)
+  );
+
+  l0tp_buffer #(.WIDTH(2)) u_scan_control_buffer (
+    .data_in  ({scan_enable, scan_mode}),
+    .data_out ({scan_enable_buffered, scan_mode_buffered})
+  );
+
+  l0tp_buffer #(.WIDTH(TIMESTAMP_BITS+1)) u_accept_buffer (
+    .data_in  ({accept_valid, accept_timestamp}),
+    .data_out ({accept_valid_buffered, accept_timestamp_buffered})
+  );
+
+  // synchronize reset and count time
+  l0tp_reset_sync u_core_reset_sync (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_mode    (scan_mode_buffered),
+    .synced_rst_n (core_rst_n)
+  );
+
+  l0tp_timestamp u_timestamp (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .timestamp (timestamp)
+  );
+
+  // attach the register file
+  l0tp_axil u_axil (
+    .axil_clk        (axil_clk),
+    .axil_rst_n      (axil_rst_n),
+    .scan_mode       (scan_mode_buffered),
+    .core_running    (core_running),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_awaddr     (axil_awaddr),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_bresp      (axil_bresp),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_araddr     (axil_araddr),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp),
+    .request_valid   (request_valid),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .request_strobe  (request_strobe),
+    .response_valid  (response_valid),
+    .response_data   (response_data),
+    .response_error  (response_error)
+  );
+
+  l0tp_registers u_registers (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .request_valid       (request_valid),
+    .request_write       (request_write),
+    .request_address     (request_address),
+    .request_data        (request_data),
+    .request_strobe      (request_strobe),
+    .response_valid      (response_valid),
+    .response_data       (response_data),
+    .response_error      (response_error),
+    .core_running        (core_running),
+    .timestamp           (timestamp),
+    .sequencer_state     (sequencer_state),
+    .power_off_ack       (power_off_ack),
+    .partition_on        (clamp_open),
+    .partition_active    (partition_reset_n),
+    .accept_count        (accept_count),
+    .save_valid          (save_valid),
+    .save_address        (save_address),
+    .restore_valid       (restore_valid),
+    .restore_address     (restore_address),
+    .restore_ready       (restore_ready),
+    .threshold_low       (threshold_low),
+    .threshold_high      (threshold_high),
+    .config_valid        (config_valid),
+    .config_address      (config_address),
+    .config_data         (config_data),
+    .status_address      (status_address),
+    .status_data         (status_data),
+    .bist_start          (bist_start),
+    .partition_bist_done (partition_bist_done),
+    .partition_bist_fail (partition_bist_fail),
+    .readout_bist_done   (readout_bist_done),
+    .readout_bist_fail   (readout_bist_fail)
+  );
+
+  // sequence the partition power
+  l0tp_sequencer u_sequencer (
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .power_off_request (power_off_request),
+    .power_off_ack     (power_off_ack),
+    .stream_empty      (stream_empty),
+    .readout_idle      (readout_idle),
+    .state             (sequencer_state),
+    .partition_reset_n (partition_reset_n),
+    .clamp_open        (clamp_open),
+    .hit_mask          (hit_mask),
+    .accept_enable     (accept_enable),
+    .save_valid        (save_valid),
+    .save_address      (save_address),
+    .restore_valid     (restore_valid),
+    .restore_address   (restore_address),
+    .restore_ready     (restore_ready)
+  );
+
+  // Scan mode holds the clamps open and the partition resets released
+  // whatever the sequencer flops hold while the top chains shift.
+  assign clamp_enable = clamp_open | {PARTITIONS{scan_mode_buffered}};
+  assign partition_rst_n = partition_reset_n | {PARTITIONS{scan_mode_buffered}};
+
+  // place the channel partitions
+  l0tp_partition u_partition0 (
+    .clk              (clk),
+    .rst_n            (partition_rst_n[0]),
+    .partition_index  (2'd0),
+    .adc_sample       (adc_buffered[0*ADC_BITS +: ADC_BITS]),
+    .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
+    .config_valid     (config_valid[0]),
+    .config_address   (config_address),
+    .config_data      (config_data[0*32 +: 32]),
+    .status_address   (status_address),
+    .status_data      (status_raw[0]),
+    .hit_mask         (hit_mask),
+    .energy_bus       (energy_raw[0]),
+    .window_valid     (window_valid[0]),
+    .window_timestamp (window_timestamp),
+    .window_status    (window_status),
+    .window_ready     (window_ready_raw[0]),
+    .stream_data      (stream_data_raw[0]),
+    .stream_window    (stream_window_raw[0]),
+    .stream_valid     (stream_valid_raw[0]),
+    .stream_ready     (stream_ready[0]),
+    .stream_empty     (stream_empty_raw[0]),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done_raw[0]),
+    .bist_fail        (bist_fail_raw[0]),
+    .scan_enable      (scan_enable_buffered),
+    .scan_mode        (scan_mode_buffered),
+    .scan_in          (scan_in_buffered[0*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out         (scan_out_raw[0])
+  );
+
+  l0tp_partition u_partition1 (
+    .clk              (clk),
+    .rst_n            (partition_rst_n[1]),
+    .partition_index  (2'd1),
+    .adc_sample       (adc_buffered[1*ADC_BITS +: ADC_BITS]),
+    .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
+    .config_valid     (config_valid[1]),
+    .config_address   (config_address),
+    .config_data      (config_data[1*32 +: 32]),
+    .status_address   (status_address),
+    .status_data      (status_raw[1]),
+    .hit_mask         (hit_mask),
+    .energy_bus       (energy_raw[1]),
+    .window_valid     (window_valid[1]),
+    .window_timestamp (window_timestamp),
+    .window_status    (window_status),
+    .window_ready     (window_ready_raw[1]),
+    .stream_data      (stream_data_raw[1]),
+    .stream_window    (stream_window_raw[1]),
+    .stream_valid     (stream_valid_raw[1]),
+    .stream_ready     (stream_ready[1]),
+    .stream_empty     (stream_empty_raw[1]),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done_raw[1]),
+    .bist_fail        (bist_fail_raw[1]),
+    .scan_enable      (scan_enable_buffered),
+    .scan_mode        (scan_mode_buffered),
+    .scan_in          (scan_in_buffered[1*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out         (scan_out_raw[1])
+  );
+
+  l0tp_partition u_partition2 (
+    .clk              (clk),
+    .rst_n            (partition_rst_n[2]),
+    .partition_index  (2'd2),
+    .adc_sample       (adc_buffered[2*ADC_BITS +: ADC_BITS]),
+    .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
+    .config_valid     (config_valid[2]),
+    .config_address   (config_address),
+    .config_data      (config_data[2*32 +: 32]),
+    .status_address   (status_address),
+    .status_data      (status_raw[2]),
+    .hit_mask         (hit_mask),
+    .energy_bus       (energy_raw[2]),
+    .window_valid     (window_valid[2]),
+    .window_timestamp (window_timestamp),
+    .window_status    (window_status),
+    .window_ready     (window_ready_raw[2]),
+    .stream_data      (stream_data_raw[2]),
+    .stream_window    (stream_window_raw[2]),
+    .stream_valid     (stream_valid_raw[2]),
+    .stream_ready     (stream_ready[2]),
+    .stream_empty     (stream_empty_raw[2]),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done_raw[2]),
+    .bist_fail        (bist_fail_raw[2]),
+    .scan_enable      (scan_enable_buffered),
+    .scan_mode        (scan_mode_buffered),
+    .scan_in          (scan_in_buffered[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out         (scan_out_raw[2])
+  );
+
+  l0tp_partition u_partition3 (
+    .clk              (clk),
+    .rst_n            (partition_rst_n[3]),
+    .partition_index  (2'd3),
+    .adc_sample       (adc_buffered[3*ADC_BITS +: ADC_BITS]),
+    .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
+    .config_valid     (config_valid[3]),
+    .config_address   (config_address),
+    .config_data      (config_data[3*32 +: 32]),
+    .status_address   (status_address),
+    .status_data      (status_raw[3]),
+    .hit_mask         (hit_mask),
+    .energy_bus       (energy_raw[3]),
+    .window_valid     (window_valid[3]),
+    .window_timestamp (window_timestamp),
+    .window_status    (window_status),
+    .window_ready     (window_ready_raw[3]),
+    .stream_data      (stream_data_raw[3]),
+    .stream_window    (stream_window_raw[3]),
+    .stream_valid     (stream_valid_raw[3]),
+    .stream_ready     (stream_ready[3]),
+    .stream_empty     (stream_empty_raw[3]),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done_raw[3]),
+    .bist_fail        (bist_fail_raw[3]),
+    .scan_enable      (scan_enable_buffered),
+    .scan_mode        (scan_mode_buffered),
+    .scan_in          (scan_in_buffered[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out         (scan_out_raw[3])
+  );
+
+  // clamp every partition output
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_clamp
+    l0tp_clamp_and #(
+      .WIDTH(ENERGY_BUS_BITS + 32 + 1 + 64 + 4 + PARTITION_SRAMS + PARTITION_SCAN_CHAINS)
+    ) u_clamp (
+      .enable   (clamp_enable[p]),
+      .data_in  ({energy_raw[p], status_raw[p], window_ready_raw[p], stream_data_raw[p],
+                  stream_window_raw[p], stream_valid_raw[p], stream_empty_raw[p], bist_done_raw[p],
+                  bist_fail_raw[p], scan_out_raw[p]}),
+      .data_out ({energy_bus[p], status_data[p], window_ready[p], stream_data[p],
+                  stream_window[p], stream_valid[p], stream_empty[p], partition_bist_done[p],
+                  partition_bist_fail[p], scan_out_clamped[p]})
+    );
+  end
+
+  // form the primitives
+  l0tp_sectors u_sectors (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .energy_bus          (energy_bus),
+    .timestamp           (timestamp),
+    .threshold_low       (threshold_low),
+    .threshold_high      (threshold_high),
+    .primitive_valid     (primitive_valid),
+    .primitive_timestamp (primitive_timestamp),
+    .primitive_low       (primitive_low),
+    .primitive_high      (primitive_high),
+    .primitive_hit       (primitive_hit)
+  );
+
+  // merge the readout streams
+  l0tp_readout u_readout (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .timestamp        (timestamp),
+    .accept_valid     (accept_valid_buffered),
+    .accept_ready     (accept_ready),
+    .accept_timestamp (accept_timestamp_buffered),
+    .partition_on     (clamp_open),
+    .accept_enable    (accept_enable),
+    .window_valid     (window_valid),
+    .window_timestamp (window_timestamp),
+    .window_status    (window_status),
+    .window_ready     (window_ready),
+    .stream_data      (stream_data),
+    .stream_window    (stream_window),
+    .stream_valid     (stream_valid),
+    .stream_ready     (stream_ready),
+    .readout_tdata    (readout_tdata),
+    .readout_tvalid   (readout_tvalid),
+    .readout_tready   (readout_tready),
+    .readout_tlast    (readout_tlast),
+    .accept_count     (accept_count),
+    .idle             (readout_idle),
+    .bist_start       (bist_start),
+    .bist_done        (readout_bist_done),
+    .bist_fail        (readout_bist_fail),
+    .scan_enable      (scan_enable_buffered)
+  );
+
+  // Partition chains leave through their clamps, a gate and an output
+  // buffer. The gate holds them at 0 outside scan mode, so that no
+  // functional path runs from a partition across the die to the scan pins.
+  // The top chains are stitched in the layout flow.
+  l0tp_clamp_and #(.WIDTH(PARTITION_CHAINS)) u_scan_out_gate (
+    .enable   (scan_mode_buffered),
+    .data_in  (scan_out_clamped),
+    .data_out (scan_out_gated)
+  );
+
+  l0tp_buffer #(.WIDTH(PARTITION_CHAINS)) u_scan_out_buffer (
+    .data_in  (scan_out_gated),
+    .data_out (scan_out[PARTITION_CHAINS-1:0])
+  );
+
+  assign scan_out[SCAN_CHAINS-1:PARTITION_CHAINS] = '0;
+
 endmodule

@@ -1,0 +1,165 @@
+// Level-0 accept queue
+
+module l0tp_accept_queue
+  import l0tp_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_enable,
+  input  logic [TIMESTAMP_BITS-1:0] timestamp,
+
+  // accept port
+  input  logic                      accept_valid,
+  output logic                      accept_ready,
+  input  logic [TIMESTAMP_BITS-1:0] accept_timestamp,
+  output logic [31:0]               accept_count,
+
+  // partition state
+  input  logic [PARTITIONS-1:0]     partition_on,
+  input  logic                      accept_enable,
+
+  // window requests
+  output logic [PARTITIONS-1:0]     window_valid,
+  output logic [31:0]               window_timestamp,
+  output logic [1:0]                window_status,
+  input  logic [PARTITIONS-1:0]     window_ready,
+
+  // oldest accept, to the merge
+  output logic                      pending,
+  output logic [TIMESTAMP_BITS-1:0] head_timestamp,
+  output logic [PARTITIONS-1:0]     head_asked,
+  input  logic                      pop
+);
+
+  localparam int DEPTH = 4;
+  localparam int HOLDOFF_CYCLES = 3;
+  localparam logic signed [TIMESTAMP_BITS-1:0] AGE_MIN = TIMESTAMP_BITS'(WINDOW_AGE_MIN);
+  localparam logic signed [TIMESTAMP_BITS-1:0] AGE_MAX = TIMESTAMP_BITS'(WINDOW_AGE_MAX);
+
+  // Entry 0 holds the newest accept and the oldest sits at count - 1, so the
+  // window request reads its timestamp straight from entry 0.
+  logic [TIMESTAMP_BITS-1:0] entry_timestamp [DEPTH];
+  logic [PARTITIONS-1:0]     entry_asked [DEPTH];
+  logic [2:0]                count;
+  logic [2:0]                count_next;
+  logic [1:0]                holdoff;
+  logic                      take;
+  logic [PARTITIONS-1:0]     asked;
+  logic signed [TIMESTAMP_BITS-1:0] age;
+  logic [1:0]                status;
+  logic                      partitions_ready;
+  logic                      accept_clock;
+
+  assign take = accept_valid && accept_ready;
+  assign asked = partition_on & {PARTITIONS{accept_enable}};
+
+  // classify the age
+  assign age = timestamp - accept_timestamp;
+
+  always_comb begin
+    if (age < AGE_MIN) begin
+      status = WINDOW_EARLY;
+    end else if (age > AGE_MAX) begin
+      status = WINDOW_LATE;
+    end else begin
+      status = WINDOW_OK;
+    end
+  end
+
+  // count outstanding accepts
+  always_comb begin
+    count_next = count;
+    if (take && !pop) begin
+      count_next = count + 3'd1;
+    end else if (pop && !take) begin
+      count_next = count - 3'd1;
+    end
+  end
+
+  assign pending = count != 3'd0;
+  assign head_timestamp = entry_timestamp[count[1:0] - 2'd1];
+  assign head_asked = entry_asked[count[1:0] - 2'd1];
+
+  // Timestamps, the window status and the count change only on an accept,
+  // so they run on a gated clock rather than as 226 flops with enables.
+  l0tp_clock_gate u_accept_clock_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_enable),
+    .gated_clock (accept_clock)
+  );
+
+  always_ff @(posedge accept_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_timestamp[i] <= '0;
+      end
+      window_status <= WINDOW_OK;
+      accept_count <= '0;
+    end else begin
+      entry_timestamp[0] <= accept_timestamp;
+      for (int i = 1; i < DEPTH; i++) begin
+        entry_timestamp[i] <= entry_timestamp[i-1];
+      end
+      window_status <= status;
+      if (accept_count != '1) begin
+        accept_count <= accept_count + 32'd1;
+      end
+    end
+  end
+
+  // track the partitions asked, cleared when a clamp closes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_asked[i] <= '0;
+      end
+    end else if (take) begin
+      entry_asked[0] <= asked;
+      for (int i = 1; i < DEPTH; i++) begin
+        entry_asked[i] <= entry_asked[i-1] & partition_on;
+      end
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        entry_asked[i] <= entry_asked[i] & partition_on;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  // request the windows a cycle after the accept
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_valid <= '0;
+    end else begin
+      window_valid <= take ? asked : '0;
+    end
+  end
+
+  assign window_timestamp = entry_timestamp[0][31:0];
+
+  // hold off accepts
+  assign partitions_ready = &(window_ready | ~asked);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+      accept_ready <= 1'b0;
+    end else begin
+      if (take) begin
+        holdoff <= 2'(HOLDOFF_CYCLES - 1);
+      end else if (holdoff != 2'd0) begin
+        holdoff <= holdoff - 2'd1;
+      end
+      accept_ready <= !take && holdoff == 2'd0 && count_next != 3'(DEPTH) && partitions_ready;
+    end
+  end
+
+endmodule

@@ -1,0 +1,556 @@
+// Register file
+
+module l0tp_registers
+  import l0tp_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // requests from the register interface
+  input  logic                                  request_valid,
+  input  logic                                  request_write,
+  input  logic [11:0]                           request_address,
+  input  logic [31:0]                           request_data,
+  input  logic [3:0]                            request_strobe,
+  output logic                                  response_valid,
+  output logic [31:0]                           response_data,
+  output logic                                  response_error,
+  output logic                                  core_running,
+
+  // block state
+  input  logic [TIMESTAMP_BITS-1:0]             timestamp,
+  input  logic [2:0]                            sequencer_state,
+  input  logic                                  power_off_ack,
+  input  logic [PARTITIONS-1:0]                 partition_on,
+  input  logic [PARTITIONS-1:0]                 partition_active,
+  input  logic [31:0]                           accept_count,
+
+  // power sequencer
+  input  logic                                  save_valid,
+  input  logic [3:0]                            save_address,
+  input  logic                                  restore_valid,
+  input  logic [6:0]                            restore_address,
+  output logic                                  restore_ready,
+
+  // sector thresholds
+  output logic [SECTOR_BITS-1:0]                threshold_low,
+  output logic [SECTOR_BITS-1:0]                threshold_high,
+
+  // partition configuration and status buses
+  output logic [PARTITIONS-1:0]                 config_valid,
+  output logic [7:0]                            config_address,
+  output logic [PARTITIONS*32-1:0]              config_data,
+  output logic [3:0]                            status_address,
+  input  logic [PARTITIONS*32-1:0]              status_data,
+
+  // memory BIST
+  output logic                                  bist_start,
+  input  logic [PARTITIONS-1:0]                 partition_bist_done,
+  input  logic [PARTITIONS*PARTITION_SRAMS-1:0] partition_bist_fail,
+  input  logic                                  readout_bist_done,
+  input  logic [TOP_SRAMS-1:0]                  readout_bist_fail
+);
+
+  // Requests come from the register interface on axil_clk. Taking them into
+  // clk flops first keeps the decode and its wide fanout inside one clk
+  // cycle, since the two clocks are timed as related.
+  logic        request_valid_q;
+  logic        request_write_q;
+  logic [11:0] request_address_q;
+  logic [31:0] request_data_q;
+  logic [3:0]  request_strobe_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      request_write_q <= 1'b0;
+      request_address_q <= '0;
+      request_data_q <= '0;
+      request_strobe_q <= '0;
+    end else begin
+      request_valid_q <= request_valid;
+      request_write_q <= request_write;
+      request_address_q <= request_address;
+      request_data_q <= request_data;
+      request_strobe_q <= request_strobe;
+    end
+  end
+
+  localparam logic [31:0] ID = 32'h4C30_5450;
+
+  localparam int PIPELINE_BITS = 16;
+  localparam int CHANNEL_SETTING_BITS = SAMPLE_BITS + GAIN_BITS + 1;
+  localparam int CONFIG_BITS = CHANNEL_SETTING_BITS;
+  localparam int SHAPE_WORDS = 2 * SHAPE_ENTRIES;
+  localparam int OCCUPANCY_BITS = 9;
+
+  localparam logic [PIPELINE_BITS-1:0]        PIPELINE_DEFAULT = 16'h8A1C;
+  localparam logic [SECTOR_BITS-1:0]          THRESHOLD_DEFAULT = 20'hF_FFFF;
+  localparam logic [CHANNEL_SETTING_BITS-1:0] CHANNEL_DEFAULT = 23'h08_0FFF;
+
+  localparam logic [11:0] ADDRESS_ID             = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS         = 12'h004;
+  localparam logic [11:0] ADDRESS_TIMESTAMP_LOW  = 12'h008;
+  localparam logic [11:0] ADDRESS_TIMESTAMP_HIGH = 12'h00C;
+  localparam logic [11:0] ADDRESS_PIPELINE       = 12'h010;
+  localparam logic [11:0] ADDRESS_THRESHOLD_LOW  = 12'h014;
+  localparam logic [11:0] ADDRESS_THRESHOLD_HIGH = 12'h018;
+  localparam logic [11:0] ADDRESS_BIST_CONTROL   = 12'h020;
+  localparam logic [11:0] ADDRESS_BIST_STATUS    = 12'h024;
+  localparam logic [11:0] ADDRESS_ACCEPTS        = 12'h028;
+
+  function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] merged;
+    for (int b = 0; b < 4; b++) begin
+      merged[8*b +: 8] = strobe[b] ? data[8*b +: 8] : old_value[8*b +: 8];
+    end
+    return merged;
+  endfunction
+
+  function automatic logic config_mapped(logic [6:0] config_word);
+    case (config_word[6:3])
+      4'h0, 4'h2: return int'(config_word[2:0]) < CHANNELS_PER_PARTITION;
+      4'h1: return config_word[2:0] == 3'd0;
+      4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB: return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // master copy and saved partition status
+  logic [PIPELINE_BITS-1:0]                        pipeline;
+  logic [CHANNELS-1:0][CHANNEL_SETTING_BITS-1:0]   channel_setting;
+  logic [SHAPE_WORDS-1:0][SHAPE_BITS-1:0]          shape;
+  logic [CHANNELS-1:0][BASELINE_BITS-1:0]          baseline;
+  logic [PARTITIONS-1:0][31:0]                     dropped_saved;
+  logic [PARTITIONS-1:0][31:0]                     masked_saved;
+  logic [PARTITIONS-1:0][31:0]                     lost;
+  logic [TIMESTAMP_BITS-33:0]                      timestamp_high_held;
+  logic                                            bist_started;
+
+  // request decode
+  logic [11:0] address;
+  logic        aligned;
+  logic [4:0]  channel_number;
+  logic [2:0]  request_channel;
+  logic [1:0]  request_partition;
+  logic [6:0]  request_config_address;
+  logic        is_id;
+  logic        is_status;
+  logic        is_timestamp_low;
+  logic        is_timestamp_high;
+  logic        is_pipeline;
+  logic        is_threshold_low;
+  logic        is_threshold_high;
+  logic        is_bist_control;
+  logic        is_bist_status;
+  logic        is_accepts;
+  logic        is_dropped;
+  logic        is_masked;
+  logic        is_lost;
+  logic        is_channel;
+  logic        is_shape;
+  logic        is_baseline;
+  logic        mapped;
+
+  // request flow
+  logic        request_busy;
+  logic        request_new;
+  logic        write_now;
+  logic        read_new;
+  logic        status_kind;
+  logic        status_live;
+  logic        status_wait;
+  logic        lookup_kind;
+  logic        status_read_now;
+  logic        lookup_read_now;
+  logic        local_read_now;
+  logic [31:0] local_read_data;
+  logic        bist_all_done;
+
+  // configuration path
+  logic                                  forward_pending;
+  logic [6:0]                            forward_address;
+  logic [PARTITIONS-1:0]                 forward_partitions;
+  logic [6:0]                            lookup_address;
+  logic [PARTITIONS-1:0]                 lookup_partitions;
+  logic                                  lookup_config;
+  logic                                  lookup_read;
+  logic [PARTITIONS-1:0][CONFIG_BITS-1:0] lookup_data;
+  logic [6:0]                            config_word_address;
+  logic [PARTITIONS-1:0][CONFIG_BITS-1:0] config_word;
+
+  // status path
+  logic [PARTITIONS-1:0][31:0] status_word;
+  logic [PARTITIONS-1:0][32:0] lost_sum;
+  logic                        status_save_issued;
+  logic                        status_read_issued;
+  logic [3:0]                  status_address_last;
+  logic                        status_save_last;
+  logic                        status_read_last;
+  logic [3:0]                  read_status_address;
+
+  // Out of reset from the cycle after the core reset ends. The register
+  // interface keeps a copy of it in its own domain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  // decode the address
+  assign address = request_address_q;
+  assign aligned = address[1:0] == 2'b00;
+  assign channel_number = address[6:2];
+  assign request_channel = 3'(int'(channel_number) % CHANNELS_PER_PARTITION);
+
+  assign is_id = address == ADDRESS_ID;
+  assign is_status = address == ADDRESS_STATUS;
+  assign is_timestamp_low = address == ADDRESS_TIMESTAMP_LOW;
+  assign is_timestamp_high = address == ADDRESS_TIMESTAMP_HIGH;
+  assign is_pipeline = address == ADDRESS_PIPELINE;
+  assign is_threshold_low = address == ADDRESS_THRESHOLD_LOW;
+  assign is_threshold_high = address == ADDRESS_THRESHOLD_HIGH;
+  assign is_bist_control = address == ADDRESS_BIST_CONTROL;
+  assign is_bist_status = address == ADDRESS_BIST_STATUS;
+  assign is_accepts = address == ADDRESS_ACCEPTS;
+  assign is_dropped = address[11:4] == 8'h04 && aligned && int'(address[3:2]) < PARTITIONS;
+  assign is_masked = address[11:4] == 8'h05 && aligned && int'(address[3:2]) < PARTITIONS;
+  assign is_lost = address[11:4] == 8'h06 && aligned && int'(address[3:2]) < PARTITIONS;
+  assign is_channel = address[11:7] == 5'b00010 && aligned && int'(channel_number) < CHANNELS;
+  assign is_shape = address[11:8] == 4'h2 && aligned;
+  assign is_baseline = address[11:7] == 5'b00110 && aligned && int'(channel_number) < CHANNELS;
+
+  assign mapped = is_id || is_status || is_timestamp_low || is_timestamp_high || is_pipeline
+               || is_threshold_low || is_threshold_high || is_bist_control || is_bist_status
+               || is_accepts || is_dropped || is_masked || is_lost || is_channel || is_shape
+               || is_baseline;
+
+  always_comb begin
+    request_partition = address[3:2];
+    if (is_channel || is_baseline) begin
+      request_partition = 2'(int'(channel_number) / CHANNELS_PER_PARTITION);
+    end else if (is_shape) begin
+      request_partition = 2'd0;
+    end
+  end
+
+  // map registers to bus addresses
+  always_comb begin
+    request_config_address = 7'(CFG_PIPELINE);
+    if (is_channel) begin
+      request_config_address = 7'(CFG_CHANNEL) | 7'(request_channel);
+    end else if (is_baseline) begin
+      request_config_address = 7'(CFG_BASELINE) | 7'(request_channel);
+    end else if (is_shape) begin
+      request_config_address = {address[7], !address[7], address[6:2]};
+    end
+  end
+
+  // sort the request
+  assign request_new = request_valid_q && !response_valid && !request_busy;
+  assign write_now = request_new && request_write_q && !forward_pending;
+  assign read_new = request_new && !request_write_q;
+
+  // Partition status is read over the bus while the clamps are open and
+  // from the saved copy otherwise. It waits while the sequencer saves it.
+  assign status_kind = is_baseline || is_dropped || is_masked;
+  assign status_live = status_kind && partition_on[request_partition];
+  assign status_wait = status_kind && save_valid;
+  assign lookup_kind = is_channel || is_shape || (is_baseline && !status_live);
+  assign status_read_now = read_new && status_live && !save_valid;
+  assign lookup_read_now = read_new && lookup_kind && !status_wait && !forward_pending;
+  assign local_read_now = read_new && !lookup_kind && !status_live && !status_wait;
+
+  // collect BIST status
+  assign bist_all_done = (&partition_bist_done) && readout_bist_done;
+
+  // select local read data
+  always_comb begin
+    local_read_data = '0;
+    if (is_id) begin
+      local_read_data = ID;
+    end
+    if (is_status) begin
+      local_read_data = 32'({power_off_ack, ~|partition_on, sequencer_state});
+    end
+    if (is_timestamp_low) begin
+      local_read_data = timestamp[31:0];
+    end
+    if (is_timestamp_high) begin
+      local_read_data = 32'(timestamp_high_held);
+    end
+    if (is_pipeline) begin
+      local_read_data = 32'(pipeline);
+    end
+    if (is_threshold_low) begin
+      local_read_data = 32'(threshold_low);
+    end
+    if (is_threshold_high) begin
+      local_read_data = 32'(threshold_high);
+    end
+    if (is_bist_status) begin
+      local_read_data = 32'({readout_bist_fail, partition_bist_fail, bist_started && !bist_all_done, bist_all_done});
+    end
+    if (is_accepts) begin
+      local_read_data = accept_count;
+    end
+    if (is_dropped) begin
+      local_read_data = dropped_saved[request_partition];
+    end
+    if (is_masked) begin
+      local_read_data = masked_saved[request_partition];
+    end
+    if (is_lost) begin
+      local_read_data = lost[request_partition];
+    end
+  end
+
+  // answer requests
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_data <= '0;
+      response_error <= 1'b0;
+      request_busy <= 1'b0;
+      timestamp_high_held <= '0;
+    end else begin
+      if (response_valid && !request_valid_q) begin
+        response_valid <= 1'b0;
+      end
+
+      if (write_now || local_read_now) begin
+        response_valid <= 1'b1;
+        response_error <= !mapped;
+        response_data <= write_now ? '0 : local_read_data;
+      end
+      if (local_read_now && is_timestamp_low) begin
+        timestamp_high_held <= timestamp[TIMESTAMP_BITS-1:32];
+      end
+
+      if (lookup_read_now || status_read_now) begin
+        request_busy <= 1'b1;
+      end
+      if (lookup_read) begin
+        response_valid <= 1'b1;
+        response_error <= 1'b0;
+        response_data <= 32'(lookup_data[request_partition]);
+        request_busy <= 1'b0;
+      end
+      if (status_read_last) begin
+        response_valid <= 1'b1;
+        response_error <= 1'b0;
+        response_data <= is_baseline ? 32'(status_word[request_partition][BASELINE_BITS-1:0]) : status_word[request_partition];
+        request_busy <= 1'b0;
+      end
+    end
+  end
+
+  // update the master copy
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipeline <= PIPELINE_DEFAULT;
+      threshold_low <= THRESHOLD_DEFAULT;
+      threshold_high <= THRESHOLD_DEFAULT;
+      channel_setting <= {CHANNELS{CHANNEL_DEFAULT}};
+      shape <= '0;
+      baseline <= '0;
+      dropped_saved <= '0;
+      masked_saved <= '0;
+      lost <= '0;
+    end else begin
+      // save partition status
+      if (status_save_last) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
+            if (status_address_last == 4'(STATUS_BASELINE + c)) begin
+              baseline[p*CHANNELS_PER_PARTITION + c] <= status_word[p][BASELINE_BITS-1:0];
+            end
+          end
+          if (status_address_last == STATUS_DROPPED) begin
+            dropped_saved[p] <= status_word[p];
+          end
+          if (status_address_last == STATUS_MASKED) begin
+            masked_saved[p] <= status_word[p];
+          end
+          if (status_address_last == STATUS_OCCUPANCY) begin
+            lost[p] <= lost_sum[p][32] ? '1 : lost_sum[p][31:0];
+          end
+        end
+      end
+
+      // Apply writes after the save, so that a write wins.
+      if (write_now) begin
+        if (is_pipeline) begin
+          pipeline <= PIPELINE_BITS'(merge(32'(pipeline), request_data_q, request_strobe_q));
+        end
+        if (is_threshold_low) begin
+          threshold_low <= SECTOR_BITS'(merge(32'(threshold_low), request_data_q, request_strobe_q));
+        end
+        if (is_threshold_high) begin
+          threshold_high <= SECTOR_BITS'(merge(32'(threshold_high), request_data_q, request_strobe_q));
+        end
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+          if (is_channel && int'(channel_number) == ch) begin
+            channel_setting[ch] <= CHANNEL_SETTING_BITS'(merge(32'(channel_setting[ch]), request_data_q, request_strobe_q));
+          end
+          if (is_baseline && int'(channel_number) == ch) begin
+            baseline[ch] <= BASELINE_BITS'(merge(32'(baseline[ch]), request_data_q, request_strobe_q));
+          end
+        end
+        for (int i = 0; i < SHAPE_WORDS; i++) begin
+          if (is_shape && int'(address[7:2]) == i) begin
+            shape[i] <= SHAPE_BITS'(merge(32'(shape[i]), request_data_q, request_strobe_q));
+          end
+        end
+      end
+    end
+  end
+
+  // add occupancy into LOST
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_lost
+    assign lost_sum[p] = {1'b0, lost[p]} + 33'(status_word[p][OCCUPANCY_BITS-1:0]);
+  end
+
+  // start BIST
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_start <= 1'b0;
+      bist_started <= 1'b0;
+    end else begin
+      bist_start <= write_now && is_bist_control && request_strobe_q[0] && request_data_q[0];
+      if (bist_start) begin
+        bist_started <= 1'b1;
+      end
+    end
+  end
+
+  // look up the master copy
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      lookup_data[p] = '0;
+      case (lookup_address[6:3])
+        4'h0: begin
+          if (int'(lookup_address[2:0]) < CHANNELS_PER_PARTITION) begin
+            lookup_data[p] = CONFIG_BITS'(channel_setting[p*CHANNELS_PER_PARTITION + int'(lookup_address[2:0])]);
+          end
+        end
+        4'h1: begin
+          if (lookup_address[2:0] == 3'd0) begin
+            lookup_data[p] = CONFIG_BITS'(pipeline);
+          end
+        end
+        4'h2: begin
+          if (int'(lookup_address[2:0]) < CHANNELS_PER_PARTITION) begin
+            lookup_data[p] = CONFIG_BITS'(baseline[p*CHANNELS_PER_PARTITION + int'(lookup_address[2:0])]);
+          end
+        end
+        4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB: begin
+          lookup_data[p] = CONFIG_BITS'(shape[{lookup_address[6], lookup_address[4:0]}]);
+        end
+        default: begin
+          lookup_data[p] = '0;
+        end
+      endcase
+    end
+  end
+
+  // A forwarded write takes the lookup before a read or the restore sweep.
+  // It is sent from the master copy after the write, so a restore word
+  // taken just before the write is corrected by it.
+  assign restore_ready = !forward_pending && !lookup_read_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_pending <= 1'b0;
+      forward_address <= '0;
+      forward_partitions <= '0;
+      lookup_address <= '0;
+      lookup_partitions <= '0;
+      lookup_config <= 1'b0;
+      lookup_read <= 1'b0;
+    end else begin
+      // forward writes of partition settings
+      if (write_now && (is_pipeline || is_channel || is_shape || is_baseline)) begin
+        forward_pending <= 1'b1;
+        forward_address <= request_config_address;
+        forward_partitions <= (is_channel || is_baseline) ? PARTITIONS'(1) << request_partition : '1;
+      end
+
+      // choose the lookup
+      lookup_config <= 1'b0;
+      lookup_read <= 1'b0;
+      if (forward_pending) begin
+        forward_pending <= 1'b0;
+        lookup_address <= forward_address;
+        lookup_partitions <= forward_partitions;
+        lookup_config <= 1'b1;
+      end else if (lookup_read_now) begin
+        lookup_address <= request_config_address;
+        lookup_read <= 1'b1;
+      end else if (restore_valid) begin
+        lookup_address <= restore_address;
+        lookup_partitions <= {PARTITIONS{config_mapped(restore_address)}};
+        lookup_config <= 1'b1;
+      end
+    end
+  end
+
+  // write only partitions out of reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_valid <= '0;
+      config_word_address <= '0;
+      config_word <= '0;
+    end else begin
+      config_valid <= lookup_config ? lookup_partitions & partition_active : '0;
+      if (lookup_config) begin
+        config_word_address <= lookup_address;
+        config_word <= lookup_data;
+      end
+    end
+  end
+
+  assign config_address = {1'b0, config_word_address};
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_config_data
+    assign config_data[32*p +: 32] = 32'(config_word[p]);
+  end
+
+  // Status buses: a partition returns the value for the address of the
+  // previous cycle, so the data is taken two cycles after the address
+  // register is loaded.
+  assign status_word = status_data;
+
+  always_comb begin
+    read_status_address = STATUS_BASELINE + 4'(request_channel);
+    if (is_dropped) begin
+      read_status_address = STATUS_DROPPED;
+    end else if (is_masked) begin
+      read_status_address = STATUS_MASKED;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_address <= '0;
+      status_save_issued <= 1'b0;
+      status_read_issued <= 1'b0;
+      status_address_last <= '0;
+      status_save_last <= 1'b0;
+      status_read_last <= 1'b0;
+    end else begin
+      if (save_valid) begin
+        status_address <= save_address;
+      end else if (status_read_now) begin
+        status_address <= read_status_address;
+      end
+      status_save_issued <= save_valid;
+      status_read_issued <= status_read_now;
+      status_address_last <= status_address;
+      status_save_last <= status_save_issued;
+      status_read_last <= status_read_issued;
+    end
+  end
+
+endmodule
