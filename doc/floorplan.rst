@@ -1,0 +1,267 @@
+Floorplan
+=========
+
+The top level ``l0tp`` is a row of four identical partitions along the south
+edge, framed by a thin south strip and a north strip that holds the top's own
+logic and its two readout SRAMs. The partitions run on VDD_CH and the rest on
+VDD_AON. A 250 x 250 um keep-out at the northwest corner is reserved for the
+chip's VDD_CH ESD clamp. This page gives the sizes and how they follow from
+the partition and the top's netlist, the pin plan, the power grid and the
+scan chains, and tells you how to build and check the floorplan.
+
+Outline
+-------
+
+All sizes are in um, on the site grid (0.48) across and the row grid (3.78)
+up. The floorplan script reads the partition's size from its abstract and
+the top's cell area from its netlist, so the outline follows both.
+
+=============  ===============================  ========================================
+region         size                             contents
+=============  ===============================  ========================================
+south strip    full width, 30.24 tall           sample port buffers, VDD_CH spine, taps
+margins        20.16 wide, west and east        VDD_AON trunks
+partitions     the abstract's size, from        ``u_partition0`` to ``u_partition3``,
+               y = 30.24                        west to east
+channels       20.16 wide                       VDD_AON trunks
+north strip    full width, at least 321.30      the top's logic and readout SRAMs
+keep-out       250 x 250 at the northwest       nothing below TopMetal2
+=============  ===============================  ========================================
+
+The die width is two margins, four partitions and three channels:
+2 x 20.16 + 4 x 910.08 + 3 x 20.16 = 3,741.12. The height is the south
+strip, the partition and the north strip. With the planned partition of
+1,500.66 this gives 1,852.20, so 6.93 mm2 at 2.02:1. For the 7 mm2 limit
+the partition may be at most 1,515.78 tall (401 rows) at this width.
+
+The north strip has two lower bounds, and the larger one is taken:
+
+* The keep-out plus a band of about 70 for the 111 west pins, so 320,
+  rounded up to 85 rows (321.30).
+* The top's projected cell area at 66%. The script takes the netlist's cell
+  area, adds the scan flops' growth, multiplies by 1.15 for the clock tree
+  and repair buffers, and divides by 0.66. Keep-out and SRAMs come on top.
+
+With the current netlist (441,010 um2 of cells and 5,283 flops) the
+projection is 595,348 um2. The north strip of 321.30 has 953,161 um2 free
+after the keep-out (62,500) and the two SRAMs (186,361), so it would be 62%
+full and the first bound holds.
+
+Utilization is standard-cell area, clock tree and repair buffers included
+and fill excluded, over the free area. Targets are 62% in the partition and
+66% in the top's north strip. The check fails a level that exceeds its
+target by more than 2 points.
+
+Rows
+----
+
+Rows fill the south and north strips only. The script removes them from the
+margins, the channels and the keep-out, and leaves the row that touches a
+partition or an SRAM empty. A partition's obstruction takes the rail on its
+edge, so a cell in that row would lose one supply.
+
+Macros
+------
+
+The partitions are found by their master, sorted by instance name and placed
+west to east in orientation N. The two readout SRAMs are placed N, so their
+pins face south, flush with the north edge, the last one at the east edge and
+the other 100.32 to its west. The gap between them holds the readout pins.
+Every macro is placed N, FN, S or FS, never turned.
+
+Pins
+----
+
+===========================  =====  ===============  ==================================================
+ports                        edge   layers           place
+===========================  =====  ===============  ==================================================
+``adc_sample``               south  Metal2           under the partition pin that the port feeds
+``clk``                      north  Metal4           at the centre
+``primitive_*``,             north  Metal2, Metal4   from x = 270 to 20 short of the first SRAM
+``accept_*``
+``readout_*``                north  Metal2, Metal4   between the two SRAMs
+``axil_*``, ``power_*``,     west   Metal3, Metal5   between the partition row and the keep-out
+``rst_n``
+``scan_*``                   east   Metal3, Metal5   beside the north strip, below the east SRAM
+VDD_CH, VSS, VDD_AON         south  TopMetal2        supply taps, see below
+                             north
+===========================  =====  ===============  ==================================================
+
+Signal pins are 0.20 x 0.74, which meets the least area of Metal2, and keep
+at least two tracks apart. The west band is 67.3 long inside its 2 um ends
+and takes 80 pins on each of its two layers, against 111 ports. The 92.3
+between the SRAMs hold 192 readout places on two layers, against 67 ports. A
+sample port is placed where its buffer's output meets the partition, found
+by following the netlist from the port, so each sample wire runs straight
+up.
+
+Power grid
+----------
+
+The partition brings its supply as upright TopMetal1 straps, its VDD_CH and
+VSS pins. The top carries both nets to them on TopMetal2 and feeds its own
+cells and SRAMs on VDD_AON and VSS. TopMetal2 carries power only.
+
+In the strips, Metal1 rails connect through via stacks to upright TopMetal1
+straps, 6 wide. Their pitch is the partition pitch over twelve,
+(910.08 + 20.16) / 12 = 77.52, with a VDD_AON strap at 10.08, the centre of
+the west margin. Every twelfth VDD_AON strap therefore runs up the middle of
+a margin or channel, from the south strip to the north strip. VSS straps lie
+half a pitch to the east. Over each SRAM, Metal5 straps 2 wide at a 10.08
+pitch cross its upright Metal4 supply pins and join the TopMetal1 straps.
+
+TopMetal2 is laid out so that no two nets cross on it:
+
+=====================  ========  =============================================================
+shape                  net       place and size
+=====================  ========  =============================================================
+south spine            VDD_CH    full width, y = 8 to 28, cut back to y = 20 at each notch
+VDD_CH taps            VDD_CH    six, 40 wide, at x = W (2i + 1) / 12, from the edge to the spine
+trunks                 VDD_CH,   over each partition pin of the same net, 30 wide and centred on
+                       VSS       it, joined to it by TopVia2 along its whole length
+VSS feet               VSS       three, 48 wide, below the VSS trunk nearest x = W (2i + 1) / 6,
+                                 in a notch of the spine
+south VSS taps         VSS       48 wide, y = 0 to 6, below each foot, joined to it by a
+                                 TopMetal1 bridge under the spine
+VSS spine              VSS       full width, 18 wide, 2 above the partition row
+VDD_AON spine          VDD_AON   full width, 12 wide, 12 below the north edge
+VDD_AON taps           VDD_AON   four, 40 wide, at x = W (2i + 1) / 8, from the spine to the edge
+north VSS taps         VSS       three, 40 wide, 10 deep, on the VSS strap nearest
+                                 x = W (2i + 1) / 6, joined by a TopMetal1 bridge under the
+                                 VDD_AON spine to a VSS finger that reaches the VSS spine
+VDD_AON trunks         VDD_AON   6 wide, over the TopMetal1 strap in each margin and channel,
+                                 broken where the VSS spine passes and bridged by the strap
+fingers                VDD_AON,  over each TopMetal1 strap of the north strip, from its spine
+                       VSS       to 2 short of the other
+=====================  ========  =============================================================
+
+W is the die width. TopVia2 arrays fill every place where TopMetal2 lies on
+TopMetal1 of its own net. Their cuts share one lattice of 1.96 over the die,
+so arrays that overlap put their cuts on the same spots.
+
+The kit's TM2.bR keeps TopMetal2 lines that are both wider than 5 and run
+side by side for more than 50 at least 5 apart, and others 2. The partition's
+VDD_CH and VSS pins are 50 apart centre to centre, so a trunk may be up to
+45 wide. At 30 the trunks cover 60% of TopMetal2 over a partition, below the
+layer's density limit of 70%. The script narrows a trunk where a neighbour
+comes too close, checks every pair of TopMetal2 shapes at the end, and stops
+on the first fault.
+
+The top's share of the IR drop is 0.8% of 1.2 V, from the taps to the
+partition pins. For VDD_CH it is estimated as follows, with the current
+partition pin length of 1,893.78:
+
+* A trunk is 0.0145 x 1,893.78 / 30 = 0.92 ohm, and 0.80 ohm together with
+  the partition's TopMetal1 pin below it. Nine trunks feed one partition
+  from the south, and the load is spread along them, so the drop is
+  I x 0.089 / 2 = I x 0.045 ohm for a partition current I.
+* The spine is 20 wide, so 0.725 mohm per um. Each of the six taps feeds
+  311.8 on either side with two thirds of a partition's current, so the drop
+  midway is 0.667 I x 0.226 / 2 = I x 0.075 ohm.
+* The vias add about 1 mohm per trunk.
+
+In total the drop is about I x 0.12 ohm. The placed partition draws 83 mW at
+the typical corner, at a switching activity of 0.15 and without its clock
+tree, so I is about 70 mA and the drop 8.4 mV, or 0.70%. The margin to 0.8% is small, and the spine is the larger
+share. A south strip 10 taller makes the spine 30 wide and the total
+I x 0.095 ohm. The IR run at sign-off judges the grid with the real power
+and the real feed points.
+
+Scan
+----
+
+Every flop is swapped for its scan twin with reset (``sg13g2_sdfrbp_1`` for
+``sg13g2_dfrbp_1``, and likewise for the other three) right after the
+floorplan and before the grid, because the swap fails once the grid is
+built. The scan enable pin of each flop joins ``scan_enable`` at once, and
+the scan data pin stays open until the chains are stitched.
+
+After a first placement the flops are sorted by the clock that reaches their
+clock pin through buffers and clock gates. The ``clk`` flops are split by
+height into three bands of equal count. Each chain leaves the east edge
+along the lower half of its band and comes back along the upper half, so
+both ends lie near the scan pins. The ``axil_clk`` flops form one chain the
+same way. A flop whose data comes from a port, a tie cell or a flop on
+another clock may go metastable, so it never ends a chain. Each chain end
+drives its ``scan_out`` port through a ``sg13g2_buf_2`` in place of the tie
+cell that holds the port low in the netlist. Placement repair then builds
+the buffer tree of ``scan_enable`` within the cells' fan-out limit of 8.
+
+=====  ===========  ===========  =====================
+chain  clock        flops        ports
+=====  ===========  ===========  =====================
+16     clk          1,728        scan_in[16], scan_out[16]
+17     clk          1,728        scan_in[17], scan_out[17]
+18     clk          1,728        scan_in[18], scan_out[18]
+19     axil_clk     99           scan_in[19], scan_out[19]
+=====  ===========  ===========  =====================
+
+Building the floorplan
+----------------------
+
+The flow runs from the project's root. You need the top's netlist
+(``build/l0tp/synth.v``), the partition's abstract and slow timing view
+(``build/l0tp_partition/abstract.lef``, ``l0tp_partition_slow.lib``) and
+the functional SDC.
+
+==========================  =================================================================
+command                     result in ``build/l0tp/``
+==========================  =================================================================
+``make floorplan-top``      ``floorplan.odb`` and ``.def``: outline, macros, pins, scan flops,
+                            grid
+``make place-top``          ``place.odb`` and ``.def``: placed and legal, chains stitched,
+                            ``place_timing.rpt``
+``make pictures-top``       ``<stage>.overview.png``, ``.grid.png`` and ``.corner.png``
+``make check-floorplan``    the check of both placed levels
+==========================  =================================================================
+
+Placement places the cells once with free pins, puts the pins beside their
+cells, places again against the timing, stitches the chains, settles the new
+wiring, repairs wide and slow nets and legalizes. The latest run gave:
+
+==========================================  ======================
+figure                                      value
+==========================================  ======================
+die                                         3,741.12 x 2,245.32 um
+north strip utilization, placed             57.4%
+worst setup slack, partition's slow view    -2.94 ns
+total negative slack                        -586 ns
+==========================================  ======================
+
+The die is over 7 mm2 because the partition is 1,893.78 tall. The worst
+paths run from the clamp enable through the clamps and the readout merge to
+the readout buffer's write data, within one cycle.
+
+Checking the floorplan
+----------------------
+
+``scripts/check_floorplan.py`` reads a placed DEF with the kit's LEF views
+and, at the top, the partition's abstract, and prints one line for each
+check:
+
+========================  =========  ========================================================
+check                     level      passes when
+========================  =========  ========================================================
+every instance placed     both       no component is unplaced
+macro orientation         both       every block is N, FN, S or FS
+flow's top signal layer   both       the flow routes up to the limit's layer (Metal5,
+                                     TopMetal1)
+signal layers             both       no signal pin or wire lies above that layer
+supply layers             both       no supply wire lies above the limit's supply layer
+utilization               both       at most the target plus 2 points
+die area, aspect          top        at most 7 mm2, 1.8:1 to 2.2:1
+partition row, channels   top        four partitions in one row along the south, channels
+                                     of at most 30
+keep-out cells, metal     top        nothing placed and no metal below TopMetal2 in the
+                                     250 x 250 at the northwest corner
+pin sides                 both       as in the pin table; at the partition, samples south
+                                     and every other pin north, east of x = 250
+supply taps               top        six VDD_CH south, three VSS on each of south and north,
+                                     four VDD_AON north, all on TopMetal2
+========================  =========  ========================================================
+
+It exits with 1 when a check fails. ``make check-floorplan-bad`` runs it on
+``tests/cases/bad_floorplan.def``, the planned outline with a buffer inside
+the keep-out and the east SRAM turned, which ``make_bad_floorplan.py`` beside
+it writes. That target fails when, and only when, the check rejects the
+layout for exactly those two faults.

@@ -1,0 +1,8 @@
+# Partition abstract
+
+set level l0tp_partition
+source flow/common.tcl
+
+read_stage place
+write_abstract_lef -bloat_occupied_layers $build_dir/abstract.lef
+puts "abstract: $build_dir/abstract.lef"

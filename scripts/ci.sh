@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# expect a sign-off verdict other than FAIL or ERROR
+verdict() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out" >"$out.log" 2>&1
+  local status=$?
+  tail -n 30 "$out.log"
+  grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$out.log" && [ $status -eq 0 ]
+}
+
+# expect a command to fail
+fails() {
+  if "$@"; then
+    echo "expected a failure"
+    return 1
+  fi
+  return 0
+}
+
+mkdir -p build
+
+step "lock" signoff lock
+step "function, top" verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,mutants
+step "function, partition" verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design
+step "flow" make flow
+step "early, partition" verdict build/ci-early-l0tp_partition signoff/l0tp_partition.toml --early build/l0tp_partition/place.def
+step "early, top" verdict build/ci-early-l0tp signoff/l0tp.toml --early build/l0tp/place.def
+step "floorplan, partition" make check-floorplan-partition
+step "floorplan, top" make check-floorplan-top
+step "floorplan check on a bad input" fails make check-floorplan-bad
+
+echo
+for name in "${failures[@]:-}"; do
+  [ -n "$name" ] && echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
