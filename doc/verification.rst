@@ -1,0 +1,261 @@
+Verification
+============
+
+``l0tp`` is verified at its ports by a self-checking testbench, ``l0tp_tb``.
+The bench drives the ADC samples, Level-0 accepts, the readout ready, the
+power handshake and the register interface, and compares every primitive and
+every readout word with a reference model. The model was written from the
+Tetbury-L0TP specification and interface description alone and shares only
+the package ``l0tp_pkg`` with the RTL, so it follows the channel count of the
+package.
+
+Files
+-----
+
+=============================  ============================================================
+file                           content
+=============================  ============================================================
+``tb/l0tp_tb.sv``              bench top: clocks, drivers, checks and the runs
+``tb/l0tp_model_pkg.sv``       reference model, register map, power timeline and the
+                               scoreboards for records and readout packets
+``tb/l0tp_stimulus_pkg.sv``    detector pulse shapes and the sample source
+``tb/cells/sg13g2_cells.sv``   behavioural models of the kit cells that the RTL
+                               instantiates, for the project's own simulations only
+``tb/bench.f``                 file list for both simulators, SRAM models from the PDK
+=============================  ============================================================
+
+Reference model
+---------------
+
+The model runs one step per ``clk`` cycle on the samples that the bench
+presents. Each channel forms the tail from the stored shape, the corrected
+sample, the residual and the compare against the level of the previous
+cycle. It keeps the run counter with its baseline-step rule, updates the
+baseline, opens windows with their hold-off, sums the window energy, applies
+gain and saturation, finds the constant-fraction crossing with its fine time
+and hit time, and hands the pulse over to the tail after the hold-off. A
+window's lane is placed 18 cycles after its first sample with the
+coincidence time read at that moment, so it reaches the primitives 24 cycles
+after that sample. The model then forms the pair and sector sums, the two
+threshold compares and the hit bits.
+
+The history is the bench's own record of every sample presented. When an
+accept is taken, the model packs the 16 rows of each partition into 24 words
+as the specification gives them, and derives the window status from the age
+and from the power sequence seen at the ports.
+
+The channel model was checked against hand-computed cases (a pulse with and
+without a tail, saturation, a pedestal step through the run counter, a
+negative energy) and against a second implementation on 40 random sample
+streams with pileup, pedestal steps and random settings.
+
+Timing of the bench
+-------------------
+
+The ``clk`` period comes from ``+period_ns``. ``axil_clk`` has twice that
+period, and its rising edges fall on rising edges of ``clk``. The bench
+drives every input at the falling edge of ``clk`` and reads every output
+there, so a sample presented in cycle *n* is taken by the edge that ends
+cycle *n*. Register transfers are driven at the falling ``clk`` edge in the
+first half of each ``axil_clk`` cycle. The timestamp origin is learnt from
+``primitive_timestamp`` once the core reset has ended and is then checked in
+every cycle.
+
+Model and partition restarts
+----------------------------
+
+The cycle in which a partition leaves reset inside a power-up cannot be seen
+at the ports, so the model stops its channels when ``power_off_ack`` rises and
+starts them again only at a quiet point after the clamps open. Every channel
+is then held at a constant pedestal *p*, ``BASELINE`` is written with 64 *p*,
+which the baseline update leaves unchanged, and the model starts each channel
+from B = 64 *p*, L = *p* + θ, no window, no tail and a run counter of 0.
+After a core reset the pedestal is 0, which the restored default baseline
+already matches, so no write is needed. Until the restart the model expects
+zero lanes and no records, and the bench sends no pulses.
+
+Register writes reach the model's working copy 16 cycles after the write
+response. The runs keep new windows out of that interval, except where a
+window is open on purpose when ``PIPELINE`` is written.
+
+Checks
+------
+
+=====================  ====================================================================
+item                   check
+=====================  ====================================================================
+primitives             In every cycle with ``primitive_valid`` the timestamp, low, high and
+                       hit bits equal the model's. ``primitive_valid`` is 1 within 32
+                       cycles of the core reset and never falls afterwards.
+window packets         Packets come in the order of the accepts, and the header, T, the
+                       four statuses and all 96 words are checked. Words are zero unless
+                       the status is ok.
+hit records            Records are matched per partition as a multiset, and the records of
+                       one channel must come in time order. Packet headers, counts and
+                       ``readout_tlast`` are checked too.
+record count           Records that the model made but that never came out must equal
+                       DROPPED plus LOST of their partition.
+MASKED and ACCEPTS     They must equal the model's masked windows and the accepts taken.
+readout stream         A word offered on ``readout_tdata`` stays unchanged until it is taken.
+accept handshake       ``accept_ready`` is 0 in the three cycles after an accept.
+resets                 While ``rst_n`` is low, ``accept_ready``, ``readout_tvalid`` and
+                       ``primitive_valid`` are 0 and ``power_off_ack`` is 1. While
+                       ``axil_rst_n`` is low, no register handshake is offered.
+power sequence         ``power_off_ack`` rises within 1,100 cycles of the request, and the
+                       clamps open within 2,000 cycles of its fall. STATUS shows the
+                       sequencer states in order, and counters and baselines are read
+                       back while the partitions are off.
+time base              The timestamp is 0 within five cycles of the ``rst_n`` release.
+=====================  ====================================================================
+
+Some outcomes depend on cycles that the specification leaves open. The bench
+accepts either outcome in these cases and reports how many windows allowed
+two.
+
+============================================  ===============================================
+case                                          outcomes accepted
+============================================  ===============================================
+accept within 3 cycles of the clamps          absent, or the outcome of a running partition
+opening, or up to 8 cycles after the
+power-off request
+window whose first row lies within 6 cycles   absent, or ok with the expected words
+of the partition reset end (18 cycles after
+the request falls or the core reset ends)
+late or early window whose rows precede the   late or early, or absent
+partition reset
+window outstanding when the drain limit is    ok with the expected words, or absent, and
+reached                                       then up to 25 words of it in LOST
+windows while a partition restarts            up to 6 masked windows per channel and
+                                              power-up in MASKED and in the record count
+register access cut by a core reset           OKAY if the response was shown before the
+                                              reset, SLVERR if the address was taken before
+                                              the release, either afterwards with the
+                                              register agreeing
+register write cut by ``axil_rst_n``          the old or the new value
+============================================  ===============================================
+
+Runs
+----
+
+A run is chosen with ``+test=NAME``. Cycles and Verilator times are for seed 1
+at the nominal period, with the RTL at six channels a partition. All eleven
+runs take about 4 s together.
+
+=================  ====================================================  ==========  =======  =======
+run                what it checks                                        review      cycles   seconds
+=================  ====================================================  ==========  =======  =======
+``workload``       Full-rate spill with pileup on every channel, an      S1          11,800   0.4
+                   accept whenever ``accept_ready`` allows and the
+                   readout always ready. It prints the primitive rate
+                   and the latency and gives the activity for power.
+``accepts``        Back-to-back accepts with the readout stalled, then   R1          13,800   0.7
+                   ages 16, 192, 15, 193, 17, 191, 0, −4, 600, 100 and
+                   ±2⁴⁰, then random ages against random
+                   back-pressure. Every window word is checked.
+``window_length``  W written inside open windows (12 to 4, 4 to 12 and   R2          7,300    0.4
+                   others, field values 0 and 15 included), C written
+                   between pulses and W written during a restore, with
+                   energies and primitives checked.
+``power_off``      Power-off with records pending and the readout free,  R3, S4      10,200   0.4
+                   then with the readout stalled for part of the drain
+                   and an accept during it, then at the drain limit
+                   with the readout stalled throughout, outstanding
+                   accepts and masked pulses. Counters are read while
+                   off.
+``power_cycle``    Saved baselines and counters, accepts while off,      R7          11,300   0.5
+                   STATUS through the power-up, accepts right after the
+                   restore on both sides of the partition reset, a
+                   request during a power-up and accepts as the clamps
+                   open.
+``amplitudes``     Four amplitudes on a raised baseline at six phases,   R8, S3      3,000    0.1
+                   with hit time and fine time equal across amplitudes,
+                   and the no-crossing case at the default fraction.
+``baseline_step``  Cold start from baseline 0, pedestal steps of ±200    S2          5,300    0.2
+                   and of less than the threshold, and a pedestal
+                   raised while the partitions are off. Windows must
+                   stop within 300 cycles and pulses must still be
+                   found.
+``full_rate``      A hit every W + 4 samples on every channel. Accepts   S1          10,000   0.4
+                   must keep being taken (no wait above 2,000 cycles)
+                   while records are dropped.
+``resets``         ``axil_rst_n`` alone and ``rst_n`` alone at their     none        7,500    0.3
+                   minimum lengths in each of the first ten cycles of a
+                   register transfer, in mid-traffic, and both
+                   together. An accept and a register access follow
+                   from the first cycle after each reset. Registers are
+                   also accessed during a long core reset.
+``registers``      Defaults, the whole map, strobes, AW before W and W   none        17,000   0.6
+                   before AW, SLVERR on unmapped and unaligned
+                   addresses, writes to read-only registers and a read
+                   beside a write.
+``bist``           Memory BIST of the 22 SRAMs through BIST_CONTROL      none        4,900    0.2
+                   and BIST_STATUS, then a core reset and windows
+                   through every memory.
+=================  ====================================================  ==========  =======  =======
+
+The review column names the findings of the design review that each run
+covers. The workload prints ``FIGURE primitive_rate_mhz`` (cycles with
+``primitive_valid`` per microsecond over the spill, at the ``+period_ns``
+period) and ``FIGURE latency_cycles`` (the largest count from the sample that
+opens a window to the first primitive that shows its hit).
+
+Running the bench
+-----------------
+
+Run from the project root. With Verilator:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module l0tp_tb \
+       -f tb/bench.f -Mdir build/bench -o l0tp_tb
+   build/bench/l0tp_tb +test=workload +seed=1 +period_ns=6.4516
+
+The four-state simulator takes the same file list, the top ``l0tp_tb`` and
+the same plusargs. The Tools page (section Steps) names the simulator in use.
+
+==================  ===============================================================
+plusarg             effect
+==================  ===============================================================
+``+test=NAME``      run to execute (default ``workload``)
+``+seed=N``         seed of the random stimulus (default 1)
+``+period_ns=X``    ``clk`` period in ns (default 6.4516)
+``+verbose``        print each window packet with its statuses and allowed outcomes
+``+records``        print every record the model makes and every record seen
+==================  ===============================================================
+
+Each run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` after
+listing its mismatches (cycle, expected and seen value). A watchdog ends a
+run that stops making progress.
+
+Results on the RTL
+------------------
+
+The RTL at six channels a partition gives these results with seed 1.
+
+=================  ==========  ======================
+run                Verilator   four-state simulator
+=================  ==========  ======================
+``workload``       pass        pass
+``accepts``        pass        pass
+``window_length``  pass        pass
+``power_off``      pass        pass
+``power_cycle``    pass        pass
+``amplitudes``     pass        pass
+``baseline_step``  pass        pass
+``full_rate``      pass        pass
+``resets``         fail        fail
+``registers``      pass        pass
+``bist``           pass        pass
+=================  ==========  ======================
+
+The workload gives a primitive rate of 155.000 MHz and a latency of 24
+cycles. The one mismatch of ``resets`` is a register read presented during a
+long core reset. The interface description says that any access while the
+core domain is in reset answers SLVERR, but the RTL holds ``axil_arready`` low
+until the core leaves reset and then answers OKAY. The specification's
+section on resets lists ``axil_arready`` among the ports that take no
+transfer while the logic behind them is in reset, so the two sections can be
+read either way. The bench follows the interface description.
+
+The bench does not cover the scan chains or the power grid, and no run
+changes ``scan_mode``.

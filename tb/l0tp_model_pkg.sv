@@ -1,0 +1,852 @@
+// Tetbury-L0TP reference model
+
+package l0tp_model_pkg;
+
+  import l0tp_pkg::*;
+
+  localparam int ENERGY_LIMIT = (1 << ENERGY_BITS) - 1;
+  localparam int LANE_RING = 64;
+  localparam int HISTORY_DEPTH = 1024;
+  localparam int TAIL_SPAN = 32;
+  localparam int ROW_BITS = 96;
+
+  // Arrays of queues are sized to a power of two because the simulator loses
+  // queue operations on elements of other sizes when the index is a variable
+  localparam int CHANNEL_SLOTS = 64;
+  localparam int PARTITION_SLOTS = 8;
+
+  // register addresses
+  localparam int REG_ID = 'h000;
+  localparam int REG_STATUS = 'h004;
+  localparam int REG_TIMESTAMP_LOW = 'h008;
+  localparam int REG_TIMESTAMP_HIGH = 'h00C;
+  localparam int REG_PIPELINE = 'h010;
+  localparam int REG_THRESHOLD_LOW = 'h014;
+  localparam int REG_THRESHOLD_HIGH = 'h018;
+  localparam int REG_BIST_CONTROL = 'h020;
+  localparam int REG_BIST_STATUS = 'h024;
+  localparam int REG_ACCEPTS = 'h028;
+  localparam int REG_DROPPED = 'h040;
+  localparam int REG_MASKED = 'h050;
+  localparam int REG_LOST = 'h060;
+  localparam int REG_CHANNEL = 'h100;
+  localparam int REG_SHAPE0 = 'h200;
+  localparam int REG_SHAPE1 = 'h280;
+  localparam int REG_BASELINE = 'h300;
+
+  localparam int ID_VALUE = 'h4C305450;
+  localparam int PIPELINE_DEFAULT = 'h00008A1C;
+  localparam int THRESHOLD_DEFAULT = 'h000FFFFF;
+  localparam int CHANNEL_DEFAULT = 'h00080FFF;
+
+  localparam int RESP_OKAY = 0;
+  localparam int RESP_SLVERR = 2;
+
+  // status codes as a set
+  localparam bit [3:0] ALLOW_OK = 4'b0001;
+  localparam bit [3:0] ALLOW_LATE = 4'b0010;
+  localparam bit [3:0] ALLOW_EARLY = 4'b0100;
+  localparam bit [3:0] ALLOW_ABSENT = 4'b1000;
+
+  function automatic int clamp(int value, int low, int high);
+    if (value < low)
+      return low;
+    if (value > high)
+      return high;
+    return value;
+  endfunction
+
+  function automatic int sign_extend(int value, int bits);
+    int shift;
+    shift = 32 - bits;
+    return (value <<< shift) >>> shift;
+  endfunction
+
+  // Error counting
+  class bench_log;
+    static int errors = 0;
+    static int printed[2] = '{0, 0};
+    static int limit[2] = '{60, 20};
+
+    // Primitive mismatches repeat every cycle, so they have their own print limit
+    static function void mismatch(longint cycle, string what, int kind = 0);
+      errors++;
+      if (printed[kind] < limit[kind]) begin
+        printed[kind]++;
+        $display("MISMATCH cycle %0d: %s", cycle, what);
+      end else if (printed[kind] == limit[kind]) begin
+        printed[kind]++;
+        $display("MISMATCH further %s mismatches not printed", kind == 1 ? "primitive" : "readout and register");
+      end
+    endfunction
+  endclass
+
+  // Working copy of the configuration
+  class model_settings;
+    int window_length;
+    int coincidence;
+    int baseline_shift;
+    int cfd_delay;
+    int cfd_fraction;
+    int threshold_low;
+    int threshold_high;
+    int threshold[CHANNELS];
+    int gain[CHANNELS];
+    int detector[CHANNELS];
+    int shape[2][SHAPE_ENTRIES];
+
+    function new();
+      set_pipeline(PIPELINE_DEFAULT);
+      threshold_low = THRESHOLD_DEFAULT;
+      threshold_high = THRESHOLD_DEFAULT;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        set_channel(ch, CHANNEL_DEFAULT);
+      for (int t = 0; t < 2; t++)
+        for (int i = 0; i < SHAPE_ENTRIES; i++)
+          shape[t][i] = 0;
+    endfunction
+
+    function void set_pipeline(int value);
+      window_length = clamp(value & 'hF, WINDOW_MIN, WINDOW_MAX);
+      coincidence = ((value >> 4) & 7) + 1;
+      baseline_shift = clamp((value >> 7) & 7, 1, 6);
+      cfd_delay = clamp((value >> 10) & 3, 1, 3);
+      cfd_fraction = (value >> 12) & 'hF;
+    endfunction
+
+    function void set_channel(int ch, int value);
+      threshold[ch] = value & 'hFFF;
+      gain[ch] = (value >> 12) & 'h3FF;
+      detector[ch] = (value >> 22) & 1;
+    endfunction
+
+    // Apply a register write to the working copy
+    function void apply(int address, int value);
+      if (address == REG_PIPELINE)
+        set_pipeline(value);
+      else if (address == REG_THRESHOLD_LOW)
+        threshold_low = value & 'hFFFFF;
+      else if (address == REG_THRESHOLD_HIGH)
+        threshold_high = value & 'hFFFFF;
+      else if (address >= REG_CHANNEL && address < REG_CHANNEL + 4 * CHANNELS)
+        set_channel((address - REG_CHANNEL) / 4, value);
+      else if (address >= REG_SHAPE0 && address < REG_SHAPE0 + 4 * SHAPE_ENTRIES)
+        shape[0][(address - REG_SHAPE0) / 4] = value & 'h3FF;
+      else if (address >= REG_SHAPE1 && address < REG_SHAPE1 + 4 * SHAPE_ENTRIES)
+        shape[1][(address - REG_SHAPE1) / 4] = value & 'h3FF;
+    endfunction
+  endclass
+
+  // Register map as seen on the bus
+  class register_map;
+    int value[int];
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      value.delete();
+      value[REG_PIPELINE] = PIPELINE_DEFAULT;
+      value[REG_THRESHOLD_LOW] = THRESHOLD_DEFAULT;
+      value[REG_THRESHOLD_HIGH] = THRESHOLD_DEFAULT;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        value[REG_CHANNEL + 4 * ch] = CHANNEL_DEFAULT;
+        value[REG_BASELINE + 4 * ch] = 0;
+      end
+      for (int i = 0; i < SHAPE_ENTRIES; i++) begin
+        value[REG_SHAPE0 + 4 * i] = 0;
+        value[REG_SHAPE1 + 4 * i] = 0;
+      end
+    endfunction
+
+    static function bit mapped(int address);
+      if (address[1:0] != 0)
+        return 0;
+      if (address <= REG_THRESHOLD_HIGH)
+        return 1;
+      if (address >= REG_BIST_CONTROL && address <= REG_ACCEPTS)
+        return 1;
+      if (address >= REG_DROPPED && address < REG_LOST + 4 * PARTITIONS)
+        return 1;
+      if (address >= REG_CHANNEL && address < REG_CHANNEL + 4 * CHANNELS)
+        return 1;
+      if (address >= REG_SHAPE0 && address < REG_SHAPE1 + 4 * SHAPE_ENTRIES)
+        return 1;
+      if (address >= REG_BASELINE && address < REG_BASELINE + 4 * CHANNELS)
+        return 1;
+      return 0;
+    endfunction
+
+    static function int field_mask(int address);
+      if (address == REG_PIPELINE)
+        return 'hFFFF;
+      if (address == REG_THRESHOLD_LOW || address == REG_THRESHOLD_HIGH)
+        return 'hFFFFF;
+      if (address >= REG_CHANNEL && address < REG_CHANNEL + 4 * CHANNELS)
+        return 'h7FFFFF;
+      if (address >= REG_SHAPE0 && address < REG_SHAPE1 + 4 * SHAPE_ENTRIES)
+        return 'h3FF;
+      if (address >= REG_BASELINE && address < REG_BASELINE + 4 * CHANNELS)
+        return 'h7FFFF;
+      return 0;
+    endfunction
+
+    static function bit writable(int address);
+      return field_mask(address) != 0;
+    endfunction
+
+    // Merge a write with its byte strobes
+    function int write(int address, int data, bit [3:0] strobe);
+      int merged;
+      int mask;
+      if (!writable(address))
+        return 0;
+      merged = value[address];
+      for (int b = 0; b < 4; b++)
+        if (strobe[b]) begin
+          merged &= ~(32'hFF << (8 * b));
+          merged |= data & (32'hFF << (8 * b));
+        end
+      mask = field_mask(address);
+      value[address] = merged & mask;
+      return value[address];
+    endfunction
+  endclass
+
+  // Finished window of one channel
+  typedef struct {
+    int channel;
+    longint start;
+    int length;
+    longint hit_cycle;
+    bit crossed;
+    int fine;
+    int sum;
+    int energy;
+    bit saturated;
+    bit pileup;
+    bit masked;
+  } window_result_t;
+
+  // One channel pipeline
+  class channel_model;
+    int index;
+    bit active;
+    int baseline;
+    int level;
+    int run;
+    bit tail_valid;
+    int tail_amplitude;
+    longint tail_peak;
+    bit handover_due;
+    longint handover_at;
+    int next_amplitude;
+    longint next_peak;
+    bit window_open;
+    longint window_start;
+    int window_length;
+    int window_sum;
+    int peak_residual;
+    longint peak_at;
+    bit window_pileup;
+    bit window_masked;
+    bit crossed;
+    longint cross_at;
+    int cross_before;
+    int cross_after;
+    longint busy_end;
+    int residual_history[4];
+    int cf_previous;
+    int last_tail;
+    int last_residual;
+
+    function new(int index);
+      this.index = index;
+      active = 0;
+    endfunction
+
+    // Start from a quiet channel at a constant pedestal
+    function void sync(int pedestal, int baseline_value, model_settings s);
+      int residual;
+      active = 1;
+      baseline = sign_extend(baseline_value, BASELINE_BITS);
+      level = (baseline >>> BASELINE_FRACTION_BITS) + s.threshold[index];
+      run = 0;
+      tail_valid = 0;
+      handover_due = 0;
+      window_open = 0;
+      busy_end = -1000;
+      residual = pedestal - (baseline >>> BASELINE_FRACTION_BITS);
+      for (int i = 0; i < 4; i++)
+        residual_history[i] = residual;
+      cf_previous = ((s.cfd_fraction * residual) >>> 4) - residual;
+    endfunction
+
+    function void stop();
+      active = 0;
+      window_open = 0;
+      handover_due = 0;
+    endfunction
+
+    // Process the sample of cycle n and return whether a window closed
+    function bit step(longint n, int x, model_settings s, bit mask, output window_result_t done);
+      int tail;
+      int y;
+      int base;
+      int residual;
+      int cf;
+      int k;
+      bit above;
+      bit busy;
+      bit shift;
+      bit update;
+      bit closes;
+      int product;
+
+      done = '{default: 0};
+      closes = 0;
+      if (!active)
+        return 0;
+
+      // hand the finished pulse over to the tail
+      if (handover_due && n >= handover_at) begin
+        tail_valid = 1;
+        tail_amplitude = next_amplitude;
+        tail_peak = next_peak;
+        handover_due = 0;
+      end
+
+      // form the tail, corrected sample and residual
+      tail = 0;
+      if (tail_valid && n - tail_peak >= 0 && n - tail_peak < TAIL_SPAN)
+        tail = (tail_amplitude * s.shape[s.detector[index]][n - tail_peak]) >>> 10;
+      y = x - tail;
+      base = baseline >>> BASELINE_FRACTION_BITS;
+      residual = y - base;
+      last_tail = tail;
+      last_residual = residual;
+
+      // compare with the level
+      above = y > level;
+      busy = n <= busy_end;
+      shift = run >= SHIFT_RUN;
+
+      // form the constant-fraction signal
+      cf = ((s.cfd_fraction * residual_history[s.cfd_delay - 1]) >>> 4) - residual;
+
+      // open a window
+      if (above && !busy && !shift) begin
+        window_open = 1;
+        window_start = n;
+        window_length = s.window_length;
+        window_sum = 0;
+        peak_residual = residual;
+        peak_at = n;
+        window_pileup = tail != 0;
+        window_masked = mask;
+        crossed = 0;
+        busy_end = n + s.window_length + HOLDOFF - 1;
+      end
+
+      // accumulate the window
+      if (window_open) begin
+        window_sum += residual;
+        if (residual > peak_residual) begin
+          peak_residual = residual;
+          peak_at = n;
+        end
+        if (!crossed && cf_previous < 0 && cf >= 0) begin
+          crossed = 1;
+          cross_at = n;
+          cross_before = -cf_previous;
+          cross_after = cf;
+        end
+        if (n == window_start + window_length - 1) begin
+          closes = 1;
+          window_open = 0;
+          handover_due = 1;
+          handover_at = window_start + window_length + HOLDOFF;
+          next_amplitude = clamp(peak_residual, 0, 4095);
+          next_peak = peak_at;
+          done.channel = index;
+          done.start = window_start;
+          done.length = window_length;
+          done.crossed = crossed;
+          done.sum = window_sum;
+          done.pileup = window_pileup;
+          done.masked = window_masked;
+          if (crossed) begin
+            done.fine = clamp((32 * cross_before) / (cross_before + cross_after), 0, 31);
+            done.hit_cycle = cross_at - 1;
+          end else begin
+            done.fine = 0;
+            done.hit_cycle = window_start;
+          end
+          product = (window_sum > 0 ? window_sum : 0) * s.gain[index];
+          product = product >>> GAIN_FRACTION_BITS;
+          done.saturated = product >= ENERGY_LIMIT;
+          done.energy = done.saturated ? ENERGY_LIMIT : product;
+        end
+      end
+
+      // update the baseline
+      k = s.baseline_shift;
+      update = shift || (!above && !busy);
+      level = base + s.threshold[index];
+      if (update)
+        baseline = sign_extend(baseline + y * (1 << (BASELINE_FRACTION_BITS - k)) - (baseline >>> k), BASELINE_BITS);
+      run = above ? (run < 63 ? run + 1 : 63) : 0;
+
+      // shift the residual history
+      for (int i = 3; i > 0; i--)
+        residual_history[i] = residual_history[i - 1];
+      residual_history[0] = residual;
+      cf_previous = cf;
+      return closes;
+    endfunction
+  endclass
+
+  // All channels, energy lanes and sector primitives
+  class block_model;
+    model_settings settings;
+    channel_model channel[CHANNELS];
+    int lane_energy[CHANNELS][LANE_RING];
+    longint lane_tag[CHANNELS][LANE_RING];
+    window_result_t pending[$];
+    window_result_t finished[$];
+    int masked_count[PARTITIONS];
+
+    function new();
+      settings = new();
+      for (int ch = 0; ch < CHANNELS; ch++)
+        channel[ch] = new(ch);
+      clear();
+    endfunction
+
+    function void clear();
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        channel[ch].stop();
+        for (int i = 0; i < LANE_RING; i++)
+          lane_tag[ch][i] = -1;
+      end
+      pending.delete();
+      finished.delete();
+      clear_counts();
+    endfunction
+
+    function void clear_counts();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        masked_count[p] = 0;
+      end
+    endfunction
+
+    function void stop_partition(int p);
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++)
+        channel[p * CHANNELS_PER_PARTITION + c].stop();
+    endfunction
+
+    // Step every channel for the samples of cycle n
+    function void step(longint n, int sample[CHANNELS], bit mask[PARTITIONS]);
+      window_result_t done;
+      int p;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        p = ch / CHANNELS_PER_PARTITION;
+        if (channel[ch].step(n, sample[ch], settings, mask[p], done)) begin
+          if (done.masked)
+            masked_count[p]++;
+          else begin
+            pending.push_back(done);
+            finished.push_back(done);
+          end
+        end
+      end
+
+      // put energies on the lanes as they appear
+      while (pending.size() > 0 && pending[0].start + PARTITION_LATENCY <= n) begin
+        done = pending.pop_front();
+        if (channel[done.channel].active)
+          for (int i = 0; i < settings.coincidence; i++) begin
+            longint m;
+            m = done.start + PRIMITIVE_LATENCY + i;
+            lane_energy[done.channel][m % LANE_RING] = done.energy;
+            lane_tag[done.channel][m % LANE_RING] = m;
+          end
+      end
+    endfunction
+
+    // Primitive of cycle m
+    function void predict(longint m, output logic [SECTORS-1:0] low, output logic [SECTORS-1:0] high,
+                            output logic [CHANNELS-1:0] hit);
+      int energy[CHANNELS];
+      int pair[SECTORS];
+      int sum;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        if (lane_tag[ch][m % LANE_RING] == m) begin
+          hit[ch] = 1;
+          energy[ch] = lane_energy[ch][m % LANE_RING];
+        end else begin
+          hit[ch] = 0;
+          energy[ch] = 0;
+        end
+      end
+      for (int j = 0; j < SECTORS; j++)
+        pair[j] = energy[2 * j] + energy[2 * j + 1];
+      for (int s = 0; s < SECTORS; s++) begin
+        sum = pair[s] + pair[(s + 1) % SECTORS];
+        low[s] = sum > settings.threshold_low;
+        high[s] = sum > settings.threshold_high;
+      end
+    endfunction
+
+    // Hit record of a finished window
+    static function logic [63:0] record(window_result_t w, longint offset);
+      logic [63:0] r;
+      longint time_stamp;
+      time_stamp = w.hit_cycle + offset;
+      r = '0;
+      r[63:62] = 2'(w.channel / CHANNELS_PER_PARTITION);
+      r[60:58] = 3'(w.channel % CHANNELS_PER_PARTITION);
+      r[57] = w.pileup;
+      r[56] = w.saturated;
+      r[55] = !w.crossed;
+      r[54:50] = 5'(w.fine);
+      r[49:32] = 18'(w.energy);
+      r[31:0] = 32'(time_stamp);
+      return r;
+    endfunction
+  endclass
+
+  // Raw samples as the history holds them
+  class sample_history;
+    logic [SAMPLE_BITS-1:0] sample[HISTORY_DEPTH][CHANNELS];
+    longint tag[HISTORY_DEPTH];
+
+    function new();
+      for (int i = 0; i < HISTORY_DEPTH; i++)
+        tag[i] = -1;
+    endfunction
+
+    function void write(longint n, int value[CHANNELS]);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        sample[n % HISTORY_DEPTH][ch] = SAMPLE_BITS'(value[ch]);
+      tag[n % HISTORY_DEPTH] = n;
+    endfunction
+
+    // Window words of partition p for rows starting at cycle first
+    function bit words(int p, longint first, output logic [63:0] word[WINDOW_WORDS]);
+      logic [WINDOW_ROWS*ROW_BITS-1:0] packed_rows;
+      logic [ROW_BITS-1:0] row;
+      longint n;
+      for (int i = 0; i < WINDOW_ROWS; i++) begin
+        n = first + i;
+        if (n < 0 || tag[n % HISTORY_DEPTH] != n)
+          return 0;
+        row = '0;
+        for (int c = 0; c < CHANNELS_PER_PARTITION; c++)
+          row[SAMPLE_BITS*c +: SAMPLE_BITS] = sample[n % HISTORY_DEPTH][p * CHANNELS_PER_PARTITION + c];
+        packed_rows[ROW_BITS*i +: ROW_BITS] = row;
+      end
+      for (int j = 0; j < WINDOW_WORDS; j++)
+        word[j] = packed_rows[64*j +: 64];
+      return 1;
+    endfunction
+  endclass
+
+  // Expected window packet of one accept
+  class window_expect;
+    longint accept_cycle;
+    logic [47:0] accept_time;
+    bit [3:0] allowed[PARTITIONS];
+    logic [63:0] data[PARTITIONS][WINDOW_WORDS];
+    bit data_known[PARTITIONS];
+  endclass
+
+  // Power sequence as seen from the ports
+  class power_timeline;
+    longint request_rise[$];
+    longint ack_rise[$];
+    longint ack_fall[$];
+    longint power_up[$];
+
+    function void clear();
+      request_rise.delete();
+      ack_rise.delete();
+      ack_fall.delete();
+      power_up.delete();
+    endfunction
+
+    static function longint last_before(longint list[$], longint m);
+      longint found;
+      found = -1000000;
+      foreach (list[i])
+        if (list[i] <= m && list[i] > found)
+          found = list[i];
+      return found;
+    endfunction
+
+    // Partitions running at accept cycle m (2 where either outcome is allowed)
+    function int running(longint m);
+      longint opened;
+      longint closed;
+      longint requested;
+      opened = last_before(ack_fall, m + 3);
+      closed = last_before(ack_rise, m + 3);
+      requested = last_before(request_rise, m);
+      if (closed >= opened)
+        return 0;
+      if (m <= opened + 3)
+        return 2;
+      if (requested > opened) begin
+        if (m <= requested + 8)
+          return 2;
+        return 0;
+      end
+      return 1;
+    endfunction
+
+    // Rows from cycle first written after the partition reset (2 where either)
+    function int rows_written(longint first, longint m);
+      longint started;
+      longint reset_end;
+      started = last_before(power_up, m);
+      reset_end = started + 2 + PARTITION_RESET_CYCLES;
+      if (first >= reset_end + 6)
+        return 1;
+      if (first < reset_end - 6)
+        return 0;
+      return 2;
+    endfunction
+  endclass
+
+  // Hit records per partition and channel
+  class record_board;
+    logic [63:0] expected[PARTITIONS][PARTITION_SLOTS][$];
+    int produced[PARTITIONS];
+    int seen[PARTITIONS];
+    int skipped[PARTITIONS];
+    int extra[PARTITIONS];
+    longint tolerated_from[$];
+    longint tolerated_to[$];
+    int log_enable;
+    logic [63:0] log[$];
+
+    function new();
+      log_enable = 0;
+      clear();
+    endfunction
+
+    function void clear();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
+          expected[p][c].delete();
+        end
+        produced[p] = 0;
+        seen[p] = 0;
+        skipped[p] = 0;
+        extra[p] = 0;
+      end
+      tolerated_from.delete();
+      tolerated_to.delete();
+    endfunction
+
+    function void add(logic [63:0] r, longint cycle);
+      int p;
+      int c;
+      p = r[63:62];
+      c = r[60:58];
+      if (log_enable > 1)
+        $display("[%0d] model record %016h", cycle, r);
+      expected[p][c].push_back(r);
+      produced[p]++;
+    endfunction
+
+    // Hit times in these ranges may come from power-up windows
+    function void tolerate(longint from, longint to);
+      tolerated_from.push_back(from);
+      tolerated_to.push_back(to);
+    endfunction
+
+    function bit tolerated(logic [31:0] hit_time);
+      for (int i = 0; i < tolerated_from.size(); i++)
+        if (longint'(hit_time) >= tolerated_from[i] && longint'(hit_time) <= tolerated_to[i])
+          return 1;
+      return 0;
+    endfunction
+
+    // Record seen on the readout in a packet of partition p
+    function void check(longint cycle, int p, logic [63:0] r);
+      int c;
+      int found;
+      if (log_enable > 1)
+        $display("[%0d] seen record %016h", cycle, r);
+      if (r[63:62] != p[1:0] || r[61] !== 1'b0) begin
+        bench_log::mismatch(cycle, $sformatf("record %016h in a hit packet of partition %0d", r, p));
+        return;
+      end
+      c = r[60:58];
+      found = -1;
+      for (int i = 0; i < expected[p][c].size(); i++)
+        if (expected[p][c][i] === r) begin
+          found = i;
+          break;
+        end
+      if (found < 0) begin
+        if (tolerated(r[31:0])) begin
+          extra[p]++;
+          return;
+        end
+        if (expected[p][c].size() > 0)
+          bench_log::mismatch(cycle, $sformatf("partition %0d channel %0d record: expected %016h or later, seen %016h",
+                                              p, c, expected[p][c][0], r));
+        else
+          bench_log::mismatch(cycle, $sformatf("partition %0d channel %0d record: none expected, seen %016h", p, c, r));
+        return;
+      end
+      skipped[p] += found;
+      for (int i = 0; i <= found; i++) begin
+        void'(expected[p][c].pop_front());
+      end
+      seen[p]++;
+      if (log_enable)
+        log.push_back(r);
+    endfunction
+
+    function int outstanding(int p);
+      int n;
+      n = 0;
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++)
+        n += expected[p][c].size();
+      return n;
+    endfunction
+  endclass
+
+  // Readout stream parser and window scoreboard
+  class readout_board;
+    record_board records;
+    window_expect windows[$];
+    int words_left;
+    int word_index;
+    bit window_packet;
+    int hit_partition;
+    window_expect current;
+    logic [1:0] status[PARTITIONS];
+    int window_packets;
+    int hit_packets;
+    bit verbose;
+    int partition_ok[PARTITIONS];
+    int partition_either;
+
+    function new(record_board records);
+      this.records = records;
+      verbose = 0;
+      window_packet = 0;
+      hit_partition = 0;
+      word_index = 0;
+      current = null;
+      reset();
+      window_packets = 0;
+      hit_packets = 0;
+      partition_either = 0;
+      for (int p = 0; p < PARTITIONS; p++)
+        partition_ok[p] = 0;
+    endfunction
+
+    // Core reset ends any packet and every outstanding window
+    function void reset();
+      words_left = 0;
+      windows.delete();
+    endfunction
+
+    function bit idle();
+      return words_left == 0 && windows.size() == 0;
+    endfunction
+
+    function void word(longint cycle, logic [63:0] data, logic last);
+      if (words_left == 0)
+        header(cycle, data, last);
+      else if (window_packet)
+        window_word(cycle, data, last);
+      else
+        hit_word(cycle, data, last);
+    endfunction
+
+    function void header(longint cycle, logic [63:0] data, logic last);
+      if (last !== 1'b0)
+        bench_log::mismatch(cycle, $sformatf("tlast on packet header %016h", data));
+      if (data[63:60] === PACKET_WINDOW) begin
+        window_packet = 1;
+        words_left = 1 + PARTITIONS * WINDOW_WORDS - 1;
+        word_index = 1;
+        window_packets++;
+        if (data[51:48] !== 4'h0)
+          bench_log::mismatch(cycle, $sformatf("window header bits 51:48 not zero: %016h", data));
+        if (windows.size() == 0) begin
+          bench_log::mismatch(cycle, $sformatf("window packet %016h without an accept", data));
+          current = null;
+          return;
+        end
+        current = windows.pop_front();
+        if (data[47:0] !== current.accept_time)
+          bench_log::mismatch(cycle, $sformatf("window header T: expected %012h, seen %012h",
+                                              current.accept_time, data[47:0]));
+        if (verbose)
+          $display("[%0d] window T=%0d accepted in cycle %0d: statuses %0d %0d %0d %0d, allowed %04b %04b %04b %04b",
+                   cycle, current.accept_time, current.accept_cycle, data[53:52], data[55:54], data[57:56], data[59:58],
+                   current.allowed[0], current.allowed[1], current.allowed[2], current.allowed[3]);
+        for (int p = 0; p < PARTITIONS; p++) begin
+          status[p] = data[52 + 2 * p +: 2];
+          if ($isunknown(status[p]) || !current.allowed[p][status[p]])
+            bench_log::mismatch(cycle, $sformatf("window T=%0d (accept cycle %0d) partition %0d status: allowed %04b, seen %0d",
+                                                current.accept_time, current.accept_cycle, p,
+                                                current.allowed[p], status[p]));
+          if (status[p] == WINDOW_OK)
+            partition_ok[p]++;
+          if ($countones(current.allowed[p]) > 1)
+            partition_either++;
+        end
+      end else if (data[63:60] === PACKET_HITS) begin
+        window_packet = 0;
+        hit_partition = data[57:56];
+        words_left = data[55:48];
+        hit_packets++;
+        if (data[59:58] !== 2'b00 || data[47:0] !== '0)
+          bench_log::mismatch(cycle, $sformatf("hit packet header with stray bits: %016h", data));
+        if (words_left < 1 || words_left > HIT_PACKET_RECORDS) begin
+          bench_log::mismatch(cycle, $sformatf("hit packet header count %0d", words_left));
+          words_left = 0;
+        end
+      end else
+        bench_log::mismatch(cycle, $sformatf("readout word %016h where a packet header was due", data));
+    endfunction
+
+    function void window_word(longint cycle, logic [63:0] data, logic last);
+      int p;
+      int j;
+      logic [63:0] expect_word;
+      p = (word_index - 1) / WINDOW_WORDS;
+      j = (word_index - 1) % WINDOW_WORDS;
+      if (current != null) begin
+        if (status[p] == WINDOW_OK && current.data_known[p])
+          expect_word = current.data[p][j];
+        else
+          expect_word = '0;
+        if (data !== expect_word)
+          bench_log::mismatch(cycle, $sformatf("window T=%0d partition %0d word %0d (status %0d): expected %016h, seen %016h",
+                                              current.accept_time, p, j, status[p], expect_word, data));
+      end
+      words_left--;
+      word_index++;
+      if (last !== (words_left == 0))
+        bench_log::mismatch(cycle, $sformatf("tlast %b on window word %0d", last, word_index - 1));
+    endfunction
+
+    function void hit_word(longint cycle, logic [63:0] data, logic last);
+      records.check(cycle, hit_partition, data);
+      words_left--;
+      if (last !== (words_left == 0))
+        bench_log::mismatch(cycle, $sformatf("tlast %b on hit record with %0d left", last, words_left));
+    endfunction
+  endclass
+
+endpackage
