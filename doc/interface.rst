@@ -54,8 +54,10 @@ Registers
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
 ignore writes. Writes honour ``wstrb``, and writes to read-only registers are
 ignored with OKAY. An address not in the table, or not a multiple of four,
-reads 0 and answers SLVERR; so does any access while the core domain is in
-reset.
+reads 0 and answers SLVERR. While the core domain is in reset no address is
+taken (``axil_awready`` and ``axil_arready`` are 0), so an access presented
+then waits and is answered after the reset ends. An access whose address was
+taken before the core reset asserted answers SLVERR.
 
 =============  ==================  ====  ==========  ======================================================
 address        name                type  default     fields
@@ -159,8 +161,8 @@ pin                    dir    width   function
                                       0x10 + c baseline load of channel c, 0x20 + i shape 0,
                                       0x40 + i shape 1
 ``config_data``        in     32      fields as in the matching register
-``status_address``     in     4       0 to 5 baseline of channel c, 8 dropped, 9 masked, 10 windows
-                                      copied, 11 derandomizer occupancy, 12 rows written
+``status_address``     in     4       0 to 5 baseline of channel c, 8 dropped, 9 masked, 11
+                                      derandomizer occupancy; other addresses read 0
 ``status_data``        out    32      value for the address of the previous cycle
 ``hit_mask``           in     1       power-off: windows produce no energy and no record
 ``energy_bus``         out    114     lane c in bits 19c+18 to 19c: {hit, energy[17:0]}

@@ -45,7 +45,8 @@ Time
 ----
 
 The core domain holds a 48-bit timestamp counter. Core reset clears it, and it
-then counts up by one in every ``clk`` cycle. The timestamp of a sample,
+then counts up by one in every ``clk`` cycle from the cycle after the reset
+synchronizer releases, two or three cycles after ``rst_n`` rises. The timestamp of a sample,
 written ts(n), is the counter's value in cycle *n*, the cycle in which the
 sample is presented on ``adc_sample`` (it is captured by the rising edge that
 ends that cycle). The partitions receive the counter's low 32 bits.
@@ -236,7 +237,9 @@ working copy of its channels' configuration, the block settings and the
 shapes, written over its configuration bus whenever the master copy changes
 and the partition is running, and in full by the restore sweep after each
 power-up. A status bus returns a running partition's baselines and counters.
-While a partition is off, reads return the values saved at power-off.
+While a partition is off, reads return the values saved at power-off. A
+register write reaches the working copy of a running partition within 16
+cycles after its write response.
 
 Power sequence
 --------------
@@ -257,7 +260,8 @@ Power-off, on the request rising:
 3. The sequencer reads each partition's baselines and counters into
    always-on registers (16 cycles).
 4. The clamps close, the partition resets are asserted and ``power_off_ack``
-   rises. This is at most 1,100 cycles after the request. The chip may then
+   rises. This is at most 1,100 cycles after the request, and at most 80
+   when nothing is pending in the partitions or the merge. The chip may then
    switch VDD_CH off.
 
 Power-up, on the request falling (VDD_CH stable):
@@ -265,8 +269,10 @@ Power-up, on the request falling (VDD_CH stable):
 1. The partition resets are held for 16 cycles.
 2. The resets are released and the restore sweep writes the channel
    settings, the block settings, the saved baselines and both shapes into
-   every partition (81 writes spread over 96 cycles, one address a cycle).
-   ``hit_mask`` stays set from the request until the clamps open.
+   every partition (77 writes at six channels, spread over 96 cycles, one
+   address a cycle).
+   ``hit_mask`` stays set from the request until the clamps open, so a
+   window that a channel opens while it settles is counted in MASKED.
 3. The channel pipelines run for 64 cycles with the restored baselines,
    longer than their depth plus the longest window and hold-off.
 4. The clamps open and ``power_off_ack`` falls, about 180 cycles after the

@@ -71,9 +71,7 @@ package l0tp_pkg;
   localparam logic [3:0] STATUS_BASELINE = 4'h0;
   localparam logic [3:0] STATUS_DROPPED = 4'h8;
   localparam logic [3:0] STATUS_MASKED = 4'h9;
-  localparam logic [3:0] STATUS_WINDOWS = 4'hA;
   localparam logic [3:0] STATUS_OCCUPANCY = 4'hB;
-  localparam logic [3:0] STATUS_ROWS = 4'hC;
 
   // power sequence
   localparam int PARTITION_RESET_CYCLES = 16;

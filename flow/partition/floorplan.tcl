@@ -8,9 +8,10 @@ read_verilog $build_dir/synth.v
 link_design $level
 read_constraints
 
-# Outline
+# Outline, derived in the synthesis record: 396 rows hold the cells at 62%
+# with 15% for the clock tree and repair, beside the SRAM stack
 set die_width 910.08
-set die_height 1564.92
+set die_height 1504.44
 set core_margin_x 4.80
 set core_margin_y 3.78
 initialize_floorplan -site $site \

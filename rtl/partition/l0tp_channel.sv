@@ -2,11 +2,12 @@
 
 module l0tp_channel
   import l0tp_pkg::*;
-(
+#(
+  parameter int AGE_BITS = 7
+) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic [SAMPLE_BITS-1:0]        sample,
-  input  logic [31:0]                   timestamp,
   input  logic [11:0]                   threshold,
   input  logic [GAIN_BITS-1:0]          gain,
   input  logic                          detector_type,
@@ -23,7 +24,7 @@ module l0tp_channel
   output logic [BASELINE_BITS-1:0]      baseline,
   output logic                          masked_window,
   output logic                          record_valid,
-  output logic [57:0]                   record,
+  output logic [AGE_BITS+FINE_TIME_BITS+ENERGY_BITS+2:0] record,
   input  logic                          record_taken,
   output logic                          record_dropped,
   output logic [SAMPLE_BITS-1:0]        sample_q
@@ -48,6 +49,7 @@ module l0tp_channel
   logic [ENERGY_BITS-1:0]       window_sum;
   logic                         handover;
   logic [4:0]                   handover_index;
+  logic                         amplitude_load;
   logic [SAMPLE_BITS-1:0]       peak_amplitude;
   logic                         gain_start;
   logic                         record_start;
@@ -69,7 +71,6 @@ module l0tp_channel
   logic [1:0]                   record_delay;
   logic                         record_ready;
   logic [3:0]                   padded_length;
-  logic [31:0]                  hit_time;
   logic [FINE_TIME_BITS-1:0]    record_fine;
 
   // register the sample and remove the tail
@@ -92,6 +93,7 @@ module l0tp_channel
     .detector_type      (detector_type),
     .handover           (handover),
     .handover_index     (handover_index),
+    .amplitude_load     (amplitude_load),
     .handover_amplitude (peak_amplitude),
     .tail               (tail)
   );
@@ -128,6 +130,7 @@ module l0tp_channel
     .window_sum     (window_sum),
     .handover       (handover),
     .handover_index (handover_index),
+    .amplitude_load (amplitude_load),
     .peak_amplitude (peak_amplitude),
     .gain_start     (gain_start),
     .record_start   (record_start)
@@ -224,9 +227,11 @@ module l0tp_channel
     end
   end
 
-  // present the record once the latest possible fine time is ready
+  // Present the record once the latest possible fine time is ready. It
+  // holds the age of its hit time as of the cycle of the load, and the age
+  // counts on while the record waits. The arbiter subtracts it from the
+  // timestamp of the previous cycle.
   assign record_ready = record_delay == 2'd1;
-  assign hit_time = timestamp - 32'(hit_age);
   assign record_fine = pending_no_crossing ? '0 : fine;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,10 +248,13 @@ module l0tp_channel
       end
       record_dropped <= record_ready && record_valid && !record_taken;
       if (record_ready && (!record_valid || record_taken)) begin
-        record <= {pending_pileup, saturated, pending_no_crossing, record_fine, energy, hit_time};
+        record <= {pending_pileup, saturated, pending_no_crossing, record_fine, energy, AGE_BITS'(hit_age)};
         record_valid <= 1'b1;
-      end else if (record_taken) begin
-        record_valid <= 1'b0;
+      end else begin
+        record[AGE_BITS-1:0] <= record[AGE_BITS-1:0] + 1'b1;
+        if (record_taken) begin
+          record_valid <= 1'b0;
+        end
       end
     end
   end

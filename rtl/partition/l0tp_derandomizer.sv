@@ -96,7 +96,11 @@ module l0tp_derandomizer
       marker <= '0;
       marker_tail <= '0;
     end else if (write_valid && write_marker) begin
-      marker[marker_tail] <= write_pointer;
+      for (int m = 0; m < MARKER_DEPTH; m++) begin
+        if (2'(m) == marker_tail) begin
+          marker[m] <= write_pointer;
+        end
+      end
       marker_tail <= marker_tail + 2'd1;
     end
   end

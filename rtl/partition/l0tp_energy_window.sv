@@ -20,6 +20,7 @@ module l0tp_energy_window
   output logic [ENERGY_BITS-1:0]        window_sum,
   output logic                          handover,
   output logic [4:0]                    handover_index,
+  output logic                          amplitude_load,
   output logic [SAMPLE_BITS-1:0]        peak_amplitude,
   output logic                          gain_start,
   output logic                          record_start
@@ -45,8 +46,10 @@ module l0tp_energy_window
   assign residual_positive = residual[RESIDUAL_BITS-1] ? '0 : residual[SAMPLE_BITS:0];
   assign new_peak = residual_positive > peak;
 
-  // hand the peak over to the tail after the last sample
+  // Hand the peak over to the tail after the last sample. The busy count
+  // is 3 only in the cycle after it, when the tail takes the amplitude.
   assign handover = window_last;
+  assign amplitude_load = busy_count == 4'd3;
   assign handover_index = new_peak ? PEAK_INDEX_START : peak_index + 5'd1;
   assign peak_amplitude = peak[SAMPLE_BITS] ? '1 : peak[SAMPLE_BITS-1:0];
 

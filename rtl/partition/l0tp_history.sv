@@ -6,7 +6,7 @@ module l0tp_history
   input  logic                        clk,
   input  logic                        rst_n,
 
-  // write side, with the samples one cycle behind the timestamp
+  // write side, the samples with the timestamp of their cycle
   input  logic [7:0]                  timestamp,
   input  logic [HISTORY_ROW_BITS-1:0] samples,
 
@@ -25,16 +25,13 @@ module l0tp_history
 );
 
   logic       writing;
-  logic [7:0] write_address;
 
-  // Delay the address to meet the registered samples
+  // Start writing with the first registered samples
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writing <= 1'b0;
-      write_address <= '0;
     end else begin
       writing <= 1'b1;
-      write_address <= timestamp;
     end
   end
 
@@ -53,7 +50,7 @@ module l0tp_history
       .clk           (clk),
       .rst_n         (rst_n),
       .write_enable  (writing),
-      .write_address (write_address),
+      .write_address (timestamp),
       .write_data    (samples[32*bank +: 32]),
       .read_enable   (read_enable[bank]),
       .read_address  (read_address[bank]),

@@ -47,6 +47,18 @@ module l0tp_partition
   output logic [PARTITION_SCAN_CHAINS-1:0] scan_out
 );
 
+  // A waiting record holds the age of its hit time, at most WINDOW_MAX + 9
+  // when the record appears. The arbiter takes it within one grant per
+  // channel, and each window holds the grants off for WINDOW_ENTRIES cycles
+  // and then leaves at least two cycles free.
+  localparam int RECORD_AGE_MAX = WINDOW_MAX + 9 + WINDOW_ENTRIES * ((CHANNELS_PER_PARTITION + 1) / 2)
+                                  + CHANNELS_PER_PARTITION;
+  localparam int RECORD_AGE_BITS = $clog2(RECORD_AGE_MAX + 1);
+  localparam int RECORD_BITS = 3 + FINE_TIME_BITS + ENERGY_BITS + RECORD_AGE_BITS;
+
+  // timestamp of the previous cycle
+  logic [PARTITION_TIMESTAMP_BITS-1:0]                  timestamp_registered;
+
   // configuration
   logic [CHANNELS_PER_PARTITION-1:0][SAMPLE_BITS-1:0]   threshold;
   logic [CHANNELS_PER_PARTITION-1:0][GAIN_BITS-1:0]     gain;
@@ -65,7 +77,7 @@ module l0tp_partition
   logic [CHANNELS_PER_PARTITION-1:0][BASELINE_BITS-1:0] baseline;
   logic [CHANNELS_PER_PARTITION-1:0]                    masked_window;
   logic [CHANNELS_PER_PARTITION-1:0]                    record_valid;
-  logic [CHANNELS_PER_PARTITION-1:0][57:0]              record;
+  logic [CHANNELS_PER_PARTITION-1:0][RECORD_BITS-1:0]   record;
   logic [CHANNELS_PER_PARTITION-1:0]                    record_taken;
   logic [CHANNELS_PER_PARTITION-1:0]                    record_dropped;
   logic [CHANNELS_PER_PARTITION-1:0][SAMPLE_BITS-1:0]   sample_registered;
@@ -87,7 +99,6 @@ module l0tp_partition
   logic                                                 header_fetched;
   logic [8:0]                                           occupancy;
   logic [8:0]                                           committed;
-  logic                                                 window_copied;
   logic [63:0]                                          derandomizer_data;
 
   // memory BIST
@@ -96,6 +107,15 @@ module l0tp_partition
   logic [PARTITION_SRAMS-1:0]                           sram_bist_read;
   logic [PARTITION_SRAMS-1:0][7:0]                      sram_bist_address;
   logic [PARTITION_SRAMS-1:0][31:0]                     sram_bist_data;
+
+  // Register the timestamp once for every user
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timestamp_registered <= '0;
+    end else begin
+      timestamp_registered <= timestamp;
+    end
+  end
 
   // Hold the working copy of the configuration
   l0tp_partition_config u_config (
@@ -120,11 +140,12 @@ module l0tp_partition
 
   // Run the channel pipelines
   for (genvar channel = 0; channel < CHANNELS_PER_PARTITION; channel++) begin : g_channel
-    l0tp_channel u_channel (
+    l0tp_channel #(
+      .AGE_BITS       (RECORD_AGE_BITS)
+    ) u_channel (
       .clk            (clk),
       .rst_n          (rst_n),
       .sample         (adc_sample[SAMPLE_BITS*channel +: SAMPLE_BITS]),
-      .timestamp      (timestamp),
       .threshold      (threshold[channel]),
       .gain           (gain[channel]),
       .detector_type  (detector_type[channel]),
@@ -155,7 +176,7 @@ module l0tp_partition
   l0tp_history u_history (
     .clk          (clk),
     .rst_n        (rst_n),
-    .timestamp    (timestamp[7:0]),
+    .timestamp    (timestamp_registered[7:0]),
     .samples      (HISTORY_ROW_BITS'(sample_registered)),
     .read_enable  (history_read_enable),
     .read_address (history_read_address),
@@ -169,10 +190,13 @@ module l0tp_partition
   );
 
   // Pick one record a cycle
-  l0tp_record_arbiter u_arbiter (
+  l0tp_record_arbiter #(
+    .AGE_BITS        (RECORD_AGE_BITS)
+  ) u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
     .partition_index (partition_index),
+    .timestamp       (timestamp_registered),
     .record_valid    (record_valid),
     .record          (record),
     .record_taken    (record_taken),
@@ -188,7 +212,7 @@ module l0tp_partition
     .clk                  (clk),
     .rst_n                (rst_n),
     .partition_index      (partition_index),
-    .timestamp            (timestamp[8:0]),
+    .timestamp            (timestamp_registered[8:0]),
     .rows_written         (rows_written),
     .window_valid         (window_valid),
     .window_timestamp     (window_timestamp),
@@ -205,7 +229,6 @@ module l0tp_partition
     .stream_taken         (stream_taken),
     .header_fetched       (header_fetched),
     .committed            (committed),
-    .window_copied        (window_copied),
     .stream_empty         (stream_empty)
   );
 
@@ -243,9 +266,7 @@ module l0tp_partition
     .record_dropped  (record_dropped),
     .arbiter_dropped (arbiter_dropped),
     .masked_window   (masked_window),
-    .window_copied   (window_copied),
-    .occupancy       (occupancy),
-    .rows_written    (rows_written)
+    .occupancy       (occupancy)
   );
 
   // Test the five SRAMs

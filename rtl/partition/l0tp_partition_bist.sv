@@ -18,30 +18,69 @@ module l0tp_partition_bist
   input  logic [PARTITION_SRAMS-1:0][31:0] sram_read_data
 );
 
-  logic [PARTITION_SRAMS-1:0] march_done;
+  logic                       march_active;
+  logic                       march_write;
+  logic                       march_read;
+  logic [7:0]                 march_address;
+  logic [31:0]                march_data;
+  logic                       march_fail;
+  logic                       read_issued;
+  logic                       compare;
+  logic                       expected;
+  logic [PARTITION_SRAMS-1:1] other_fail;
 
-  // Test all five SRAMs at once. Writes go through port A and reads
-  // through port B, the only paths that the function uses.
-  for (genvar memory = 0; memory < PARTITION_SRAMS; memory++) begin : g_march
-    l0tp_march #(
-      .ADDRESS_BITS (8),
-      .DATA_BITS    (32)
-    ) u_march (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .start     (bist_start),
-      .active    (sram_bist_enable[memory]),
-      .enable    (),
-      .write     (sram_bist_write[memory]),
-      .read      (sram_bist_read[memory]),
-      .address   (sram_bist_address[memory]),
-      .data      (sram_bist_data[memory]),
-      .read_data (sram_read_data[memory]),
-      .done      (march_done[memory]),
-      .fail      (bist_fail[memory])
-    );
+  // Test all five SRAMs at once with one sequence, since they have the
+  // same size. Writes go through port A and reads through port B, the only
+  // paths that the function uses. The sequence checks SRAM 0 itself.
+  l0tp_march #(
+    .ADDRESS_BITS (8),
+    .DATA_BITS    (32)
+  ) u_march (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start),
+    .active    (march_active),
+    .enable    (),
+    .write     (march_write),
+    .read      (march_read),
+    .address   (march_address),
+    .data      (march_data),
+    .read_data (sram_read_data[0]),
+    .done      (bist_done),
+    .fail      (march_fail)
+  );
+
+  assign sram_bist_enable = {PARTITION_SRAMS{march_active}};
+  assign sram_bist_write = {PARTITION_SRAMS{march_write}};
+  assign sram_bist_read = {PARTITION_SRAMS{march_read}};
+  assign sram_bist_address = {PARTITION_SRAMS{march_address}};
+  assign sram_bist_data = {PARTITION_SRAMS{march_data}};
+
+  // Check the other SRAMs two cycles after each read, as the sequence does.
+  // In March C- a read expects the complement of the write that follows it
+  // at the same address, and 0 in the last element, where none follows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      compare <= 1'b0;
+      expected <= 1'b0;
+      other_fail <= '0;
+    end else if (bist_start) begin
+      read_issued <= 1'b0;
+      compare <= 1'b0;
+      other_fail <= '0;
+    end else begin
+      read_issued <= march_read;
+      compare <= read_issued;
+      expected <= march_write && !march_data[0];
+      for (int memory = 1; memory < PARTITION_SRAMS; memory++) begin
+        if (compare && sram_read_data[memory] != {32{expected}}) begin
+          other_fail[memory] <= 1'b1;
+        end
+      end
+    end
   end
 
-  assign bist_done = &march_done;
+  assign bist_fail = {other_fail, march_fail};
 
 endmodule

@@ -15,9 +15,7 @@ module l0tp_partition_status
   input  logic [CHANNELS_PER_PARTITION-1:0]                 record_dropped,
   input  logic                                              arbiter_dropped,
   input  logic [CHANNELS_PER_PARTITION-1:0]                 masked_window,
-  input  logic                                              window_copied,
-  input  logic [8:0]                                        occupancy,
-  input  logic [8:0]                                        rows_written
+  input  logic [8:0]                                        occupancy
 );
 
   localparam int EVENT_BITS = $clog2(CHANNELS_PER_PARTITION + 2);
@@ -28,7 +26,6 @@ module l0tp_partition_status
   logic [EVENT_BITS-1:0] masked_sum;
   logic [31:0]           dropped_count;
   logic [31:0]           masked_count;
-  logic [31:0]           window_count;
   logic [31:0]           selected;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [31:0] increment);
@@ -62,11 +59,9 @@ module l0tp_partition_status
     if (!rst_n) begin
       dropped_count <= '0;
       masked_count <= '0;
-      window_count <= '0;
     end else begin
       dropped_count <= saturating_add(dropped_count, 32'(dropped_events));
       masked_count <= saturating_add(masked_count, 32'(masked_events));
-      window_count <= saturating_add(window_count, 32'(window_copied));
     end
   end
 
@@ -76,9 +71,7 @@ module l0tp_partition_status
     case (status_address)
       STATUS_DROPPED:   selected = dropped_count;
       STATUS_MASKED:    selected = masked_count;
-      STATUS_WINDOWS:   selected = window_count;
       STATUS_OCCUPANCY: selected = 32'(occupancy);
-      STATUS_ROWS:      selected = 32'(rows_written);
       default: begin
         if (32'(status_address) < CHANNELS_PER_PARTITION) begin
           selected = 32'(signed'(baseline[status_address[2:0]]));

@@ -2,14 +2,17 @@
 
 module l0tp_record_arbiter
   import l0tp_pkg::*;
-(
+#(
+  parameter int AGE_BITS = 7
+) (
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic [1:0]                            partition_index,
+  input  logic [31:0]                           timestamp,    // of the previous cycle
 
-  // channel records
+  // channel records, with the age of the hit time in the low bits
   input  logic [CHANNELS_PER_PARTITION-1:0]     record_valid,
-  input  logic [CHANNELS_PER_PARTITION-1:0][57:0] record,
+  input  logic [CHANNELS_PER_PARTITION-1:0][AGE_BITS+FINE_TIME_BITS+ENERGY_BITS+2:0] record,
   output logic [CHANNELS_PER_PARTITION-1:0]     record_taken,
 
   // derandomizer write port
@@ -27,6 +30,8 @@ module l0tp_record_arbiter
   logic [CHANNEL_BITS-1:0] winner;
   logic                    found;
   logic                    room;
+  logic [AGE_BITS-1:0]     age;
+  logic [31:0]             hit_time;
 
   // Find the first request at or after the pointer
   always_comb begin
@@ -54,7 +59,11 @@ module l0tp_record_arbiter
   assign room = 32'(committed) <= RECORD_LIMIT;
   assign record_write = found && !window_write && room;
   assign record_dropped = found && !window_write && !room;
-  assign record_data = {partition_index, 1'b0, winner, record[winner]};
+
+  // Form the hit time of the winner from its age
+  assign age = record[winner][AGE_BITS-1:0];
+  assign hit_time = timestamp - 32'(age);
+  assign record_data = {partition_index, 1'b0, winner, record[winner][AGE_BITS +: FINE_TIME_BITS+ENERGY_BITS+3], hit_time};
 
   // Move the pointer past the winner
   always_ff @(posedge clk or negedge rst_n) begin

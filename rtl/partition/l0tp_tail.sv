@@ -9,6 +9,7 @@ module l0tp_tail
   input  logic                                  detector_type,
   input  logic                                  handover,
   input  logic [4:0]                            handover_index,
+  input  logic                                  amplitude_load,
   input  logic [SAMPLE_BITS-1:0]                handover_amplitude,
   output logic [SAMPLE_BITS-1:0]                tail
 );
@@ -17,7 +18,6 @@ module l0tp_tail
   // once the shape has run out.
   logic [5:0]                 index;
   logic [SAMPLE_BITS-1:0]     amplitude;
-  logic                       amplitude_load;
   logic [SHAPE_BITS-1:0]      shape_entry;
   logic [SHAPE_BITS-1:0]      entries [2*SHAPE_ENTRIES];
   logic [SHAPE_BITS-1:0]      entry_next;
@@ -41,7 +41,6 @@ module l0tp_tail
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= 6'd32;
-      amplitude_load <= 1'b0;
       amplitude <= '0;
       shape_entry <= '0;
       tail <= '0;
@@ -51,7 +50,6 @@ module l0tp_tail
       end else if (!index[5]) begin
         index <= index + 6'd1;
       end
-      amplitude_load <= handover;
       if (amplitude_load) begin
         amplitude <= handover_amplitude;
       end

@@ -6,7 +6,7 @@ module l0tp_window_engine
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic [1:0]                  partition_index,
-  input  logic [8:0]                  timestamp,
+  input  logic [8:0]                  timestamp,          // of the previous cycle
   input  logic [8:0]                  rows_written,
 
   // requests
@@ -31,7 +31,6 @@ module l0tp_window_engine
   input  logic                        stream_taken,
   input  logic                        header_fetched,
   output logic [8:0]                  committed,
-  output logic                        window_copied,
   output logic                        stream_empty
 );
 
@@ -50,14 +49,17 @@ module l0tp_window_engine
   logic              request_pop;
   logic [1:0]        request_count_next;
 
+  logic              window_copied;
   logic              active;
   logic              start;
+  logic              reading;
   logic [4:0]        slot;
   logic [1:0]        phase;
   logic [1:0]        select_phase;
   logic [1:0]        copy_status;
   logic [7:0]        address_low;
   logic [7:0]        address_high;
+  logic [2:0]        read_pattern;
 
   logic [8:0]        age;
   logic              rows_missing;
@@ -98,9 +100,9 @@ module l0tp_window_engine
   // Mark the window absent when its first row is older than the reset.
   // Age and rows written grow together, so the check holds in any cycle
   // while the request waits, and nine bits cover every age the top passes
-  // as ok.
+  // as ok. The timestamp comes registered, so the age is one cycle short.
   assign age = timestamp - request_timestamp[0][8:0];
-  assign rows_missing = {1'b0, age} > {1'b0, rows_written} + 10'd1;
+  assign rows_missing = age > rows_written;
   assign final_status = request_status[0] == WINDOW_OK && rows_missing ? WINDOW_ABSENT : request_status[0];
 
   // Step through the slots of one window
@@ -132,31 +134,26 @@ module l0tp_window_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_low <= '0;
-      address_high <= '0;
-      history_read_enable <= '0;
     end else if (start) begin
       address_low <= request_timestamp[0][7:0];
-      address_high <= request_timestamp[0][7:0];
-      history_read_enable <= 3'b011;
-    end else if (active) begin
-      if (phase != 2'd2) begin
-        address_low <= address_low + 8'd1;
-      end
-      if (phase != 2'd0) begin
-        address_high <= address_high + 8'd1;
-      end
-      if (slot == LAST_READ) begin
-        history_read_enable <= 3'b000;
-      end else if (phase == 2'd0) begin
-        history_read_enable <= 3'b101;
-      end else if (phase == 2'd1) begin
-        history_read_enable <= 3'b110;
-      end else begin
-        history_read_enable <= 3'b011;
-      end
+    end else if (active && phase != 2'd2) begin
+      address_low <= address_low + 8'd1;
     end
   end
 
+  // The upper address trails the lower one by a row after phase 0
+  assign address_high = address_low - 8'(phase != 2'd0);
+
+  always_comb begin
+    case (phase)
+      2'd1:    read_pattern = 3'b101;
+      2'd2:    read_pattern = 3'b110;
+      default: read_pattern = 3'b011;
+    endcase
+  end
+
+  assign reading = active && slot <= LAST_READ;
+  assign history_read_enable = reading ? read_pattern : 3'b000;
   assign history_read_address[0] = address_low;
   assign history_read_address[1] = address_high;
   assign history_read_address[2] = address_high;

@@ -47,6 +47,7 @@ module l0tp_accept_queue
   logic [PARTITIONS-1:0]     asked;
   logic signed [TIMESTAMP_BITS-1:0] age;
   logic [1:0]                status;
+  logic [PARTITIONS-1:0]     window_ready_q;
   logic                      partitions_ready;
   logic                      accept_clock;
 
@@ -145,8 +146,18 @@ module l0tp_accept_queue
 
   assign window_timestamp = entry_timestamp[0][31:0];
 
+  // Capture the readiness behind the clamps. A partition lowers it only in
+  // answer to a request, and the extra cycle fits in the hold-off.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_ready_q <= '0;
+    end else begin
+      window_ready_q <= window_ready;
+    end
+  end
+
   // hold off accepts
-  assign partitions_ready = &(window_ready | ~asked);
+  assign partitions_ready = &(window_ready_q | ~asked);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -34,9 +34,24 @@ module l0tp_merge
   localparam int HIT_PACKET_WORDS = 1 + HIT_PACKET_RECORDS;
   localparam logic [8:0] WINDOW_FILL_LIMIT = 9'(BUFFER_WORDS - WINDOW_PACKET_WORDS);
   localparam logic [8:0] HIT_FILL_LIMIT = 9'(BUFFER_WORDS - HIT_PACKET_WORDS);
-  localparam logic [4:0] LAST_RECORD = 5'(HIT_PACKET_RECORDS - 1);
   localparam logic [4:0] LAST_WORD = 5'(WINDOW_WORDS - 1);
   localparam logic [1:0] PATIENCE = 2'd3;
+  localparam logic [4:0] HIT_LENGTH = 5'(HIT_PACKET_RECORDS);
+  localparam logic [4:0] SECTION_LENGTH = 5'(WINDOW_WORDS);
+
+  // Write one partition's two-bit field. A loop with constant slices is used
+  // because a variable part-select on the left of an assignment was
+  // simulated wrongly once synthesis had rewritten it.
+  function automatic logic [7:0] with_status(logic [7:0] fields, logic [1:0] index, logic [1:0] value);
+    logic [7:0] updated;
+    updated = fields;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (2'(p) == index) begin
+        updated[2*p +: 2] = value;
+      end
+    end
+    return updated;
+  endfunction
 
   typedef enum logic [2:0] {
     IDLE,
@@ -63,6 +78,7 @@ module l0tp_merge
   logic [7:0]                statuses;
   logic [7:0]                statuses_next;
   logic [PARTITIONS-1:0]     ready_next;
+  logic [PARTITIONS-1:0]     retry_next;
   logic [PARTITIONS-1:0]     head_valid;
   logic [PARTITIONS-1:0]     head_window;
   logic [PARTITIONS-1:0]     parked;
@@ -71,10 +87,18 @@ module l0tp_merge
   logic [7:0]                parked_status_next;
   logic [1:0]                turn;
   logic [1:0]                turn_next;
+  logic [PARTITIONS-1:0]     parked_full;
+  logic [PARTITIONS-1:0]     parked_full_next;
+  logic [PARTITIONS-1:0]     taken;
+  logic [PARTITIONS*64-1:0]  head_data;
+  logic [PARTITIONS-1:0]     hold;
 
-  logic [63:0]               selected_data;
-  logic                      selected_window;
-  logic                      transfer;
+  logic                      arrival;
+  logic                      arrival_record;
+  logic                      in_flight;
+  logic [4:0]                received;
+  logic                      incoming_window;
+  logic [63:0]               incoming_data;
   logic                      window_ok;
   logic [PARTITIONS-1:0]     record_waiting;
   logic                      window_blocked;
@@ -84,25 +108,63 @@ module l0tp_merge
   logic                      enter_section;
   logic [1:0]                enter_part;
 
-  // select the served partition
-  assign selected_data = stream_data[part*64 +: 64];
-  assign selected_window = stream_window[part];
-  assign transfer = stream_valid[part] && stream_ready[part];
-  assign window_ok = statuses[part*2 +: 2] == WINDOW_OK;
-
-  // Heads are looked at one cycle late, so the scheduler only runs two
-  // cycles after the last transfer of a packet, when they are current.
+  // Capture the streams behind the clamps, as the energy lanes are. The
+  // registers also show the scheduler each stream's head one cycle late.
+  // A window word taken behind a parked header stays in its partition's
+  // register until the window's section is built.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
       head_window <= '0;
+      taken <= '0;
     end else begin
       head_valid <= stream_valid;
       head_window <= stream_window;
+      taken <= stream_ready;
     end
   end
 
-  // choose the next packet
+  // Keep a window's first word from the cycle after its header is parked
+  // until its section starts.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      hold[p] = parked_full[p];
+      if (part == 2'(p) && state == HIT_HEADER) begin
+        hold[p] = parked[p];
+      end
+      if (part == 2'(p) && state == SECTION_WORDS) begin
+        hold[p] = 1'b0;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_capture
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_data[p*64 +: 64] <= '0;
+      end else if (!hold[p]) begin
+        head_data[p*64 +: 64] <= stream_data[p*64 +: 64];
+      end
+    end
+  end
+
+  // A word arrives one cycle after its transfer, always from the served
+  // partition. Words are asked for until those received and the one in
+  // flight complete the packet. When the word in flight is the last one
+  // missing and the stream has none to give, the ask is repeated. Only
+  // that term looks at the clamped valid, through one gate before the
+  // ready flops.
+  assign arrival = head_valid[part] && taken[part];
+  assign incoming_window = head_window[part];
+  assign incoming_data = head_data[part*64 +: 64];
+  assign arrival_record = arrival && !incoming_window;
+  assign in_flight = stream_ready[part] && partition_on[part];
+  assign received = count + 5'(arrival_record);
+  assign window_ok = statuses[part*2 +: 2] == WINDOW_OK;
+
+  // Choose the next packet. The scheduler sees the heads one cycle late,
+  // but it runs only after the last word of a packet has arrived, when
+  // they are current again.
   assign record_waiting = head_valid & ~head_window & partition_on;
 
   always_comb begin
@@ -136,6 +198,7 @@ module l0tp_merge
     fill_next = fill;
     statuses_next = statuses;
     ready_next = '0;
+    retry_next = '0;
     parked_next = parked & partition_on;
     parked_status_next = parked_status;
     turn_next = turn;
@@ -143,9 +206,10 @@ module l0tp_merge
     enter_part = part;
     write_enable = 1'b0;
     write_address = address[7:0];
-    write_data = selected_data;
+    write_data = incoming_data;
     swap = 1'b0;
     accept_done = 1'b0;
+    parked_full_next = parked_full & partition_on;
 
     case (state)
       IDLE: begin
@@ -169,30 +233,44 @@ module l0tp_merge
       end
 
       HITS: begin
-        if (transfer && !selected_window) begin
-          write_enable = 1'b1;
-          address_next = address + 9'd1;
-          count_next = count + 5'd1;
-          patience_next = '0;
-          if (count == LAST_RECORD) begin
-            state_next = HIT_HEADER;
-          end else begin
-            ready_next[part] = 1'b1;
+        if (arrival && incoming_window) begin
+          // park a window header taken while asking for records
+          if (partition_on[part]) begin
+            parked_next[part] = 1'b1;
+            parked_status_next = with_status(parked_status_next, part, incoming_data[1:0]);
           end
-        end else if (transfer) begin
-          // park a window header taken by the registered ready
-          parked_next[part] = 1'b1;
-          parked_status_next[part*2 +: 2] = selected_data[1:0];
-          state_next = HIT_HEADER;
-        end else if (patience == PATIENCE || !partition_on[part]) begin
           state_next = HIT_HEADER;
         end else begin
-          patience_next = patience + 2'd1;
-          ready_next[part] = 1'b1;
+          if (arrival) begin
+            write_enable = 1'b1;
+            address_next = address + 9'd1;
+            count_next = received;
+            patience_next = '0;
+          end else if (patience != PATIENCE) begin
+            patience_next = patience + 2'd1;
+          end
+
+          // end the packet once nothing more can arrive
+          if (received == HIT_LENGTH) begin
+            state_next = HIT_HEADER;
+          end else if ((!arrival && patience == PATIENCE) || !partition_on[part]) begin
+            if (!in_flight) begin
+              state_next = HIT_HEADER;
+            end
+          end else begin
+            ready_next[part] = received + 5'(in_flight) < HIT_LENGTH;
+            retry_next[part] = in_flight && received + 5'd1 == HIT_LENGTH;
+          end
         end
       end
 
+      // Hit packets ask for records before they see them, so a window
+      // header and its first word may be taken as well. Both are parked
+      // until the window's section is built.
       HIT_HEADER: begin
+        if (arrival && partition_on[part]) begin
+          parked_full_next[part] = 1'b1;
+        end
         if (count != 5'd0) begin
           write_enable = 1'b1;
           write_address = fill[7:0];
@@ -205,13 +283,15 @@ module l0tp_merge
         state_next = IDLE;
       end
 
+      // Header and words are asked for without a break, since the header
+      // is at the head of the stream and all 25 words follow it.
       SECTION_HEADER: begin
         if (!partition_on[part]) begin
-          statuses_next[part*2 +: 2] = WINDOW_ABSENT;
+          statuses_next = with_status(statuses_next, part, WINDOW_ABSENT);
           count_next = '0;
           state_next = SECTION_ZEROS;
-        end else if (transfer) begin
-          statuses_next[part*2 +: 2] = selected_data[1:0];
+        end else if (arrival) begin
+          statuses_next = with_status(statuses_next, part, incoming_data[1:0]);
           ready_next[part] = 1'b1;
           state_next = SECTION_WORDS;
         end else begin
@@ -219,25 +299,37 @@ module l0tp_merge
         end
       end
 
+      // The last word may arrive in the cycle the clamp closes, and then
+      // completes the section as usual.
       SECTION_WORDS: begin
-        if (!partition_on[part]) begin
-          // rewrite the whole section as absent when the clamp closes
-          statuses_next[part*2 +: 2] = WINDOW_ABSENT;
-          address_next = address - 9'(count);
-          count_next = '0;
-          state_next = SECTION_ZEROS;
-        end else if (transfer) begin
+        if (arrival && (partition_on[part] || count == LAST_WORD)) begin
           write_enable = 1'b1;
-          write_data = window_ok ? selected_data : '0;
+          write_data = window_ok ? incoming_data : '0;
           address_next = address + 9'd1;
           count_next = count + 5'd1;
           if (count == LAST_WORD) begin
             enter_section = 1'b1;
           end else begin
-            ready_next[part] = 1'b1;
+            ready_next[part] = count + 5'd1 + 5'(in_flight) < SECTION_LENGTH;
+            retry_next[part] = in_flight && count + 5'd2 == SECTION_LENGTH;
           end
+        end else if (!partition_on[part]) begin
+          // rewrite the whole section as absent when the clamp closes
+          statuses_next = with_status(statuses_next, part, WINDOW_ABSENT);
+          address_next = address - 9'(count);
+          count_next = '0;
+          state_next = SECTION_ZEROS;
+        end else if (parked_full[part]) begin
+          // start with the word parked behind the header
+          write_enable = 1'b1;
+          write_data = window_ok ? incoming_data : '0;
+          address_next = address + 9'd1;
+          count_next = count + 5'd1;
+          parked_full_next[part] = 1'b0;
+          ready_next[part] = count + 5'd1 + 5'(in_flight) < SECTION_LENGTH;
         end else begin
-          ready_next[part] = 1'b1;
+          ready_next[part] = count + 5'(in_flight) < SECTION_LENGTH;
+          retry_next[part] = in_flight && count + 5'd1 == SECTION_LENGTH;
         end
       end
 
@@ -280,14 +372,14 @@ module l0tp_merge
       end else if (head_asked[enter_part] && partition_on[enter_part]) begin
         ready_next[enter_part] = 1'b1;
         if (parked[enter_part]) begin
-          statuses_next[enter_part*2 +: 2] = parked_status[enter_part*2 +: 2];
+          statuses_next = with_status(statuses_next, enter_part, parked_status[enter_part*2 +: 2]);
           parked_next[enter_part] = 1'b0;
           state_next = SECTION_WORDS;
         end else begin
           state_next = SECTION_HEADER;
         end
       end else begin
-        statuses_next[enter_part*2 +: 2] = WINDOW_ABSENT;
+        statuses_next = with_status(statuses_next, enter_part, WINDOW_ABSENT);
         state_next = SECTION_ZEROS;
       end
     end
@@ -305,6 +397,7 @@ module l0tp_merge
       stream_ready <= '0;
       parked <= '0;
       parked_status <= '0;
+      parked_full <= '0;
       turn <= '0;
     end else begin
       state <= state_next;
@@ -314,9 +407,10 @@ module l0tp_merge
       address <= address_next;
       fill <= fill_next;
       statuses <= statuses_next;
-      stream_ready <= ready_next & partition_on;
+      stream_ready <= (ready_next | (retry_next & ~stream_valid)) & partition_on;
       parked <= parked_next;
       parked_status <= parked_status_next;
+      parked_full <= parked_full_next;
       turn <= turn_next;
     end
   end

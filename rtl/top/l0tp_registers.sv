@@ -99,6 +99,11 @@ module l0tp_registers
   localparam logic [11:0] ADDRESS_BIST_STATUS    = 12'h024;
   localparam logic [11:0] ADDRESS_ACCEPTS        = 12'h028;
 
+  localparam logic [1:0] GROUP_NONE     = 2'd0;
+  localparam logic [1:0] GROUP_SETTING  = 2'd1;
+  localparam logic [1:0] GROUP_PIPELINE = 2'd2;
+  localparam logic [1:0] GROUP_SHAPE    = 2'd3;
+
   function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
     logic [31:0] merged;
     for (int b = 0; b < 4; b++) begin
@@ -127,10 +132,13 @@ module l0tp_registers
   logic [TIMESTAMP_BITS-33:0]                      timestamp_high_held;
   logic                                            bist_started;
 
-  // request decode
+  // request decode, registered before use
   logic [11:0] address;
   logic        aligned;
   logic [4:0]  channel_number;
+  logic [2:0]  channel_in_partition;
+  logic [1:0]  partition_of_address;
+  logic        decoded;
   logic [2:0]  request_channel;
   logic [1:0]  request_partition;
   logic [6:0]  request_config_address;
@@ -166,6 +174,8 @@ module l0tp_registers
   logic        local_read_now;
   logic [31:0] local_read_data;
   logic        bist_all_done;
+  logic [PARTITIONS-1:0]                 partition_bist_done_q;
+  logic [PARTITIONS*PARTITION_SRAMS-1:0] partition_bist_fail_q;
 
   // configuration path
   logic                                  forward_pending;
@@ -175,6 +185,16 @@ module l0tp_registers
   logic [PARTITIONS-1:0]                 lookup_partitions;
   logic                                  lookup_config;
   logic                                  lookup_read;
+  logic [1:0]                            lookup_group;
+  logic [PARTITIONS-1:0][CONFIG_BITS-1:0] lookup_setting;
+  logic [SHAPE_BITS-1:0]                 lookup_shape;
+  logic [6:0]                            entry_address;
+  logic [PARTITIONS-1:0]                 entry_partitions;
+  logic                                  entry_config;
+  logic                                  entry_read;
+  logic [1:0]                            entry_group;
+  logic [PARTITIONS-1:0][CONFIG_BITS-1:0] entry_setting;
+  logic [SHAPE_BITS-1:0]                 entry_shape;
   logic [PARTITIONS-1:0][CONFIG_BITS-1:0] lookup_data;
   logic [6:0]                            config_word_address;
   logic [PARTITIONS-1:0][CONFIG_BITS-1:0] config_word;
@@ -184,9 +204,12 @@ module l0tp_registers
   logic [PARTITIONS-1:0][32:0] lost_sum;
   logic                        status_save_issued;
   logic                        status_read_issued;
-  logic [3:0]                  status_address_last;
+  logic [3:0]                  status_address_issued;
+  logic                        status_save_returned;
+  logic                        status_read_returned;
   logic                        status_save_last;
   logic                        status_read_last;
+  logic [3:0]                  status_address_last;
   logic [3:0]                  read_status_address;
 
   // Out of reset from the cycle after the core reset ends. The register
@@ -199,42 +222,71 @@ module l0tp_registers
     end
   end
 
-  // decode the address
+  // The address is decoded into flops, so the read multiplexers and the
+  // write enables start from one-hot selects. The address itself stays
+  // stable while the request is held.
   assign address = request_address_q;
   assign aligned = address[1:0] == 2'b00;
   assign channel_number = address[6:2];
-  assign request_channel = 3'(int'(channel_number) % CHANNELS_PER_PARTITION);
+  assign channel_in_partition = 3'(int'(channel_number) % CHANNELS_PER_PARTITION);
 
-  assign is_id = address == ADDRESS_ID;
-  assign is_status = address == ADDRESS_STATUS;
-  assign is_timestamp_low = address == ADDRESS_TIMESTAMP_LOW;
-  assign is_timestamp_high = address == ADDRESS_TIMESTAMP_HIGH;
-  assign is_pipeline = address == ADDRESS_PIPELINE;
-  assign is_threshold_low = address == ADDRESS_THRESHOLD_LOW;
-  assign is_threshold_high = address == ADDRESS_THRESHOLD_HIGH;
-  assign is_bist_control = address == ADDRESS_BIST_CONTROL;
-  assign is_bist_status = address == ADDRESS_BIST_STATUS;
-  assign is_accepts = address == ADDRESS_ACCEPTS;
-  assign is_dropped = address[11:4] == 8'h04 && aligned && int'(address[3:2]) < PARTITIONS;
-  assign is_masked = address[11:4] == 8'h05 && aligned && int'(address[3:2]) < PARTITIONS;
-  assign is_lost = address[11:4] == 8'h06 && aligned && int'(address[3:2]) < PARTITIONS;
-  assign is_channel = address[11:7] == 5'b00010 && aligned && int'(channel_number) < CHANNELS;
-  assign is_shape = address[11:8] == 4'h2 && aligned;
-  assign is_baseline = address[11:7] == 5'b00110 && aligned && int'(channel_number) < CHANNELS;
+  always_comb begin
+    partition_of_address = address[3:2];
+    if (address[11:7] == 5'b00010 || address[11:7] == 5'b00110) begin
+      partition_of_address = 2'(int'(channel_number) / CHANNELS_PER_PARTITION);
+    end else if (address[11:8] == 4'h2) begin
+      partition_of_address = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded <= 1'b0;
+      request_channel <= '0;
+      request_partition <= '0;
+      is_id <= 1'b0;
+      is_status <= 1'b0;
+      is_timestamp_low <= 1'b0;
+      is_timestamp_high <= 1'b0;
+      is_pipeline <= 1'b0;
+      is_threshold_low <= 1'b0;
+      is_threshold_high <= 1'b0;
+      is_bist_control <= 1'b0;
+      is_bist_status <= 1'b0;
+      is_accepts <= 1'b0;
+      is_dropped <= 1'b0;
+      is_masked <= 1'b0;
+      is_lost <= 1'b0;
+      is_channel <= 1'b0;
+      is_shape <= 1'b0;
+      is_baseline <= 1'b0;
+    end else begin
+      decoded <= request_valid_q;
+      request_channel <= channel_in_partition;
+      request_partition <= partition_of_address;
+      is_id <= address == ADDRESS_ID;
+      is_status <= address == ADDRESS_STATUS;
+      is_timestamp_low <= address == ADDRESS_TIMESTAMP_LOW;
+      is_timestamp_high <= address == ADDRESS_TIMESTAMP_HIGH;
+      is_pipeline <= address == ADDRESS_PIPELINE;
+      is_threshold_low <= address == ADDRESS_THRESHOLD_LOW;
+      is_threshold_high <= address == ADDRESS_THRESHOLD_HIGH;
+      is_bist_control <= address == ADDRESS_BIST_CONTROL;
+      is_bist_status <= address == ADDRESS_BIST_STATUS;
+      is_accepts <= address == ADDRESS_ACCEPTS;
+      is_dropped <= address[11:4] == 8'h04 && aligned && int'(address[3:2]) < PARTITIONS;
+      is_masked <= address[11:4] == 8'h05 && aligned && int'(address[3:2]) < PARTITIONS;
+      is_lost <= address[11:4] == 8'h06 && aligned && int'(address[3:2]) < PARTITIONS;
+      is_channel <= address[11:7] == 5'b00010 && aligned && int'(channel_number) < CHANNELS;
+      is_shape <= address[11:8] == 4'h2 && aligned;
+      is_baseline <= address[11:7] == 5'b00110 && aligned && int'(channel_number) < CHANNELS;
+    end
+  end
 
   assign mapped = is_id || is_status || is_timestamp_low || is_timestamp_high || is_pipeline
                || is_threshold_low || is_threshold_high || is_bist_control || is_bist_status
                || is_accepts || is_dropped || is_masked || is_lost || is_channel || is_shape
                || is_baseline;
-
-  always_comb begin
-    request_partition = address[3:2];
-    if (is_channel || is_baseline) begin
-      request_partition = 2'(int'(channel_number) / CHANNELS_PER_PARTITION);
-    end else if (is_shape) begin
-      request_partition = 2'd0;
-    end
-  end
 
   // map registers to bus addresses
   always_comb begin
@@ -249,7 +301,7 @@ module l0tp_registers
   end
 
   // sort the request
-  assign request_new = request_valid_q && !response_valid && !request_busy;
+  assign request_new = request_valid_q && decoded && !response_valid && !request_busy;
   assign write_now = request_new && request_write_q && !forward_pending;
   assign read_new = request_new && !request_write_q;
 
@@ -263,48 +315,35 @@ module l0tp_registers
   assign lookup_read_now = read_new && lookup_kind && !status_wait && !forward_pending;
   assign local_read_now = read_new && !lookup_kind && !status_live && !status_wait;
 
-  // collect BIST status
-  assign bist_all_done = (&partition_bist_done) && readout_bist_done;
+  // capture the BIST results behind the clamps
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partition_bist_done_q <= '0;
+      partition_bist_fail_q <= '0;
+    end else begin
+      partition_bist_done_q <= partition_bist_done;
+      partition_bist_fail_q <= partition_bist_fail;
+    end
+  end
 
-  // select local read data
+  assign bist_all_done = (&partition_bist_done_q) && readout_bist_done;
+
+  // Select local read data. The selects are one-hot, so the words are
+  // merged by an OR rather than a chain of priorities.
   always_comb begin
-    local_read_data = '0;
-    if (is_id) begin
-      local_read_data = ID;
-    end
-    if (is_status) begin
-      local_read_data = 32'({power_off_ack, ~|partition_on, sequencer_state});
-    end
-    if (is_timestamp_low) begin
-      local_read_data = timestamp[31:0];
-    end
-    if (is_timestamp_high) begin
-      local_read_data = 32'(timestamp_high_held);
-    end
-    if (is_pipeline) begin
-      local_read_data = 32'(pipeline);
-    end
-    if (is_threshold_low) begin
-      local_read_data = 32'(threshold_low);
-    end
-    if (is_threshold_high) begin
-      local_read_data = 32'(threshold_high);
-    end
-    if (is_bist_status) begin
-      local_read_data = 32'({readout_bist_fail, partition_bist_fail, bist_started && !bist_all_done, bist_all_done});
-    end
-    if (is_accepts) begin
-      local_read_data = accept_count;
-    end
-    if (is_dropped) begin
-      local_read_data = dropped_saved[request_partition];
-    end
-    if (is_masked) begin
-      local_read_data = masked_saved[request_partition];
-    end
-    if (is_lost) begin
-      local_read_data = lost[request_partition];
-    end
+    local_read_data = ({32{is_id}} & ID)
+                    | ({32{is_status}} & 32'({power_off_ack, ~|partition_on, sequencer_state}))
+                    | ({32{is_timestamp_low}} & timestamp[31:0])
+                    | ({32{is_timestamp_high}} & 32'(timestamp_high_held))
+                    | ({32{is_pipeline}} & 32'(pipeline))
+                    | ({32{is_threshold_low}} & 32'(threshold_low))
+                    | ({32{is_threshold_high}} & 32'(threshold_high))
+                    | ({32{is_bist_status}} & 32'({readout_bist_fail, partition_bist_fail_q,
+                                                   bist_started && !bist_all_done, bist_all_done}))
+                    | ({32{is_accepts}} & accept_count)
+                    | ({32{is_dropped}} & dropped_saved[request_partition])
+                    | ({32{is_masked}} & masked_saved[request_partition])
+                    | ({32{is_lost}} & lost[request_partition]);
   end
 
   // answer requests
@@ -332,7 +371,7 @@ module l0tp_registers
       if (lookup_read_now || status_read_now) begin
         request_busy <= 1'b1;
       end
-      if (lookup_read) begin
+      if (entry_read) begin
         response_valid <= 1'b1;
         response_error <= 1'b0;
         response_data <= 32'(lookup_data[request_partition]);
@@ -426,40 +465,84 @@ module l0tp_registers
     end
   end
 
-  // look up the master copy
+  // Look up the master copy in two steps: the entry inside each address
+  // group first, then the group. Shapes are shared by all partitions.
+  always_comb begin
+    lookup_group = GROUP_NONE;
+    case (lookup_address[6:3])
+      4'h0, 4'h2: begin
+        if (int'(lookup_address[2:0]) < CHANNELS_PER_PARTITION) begin
+          lookup_group = GROUP_SETTING;
+        end
+      end
+      4'h1: begin
+        if (lookup_address[2:0] == 3'd0) begin
+          lookup_group = GROUP_PIPELINE;
+        end
+      end
+      4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB: begin
+        lookup_group = GROUP_SHAPE;
+      end
+      default: begin
+        lookup_group = GROUP_NONE;
+      end
+    endcase
+  end
+
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      lookup_data[p] = '0;
-      case (lookup_address[6:3])
-        4'h0: begin
-          if (int'(lookup_address[2:0]) < CHANNELS_PER_PARTITION) begin
-            lookup_data[p] = CONFIG_BITS'(channel_setting[p*CHANNELS_PER_PARTITION + int'(lookup_address[2:0])]);
+      lookup_setting[p] = '0;
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
+        if (int'(lookup_address[2:0]) == c) begin
+          if (lookup_address[4]) begin
+            lookup_setting[p] = CONFIG_BITS'(baseline[p*CHANNELS_PER_PARTITION + c]);
+          end else begin
+            lookup_setting[p] = CONFIG_BITS'(channel_setting[p*CHANNELS_PER_PARTITION + c]);
           end
         end
-        4'h1: begin
-          if (lookup_address[2:0] == 3'd0) begin
-            lookup_data[p] = CONFIG_BITS'(pipeline);
-          end
-        end
-        4'h2: begin
-          if (int'(lookup_address[2:0]) < CHANNELS_PER_PARTITION) begin
-            lookup_data[p] = CONFIG_BITS'(baseline[p*CHANNELS_PER_PARTITION + int'(lookup_address[2:0])]);
-          end
-        end
-        4'h4, 4'h5, 4'h6, 4'h7, 4'h8, 4'h9, 4'hA, 4'hB: begin
-          lookup_data[p] = CONFIG_BITS'(shape[{lookup_address[6], lookup_address[4:0]}]);
-        end
-        default: begin
-          lookup_data[p] = '0;
-        end
+      end
+    end
+  end
+
+  assign lookup_shape = shape[{lookup_address[6], lookup_address[4:0]}];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_address <= '0;
+      entry_partitions <= '0;
+      entry_config <= 1'b0;
+      entry_read <= 1'b0;
+      entry_group <= GROUP_NONE;
+      entry_setting <= '0;
+      entry_shape <= '0;
+    end else begin
+      entry_config <= lookup_config;
+      entry_read <= lookup_read;
+      entry_address <= lookup_address;
+      entry_partitions <= lookup_partitions;
+      entry_group <= lookup_group;
+      entry_setting <= lookup_setting;
+      entry_shape <= lookup_shape;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      case (entry_group)
+        GROUP_SETTING: lookup_data[p] = entry_setting[p];
+        GROUP_PIPELINE: lookup_data[p] = CONFIG_BITS'(pipeline);
+        GROUP_SHAPE: lookup_data[p] = CONFIG_BITS'(entry_shape);
+        default: lookup_data[p] = '0;
       endcase
     end
   end
 
   // A forwarded write takes the lookup before a read or the restore sweep.
   // It is sent from the master copy after the write, so a restore word
-  // taken just before the write is corrected by it.
-  assign restore_ready = !forward_pending && !lookup_read_now;
+  // taken just before the write is corrected by it. The sweep gives way to
+  // any read that may need the lookup, even one that goes to a status bus,
+  // so that its ready does not wait for the partition state.
+  assign restore_ready = !forward_pending && !(read_new && (is_channel || is_shape || is_baseline));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -489,7 +572,7 @@ module l0tp_registers
       end else if (lookup_read_now) begin
         lookup_address <= request_config_address;
         lookup_read <= 1'b1;
-      end else if (restore_valid) begin
+      end else if (restore_valid && restore_ready) begin
         lookup_address <= restore_address;
         lookup_partitions <= {PARTITIONS{config_mapped(restore_address)}};
         lookup_config <= 1'b1;
@@ -504,9 +587,9 @@ module l0tp_registers
       config_word_address <= '0;
       config_word <= '0;
     end else begin
-      config_valid <= lookup_config ? lookup_partitions & partition_active : '0;
-      if (lookup_config) begin
-        config_word_address <= lookup_address;
+      config_valid <= entry_config ? entry_partitions & partition_active : '0;
+      if (entry_config) begin
+        config_word_address <= entry_address;
         config_word <= lookup_data;
       end
     end
@@ -518,9 +601,15 @@ module l0tp_registers
   end
 
   // Status buses: a partition returns the value for the address of the
-  // previous cycle, so the data is taken two cycles after the address
-  // register is loaded.
-  assign status_word = status_data;
+  // previous cycle, and the top captures it behind the clamps, so the data
+  // is used three cycles after the address register is loaded.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_word <= '0;
+    end else begin
+      status_word <= status_data;
+    end
+  end
 
   always_comb begin
     read_status_address = STATUS_BASELINE + 4'(request_channel);
@@ -536,9 +625,12 @@ module l0tp_registers
       status_address <= '0;
       status_save_issued <= 1'b0;
       status_read_issued <= 1'b0;
-      status_address_last <= '0;
+      status_address_issued <= '0;
+      status_save_returned <= 1'b0;
+      status_read_returned <= 1'b0;
       status_save_last <= 1'b0;
       status_read_last <= 1'b0;
+      status_address_last <= '0;
     end else begin
       if (save_valid) begin
         status_address <= save_address;
@@ -547,9 +639,12 @@ module l0tp_registers
       end
       status_save_issued <= save_valid;
       status_read_issued <= status_read_now;
-      status_address_last <= status_address;
-      status_save_last <= status_save_issued;
-      status_read_last <= status_read_issued;
+      status_address_issued <= status_address;
+      status_save_returned <= status_save_issued;
+      status_read_returned <= status_read_issued;
+      status_save_last <= status_save_returned;
+      status_read_last <= status_read_returned;
+      status_address_last <= status_address_issued;
     end
   end
 

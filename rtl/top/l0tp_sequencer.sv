@@ -32,9 +32,9 @@ module l0tp_sequencer
   localparam int DRAIN_MINIMUM_CYCLES = 32;
   localparam int SAVE_CYCLES = 16;
 
-  // The register file needs two cycles from a restore address to its
+  // The register file needs three cycles from a restore address to its
   // configuration bus, so the settle time is counted from there.
-  localparam int RESTORE_LATENCY = 2;
+  localparam int RESTORE_LATENCY = 3;
 
   typedef enum logic [2:0] {
     RUNNING   = 3'd0,
@@ -50,6 +50,7 @@ module l0tp_sequencer
   logic [9:0] count;
   logic       request;
   logic       drained;
+  logic [PARTITIONS-1:0] partitions_empty;
 
   // synchronize the request
   l0tp_sync u_request_sync (
@@ -59,9 +60,20 @@ module l0tp_sequencer
     .q     (request)
   );
 
+  // Capture the empty flags behind the clamps. Once the mask is set and
+  // the minimum drain time has passed, no partition turns busy again, so
+  // the extra cycle only delays the end of the drain.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partitions_empty <= '0;
+    end else begin
+      partitions_empty <= stream_empty;
+    end
+  end
+
   // Windows opened and requests sent just before the mask need some cycles
   // to reach the derandomizers, so the drain runs for a minimum time.
-  assign drained = (&stream_empty) && readout_idle && (count >= 10'(DRAIN_MINIMUM_CYCLES));
+  assign drained = (&partitions_empty) && readout_idle && (count >= 10'(DRAIN_MINIMUM_CYCLES));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
