@@ -1573,16 +1573,16 @@ module l0tp_tb;
       expect_register(REG_CHANNEL, CHANNEL_DEFAULT);
     end
 
-    // access the registers during a long core reset
+    // present a read during a long core reset: it waits for the reset to end
     reset_assert_cycle = cycle;
     rst_n = 0;
     fork
       begin
         cycles(6);
         axil_read(REG_PIPELINE, value, resp);
-        if (resp != RESP_SLVERR || response_cycle >= reset_release_cycle)
-          fail($sformatf("read during the core reset answered %0d in cycle %0d, reset released in cycle %0d",
-                         resp, response_cycle, reset_release_cycle));
+        if (resp != RESP_OKAY || response_cycle <= reset_release_cycle || value != PIPELINE_DEFAULT)
+          fail($sformatf("read presented during the core reset answered %0d with %h in cycle %0d, reset released in cycle %0d",
+                         resp, value, response_cycle, reset_release_cycle));
       end
       begin
         reset_release_cycle = cycle + 120;
