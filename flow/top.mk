@@ -71,3 +71,7 @@ check-floorplan-bad: $(BAD_FLOORPLAN).def $(BAD_FLOORPLAN)_partition.lef
 	else \
 	  echo "check-floorplan-bad: not rejected for the expected faults"; \
 	fi
+
+# Small picture of the placed top for the README, committed with this rule
+doc/layout.png: $(TOP_DIR)/place.grid.png
+	cp $(TOP_DIR)/place.small.png $@

@@ -18,4 +18,5 @@ save_image -width 3000 -display_option {Nets/Signal false} $build_dir/$stage.ove
 save_image -width 3000 -display_option {Instances/StdCells/* false} -display_option {Nets/Signal false} \
   $build_dir/$stage.grid.png
 save_image -width 1200 -area $corner $build_dir/$stage.corner.png
-puts "picture: $build_dir/$stage.overview.png, $stage.grid.png, $stage.corner.png"
+save_image -width 760 -display_option {Nets/Signal false} $build_dir/$stage.small.png
+puts "picture: $build_dir/$stage.overview.png, $stage.grid.png, $stage.corner.png, $stage.small.png"
