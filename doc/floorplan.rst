@@ -30,8 +30,9 @@ keep-out       250 x 250 at the northwest       nothing below TopMetal2
 
 The die width is two margins, four partitions and three channels:
 2 x 20.16 + 4 x 910.08 + 3 x 20.16 = 3,741.12. The height is the south
-strip, the partition and the north strip. With the planned partition of
-1,500.66 this gives 1,852.20, so 6.93 mm2 at 2.02:1. For the 7 mm2 limit
+strip, the partition and the north strip. The partition's outline,
+910.08 x 1,504.44, is derived from its netlist in the synthesis record, and
+gives a die of 3,741.12 x 1,855.98, 6.943 mm2 at 2.02:1. For the 7 mm2 limit
 the partition may be at most 1,515.78 tall (401 rows) at this width.
 
 The north strip has two lower bounds, and the larger one is taken:
@@ -42,10 +43,10 @@ The north strip has two lower bounds, and the larger one is taken:
   area, adds the scan flops' growth, multiplies by 1.15 for the clock tree
   and repair buffers, and divides by 0.66. Keep-out and SRAMs come on top.
 
-With the current netlist (441,010 um2 of cells and 5,283 flops) the
-projection is 595,348 um2. The north strip of 321.30 has 953,161 um2 free
-after the keep-out (62,500) and the two SRAMs (186,361), so it would be 62%
-full and the first bound holds.
+With the netlist of commit 10dffaf (413,426 um2 of cells and 5,116 flops)
+the projection is 560,838 um2. The north strip of 321.30 has 953,161 um2
+free after the keep-out (62,500) and the two SRAMs (186,361), so it would be
+59% full and the first bound holds.
 
 Utilization is standard-cell area, clock tree and repair buffers included
 and fill excluded, over the free area. Targets are 62% in the partition and
