@@ -23,6 +23,24 @@ module l0tp_tb;
   localparam int ACK_RISE_LIMIT = 1100;
   localparam int ACK_FALL_LIMIT = 2000;
   localparam int CONFIG_SETTLE = 16;
+  localparam int SAVE_CYCLES = 16;
+  localparam int DRAIN_LIMIT = 1024;
+
+  // The quiet bound of 80 cycles counts from the synchronizer output, which
+  // follows the request pin by up to 3 cycles
+  localparam int QUIET_ACK_LIMIT = 83;
+
+  // A window packet goes into a single-port buffer one word a cycle
+  localparam int PACKET_STORE_CYCLES = 1 + PARTITIONS * WINDOW_WORDS;
+
+  // register access kinds
+  localparam int KIND_WRITE = 0;
+  localparam int KIND_WRITE_UNMAPPED = 1;
+  localparam int KIND_READ_LOCAL = 2;
+  localparam int KIND_READ_UNMAPPED = 3;
+  localparam int KIND_READ_COPY = 4;
+  localparam int KIND_READ_STATUS = 5;
+  localparam int ACCESS_KINDS = 6;
 
   // A partition restarts with L = 0 and an empty working copy, so a raised pedestal
   // opens a few windows per channel before the clamps open
@@ -158,6 +176,7 @@ module l0tp_tb;
   longint request_rise_cycle;
   bit ack_state;
   bit ack_late_reported;
+  longint drain_accepts[$];
   longint power_up_start;
   longint last_off_cycles;
   longint last_on_cycles;
@@ -244,6 +263,7 @@ module l0tp_tb;
     accept_count = 0;
     power_ups = 0;
     cut_windows = 0;
+    drain_accepts.delete();
     for (int p = 0; p < PARTITIONS; p++) begin
       epoch_masked[p] = 0;
       model_masked_total[p] = 0;
@@ -293,6 +313,21 @@ module l0tp_tb;
     model.clear_counts();
   endfunction
 
+  // The drain ends only once every accept taken before its end has its
+  // packet stored. Accepts of the last cycles arrive during the save, and
+  // the drain limit cuts the wait short.
+  function automatic void check_drain_accepts();
+    longint held;
+    if (last_off_cycles < DRAIN_LIMIT + SAVE_CYCLES)
+      foreach (drain_accepts[i]) begin
+        held = cycle - drain_accepts[i];
+        if (held > SAVE_CYCLES + 4 && held < PACKET_STORE_CYCLES + SAVE_CYCLES)
+          fail($sformatf("power_off_ack rose %0d cycles after an accept taken during the drain, before its packet could be stored",
+                         held));
+      end
+    drain_accepts.delete();
+  endfunction
+
   function automatic void observe_power();
     if (core_low) begin
       ack_state = 1;
@@ -304,6 +339,7 @@ module l0tp_tb;
       if (!request_state)
         fail("power_off_ack rose without a power-off request");
       last_off_cycles = cycle - request_rise_cycle;
+      check_drain_accepts();
       partitions_off();
     end else if (power_off_ack === 1'b0 && ack_state) begin
       ack_state = 0;
@@ -372,6 +408,10 @@ module l0tp_tb;
       end
       previous_hit = primitive_hit;
     end else begin
+      model.predict(cycle, low, high, hit);
+      if (primitive_low !== low || primitive_high !== high || primitive_hit !== hit)
+        bench_log::mismatch(cycle, $sformatf("primitive while not valid: expected low %04h high %04h hit %08h, seen low %04h high %04h hit %08h",
+                                            low, high, hit, primitive_low, primitive_high, primitive_hit), 1);
       if (primitive_running)
         fail("primitive_valid fell");
       else if (cycle > core_release + 3 + 32 && !valid_late_reported) begin
@@ -458,6 +498,8 @@ module l0tp_tb;
     for (int p = 0; p < PARTITIONS; p++)
       w.data_known[p] = ts_known && history.words(p, longint'(t) - ts_offset, w.data[p]);
     deferred.push_back(w);
+    if (request_state && !ack_state)
+      drain_accepts.push_back(cycle);
     accept_count++;
     last_accept_cycle = cycle;
     if (cycle - accept_present_cycle > accept_wait_max)
@@ -557,15 +599,18 @@ module l0tp_tb;
     while (axil_clk !== 1'b1);
   endtask
 
+  // With prompt set, a transfer starts in the current axil_clk cycle, right
+  // after the response of the one before
   task automatic axil_write(input int address, input int data, input bit [3:0] strobe, input int order,
-                            input int gap, output int resp);
+                            input int gap, output int resp, input bit prompt = 0);
     bit address_done;
     bit data_done;
     bit address_taken;
     bit data_taken;
     int waited;
     resp = -1;
-    axil_edge();
+    if (!prompt || axil_clk !== 1'b1)
+      axil_edge();
     axil_awaddr = 12'(address);
     axil_wdata = data;
     axil_wstrb = strobe;
@@ -623,12 +668,13 @@ module l0tp_tb;
     axil_edge();
   endtask
 
-  task automatic axil_read(input int address, output int data, output int resp);
+  task automatic axil_read(input int address, output int data, output int resp, input bit prompt = 0);
     bit taken;
     int waited;
     resp = -1;
     data = 0;
-    axil_edge();
+    if (!prompt || axil_clk !== 1'b1)
+      axil_edge();
     axil_araddr = 12'(address);
     axil_arvalid = 1;
     waited = 0;
@@ -858,6 +904,7 @@ module l0tp_tb;
     request_rise_cycle = cycle;
     power.request_rise.push_back(cycle);
     ack_late_reported = 0;
+    drain_accepts.delete();
   endfunction
 
   task automatic power_off(bit drain_cut);
@@ -872,6 +919,31 @@ module l0tp_tb;
     $display("[%0d] power-off requested", cycle);
     wait_clamps_closed();
     $display("[%0d] clamps closed %0d cycles after the request", cycle, last_off_cycles);
+  endtask
+
+  // Wait until no pulse, window, record or packet is left anywhere
+  task automatic wait_quiet();
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      @(tick);
+      busy = deferred.size() > 0 || !readout.idle() || cycle - last_word_cycle < 64;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        busy |= source.pulses[ch].size() > 0 || (model.channel[ch].active && cycle <= model.channel[ch].busy_end + 64);
+      if (++waited > 5000) begin
+        fail("traffic never ended");
+        break;
+      end
+    end while (busy);
+  endtask
+
+  // Power off with nothing pending, which has its own bound
+  task automatic power_off_quiet();
+    wait_quiet();
+    power_off(0);
+    if (last_off_cycles > QUIET_ACK_LIMIT)
+      fail($sformatf("power_off_ack rose %0d cycles after a quiet request, limit %0d", last_off_cycles, QUIET_ACK_LIMIT));
   endtask
 
   task automatic power_on_request();
@@ -1079,6 +1151,7 @@ module l0tp_tb;
 
   task automatic test_window_length();
     int lengths[$];
+    int fields[$];
     int previous;
     longint start;
     longint write_start;
@@ -1120,6 +1193,18 @@ module l0tp_tb;
       cycles(100);
     end
 
+    // write W, k and D beyond their ranges, which are taken at the nearest end
+    fields = '{pipeline_value(2, 2, 0, 0, 13), pipeline_value(13, 2, 7, 0, 13), pipeline_value(3, 2, 7, 0, 11),
+               pipeline_value(14, 2, 0, 0, 15)};
+    foreach (fields[i]) begin
+      write_register(REG_PIPELINE, fields[i]);
+      cycles(30);
+      $display("[%0d] PIPELINE %04h taken as W=%0d k=%0d D=%0d", cycle, fields[i], model.settings.window_length,
+               model.settings.baseline_shift, model.settings.cfd_delay);
+      pulse_train(cycle + 10, cycle + 400, 20, 40, 300, 2500);
+      cycles(100);
+    end
+
     // write W during the restore after a power cycle
     power_off(0);
     cycles(40);
@@ -1141,6 +1226,11 @@ module l0tp_tb;
     watchdog = 40000;
     start_core();
     configure(pipeline_value(10, 2, 4, 2, 13), 3000, 20000, 100, 300, 40, 60, 64, 512, 2);
+
+    // request with nothing pending
+    ready_mode = READY_HIGH;
+    power_off_quiet();
+    power_on(1);
 
     // request with records pending and the readout free
     ready_mode = READY_LOW;
@@ -1165,6 +1255,28 @@ module l0tp_tb;
     cycles(280);
     ready_mode = READY_HIGH;
     wait_background();
+    wait_clamps_closed();
+    $display("[%0d] clamps closed %0d cycles after the request", cycle, last_off_cycles);
+    check_saved_state();
+    power_on(1);
+
+    // Fill both buffers with window packets against a stalled readout, then
+    // take an accept during the drain. With the partitions empty, only the
+    // merge holds the drain until that packet is stored.
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 3; i++) begin
+      accept_once(40);
+      cycles(20);
+    end
+    cycles(300);
+    raise_request();
+    $display("[%0d] power-off requested with three window packets held", cycle);
+    cycles(10);
+    accept_once(40);
+    cycles(400);
+    ready_mode = READY_HIGH;
     wait_clamps_closed();
     $display("[%0d] clamps closed %0d cycles after the request", cycle, last_off_cycles);
     check_saved_state();
@@ -1206,7 +1318,7 @@ module l0tp_tb;
     pulse_train(cycle + 10, cycle + 400, 20, 40, 200, 3000);
     cycles(150);
 
-    power_off(0);
+    power_off_quiet();
     check_saved_state();
     accept_once(40);
     cycles(50);
@@ -1615,6 +1727,59 @@ module l0tp_tb;
     finish_traffic();
   endtask
 
+  // Issue one access of a kind as soon as the port allows, and check its response
+  task automatic access_kind(int kind, int index);
+    int local_address[4];
+    int unmapped_address[4];
+    int address;
+    int value;
+    int data;
+    int resp;
+    int expected;
+    int expected_resp;
+    int ch;
+    local_address = '{REG_ID, REG_STATUS, REG_THRESHOLD_LOW, REG_PIPELINE};
+    unmapped_address = '{'h01C, 'h030, 'h070, REG_CHANNEL + 4 * CHANNELS};
+    expected = 0;
+    expected_resp = RESP_OKAY;
+    case (kind)
+      KIND_WRITE: address = REG_THRESHOLD_HIGH;
+      KIND_WRITE_UNMAPPED, KIND_READ_UNMAPPED: begin
+        address = unmapped_address[index % 4];
+        expected_resp = RESP_SLVERR;
+      end
+      KIND_READ_LOCAL: begin
+        address = local_address[index % 4];
+        if (address == REG_ID)
+          expected = ID_VALUE;
+        else if (address != REG_STATUS)
+          expected = registers.value[address];
+      end
+      KIND_READ_COPY: begin
+        address = index % 2 == 0 ? REG_CHANNEL + 4 * (index % CHANNELS) : REG_SHAPE1 + 4 * (index % SHAPE_ENTRIES);
+        expected = registers.value[address];
+      end
+      default: begin
+        ch = index % CHANNELS;
+        address = REG_BASELINE + 4 * ch;
+        expected = model.channel[ch].baseline & 'h7FFFF;
+      end
+    endcase
+
+    if (kind == KIND_WRITE || kind == KIND_WRITE_UNMAPPED) begin
+      value = 'hFFF00 + index;
+      axil_write(address, value, 4'hF, ORDER_TOGETHER, 0, resp, 1);
+      if (kind == KIND_WRITE)
+        schedule_apply(address, registers.write(address, value, 4'hF));
+    end else begin
+      axil_read(address, data, resp, 1);
+      if (data !== expected)
+        fail($sformatf("read of %03h (kind %0d): expected %08h, seen %08h", address, kind, expected, data));
+    end
+    if (resp != expected_resp)
+      fail($sformatf("access of %03h (kind %0d) answered %0d, %0d expected", address, kind, resp, expected_resp));
+  endtask
+
   task automatic test_registers();
     int value;
     int resp;
@@ -1693,6 +1858,22 @@ module l0tp_tb;
       expect_register(REG_BASELINE + 4 * ch, 64 * source.pedestal[ch]);
     end
 
+    // follow every kind of access by every other, with no idle cycle between
+    for (int first = 0; first < ACCESS_KINDS; first++)
+      for (int second = 0; second < ACCESS_KINDS; second++) begin
+        access_kind(first, ACCESS_KINDS * first + second);
+        access_kind(second, ACCESS_KINDS * first + second + 1);
+      end
+
+    // run writes and reads side by side, so that the port alternates between them
+    fork
+      for (int i = 0; i < 16; i++)
+        access_kind(i % 2 == 0 ? KIND_WRITE : KIND_WRITE_UNMAPPED, i);
+      for (int i = 0; i < 24; i++)
+        access_kind(KIND_READ_LOCAL + i % 4, i);
+    join
+    $display("[%0d] access kinds back to back done", cycle);
+
     // write the read-only registers
     write_register(REG_ID, 0);
     expect_register(REG_ID, ID_VALUE);
@@ -1735,6 +1916,20 @@ module l0tp_tb;
     bit running_seen;
     watchdog = 20000;
     start_core();
+
+    // Copy and read out windows first, so that every SRAM output register
+    // holds data rather than its start-up value when the test begins
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_pedestal(ch, 100 + 7 * ch);
+    ready_mode = READY_HIGH;
+    cycles(100);
+    for (int i = 0; i < 2; i++) begin
+      accept_once(20 + 30 * i);
+      cycles(10);
+    end
+    wait_quiet();
+
+    // run the test with the readout held
     ready_mode = READY_LOW;
     started = cycle;
     write_register(REG_BIST_CONTROL, 1);
