@@ -51,5 +51,13 @@ logic (bar 14):
 109  response error condition inverted (control)                 no back-to-back mix of access kinds
 ===  ==========================================================  ===========================================
 
-Tests for 11, 23, 31 and 109 are being added to the bench; the others stay
-listed in ``signoff/pending`` with their reasons.
+The bench then gained checks for 11 (out-of-range W, k and D fields), 20
+(window copies before BIST, so the SRAM output flops hold data), 23 (a quiet
+power-off acknowledged within 80 cycles), 31 (an accept taken during the
+drain keeps the acknowledge back until its packet is complete) and 109 (every
+pair of access kinds back to back). The next draw on commit ``0954836``
+caught 25 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar
+14). The five left cannot be reached from the ports: 1 needs a failing SRAM,
+4 and 30 are reloaded by the first of the two reset edges that the reset
+synchronizer always gives, 18 is equivalent (the tail is zero until a pulse
+hands over), and 29 needs 2³⁴ cycles. They stay in ``signoff/pending``.
