@@ -40,7 +40,7 @@ runs of the same commit.
 | keep-out 250 x 250 um | no cells, no metal below TopMetal2 | 0 cells, 0 shapes | met |
 | clamps open after power returns | 2,000 cycles | 182 cycles (bench `power_cycle`) | met |
 | synthesized cells | 78,000 partition, 72,000 top | 27,958 partition, 23,228 top | met |
-| mutants caught | 26 of 30, 14 of 20 | 21 of 30, 19 of 20 | open |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (commit 0954836); the five survivors cannot be reached from the ports | open |
 | static IR drop per level | 0.8% | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
