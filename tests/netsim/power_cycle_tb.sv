@@ -1,0 +1,374 @@
+// Four-state power cycle of the netlists
+
+`timescale 1ns/1ps
+
+module power_cycle_tb;
+
+  import l0tp_pkg::*;
+  import l0tp_model_pkg::*;
+  import l0tp_stimulus_pkg::*;
+
+  `include "netsim_harness.svh"
+  `include "probes.svh"
+
+  localparam int CONFIG_SETTLE = 16;
+  localparam int OFF_CYCLES = 150;
+  localparam int PULSE_CYCLES = 500;
+  localparam int PRINT_LIMIT = 5;
+
+  block_model model;
+  sample_source source;
+  sample_history history;
+  power_timeline power;
+
+  longint core_release = -1;
+  bit ts_known = 0;
+  longint ts_offset = 0;
+  bit request_state = 0;
+  longint request_rise_cycle = 0;
+  bit flops_checked = 0;
+  int primitive_mismatches = 0;
+  int primitives_checked = 0;
+  int hit_cycles = 0;
+  int low_cycles = 0;
+  int high_cycles = 0;
+  int output_unknown_cycles = 0;
+  int flop_unknown_cycles = 0;
+  int flops_reported = 0;
+
+  // register writes waiting to reach the working copy
+  longint apply_cycle[$];
+  int apply_address[$];
+  int apply_value[$];
+
+  // readout packets
+  logic [63:0] packet[$];
+  int window_packets = 0;
+  int hit_packets = 0;
+  longint accept_cycle[$];
+  logic [47:0] accept_time[$];
+
+  function automatic int pipeline_value(int window_length, int coincidence, int shift, int delay, int fraction);
+    return window_length | ((coincidence - 1) << 4) | (shift << 7) | (delay << 10) | (fraction << 12);
+  endfunction
+
+  function automatic longint ts_of(longint n);
+    return n + ts_offset;
+  endfunction
+
+  // Every top output, with the names of those that are unknown
+  function automatic void check_outputs();
+    string names;
+    names = unknown_controls();
+    if ($isunknown({primitive_timestamp, primitive_low, primitive_high, primitive_hit}))
+      names = {names, " primitive_timestamp/low/high/hit"};
+    if ($isunknown(readout_tdata))
+      names = {names, " readout_tdata"};
+    if ($isunknown({axil_bresp, axil_rdata, axil_rresp}))
+      names = {names, " axil_bresp/rdata/rresp"};
+    if ($isunknown(scan_out))
+      names = {names, " scan_out"};
+    if (names != "") begin
+      output_unknown_cycles++;
+      if (output_unknown_cycles <= PRINT_LIMIT)
+        error($sformatf("unknown top outputs: %s", names));
+    end
+  endfunction
+
+  // No always-on flop may be unknown once the partitions are switched off
+  function automatic void check_flops();
+    if (!flops_checked || !$isunknown(probe_flop))
+      return;
+    flop_unknown_cycles++;
+    for (int i = 0; i < PROBE_FLOPS && flops_reported < PRINT_LIMIT; i++)
+      if ($isunknown(probe_flop[i])) begin
+        flops_reported++;
+        error($sformatf("always-on flop unknown: %s", PROBE_FLOP_NAME[i]));
+      end
+  endfunction
+
+  // Primitives against the model, with the time base learnt once
+  function automatic void check_primitive();
+    logic [SECTORS-1:0] low;
+    logic [SECTORS-1:0] high;
+    logic [CHANNELS-1:0] hit;
+    if (core_release < 0)
+      return;
+    if (primitive_valid !== 1'b1) begin
+      if (ts_known)
+        error($sformatf("primitive_valid %b", primitive_valid));
+      return;
+    end
+    if (!ts_known) begin
+      if (cycle >= core_release + 32) begin
+        ts_offset = longint'(primitive_timestamp) - (cycle - PRIMITIVE_LATENCY);
+        ts_known = 1;
+        $display("[%0d] timestamp 0 in cycle %0d", cycle, -ts_offset);
+      end
+      return;
+    end
+    primitives_checked++;
+    if (primitive_timestamp !== 48'(ts_of(cycle - PRIMITIVE_LATENCY)))
+      error($sformatf("primitive_timestamp %0d, expected %0d", primitive_timestamp, ts_of(cycle - PRIMITIVE_LATENCY)));
+    model.predict(cycle, low, high, hit);
+    hit_cycles += |hit;
+    low_cycles += |low;
+    high_cycles += |high;
+    if (primitive_low !== low || primitive_high !== high || primitive_hit !== hit) begin
+      primitive_mismatches++;
+      if (primitive_mismatches <= PRINT_LIMIT)
+        error($sformatf("primitive: expected low %03h high %03h hit %06h, seen low %03h high %03h hit %06h", low,
+                        high, hit, primitive_low, primitive_high, primitive_hit));
+    end
+  endfunction
+
+  // Samples of this cycle into the ports, the history and the model
+  function automatic void drive_samples();
+    int value[CHANNELS];
+    bit mask[PARTITIONS];
+    while (apply_cycle.size() > 0 && apply_cycle[0] <= cycle) begin
+      model.settings.apply(apply_address.pop_front(), apply_value.pop_front());
+      void'(apply_cycle.pop_front());
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      value[ch] = source.sample(ch, cycle);
+      adc_sample[SAMPLE_BITS*ch +: SAMPLE_BITS] = SAMPLE_BITS'(value[ch]);
+    end
+    history.write(cycle, value);
+    for (int p = 0; p < PARTITIONS; p++)
+      mask[p] = request_state && cycle >= request_rise_cycle + 4;
+    model.step(cycle, value, mask);
+    model.finished.delete();
+  endfunction
+
+  // Window packets: statuses from the power sequence, words from the history
+  function automatic void check_window(logic [63:0] words[$]);
+    longint m;
+    logic [47:0] t;
+    logic [63:0] expected[WINDOW_WORDS];
+    int rows;
+    int status;
+    bit known;
+    if (accept_cycle.size() == 0) begin
+      error("window packet without an accept");
+      return;
+    end
+    m = accept_cycle.pop_front();
+    t = accept_time.pop_front();
+    if (words[0][47:0] !== t)
+      error($sformatf("window packet for T %0d, expected %0d", words[0][47:0], t));
+    rows = power.rows_written(longint'(t) - ts_offset, m);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      status = words[0][52 + 2 * p +: 2];
+      known = history.words(p, longint'(t) - ts_offset, expected);
+      if (power.running(m) == 0 && status != WINDOW_ABSENT)
+        error($sformatf("window of cycle %0d, partition %0d: status %0d while off", m, p, status));
+      else if (rows == 0 && status != WINDOW_ABSENT)
+        error($sformatf("window of cycle %0d, partition %0d: rows before the reset, status %0d", m, p, status));
+      else if (rows == 1 && power.running(m) == 1 && status != WINDOW_OK)
+        error($sformatf("window of cycle %0d, partition %0d: status %0d, expected ok", m, p, status));
+      for (int j = 0; j < WINDOW_WORDS; j++)
+        if (words[1 + WINDOW_WORDS * p + j] !== (status == WINDOW_OK && known ? expected[j] : 64'd0)) begin
+          error($sformatf("window of cycle %0d, partition %0d, status %0d: word %0d is %h", m, p, status, j,
+                          words[1 + WINDOW_WORDS * p + j]));
+          break;
+        end
+    end
+    $display("[%0d] window of cycle %0d at age %0d: statuses %0d %0d %0d %0d", cycle, m,
+             longint'(ts_of(m)) - longint'(t), words[0][53:52], words[0][55:54], words[0][57:56], words[0][59:58]);
+  endfunction
+
+  function automatic void take_readout();
+    if (readout_tvalid !== 1'b1 || readout_tready !== 1'b1)
+      return;
+    packet.push_back(readout_tdata);
+    if (readout_tlast === 1'b1) begin
+      if (packet[0][63:60] == PACKET_WINDOW) begin
+        window_packets++;
+        check_window(packet);
+      end else
+        hit_packets++;
+      packet.delete();
+    end
+  endfunction
+
+  always @(tick) begin
+    if (core_release >= 0 && cycle > core_release + 2)
+      check_outputs();
+    check_flops();
+    check_primitive();
+    take_readout();
+    drive_samples();
+  end
+
+  // Accept one window at the given age once accept_ready allows
+  task automatic accept_once(int age);
+    int waited;
+    waited = 0;
+    while (accept_ready !== 1'b1) begin
+      @(tick);
+      if (++waited > 3000) begin
+        error($sformatf("accept at age %0d never taken", age));
+        return;
+      end
+    end
+    accept_valid = 1;
+    accept_timestamp = 48'(ts_of(cycle) - age);
+    accept_cycle.push_back(cycle);
+    accept_time.push_back(accept_timestamp);
+    @(tick);
+    accept_valid = 0;
+    cycles(4);
+  endtask
+
+  // Register writes that the model's working copy takes 16 cycles later
+  task automatic write_setting(int address, int value);
+    register_write(address, value);
+    apply_cycle.push_back(cycle + CONFIG_SETTLE);
+    apply_address.push_back(address);
+    apply_value.push_back(value);
+  endtask
+
+  task automatic sync_channels(bit write_baselines);
+    if (write_baselines)
+      for (int ch = 0; ch < CHANNELS; ch++)
+        register_write(REG_BASELINE + 4 * ch, 64 * source.pedestal[ch]);
+    cycles(CONFIG_SETTLE + 2);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      model.channel[ch].sync(source.pedestal[ch], 64 * source.pedestal[ch], model.settings);
+    $display("[%0d] model channels in step at their pedestals", cycle);
+  endtask
+
+  task automatic pulses(int length);
+    longint first;
+    longint next;
+    first = cycle + 10;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      next = first + $urandom_range(40);
+      while (next < first + length) begin
+        source.add(ch, next, 200 + $urandom_range(2800), $urandom_range(31));
+        next += 20 + $urandom_range(20);
+      end
+    end
+    hit_cycles = 0;
+    low_cycles = 0;
+    high_cycles = 0;
+    cycles(length + 150);
+    $display("[%0d] pulses sent: %0d cycles with hits, %0d above THRESHOLD_LOW, %0d above THRESHOLD_HIGH", cycle,
+             hit_cycles, low_cycles, high_cycles);
+    $display("[%0d] %0d primitives checked so far, %0d mismatches", cycle, primitives_checked,
+             primitive_mismatches);
+  endtask
+
+  // Switch the partitions' outputs to unknown and lose their SRAMs
+  task automatic switch_off();
+    probe_float_outputs();
+    for (int p = 0; p < PARTITIONS; p++)
+      probe_lose_srams(p);
+  endtask
+
+  int ages[4] = '{192, 120, 40, 16};
+
+  function automatic int unknown_clamp_inputs();
+    int count;
+    count = 0;
+    for (int p = 0; p < PARTITIONS; p++)
+      count += $countbits(probe_clamp_input[p], 1'bx);
+    return count;
+  endfunction
+
+  initial begin
+    logic [31:0] value;
+    seed_stimulus();
+    model = new();
+    source = new();
+    history = new();
+    power = new();
+    readout_tready = 1;
+
+    // Reset, then start the model at pedestal 0 once the clamps open
+    fork
+      reset_block();
+      begin
+        cycles(8);
+        core_release = cycle;
+        power.power_up.push_back(cycle);
+      end
+    join
+    wait_ack(1'b0, 2000, "after the reset");
+    power.ack_fall.push_back(cycle);
+    sync_channels(0);
+
+    // Configure as the top-level bench does for its power cycle
+    write_setting(REG_PIPELINE, pipeline_value(12, 2, 4, 2, 13));
+    write_setting(REG_THRESHOLD_LOW, 3000);
+    write_setting(REG_THRESHOLD_HIGH, 20000);
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < SHAPE_ENTRIES; i++)
+        write_setting((t == 0 ? REG_SHAPE0 : REG_SHAPE1) + 4 * i, source.shape[t].table_entry(i));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      source.pedestal[ch] = 150 + $urandom_range(350);
+    cycles(200);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      source.detector[ch] = ch % 2;
+      write_setting(REG_CHANNEL + 4 * ch, (40 + $urandom_range(20)) | ((128 + $urandom_range(272)) << 12)
+                                         | ((ch % 2) << 22));
+    end
+    cycles(CONFIG_SETTLE + 20);
+    $display("[%0d] configured", cycle);
+    pulses(PULSE_CYCLES);
+
+    // Power off, and switch the partitions off once the clamps close
+    power_off_request = 1;
+    request_state = 1;
+    request_rise_cycle = cycle;
+    power.request_rise.push_back(cycle);
+    $display("[%0d] power-off requested", cycle);
+    wait_ack(1'b1, 1100, "after the request");
+    power.ack_rise.push_back(cycle);
+    for (int p = 0; p < PARTITIONS; p++)
+      model.stop_partition(p);
+    switch_off();
+    #1;
+    $display("[%0d] partitions off: %0d of %0d clamp inputs unknown, %0d of %0d always-on flops unknown", cycle,
+             unknown_clamp_inputs(), PARTITIONS * PROBE_CLAMP_BITS, $countbits(probe_flop, 1'bx), PROBE_FLOPS);
+    if (unknown_clamp_inputs() != PARTITIONS * PROBE_CLAMP_BITS)
+      failure("partition outputs did not reach the clamps as unknown");
+    flops_checked = 1;
+
+    // The top keeps working while the partitions are off
+    register_read(REG_BASELINE, value);
+    $display("[%0d] BASELINE 0 reads %08h while off", cycle, value);
+    accept_once(40);
+    cycles(OFF_CYCLES);
+
+    // Power up: the outputs return with the request falling
+    probe_release_outputs();
+    power_off_request = 0;
+    request_state = 0;
+    power.power_up.push_back(cycle);
+    $display("[%0d] power-up requested, partition outputs driven again", cycle);
+    wait_ack(1'b0, 2000, "after the request fell");
+    power.ack_fall.push_back(cycle);
+
+    // Windows across the partition reset, then restart the model
+    foreach (ages[i])
+      accept_once(ages[i]);
+    cycles(200);
+    sync_channels(1);
+    pulses(PULSE_CYCLES);
+
+    if (accept_cycle.size() != 0)
+      failure($sformatf("%0d window packets never came", accept_cycle.size()));
+    if (primitive_mismatches != 0)
+      failure($sformatf("%0d of %0d primitives differ from the model", primitive_mismatches, primitives_checked));
+    if (output_unknown_cycles != 0)
+      failure($sformatf("top outputs unknown in %0d cycles", output_unknown_cycles));
+    if (flop_unknown_cycles != 0)
+      failure($sformatf("always-on flops unknown in %0d cycles", flop_unknown_cycles));
+    $display("%0d primitives checked, %0d window packets, %0d hit packets, %0d flops watched from the power-off",
+             primitives_checked, window_packets, hit_packets, PROBE_FLOPS);
+    finish_bench("power_cycle");
+  end
+
+endmodule
