@@ -52,6 +52,8 @@ step "early, top" verdict build/ci-early-l0tp signoff/l0tp.toml --early build/l0
 step "floorplan, partition" make check-floorplan-partition
 step "floorplan, top" make check-floorplan-top
 step "floorplan check on a bad input" fails make check-floorplan-bad
+step "netlist simulations" make netsim
+step "netlist simulations on bad inputs" fails make netsim-bad
 
 echo
 for name in "${failures[@]:-}"; do
