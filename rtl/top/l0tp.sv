@@ -102,9 +102,13 @@ module l0tp
   // settings and buses to the partitions
   logic [SECTOR_BITS-1:0]           threshold_low;
   logic [SECTOR_BITS-1:0]           threshold_high;
+  logic [PARTITIONS-1:0]            config_valid_early;
+  logic [7:0]                       config_address_early;
+  logic [PARTITIONS*32-1:0]         config_data_early;
   logic [PARTITIONS-1:0]            config_valid;
-  logic [7:0]                       config_address;
+  logic [PARTITIONS-1:0][7:0]       config_address;
   logic [PARTITIONS*32-1:0]         config_data;
+  logic [PARTITION_CHAINS-1:0]      scan_in_gated;
   logic [3:0]                       status_address;
   logic [PARTITIONS-1:0]            window_valid;
   logic [31:0]                      window_timestamp;
@@ -152,6 +156,15 @@ module l0tp
   l0tp_buffer #(.WIDTH(PARTITION_CHAINS)) u_scan_in_buffer (
     .data_in  (scan_in[PARTITION_CHAINS-1:0]),
     .data_out (scan_in_buffered)
+  );
+
+  // Hold the partition chain inputs at 0 outside scan mode, so that no
+  // functional path runs from the scan pins on the east edge to the
+  // partitions' scan inputs across the die.
+  l0tp_clamp_and #(.WIDTH(PARTITION_CHAINS)) u_scan_in_gate (
+    .enable   (scan_mode_buffered),
+    .data_in  (scan_in_buffered),
+    .data_out (scan_in_gated)
   );
 
   l0tp_buffer #(.WIDTH(2)) u_scan_control_buffer (
@@ -236,9 +249,9 @@ module l0tp
     .restore_ready       (restore_ready),
     .threshold_low       (threshold_low),
     .threshold_high      (threshold_high),
-    .config_valid        (config_valid),
-    .config_address      (config_address),
-    .config_data         (config_data),
+    .config_valid        (config_valid_early),
+    .config_address      (config_address_early),
+    .config_data         (config_data_early),
     .status_address      (status_address),
     .status_data         (status_data),
     .bist_start          (bist_start),
@@ -281,7 +294,7 @@ module l0tp
     .adc_sample       (adc_buffered[0*ADC_BITS +: ADC_BITS]),
     .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
     .config_valid     (config_valid[0]),
-    .config_address   (config_address),
+    .config_address   (config_address[0]),
     .config_data      (config_data[0*32 +: 32]),
     .status_address   (status_address),
     .status_data      (status_raw[0]),
@@ -301,7 +314,7 @@ module l0tp
     .bist_fail        (bist_fail_raw[0]),
     .scan_enable      (scan_enable_buffered),
     .scan_mode        (scan_mode_buffered),
-    .scan_in          (scan_in_buffered[0*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_in          (scan_in_gated[0*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
     .scan_out         (scan_out_raw[0])
   );
 
@@ -312,7 +325,7 @@ module l0tp
     .adc_sample       (adc_buffered[1*ADC_BITS +: ADC_BITS]),
     .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
     .config_valid     (config_valid[1]),
-    .config_address   (config_address),
+    .config_address   (config_address[1]),
     .config_data      (config_data[1*32 +: 32]),
     .status_address   (status_address),
     .status_data      (status_raw[1]),
@@ -332,7 +345,7 @@ module l0tp
     .bist_fail        (bist_fail_raw[1]),
     .scan_enable      (scan_enable_buffered),
     .scan_mode        (scan_mode_buffered),
-    .scan_in          (scan_in_buffered[1*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_in          (scan_in_gated[1*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
     .scan_out         (scan_out_raw[1])
   );
 
@@ -343,7 +356,7 @@ module l0tp
     .adc_sample       (adc_buffered[2*ADC_BITS +: ADC_BITS]),
     .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
     .config_valid     (config_valid[2]),
-    .config_address   (config_address),
+    .config_address   (config_address[2]),
     .config_data      (config_data[2*32 +: 32]),
     .status_address   (status_address),
     .status_data      (status_raw[2]),
@@ -363,7 +376,7 @@ module l0tp
     .bist_fail        (bist_fail_raw[2]),
     .scan_enable      (scan_enable_buffered),
     .scan_mode        (scan_mode_buffered),
-    .scan_in          (scan_in_buffered[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_in          (scan_in_gated[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
     .scan_out         (scan_out_raw[2])
   );
 
@@ -374,7 +387,7 @@ module l0tp
     .adc_sample       (adc_buffered[3*ADC_BITS +: ADC_BITS]),
     .timestamp        (timestamp[PARTITION_TIMESTAMP_BITS-1:0]),
     .config_valid     (config_valid[3]),
-    .config_address   (config_address),
+    .config_address   (config_address[3]),
     .config_data      (config_data[3*32 +: 32]),
     .status_address   (status_address),
     .status_data      (status_raw[3]),
@@ -394,9 +407,25 @@ module l0tp
     .bist_fail        (bist_fail_raw[3]),
     .scan_enable      (scan_enable_buffered),
     .scan_mode        (scan_mode_buffered),
-    .scan_in          (scan_in_buffered[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_in          (scan_in_gated[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
     .scan_out         (scan_out_raw[3])
   );
+
+  // Register each partition's configuration bus once more near its pins.
+  // The bus leaves the register file at the west end and reaches partition
+  // 3 across the die, so it gets a cycle of its own; a write still arrives
+  // within the 16 cycles that the specification allows.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      config_valid <= '0;
+      config_address <= '0;
+      config_data <= '0;
+    end else begin
+      config_valid <= config_valid_early;
+      config_address <= {PARTITIONS{config_address_early}};
+      config_data <= config_data_early;
+    end
+  end
 
   // clamp every partition output
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_clamp

@@ -45,7 +45,12 @@ module l0tp_accept_queue
   logic [1:0]                holdoff;
   logic                      take;
   logic [PARTITIONS-1:0]     asked;
-  logic signed [TIMESTAMP_BITS-1:0] age;
+  logic [TIMESTAMP_BITS-1:0] early_bound;
+  logic [TIMESTAMP_BITS-1:0] late_bound;
+  logic [TIMESTAMP_BITS-1:0] early_difference;
+  logic [TIMESTAMP_BITS-1:0] late_difference;
+  logic                      early;
+  logic                      late;
   logic [1:0]                status;
   logic [PARTITIONS-1:0]     window_ready_q;
   logic                      partitions_ready;
@@ -54,13 +59,32 @@ module l0tp_accept_queue
   assign take = accept_valid && accept_ready;
   assign asked = partition_on & {PARTITIONS{accept_enable}};
 
-  // classify the age
-  assign age = timestamp - accept_timestamp;
+  // Hold ts - 16 and ts - 193 for the current cycle in registers, so that
+  // the accept port meets one subtractor and not a subtract and a compare.
+  // The counter resets with these registers and counts every cycle, so the
+  // reset values are the bounds for a timestamp of 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      early_bound <= -AGE_MIN;
+      late_bound <= -(AGE_MAX + 1);
+    end else begin
+      early_bound <= timestamp + 1'b1 - AGE_MIN;
+      late_bound <= timestamp + 1'b1 - (AGE_MAX + 1);
+    end
+  end
+
+  // Classify the signed age ts - T. A difference just below 2^47 wraps
+  // the age negative, so those values count as early and never as late.
+  assign early_difference = early_bound - accept_timestamp;
+  assign late_difference = late_bound - accept_timestamp;
+  assign early = early_difference[TIMESTAMP_BITS-1] || (&early_difference[TIMESTAMP_BITS-2:4]);
+  assign late = !late_difference[TIMESTAMP_BITS-1]
+             && !((&late_difference[TIMESTAMP_BITS-2:8]) && late_difference[7:0] >= 8'(256 - AGE_MAX - 1));
 
   always_comb begin
-    if (age < AGE_MIN) begin
+    if (early) begin
       status = WINDOW_EARLY;
-    end else if (age > AGE_MAX) begin
+    end else if (late) begin
       status = WINDOW_LATE;
     end else begin
       status = WINDOW_OK;
