@@ -75,3 +75,82 @@ check-floorplan-bad: $(BAD_FLOORPLAN).def $(BAD_FLOORPLAN)_partition.lef
 # Small picture of the placed top for the README, committed with this rule
 doc/layout.png: $(TOP_DIR)/place.grid.png
 	cp $(TOP_DIR)/place.small.png $@
+
+# Clock tree, routing and finish of the top, timed at the slow and fast corners
+
+TOP_CORNER_VIEWS := $(PARTITION_DIR)/abstract.lef \
+  $(foreach corner,slow fast,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
+TOP_LATE_SCRIPTS := flow/common.tcl $(addprefix flow/top/,settings.tcl procedures.tcl corners.tcl)
+TOP_THREADS ?= 6
+TOP_SHIFT_SDC := constraints/$(TOP).scan_shift.sdc
+top_late_layout = FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) $(call top_layout,$(1))
+
+.PHONY: cts-top route-top finish-top gds-top pictures-top-routed
+
+cts-top: $(TOP_DIR)/cts.odb
+
+route-top: $(TOP_DIR)/route.odb
+
+finish-top: $(TOP_DIR)/final.odb
+
+gds-top: $(TOP_DIR)/final.gds
+
+pictures-top-routed: $(TOP_DIR)/cts.grid.png $(TOP_DIR)/final.grid.png
+
+# The other level may run beside these stages, so they keep to their own share of the cores
+$(addprefix $(TOP_DIR)/,cts.odb cts.def route.odb route.def final.odb final.def final.v): \
+  LAYOUT_THREADS = $(TOP_THREADS)
+
+$(TOP_DIR)/cts.stamp: FORCE | $(TOP_DIR)/place.odb
+	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(TOP_DIR)/place.odb $(TOP_CORNER_VIEWS) \
+	  $(TOP_LATE_SCRIPTS) flow/top/cts.tcl $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC) $(KIT_VIEWS)
+
+$(TOP_DIR)/cts.odb $(TOP_DIR)/cts.def &: $(TOP_DIR)/cts.stamp $(TOP_DIR)/place.odb
+	@echo "clock tree: $(TOP)"
+	@$(call top_late_layout,cts)
+	@grep -h '^clock report: slow\|^cts timing\|^cts:' $(TOP_DIR)/cts.log
+
+# Routing saves grt.odb after the global route and stops there unless setup is nearly met
+$(TOP_DIR)/route.stamp: FORCE | $(TOP_DIR)/cts.odb
+	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(TOP_DIR)/cts.odb $(TOP_CORNER_VIEWS) \
+	  $(TOP_LATE_SCRIPTS) flow/top/route.tcl $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC) $(KIT_VIEWS)
+
+$(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.stamp $(TOP_DIR)/cts.odb
+	@echo "routing: $(TOP)"
+	@$(call top_late_layout,route)
+	@grep -h '^route\(_global\)\? timing\|^grt timing\|^route:\|GRT-9010' $(TOP_DIR)/route.log
+
+# Fill, final database, DEF and netlist
+$(TOP_DIR)/final.stamp: FORCE | $(TOP_DIR)/route.odb
+	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(TOP_DIR)/route.odb $(TOP_CORNER_VIEWS) \
+	  $(TOP_LATE_SCRIPTS) flow/top/finish.tcl $(TOP_CONSTRAINTS) $(KIT_VIEWS)
+
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/final.stamp $(TOP_DIR)/route.odb
+	@echo "finish: $(TOP)"
+	@$(call top_late_layout,finish)
+	@grep -h '^final timing\|^finish:' $(TOP_DIR)/finish.log
+
+# GDS merged by KLayout from the final DEF, the kit's cells and SRAMs and the
+# partition's GDS. The technology file names its LEF files relative to the
+# DEF's folder. Until the partition has a GDS, its cell stays empty.
+TOP_GDS_LEFS := $(TECH_LEF) $(CELL_LEF) $(KIT)/sg13g2_sram/lef/$(SRAM_1P).lef $(PARTITION_DIR)/abstract.lef
+TOP_GDS_CELLS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_1P).gds
+PARTITION_GDS := $(PARTITION_DIR)/final.gds
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(TOP_DIR)/gds.stamp: FORCE | $(TOP_DIR)/final.def
+	@$(STAMP) $@ $(TOP_DIR)/final.def $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) $(wildcard $(PARTITION_GDS)) \
+	  $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp $(TOP_DIR)/final.def
+	@echo "gds: $(TOP)$(if $(wildcard $(PARTITION_GDS)),, with the partition cell empty, since $(PARTITION_GDS) does not exist yet)"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
+	  --output $(TOP_DIR)/final.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_DIR) \
+	  --map-files $(PLATFORM)/sg13g2.map
+	@GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)$(if $(wildcard $(PARTITION_GDS)),,|$(PARTITION))' \
+	  klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final.def \
+	  -rd in_files="$(TOP_GDS_CELLS) $(wildcard $(PARTITION_GDS))" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(TOP_DIR)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+	@grep -h 'ERROR\|WARNING' $(TOP_DIR)/gds.log | sort | uniq -c | head -n 5
