@@ -1,0 +1,69 @@
+# Own checks of the final layouts
+
+.PHONY: flat-timing flat-timing-slow flat-timing-fast tm2-spacing tm2-spacing-bad
+
+# Flat timing reads each level's netlist and parasitics as a sign-off run
+# exported them, from the final DEF that the flow wrote. Name other runs with
+# FLAT_TOP_RUN and FLAT_PARTITION_RUN (the folders given to --out).
+FLAT_TIMING_DIR ?= $(BUILD)/flat_timing
+FLAT_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+FLAT_PARTITION_RUN ?= $(BUILD)/signoff/$(PARTITION)
+FLAT_THREADS ?= 4
+FLAT_CORNER_slow := slow_1p08V_125C
+FLAT_CORNER_fast := fast_1p32V_m40C
+FLAT_LIBERTY_slow := $(call corner_views,slow_1p08V_125C,slow_1p08V_125C)
+FLAT_LIBERTY_fast := $(call corner_views,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# A run whose DEF is not the flow's final DEF describes an older layout
+flat_fresh = cmp -s $(1)/layout/final.def $(2)/final.def \
+  || { echo "flat timing $(3): FAIL, $(1)/layout/final.def is missing or differs from $(2)/final.def"; exit 1; }
+
+# Each corner in a session of its own, since with several loaded a generated
+# clock's latency mixes them
+flat-timing-slow flat-timing-fast: flat-timing-%:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@$(call flat_fresh,$(FLAT_TOP_RUN),$(TOP_DIR),$*)
+	@$(call flat_fresh,$(FLAT_PARTITION_RUN),$(PARTITION_DIR),$*)
+	@echo "flat timing $*: $(FLAT_TOP_RUN) with $(FLAT_PARTITION_RUN)"
+	@{ FLAT_CORNER=$* FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) FLAT_LIBERTY='$(FLAT_LIBERTY_$*)' \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_RUN)/layout/final.v FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_RUN)/layout/final.v \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_RUN)/parasitics/$(FLAT_CORNER_$*).spef \
+	  FLAT_PARTITION_SPEF=$(FLAT_PARTITION_RUN)/parasitics/$(FLAT_CORNER_$*).spef \
+	  FLAT_SDC=$(TOP_SDC) FLAT_REPORT=$(FLAT_TIMING_DIR)/$*.rpt \
+	  sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl 2>&1; \
+	  echo "sta exit $$?"; } > $(FLAT_TIMING_DIR)/$*.log
+	@grep '^flat timing' $(FLAT_TIMING_DIR)/$*.log
+	@echo "flat timing $*: $$(grep -c '^Warning' $(FLAT_TIMING_DIR)/$*.log) warnings, log in $(FLAT_TIMING_DIR)/$*.log"
+	@grep -q '^sta exit 0$$' $(FLAT_TIMING_DIR)/$*.log && grep -q '^flat timing $*: PASS$$' $(FLAT_TIMING_DIR)/$*.log
+
+# Both corners, each run whatever the other gave
+flat-timing:
+	@passed=0; failed=0; \
+	for corner in slow fast; do \
+	  if $(MAKE) --no-print-directory flat-timing-$$corner; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "flat timing: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# TopMetal2 spacing of the top's GDS, which holds the partitions' layouts too
+TM2_GDS ?= $(TOP_DIR)/final.gds
+TM2_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+tm2-spacing:
+	@$(TM2_PYTHON) scripts/tm2_spacing.py $(TM2_GDS)
+
+# The bad layout holds one wide line too close to a thin one, beside pairs
+# that keep the rule. As with the other bad inputs, the target fails when, and
+# only when, the check rejects it for exactly that pair.
+TM2_BAD_DIR ?= $(BUILD)/tm2_bad
+
+tm2-spacing-bad:
+	@mkdir -p $(TM2_BAD_DIR)
+	@$(TM2_PYTHON) tests/cases/make_bad_tm2.py --out $(TM2_BAD_DIR)/bad_tm2.gds
+	@$(TM2_PYTHON) scripts/tm2_spacing.py $(TM2_BAD_DIR)/bad_tm2.gds | tee $(TM2_BAD_DIR)/tm2_spacing.log; \
+	if grep -q '^tm2 spacing: FAIL, 1 pairs' $(TM2_BAD_DIR)/tm2_spacing.log \
+	  && grep -q 'violation: two lines 4.00 um apart along 120.00 um' $(TM2_BAD_DIR)/tm2_spacing.log; then \
+	  echo "tm2-spacing-bad: rejected for the 2 um line 4 um from the 30 um trunk"; exit 1; \
+	else \
+	  echo "tm2-spacing-bad: not rejected for the expected pair"; \
+	fi
