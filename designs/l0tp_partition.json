@@ -25,7 +25,7 @@
   "clocks": [
     {"port": "clk", "period_ns": 6.4516, "target_ns": 6.4516}
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "l0tp_tb",
     "instance": "dut.u_partition0",

@@ -2,11 +2,15 @@ Runs
 ====
 
 Each row is one run of ``make flow`` (or the stages named) on the commit
-given, timed at the slow corner with ideal clocks, 5% derates early and late
-and the functional constraints. WNS and TNS are setup slack after the
-placement's repair, hold is the worst hold slack at placement (not repaired
-before the clock tree), area is standard-cell area after placement. No run
-has reached global routing, so overflow and DRC counts do not exist yet.
+given, with 5% derates early and late and the functional constraints. Up to
+run 5 the figures are from placement at the slow corner with ideal clocks:
+WNS and TNS are setup slack after the placement's repair, and hold is the
+worst hold slack before any hold repair. From run 6 on, setup is at the slow
+corner and hold at the fast one, with propagated clocks. The clock tree row
+rests on estimated wires, and the routed rows give sign-off's figures on its
+own extraction. Overflow counts the gcell edges left over capacity by global
+routing, DRC the detailed router's violations, and area is standard-cell area
+without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +92,138 @@ has reached global routing, so overflow and DRC counts do not exist yet.
      - n/a
      - 515,032
      - 6.943
+   * - 6, clock tree
+     - after ``a4bed91``
+     - partition
+     - clock tree, repaired at both corners
+     - +0.285
+     - 0
+     - +0.100
+     - n/a
+     - n/a
+     - 518,922
+     - 6.943
+   * - 7, first route
+     - after ``a4bed91``
+     - partition
+     - routed, filled, GDS
+     - -0.355
+     - -0.44
+     - +0.075
+     - 78
+     - 0
+     - 519,786
+     - 6.943
+   * - 8, routed on sign-off's extraction
+     - after ``a4bed91``
+     - partition
+     - routed, filled, GDS
+     - +0.207
+     - 0
+     - +0.113
+     - 64
+     - 0
+     - 521,186
+     - 6.943
+   * - 9, first top layout, placed partition views
+     - after ``938ef7c``
+     - top
+     - GDS
+     - +0.041
+     - 0
+     - +0.074
+     - 17
+     - 0
+     - 585,625
+     - 6.943
+   * - 10, port buffers, corner wires
+     - after ``938ef7c``
+     - top
+     - GDS
+     - -0.005
+     - 0.00
+     - +0.109
+     - 40
+     - 2
+     - 604,623
+     - 6.943
+   * - 11, routed partition views
+     - after ``938ef7c``
+     - top
+     - GDS
+     - -0.273
+     - -0.54
+     - +0.112
+     - 32
+     - 0
+     - 576,321
+     - 6.943
+   * - 12, setup margin at routing
+     - after ``938ef7c``
+     - top
+     - GDS
+     - -0.046
+     - -0.27
+     - +0.109
+     - 31
+     - 0
+     - 563,310
+     - 6.943
+   * - 13, partition tree 1.65 ns
+     - after ``938ef7c``
+     - top
+     - GDS
+     - -0.509
+     - -2.26
+     - +0.121
+     - 37
+     - 0
+     - 597,700
+     - 6.943
+   * - 14, partitions left 1 ns late
+     - after ``938ef7c``
+     - top
+     - GDS
+     - +0.090
+     - 0
+     - +0.116
+     - 36
+     - 0
+     - 591,346
+     - 6.943
+   * - 15, partition clock offset 1.0
+     - after ``938ef7c``
+     - top
+     - GDS
+     - -0.001
+     - 0.00
+     - +0.115
+     - 34
+     - 0
+     - 589,689
+     - 6.943
+   * - 16, partition tree 1.63 ns, slack at global route
+     - after ``938ef7c``
+     - top
+     - global route, stopped
+     - -0.609
+     - -2.85
+     - +0.102
+     - 32
+     - n/a
+     - n/a
+     - 6.943
+   * - 17, partition tree 1.63 ns, offset 1.0
+     - after ``938ef7c``
+     - top
+     - GDS
+     - +0.038
+     - 0
+     - +0.118
+     - 39
+     - 0
+     - 594,368
+     - 6.943
 
 Records
 -------
@@ -100,3 +236,13 @@ Records
   long paths within the period (runs 2, 4 and 5).
 * ``mutants.rst``: the first mutant runs, the model that synthesis reads and
   the survivors.
+* ``partition_clock_tree.rst``: the partition's clock tree, the SRAM clock
+  lead, the read flops at the SRAM pins and the repair at both corners
+  (runs 6 to 8).
+* ``partition_routing.rst``: the congestion in the SRAM channels, the routing
+  layers, the extraction that matches sign-off and the routed results
+  (runs 7 and 8).
+* ``top_clock_tree.rst``: the top's clock trees, the macro clock pins, port
+  buffers and corner wires (runs 9 to 13).
+* ``top_route.rst``: the top's global route reserves, routing, fill, GDS and
+  sign-off, and the partitions clocked late (runs 9 to 17).

@@ -66,12 +66,12 @@ sources.VDD_CH = [
   ["TopMetal2", 2182.32, 4.0], ["TopMetal2", 2805.84, 4.0], ["TopMetal2", 3429.36, 4.0]
 ]
 sources.VDD_AON = [
-  ["TopMetal2", 467.64, 2241.32], ["TopMetal2", 1402.92, 2241.32],
-  ["TopMetal2", 2338.2, 2241.32], ["TopMetal2", 3273.48, 2241.32]
+  ["TopMetal2", 467.64, 1851.98], ["TopMetal2", 1402.92, 1851.98],
+  ["TopMetal2", 2338.2, 1851.98], ["TopMetal2", 3273.48, 1851.98]
 ]
 sources.VSS = [
   ["TopMetal2", 604.96, 3.0], ["TopMetal2", 1835.2, 3.0], ["TopMetal2", 3095.68, 3.0],
-  ["TopMetal2", 591.48, 2242.32], ["TopMetal2", 1909.32, 2242.32], ["TopMetal2", 3149.64, 2242.32]
+  ["TopMetal2", 591.48, 1852.98], ["TopMetal2", 1909.32, 1852.98], ["TopMetal2", 3149.64, 1852.98]
 ]
 
 # Scan

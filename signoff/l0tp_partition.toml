@@ -44,35 +44,45 @@ driver = "sg13g2_buf_4"
 load_ff = 30.0
 against = "mean"
 
-# History and derandomizer memories
+# History and derandomizer memories, and the top's readout buffers, which
+# the partition's bench builds with the rest of the RTL
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The configuration words carry 23 bits of fields; the rest are read nowhere
+[[allow]]
+what = "unread_input"
+names = ["config_data"]
+reason = "bits 31 to 23 of a configuration word hold no field in any register"
 
 # IR feed points
 # The top's TopMetal2 trunks join every TopMetal1 supply strap by TopVia2 along its whole length, so the
 # partition is fed at points along each strap's centre line. The drop in the trunks is the top's share.
 [power]
 sources.VDD_CH = [
-  ["TopMetal1", 34.8, 2.0], ["TopMetal1", 34.8, 190.0], ["TopMetal1", 34.8, 380.0], ["TopMetal1", 34.8, 570.0], ["TopMetal1", 34.8, 760.0], ["TopMetal1", 34.8, 950.0], ["TopMetal1", 34.8, 1140.0], ["TopMetal1", 34.8, 1330.0], ["TopMetal1", 34.8, 1520.0], ["TopMetal1", 34.8, 1710.0], ["TopMetal1", 34.8, 1890.0],
-  ["TopMetal1", 134.8, 2.0], ["TopMetal1", 134.8, 190.0], ["TopMetal1", 134.8, 380.0], ["TopMetal1", 134.8, 570.0], ["TopMetal1", 134.8, 760.0], ["TopMetal1", 134.8, 950.0], ["TopMetal1", 134.8, 1140.0], ["TopMetal1", 134.8, 1330.0], ["TopMetal1", 134.8, 1520.0], ["TopMetal1", 134.8, 1710.0], ["TopMetal1", 134.8, 1890.0],
-  ["TopMetal1", 234.8, 2.0], ["TopMetal1", 234.8, 190.0], ["TopMetal1", 234.8, 380.0], ["TopMetal1", 234.8, 570.0], ["TopMetal1", 234.8, 760.0], ["TopMetal1", 234.8, 950.0], ["TopMetal1", 234.8, 1140.0], ["TopMetal1", 234.8, 1330.0], ["TopMetal1", 234.8, 1520.0], ["TopMetal1", 234.8, 1710.0], ["TopMetal1", 234.8, 1890.0],
-  ["TopMetal1", 334.8, 2.0], ["TopMetal1", 334.8, 190.0], ["TopMetal1", 334.8, 380.0], ["TopMetal1", 334.8, 570.0], ["TopMetal1", 334.8, 760.0], ["TopMetal1", 334.8, 950.0], ["TopMetal1", 334.8, 1140.0], ["TopMetal1", 334.8, 1330.0], ["TopMetal1", 334.8, 1520.0], ["TopMetal1", 334.8, 1710.0], ["TopMetal1", 334.8, 1890.0],
-  ["TopMetal1", 434.8, 2.0], ["TopMetal1", 434.8, 190.0], ["TopMetal1", 434.8, 380.0], ["TopMetal1", 434.8, 570.0], ["TopMetal1", 434.8, 760.0], ["TopMetal1", 434.8, 950.0], ["TopMetal1", 434.8, 1140.0], ["TopMetal1", 434.8, 1330.0], ["TopMetal1", 434.8, 1520.0], ["TopMetal1", 434.8, 1710.0], ["TopMetal1", 434.8, 1890.0],
-  ["TopMetal1", 534.8, 2.0], ["TopMetal1", 534.8, 190.0], ["TopMetal1", 534.8, 380.0], ["TopMetal1", 534.8, 570.0], ["TopMetal1", 534.8, 760.0], ["TopMetal1", 534.8, 950.0], ["TopMetal1", 534.8, 1140.0], ["TopMetal1", 534.8, 1330.0], ["TopMetal1", 534.8, 1520.0], ["TopMetal1", 534.8, 1710.0], ["TopMetal1", 534.8, 1890.0],
-  ["TopMetal1", 634.8, 2.0], ["TopMetal1", 634.8, 190.0], ["TopMetal1", 634.8, 380.0], ["TopMetal1", 634.8, 570.0], ["TopMetal1", 634.8, 760.0], ["TopMetal1", 634.8, 950.0], ["TopMetal1", 634.8, 1140.0], ["TopMetal1", 634.8, 1330.0], ["TopMetal1", 634.8, 1520.0], ["TopMetal1", 634.8, 1710.0], ["TopMetal1", 634.8, 1890.0],
-  ["TopMetal1", 734.8, 2.0], ["TopMetal1", 734.8, 190.0], ["TopMetal1", 734.8, 380.0], ["TopMetal1", 734.8, 570.0], ["TopMetal1", 734.8, 760.0], ["TopMetal1", 734.8, 950.0], ["TopMetal1", 734.8, 1140.0], ["TopMetal1", 734.8, 1330.0], ["TopMetal1", 734.8, 1520.0], ["TopMetal1", 734.8, 1710.0], ["TopMetal1", 734.8, 1890.0],
-  ["TopMetal1", 834.8, 2.0], ["TopMetal1", 834.8, 190.0], ["TopMetal1", 834.8, 380.0], ["TopMetal1", 834.8, 570.0], ["TopMetal1", 834.8, 760.0], ["TopMetal1", 834.8, 950.0], ["TopMetal1", 834.8, 1140.0], ["TopMetal1", 834.8, 1330.0], ["TopMetal1", 834.8, 1520.0], ["TopMetal1", 834.8, 1710.0], ["TopMetal1", 834.8, 1890.0]
+  ["TopMetal1", 34.8, 2.0], ["TopMetal1", 34.8, 190.0], ["TopMetal1", 34.8, 380.0], ["TopMetal1", 34.8, 570.0], ["TopMetal1", 34.8, 760.0], ["TopMetal1", 34.8, 950.0], ["TopMetal1", 34.8, 1140.0], ["TopMetal1", 34.8, 1330.0], ["TopMetal1", 34.8, 1500.0],
+  ["TopMetal1", 134.8, 2.0], ["TopMetal1", 134.8, 190.0], ["TopMetal1", 134.8, 380.0], ["TopMetal1", 134.8, 570.0], ["TopMetal1", 134.8, 760.0], ["TopMetal1", 134.8, 950.0], ["TopMetal1", 134.8, 1140.0], ["TopMetal1", 134.8, 1330.0], ["TopMetal1", 134.8, 1500.0],
+  ["TopMetal1", 234.8, 2.0], ["TopMetal1", 234.8, 190.0], ["TopMetal1", 234.8, 380.0], ["TopMetal1", 234.8, 570.0], ["TopMetal1", 234.8, 760.0], ["TopMetal1", 234.8, 950.0], ["TopMetal1", 234.8, 1140.0], ["TopMetal1", 234.8, 1330.0], ["TopMetal1", 234.8, 1500.0],
+  ["TopMetal1", 334.8, 2.0], ["TopMetal1", 334.8, 190.0], ["TopMetal1", 334.8, 380.0], ["TopMetal1", 334.8, 570.0], ["TopMetal1", 334.8, 760.0], ["TopMetal1", 334.8, 950.0], ["TopMetal1", 334.8, 1140.0], ["TopMetal1", 334.8, 1330.0], ["TopMetal1", 334.8, 1500.0],
+  ["TopMetal1", 434.8, 2.0], ["TopMetal1", 434.8, 190.0], ["TopMetal1", 434.8, 380.0], ["TopMetal1", 434.8, 570.0], ["TopMetal1", 434.8, 760.0], ["TopMetal1", 434.8, 950.0], ["TopMetal1", 434.8, 1140.0], ["TopMetal1", 434.8, 1330.0], ["TopMetal1", 434.8, 1500.0],
+  ["TopMetal1", 534.8, 2.0], ["TopMetal1", 534.8, 190.0], ["TopMetal1", 534.8, 380.0], ["TopMetal1", 534.8, 570.0], ["TopMetal1", 534.8, 760.0], ["TopMetal1", 534.8, 950.0], ["TopMetal1", 534.8, 1140.0], ["TopMetal1", 534.8, 1330.0], ["TopMetal1", 534.8, 1500.0],
+  ["TopMetal1", 634.8, 2.0], ["TopMetal1", 634.8, 190.0], ["TopMetal1", 634.8, 380.0], ["TopMetal1", 634.8, 570.0], ["TopMetal1", 634.8, 760.0], ["TopMetal1", 634.8, 950.0], ["TopMetal1", 634.8, 1140.0], ["TopMetal1", 634.8, 1330.0], ["TopMetal1", 634.8, 1500.0],
+  ["TopMetal1", 734.8, 2.0], ["TopMetal1", 734.8, 190.0], ["TopMetal1", 734.8, 380.0], ["TopMetal1", 734.8, 570.0], ["TopMetal1", 734.8, 760.0], ["TopMetal1", 734.8, 950.0], ["TopMetal1", 734.8, 1140.0], ["TopMetal1", 734.8, 1330.0], ["TopMetal1", 734.8, 1500.0],
+  ["TopMetal1", 834.8, 2.0], ["TopMetal1", 834.8, 190.0], ["TopMetal1", 834.8, 380.0], ["TopMetal1", 834.8, 570.0], ["TopMetal1", 834.8, 760.0], ["TopMetal1", 834.8, 950.0], ["TopMetal1", 834.8, 1140.0], ["TopMetal1", 834.8, 1330.0], ["TopMetal1", 834.8, 1500.0]
 ]
 sources.VSS = [
-  ["TopMetal1", 84.8, 2.0], ["TopMetal1", 84.8, 190.0], ["TopMetal1", 84.8, 380.0], ["TopMetal1", 84.8, 570.0], ["TopMetal1", 84.8, 760.0], ["TopMetal1", 84.8, 950.0], ["TopMetal1", 84.8, 1140.0], ["TopMetal1", 84.8, 1330.0], ["TopMetal1", 84.8, 1520.0], ["TopMetal1", 84.8, 1710.0], ["TopMetal1", 84.8, 1890.0],
-  ["TopMetal1", 184.8, 2.0], ["TopMetal1", 184.8, 190.0], ["TopMetal1", 184.8, 380.0], ["TopMetal1", 184.8, 570.0], ["TopMetal1", 184.8, 760.0], ["TopMetal1", 184.8, 950.0], ["TopMetal1", 184.8, 1140.0], ["TopMetal1", 184.8, 1330.0], ["TopMetal1", 184.8, 1520.0], ["TopMetal1", 184.8, 1710.0], ["TopMetal1", 184.8, 1890.0],
-  ["TopMetal1", 284.8, 2.0], ["TopMetal1", 284.8, 190.0], ["TopMetal1", 284.8, 380.0], ["TopMetal1", 284.8, 570.0], ["TopMetal1", 284.8, 760.0], ["TopMetal1", 284.8, 950.0], ["TopMetal1", 284.8, 1140.0], ["TopMetal1", 284.8, 1330.0], ["TopMetal1", 284.8, 1520.0], ["TopMetal1", 284.8, 1710.0], ["TopMetal1", 284.8, 1890.0],
-  ["TopMetal1", 384.8, 2.0], ["TopMetal1", 384.8, 190.0], ["TopMetal1", 384.8, 380.0], ["TopMetal1", 384.8, 570.0], ["TopMetal1", 384.8, 760.0], ["TopMetal1", 384.8, 950.0], ["TopMetal1", 384.8, 1140.0], ["TopMetal1", 384.8, 1330.0], ["TopMetal1", 384.8, 1520.0], ["TopMetal1", 384.8, 1710.0], ["TopMetal1", 384.8, 1890.0],
-  ["TopMetal1", 484.8, 2.0], ["TopMetal1", 484.8, 190.0], ["TopMetal1", 484.8, 380.0], ["TopMetal1", 484.8, 570.0], ["TopMetal1", 484.8, 760.0], ["TopMetal1", 484.8, 950.0], ["TopMetal1", 484.8, 1140.0], ["TopMetal1", 484.8, 1330.0], ["TopMetal1", 484.8, 1520.0], ["TopMetal1", 484.8, 1710.0], ["TopMetal1", 484.8, 1890.0],
-  ["TopMetal1", 584.8, 2.0], ["TopMetal1", 584.8, 190.0], ["TopMetal1", 584.8, 380.0], ["TopMetal1", 584.8, 570.0], ["TopMetal1", 584.8, 760.0], ["TopMetal1", 584.8, 950.0], ["TopMetal1", 584.8, 1140.0], ["TopMetal1", 584.8, 1330.0], ["TopMetal1", 584.8, 1520.0], ["TopMetal1", 584.8, 1710.0], ["TopMetal1", 584.8, 1890.0],
-  ["TopMetal1", 684.8, 2.0], ["TopMetal1", 684.8, 190.0], ["TopMetal1", 684.8, 380.0], ["TopMetal1", 684.8, 570.0], ["TopMetal1", 684.8, 760.0], ["TopMetal1", 684.8, 950.0], ["TopMetal1", 684.8, 1140.0], ["TopMetal1", 684.8, 1330.0], ["TopMetal1", 684.8, 1520.0], ["TopMetal1", 684.8, 1710.0], ["TopMetal1", 684.8, 1890.0],
-  ["TopMetal1", 784.8, 2.0], ["TopMetal1", 784.8, 190.0], ["TopMetal1", 784.8, 380.0], ["TopMetal1", 784.8, 570.0], ["TopMetal1", 784.8, 760.0], ["TopMetal1", 784.8, 950.0], ["TopMetal1", 784.8, 1140.0], ["TopMetal1", 784.8, 1330.0], ["TopMetal1", 784.8, 1520.0], ["TopMetal1", 784.8, 1710.0], ["TopMetal1", 784.8, 1890.0],
-  ["TopMetal1", 884.8, 2.0], ["TopMetal1", 884.8, 190.0], ["TopMetal1", 884.8, 380.0], ["TopMetal1", 884.8, 570.0], ["TopMetal1", 884.8, 760.0], ["TopMetal1", 884.8, 950.0], ["TopMetal1", 884.8, 1140.0], ["TopMetal1", 884.8, 1330.0], ["TopMetal1", 884.8, 1520.0], ["TopMetal1", 884.8, 1710.0], ["TopMetal1", 884.8, 1890.0]
+  ["TopMetal1", 84.8, 2.0], ["TopMetal1", 84.8, 190.0], ["TopMetal1", 84.8, 380.0], ["TopMetal1", 84.8, 570.0], ["TopMetal1", 84.8, 760.0], ["TopMetal1", 84.8, 950.0], ["TopMetal1", 84.8, 1140.0], ["TopMetal1", 84.8, 1330.0], ["TopMetal1", 84.8, 1500.0],
+  ["TopMetal1", 184.8, 2.0], ["TopMetal1", 184.8, 190.0], ["TopMetal1", 184.8, 380.0], ["TopMetal1", 184.8, 570.0], ["TopMetal1", 184.8, 760.0], ["TopMetal1", 184.8, 950.0], ["TopMetal1", 184.8, 1140.0], ["TopMetal1", 184.8, 1330.0], ["TopMetal1", 184.8, 1500.0],
+  ["TopMetal1", 284.8, 2.0], ["TopMetal1", 284.8, 190.0], ["TopMetal1", 284.8, 380.0], ["TopMetal1", 284.8, 570.0], ["TopMetal1", 284.8, 760.0], ["TopMetal1", 284.8, 950.0], ["TopMetal1", 284.8, 1140.0], ["TopMetal1", 284.8, 1330.0], ["TopMetal1", 284.8, 1500.0],
+  ["TopMetal1", 384.8, 2.0], ["TopMetal1", 384.8, 190.0], ["TopMetal1", 384.8, 380.0], ["TopMetal1", 384.8, 570.0], ["TopMetal1", 384.8, 760.0], ["TopMetal1", 384.8, 950.0], ["TopMetal1", 384.8, 1140.0], ["TopMetal1", 384.8, 1330.0], ["TopMetal1", 384.8, 1500.0],
+  ["TopMetal1", 484.8, 2.0], ["TopMetal1", 484.8, 190.0], ["TopMetal1", 484.8, 380.0], ["TopMetal1", 484.8, 570.0], ["TopMetal1", 484.8, 760.0], ["TopMetal1", 484.8, 950.0], ["TopMetal1", 484.8, 1140.0], ["TopMetal1", 484.8, 1330.0], ["TopMetal1", 484.8, 1500.0],
+  ["TopMetal1", 584.8, 2.0], ["TopMetal1", 584.8, 190.0], ["TopMetal1", 584.8, 380.0], ["TopMetal1", 584.8, 570.0], ["TopMetal1", 584.8, 760.0], ["TopMetal1", 584.8, 950.0], ["TopMetal1", 584.8, 1140.0], ["TopMetal1", 584.8, 1330.0], ["TopMetal1", 584.8, 1500.0],
+  ["TopMetal1", 684.8, 2.0], ["TopMetal1", 684.8, 190.0], ["TopMetal1", 684.8, 380.0], ["TopMetal1", 684.8, 570.0], ["TopMetal1", 684.8, 760.0], ["TopMetal1", 684.8, 950.0], ["TopMetal1", 684.8, 1140.0], ["TopMetal1", 684.8, 1330.0], ["TopMetal1", 684.8, 1500.0],
+  ["TopMetal1", 784.8, 2.0], ["TopMetal1", 784.8, 190.0], ["TopMetal1", 784.8, 380.0], ["TopMetal1", 784.8, 570.0], ["TopMetal1", 784.8, 760.0], ["TopMetal1", 784.8, 950.0], ["TopMetal1", 784.8, 1140.0], ["TopMetal1", 784.8, 1330.0], ["TopMetal1", 784.8, 1500.0],
+  ["TopMetal1", 884.8, 2.0], ["TopMetal1", 884.8, 190.0], ["TopMetal1", 884.8, 380.0], ["TopMetal1", 884.8, 570.0], ["TopMetal1", 884.8, 760.0], ["TopMetal1", 884.8, 950.0], ["TopMetal1", 884.8, 1140.0], ["TopMetal1", 884.8, 1330.0], ["TopMetal1", 884.8, 1500.0]
 ]
 
 # Scan
