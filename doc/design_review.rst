@@ -70,8 +70,8 @@ First review
      - Upright TopMetal2 trunks over the partitions, joined to the
        partition's TopMetal1 pins along their length. The partition's IR
        run takes its sources where the top's TopVia2 land.
-     - IR runs at both levels with those sources, summed per rail (added
-       with routing; until then listed in signoff/pending)
+     - IR runs at both levels with those sources, summed per rail; not
+       run yet and listed in signoff/pending
    * - R6
      - Clamp enable and partition resets are sequencer flops on a top
        chain, so shifting 0101 closes the clamps on the partition
@@ -80,8 +80,9 @@ First review
      - ``scan_mode`` holds the clamps open and the partition resets
        released through always-on gates after the registers; it is in the
        ``scan_shift`` case analysis.
-     - scan shift simulation of the final netlists with 0101 and random
-       patterns (added with scan stitching; listed in signoff/pending)
+     - ``make netsim-scan``: 0101 and random patterns through all 20
+       chains of the netlists, with no clamp closing and no partition
+       reset asserting during the shift
    * - R7
      - Windows after power-up can read unwritten rows: an accept soon
        after the clamps open asks for rows older than the reset release,
@@ -89,8 +90,9 @@ First review
      - medium
      - Each partition counts the rows written since its reset and flags
        such windows absent, with zero words.
-     - bench ``power_cycle``: accept right after the restore; the
-       four-state power cycle of the final netlist follows with routing
+     - bench ``power_cycle``: accept right after the restore;
+       ``make netsim-power``: four-state power cycle of the netlists with
+       every partition output unknown while off
    * - R8
      - Constant-fraction timing formed before the baseline is removed: the
        bipolar signal idles at half the baseline, so small pulses never
@@ -105,8 +107,8 @@ First review
      - medium
      - A flop at every SRAM output pin, SRAM clocks early by a planned
        offset, registered readout output.
-     - placed timing at the slow corner (runs/); the clock offset comes
-       with the clock tree
+     - runs/partition_clock_tree.rst and runs/top_clock_tree.rst: SRAM
+       clocks 0.39 to 0.57 ns early, SRAM read paths met at sign-off
    * - R10
      - The gap under the keep-out cannot carry the register bus and
        partition 0's pins: at a 280 um strip it is 30 um, 142 tracks, for
@@ -114,8 +116,8 @@ First review
      - medium
      - North strip 320 um (70 um gap), partition pins east of x = 250,
        register interface just inside the west pins.
-     - floorplan check script; global-route congestion of the top with
-       routing
+     - floorplan check script; global route of the top
+       (runs/top_route.rst)
    * - R11
      - The SRAM stack does not fit the partition height: 785 + 690 + 40 =
        1,515 um against 1,500.
