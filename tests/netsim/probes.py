@@ -22,10 +22,28 @@ SRAM_CORE = {
 }
 
 
-# Chains of one clock share its flops in equal counts, the later chains
-# taking the remainder, as the layout flow stitches them
-def split(total, count):
-    return [(i + 1) * total // count - i * total // count for i in range(count)]
+# Walk a chain from its scan input, flop by flop along the scan data pins,
+# and count its flops. The simulation then checks that the bits leave in
+# order after that many shifts, and the counts of each clock must add up to
+# its flops, so that a flop left out of every chain is still found.
+def chain_length(wires, flops, start):
+    following = {}
+    for instance in flops:
+        source = wires.trace_back(instance.net("SCD"), through_gates=False)
+        following.setdefault(source, []).append(instance)
+    net = wires.find(start)
+    length = 0
+    seen = set()
+    while net in following:
+        if len(following[net]) != 1:
+            fail(f"chain from {start}: {len(following[net])} flops take their scan data from {net}")
+        instance = following[net][0]
+        if instance.name in seen:
+            fail(f"chain from {start} loops at {instance.name}")
+        seen.add(instance.name)
+        length += 1
+        net = wires.find(instance.net("Q"))
+    return length
 
 
 def fail(message):
@@ -58,8 +76,13 @@ def main():
             partition_clocks[clock] = partition_clocks.get(clock, 0) + 1
     if set(partition_clocks) != {"clk"}:
         fail(f"partition flops on clocks {partition_clocks}, expected clk alone")
+    partition_flops = [instance for instance in partition.instances.values() if instance.is_flop()]
+    partition_lengths = [chain_length(partition_wires, partition_flops, f"scan_in[{chain}]")
+                         for chain in range(PARTITION_CHAINS)]
+    if sum(partition_lengths) != partition_clocks["clk"]:
+        fail(f"partition chains hold {sum(partition_lengths)} flops of {partition_clocks['clk']}")
     for p in range(PARTITIONS):
-        for chain, length in enumerate(split(partition_clocks["clk"], PARTITION_CHAINS)):
+        for chain, length in enumerate(partition_lengths):
             lengths[PARTITION_CHAINS * p + chain] = length
 
     top_wires = netlist.Connectivity(top, pins_of)
@@ -70,9 +93,12 @@ def main():
         top_clocks[clock] = top_clocks.get(clock, 0) + 1
     if set(top_clocks) != set(TOP_CHAINS):
         fail(f"top flops on clocks {top_clocks}, expected {sorted(TOP_CHAINS)}")
+    top_flop_instances = [top.instances[name] for name in top_flops]
     for clock, (first, count) in TOP_CHAINS.items():
-        for chain, length in enumerate(split(top_clocks[clock], count)):
-            lengths[first + chain] = length
+        for chain in range(first, first + count):
+            lengths[chain] = chain_length(top_wires, top_flop_instances, f"scan_in[{chain}]")
+        if sum(lengths[first:first + count]) != top_clocks[clock]:
+            fail(f"{clock} chains hold {sum(lengths[first:first + count])} flops of {top_clocks[clock]}")
 
     # find the clamps, one for each partition output bit, the partitions and the SRAMs
     outputs = sorted(name for name, (direction, _) in partition.ports.items() if direction == "output")
