@@ -224,6 +224,28 @@ without the SRAMs.
      - 0
      - 594,368
      - 6.943
+   * - 18, commit ``86ed8e5``, balanced
+     - after ``ce39aef``
+     - top
+     - GDS
+     - -0.387
+     - -1.69
+     - +0.119
+     - 101
+     - 0
+     - 606,880
+     - 6.943
+   * - 19, commit ``86ed8e5``, offset 1.0
+     - after ``ce39aef``
+     - top
+     - GDS
+     - -0.181
+     - -0.35
+     - +0.116
+     - 77
+     - 0
+     - 614,793
+     - 6.943
 
 Records
 -------
@@ -245,4 +267,5 @@ Records
 * ``top_clock_tree.rst``: the top's clock trees, the macro clock pins, port
   buffers and corner wires (runs 9 to 13).
 * ``top_route.rst``: the top's global route reserves, routing, fill, GDS and
-  sign-off, and the partitions clocked late (runs 9 to 17).
+  sign-off, the partitions clocked late and the inverters in the clock tree
+  (runs 9 to 19).

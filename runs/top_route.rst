@@ -1,8 +1,9 @@
 Top-level routing, fill and sign-off
 ====================================
 
-Runs 9 to 15 and 17 of the run table took the top from its clock tree to a
-filled layout and GDS with ``make gds-top``, and each was judged with::
+Runs 9 to 15 and 17 to 19 of the run table took the top from its clock
+tree to a filled layout and GDS with ``make gds-top``, and each was judged
+with::
 
     signoff run signoff/l0tp.toml --only slack,electrical,routing,antenna,placement,macros,grid,clocks \
         --out build/so-top-<n>
@@ -10,8 +11,9 @@ filled layout and GDS with ``make gds-top``, and each was judged with::
 Runs 9 and 10 read the partition's placement views, runs 11 and 12 its first
 routed views and runs 13 to 15 the routed views written after the
 partition's second clock tree. Runs 16 and 17 read the next views, and run
-16 stopped at global route. The clock tree is described in the clock tree
-record.
+16 stopped at global route. Runs 18 and 19 read the views of the routed
+partition built from commit ``86ed8e5``. The clock tree is described in the
+clock tree record.
 
 Before the router
 -----------------
@@ -183,6 +185,90 @@ partitions came 0.87 to 1.06 ns after the top's registers, no buffer went
 after the root, and the flow ended at +0.038 ns with 39 tracks over the
 reserve and no router violation. Sign-off read +0.054 ns of setup and
 +0.133 ns of hold, and a port skew of 0.413 ns against the limit of 0.5 ns.
+
+Inverters in the clock tree
+---------------------------
+
+Commit ``86ed8e5`` gates the partitions' scan inputs with ``scan_mode``, adds
+a register to each partition's configuration bus and precomputes the accept
+age bounds. With it and the partition's routed views (a tree of 1.57 to
+1.63 ns at the slow corner), the clock tree stage stopped at the first
+partition it joined:
+
+.. code-block:: text
+
+   clock: mean register arrival of clk 1.706 ns, partition tree 1.627 ns, at the slow corner
+   Error: cts.tcl, 287 can't use non-numeric string as operand of "+"
+
+The partition pins were not at fault. Connected to ``clknet_0_clk`` they
+report a rising arrival of 0.46 to 0.66 ns. The tree builder now puts
+inverters into the ``clk`` tree (60 of its 854 cells in run 19, where the
+earlier trees held buffers only), and a net behind an odd number of them
+carries only the falling edge. The arrival report writes the missing edge
+as dashes, here at the first inverter under the root:
+
+.. code-block:: text
+
+   clkbuf_1_0_0_clk/Y
+   (clk ^) r ---:--- f 0.173726:0.201865
+   (clk v) r 3.401803:3.428847 f ---:---
+
+The procedure that reads the rising arrival took ``---`` for a number, so it
+failed while the join listed its candidate nets, before any partition pin
+was timed. It now accepts digits only and returns nothing for such a net,
+as it was meant to. The join then passes those nets over, which also keeps
+every macro clock pin on the rising edge.
+
+Run 18 kept the partitions balanced with the top's registers. They came
+-0.02 to +0.07 ns from the register mean, with four buffers after the
+root, and setup at global route was close enough for the router to start.
+Sign-off still failed setup on the bus from the register file in
+the west into partition 3 and on ``accept_timestamp[0]`` to
+``window_status[0..1]``, both across the die:
+
+.. code-block:: text
+
+   OPEN  slack        67 of 69 items passed, 69 s
+         fail setup/functional/slow_1p08V_125C: -0.18601 ns (at least 0), u_registers.status_address[2]$_DFFE_PP0P_/Q to u_partition3/status_address[2]; 9 of 11726 endpoints miss, by 1.036 ns in all
+
+The flow's repair had stopped at -0.387 ns on the same paths, so the
+balanced top does not close by layout. Run 19 set
+``partition_clock_offset`` to 1.0, which the clock tree stage now keeps.
+The partitions came 0.86 to 0.92 ns after the register mean, no buffer went
+after the root, and every timing check passed:
+
+.. code-block:: text
+
+   FAIL  slack        69 of 70 items passed, 56 s
+         fail pending/*: nothing fails under the pending row l0tp:slack: remove the row
+   figures: ... setup_slack_ns=0.029994 hold_slack_ns=0.12972
+
+=====================================  ==========  ==========  ==========  ==========
+figure                                 run 16      run 17      run 18      run 19
+=====================================  ==========  ==========  ==========  ==========
+partition clock offset                 0           1.0         0           1.0
+partitions after the register mean     n/a         +0.87 to    -0.02 to    +0.86 to
+                                                   +1.06 ns    +0.07 ns    +0.92 ns
+``clk`` mean latency, slow             2.39 ns     n/a         2.27 ns     1.80 ns
+WNS / TNS at global route (ns)         -0.609 /    n/a         -0.291 /    -0.193 /
+                                       -2.85                   -0.41       -0.30
+tracks over the reserve                32          39          101         77
+WNS / TNS final, flow (ns)             not         +0.038 /    -0.387 /    -0.181 /
+                                       routed      0           -1.69       -0.35
+sign-off setup, slow (ns)              n/a         +0.054      -0.186      +0.030
+sign-off hold, worst corner (ns)       n/a         +0.133      +0.132      +0.130
+sign-off clock skew, port skew (ns)    n/a         n/a,        0.373,      0.494,
+                                                   0.413       0.306       0.267
+cell area (um²)                        n/a         594,368     606,880     614,793
+=====================================  ==========  ==========  ==========  ==========
+
+Runs 18 and 19 took 1 min 42 s and 1 min 7 s from the clock tree to the GDS,
+and sign-off about 3 min each (``build/so-top-6`` and ``build/so-top-7``).
+Their tracks over the reserve are counted after the global route's repair,
+which added 100 and 134 clock buffers for useful skew. The only failure
+left in run 19 is the stale row under ``signoff/pending``, which must be
+removed. Sign-off's ``drc`` and ``lvs`` and the stricter antenna deck have
+not been run on either GDS.
 
 What is left
 ------------

@@ -58,6 +58,11 @@ what = "unread_input"
 names = ["config_data"]
 reason = "bits 31 to 23 of a configuration word hold no field in any register"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test-mode pin keeps the partition's pins equal to the top's view of it; inside the partition the clock gates take scan_enable, and only the top's clamps and reset gates read scan_mode"
+
 # IR feed points
 # The top's TopMetal2 trunks join every TopMetal1 supply strap by TopVia2 along its whole length, so the
 # partition is fed at points along each strap's centre line. The drop in the trunks is the top's share.

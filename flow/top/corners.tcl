@@ -112,10 +112,12 @@ proc report_corner_timing {stage} {
 
 # Arrival of the rising clock edge at a pin, at one corner, midway between
 # early and late as the port budgets take it; empty where the pin sees the
-# edge inverted
+# edge inverted. The report writes a missing arrival as "---:---", which
+# must not pass for a number: the tree builder puts inverters in the clk
+# tree, and a net behind an odd count of them carries only the falling edge.
 proc rising_arrival {pin_name corner {clock clk}} {
   sta::with_output_to_variable text {report_arrival -scene $corner -digits 6 [get_pins $pin_name]}
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+  if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
   return ""

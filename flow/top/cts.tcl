@@ -274,7 +274,9 @@ proc insertion_delay {view} {
 
 # Partition clock pins at the registers' latency less the partition's own
 # tree, so that the partitions' registers see the clock with the top's. An
-# offset above 0 clocks them that much later (runs/top_route.rst).
+# offset above 0 clocks them that much later: 1 ns closed setup at sign-off
+# (run 19), but the plan balances the levels, so the offset stays 0 and the
+# remaining paths across the die are fixed in the RTL.
 set partition_clock_offset 0.0
 set partition_latency [insertion_delay $partition_dir/${partition_master}_slow.lib]
 set register_latency [mean_clock_arrival clk slow]
