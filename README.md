@@ -17,32 +17,40 @@ The placed top level: four partitions along the south, the top's logic and the
 two readout SRAMs in the north strip, the keep-out at the northwest corner
 (picture made by `make doc/layout.png` from the placement of commit `10dffaf`).
 
-**Status: not signed off.** Both levels are synthesized and placed at full size
-on the designed floorplan. Clock trees, routing, GDS and the sign-off run come
-next; every open item is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are routed, filled and merged to GDS
+(commit `d2395ff`). The partition passes every check of a whole sign-off run
+but the record of its figures; the top has no whole run yet and misses slow
+setup by 0.186 ns. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the placement run recorded in `runs/index.rst` (commit
-`10dffaf`, `make flow`), timed at the slow corner (1.08 V, 125 C) with ideal
-clocks, 5% derates and the specification's uncertainty, and from the bench
-runs of the same commit.
+Layout figures come from the routed layouts of commit `d2395ff` (`make
+gds-partition gds-top`) and the sign-off runs on them recorded in
+`runs/index.rst`: the whole run of the partition (`build/so-part-full2`) and
+the partial run of the top (run 18). Placement figures are from commit
+`10dffaf`. Bench figures are from the runs of commit `0954836`.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at the slow corner | 6.45 ns | WNS +0.070 ns partition, +0.206 ns top, placed | met at placement |
-| hold | 0 | -0.62 ns partition, -0.48 ns top (SRAM inputs, placed, not repaired) | open until the clock tree |
+| core clock at the slow corner, setup | 0 ns slack | +0.207 ns partition, -0.186 ns top (routed, sign-off) | open at the top |
+| hold at the fast corner | 0 ns slack | +0.109 ns partition, +0.132 ns top (routed, sign-off) | met |
+| flat timing across the hierarchy | 0 ns slack | -0.332 ns setup, +0.008 ns hold (routed top of run 13) | open |
 | primitive rate | 155 MHz | 155.0 MHz (`workload`) | met |
 | sample-to-primitive latency | at most 26 cycles | 24 cycles (`workload`) | met |
 | die area and shape | at most 7 mm2, about 2:1 | 3,741.12 x 1,855.98 um, 6.943 mm2, 2.02:1 | met |
 | channels between partitions | at most 30 um | 20.16 um | met |
 | utilization | 62% partition, 66% top | 58.0% partition, 54.0% top north strip, placed | below target |
 | keep-out 250 x 250 um | no cells, no metal below TopMetal2 | 0 cells, 0 shapes | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | nearest 15.76 um (routed top) | met |
+| static IR drop, partition share | 0.8% | 0.154% (VDD_CH, workload power) | met |
+| static IR drop, top share and sum at 1.25 times power | 0.8%, 2% | not run | open |
 | clamps open after power returns | 2,000 cycles | 182 cycles (bench `power_cycle`) | met |
-| synthesized cells | 78,000 partition, 72,000 top | 27,958 partition, 23,228 top | met |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (commit 0954836); the five survivors cannot be reached from the ports | open |
-| static IR drop per level | 0.8% | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| router violations, antennas | 0 | 0 and 0 at both levels | met |
+| DRC and LVS | clean | partition clean (whole run); top not run | open at the top |
+| equivalence of the routed netlists to the RTL | proved | proved at both levels | met |
+| synthesized cells | 78,000 partition, 72,000 top | 27,953 partition, about 23,400 top | met |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20; the five survivors cannot be reached from the ports | open |
+| netlist simulations | pass | scan shift, reset and BIST pass; the power cycle shows X on `scan_out[17]` | open |
 
 The plan had eight channels a partition. At eight the die came to 8.16 mm2, so
 the partition holds six (`CHANNELS_PER_PARTITION`), the smallest count that
@@ -59,7 +67,9 @@ checkout.
 
 | command | what it does |
 |---|---|
-| `make flow` | synthesis, floorplan, scan, placement and views of both levels, about 40 s |
+| `make flow` | synthesis, floorplan, scan and placement of both levels, the partition's clock tree, routing and views, a few minutes |
+| `make gds-partition gds-top` | both levels to routed, filled layouts and GDS |
+| `make netsim`, `make equivalence`, `make flat-timing`, `make tm2-spacing` | the project's own checks |
 | `make check-floorplan` | the floorplan check on both placed levels |
 | `make doc/layout.png` | the README picture |
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
