@@ -48,7 +48,7 @@ the partial run of the top (run 18). Placement figures are from commit
 | router violations, antennas | 0 | 0 and 0 at both levels | met |
 | DRC and LVS | clean | partition clean (whole run); top not run | open at the top |
 | equivalence of the routed netlists to the RTL | proved | proved at both levels | met |
-| synthesized cells | 78,000 partition, 72,000 top | 27,953 partition, about 23,400 top | met |
+| synthesized cells | 78,000 partition, 72,000 top | 27,953 partition, 24,177 top | met |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20; the five survivors cannot be reached from the ports | open |
 | netlist simulations | pass | scan shift, reset and BIST pass; the power cycle shows X on `scan_out[17]` | open |
 
