@@ -269,3 +269,5 @@ Records
 * ``top_route.rst``: the top's global route reserves, routing, fill, GDS and
   sign-off, the partitions clocked late and the inverters in the clock tree
   (runs 9 to 19).
+* ``partition_signoff.rst``: the partition's whole sign-off runs on the
+  routed layout of commit ``d2395ff``.
