@@ -22,7 +22,12 @@ The test-mode pin is read only by the top, so it is allowed as an unread
 input with that reason. The other failures were pending rows that no longer
 had anything under them, which were removed. The third run recorded the
 figures in ``runs/signoff.csv`` and failed only on the record's own pending
-row, now narrowed to the top.
+row, now narrowed to the top. The fourth run (``build/so-part-final``, on
+commit ``e2b9ed3``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 =====================  ===============
 figure                 partition

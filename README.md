@@ -18,9 +18,9 @@ two readout SRAMs in the north strip, the keep-out at the northwest corner
 (picture made by `make doc/layout.png` from the placement of commit `10dffaf`).
 
 **Status: not signed off.** Both levels are routed, filled and merged to GDS
-(commit `d2395ff`). The partition passes every check of a whole sign-off run
-but the record of its figures; the top has no whole run yet and misses slow
-setup by 0.186 ns. Every open item is listed in `signoff/pending`.
+(commit `d2395ff`). The partition gives SIGNOFF PASS in a whole sign-off run
+(commit `e2b9ed3`, `runs/partition_signoff.rst`); the top has no whole run
+yet and misses slow setup by 0.186 ns, so the block is not signed off. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
