@@ -109,7 +109,8 @@ module l0tp
   logic [PARTITIONS-1:0][7:0]       config_address;
   logic [PARTITIONS*32-1:0]         config_data;
   logic [PARTITION_CHAINS-1:0]      scan_in_gated;
-  logic [3:0]                       status_address;
+  logic [3:0]                       status_address_early;
+  logic [PARTITIONS-1:0][3:0]       status_address;
   logic [PARTITIONS-1:0]            window_valid;
   logic [31:0]                      window_timestamp;
   logic [1:0]                       window_status;
@@ -252,7 +253,7 @@ module l0tp
     .config_valid        (config_valid_early),
     .config_address      (config_address_early),
     .config_data         (config_data_early),
-    .status_address      (status_address),
+    .status_address      (status_address_early),
     .status_data         (status_data),
     .bist_start          (bist_start),
     .partition_bist_done (partition_bist_done),
@@ -296,7 +297,7 @@ module l0tp
     .config_valid     (config_valid[0]),
     .config_address   (config_address[0]),
     .config_data      (config_data[0*32 +: 32]),
-    .status_address   (status_address),
+    .status_address   (status_address[0]),
     .status_data      (status_raw[0]),
     .hit_mask         (hit_mask),
     .energy_bus       (energy_raw[0]),
@@ -327,7 +328,7 @@ module l0tp
     .config_valid     (config_valid[1]),
     .config_address   (config_address[1]),
     .config_data      (config_data[1*32 +: 32]),
-    .status_address   (status_address),
+    .status_address   (status_address[1]),
     .status_data      (status_raw[1]),
     .hit_mask         (hit_mask),
     .energy_bus       (energy_raw[1]),
@@ -358,7 +359,7 @@ module l0tp
     .config_valid     (config_valid[2]),
     .config_address   (config_address[2]),
     .config_data      (config_data[2*32 +: 32]),
-    .status_address   (status_address),
+    .status_address   (status_address[2]),
     .status_data      (status_raw[2]),
     .hit_mask         (hit_mask),
     .energy_bus       (energy_raw[2]),
@@ -389,7 +390,7 @@ module l0tp
     .config_valid     (config_valid[3]),
     .config_address   (config_address[3]),
     .config_data      (config_data[3*32 +: 32]),
-    .status_address   (status_address),
+    .status_address   (status_address[3]),
     .status_data      (status_raw[3]),
     .hit_mask         (hit_mask),
     .energy_bus       (energy_raw[3]),
@@ -424,6 +425,18 @@ module l0tp
       config_valid <= config_valid_early;
       config_address <= {PARTITIONS{config_address_early}};
       config_data <= config_data_early;
+    end
+  end
+
+  // Register the status address near each partition too. From the register
+  // file in the west it crossed the die to partition 3 and into the
+  // partition's status multiplexer within one cycle; the register file
+  // waits one cycle more for the data.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      status_address <= '0;
+    end else begin
+      status_address <= {PARTITIONS{status_address_early}};
     end
   end
 

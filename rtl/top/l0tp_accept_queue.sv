@@ -35,6 +35,44 @@ module l0tp_accept_queue
   localparam int HOLDOFF_CYCLES = 3;
   localparam logic signed [TIMESTAMP_BITS-1:0] AGE_MIN = TIMESTAMP_BITS'(WINDOW_AGE_MIN);
   localparam logic signed [TIMESTAMP_BITS-1:0] AGE_MAX = TIMESTAMP_BITS'(WINDOW_AGE_MAX);
+  localparam logic [TIMESTAMP_BITS-1:0] HALF_RANGE = TIMESTAMP_BITS'(1) << (TIMESTAMP_BITS - 1);
+
+  // An accept with timestamp T is early when the signed 48-bit age now - T
+  // is below AGE_MIN, and late when it is above AGE_MAX; ages of 2^47 and
+  // more wrap negative and count as early. Each class is a cyclic range of
+  // T, held as its two ends and a flag that says whether the range wraps
+  // through 0: early from now - AGE_MIN + 1 to now + 2^47, late from
+  // now - 2^47 + 1 to now - AGE_MAX - 1.
+  typedef struct packed {
+    logic [TIMESTAMP_BITS-1:0] early_low;
+    logic [TIMESTAMP_BITS-1:0] early_high;
+    logic                      early_wrap;
+    logic [TIMESTAMP_BITS-1:0] late_low;
+    logic [TIMESTAMP_BITS-1:0] late_high;
+    logic                      late_wrap;
+  } bounds_t;
+
+  function automatic bounds_t bounds_at(input logic [TIMESTAMP_BITS-1:0] now);
+    bounds_t b;
+    b.early_low = now - AGE_MIN + 1'b1;
+    b.early_high = now + HALF_RANGE;
+    b.early_wrap = b.early_low > b.early_high;
+    b.late_low = now - HALF_RANGE + 1'b1;
+    b.late_high = now - AGE_MAX - 1'b1;
+    b.late_wrap = b.late_low > b.late_high;
+    return b;
+  endfunction
+
+  function automatic logic in_range(input logic [TIMESTAMP_BITS-1:0] value,
+                                    input logic [TIMESTAMP_BITS-1:0] low,
+                                    input logic [TIMESTAMP_BITS-1:0] high,
+                                    input logic                      wrap);
+    logic above_low;
+    logic below_high;
+    above_low = value >= low;
+    below_high = value <= high;
+    return wrap ? (above_low || below_high) : (above_low && below_high);
+  endfunction
 
   // Entry 0 holds the newest accept and the oldest sits at count - 1, so the
   // window request reads its timestamp straight from entry 0.
@@ -45,10 +83,7 @@ module l0tp_accept_queue
   logic [1:0]                holdoff;
   logic                      take;
   logic [PARTITIONS-1:0]     asked;
-  logic [TIMESTAMP_BITS-1:0] early_bound;
-  logic [TIMESTAMP_BITS-1:0] late_bound;
-  logic [TIMESTAMP_BITS-1:0] early_difference;
-  logic [TIMESTAMP_BITS-1:0] late_difference;
+  bounds_t                   bounds;
   logic                      early;
   logic                      late;
   logic [1:0]                status;
@@ -59,27 +94,21 @@ module l0tp_accept_queue
   assign take = accept_valid && accept_ready;
   assign asked = partition_on & {PARTITIONS{accept_enable}};
 
-  // Hold ts - 16 and ts - 193 for the current cycle in registers, so that
-  // the accept port meets one subtractor and not a subtract and a compare.
-  // The counter resets with these registers and counts every cycle, so the
-  // reset values are the bounds for a timestamp of 0.
+  // Hold the ranges for the current cycle's timestamp in registers, so
+  // that the accept port meets two comparisons side by side and not a
+  // subtraction followed by a compare. The counter resets with these
+  // registers and counts every cycle, so the reset values are the ranges
+  // for a timestamp of 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_bound <= -AGE_MIN;
-      late_bound <= -(AGE_MAX + 1);
+      bounds <= bounds_at('0);
     end else begin
-      early_bound <= timestamp + 1'b1 - AGE_MIN;
-      late_bound <= timestamp + 1'b1 - (AGE_MAX + 1);
+      bounds <= bounds_at(timestamp + 1'b1);
     end
   end
 
-  // Classify the signed age ts - T. A difference just below 2^47 wraps
-  // the age negative, so those values count as early and never as late.
-  assign early_difference = early_bound - accept_timestamp;
-  assign late_difference = late_bound - accept_timestamp;
-  assign early = early_difference[TIMESTAMP_BITS-1] || (&early_difference[TIMESTAMP_BITS-2:4]);
-  assign late = !late_difference[TIMESTAMP_BITS-1]
-             && !((&late_difference[TIMESTAMP_BITS-2:8]) && late_difference[7:0] >= 8'(256 - AGE_MAX - 1));
+  assign early = in_range(accept_timestamp, bounds.early_low, bounds.early_high, bounds.early_wrap);
+  assign late = in_range(accept_timestamp, bounds.late_low, bounds.late_high, bounds.late_wrap);
 
   always_comb begin
     if (early) begin

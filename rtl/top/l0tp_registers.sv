@@ -205,6 +205,9 @@ module l0tp_registers
   logic                        status_save_issued;
   logic                        status_read_issued;
   logic [3:0]                  status_address_issued;
+  logic                        status_save_sent;
+  logic                        status_read_sent;
+  logic [3:0]                  status_address_sent;
   logic                        status_save_returned;
   logic                        status_read_returned;
   logic                        status_save_last;
@@ -600,9 +603,10 @@ module l0tp_registers
     assign config_data[32*p +: 32] = 32'(config_word[p]);
   end
 
-  // Status buses: a partition returns the value for the address of the
+  // Status buses: the top registers the address once more near each
+  // partition, a partition returns the value for the address of the
   // previous cycle, and the top captures it behind the clamps, so the data
-  // is used three cycles after the address register is loaded.
+  // is used four cycles after the address register is loaded.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_word <= '0;
@@ -626,6 +630,9 @@ module l0tp_registers
       status_save_issued <= 1'b0;
       status_read_issued <= 1'b0;
       status_address_issued <= '0;
+      status_save_sent <= 1'b0;
+      status_read_sent <= 1'b0;
+      status_address_sent <= '0;
       status_save_returned <= 1'b0;
       status_read_returned <= 1'b0;
       status_save_last <= 1'b0;
@@ -640,11 +647,14 @@ module l0tp_registers
       status_save_issued <= save_valid;
       status_read_issued <= status_read_now;
       status_address_issued <= status_address;
-      status_save_returned <= status_save_issued;
-      status_read_returned <= status_read_issued;
+      status_save_sent <= status_save_issued;
+      status_read_sent <= status_read_issued;
+      status_address_sent <= status_address_issued;
+      status_save_returned <= status_save_sent;
+      status_read_returned <= status_read_sent;
       status_save_last <= status_save_returned;
       status_read_last <= status_read_returned;
-      status_address_last <= status_address_issued;
+      status_address_last <= status_address_sent;
     end
   end
 
