@@ -20,13 +20,20 @@ set sram_width [dbu_um [[[lindex $srams 0] getBBox] dx]]
 set sram_height [dbu_um [[[lindex $srams 0] getBBox] dy]]
 set row_top [expr {$south_strip + $partition_height}]
 
+# Hold the isolation clamps and the scan gates as they are. Timing repair
+# may otherwise rebuild a clamp into the logic behind it, and the clamp must
+# stay one always-on cell at each partition output.
+set held_cells [get_cells {g_clamp* u_scan_in_gate* u_scan_out_gate*}]
+puts "place: [llength $held_cells] clamp and scan gate cells held"
+set_dont_touch $held_cells
+
 # Place once with free pins, then put the pins beside their cells
 global_placement -skip_io -density $place_density
 place_top_pins
 
 # Place against the pins, then stitch the chains by location
 global_placement -timing_driven -density $place_density
-stitch_scan_chains $scan_chains $scan_first_port $scan_out_buffer
+stitch_scan_chains $scan_chains $scan_first_port $scan_out_gate
 
 # Settle the scan wiring, then buffer the scan enable and other wide nets
 global_placement -incremental -density $place_density

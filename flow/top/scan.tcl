@@ -203,9 +203,25 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Drive a scan output port from a chain end through a buffer, in place of
-# the tie cell that holds it low in the netlist.
-proc drive_scan_out {port last buffer_master} {
+# Drive a scan output port from a chain end through an AND gate with the
+# buffered scan_mode, in place of the tie cell that holds it low in the
+# netlist. Outside scan mode the port stays at 0, as the netlist has it,
+# and no flop of the top, such as a readout SRAM's pin flop that is unknown
+# until written, reaches it. The gate takes scan_mode from the gate that
+# the partition chains pass.
+proc scan_mode_net {} {
+  set gate [[ord::get_db_block] findInst {u_scan_out_gate.g_bit[0].u_and}]
+  if {$gate == "NULL"} {
+    error "no partition scan output gate to take scan_mode from"
+  }
+  set net [[$gate findITerm B] getNet]
+  if {$net == "NULL"} {
+    error "the partition scan output gate has no scan_mode net"
+  }
+  return $net
+}
+
+proc drive_scan_out {port last gate_master} {
   set block [ord::get_db_block]
   set port_net [port_net "scan_out\[$port\]"]
   foreach iterm [$port_net getITerms] {
@@ -223,26 +239,27 @@ proc drive_scan_out {port last buffer_master} {
       }
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] scan_out_buffer$port]
-  [$buffer findITerm A] connect [output_net $last Q]
-  [$buffer findITerm X] connect $port_net
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $gate_master] scan_out_gate$port]
+  [$gate findITerm A] connect [output_net $last Q]
+  [$gate findITerm B] connect [scan_mode_net]
+  [$gate findITerm X] connect $port_net
   set box [$last getBBox]
-  $buffer setLocation [$box xMin] [$box yMin]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
 }
 
-proc stitch_chain {flops port buffer_master} {
+proc stitch_chain {flops port gate_master} {
   set previous [port_net "scan_in\[$port\]"]
   foreach inst $flops {
     [$inst findITerm SCD] connect $previous
     set previous [output_net $inst Q]
   }
-  drive_scan_out $port [lindex $flops end] $buffer_master
+  drive_scan_out $port [lindex $flops end] $gate_master
 }
 
 # Chains by clock, given as pairs of clock port and chain count, numbered
 # from the first port index in that order.
-proc stitch_scan_chains {clocks first_port buffer_master} {
+proc stitch_scan_chains {clocks first_port gate_master} {
   set block [ord::get_db_block]
   set by_clock {}
   foreach inst [$block getInsts] {
@@ -259,7 +276,7 @@ proc stitch_scan_chains {clocks first_port buffer_master} {
     foreach band [split_bands [dict get $by_clock $clock] $count] {
       set chain [loop_order $band]
       set chain [end_on_settled_flop $chain $clock]
-      stitch_chain $chain $port $buffer_master
+      stitch_chain $chain $port $gate_master
       puts "scan: chain $port on $clock, [llength $chain] flops"
       incr port
     }

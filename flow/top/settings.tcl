@@ -27,7 +27,7 @@ set pin_size {0.20 0.74}
 # scan chains of the top: {clock, chains}, numbered on from the first port
 set scan_chains {clk 3 axil_clk 1}
 set scan_first_port 16
-set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_2
 
 # grid of the strips: Metal1 rails, TopMetal1 straps, Metal5 over the SRAMs
 set rail_width 0.44
