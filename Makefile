@@ -45,12 +45,12 @@ TOP_SDC ?= constraints/$(TOP).functional.sdc
 PARTITION_CONSTRAINTS := $(PARTITION_SDC) $(wildcard constraints/$(PARTITION).common.tcl)
 TOP_CONSTRAINTS := $(TOP_SDC) $(wildcard constraints/$(TOP).common.tcl)
 
-.PHONY: flow synth-partition place-partition views-partition synth-top pictures ci FORCE
+.PHONY: flow synth-partition place-partition views-partition synth-top pictures ci signoff FORCE
 
 # Run each level in turn, so that the top reads the partition's views
 flow:
-	$(MAKE) synth-partition place-partition views-partition
-	$(MAKE) synth-top place-top
+	$(MAKE) synth-partition place-partition views-partition gds-partition
+	$(MAKE) synth-top place-top gds-top
 	$(MAKE) pictures
 
 # Partition synthesis
@@ -147,5 +147,9 @@ $(PICTURES): $(BUILD)/%/place.png: $(BUILD)/%/place.picture.stamp
 # Checks run on every landing
 ci:
 	bash scripts/ci.sh
+
+# Both levels to GDS, the sign-off command on each and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 FORCE:

@@ -60,7 +60,7 @@ fails() {
 mkdir -p build
 
 step "lock" signoff lock
-step "function, top" verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,mutants
+step "function, top" verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,coverage,mutants
 step "function, partition" verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design
 step "flow" make flow
 step "early, partition" verdict build/ci-early-l0tp_partition signoff/l0tp_partition.toml --early build/l0tp_partition/place.def
@@ -68,10 +68,13 @@ step "early, top" verdict build/ci-early-l0tp signoff/l0tp.toml --early build/l0
 step "floorplan, partition" make check-floorplan-partition
 step "floorplan, top" make check-floorplan-top
 step "floorplan check on a bad input" fails make check-floorplan-bad
+step "routed layouts" make route-check
+step "route check on a bad input" fails make route-check-bad
+step "equivalence of the routed netlists" make equivalence
 step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
-step "power cycle simulation" listed netsim_power make netsim-power
+step "power cycle simulation" make netsim-power
 step "netlist simulations on bad inputs" fails make netsim-bad
 
 echo

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Both levels from the checkout to GDS, the sign-off command, then the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Only SIGNOFF PASS is signed off; an open run is reported and counts as a miss
+whole_run() {
+  local level=$1
+  signoff run "signoff/$level.toml" --out "$out/$level" >"$out/$level.log" 2>&1
+  local status=$?
+  grep -v '^        note:' "$out/$level.log" | tail -n 60
+  grep -q '^SIGNOFF PASS' "$out/$level.log" && [ $status -eq 0 ]
+}
+
+mkdir -p "$out"
+
+step "layout of both levels" make flow
+step "sign-off, l0tp_partition" whole_run l0tp_partition
+step "sign-off, l0tp" whole_run l0tp
+step "routed layouts" make route-check
+step "equivalence of the routed netlists" make equivalence
+step "flat timing" make flat-timing
+step "TopMetal2 spacing" make tm2-spacing
+step "IR drop per rail, levels summed" make ir-rails
+step "utilization, insertion delay and skew" make clock-report
+step "scan shift simulation" make netsim-scan
+step "reset simulation" make netsim-reset
+step "memory BIST simulation" make netsim-bist
+step "power cycle simulation" make netsim-power
+
+echo
+for name in "${failures[@]:-}"; do
+  [ -n "$name" ] && echo "failed: $name"
+done
+echo "signoff: $passed passed, $failed failed"
+[ $failed -eq 0 ]
