@@ -74,6 +74,18 @@ sources.VSS = [
   ["TopMetal2", 591.48, 1852.98], ["TopMetal2", 1909.32, 1852.98], ["TopMetal2", 3149.64, 1852.98]
 ]
 
+# Register interface bits that no register holds
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register interface answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]",
+         "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "the widest register holds 23 bits, so write data bits 23 to 31 and the strobe of byte 3 are ignored, as the register map gives"
+
 # Scan
 [[inserted]]
 hold = { scan_enable = 0, scan_mode = 0 }
