@@ -184,9 +184,12 @@ along the lower half of its band and comes back along the upper half, so
 both ends lie near the scan pins. The ``axil_clk`` flops form one chain the
 same way. A flop whose data comes from a port, a tie cell or a flop on
 another clock may go metastable, so it never ends a chain. Each chain end
-drives its ``scan_out`` port through a ``sg13g2_buf_2`` in place of the tie
-cell that holds the port low in the netlist. Placement repair then builds
-the buffer tree of ``scan_enable`` within the cells' fan-out limit of 8.
+drives its ``scan_out`` port through an ``sg13g2_and2_2`` with ``scan_mode``
+in place of the tie cell that holds the port low in the netlist, so the port
+stays 0 outside scan mode as the netlist has it. The clamps and the scan
+gates are held (dont_touch) from placement on, since timing repair once
+rebuilt a clamp into the logic behind it. Placement repair then builds the
+buffer tree of ``scan_enable`` within the cells' fan-out limit of 8.
 
 =====  ===========  ===========  =====================
 chain  clock        flops        ports

@@ -339,3 +339,32 @@ on a synchronizer's first stage. ``scan_mode`` holds the clamps open and the
 partition resets released through always-on gates, so shifting the top's
 chains never cuts or clears a partition chain. Memory BIST runs a March test
 on every SRAM through its BIST port, started and read through registers.
+Outside scan mode every ``scan_out`` port is 0. The partition chains pass
+the clamps and an AND with ``scan_mode``, and the top's own chains end in an
+AND with ``scan_mode`` that layout puts in place of the port's tie cell.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``550837b``. A later change needs a reason from
+a sign-off report, a review finding or a failing test, and is recorded in
+runs/. The frozen netlists give this outline at the utilization targets
+(62% of the partition's free core, 66% of the top's north strip), with scan
+flops and 15% for the clock tree and repair:
+
+============================================  ======================  ============================
+figure                                        partition               top
+============================================  ======================  ============================
+cells, flops                                  27,953, 3,704           24,172, 5,496
+cell area with scan flops                     466,538 um²             516,710 um²
+with clock tree and repair                    536,519 um²             594,216 um²
+core                                          900.48 x 1,495.5 um     north strip 310.5 um tall,
+                                                                      321.30 um as built (R10)
+die                                           910.08 x 1,504.44 um    3,741.12 x 1,855.98 um,
+                                                                      6.943 mm², 2.02:1
+============================================  ======================  ============================
+
+The top's north strip is held at 321.30 um, the floor that the register bus
+under the keep-out needs, so the die is the one built since the trial
+netlist.
+
