@@ -72,8 +72,10 @@ foreach sram [lreverse $srams] {
 }
 
 # Leave the row beside each macro empty: a partition's obstruction takes the
-# rail on its edge, so cells in a touching row would lose a supply.
-cut_rows -halo_width_x 0.0 -halo_width_y $macro_row_halo
+# rail on its edge, so cells in a touching row would lose a supply. Cells
+# also keep 5 um from the SRAMs' sides, since their wells closer than that
+# to the SRAMs' buried n-layer broke NBL.c, NBL.d and NW.b1 at sign-off.
+cut_rows -halo_width_x $sram_side_halo -halo_width_y $macro_row_halo
 
 # Keep-out at the northwest corner: no cells, and no metal below TopMetal2
 set keepout [list 0 [expr {$die_height - $keepout_size}] $keepout_size $die_height]

@@ -165,8 +165,8 @@ for {set tap 0} {$tap < $vss_north_taps} {incr tap} {
   set target [expr {max($keepout_size + $tap_width, $die_right * (2 * $tap + 1) / (2.0 * $vss_north_taps))}]
   set x [expr {$vss_offset + round(($target - $vss_offset) / $strap_pitch) * $strap_pitch}]
   lappend north_taps $x
-  draw VSS TopMetal1 [expr {$x - $tap_width / 2}] [expr {$aon_spine_low - $tm2_space - $bridge_overlap}] \
-    [expr {$x + $tap_width / 2}] $die_top
+  draw VSS TopMetal1 [expr {$x - $north_vss_width / 2}] [expr {$aon_spine_low - $tm2_space - $bridge_overlap}] \
+    [expr {$x + $north_vss_width / 2}] $die_top
 }
 
 # strips' grid: Metal1 rails and TopMetal1 straps, a VDD_AON strap up every channel
@@ -233,10 +233,12 @@ for {set tap 0} {$tap < $vdd_aon_taps} {incr tap} {
   set x [expr {$die_right * (2 * $tap + 1) / (2.0 * $vdd_aon_taps)}]
   add_tap VDD_AON [expr {$x - $tap_width / 2}] $aon_spine_high [expr {$x + $tap_width / 2}] $die_top
 }
+# The kit asks for slits in TopMetal1 and TopMetal2 wider than 30 um, so
+# the north VSS taps, their bridges and fingers stay narrower
 foreach x $north_taps {
-  draw VSS TopMetal2 [expr {$x - $tap_width / 2}] $vss_spine_high [expr {$x + $tap_width / 2}] \
+  draw VSS TopMetal2 [expr {$x - $north_vss_width / 2}] $vss_spine_high [expr {$x + $north_vss_width / 2}] \
     [expr {$aon_spine_low - $tm2_space}]
-  add_tap VSS [expr {$x - $tap_width / 2}] $north_tap_low [expr {$x + $tap_width / 2}] $die_top
+  add_tap VSS [expr {$x - $north_vss_width / 2}] $north_tap_low [expr {$x + $north_vss_width / 2}] $die_top
 }
 
 # TopMetal2: VDD_AON trunks up the margins and channels, broken where they cross the VSS spine

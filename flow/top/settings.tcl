@@ -13,6 +13,7 @@ set north_utilization 0.66
 set repair_growth 1.15
 set readout_pin_gap 100.32
 set macro_row_halo 1.0
+set sram_side_halo 5.0
 set die_limit_mm2 7.0
 
 # pins
@@ -47,6 +48,7 @@ set vss_spine_width 18.0
 set aon_spine_width 12.0
 set north_tap_height 10.0
 set tap_width 40.0
+set north_vss_width 29.0
 set foot_width 48.0
 set bridge_overlap 40.0
 set vdd_ch_taps 6
