@@ -77,6 +77,14 @@ foreach sram [lreverse $srams] {
 # to the SRAMs' buried n-layer broke NBL.c, NBL.d and NW.b1 at sign-off.
 cut_rows -halo_width_x $sram_side_halo -halo_width_y $macro_row_halo
 
+# Keep the row under each readout SRAM empty as well, since a cell's well
+# 1 um below the SRAM broke NW.b1 at sign-off
+foreach sram $srams {
+  set box [$sram getBBox]
+  cut_rows_in [expr {[dbu_um [$box xMin]] - $sram_side_halo}] [expr {[dbu_um [$box yMin]] - $sram_bottom_halo}] \
+    [expr {[dbu_um [$box xMax]] + $sram_side_halo}] [dbu_um [$box yMin]]
+}
+
 # Keep-out at the northwest corner: no cells, and no metal below TopMetal2
 set keepout [list 0 [expr {$die_height - $keepout_size}] $keepout_size $die_height]
 create_blockage -region $keepout

@@ -14,6 +14,7 @@ set repair_growth 1.15
 set readout_pin_gap 100.32
 set macro_row_halo 1.0
 set sram_side_halo 5.0
+set sram_bottom_halo 3.0
 set die_limit_mm2 7.0
 
 # pins
