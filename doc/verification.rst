@@ -334,3 +334,58 @@ The all-modules draw of this seed therefore stops at 25 of 30, one short of
 the bar. Mutants 4 and 30 would show only if the core reset could end without
 a clock edge, which takes a pulse on ``scan_mode`` between two edges, outside
 every mode of the specification.
+
+Checks of the layouts
+---------------------
+
+Besides the sign-off command, the project runs its own checks on the final
+layouts of both levels. Each reads the flow's build folders or a sign-off
+run's exported netlist, parasitics and power. Each was seen to reject a bad
+input.
+
+=====================  ===========================================================  ======================================
+target                 what it checks                                               bad input it rejects
+=====================  ===========================================================  ======================================
+``route-check``        no router marker, no negative slack in the flow's final      ``route-check-bad``: the routed
+                       timing unless ``signoff/pending`` lists the level's slack,   partition with one net's wires
+                       and no signal net without wires, at both levels              removed, a marker and a setup miss
+``equivalence``        each level's final netlist equal to its RTL, scan held off   ``equivalence-bad``: the top's netlist
+                                                                                    with one clamp replaced by a buffer
+``flat-timing``        both levels' netlists and parasitics linked flat, in every   the routed top of run 13, which it
+                       mode at every corner                                         failed at -0.332 ns
+``netsim``             scan shift of all 20 chains, reset from X, BIST of the 22    ``netsim-bad``
+                       SRAMs and a power cycle of the final netlists
+``ir-rails``           static drop per rail at 1.25 times the workload power, the   ``ir-rails-bad``: the VDD_CH trunks
+                       partition's and the top's drops added, against 2%            over ``u_partition1`` cut to 2 um
+``clock-report``       utilization, insertion delay and skew of each clock, the     ``clock-report-bad``: one partition
+                       SRAM lead and the partitions' balance to the top             register behind two delay cells
+``tm2-spacing``        TopMetal2 lines beside a line wider than 5 um, along more    ``tm2-spacing-bad``
+                       than 50 um, at least 5 um apart, on the top's GDS
+=====================  ===========================================================  ======================================
+
+``make signoff`` builds both levels and runs the sign-off command on each,
+then these checks, and ends with ``signoff: N passed, N failed``. CI runs
+the route check, its bad input, equivalence and the netlist simulations on
+every landing, with the bad inputs of the first two. The others need a
+sign-off run of each level.
+
+``ir-rails`` takes each instance's power from the level's sign-off run and
+solves each rail with OpenROAD's own analysis from the feed points in the
+level's sign-off configuration. At the top each partition draws its run's
+total power, split over its feed points by the cell nearest each point,
+through a piece of its TopMetal1 strap around each point. The partition's own
+supply pins are left out, because the solver would join all 27 shapes of a
+pin in one node and so bypass the trunks. TopMetal2 is taken as vertical for
+the analysis, as most of its wires are, because the solver cuts merged shapes
+across the layer's direction. It still joins the VDD_CH spine's two bands at
+one point each, so the top's figures are an upper bound.
+
+``clock-report`` times each level and corner in a session of its own with the
+functional constraints. Latency is the mean of the early and late rising
+arrival at a clock pin, and skew is the spread over the registers of one
+clock, without clock gates and macros. The budgets are the flow's own: the
+planned SRAM lead of 0.5 ns (0.35 to 0.65 ns at the slow corner, 0.10 to
+0.50 ns at the fast one), the partitions within 0.3 ns of the top's register
+mean after the partition clock offset, register skew at most 0.3 ns in the
+partition and 0.5 ns at the top, ``axil_clk`` within 0.1 ns of ``clk``, and
+utilization at most 2 points over its target.

@@ -19,7 +19,7 @@ TOP_STAGE_LIBS := $(SLOW_CELLS) $(SLOW_SRAMS) $(TOP_STAGE_VIEW)
 TOP_STAGE_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(if $(TOP_STAGE_VIEW),$(PARTITION_DIR)/abstract.lef)
 TOP_STAGE_BOXES := $(if $(TOP_STAGE_VIEW),,$(PARTITION))
 
-.PHONY: equivalence equivalence-partition equivalence-top
+.PHONY: equivalence equivalence-partition equivalence-top equivalence-bad
 
 equivalence-partition:
 	@test -f $(EQUIVALENCE_PARTITION_NETLIST) \
@@ -53,3 +53,20 @@ equivalence:
 	done; \
 	echo "equivalence: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The bad netlist is the top's with one clamp replaced by a buffer, as the
+# netlist simulations use it. The target fails when, and only when, the
+# proof finds it not equivalent.
+EQUIVALENCE_BAD_DIR ?= $(BUILD)/equivalence_bad
+
+equivalence-bad:
+	@mkdir -p $(EQUIVALENCE_BAD_DIR)
+	@$(MAKE) --no-print-directory $(NETSIM_BAD)/bad_clamp_top.v
+	@$(MAKE) --no-print-directory equivalence-top EQUIVALENCE_TOP_NETLIST=$(NETSIM_BAD)/bad_clamp_top.v \
+	  EQUIVALENCE_DIR=$(EQUIVALENCE_BAD_DIR) > $(EQUIVALENCE_BAD_DIR)/equivalence.log 2>&1; \
+	grep '^equivalence $(TOP): ' $(EQUIVALENCE_BAD_DIR)/equivalence.log | tail -n 2; \
+	if grep -q '^equivalence $(TOP): FAIL, .*(not equivalent)' $(EQUIVALENCE_BAD_DIR)/equivalence.log; then \
+	  echo "equivalence-bad: rejected the netlist with a clamp replaced by a buffer"; exit 1; \
+	else \
+	  echo "equivalence-bad: not rejected as not equivalent"; \
+	fi

@@ -71,6 +71,7 @@ step "floorplan check on a bad input" fails make check-floorplan-bad
 step "routed layouts" make route-check
 step "route check on a bad input" fails make route-check-bad
 step "equivalence of the routed netlists" make equivalence
+step "equivalence on a bad netlist" fails make equivalence-bad
 step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist

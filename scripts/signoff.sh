@@ -32,6 +32,15 @@ whole_run() {
   grep -q '^SIGNOFF PASS' "$out/$level.log" && [ $status -eq 0 ]
 }
 
+# expect a command to fail
+fails() {
+  if "$@"; then
+    echo "expected a failure"
+    return 1
+  fi
+  return 0
+}
+
 mkdir -p "$out"
 
 step "layout of both levels" make flow
@@ -47,6 +56,14 @@ step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
+
+# Each check on its bad input: the route, equivalence and spacing targets
+# fail when the check rejects it, the others succeed
+step "route check on a bad input" fails make route-check-bad
+step "equivalence on a bad netlist" fails make equivalence-bad
+step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
+step "IR drop on a bad grid" make ir-rails-bad
+step "clock report on a bad layout" make clock-report-bad
 
 echo
 for name in "${failures[@]:-}"; do
