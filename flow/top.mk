@@ -72,16 +72,16 @@ check-floorplan-bad: $(BAD_FLOORPLAN).def $(BAD_FLOORPLAN)_partition.lef
 	  echo "check-floorplan-bad: not rejected for the expected faults"; \
 	fi
 
-# Small picture of the placed top for the README, committed with this rule
-doc/layout.png: $(TOP_DIR)/place.grid.png
-	cp $(TOP_DIR)/place.small.png $@
+# Small picture of the routed top for the README, committed with this rule
+doc/layout.png: $(TOP_DIR)/final.grid.png
+	cp $(TOP_DIR)/final.small.png $@
 
 # Clock tree, routing and finish of the top, timed at the slow and fast corners
 
 TOP_CORNER_VIEWS := $(PARTITION_DIR)/abstract.lef \
   $(foreach corner,slow fast,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
 TOP_LATE_SCRIPTS := flow/common.tcl $(addprefix flow/top/,settings.tcl procedures.tcl corners.tcl)
-TOP_THREADS ?= 6
+TOP_THREADS ?= 8
 TOP_SHIFT_SDC := constraints/$(TOP).scan_shift.sdc
 top_late_layout = FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) $(call top_layout,$(1))
 
