@@ -70,8 +70,10 @@ First review
      - Upright TopMetal2 trunks over the partitions, joined to the
        partition's TopMetal1 pins along their length. The partition's IR
        run takes its sources where the top's TopVia2 land.
-     - IR runs at both levels with those sources, summed per rail; not
-       run yet and listed in signoff/pending
+     - IR runs at both levels with those sources (runs/top_signoff.rst,
+       run 23) and ``make ir-rails``, which sums them per rail at 1.25
+       times the power; the top's share misses 0.8% and stays listed in
+       signoff/pending
    * - R6
      - Clamp enable and partition resets are sequencer flops on a top
        chain, so shifting 0101 closes the clamps on the partition
@@ -81,8 +83,8 @@ First review
        released through always-on gates after the registers; it is in the
        ``scan_shift`` case analysis.
      - ``make netsim-scan``: 0101 and random patterns through all 20
-       chains of the netlists, with no clamp closing and no partition
-       reset asserting during the shift
+       chains of the final netlists of run 23, with no clamp closing and
+       no partition reset asserting during the shift
    * - R7
      - Windows after power-up can read unwritten rows: an accept soon
        after the clamps open asks for rows older than the reset release,
@@ -91,8 +93,9 @@ First review
      - Each partition counts the rows written since its reset and flags
        such windows absent, with zero words.
      - bench ``power_cycle``: accept right after the restore;
-       ``make netsim-power``: four-state power cycle of the netlists with
-       every partition output unknown while off
+       ``make netsim-power``: four-state power cycle of the final
+       netlists of run 23 with every partition output unknown while off,
+       passing since the top's scan outputs are gated with ``scan_mode``
    * - R8
      - Constant-fraction timing formed before the baseline is removed: the
        bipolar signal idles at half the baseline, so small pulses never

@@ -246,6 +246,50 @@ without the SRAMs.
      - 0
      - 614,793
      - 6.943
+   * - 20, status address and accept ranges
+     - ``550837b``
+     - top
+     - GDS (flow only)
+     - +0.111
+     - 0
+     - +0.119
+     - 49
+     - 0
+     - n/a
+     - 6.943
+   * - 21, clamps held
+     - ``e3d8b5c``
+     - top
+     - whole sign-off
+     - +0.093
+     - 0
+     - +0.133
+     - 96
+     - 0 (123 at sign-off)
+     - 617,919
+     - 6.943
+   * - 22, SRAM side rows and north taps
+     - ``0562e29``
+     - top
+     - whole sign-off
+     - +0.263
+     - 0
+     - +0.131
+     - 74
+     - 0 (2 at sign-off)
+     - 614,109
+     - 6.943
+   * - 23, rows under the SRAMs
+     - ``9c3d72d``
+     - top
+     - whole sign-off
+     - +0.067
+     - 0
+     - +0.131
+     - 50
+     - 0 (0 at sign-off)
+     - 615,232
+     - 6.943
 
 Records
 -------
@@ -271,3 +315,6 @@ Records
   (runs 9 to 19).
 * ``partition_signoff.rst``: the partition's whole sign-off runs on the
   routed layout of commit ``d2395ff``.
+* ``top_signoff.rst``: the status address and accept changes, the clamps
+  held through repair, and the whole sign-off runs of both levels (runs 20
+  to 23).

@@ -1,4 +1,19 @@
 name,figure,value
+l0tp,bench_latency_cycles,24
+l0tp,bench_primitive_rate_mhz,155
+l0tp,cell_area_um2,615232
+l0tp,core_area_um2,6.94344e+06
+l0tp,die_area_um2,6.94344e+06
+l0tp,excepted_endpoints,30
+l0tp,exceptions,11
+l0tp,hold_slack_ns,0.131079
+l0tp,max_delays_ns,69.3548
+l0tp,period_ns,6.4516
+l0tp,power_mw,286.995
+l0tp,setup_slack_ns,0.067134
+l0tp,synth_cells,24172
+l0tp,timed_endpoints,46877
+l0tp,wire_length_um,2.80958e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
 l0tp_partition,cell_area_um2,521186
