@@ -84,9 +84,23 @@ the specification's and is not met. ``make ir-rails``, which splits each
 partition's current over its feed points instead of the pin's single node,
 reads 2.25% for the sum on VDD_CH and 2.26% on VSS at 1.25 times the power.
 The solver cuts the notched spine into bands joined at single points, so
-those figures are an upper bound. The next grid must widen the VDD_CH spine
-and trunks and add VSS paths in the north strip. Both checks stay open in
+those figures are an upper bound. Both checks stay open in
 ``signoff/pending``.
+
+Where the drop arises was looked at in the solution of ``make ir-rails``
+with probe points added in a scratch copy of its script, which is not part
+of the project. VDD_CH fell about 14 mV where the spine's lower band, fed by
+the taps, meets the upper band that the trunks stand on, and only 9 mV along
+1,500 um of trunk. In sign-off's solution the current that crosses y = 200
+on TopMetal2 runs in one or two of the nine trunks of each partition (14 mA
+of partition 0's 47 mA in the trunk at x = 355), since the partition's pin
+joins all its shapes in one node. A simple resistor model of the spine and
+trunks with the same loads, also outside the project, gives 14.6 mV at 1.25
+times the power, or 0.97% at the workload against the top's share of 0.8%,
+so the grid misses its share even without those effects. The next grid
+should keep the VDD_CH spine one unnotched shape, with the VSS feet and
+VDD_AON trunks crossing it on TopMetal1 only, widen it, and give the north
+strip more VSS paths.
 
 Run 22 left the slack and the IR drop of VDD_CH as they were and moved the
 worst VSS drop to a clock buffer in the north strip, since the narrower
