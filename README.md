@@ -88,7 +88,7 @@ each level's placed DEF; the floorplan check on both levels and on a bad input;
 the route check (router markers, slack not listed in `signoff/pending`,
 unrouted nets) and its bad input; the equivalence of both routed netlists to
 the RTL and a bad netlist; and the four netlist simulations and their bad
-inputs. It ends with a line `N passed, N failed`, in about 13 minutes.
+inputs. It ends with a line `N passed, N failed`, in about 12 minutes.
 
 `doc/verification.rst` (Checks of the layouts) describes the project's own
 checks.
