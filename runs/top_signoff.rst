@@ -174,3 +174,23 @@ passes with it.
 Utilization after routing is 60.0% in the partition (62% planned) and 63.4%
 in the top's north strip (66% planned), and the cells grew by 1.115 and
 1.173 times from synthesis against the planned 1.15.
+
+make signoff
+------------
+
+``make signoff`` in a clean clone of commit ``0127640`` took 65 minutes. The
+flow rebuilt both final DEFs byte for byte as run 23 had them. The partition
+gave SIGNOFF PASS, and the top SIGNOFF OPEN, its IR drop and mutant rows
+being listed:
+
+.. code-block:: text
+
+   SIGNOFF OPEN l0tp (not signed off): 29 passed; open: mutants, ir; not applicable: frozen, rebuilt, faults
+   failed: sign-off, l0tp
+   failed: IR drop per rail, levels summed
+   failed: utilization, insertion delay and skew
+   signoff: 15 passed, 3 failed
+
+Every own check passed or failed as on run 23, and each rejected its bad
+input (the IR check read 4.22% on VDD_CH with the trunks over
+``u_partition1`` cut to 2 um).

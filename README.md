@@ -23,7 +23,11 @@ The partition gives SIGNOFF PASS in a whole sign-off run on the RTL of that
 commit. The top's whole run passes DRC, LVS, slack in every mode and corner,
 equivalence, gatesim and crossings, and fails the IR drop of its own grid
 (VDD_CH 1.357%, VSS 1.09%, against its share of 0.8%). Every open item is
-listed in `signoff/pending`.
+listed in `signoff/pending`. `make signoff` in a clean clone of commit
+`0127640` (65 minutes) rebuilt the same layouts, gave SIGNOFF PASS for the
+partition and SIGNOFF OPEN for the top (IR drop and mutants open), and ended
+`signoff: 15 passed, 3 failed`: the top's verdict, the summed IR check and
+the clock report, each listed.
 
 ## Targets and results
 
