@@ -1,7 +1,7 @@
 Whole sign-off runs of both levels
 ==================================
 
-Runs 20 to 22 of the run table took the top from the RTL changes of commit
+Runs 20 to 23 of the run table took the top from the RTL changes of commit
 ``550837b`` to a whole sign-off run, with the partition's layout unchanged
 since commit ``d2395ff``. Each level was judged with::
 
@@ -45,8 +45,8 @@ The netlist simulations of run 20 stopped before they started:
    probes: partition 1: no clamp cell for bits [13]
 
 Timing repair after the clock tree had rebuilt the clamp of partition 1's
-``stream_data[0]`` into the merge logic behind it (``remap6038``, an AND of
-the same two nets). Run 21 holds every clamp and scan gate with dont_touch
+``stream_data[0]`` into the merge logic behind it, as a cell that repair
+named ``remap6038``. Run 21 holds every clamp and scan gate with dont_touch
 from placement on. The top's own chains now end in an AND with
 ``scan_mode``, and the four-state power cycle simulation passes: no unknown
 reaches a top output in functional mode.
@@ -54,7 +54,7 @@ reaches a top output in functional mode.
 Sign-off of the top
 -------------------
 
-The first whole run of the top (run 21, ``build/signoff/l0tp``, 32 min)
+The first whole run of the top (run 21, 32 min)
 passed 27 checks, including slack in every mode and corner, LVS with the
 partition signed off beneath it, gatesim, equivalence and crossings. It
 failed ``drc`` and ``ir``:
@@ -112,7 +112,7 @@ north taps carry the top's own current:
    fail drop/VSS: 1.0881 % (at most 0.8), 13.1 mV at clkbuf_leaf_318_clk (2435.4, 1723.3)
 
 =====================================  ==========================  ==========================  ==========================
-figure                                 run 21                      run 22 (``build/so-top-8``)  run 23 (``build/signoff``)
+figure                                 run 21                      run 22                      run 23
 =====================================  ==========================  ==========================  ==========================
 setup, slow (ns)                       +0.093                      +0.263                      +0.067
 hold, worst corner (ns)                +0.133                      +0.131                      +0.131
