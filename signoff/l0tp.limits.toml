@@ -84,3 +84,9 @@ min = 155.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26
+
+# Outline at RTL freeze: 3,741.12 x 1,855.98 um, from the frozen netlists
+# at 62% utilization in the partitions and 66% in the top
+[[goal]]
+figure = "die_area_um2"
+max = 6943500

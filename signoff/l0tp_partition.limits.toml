@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["scan_shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline at RTL freeze: 910.08 x 1,504.44 um, from the frozen netlist at
+# 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1369200
