@@ -81,19 +81,19 @@ foreach pin $partition_pins {
 set partition_pins [lsort -real -index 1 $unique]
 puts "grid: [llength $partition_pins] partition supply pins on TopMetal1"
 
-# heights of the spines, feet and bridges
+# heights of the spines and trunks
 lassign $south_spine spine_low spine_high
-set spine_notch [expr {$spine_high - $south_notch_depth}]
-set foot_low [expr {$spine_notch + $tm2_space}]
-set bridge_top [expr {$south_strip - 1.64 - 0.1}]
+set trunk_low [expr {$spine_high + $tm2_space}]
 set vss_spine_low [expr {$row_top + $tm2_space}]
 set vss_spine_high [expr {$vss_spine_low + $vss_spine_width}]
 set north_tap_low [expr {$die_top - $north_tap_height}]
-set aon_spine_high [expr {$north_tap_low - $tm2_space}]
+set aon_spine_high [expr {$north_tap_low - $tm2_wide_space}]
 set aon_spine_low [expr {$aon_spine_high - $aon_spine_width}]
 
-# trunks centred on the partition pins and widened, then narrowed where
-# neighbours of the other net come closer than TM2.bR allows
+# Trunks centred on the partition pins and widened, then narrowed where
+# neighbours of the other net come closer than TM2.bR allows. Every trunk
+# starts above the VDD_CH spine and is joined to it through TopMetal1, so
+# that spine and trunks stay separate shapes, each of one direction.
 set trunks {}
 foreach pin $partition_pins {
   lassign $pin net x1 y1 x2 y2
@@ -102,9 +102,9 @@ foreach pin $partition_pins {
   set x1 [expr {$centre - $half}]
   set x2 [expr {$centre + $half}]
   if {$net == "VDD_CH"} {
-    lappend trunks [list $net $x1 $spine_low $x2 $y2]
+    lappend trunks [list $net $x1 $trunk_low $x2 $y2]
   } else {
-    lappend trunks [list $net $x1 [expr {$spine_high + $tm2_space}] $x2 $vss_spine_high]
+    lappend trunks [list $net $x1 $trunk_low $x2 $vss_spine_high]
   }
 }
 for {set index 1} {$index < [llength $trunks]} {incr index} {
@@ -126,33 +126,37 @@ foreach trunk $trunks {
   }
 }
 
-# VSS feet on the south strip: each carries a tap across the VDD_CH spine on a TopMetal1 bridge
-set feet {}
+# TopMetal1 bridges under the VDD_CH spine: one from the spine to each
+# VDD_CH pin, and a plate from each south VSS tap to the VSS pin nearest it.
+# The plate stays under 30 um tall, so that it needs no slit.
+set pin_centres {}
+foreach pin $partition_pins {
+  lassign $pin net x1 y1 x2 y2
+  lappend pin_centres [list $net [expr {($x1 + $x2) / 2}]]
+}
+set south_vss {}
 for {set tap 0} {$tap < $vss_south_taps} {incr tap} {
   set target [expr {$die_right * (2 * $tap + 1) / (2.0 * $vss_south_taps)}]
   set best {}
-  foreach trunk $trunks {
-    lassign $trunk net x1 y1 x2 y2
-    set centre [expr {($x1 + $x2) / 2}]
+  foreach pin $pin_centres {
+    lassign $pin net centre
     if {$net == "VSS" && ($best == {} || abs($centre - $target) < abs($best - $target))} {
       set best $centre
     }
   }
-  set extra {}
-  foreach trunk $trunks {
-    lassign $trunk net x1 y1 x2 y2
-    lappend extra [list $net TopMetal2 $x1 $y1 $x2 $y2]
-  }
-  set foot [fit_vertical VSS [list [expr {$best - $foot_width / 2}] $foot_low \
-    [expr {$best + $foot_width / 2}] [expr {$south_strip + $tm2_space}]] $extra]
-  if {$foot == {}} {
-    error "no room for a VSS foot near x = $best"
-  }
-  lappend feet $foot
+  lappend south_vss $best
+  draw VSS TopMetal1 [expr {$best - $tap_width / 2}] 0 [expr {$best + $tap_width / 2}] $south_plate_height
+  draw VSS TopMetal1 [expr {$best - $bridge_width / 2}] $south_plate_height \
+    [expr {$best + $bridge_width / 2}] $south_strip
 }
-foreach foot $feet {
-  lassign $foot x1 y1 x2 y2
-  draw VSS TopMetal1 $x1 0 $x2 $bridge_top
+set bridges 0
+foreach pin $pin_centres {
+  lassign $pin net centre
+  if {$net == "VDD_CH"} {
+    draw VDD_CH TopMetal1 [expr {$centre - $bridge_width / 2}] $spine_low \
+      [expr {$centre + $bridge_width / 2}] $south_strip
+    incr bridges
+  }
 }
 
 # VSS taps on the north edge sit on a VSS strap of the strips' TopMetal1 and bridge the VDD_AON spine
@@ -165,8 +169,12 @@ for {set tap 0} {$tap < $vss_north_taps} {incr tap} {
   set target [expr {max($keepout_size + $tap_width, $die_right * (2 * $tap + 1) / (2.0 * $vss_north_taps))}]
   set x [expr {$vss_offset + round(($target - $vss_offset) / $strap_pitch) * $strap_pitch}]
   lappend north_taps $x
-  draw VSS TopMetal1 [expr {$x - $north_vss_width / 2}] [expr {$aon_spine_low - $tm2_space - $bridge_overlap}] \
-    [expr {$x + $north_vss_width / 2}] $die_top
+  foreach finger [list [expr {$x - $strap_pitch}] $x [expr {$x + $strap_pitch}]] {
+    draw VSS TopMetal1 [expr {$finger - $north_vss_width / 2}] [expr {$aon_spine_low - $tm2_space - $bridge_overlap}] \
+      [expr {$finger + $north_vss_width / 2}] $die_top
+    draw VSS TopMetal1 [expr {$finger - $north_vss_width / 2}] $vss_spine_low \
+      [expr {$finger + $north_vss_width / 2}] [expr {$vss_spine_high + $tm2_space + $bridge_overlap}]
+  }
 }
 
 # strips' grid: Metal1 rails and TopMetal1 straps, a VDD_AON strap up every channel
@@ -185,42 +193,20 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
-# TopMetal2: VDD_CH spine and taps along the south edge. The spine is
-# notched where VSS feet and VDD_AON trunks come down to their bridges.
-set notches {}
-foreach foot $feet {
-  lappend notches [expr {[lindex $foot 0] - $tm2_space}] [expr {[lindex $foot 2] + $tm2_space}]
-}
+# TopMetal2: VDD_CH spine and taps along the south edge, south VSS taps below it
 set gaps [list 0]
 foreach partition $partitions {
   set box [$partition getBBox]
   lappend gaps [dbu_um [$box xMin]] [dbu_um [$box xMax]]
 }
 lappend gaps $die_right
-foreach {left right} $gaps {
-  set centre [expr {($left + $right) / 2}]
-  lappend notches [expr {$centre - $topmetal1_width / 2 - $tm2_space}] \
-    [expr {$centre + $topmetal1_width / 2 + $tm2_space}]
-}
-draw VDD_CH TopMetal2 0 $spine_low $die_right $spine_notch
-set x 0
-foreach {left right} [lsort -real -stride 2 -index 0 $notches] {
-  if {$left > $x} {
-    draw VDD_CH TopMetal2 $x $spine_notch $left $spine_high
-  }
-  set x [expr {max($x, $right)}]
-}
-if {$x < $die_right} {
-  draw VDD_CH TopMetal2 $x $spine_notch $die_right $spine_high
-}
+draw VDD_CH TopMetal2 0 $spine_low $die_right $spine_high
 for {set tap 0} {$tap < $vdd_ch_taps} {incr tap} {
   set x [expr {$die_right * (2 * $tap + 1) / (2.0 * $vdd_ch_taps)}]
   add_tap VDD_CH [expr {$x - $tap_width / 2}] 0 [expr {$x + $tap_width / 2}] $spine_low
 }
-foreach foot $feet {
-  lassign $foot x1 y1 x2 y2
-  draw VSS TopMetal2 $x1 $y1 $x2 $y2
-  add_tap VSS $x1 0 $x2 $south_tap_height
+foreach x $south_vss {
+  add_tap VSS [expr {$x - $tap_width / 2}] 0 [expr {$x + $tap_width / 2}] $south_tap_height
 }
 foreach trunk $trunks {
   draw {*}[linsert $trunk 1 TopMetal2]
@@ -236,9 +222,16 @@ for {set tap 0} {$tap < $vdd_aon_taps} {incr tap} {
 # The kit asks for slits in TopMetal1 and TopMetal2 wider than 30 um, so
 # the north VSS taps, their bridges and fingers stay narrower
 foreach x $north_taps {
-  draw VSS TopMetal2 [expr {$x - $north_vss_width / 2}] $vss_spine_high [expr {$x + $north_vss_width / 2}] \
-    [expr {$aon_spine_low - $tm2_space}]
-  add_tap VSS [expr {$x - $north_vss_width / 2}] $north_tap_low [expr {$x + $north_vss_width / 2}] $die_top
+  foreach finger [list [expr {$x - $strap_pitch}] $x [expr {$x + $strap_pitch}]] {
+    draw VSS TopMetal2 [expr {$finger - $north_vss_width / 2}] [expr {$vss_spine_high + $tm2_space}] \
+      [expr {$finger + $north_vss_width / 2}] [expr {$aon_spine_low - $tm2_space}]
+  }
+  set pad [list [expr {$x - $strap_pitch - $north_vss_width / 2}] $north_tap_low \
+    [expr {$x + $strap_pitch + $north_vss_width / 2}] $die_top]
+  if {[llength [tm2_conflicts VSS $pad]] > 0} {
+    error "no room for the north VSS tap at x = $x"
+  }
+  add_tap VSS {*}$pad
 }
 
 # TopMetal2: VDD_AON trunks up the margins and channels, broken where they cross the VSS spine
@@ -246,7 +239,7 @@ foreach {left right} $gaps {
   set centre [expr {($left + $right) / 2}]
   set x1 [expr {$centre - $topmetal1_width / 2}]
   set x2 [expr {$centre + $topmetal1_width / 2}]
-  foreach {y1 y2} [list $foot_low [expr {$vss_spine_low - $tm2_space}] \
+  foreach {y1 y2} [list $trunk_low [expr {$vss_spine_low - $tm2_space}] \
       [expr {$vss_spine_high + $tm2_space}] $aon_spine_high] {
     set box [fit_vertical VDD_AON [list $x1 $y1 $x2 $y2]]
     if {$box == {}} {
@@ -272,7 +265,7 @@ foreach net_name {VDD_AON VSS} {
       if {$net_name == "VDD_AON"} {
         set finger [list $x1 [expr {$vss_spine_high + $tm2_space}] $x2 $aon_spine_high]
       } else {
-        set finger [list $x1 $vss_spine_low $x2 [expr {$aon_spine_low - $tm2_space}]]
+        set finger [list $x1 [expr {$vss_spine_high + $tm2_space}] $x2 [expr {$aon_spine_low - $tm2_space}]]
       }
       if {[llength [tm2_conflicts $net_name $finger]] > 0} {
         continue
@@ -295,7 +288,7 @@ foreach net_name {VDD_AON VSS} {
     }
   }
 }
-puts "grid: [llength $trunks] partition trunks, [llength $feet] south VSS feet, $fingers fingers in the north strip"
+puts "grid: [llength $trunks] partition trunks, $bridges VDD_CH bridges, [llength $south_vss] south VSS taps, $fingers fingers in the north strip"
 
 # TopVia2 wherever TopMetal2 lies on TopMetal1 of its own net
 set lower {}

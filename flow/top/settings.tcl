@@ -38,19 +38,19 @@ set topmetal1_pitch 80.0
 set sram_strap_width 2.0
 set sram_strap_pitch 10.08
 
-# grid on TopMetal2: spines, trunks, feet and taps
+# grid on TopMetal2: spines, trunks and taps, with TopMetal1 bridges
 set tm2_space 2.0
 set tm2_wide_space 5.0
 set trunk_width 30.0
-set south_spine {8.0 28.0}
-set south_notch_depth 8.0
+set south_spine {8.0 24.0}
 set south_tap_height 6.0
-set vss_spine_width 18.0
+set bridge_width 10.0
+set south_plate_height 29.4
+set vss_spine_width 29.0
 set aon_spine_width 12.0
 set north_tap_height 10.0
 set tap_width 40.0
 set north_vss_width 29.0
-set foot_width 48.0
 set bridge_overlap 40.0
 set vdd_ch_taps 6
 set vss_south_taps 3
