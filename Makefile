@@ -92,7 +92,7 @@ $(PARTITION_DIR)/place.odb $(PARTITION_DIR)/place.def &: $(PARTITION_DIR)/place.
 
 # Partition views for the top, each corner in a session of its own
 PARTITION_VIEWS := $(PARTITION_DIR)/abstract.lef \
-  $(foreach corner,$(CORNERS),$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
+  $(foreach corner,$(CORNERS),$(PARTITION_DIR)/$(PARTITION)_$(corner).lib $(PARTITION_DIR)/$(PARTITION)_$(corner).latency)
 
 views-partition: $(PARTITION_VIEWS)
 
@@ -104,7 +104,7 @@ $(PARTITION_DIR)/abstract.lef: $(PARTITION_DIR)/views.stamp $(PARTITION_DIR)/pla
 	@echo "abstract: $(PARTITION)"
 	@$(call partition_layout,abstract)
 
-$(PARTITION_DIR)/$(PARTITION)_%.lib: $(PARTITION_DIR)/views.stamp $(PARTITION_DIR)/place.odb
+$(PARTITION_DIR)/$(PARTITION)_%.lib $(PARTITION_DIR)/$(PARTITION)_%.latency: $(PARTITION_DIR)/views.stamp $(PARTITION_DIR)/place.odb
 	@echo "timing view: $(PARTITION) $*"
 	@FLOW_CORNER=$* FLOW_SDC=$(PARTITION_SDC) \
 	  $(call layout,flow/partition/views.tcl,$(PARTITION_DIR)/views_$*.log)

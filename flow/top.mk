@@ -79,7 +79,7 @@ doc/layout.png: $(TOP_DIR)/final.grid.png
 # Clock tree, routing and finish of the top, timed at the slow and fast corners
 
 TOP_CORNER_VIEWS := $(PARTITION_DIR)/abstract.lef \
-  $(foreach corner,slow fast,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib)
+  $(foreach corner,slow fast,$(PARTITION_DIR)/$(PARTITION)_$(corner).lib $(PARTITION_DIR)/$(PARTITION)_$(corner).latency)
 TOP_LATE_SCRIPTS := flow/common.tcl $(addprefix flow/top/,settings.tcl procedures.tcl corners.tcl)
 TOP_THREADS ?= 8
 TOP_SHIFT_SDC := constraints/$(TOP).scan_shift.sdc

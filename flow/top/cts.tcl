@@ -259,33 +259,39 @@ proc hang_on_tree {name iterms buffer_master target} {
   return $buffer
 }
 
-# Clock tree latency that a partition view gives at its clk pin, for the
-# sharpest edge of its table
-proc insertion_delay {view} {
-  set file [open $view]
-  set text [read $file]
+# Mean clock latency of the partition's registers, which its view writer
+# measured at each corner
+proc insertion_delay {corner} {
+  global partition_dir partition_master
+  set path $partition_dir/${partition_master}_$corner.latency
+  set file [open $path]
+  set line [gets $file]
   close $file
-  set delay 0.0
-  foreach {match value} [regexp -all -inline {max_clock_tree_path;[^\}]*values\("([-0-9.]+)} $text] {
-    set delay [expr {max($delay, $value)}]
+  if {![regexp {^mean_register_latency ([0-9.]+) } $line -> delay]} {
+    error "unparsed latency in $path: $line"
   }
   return $delay
 }
 
-# Partition clock pins at the registers' latency less the partition's own
-# tree, so that the partitions' registers see the clock with the top's. An
-# offset above 0 clocks them that much later: 1 ns closed setup at sign-off
-# (run 19), but the plan balances the levels, so the offset stays 0 and the
-# remaining paths across the die are fixed in the RTL.
+# Partition clock pins at the registers' latency less the mean latency of
+# the partition's registers, so that both levels' registers see the clock
+# together. An offset above 0 would clock the partitions later on purpose.
+# The allowance is for routing: the routed extraction adds about 0.13 ns to
+# the latency of the top's registers that the placement estimate here does
+# not show, and little to the partition pins, whose branches are single
+# wires from the root (run 23). So the tree aims the partitions, and later
+# the axil_clk tree, 0.1 ns late here, to end near the top's mean once
+# routed.
 set partition_clock_offset 0.0
-set partition_latency [insertion_delay $partition_dir/${partition_master}_slow.lib]
+set routed_allowance 0.10
+set partition_latency [insertion_delay slow]
 set register_latency [mean_clock_arrival clk slow]
-puts [format "clock: mean register arrival of clk %.3f ns, partition tree %.3f ns, at the slow corner" \
+puts [format "clock: mean register arrival of clk %.3f ns, partition registers %.3f ns, at the slow corner" \
   $register_latency $partition_latency]
 set hung {}
 foreach {partition pins} $partition_clock_pins {
   lappend hung [hang_on_tree [$partition getName] $pins sg13g2_buf_16 \
-    [expr {$register_latency - $partition_latency + $partition_clock_offset}]]
+    [expr {$register_latency - $partition_latency + $partition_clock_offset + $routed_allowance}]]
 }
 
 # Where the partition pins arrive late even from the root, the top's own
@@ -299,7 +305,7 @@ proc partition_lateness {} {
   foreach {partition pins} $partition_clock_pins {
     set late [expr {max($late, [rising_arrival [pin_name [lindex $pins 0]] slow] + $partition_latency)}]
   }
-  return [expr {$late - [mean_clock_arrival clk slow] - $::partition_clock_offset}]
+  return [expr {$late - [mean_clock_arrival clk slow] - $::partition_clock_offset - $::routed_allowance}]
 }
 set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set root_net [[$root findITerm X] getNet]
@@ -320,6 +326,42 @@ while {$partition_latency > 0 && $lateness > 0.05 && $root_delays < 20} {
 }
 puts [format "clock: %d buffers after the root, partitions %.3f ns from their target" \
   $root_delays $lateness]
+
+# Partitions that arrive more than 0.04 ns before the latest one get buffers
+# ahead of their own clock buffer, since they hang at different distances
+# from the root
+set latest -1.0
+foreach {partition pins} $partition_clock_pins {
+  set latest [expr {max($latest, [rising_arrival [pin_name [lindex $pins 0]] slow])}]
+}
+foreach {partition pins} $partition_clock_pins {
+  set name [$partition getName]
+  set buffer [$block findInst ${name}_clock_buffer]
+  set arrival [rising_arrival [pin_name [lindex $pins 0]] slow]
+  set added 0
+  while {$latest - $arrival > 0.04 && $added < 4} {
+    set delay [insert_buffer -load_pins [get_pins [pin_name [$buffer findITerm A]]] \
+      -buffer_cell sg13g2_buf_16 -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+    lappend hung $delay
+    incr added
+
+    # Size the new buffer to the arrival closest to the latest
+    set best {}
+    foreach master {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
+      $delay swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set trial [rising_arrival [pin_name [lindex $pins 0]] slow]
+      if {$best == {} || abs($latest - $trial) < abs($latest - [lindex $best 1])} {
+        set best [list $master $trial]
+      }
+    }
+    $delay swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    set arrival [rising_arrival [pin_name [lindex $pins 0]] slow]
+  }
+  puts [format "clock: %s with %d delay buffers, arrival %.3f ns against the latest %.3f ns" \
+    $name $added $arrival $latest]
+}
 
 # SRAM clocks about 0.5 ns ahead of the registers, for the hold of their inputs
 set sram_clock_offset 0.5
@@ -402,8 +444,10 @@ foreach inst $gates {
 
 # Delay the register clock's tree to the core clock's, since the two are
 # timed as one synchronous pair. Buffers go in one at a time at the port,
-# beside the root, until the next one would overshoot.
-set register_latency [mean_clock_arrival clk slow]
+# beside the root, until the next one would overshoot. The small axil_clk
+# tree gains little in the routed extraction either (0.02 ns against the
+# core tree's 0.14 ns in run 26), so it takes the same allowance.
+set register_latency [expr {[mean_clock_arrival clk slow] + $routed_allowance}]
 set register_port_net [[$block findBTerm axil_clk] getNet]
 set root [[lindex [$register_port_net getITerms] 0] getInst]
 set root_location [list [dbu_um [[$root getBBox] xMin]] [dbu_um [[$root getBBox] yMin]]]
@@ -419,7 +463,7 @@ while {$axil_latency + $step / 2 < $register_latency && $added < 20} {
   set axil_latency $latency
   incr added
 }
-puts [format "clock: %d buffers ahead of the axil_clk tree, mean register arrival %.3f ns against %.3f ns of clk" \
+puts [format "clock: %d buffers ahead of the axil_clk tree, mean register arrival %.3f ns against %.3f ns of clk and the allowance" \
   $added $axil_latency $register_latency]
 
 # Keep the hand-placed clock cells out of the repairs
@@ -485,7 +529,7 @@ proc clock_report {} {
         set core_mean $mean
       }
     }
-    set tree [insertion_delay $partition_dir/${partition_master}_$corner.lib]
+    set tree [insertion_delay $corner]
     foreach {inst pins} [concat $partition_clock_pins $sram_clock_pins] {
       foreach iterm $pins {
         set arrival [rising_arrival [pin_name $iterm] $corner]
