@@ -455,7 +455,10 @@ dict for {rail points} $rails {
 }
 
 # Split the level's power over its feed points for the level above, each
-# instance to the feed point nearest its centre. Points on a full grid are
+# cell to the feed point nearest its centre. A macro's power goes evenly to
+# the points around its supply pins on the rail, within half the points'
+# pitch of the pins' box, since its current enters there and the Metal5
+# straps across it are too thin to carry it far. Points on a full grid are
 # searched by row and column.
 proc nearest {values value} {
   set best 0
@@ -485,9 +488,40 @@ if {[info exists env(IR_FEEDS_OUT)]} {
     }
     set full [expr {[dict size $grid] == [llength $columns] * [llength $rows]}]
     set shares [lrepeat [llength $points] 0.0]
+    set pitch_x [expr {[llength $columns] > 1 ? ([lindex $columns end] - [lindex $columns 0]) / ([llength $columns] - 1) : 0.0}]
+    set pitch_y [expr {[llength $rows] > 1 ? ([lindex $rows end] - [lindex $rows 0]) / ([llength $rows] - 1) : 0.0}]
+    set macro_loads 0
     dict for {inst power} $loads {
       if {$rail ni [dict get $supplies $inst]} {
         continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        set near {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $rail} {
+            continue
+          }
+          set pins [$iterm getBBox]
+          set x1 [expr {[$pins xMin] / double($dbu) - $pitch_x / 2}]
+          set x2 [expr {[$pins xMax] / double($dbu) + $pitch_x / 2}]
+          set y1 [expr {[$pins yMin] / double($dbu) - $pitch_y / 2}]
+          set y2 [expr {[$pins yMax] / double($dbu) + $pitch_y / 2}]
+          set index 0
+          foreach point $points {
+            lassign $point layer px py
+            if {$px >= $x1 && $px <= $x2 && $py >= $y1 && $py <= $y2 && $index ni $near} {
+              lappend near $index
+            }
+            incr index
+          }
+        }
+        if {[llength $near] > 0} {
+          foreach index $near {
+            lset shares $index [expr {[lindex $shares $index] + $power / [llength $near]}]
+          }
+          incr macro_loads
+          continue
+        }
       }
       set box [$inst getBBox]
       set cx [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -512,6 +546,7 @@ if {[info exists env(IR_FEEDS_OUT)]} {
     foreach point $points share $shares {
       puts $file [format "%s %s %s %.9e" $rail [lindex $point 1] [lindex $point 2] $share]
     }
+    progress "$rail: $macro_loads macros split over the feed points around their supply pins"
   }
   close $file
   progress "feed point shares in $env(IR_FEEDS_OUT)"
