@@ -85,7 +85,9 @@ puts "grid: [llength $partition_pins] partition supply pins on TopMetal1"
 lassign $south_spine spine_low spine_high
 set trunk_low [expr {$spine_high + $tm2_space}]
 set vss_spine_low [expr {$row_top + $tm2_space}]
-set vss_spine_high [expr {$vss_spine_low + $vss_spine_width}]
+set vss_band_high [expr {$vss_spine_low + $vss_spine_width}]
+set vss_spine_high [expr {$vss_spine_low + $vss_spine_bands * $vss_spine_width \
+  + ($vss_spine_bands - 1) * $tm2_wide_space}]
 set north_tap_low [expr {$die_top - $north_tap_height}]
 set aon_spine_high [expr {$north_tap_low - $tm2_wide_space}]
 set aon_spine_low [expr {$aon_spine_high - $aon_spine_width}]
@@ -104,7 +106,7 @@ foreach pin $partition_pins {
   if {$net == "VDD_CH"} {
     lappend trunks [list $net $x1 $trunk_low $x2 $y2]
   } else {
-    lappend trunks [list $net $x1 $trunk_low $x2 $vss_spine_high]
+    lappend trunks [list $net $x1 $trunk_low $x2 $vss_band_high]
   }
 }
 for {set index 1} {$index < [llength $trunks]} {incr index} {
@@ -213,7 +215,12 @@ foreach trunk $trunks {
 }
 
 # TopMetal2: VSS spine above the partitions, VDD_AON spine and taps along the north edge
-draw VSS TopMetal2 0 $vss_spine_low $die_right $vss_spine_high
+# The VSS spine is two bands, since one may be no wider than the slit rule
+# allows. The TopMetal1 VSS straps under both join them.
+for {set band 0} {$band < $vss_spine_bands} {incr band} {
+  set low [expr {$vss_spine_low + $band * ($vss_spine_width + $tm2_wide_space)}]
+  draw VSS TopMetal2 0 $low $die_right [expr {$low + $vss_spine_width}]
+}
 draw VDD_AON TopMetal2 0 $aon_spine_low $die_right $aon_spine_high
 for {set tap 0} {$tap < $vdd_aon_taps} {incr tap} {
   set x [expr {$die_right * (2 * $tap + 1) / (2.0 * $vdd_aon_taps)}]
@@ -259,7 +266,7 @@ foreach net_name {VDD_AON VSS} {
       }
       set x1 [dbu_um [$box xMin]]
       set x2 [dbu_um [$box xMax]]
-      if {[dbu_um [$box yMax]] < $vss_spine_high || $x2 - $x1 < $topmetal1_width - 0.01} {
+      if {[dbu_um [$box yMax]] < $vss_spine_high + $bridge_overlap || $x2 - $x1 < $topmetal1_width - 0.01} {
         continue
       }
       if {$net_name == "VDD_AON"} {

@@ -47,6 +47,7 @@ set south_tap_height 6.0
 set bridge_width 10.0
 set south_plate_height 29.4
 set vss_spine_width 29.0
+set vss_spine_bands 2
 set aon_spine_width 12.0
 set north_tap_height 10.0
 set tap_width 40.0
