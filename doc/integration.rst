@@ -1,9 +1,53 @@
 Integration notes
 =================
 
-This page is for the chip integrator who places ``l0tp`` in the Level-0 ASIC.
-Ports and registers are in the interface description, the function in the
-specification.
+``l0tp`` is placed in the Level-0 ASIC as one hard block with its four
+partitions merged in. It takes the samples of the flash-ADC deserializers,
+sends veto primitives to the Level-0 trigger and takes its accepts, sends
+window packets and hit records to the readout on a 64-bit AXI4-Stream, and
+is configured over AXI4-Lite. The power controller of the chip switches
+the supply of the partitions through a two-signal handshake. Ports and
+registers are described in the interface description and the function in
+the specification. Positions on this page are in um from the lower left
+corner of the block, and every one of them is read from the routed layout.
+
+The block at a glance
+---------------------
+
+==================  ==============================================================
+item                value
+==================  ==============================================================
+outline             rectangle, 3,741.12 x 1,855.98 um, 6.943 mm²
+partitions          ``u_partition0`` to ``u_partition3``, 910.08 x 1,504.44 um
+                    each, in one row along the south edge from x = 20.16, y = 30.24,
+                    at a pitch of 930.24
+top's logic         strip along the north edge, with the two readout SRAMs against
+                    the north edge east of the centre
+SRAMs               22, five in each partition and two in the top
+supplies            VDD_AON for the top, VDD_CH for the partitions (switched by the
+                    chip), VSS for both, all at 1.2 V
+routing layers      signals on Metal1 to TopMetal1 (Metal5 in the partitions),
+                    TopMetal2 for power only
+keep-out            250 x 250 um at the northwest corner, for the chip's ESD clamp
+==================  ==============================================================
+
+The block connects to the chip as follows:
+
+==========================  =====================================================  ======
+neighbour                   ports                                                  edge
+==========================  =====================================================  ======
+flash-ADC deserializers     ``adc_sample``                                         south
+Level-0 trigger             ``primitive_*``, ``accept_*``                          north
+readout                     ``readout_*``                                          north
+core clock                  ``clk``                                                north
+register clock              ``axil_clk``                                           west
+register bus master         ``axil_*``                                             west
+reset controller            ``rst_n``, ``axil_rst_n``                              west
+power controller            ``power_off_request``, ``power_off_ack``               west
+tester                      ``scan_*``                                             east
+supply network              VDD_CH and VSS taps                                    south
+supply network              VDD_AON and VSS taps                                   north
+==========================  =====================================================  ======
 
 Hand-off views
 --------------
@@ -81,44 +125,319 @@ a run. To check a copy of the folder, run
 length, leaves out the partition's abstract, and succeeds only when the
 read-back rejects the copy for exactly those two views.
 
-Clocks
-------
+Pins
+----
 
-Drive ``clk`` at 155 MHz and ``axil_clk`` from it divided by two, with rising
-edges aligned. The block times paths between them as synchronous, so the
-divider must keep the two edges within the skew that the block's constraints
-assume. Both clocks enter at the north edge centre and the west edge. Scan
-shift runs both at 20 MHz.
+Every signal pin lies on the block's edge, where the data flow puts it
+(Floorplan, section Pins). The routed layout has 656 signal pins, grouped
+below by edge and layer. A position is the centre of a pin along its edge.
+Pins are 0.20 um wide and reach 0.72 um into the block, 0.74 um for
+``adc_sample`` and ``clk``. Pins on two layers often share a position,
+for example a Metal2 and a Metal4 pin on the north edge. They belong to
+different ports, and you must connect each one on its own layer.
 
-Resets and power
-----------------
+=====  ======  =============================================  ====  ========================
+edge   layer   ports                                          pins  position (um)
+=====  ======  =============================================  ====  ========================
+south  Metal2  ``adc_sample``                                 288   x = 26.40 to 3,714.72
+north  Metal4  ``clk``                                        1     x = 1,870.56
+north  Metal2  ``primitive_*``, ``accept_*``                  77    x = 490.56 to 2,050.56
+north  Metal4  ``primitive_*``, ``accept_*``                  70    x = 464.64 to 2,050.56
+north  Metal2  ``readout_*``                                  45    x = 2,899.20 to 2,952.00
+north  Metal4  ``readout_*``                                  22    x = 2,906.88 to 2,952.00
+west   Metal3  ``axil_*``, ``rst_n``, ``power_off_request``   64    y = 1,537.20 to 1,603.56
+west   Metal5  ``axil_*``, ``power_off_ack``                  47    y = 1,537.20 to 1,603.56
+east   Metal3  ``scan_*``                                     27    y = 1,537.20 to 1,729.56
+east   Metal5  ``scan_*``                                     15    y = 1,537.20 to 1,729.56
+=====  ======  =============================================  ====  ========================
 
-``rst_n`` and ``axil_rst_n`` may be asserted asynchronously and must be held
-for four cycles of their own clock. After ``rst_n`` rises the block brings its
-partitions up by itself: ``power_off_ack`` stays high until the clamps open,
-about 180 cycles later.
+The clock, reset, handshake and test control pins are placed here:
 
-To switch VDD_CH off, raise ``power_off_request`` and wait for
-``power_off_ack``. It rises within 1,100 ``clk`` cycles. Only then switch
-VDD_CH off. To switch it back on, bring VDD_CH up, wait until it is stable,
-then lower ``power_off_request``. ``power_off_ack`` falls within 2,000
-cycles, when the partitions are restored and their outputs are let through.
-Both handshake signals may be driven from any clock domain.
+=======================  =====  ======  ===============
+port                     edge   layer   position (um)
+=======================  =====  ======  ===============
+``axil_clk``             west   Metal3  y = 1,578.36
+``rst_n``                west   Metal3  y = 1,539.72
+``axil_rst_n``           west   Metal5  y = 1,543.08
+``power_off_request``    west   Metal3  y = 1,600.20
+``power_off_ack``        west   Metal5  y = 1,600.20
+``scan_mode``            east   Metal5  y = 1,555.68
+``scan_enable``          east   Metal3  y = 1,664.88
+=======================  =====  ======  ===============
 
-Supplies enter on TopMetal2: VDD_CH through six taps on the south edge,
-VDD_AON through four on the north edge, and VSS through three on each of
-those edges. TopMetal2 carries power only.
+``clk`` enters at the centre of the north edge. The west pins lie between
+the partition row and the keep-out, and the east pins below the east
+readout SRAM.
+
+Supply taps
+-----------
+
+The supplies enter on TopMetal2 through 16 taps, which are the pins of
+VDD_CH, VDD_AON and VSS in the routed layout. VDD_CH enters on the south
+edge only, next to the partitions that it feeds, and VDD_AON on the north
+edge, over the top's own logic. VSS has taps on both edges. The VDD_CH and
+VDD_AON taps and the south VSS taps are 40 um wide, and each north VSS tap
+is a pad of 184.04 um across three VSS fingers of the grid.
+
+=======  =====  ========================  ========================  =========
+net      edge   x (um)                    y (um)                    layer
+=======  =====  ========================  ========================  =========
+VDD_CH   south  291.76 to 331.76          0 to 8.00                 TopMetal2
+VDD_CH   south  915.28 to 955.28          0 to 8.00                 TopMetal2
+VDD_CH   south  1,538.80 to 1,578.80      0 to 8.00                 TopMetal2
+VDD_CH   south  2,162.32 to 2,202.32      0 to 8.00                 TopMetal2
+VDD_CH   south  2,785.84 to 2,825.84      0 to 8.00                 TopMetal2
+VDD_CH   south  3,409.36 to 3,449.36      0 to 8.00                 TopMetal2
+VSS      south  584.96 to 624.96          0 to 6.00                 TopMetal2
+VSS      south  1,815.20 to 1,855.20      0 to 6.00                 TopMetal2
+VSS      south  3,075.68 to 3,115.68      0 to 6.00                 TopMetal2
+VDD_AON  north  447.64 to 487.64          1,840.98 to 1,855.98      TopMetal2
+VDD_AON  north  1,382.92 to 1,422.92      1,840.98 to 1,855.98      TopMetal2
+VDD_AON  north  2,318.20 to 2,358.20      1,840.98 to 1,855.98      TopMetal2
+VDD_AON  north  3,253.48 to 3,293.48      1,840.98 to 1,855.98      TopMetal2
+VSS      north  499.46 to 683.50          1,845.98 to 1,855.98      TopMetal2
+VSS      north  1,817.30 to 2,001.34      1,845.98 to 1,855.98      TopMetal2
+VSS      north  3,057.62 to 3,241.66      1,845.98 to 1,855.98      TopMetal2
+=======  =====  ========================  ========================  =========
+
+Place a bump or pad connection over every tap and leave none of them
+unconnected. The static IR drop of the block is solved with an ideal source
+inside each tap, at 1.25 times the workload power and with the drops of
+the partition and the top added, against 2% of the supply per rail. That
+result holds only while each tap is fed as directly as that source. The
+drop of the chip's own network up to the taps is not part of it, and the
+per-rail reports of the hand-off (``ir_<rail>.rpt``) give the block's
+share. If the chip routes TopMetal2 through the gaps of the grid, keep
+the kit's TM2.bR spacing to the wide lines of the block.
 
 Keep-out
 --------
 
-The 250 x 250 um area at the northwest corner is free of cells and of metal
-below TopMetal2, for the chip's VDD_CH ESD clamp.
+The keep-out at the northwest corner (x = 0 to 250, y = 1,605.98 to
+1,855.98) holds no cells and no metal below TopMetal2. It is reserved for
+the VDD_CH ESD clamp of the chip. The block offers no VDD_CH tap near it,
+and the clamp must be connected to VDD_CH by the chip's own network.
 
-Test
+Only the grid of the block crosses the keep-out, on TopMetal2: the VDD_AON
+spine (12 um wide, y = 1,828.98 to 1,840.98) and the upright fingers of
+the north strip, 6 um wide, of VDD_AON at x = 10.08, 87.60, 165.12 and
+242.64 and of VSS at x = 35.92, 113.44 and 190.96 (centres). In ``l0tp.lef``
+these shapes are the only obstruction over the keep-out, and every layer
+up to TopMetal1 is open there. You can place the clamp and wire it on
+Metal1 to TopMetal1 in that area.
+
+Power domains and clamps
+------------------------
+
+The power intent is ``l0tp.upf``. Load it in the scope of the block's
+instance and connect its supply ports VDD_AON, VDD_CH and VSS to the
+chip's nets.
+
+===========  ======================================  ============  ===================
+domain       contents                                supplies      states
+===========  ======================================  ============  ===================
+``PD_AON``   the top's own logic, the clamps and     VDD_AON, VSS  on
+             the readout SRAMs
+``PD_CH``    ``u_partition0`` to ``u_partition3``    VDD_CH, VSS   on or off
+===========  ======================================  ============  ===================
+
+The UPF declares no switch, because VDD_CH is switched by the chip. Every
+partition output passes an AND clamp (``sg13g2_and2_1``) on VDD_AON, placed
+in the top beside the partition pin, which holds it at 0 while
+``u_sequencer/clamp_closed`` is high. The clamps are instantiated in the RTL
+and the isolation strategy ``ISO_CH`` only names them, which means that
+no tool inserts isolation cells. Both supplies run at the same voltage,
+and the design has no level shifters. No state is retained inside a
+partition. The power sequencer saves the baselines and counters into
+always-on registers before power-off and writes them back with the
+configuration after power-up. The timestamp,
+registers, sequencer, accept queue, sector sums, readout merge and buffers
+all stay on VDD_AON.
+
+Power sequence
+--------------
+
+The power controller switches VDD_CH through ``power_off_request`` and
+``power_off_ack``. The request may change at any time, because it
+passes a two-flop synchronizer, which adds 2 to 3 ``clk`` cycles to the
+counts below. The counts run from the synchronizer's output. The
+acknowledge is driven from a ``clk`` register, and the controller must
+synchronize it to its own clock. A low request tells the block that
+VDD_CH is on and stable.
+
+Power-off:
+
+====  ================================  ============================================  ===================
+step  power controller                  block                                         ``clk`` cycles
+====  ================================  ============================================  ===================
+1     raises ``power_off_request`` and  sets ``hit_mask`` in every partition and
+      holds it                          sends later accepts to no partition
+2                                       drains the derandomizers into its readout     32 to 1,024
+                                        buffers as hit packets
+3                                       saves baselines and counters in always-on     16
+                                        registers
+4                                       closes the clamps, asserts the partition      at most 1,100 after
+                                        resets and raises ``power_off_ack``           the request, 80
+                                                                                      with nothing
+                                                                                      pending
+5     switches VDD_CH off, never
+      before ``power_off_ack`` is high
+====  ================================  ============================================  ===================
+
+Power-up:
+
+====  ================================  ============================================  ===================
+step  power controller                  block                                         ``clk`` cycles
+====  ================================  ============================================  ===================
+1     switches VDD_CH on and waits      keeps ``power_off_ack`` high
+      until it is stable
+2     lowers ``power_off_request``      holds the partition resets                    16
+3                                       releases the resets and writes the settings,  96
+                                        saved baselines and shapes into every
+                                        partition
+4                                       runs the channel pipelines with the           64
+                                        restored baselines
+5                                       opens the clamps and lowers                   about 180 after the
+                                        ``power_off_ack``                             request falls, at
+                                                                                      most 2,000
+====  ================================  ============================================  ===================
+
+From the request until the clamps open, a window that a channel opens
+gives no energy and no record and is counted in MASKED. The primitives
+then carry no hits, and ``primitive_valid`` stays 1 throughout. Accepts
+are taken while the accept queue has room, and their packets carry all four windows
+absent. Keep ``readout_tready`` high during the drain, because
+back-pressure stretches it. Words still in a partition at the drain limit
+are dropped and counted in LOST, and outstanding accepts then complete
+with the missing windows absent. While VDD_CH is off the top keeps its
+timestamp, answers register accesses (DROPPED, MASKED and BASELINE return
+the values saved at power-off), sends what its buffers hold and takes
+accepts. A register write during the restore reaches the partitions by the
+time the clamps open.
+
+A request that rises during a power-up, while ``power_off_ack`` is still
+high, sends the block straight back to off without a drain or a save. The
+values saved before are kept, and VDD_CH may be switched off at once.
+
+A core reset runs the power-up sequence with the default values of the
+registers, and ``power_off_ack`` is high from ``rst_n`` until the clamps
+first open. At a cold start, release ``rst_n`` only when VDD_AON and
+VDD_CH are both stable and ``power_off_request`` is low. To start with VDD_CH off,
+hold ``power_off_request`` high through the end of the reset. The power-up
+then goes back to off, and you lower the request once VDD_CH is on and
+stable.
+
+A core reset while VDD_CH is off clears the saved baselines and counters
+along with every other register, and keeps ``power_off_ack`` high. With
+the request still high when the reset ends, the block stays off as above,
+and the next power-up restores the default values.
+
+Clocks and resets
+-----------------
+
+==============  =========  ==================================================
+clock           frequency  relation
+==============  =========  ==================================================
+``clk``         155 MHz    core clock, 6.4516 ns
+``axil_clk``    77.5 MHz   ``clk`` divided by two outside the block, rising
+                           edges aligned with those of ``clk``
+both, in scan   20 MHz     shift clock, edges aligned
+==============  =========  ==================================================
+
+Paths between the two clocks are timed as synchronous paths on the
+nearest pair of edges, without a synchronizer. The constraints leave no
+margin for an offset between the two edges at the pins beyond the clock
+uncertainty (Timing constraints, section Clocks). Balance the output of
+the divider to ``clk`` at the pins of the block. Inside the block, the
+``axil_clk`` tree is balanced to the ``clk`` registers.
+
+==============  ============  ==================================================  ==================
+reset           clock         clears                                              minimum length
+==============  ============  ==================================================  ==================
+``rst_n``       ``clk``       timestamp, registers, sequencer, accept queue,      4 ``clk`` cycles
+                              merge and buffers, and every partition through
+                              the sequencer
+``axil_rst_n``  ``axil_clk``  the AXI4-Lite slave only, the registers keep        4 ``axil_clk``
+                              their values                                        cycles
+==============  ============  ==================================================  ==================
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain, and the minimum length counts cycles of
+a running clock. The timestamp starts 2 to 3 cycles after ``rst_n`` rises,
+and ``primitive_valid`` is 1 within 32 cycles. While a domain is in reset,
+none of its ports accepts a transfer, and an AXI4-Lite access whose
+address was taken before a core reset answers SLVERR.
+
+Scan
 ----
 
-Hold ``scan_mode`` at 1 for the whole scan test and VDD_CH on. The block has
-20 chains: four in each partition (``scan_in[4p+3:4p]``) and four of its own
-(16 to 18 on ``clk``, 19 on ``axil_clk``). Memory BIST is started and read
-through BIST_CONTROL and BIST_STATUS.
+Hold ``scan_mode`` at 1 for the whole scan test and keep VDD_CH on.
+``scan_mode`` holds the clamps open and the partition resets released
+through always-on gates, and keeps the synchronized outside resets
+released. Shifting therefore never cuts or clears a chain.
+``scan_enable`` selects shift. Every chain runs on one clock and stays in
+one power domain. Outside scan mode every ``scan_out`` is 0, because each
+chain ends in an AND with ``scan_mode``.
+
+=============  =============  ============  ======================
+chains         level          clock         flops
+=============  =============  ============  ======================
+4p to 4p + 3   partition *p*  ``clk``       926, 926, 932 and 920
+16 to 18       top            ``clk``       1,799 each
+19             top            ``axil_clk``  99
+=============  =============  ============  ======================
+
+The flop counts are those of the final netlists.
+
+The block is timed in three modes. Their constraints are in the hand-off
+files named in the table, and the port budgets of each mode are in Timing
+constraints, section Port budgets at the top.
+
+===============  ==============  ================  =============================  ===========================
+mode             ``scan_mode``   ``scan_enable``   other                          constraints
+===============  ==============  ================  =============================  ===========================
+functional       0               0                                                ``l0tp.functional.sdc``
+channel_off      0               0                 clamps closed, VDD_CH off      ``l0tp.channel_off.sdc``
+scan_shift       1               1                 shift clocks                   ``l0tp.scan_shift.sdc``
+===============  ==============  ================  =============================  ===========================
+
+No mode times a capture cycle with ``scan_mode`` at 1 and ``scan_enable``
+at 0.
+
+Memory BIST
+-----------
+
+Memory BIST runs a March test on every SRAM through its BIST port. Write 1
+to bit 0 of BIST_CONTROL (0x020) to start it on all of them at once, then
+read BIST_STATUS (0x024) until its done bit is set. It ends within 6,000
+``clk`` cycles. BIST_STATUS also shows the running bit and one failure bit
+for each SRAM, laid out as the interface description gives (section
+Registers). BIST takes the SRAMs from their function. Start it only with
+``readout_tready`` held low, no accepts and VDD_CH on, and reset the core
+with ``rst_n`` after it.
+
+Spare cells
+-----------
+
+Spare cells are placed in both levels, the partition and the top, for
+metal-only ECOs. Their instance names begin with ``spare_``, and the
+query ``get_cells spare_*`` finds them in either level. Their kinds and
+counts are given in Floorplan, section Spare cells.
+
+Open items
+----------
+
+At the time of writing the block is not signed off. These items are
+open, and the README (Targets and results) gives their current figures:
+
+* the static IR drop on VDD_CH and VSS, both of the top's grid against
+  its share of the limit and of both levels added against the limit
+  itself,
+* the balance of the clock trees, where the registers of
+  ``u_partition2`` arrive earlier than the clock report allows against
+  the top's registers,
+* mutants, where the all-modules draw falls one short of its bar because
+  its survivors cannot be reached from the ports.
+
+The hand-off manifest records the verdict of each sign-off run, which
+shows whether a set of views comes from a passing run.
