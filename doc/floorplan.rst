@@ -88,20 +88,21 @@ VDD_CH, VSS, VDD_AON         south  TopMetal2        supply taps, see below
                              north
 ===========================  =====  ===============  ==================================================
 
-Signal pins are 0.20 x 0.74, which meets the least area of Metal2, and keep
-at least two tracks apart. The west band is 67.3 long inside its 2 um ends
-and takes 80 pins on each of its two layers, against 111 ports. The 92.3
-between the SRAMs hold 192 readout places on two layers, against 67 ports. A
-sample port is placed where its buffer's output meets the partition, found
-by following the netlist from the port, so each sample wire runs straight
-up.
+Signal pins are 0.20 wide and 0.72 to 0.74 deep, which meets the least area
+of Metal2, and keep at least two tracks apart. The west band is 67.3 long
+inside its 2 um ends and takes 80 pins on each of its two layers, against 111
+ports. The 92.3 between the SRAMs hold 192 readout places on two layers,
+against 67 ports. A sample port is placed where its buffer's output meets
+the partition, found by following the netlist from the port, so each sample
+wire runs straight up.
 
 Power grid
 ----------
 
 The partition brings its supply as upright TopMetal1 straps, its VDD_CH and
-VSS pins. The top carries both nets to them on TopMetal2 and feeds its own
-cells and SRAMs on VDD_AON and VSS. TopMetal2 carries power only.
+VSS pins, 6 wide at a 100 pitch with the two nets 50 apart. The top carries
+both nets to them on TopMetal2 and feeds its own cells and SRAMs on VDD_AON
+and VSS. TopMetal2 carries power only.
 
 In the strips, Metal1 rails connect through via stacks to upright TopMetal1
 straps, 6 wide. Their pitch is the partition pitch over twelve,
@@ -111,62 +112,108 @@ a margin or channel, from the south strip to the north strip. VSS straps lie
 half a pitch to the east. Over each SRAM, Metal5 straps 2 wide at a 10.08
 pitch cross its upright Metal4 supply pins and join the TopMetal1 straps.
 
-TopMetal2 is laid out so that no two nets cross on it:
+No two nets cross on TopMetal2. Where one net must pass another's
+TopMetal2, it does so on TopMetal1:
 
 =====================  ========  =============================================================
 shape                  net       place and size
 =====================  ========  =============================================================
-south spine            VDD_CH    full width, y = 8 to 28, cut back to y = 20 at each notch
-VDD_CH taps            VDD_CH    six, 40 wide, at x = W (2i + 1) / 12, from the edge to the spine
-trunks                 VDD_CH,   over each partition pin of the same net, 30 wide and centred on
-                       VSS       it, joined to it by TopVia2 along its whole length
-VSS feet               VSS       three, 48 wide, below the VSS trunk nearest x = W (2i + 1) / 6,
-                                 in a notch of the spine
-south VSS taps         VSS       48 wide, y = 0 to 6, below each foot, joined to it by a
-                                 TopMetal1 bridge under the spine
-VSS spine              VSS       full width, 18 wide, 2 above the partition row
-VDD_AON spine          VDD_AON   full width, 12 wide, 12 below the north edge
-VDD_AON taps           VDD_AON   four, 40 wide, at x = W (2i + 1) / 8, from the spine to the edge
-north VSS taps         VSS       three, 40 wide, 10 deep, on the VSS strap nearest
-                                 x = W (2i + 1) / 6, joined by a TopMetal1 bridge under the
-                                 VDD_AON spine to a VSS finger that reaches the VSS spine
+VDD_CH taps            VDD_CH    six, 40 wide, y = 0 to 8, at x = W (2i + 1) / 12
+south spine            VDD_CH    one shape, full width, y = 8 to 24, joined to the taps
+VDD_CH bridges         VDD_CH    TopMetal1, 10 wide, from the spine to the south end of each
+                                 VDD_CH pin
+south VSS taps         VSS       three, 40 wide, y = 0 to 6, below the VSS pin nearest
+                                 x = W (2i + 1) / 6
+south VSS plates       VSS       TopMetal1 under each south VSS tap and the spine, 40 wide and
+                                 29.4 tall, and 10 wide from there to the VSS pin
+trunks                 VDD_CH,   over each partition pin, 30 wide and centred on it, from
+                       VSS       y = 26 (2 above the spine), joined to the pin by TopVia2 along
+                                 its whole length
+VSS spine              VSS       full width, 29 wide, 2 above the partition row, joined to the
+                                 VSS trunks
 VDD_AON trunks         VDD_AON   6 wide, over the TopMetal1 strap in each margin and channel,
-                                 broken where the VSS spine passes and bridged by the strap
-fingers                VDD_AON,  over each TopMetal1 strap of the north strip, from its spine
-                       VSS       to 2 short of the other
+                                 from y = 26, broken where the VSS spine passes and bridged by
+                                 the strap
+north VSS taps         VSS       three pads 184 wide and 10 deep, centred on the VSS strap
+                                 nearest x = W (2i + 1) / 6
+north VSS fingers      VSS       three below each pad, 29 wide, over the VSS strap at the pad's
+                                 centre and the VSS straps one pitch either side, from 2 above
+                                 the VSS spine to 2 below the VDD_AON spine, each with a
+                                 TopMetal1 bridge under the VDD_AON spine to the pad and a
+                                 TopMetal1 plate under its joint with the VSS spine
+VDD_AON spine          VDD_AON   full width, 12 wide, 5 below the north pads
+VDD_AON taps           VDD_AON   four, 40 wide, at x = W (2i + 1) / 8, from the spine to the
+                                 edge
+fingers                VDD_AON,  over each other TopMetal1 strap of the north strip, VDD_AON
+                       VSS       from its spine, VSS from 2 above its spine, to 2 short of the
+                                 other spine
 =====================  ========  =============================================================
 
 W is the die width. TopVia2 arrays fill every place where TopMetal2 lies on
 TopMetal1 of its own net. Their cuts share one lattice of 1.96 over the die,
-so arrays that overlap put their cuts on the same spots.
+so arrays that overlap put their cuts on the same spots. The partition's
+abstract leaves a band of 2 along its south edge free of the TopMetal1
+obstruction, where the bridges and plates meet the pins.
 
 The kit's TM2.bR keeps TopMetal2 lines that are both wider than 5 and run
-side by side for more than 50 at least 5 apart, and others 2. The partition's
-VDD_CH and VSS pins are 50 apart centre to centre, so a trunk may be up to
-45 wide. At 30 the trunks cover 60% of TopMetal2 over a partition, below the
-layer's density limit of 70%. The script narrows a trunk where a neighbour
-comes too close, checks every pair of TopMetal2 shapes at the end, and stops
-on the first fault.
+side by side for more than 50 at least 5 apart, and others 2. Its slit rule
+(Slt.c) asks for slits in any TopMetal1 or TopMetal2 shape that holds a
+30 x 30 square, so every wide shape here is at most 29.4 in one direction.
+The script narrows a trunk where a neighbour comes too close, checks every
+pair of TopMetal2 shapes at the end, and stops on the first fault.
 
-The top's share of the IR drop is 0.8% of 1.2 V, from the taps to the
-partition pins. For VDD_CH it is estimated as follows, with the current
-partition pin length of 1,893.78:
+Why the shapes are separate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A trunk is 0.0145 x 1,893.78 / 30 = 0.92 ohm, and 0.80 ohm together with
-  the partition's TopMetal1 pin below it. Nine trunks feed one partition
-  from the south, and the load is spread along them, so the drop is
-  I x 0.089 / 2 = I x 0.045 ohm for a partition current I.
-* The spine is 20 wide, so 0.725 mohm per um. Each of the six taps feeds
-  311.8 on either side with two thirds of a partition's current, so the drop
-  midway is 0.667 I x 0.226 / 2 = I x 0.075 ohm.
-* The vias add about 1 mohm per trunk.
+The IR solver cuts the merged shapes of a layer into rectangles across the
+layer's direction and joins two neighbouring rectangles at one point, the
+middle of their common edge. Inside a rectangle it joins each node to the
+nearest one not yet visited, in the order of x. A trunk drawn into the spine
+became one tall rectangle, whose west side met the spine at the bottom and
+whose east side only through a link from the trunk's top. The spine was
+therefore broken at every trunk, and in run 23 the current of a partition
+crowded into one or two trunks. The spine, the trunks, the north fingers and
+the VSS spine are now separate shapes of one direction each, joined through
+TopMetal1, so that the solver's network is the drawn one. A VSS trunk ends
+in the VSS spine from below, where this order does no harm.
 
-In total the drop is about I x 0.12 ohm. The placed partition draws 83 mW at
-the typical corner, at a switching activity of 0.15 and without its clock
-tree, so I is about 70 mA and the drop 8.4 mV, or 0.70%. The margin to 0.8% is small, and the spine is the larger
-share. A south strip 10 taller makes the spine 30 wide and the total
-I x 0.095 ohm. The IR run at sign-off judges the grid with the real power
-and the real feed points.
+Sizing the grid
+~~~~~~~~~~~~~~~
+
+The top's share of the IR drop is 0.8% of 1.2 V at the workload power,
+9.6 mV, or 12 mV at 1.25 times the power. The estimate below is at 1.25
+times, with sign-off's sheet resistances (TopMetal2 0.0145 ohm, TopMetal1
+0.021 ohm, 2.2 ohm a TopVia2 cut) and the powers of run 23: 56.7 mW for each
+partition and 60.2 mW for the top's own cells. A partition then draws
+I = 59.1 mA, and VSS carries 4 I plus the top's 62.7 mA, 299 mA in all. The
+grid is sized for about half the share, because the estimate spreads each
+partition's current evenly over its pins.
+
+* Spine. The south strip is 30.24 tall, since the die may not grow, and
+  holds the taps (8), the spine, 2 of space and the feet of the trunks. At
+  16 wide the spine has 0.91 mohm/um. Each tap feeds 4 I / 6 = 39.4 mA over
+  311.8 on either side, so the drop midway is
+  19.7 mA x 0.283 ohm / 2 = 2.8 mV.
+* Bridges. A bridge has 28 cuts under the spine and 4 at the trunk's foot,
+  with the pin under the trunk in parallel, about 0.2 ohm with its
+  TopMetal1. It carries I / 9 = 6.6 mA, 1.3 mV.
+* Trunks. A trunk with the pin under it is 0.727 ohm parallel to 5.26 ohm,
+  0.64 ohm over 1,504. With its current drawn evenly along it the drop at
+  the far end is 6.6 mA x 0.64 ohm / 2 = 2.1 mV.
+
+VDD_CH thus drops about 6.2 mV, 0.52% at 1.25 times or 0.41% at the
+workload. For VSS the north path was the weak one: one 29 wide finger of
+290 is 0.145 ohm, which 66 mA a tap (two thirds of VSS through the north)
+turns into 9.6 mV. Three fingers a tap and their bridges come to about
+0.08 ohm, 5.3 mV, and the VSS spine at 29 wide, 0.50 mohm/um, adds about
+5 mV between the taps, 1,247 apart. The south plates take the rest of the
+current. VDD_AON draws little and is unchanged.
+
+The IR check at sign-off judges the grid with the real power and the real
+feed points, each partition's current at its pins, and ``make ir-rails``
+with each partition's current spread over the trunks' vias as the
+partition's own solution draws it (see the verification plan, Checks of the
+layouts).
 
 Scan
 ----
@@ -194,9 +241,9 @@ buffer tree of ``scan_enable`` within the cells' fan-out limit of 8.
 =====  ===========  ===========  =====================
 chain  clock        flops        ports
 =====  ===========  ===========  =====================
-16     clk          1,728        scan_in[16], scan_out[16]
-17     clk          1,728        scan_in[17], scan_out[17]
-18     clk          1,728        scan_in[18], scan_out[18]
+16     clk          1,799        scan_in[16], scan_out[16]
+17     clk          1,799        scan_in[17], scan_out[17]
+18     clk          1,799        scan_in[18], scan_out[18]
 19     axil_clk     99           scan_in[19], scan_out[19]
 =====  ===========  ===========  =====================
 
