@@ -12,6 +12,9 @@ PARTITION_GDS_INPUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13
 PARTITION_KLAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
 PARTITION_KLAYOUT_MAP := $(PLATFORM)/sg13g2.map
 
+# Spare cells go in at placement
+PLACE_SCRIPTS += flow/spares.tcl
+
 # SRAM views that hold no layout of their own
 PARTITION_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 

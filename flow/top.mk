@@ -2,7 +2,7 @@
 
 TOP_FLOORPLAN_SCRIPTS := flow/common.tcl \
   $(addprefix flow/top/,settings.tcl procedures.tcl scan.tcl supply.tcl floorplan.tcl pins.tcl grid.tcl)
-TOP_PLACE_SCRIPTS := flow/common.tcl \
+TOP_PLACE_SCRIPTS := flow/common.tcl flow/spares.tcl \
   $(addprefix flow/top/,settings.tcl procedures.tcl scan.tcl pins.tcl place.tcl)
 TOP_PARTITION_VIEWS := $(PARTITION_DIR)/abstract.lef $(PARTITION_DIR)/$(PARTITION)_slow.lib
 top_layout = FLOW_SDC=$(TOP_SDC) $(call layout,flow/top/$(1).tcl,$(TOP_DIR)/$(1).log)

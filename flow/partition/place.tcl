@@ -8,6 +8,9 @@ read_constraints
 set_dont_use $dont_use_cells
 set_level_routing_layers
 
+# Spare cells first, at fixed places that the placer keeps free
+source flow/spares.tcl
+
 # Place once to learn where the flops sit
 global_placement -timing_driven -density $place_density
 

@@ -27,6 +27,9 @@ set held_cells [get_cells {g_clamp* u_scan_in_gate* u_scan_out_gate*}]
 puts "place: [llength $held_cells] clamp and scan gate cells held"
 set_dont_touch $held_cells
 
+# Spare cells first, at fixed places that the placer keeps free
+source flow/spares.tcl
+
 # Place once with free pins, then put the pins beside their cells
 global_placement -skip_io -density $place_density
 place_top_pins

@@ -11,6 +11,8 @@ PARTITIONS = 4
 PARTITION_CHAINS = 4
 TOP_CHAINS = {"clk": (16, 3), "axil_clk": (19, 1)}
 SCAN_CHAINS = 20
+# Spare flops stand ready for ECOs, outside every chain
+SPARE_PREFIX = "spare_"
 CLAMP = re.compile(r"^g_clamp\[(\d)\]\.u_clamp\.g_bit\[(\d+)\]\.u_and$")
 HISTORY = re.compile(r"^u_history\.g_bank\[(\d)\]\.u_sram\.u_macro$")
 DERANDOMIZER = re.compile(r"^u_derandomizer\.g_bank\[(\d)\]\.u_sram\.u_macro$")
@@ -70,13 +72,13 @@ def main():
     lengths = [0] * SCAN_CHAINS
     partition_wires = netlist.Connectivity(partition, pins_of)
     partition_clocks = {}
-    for instance in partition.instances.values():
-        if instance.is_flop():
-            clock = partition_wires.trace_back(instance.net("CLK"))
-            partition_clocks[clock] = partition_clocks.get(clock, 0) + 1
+    partition_flops = [instance for instance in partition.instances.values()
+                       if instance.is_flop() and not instance.name.startswith(SPARE_PREFIX)]
+    for instance in partition_flops:
+        clock = partition_wires.trace_back(instance.net("CLK"))
+        partition_clocks[clock] = partition_clocks.get(clock, 0) + 1
     if set(partition_clocks) != {"clk"}:
         fail(f"partition flops on clocks {partition_clocks}, expected clk alone")
-    partition_flops = [instance for instance in partition.instances.values() if instance.is_flop()]
     partition_lengths = [chain_length(partition_wires, partition_flops, f"scan_in[{chain}]")
                          for chain in range(PARTITION_CHAINS)]
     if sum(partition_lengths) != partition_clocks["clk"]:
@@ -86,7 +88,8 @@ def main():
             lengths[PARTITION_CHAINS * p + chain] = length
 
     top_wires = netlist.Connectivity(top, pins_of)
-    top_flops = sorted(name for name, instance in top.instances.items() if instance.is_flop())
+    top_flops = sorted(name for name, instance in top.instances.items()
+                       if instance.is_flop() and not name.startswith(SPARE_PREFIX))
     top_clocks = {}
     for name in top_flops:
         clock = top_wires.trace_back(top.instances[name].net("CLK"))
