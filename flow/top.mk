@@ -53,7 +53,8 @@ check-floorplan-partition: $(PARTITION_DIR)/place.def
 check-floorplan-top: $(TOP_DIR)/place.def
 	$(FLOORPLAN_CHECK) --level $(TOP) $(TOP_DIR)/place.def
 
-# The bad layout holds a buffer in the keep-out and a turned SRAM. The target
+# The bad layout holds a buffer in the keep-out and a turned SRAM, and no
+# logic in its north strip, far below the utilization target. The target
 # fails when the check rejects it for exactly those faults, as CI expects.
 BAD_FLOORPLAN := tests/cases/bad_floorplan
 
@@ -66,8 +67,9 @@ check-floorplan-bad: $(BAD_FLOORPLAN).def $(BAD_FLOORPLAN)_partition.lef
 	  | tee $(TOP_DIR)/check_floorplan_bad.log; \
 	if grep -q 'macro orientation .*FAIL' $(TOP_DIR)/check_floorplan_bad.log \
 	  && grep -q 'keep-out cells .*FAIL' $(TOP_DIR)/check_floorplan_bad.log \
-	  && grep -q '^13 passed, 2 failed' $(TOP_DIR)/check_floorplan_bad.log; then \
-	  echo "check-floorplan-bad: rejected for the turned SRAM and the cell in the keep-out"; exit 1; \
+	  && grep -q 'utilization, north strip .*FAIL' $(TOP_DIR)/check_floorplan_bad.log \
+	  && grep -q '^12 passed, 3 failed' $(TOP_DIR)/check_floorplan_bad.log; then \
+	  echo "check-floorplan-bad: rejected for the turned SRAM, the cell in the keep-out and the empty north strip"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: not rejected for the expected faults"; \
 	fi

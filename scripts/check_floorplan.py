@@ -22,6 +22,7 @@ PARTITION_LEF = f"build/{PARTITION}/abstract.lef"
 # Targets of the floorplan
 UTILIZATION = {PARTITION: 62.0, TOP: 66.0}
 UTILIZATION_MARGIN = 2.0
+SPARE_PREFIX = "spare_"
 DIE_LIMIT_MM2 = 7.0
 ASPECT_RANGE = (1.8, 2.2)
 CHANNEL_LIMIT = 30.0
@@ -245,6 +246,48 @@ class Report:
         else:
             self.failed += 1
 
+    def note(self, name, value):
+        print(f"  {name:<28} {value:<44} {'':<28} note", flush=True)
+
+
+def utilization_ok(level, utilization):
+    return abs(utilization - UTILIZATION[level]) <= UTILIZATION_MARGIN
+
+
+def utilization_window(level):
+    target = UTILIZATION[level]
+    return f"{target - UTILIZATION_MARGIN:.0f}% to {target + UTILIZATION_MARGIN:.0f}%"
+
+
+# Spare cells and their tie cells, which stand ready for ECOs and are left
+# out of the utilization
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX)
+
+
+PLACED_COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)")
+
+
+def placed_components(path, wanted):
+    """Name, master and lower left corner in um of each component whose name and master pass wanted"""
+    found = []
+    units = 1000.0
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif re.match(r"^COMPONENTS \d+ ;", line):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = PLACED_COMPONENT.match(line)
+                if match and wanted(match.group(1), match.group(2)):
+                    found.append((match.group(1), match.group(2),
+                                  int(match.group(3)) / units, int(match.group(4)) / units))
+    return found
+
 
 def side_of(box, die):
     distances = {"W": box[0] - die[0], "E": die[2] - box[2], "S": box[1] - die[1], "N": die[3] - box[3]}
@@ -260,16 +303,20 @@ def signal_layer_settings(path):
     return {level: top for level, _, top in pairs}
 
 
-def cell_area(layout, box):
-    area = 0.0
+def cell_area(layout, box, spares=False):
+    """Count and area of the standard cells whose centre lies in the box: spares or the others"""
+    count, area = 0, 0.0
     for component in layout.components:
         macro = layout.lef.macros.get(component["master"])
         if not macro or not macro["class"].startswith("CORE") or "SPACER" in macro["class"]:
             continue
+        if is_spare(component["name"]) != spares:
+            continue
         cb = component["box"]
         if cb and box[0] <= (cb[0] + cb[2]) / 2 <= box[2] and box[1] <= (cb[1] + cb[3]) / 2 <= box[3]:
+            count += 1
             area += (cb[2] - cb[0]) * (cb[3] - cb[1])
-    return area
+    return count, area
 
 
 def blocks(layout, master=None):
@@ -313,11 +360,12 @@ def check_partition(layout, report):
     macro_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in blocks(layout)
                      if overlaps(c["box"], core))
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
-    used = cell_area(layout, core)
+    _, used = cell_area(layout, core)
     utilization = 100.0 * used / free
-    target = UTILIZATION[PARTITION]
-    report.item("utilization", utilization <= target + UTILIZATION_MARGIN,
-                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", f"{target:.0f}% + {UTILIZATION_MARGIN:.0f}")
+    report.item("utilization", utilization_ok(PARTITION, utilization),
+                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", utilization_window(PARTITION))
+    spares, spare_area = cell_area(layout, core, spares=True)
+    report.note("spare cells", f"{spares} cells, {spare_area:.0f} um2, not counted")
 
     wrong = []
     for pin in layout.pins:
@@ -360,11 +408,14 @@ def check_top(layout, report):
     macro_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in blocks(layout)
                      if overlaps(c["box"], strip))
     free = (strip[2] - strip[0]) * (strip[3] - strip[1]) - KEEPOUT * KEEPOUT - macro_area
-    used = cell_area(layout, strip)
+    _, used = cell_area(layout, strip)
     utilization = 100.0 * used / free
-    target = UTILIZATION[TOP]
-    report.item("utilization, north strip", utilization <= target + UTILIZATION_MARGIN,
-                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", f"{target:.0f}% + {UTILIZATION_MARGIN:.0f}")
+    report.item("utilization, north strip", utilization_ok(TOP, utilization),
+                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", utilization_window(TOP))
+    spares, spare_area = cell_area(layout, strip, spares=True)
+    everywhere, everywhere_area = cell_area(layout, die, spares=True)
+    report.note("spare cells, north strip", f"{spares} cells, {spare_area:.0f} um2, not counted")
+    report.note("spare cells, south strip", f"{everywhere - spares} cells, {everywhere_area - spare_area:.0f} um2")
 
     inside = [c["name"] for c in layout.components if c["box"] and overlaps(c["box"], keepout)]
     report.item("keep-out cells", not inside, f"{len(inside)} inside" + (f", first {inside[0]}" if inside else ""),

@@ -8,7 +8,8 @@ import os
 import re
 import sys
 
-from check_floorplan import UTILIZATION, UTILIZATION_MARGIN
+from check_floorplan import (KIT_LEFS, PARTITION_LEF, UTILIZATION, Lef, is_spare, placed_components,
+                             utilization_ok, utilization_window)
 from outline import SCAN_TWINS, liberty_areas, netlist_counts
 
 PARTITION = "l0tp_partition"
@@ -135,18 +136,47 @@ def synthesis_area(netlist, top, liberty, blocks):
     return cells, scan_area
 
 
+# Spare cells and their tie cells in the level's region, read from the final
+# DEF. At the top the region is the north strip above the partition row.
+def spare_cells(path, level):
+    lef = Lef()
+    for lef_path in KIT_LEFS + ([PARTITION_LEF] if level == TOP else []):
+        lef.read(lef_path)
+    found = placed_components(path, lambda name, master: is_spare(name) or master == PARTITION)
+    floor = max((y + lef.macros[master]["size"][1] for _, master, _, y in found if master == PARTITION),
+                default=float("-inf"))
+    count, area = 0, 0.0
+    for name, master, _, y in found:
+        if master == PARTITION:
+            continue
+        width, height = lef.macros[master]["size"]
+        if y + height / 2 >= floor:
+            count += 1
+            area += width * height
+    return count, area
+
+
 def check_utilization(report, level, figures, arguments):
     target = UTILIZATION[level]
-    limit = f"at most {target:.0f}% + {UTILIZATION_MARGIN:.0f}"
+    limit = utilization_window(level)
     cell_count, cell_area = figures["cells"]
     region = figures["region_name"]
+    final_def = arguments.final_def[level]
+    try:
+        spare_count, spare_area = spare_cells(final_def, level)
+    except (OSError, KeyError, ValueError) as error:
+        report.item(f"{level} spare cells", False, f"{final_def}: {error}", "read from the final DEF")
+        return
+    report.note(f"{level} spare cells in the {region}", f"{spare_count} cells, {spare_area:.0f} um2, not counted")
+    cell_count -= spare_count
+    cell_area -= spare_area
     for name, free in (("floorplan's free area", figures["free_um2"]),
                        ("free area less the halos", figures["free_halo_um2"])):
-        if free <= 0 or cell_count == 0:
+        if free <= 0 or cell_count <= 0:
             report.item(f"{level} utilization, {name}", False, f"{cell_count} cells over {free:.0f} um2", limit)
             continue
         utilization = 100.0 * cell_area / free
-        report.item(f"{level} utilization, {name}", utilization <= target + UTILIZATION_MARGIN,
+        report.item(f"{level} utilization, {name}", utilization_ok(level, utilization),
                     f"{utilization:.1f}% ({cell_area:.0f} of {free:.0f} um2)", limit)
     report.note(f"{level} {region}", f"{figures['region_um2']:.0f} um2, macros {figures['macro_um2']:.0f}, "
                 f"blocked {figures['blocked_um2']:.0f}, halos {figures['halo_um2']:.0f}")
@@ -169,9 +199,9 @@ def check_utilization(report, level, figures, arguments):
         return
     projected = scan_area * arguments.growth
     utilization = 100.0 * projected / figures["free_um2"]
-    report.item(f"{level} synthesis projection", utilization <= target + UTILIZATION_MARGIN,
+    report.item(f"{level} synthesis projection", utilization_ok(level, utilization),
                 f"{utilization:.1f}% ({cells} cells, {scan_area:.0f} um2 with scan x {arguments.growth:.2f})",
-                f"{target:.0f}% sized, + {UTILIZATION_MARGIN:.0f}")
+                f"{target:.0f}% sized, {limit}")
     report.note(f"{level} growth since synthesis", f"x {cell_area / scan_area:.3f} over the scan netlist "
                 f"(planned x {arguments.growth:.2f})")
 
