@@ -7,6 +7,7 @@ PARTITION_THREADS ?= 6
 PARTITION_CTS_SCRIPTS := flow/common.tcl $(addprefix flow/partition/,procedures.tcl cts.tcl)
 PARTITION_SHIFT_SDC := constraints/$(PARTITION).scan_shift.sdc
 PARTITION_ROUTE_SCRIPTS := flow/common.tcl $(addprefix flow/partition/,procedures.tcl route.tcl)
+PARTITION_ECO_SCRIPTS := flow/common.tcl flow/eco.tcl $(addprefix flow/partition/,procedures.tcl eco.tcl)
 PARTITION_FINISH_SCRIPTS := flow/common.tcl $(addprefix flow/partition/,procedures.tcl finish.tcl)
 PARTITION_GDS_INPUTS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_2P).gds
 PARTITION_KLAYOUT_TECH := $(PLATFORM)/sg13g2.lyt
@@ -18,16 +19,18 @@ PLACE_SCRIPTS += flow/spares.tcl
 # SRAM views that hold no layout of their own
 PARTITION_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-.PHONY: cts-partition route-partition gds-partition pictures-partition
+.PHONY: cts-partition route-partition eco-partition gds-partition pictures-partition
 
 cts-partition: $(PARTITION_DIR)/cts.odb
 
 route-partition: $(PARTITION_DIR)/route.odb
 
+eco-partition: $(PARTITION_DIR)/eco.odb
+
 gds-partition: $(PARTITION_DIR)/final.gds
 
-$(PARTITION_DIR)/cts.odb $(PARTITION_DIR)/route.odb $(PARTITION_DIR)/final.odb $(PARTITION_VIEWS): \
-  LAYOUT_THREADS = $(PARTITION_THREADS)
+$(PARTITION_DIR)/cts.odb $(PARTITION_DIR)/route.odb $(PARTITION_DIR)/eco.odb $(PARTITION_DIR)/final.odb \
+  $(PARTITION_VIEWS): LAYOUT_THREADS = $(PARTITION_THREADS)
 
 # Clock tree, with setup and hold repair at both corners
 $(PARTITION_DIR)/cts.stamp: FORCE | $(PARTITION_DIR)/place.odb
@@ -49,13 +52,23 @@ $(PARTITION_DIR)/route.odb $(PARTITION_DIR)/route.def &: $(PARTITION_DIR)/route.
 	@$(call partition_layout,route)
 	@cat $(PARTITION_DIR)/global_route_timing.txt $(PARTITION_DIR)/route_timing.txt
 
-# Fill, final database, DEF and netlist
-$(PARTITION_DIR)/final.stamp: FORCE | $(PARTITION_DIR)/route.odb
+# Timing of the routed layout in both modes, repaired where an endpoint fails
+$(PARTITION_DIR)/eco.stamp: FORCE | $(PARTITION_DIR)/route.odb
 	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(PARTITION_DIR)/route.odb \
+	  $(PARTITION_ECO_SCRIPTS) $(PARTITION_CONSTRAINTS) $(PARTITION_SHIFT_SDC) $(KIT_VIEWS)
+
+$(PARTITION_DIR)/eco.odb $(PARTITION_DIR)/eco.def &: $(PARTITION_DIR)/eco.stamp $(PARTITION_DIR)/route.odb
+	@echo "eco: $(PARTITION)"
+	@$(call partition_layout,eco)
+	@grep -h '^eco' $(PARTITION_DIR)/eco.log
+
+# Fill, final database, DEF and netlist
+$(PARTITION_DIR)/final.stamp: FORCE | $(PARTITION_DIR)/eco.odb
+	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(PARTITION_DIR)/eco.odb \
 	  $(PARTITION_FINISH_SCRIPTS) $(PARTITION_CONSTRAINTS) $(KIT_VIEWS)
 
 $(PARTITION_DIR)/final.odb $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v &: \
-  $(PARTITION_DIR)/final.stamp $(PARTITION_DIR)/route.odb
+  $(PARTITION_DIR)/final.stamp $(PARTITION_DIR)/eco.odb
 	@echo "fill: $(PARTITION)"
 	@$(call partition_layout,finish)
 	@cat $(PARTITION_DIR)/final_timing.txt

@@ -87,11 +87,13 @@ TOP_THREADS ?= 8
 TOP_SHIFT_SDC := constraints/$(TOP).scan_shift.sdc
 top_late_layout = FLOW_SHIFT_SDC=$(TOP_SHIFT_SDC) $(call top_layout,$(1))
 
-.PHONY: cts-top route-top finish-top gds-top pictures-top-routed
+.PHONY: cts-top route-top eco-top finish-top gds-top pictures-top-routed
 
 cts-top: $(TOP_DIR)/cts.odb
 
 route-top: $(TOP_DIR)/route.odb
+
+eco-top: $(TOP_DIR)/eco.odb
 
 finish-top: $(TOP_DIR)/final.odb
 
@@ -100,7 +102,7 @@ gds-top: $(TOP_DIR)/final.gds
 pictures-top-routed: $(TOP_DIR)/cts.grid.png $(TOP_DIR)/final.grid.png
 
 # The other level may run beside these stages, so they keep to their own share of the cores
-$(addprefix $(TOP_DIR)/,cts.odb cts.def route.odb route.def final.odb final.def final.v): \
+$(addprefix $(TOP_DIR)/,cts.odb cts.def route.odb route.def eco.odb eco.def final.odb final.def final.v): \
   LAYOUT_THREADS = $(TOP_THREADS)
 
 $(TOP_DIR)/cts.stamp: FORCE | $(TOP_DIR)/place.odb
@@ -122,12 +124,22 @@ $(TOP_DIR)/route.odb $(TOP_DIR)/route.def &: $(TOP_DIR)/route.stamp $(TOP_DIR)/c
 	@$(call top_late_layout,route)
 	@grep -h '^route\(_global\)\? timing\|^grt timing\|^route:\|GRT-9010' $(TOP_DIR)/route.log
 
-# Fill, final database, DEF and netlist
-$(TOP_DIR)/final.stamp: FORCE | $(TOP_DIR)/route.odb
+# Timing of the routed layout in both modes, repaired where an endpoint fails
+$(TOP_DIR)/eco.stamp: FORCE | $(TOP_DIR)/route.odb
 	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(TOP_DIR)/route.odb $(TOP_CORNER_VIEWS) \
+	  $(TOP_LATE_SCRIPTS) flow/eco.tcl flow/top/eco.tcl $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC) $(KIT_VIEWS)
+
+$(TOP_DIR)/eco.odb $(TOP_DIR)/eco.def &: $(TOP_DIR)/eco.stamp $(TOP_DIR)/route.odb
+	@echo "eco: $(TOP)"
+	@$(call top_late_layout,eco)
+	@grep -h '^eco' $(TOP_DIR)/eco.log
+
+# Fill, final database, DEF and netlist
+$(TOP_DIR)/final.stamp: FORCE | $(TOP_DIR)/eco.odb
+	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(TOP_DIR)/eco.odb $(TOP_CORNER_VIEWS) \
 	  $(TOP_LATE_SCRIPTS) flow/top/finish.tcl $(TOP_CONSTRAINTS) $(KIT_VIEWS)
 
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/final.stamp $(TOP_DIR)/route.odb
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/final.stamp $(TOP_DIR)/eco.odb
 	@echo "finish: $(TOP)"
 	@$(call top_late_layout,finish)
 	@grep -h '^final timing\|^finish:' $(TOP_DIR)/finish.log

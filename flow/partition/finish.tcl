@@ -4,7 +4,7 @@ set level l0tp_partition
 source flow/common.tcl
 source flow/partition/procedures.tcl
 
-read_corner_stage route
+read_corner_stage eco
 set ::clock_tree_built 1
 read_constraints
 

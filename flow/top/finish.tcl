@@ -7,7 +7,7 @@ source flow/top/procedures.tcl
 source flow/top/corners.tcl
 set started [clock seconds]
 
-read_corner_stage route
+read_corner_stage eco
 read_tree_constraints
 
 # Fill the rows with plain fill cells, since the kit's decap cells break M1.b

@@ -1,0 +1,119 @@
+# Partition ECO
+
+set level l0tp_partition
+source flow/common.tcl
+source flow/partition/procedures.tcl
+source flow/eco.tcl
+set started [clock seconds]
+
+read_corner_stage route
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Modes of the partition's flow, the functional one last so that it stays loaded
+set mode_sdc [dict create shift [string map {.functional. .scan_shift.} $::env(FLOW_SDC)] \
+  functional $::env(FLOW_SDC)]
+
+# Read a mode's constraints, and the extracted wires unless a repair has
+# changed the netlist since the extraction
+proc read_mode {mode {wires 1}} {
+  set ::clock_tree_built 1
+  read_constraints
+  if {$mode ne "functional"} {
+    read_sdc [dict get $::mode_sdc $mode]
+  }
+  apply_trial_uncertainty
+  if {$wires} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::build_dir/eco_$corner.spef
+    }
+  }
+}
+
+# Report each mode, and count the endpoints below 0 ns
+proc report_modes {stage} {
+  set counts {}
+  foreach mode [dict keys $::mode_sdc] {
+    read_mode $mode
+    report_corner_timing [expr {$mode eq "functional" ? $stage : "${stage}_$mode"}]
+    set setup [violating_endpoints max]
+    set hold [violating_endpoints min]
+    puts "$stage $mode: $setup setup and $hold hold endpoints below 0 ns"
+    lappend counts $mode $setup $hold
+  }
+  return $counts
+}
+
+proc remove_parasitics {} {
+  foreach corner {{} _slow _typ _fast} {
+    file delete $::build_dir/eco$corner.spef
+  }
+}
+
+# Time the routed layout with sign-off's extraction
+set ::clock_tree_built 1
+read_constraints
+write_signoff_parasitics eco
+set before [report_modes eco_before]
+
+set violations 0
+foreach {mode setup hold} $before {
+  incr violations [expr {$setup + $hold}]
+}
+if {$violations == 0} {
+  foreach suffix {odb def} {
+    file copy -force $build_dir/route.$suffix $build_dir/eco.$suffix
+  }
+  remove_parasitics
+  puts "eco: no endpoint below 0 ns in any mode, eco.odb is route.odb unchanged"
+  puts "eco: [expr {[clock seconds] - $started}] s"
+  exit
+}
+
+# Repair on the routed layout
+# Setup and hold keep the margins of the routing stage's repair, and shift
+# paths the margin of the clock tree stage. Only what fails is repaired. The
+# shift mode goes first and the functional mode is counted again after it,
+# because a hold buffer on a shift path may delay a functional path too.
+set setup_margin 0.05
+set hold_margin 0.05
+set snapshot [eco_snapshot]
+remove_fillers
+set_routing_layers -signal Metal1-Metal5
+global_route -start_incremental
+foreach {mode setup hold} $before {
+  read_mode $mode 0
+  if {$mode eq "functional"} {
+    set setup [violating_endpoints max]
+    set hold [violating_endpoints min]
+  }
+  if {$setup > 0} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {$hold > 0} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+}
+puts "eco: [eco_place_changed_cells $snapshot] cells added or resized and placed, the others locked"
+lassign [eco_destroy_changed_wires $snapshot] touched destroyed
+puts "eco: $touched nets changed, $destroyed routed nets unrouted"
+global_route -end_incremental
+
+# Route the changed nets
+detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1200
+set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1200
+  set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
+}
+puts "eco: [detailed_route_num_drvs] router violations, $antennas antenna violations"
+check_placement -verbose
+global_connect
+
+# Write before extraction, which drops the router's patches
+write_stage eco
+write_signoff_parasitics eco
+report_modes eco_after
+remove_parasitics
+puts "eco: [expr {[clock seconds] - $started}] s"
