@@ -50,8 +50,8 @@ free after the keep-out (62,500) and the two SRAMs (186,361), so it would be
 
 Utilization is standard-cell area, clock tree and repair buffers included
 and fill excluded, over the free area. Targets are 62% in the partition and
-66% in the top's north strip. The check fails a level that exceeds its
-target by more than 2 points.
+66% in the top's north strip. The check fails a level that lies more than
+2 points from its target, above or below.
 
 Rows
 ----
@@ -200,6 +200,81 @@ chain  clock        flops        ports
 19     axil_clk     99           scan_in[19], scan_out[19]
 =====  ===========  ===========  =====================
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a fault found after
+release can be mended by a metal-only ECO. A cluster is one row of abutted
+cells, 45.6 um wide, in which each gate input is tied to a tie-low cell of
+its own cluster:
+
+======  ===================  ============================================
+kind    cell                 inputs
+======  ===================  ============================================
+inv     ``sg13g2_inv_2``     tie-low
+buf     ``sg13g2_buf_2``     tie-low
+nand2   ``sg13g2_nand2_1``   tie-low
+nor2    ``sg13g2_nor2_1``    tie-low
+and2    ``sg13g2_and2_1``    tie-low
+or2     ``sg13g2_or2_1``     tie-low
+xor2    ``sg13g2_xor2_1``    tie-low
+mux2    ``sg13g2_mux2_1``    tie-low
+a21oi   ``sg13g2_a21oi_1``   tie-low
+dfrbp   ``sg13g2_dfrbp_1``   D tie-low, RESET_B tie-high, CLK on ``clk``
+tielo   ``sg13g2_tielo``     three a cluster, each driving at most 8 pins
+tiehi   ``sg13g2_tiehi``     one a cluster, for the flop's reset
+======  ===================  ============================================
+
+==================  =================================  =========  =========
+level               clusters                           cells      area
+==================  =================================  =========  =========
+``l0tp_partition``  12 in the core                     168        2,068 um2
+``l0tp``            12 in the north strip, 4 without   216        2,518 um2
+                    flop in the south strip
+==================  =================================  =========  =========
+
+The spares come to about 0.4% of each level's cell area. The count is set by
+reach rather than by area: at twelve clusters, half of the cells of the
+placed partition lie within 140 um of a cluster and 95% within 260 um
+(Manhattan), and the top is much the same, so a patch adds only short
+wires. The south strip holds only the sample port buffers, so its clusters
+leave the flop out. With a flop there, the clock tree reached 1.5 mm south
+of every register, its skew rose from 0.05 to 0.52 ns, and the routed top
+missed setup by 0.19 ns.
+
+``flow/spares.tcl`` places the clusters at the start of placement, before
+the first global placement, so the placer works round them. It lays a
+lattice of sites where a whole cluster fits in one row, 5 um clear of
+macros and blockages and outside the channels between facing SRAMs, and
+spreads the clusters evenly over it. The cells are FIRM, so that no later
+legalization moves them. The gates and tie cells are dont_touch, so that
+repair neither removes nor resizes them. The flop is left free, because the
+tree builder does not take a held sink, and its clock pin is on ``clk``, so
+the tree reaches it. With its data low and its reset held off, it loads 0
+at the first edge and stays quiet. Being a plain ``sg13g2_dfrbp_1``, it
+joins no scan chain.
+
+An ECO script finds the spares by name. Each is called
+``spare_<kind>_<n>`` (``spare_nand2_3``, ``spare_dfrbp_0``), its tie cells
+``spare_tielo_<n>`` and ``spare_tiehi_<n>``, and their nets
+``spare_tielo_<n>_net`` and ``spare_tiehi_<n>_net``, so
+``[get_cells spare_nor2_*]`` gives every spare NOR gate. The placement
+stage writes ``build/<level>/spares.txt`` with each cell's name, master,
+region, cluster, lower-left corner in um and orientation. Before you
+rewire a gate, clear its dont_touch, since a held cell cannot be
+reconnected. The floorplan check and the clock report leave the spares and
+their tie cells out of the utilization and print their count and area.
+
+The ECO stage (``make eco-partition``, ``make eco-top``) runs between
+routing and fill. It extracts the routed layout, times setup and hold at
+the slow and fast corners in the functional and shift modes, and repairs
+any endpoint below 0 ns on the routed database, routing only the changed
+nets again. With nothing to repair it passes ``route.odb`` on unchanged.
+The ``eco_before`` and ``eco_after`` timing lines in ``eco.log`` give the
+worst slacks. To see a repair on a layout that meets timing, you can set
+``FLOW_ECO_HOLD_UNCERTAINTY`` or ``FLOW_ECO_SETUP_UNCERTAINTY`` to a clock
+uncertainty in ns for every clock, in a copy of the build folder.
+
 Building the floorplan
 ----------------------
 
@@ -252,7 +327,7 @@ flow's top signal layer   both       the flow routes up to the limit's layer (Me
                                      TopMetal1)
 signal layers             both       no signal pin or wire lies above that layer
 supply layers             both       no supply wire lies above the limit's supply layer
-utilization               both       at most the target plus 2 points
+utilization               both       within 2 points of the target, spares left out
 die area, aspect          top        at most 7 mm2, 1.8:1 to 2.2:1
 partition row, channels   top        four partitions in one row along the south, channels
                                      of at most 30
@@ -268,4 +343,4 @@ It exits with 1 when a check fails. ``make check-floorplan-bad`` runs it on
 ``tests/cases/bad_floorplan.def``, the planned outline with a buffer inside
 the keep-out and the east SRAM turned, which ``make_bad_floorplan.py`` beside
 it writes. That target fails when, and only when, the check rejects the
-layout for exactly those two faults.
+layout for exactly those two faults and for its empty north strip.
