@@ -89,6 +89,15 @@ proc eco_destroy_changed_wires {snapshot} {
   return [list [dict size $touched] $destroyed]
 }
 
+# Sum the setup and hold endpoints below 0 ns over the modes
+proc violation_total {counts} {
+  set total 0
+  foreach {mode setup hold} $counts {
+    incr total [expr {$setup + $hold}]
+  }
+  return $total
+}
+
 # Count the endpoints below a slack in the loaded mode
 proc violating_endpoints {delay {slack 0.0}} {
   return [llength [find_timing_paths -path_delay $delay -group_path_count 100000 \

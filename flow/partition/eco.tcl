@@ -56,11 +56,7 @@ read_constraints
 write_signoff_parasitics eco
 set before [report_modes eco_before]
 
-set violations 0
-foreach {mode setup hold} $before {
-  incr violations [expr {$setup + $hold}]
-}
-if {$violations == 0} {
+if {[violation_total $before] == 0} {
   foreach suffix {odb def} {
     file copy -force $build_dir/route.$suffix $build_dir/eco.$suffix
   }
@@ -75,45 +71,52 @@ if {$violations == 0} {
 # paths the margin of the clock tree stage. Only what fails is repaired. The
 # shift mode goes first and the functional mode is counted again after it,
 # because a hold buffer on a shift path may delay a functional path too.
+# Each round routes the changed nets and extracts anew, as the routing
+# stage's rounds do.
 set setup_margin 0.05
 set hold_margin 0.05
-set snapshot [eco_snapshot]
 remove_fillers
 set_routing_layers -signal Metal1-Metal5
-global_route -start_incremental
-foreach {mode setup hold} $before {
-  read_mode $mode 0
-  if {$mode eq "functional"} {
-    set setup [violating_endpoints max]
-    set hold [violating_endpoints min]
+set counts $before
+for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  foreach {mode setup hold} $counts {
+    read_mode $mode 0
+    if {$mode eq "functional"} {
+      set setup [violating_endpoints max]
+      set hold [violating_endpoints min]
+    }
+    if {$setup > 0} {
+      repair_timing -setup -setup_margin $setup_margin
+    }
+    if {$hold > 0} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
   }
-  if {$setup > 0} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  if {$hold > 0} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-}
-puts "eco: [eco_place_changed_cells $snapshot] cells added or resized and placed, the others locked"
-lassign [eco_destroy_changed_wires $snapshot] touched destroyed
-puts "eco: $touched nets changed, $destroyed routed nets unrouted"
-global_route -end_incremental
+  puts "eco: round $round, [eco_place_changed_cells $snapshot] cells added or resized and placed, the others locked"
+  lassign [eco_destroy_changed_wires $snapshot] touched destroyed
+  puts "eco: round $round, $touched nets changed, $destroyed routed nets unrouted"
+  global_route -end_incremental
 
-# Route the changed nets
-detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1200
-set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
-if {$antennas > 0} {
-  repair_antennas sg13g2_antennanp -ratio_margin 20
+  # Route the changed nets
   detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1200
   set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
-}
-puts "eco: [detailed_route_num_drvs] router violations, $antennas antenna violations"
-check_placement -verbose
-global_connect
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1200
+    set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
+  }
+  puts "eco: round $round, [detailed_route_num_drvs] router violations, $antennas antenna violations"
+  global_connect
 
-# Write before extraction, which drops the router's patches
-write_stage eco
-write_signoff_parasitics eco
+  # Write before extraction, which drops the router's patches
+  write_stage eco
+  write_signoff_parasitics eco
+  set counts [report_modes eco_round_$round]
+}
+check_placement -verbose
 report_modes eco_after
 remove_parasitics
+puts "eco: [violation_total $counts] endpoints below 0 ns after [expr {$round - 1}] rounds"
 puts "eco: [expr {[clock seconds] - $started}] s"

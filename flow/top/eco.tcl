@@ -79,11 +79,7 @@ proc report_modes {stage} {
 extract_eco
 set before [report_modes eco_before]
 
-set violations 0
-foreach {mode setup hold} $before {
-  incr violations [expr {$setup + $hold}]
-}
-if {$violations == 0} {
+if {[violation_total $before] == 0} {
   foreach suffix {odb def} {
     file copy -force $build_dir/route.$suffix $build_dir/eco.$suffix
   }
@@ -96,47 +92,53 @@ if {$violations == 0} {
 # Repair on the routed layout with the routing stage's margins. Buffers stay,
 # so that every port keeps its own. Only what fails is repaired. The shift
 # mode goes first and the functional mode is counted again after it, because
-# a hold buffer on a shift path may delay a functional path too.
+# a hold buffer on a shift path may delay a functional path too. Each round
+# routes the changed nets and extracts anew.
 set setup_margin 0.1
 set hold_margin 0.1
-set snapshot [eco_snapshot]
 remove_fillers
-global_route -start_incremental
-foreach {mode setup hold} $before {
-  read_mode $mode 0
-  if {$mode eq "functional"} {
-    set setup [violating_endpoints max]
-    set hold [violating_endpoints min]
+set counts $before
+for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  foreach {mode setup hold} $counts {
+    read_mode $mode 0
+    if {$mode eq "functional"} {
+      set setup [violating_endpoints max]
+      set hold [violating_endpoints min]
+    }
+    if {$setup > 0} {
+      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    }
+    if {$hold > 0} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
   }
-  if {$setup > 0} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-  }
-  if {$hold > 0} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-}
-puts "eco: [eco_place_changed_cells $snapshot] cells added or resized and placed, the others locked"
-lassign [eco_destroy_changed_wires $snapshot] touched destroyed
-puts "eco: $touched nets changed, $destroyed routed nets unrouted"
-global_route -end_incremental
+  puts "eco: round $round, [eco_place_changed_cells $snapshot] cells added or resized and placed, the others locked"
+  lassign [eco_destroy_changed_wires $snapshot] touched destroyed
+  puts "eco: round $round, $touched nets changed, $destroyed routed nets unrouted"
+  global_route -end_incremental
 
-# Route the changed nets
-detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 -verbose 1
-set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
-if {$antennas > 0} {
-  repair_antennas sg13g2_antennanp -ratio_margin 30
+  # Route the changed nets
   detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer TopMetal1 -verbose 1
   set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
-}
-puts "eco: [detailed_route_num_drvs] router violations, $antennas antenna violations"
-check_placement -verbose
-global_connect
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer Metal2 \
+      -top_routing_layer TopMetal1 -verbose 1
+    set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
+  }
+  puts "eco: round $round, [detailed_route_num_drvs] router violations, $antennas antenna violations"
+  global_connect
 
-# Write before extraction, which drops the router's patches
-write_stage eco
-extract_eco
+  # Write before extraction, which drops the router's patches
+  write_stage eco
+  extract_eco
+  set counts [report_modes eco_round_$round]
+}
+check_placement -verbose
 report_modes eco_after
 remove_parasitics
+puts "eco: [violation_total $counts] endpoints below 0 ns after [expr {$round - 1}] rounds"
 puts "eco: [expr {[clock seconds] - $started}] s"
