@@ -268,12 +268,14 @@ their tie cells out of the utilization and print their count and area.
 The ECO stage (``make eco-partition``, ``make eco-top``) runs between
 routing and fill. It extracts the routed layout, times setup and hold at
 the slow and fast corners in the functional and shift modes, and repairs
-any endpoint below 0 ns on the routed database, routing only the changed
-nets again. With nothing to repair it passes ``route.odb`` on unchanged.
-The ``eco_before`` and ``eco_after`` timing lines in ``eco.log`` give the
-worst slacks. To see a repair on a layout that meets timing, you can set
-``FLOW_ECO_HOLD_UNCERTAINTY`` or ``FLOW_ECO_SETUP_UNCERTAINTY`` to a clock
-uncertainty in ns for every clock, in a copy of the build folder.
+any endpoint below 0 ns on the routed database in up to three rounds. Each
+round legalizes only the new and resized cells, routes only the changed
+nets again and extracts anew. With nothing to repair it passes
+``route.odb`` on unchanged. The ``eco_before`` and ``eco_after`` timing
+lines in ``eco.log`` give the worst slacks. To see a repair on a layout
+that meets timing, you can set ``FLOW_ECO_HOLD_UNCERTAINTY`` or
+``FLOW_ECO_SETUP_UNCERTAINTY`` to a clock uncertainty in ns for every
+clock, in a copy of the build folder.
 
 Building the floorplan
 ----------------------
