@@ -376,7 +376,9 @@ flow's top signal layer   both       the flow routes up to the limit's layer (Me
                                      TopMetal1)
 signal layers             both       no signal pin or wire lies above that layer
 supply layers             both       no supply wire lies above the limit's supply layer
-utilization               both       within 2 points of the target, spares left out
+utilization               both       at most 2 points over the target, spares left out; the
+                                     final layout is held within 2 points both ways by the
+                                     clock report
 die area, aspect          top        at most 7 mm2, 1.8:1 to 2.2:1
 partition row, channels   top        four partitions in one row along the south, channels
                                      of at most 30
@@ -392,4 +394,4 @@ It exits with 1 when a check fails. ``make check-floorplan-bad`` runs it on
 ``tests/cases/bad_floorplan.def``, the planned outline with a buffer inside
 the keep-out and the east SRAM turned, which ``make_bad_floorplan.py`` beside
 it writes. That target fails when, and only when, the check rejects the
-layout for exactly those two faults and for its empty north strip.
+layout for exactly those two faults.

@@ -28,9 +28,9 @@ route-check-bad: $(PARTITION_DIR)/final.def
 	@python3 tests/cases/make_bad_route.py --def $(PARTITION_DIR)/final.def --out $(ROUTE_BAD_DIR)
 	@python3 scripts/route_check.py bad_route --dir $(ROUTE_BAD_DIR) $(ROUTE_CHECK_LEFS) \
 	  | tee $(ROUTE_BAD_DIR)/route_check.log; \
-	if grep -q '^route check bad_route: FAIL, 1 router violations; slow setup slack -0.042 ns, not listed in signoff/pending; 1 unrouted nets$$' \
+	if grep -q '^route check bad_route: FAIL, 1 router violations; 1 router violations after the ECO; slow setup slack -0.042 ns, not listed in signoff/pending; 1 unrouted nets$$' \
 	  $(ROUTE_BAD_DIR)/route_check.log; then \
-	  echo "route-check-bad: rejected for the marker, the setup miss and the unrouted net"; exit 1; \
+	  echo "route-check-bad: rejected for the markers, the setup miss and the unrouted net"; exit 1; \
 	else \
 	  echo "route-check-bad: not rejected for the expected faults"; \
 	fi

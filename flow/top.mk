@@ -67,9 +67,8 @@ check-floorplan-bad: $(BAD_FLOORPLAN).def $(BAD_FLOORPLAN)_partition.lef
 	  | tee $(TOP_DIR)/check_floorplan_bad.log; \
 	if grep -q 'macro orientation .*FAIL' $(TOP_DIR)/check_floorplan_bad.log \
 	  && grep -q 'keep-out cells .*FAIL' $(TOP_DIR)/check_floorplan_bad.log \
-	  && grep -q 'utilization, north strip .*FAIL' $(TOP_DIR)/check_floorplan_bad.log \
-	  && grep -q '^12 passed, 3 failed' $(TOP_DIR)/check_floorplan_bad.log; then \
-	  echo "check-floorplan-bad: rejected for the turned SRAM, the cell in the keep-out and the empty north strip"; exit 1; \
+	  && grep -q '^13 passed, 2 failed' $(TOP_DIR)/check_floorplan_bad.log; then \
+	  echo "check-floorplan-bad: rejected for the turned SRAM and the cell in the keep-out"; exit 1; \
 	else \
 	  echo "check-floorplan-bad: not rejected for the expected faults"; \
 	fi

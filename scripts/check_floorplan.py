@@ -259,6 +259,17 @@ def utilization_window(level):
     return f"{target - UTILIZATION_MARGIN:.0f}% to {target + UTILIZATION_MARGIN:.0f}%"
 
 
+# A placed layout has no clock tree and little repair yet, which add 3 to 7
+# points, so it is held only from above. The clock report judges the final
+# layout from both sides.
+def placed_ok(level, utilization):
+    return utilization <= UTILIZATION[level] + UTILIZATION_MARGIN
+
+
+def placed_window(level):
+    return f"at most {UTILIZATION[level] + UTILIZATION_MARGIN:.0f}%"
+
+
 # Spare cells and their tie cells, which stand ready for ECOs and are left
 # out of the utilization
 def is_spare(name):
@@ -362,8 +373,8 @@ def check_partition(layout, report):
     free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
     _, used = cell_area(layout, core)
     utilization = 100.0 * used / free
-    report.item("utilization", utilization_ok(PARTITION, utilization),
-                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", utilization_window(PARTITION))
+    report.item("utilization", placed_ok(PARTITION, utilization),
+                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", placed_window(PARTITION))
     spares, spare_area = cell_area(layout, core, spares=True)
     report.note("spare cells", f"{spares} cells, {spare_area:.0f} um2, not counted")
 
@@ -410,8 +421,8 @@ def check_top(layout, report):
     free = (strip[2] - strip[0]) * (strip[3] - strip[1]) - KEEPOUT * KEEPOUT - macro_area
     _, used = cell_area(layout, strip)
     utilization = 100.0 * used / free
-    report.item("utilization, north strip", utilization_ok(TOP, utilization),
-                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", utilization_window(TOP))
+    report.item("utilization, north strip", placed_ok(TOP, utilization),
+                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", placed_window(TOP))
     spares, spare_area = cell_area(layout, strip, spares=True)
     everywhere, everywhere_area = cell_area(layout, die, spares=True)
     report.note("spare cells, north strip", f"{spares} cells, {spare_area:.0f} um2, not counted")

@@ -43,6 +43,23 @@ def main():
         if violations:
             failures.append(f"{violations} router violations")
 
+    # router violations left by the ECO stage, which routes again only when it repairs
+    eco_log = os.path.join(args.dir, "eco.log")
+    if not os.path.exists(eco_log):
+        failures.append(f"no ECO log {eco_log}")
+    else:
+        with open(eco_log) as file:
+            text = file.read()
+        rounds = re.findall(r"^eco: round \d+, (\d+) router violations", text, re.MULTILINE)
+        if rounds:
+            print(f"route check {args.level}: {rounds[-1]} router violations after the ECO's last round")
+            if int(rounds[-1]):
+                failures.append(f"{rounds[-1]} router violations after the ECO")
+        elif re.search(r"^eco: .*eco\.odb is route\.odb unchanged", text, re.MULTILINE):
+            print(f"route check {args.level}: the ECO stage changed nothing")
+        else:
+            failures.append(f"neither a routed round nor an unchanged database in {eco_log}")
+
     # slack of the final database at both corners, from the flow's extraction
     finish = os.path.join(args.dir, "finish.log")
     corners = {}

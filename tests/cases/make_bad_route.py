@@ -48,6 +48,10 @@ def main():
                    "    srcs: net:a net:b\n"
                    "    bbox = ( 10, 10 ) - ( 10.2, 10.2 ) on Layer Metal2\n")
 
+    # an ECO round that left one router marker
+    with open(os.path.join(args.out, "eco.log"), "w") as file:
+        file.write("eco: round 1, 1 router violations, 0 antenna violations\n")
+
     # negative setup slack at the slow corner
     with open(os.path.join(args.out, "finish.log"), "w") as file:
         file.write("final timing, slow: worst setup slack -0.042 ns, total -0.10 ns, "
