@@ -69,7 +69,8 @@
       "+test=full_rate",
       "+test=resets",
       "+test=registers",
-      "+test=bist"
+      "+test=bist",
+      "+test=reset_while_off"
     ]
   },
   "spec": "doc/specification.rst",

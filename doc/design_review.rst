@@ -180,3 +180,35 @@ Second review
        before a partition's clamps close are completed as absent, a
        partly written packet too.
      - bench ``power_off`` (drain-limit case)
+   * - S5
+     - Accepts at the late limit come as close as ``accept_ready``
+       allows while records fill the derandomizers. A partition copies one
+       window in 27 cycles, so a request that waits behind another starts
+       its reads late, and at age 192 the oldest row is overwritten 64
+       cycles after the accept.
+     - high
+     - None needed. The partition holds two requests and starts a waiting
+       one as soon as the copy ahead ends, so the oldest row is read about
+       30 cycles after the accept. The room for two windows is kept from
+       records, and ``accept_ready`` is 0 when a partition holds two
+       requests.
+     - bench ``accepts`` and ``late_accepts``: ages 192 and 191 in turn, two
+       accepts 4 cycles apart in each of five rounds into full
+       derandomizers, every window word checked; pass
+   * - S6
+     - A core reset while VDD_CH is off, with the request and the
+       acknowledge high, starts the power-up of a core reset: the
+       sequencer could release the partition resets, sweep the restore
+       into unpowered partitions, save their unknown status words or open
+       the clamps. A cold start with the request low from power-on has no
+       falling edge to start the power-up.
+     - high
+     - None needed. After a core reset the sequencer starts in its
+       resetting state, which takes the synchronized request within three
+       cycles and goes back to off long before the 16-cycle partition
+       reset ends, with no save and no restore. With the request low it
+       runs the power-up by itself.
+     - bench ``reset_while_off``; ``make netsim-power``: the same core
+       reset on the final netlists with every partition output unknown,
+       clamps, partition resets and configuration writes watched while off,
+       the restore after the request falls and the cold start; pass

@@ -19,6 +19,8 @@ file                           content
 ``tb/l0tp_model_pkg.sv``       reference model, register map, power timeline and the
                                scoreboards for records and readout packets
 ``tb/l0tp_stimulus_pkg.sv``    detector pulse shapes and the sample source
+``tb/l0tp_fault_tb.sv``        fault harness around the bench, for the two runs that need
+                               a fault inside the design
 ``tb/cells/sg13g2_cells.sv``   behavioural models of the kit cells that the RTL
                                instantiates, for the project's own simulations only
 ``tb/bench.f``                 file list for both simulators, SRAM models from the PDK
@@ -152,68 +154,85 @@ Runs
 
 A run is chosen with ``+test=NAME``. Cycles and Verilator times are for seed 1
 at the nominal period, with the RTL at six channels a partition, as the
-sign-off bench check measured them. All eleven runs take 4.5 s together.
+sign-off bench check measured them. All twelve runs take 5.0 s together.
 
-=================  ====================================================  ==========  =======  =======
-run                what it checks                                        review      cycles   seconds
-=================  ====================================================  ==========  =======  =======
-``workload``       Full-rate spill with pileup on every channel, an      S1          11,197   0.60
-                   accept whenever ``accept_ready`` allows and the
-                   readout always ready. It prints the primitive rate
-                   and the latency and gives the activity for power.
-``accepts``        Back-to-back accepts with the readout stalled, then   R1          11,583   0.52
-                   ages 16, 192, 15, 193, 17, 191, 0, −4, 600, 100 and
-                   ±2⁴⁰, then random ages against random
-                   back-pressure. Every window word is checked.
-``window_length``  W written inside open windows (12 to 4, 4 to 12 and   R2          8,309    0.35
-                   others, field values 0 and 15 included), C written
-                   between pulses, PIPELINE written with W of 2, 3, 13
-                   and 14, k of 0 and 7 and D of 0 followed by pulses,
-                   and W written during a restore, with energies and
-                   primitives checked.
-``power_off``      Power-off with nothing pending, then with records     R3, S4      12,237   0.48
-                   pending and the readout free, then with the readout
-                   stalled for part of the drain and an accept during
-                   it. Then three window packets are held against a
-                   stalled readout and an accept is taken during the
-                   drain, so that only the merge keeps the drain going.
-                   Last, the drain limit with the readout stalled
-                   throughout, outstanding accepts and masked pulses.
-                   Counters are read while off.
-``power_cycle``    A quiet power-off, saved baselines and counters,      R7          8,885    0.40
-                   accepts while off, STATUS through the power-up,
-                   accepts right after the restore on both sides of the
-                   partition reset, a request during a power-up and
-                   accepts as the clamps open.
-``amplitudes``     Four amplitudes on a raised baseline at six phases,   R8, S3      2,963    0.14
-                   with hit time and fine time equal across amplitudes,
-                   and the no-crossing case at the default fraction.
-``baseline_step``  Cold start from baseline 0, pedestal steps of ±200    S2          5,135    0.22
-                   and of less than the threshold, and a pedestal
-                   raised while the partitions are off. Windows must
-                   stop within 300 cycles and pulses must still be
-                   found.
-``full_rate``      A hit every W + 4 samples on every channel. Accepts   S1          9,277    0.45
-                   must keep being taken (no wait above 2,000 cycles)
-                   while records are dropped.
-``resets``         ``axil_rst_n`` alone and ``rst_n`` alone at their     none        7,095    0.32
-                   minimum lengths in each of the first ten cycles of a
-                   register transfer, in mid-traffic, and both
-                   together. An accept and a register access follow
-                   from the first cycle after each reset. A read
-                   presented during a long core reset must wait for
-                   its end.
-``registers``      Defaults, the whole map, strobes, AW before W and W   none        18,125   0.84
-                   before AW, SLVERR on unmapped and unaligned
-                   addresses, writes to read-only registers and a read
-                   beside a write. Every access kind then follows every
-                   other, first in turn and then as a write stream and
-                   a read stream side by side.
-``bist``           Windows through every memory, then memory BIST of     none        4,835    0.23
-                   the 22 SRAMs through BIST_CONTROL and BIST_STATUS,
-                   then a core reset and windows through every memory
-                   again.
-=================  ====================================================  ==========  =======  =======
+===================  ====================================================  ==========  =======  =======
+run                  what it checks                                        review      cycles   seconds
+===================  ====================================================  ==========  =======  =======
+``workload``         Full-rate spill with pileup on every channel, an      S1          11,197   0.53
+                     accept whenever ``accept_ready`` allows and the
+                     readout always ready. It prints the primitive rate
+                     and the latency and gives the activity for power.
+``accepts``          Back-to-back accepts with the readout stalled, then   R1, S5      18,087   0.83
+                     ages 16, 192, 15, 193, 17, 191, 0, −4, 600, 100 and
+                     ±2⁴⁰, then random ages against random
+                     back-pressure. Last, accepts at ages 192 and 191 in
+                     turn, each as soon as ``accept_ready`` allows, in
+                     five rounds with a hit every W + 4 samples (W = 4)
+                     filling the derandomizers. A pause of 1,000 cycles
+                     before each round lets the accepts of the round
+                     before leave, so each round starts with two
+                     accepts 4 cycles apart. Every window word is
+                     checked.
+``window_length``    W written inside open windows (12 to 4, 4 to 12 and   R2          8,309    0.35
+                     others, field values 0 and 15 included), C written
+                     between pulses, PIPELINE written with W of 2, 3, 13
+                     and 14, k of 0 and 7 and D of 0 followed by pulses,
+                     and W written during a restore, with energies and
+                     primitives checked.
+``power_off``        Power-off with nothing pending, then with records     R3, S4      12,237   0.47
+                     pending and the readout free, then with the readout
+                     stalled for part of the drain and an accept during
+                     it. Then three window packets are held against a
+                     stalled readout and an accept is taken during the
+                     drain, so that only the merge keeps the drain going.
+                     Last, the drain limit with the readout stalled
+                     throughout, outstanding accepts and masked pulses.
+                     Counters are read while off.
+``power_cycle``      A quiet power-off, saved baselines and counters,      R7          8,885    0.37
+                     accepts while off, STATUS through the power-up,
+                     accepts right after the restore on both sides of the
+                     partition reset, a request during a power-up and
+                     accepts as the clamps open.
+``amplitudes``       Four amplitudes on a raised baseline at six phases,   R8, S3      2,963    0.14
+                     with hit time and fine time equal across amplitudes,
+                     and the no-crossing case at the default fraction.
+``baseline_step``    Cold start from baseline 0, pedestal steps of ±200    S2          5,135    0.12
+                     and of less than the threshold, and a pedestal
+                     raised while the partitions are off. Windows must
+                     stop within 300 cycles and pulses must still be
+                     found.
+``full_rate``        A hit every W + 4 samples on every channel. Accepts   S1          9,277    0.43
+                     must keep being taken (no wait above 2,000 cycles)
+                     while records are dropped.
+``resets``           ``axil_rst_n`` alone and ``rst_n`` alone at their     none        7,095    0.30
+                     minimum lengths in each of the first ten cycles of a
+                     register transfer, in mid-traffic, and both
+                     together. An accept and a register access follow
+                     from the first cycle after each reset. A read
+                     presented during a long core reset must wait for
+                     its end.
+``registers``        Defaults, the whole map, strobes, AW before W and W   none        18,125   0.91
+                     before AW, SLVERR on unmapped and unaligned
+                     addresses, writes to read-only registers and a read
+                     beside a write. Every access kind then follows every
+                     other, first in turn and then as a write stream and
+                     a read stream side by side.
+``bist``             Windows through every memory, then memory BIST of     none        4,835    0.20
+                     the 22 SRAMs through BIST_CONTROL and BIST_STATUS,
+                     then a core reset and windows through every memory
+                     again.
+``reset_while_off``  Cold start with the request low throughout, STATUS    S6          7,417    0.35
+                     followed through the power-up. A power-off, then
+                     ``rst_n`` alone for 4 cycles with the request
+                     high: STATUS must show the sequencer back to off
+                     (resetting at most before that) with the clamps
+                     closed and ``power_off_ack`` high, the saved
+                     counters and baselines read their defaults and an
+                     accept gives four absent windows. Settings and
+                     baselines written while off must be restored when
+                     the request falls. Pulses and accepts follow.
+===================  ====================================================  ==========  =======  =======
 
 The review column names the findings of the design review that each run
 covers. The workload prints ``FIGURE primitive_rate_mhz`` (cycles with
@@ -247,35 +266,80 @@ plusarg             effect
 
 Each run ends with ``BENCH PASS``, or with ``BENCH FAIL`` and ``$error`` after
 listing its mismatches (cycle, expected and seen value). A watchdog ends a
-run that stops making progress.
+run that stops making progress. ``+test=late_accepts`` runs the late-limit
+part of ``accepts`` on its own.
+
+Runs with a fault inside the design
+-----------------------------------
+
+Two runs need a fault that no port can cause: a failing SRAM and a
+timestamp near its carries. The sign-off bench must not reach inside the
+design, because the sign-off checks also run it on flattened and mutated
+netlists where the RTL's hierarchy is gone. These runs therefore use the
+fault harness ``l0tp_fault_tb``, which instantiates the bench and applies
+the fault when the run asks for it. They are not part of the sign-off
+bench, so they count for no mutant. Without the harness they fail at once.
+
+==================  ========================================================================  =======
+run                 what it checks                                                            cycles
+==================  ========================================================================  =======
+``bist_fault``      Windows through every memory, then BIST with read data bit 3 of            7,205
+                    partition 2's first history SRAM held at 0 by the harness. BIST_STATUS
+                    must name that SRAM alone (bit 12). The fault is released and BIST runs
+                    again without a reset, and every fail flag must be clear. A core reset
+                    and windows through every memory follow.
+``timestamp_wrap``  The harness loads the counter 100 cycles before the carry into bit 34,    3,515
+                    and later 100 cycles before the 48-bit wrap, with its low nine bits
+                    unchanged so that the history rows and the window ages run on. The
+                    primitive timestamp is checked in every cycle, TIMESTAMP_LOW is taken 3
+                    cycles before each carry and TIMESTAMP_HIGH read after it, and accepts
+                    at ages 8, 193, 192, 40, 16, 191, 15 and 100 from 2 cycles after the
+                    carry have windows that start on both sides of it.
+==================  ========================================================================  =======
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module l0tp_fault_tb \
+       -f tb/bench.f tb/l0tp_fault_tb.sv -Mdir build/fault -o l0tp_fault_tb
+   build/fault/l0tp_fault_tb +test=bist_fault +seed=1 +period_ns=6.4516
+
+The four-state simulator takes the same files with the top
+``l0tp_fault_tb``.
 
 Results on the RTL
 ------------------
 
 The RTL at six channels a partition gives these results with seed 1.
 
-=================  ==========  ======================
-run                Verilator   four-state simulator
-=================  ==========  ======================
-``workload``       pass        pass
-``accepts``        pass        pass
-``window_length``  pass        pass
-``power_off``      pass        pass
-``power_cycle``    pass        pass
-``amplitudes``     pass        pass
-``baseline_step``  pass        pass
-``full_rate``      pass        pass
-``resets``         pass        pass
-``registers``      pass        pass
-``bist``           pass        pass
-=================  ==========  ======================
+===================  ==========  ======================
+run                  Verilator   four-state simulator
+===================  ==========  ======================
+``workload``         pass        pass
+``accepts``          pass        pass
+``window_length``    pass        pass
+``power_off``        pass        pass
+``power_cycle``      pass        pass
+``amplitudes``       pass        pass
+``baseline_step``    pass        pass
+``full_rate``        pass        pass
+``resets``           pass        pass
+``registers``        pass        pass
+``bist``             pass        pass
+``reset_while_off``  pass        pass
+``late_accepts``     pass        pass
+``bist_fault``       pass        pass
+``timestamp_wrap``   pass        pass
+===================  ==========  ======================
 
 The workload gives a primitive rate of 155.000 MHz and a latency of 24
 cycles. A power-off with nothing pending is acknowledged after 52 cycles.
 With three window packets held and an accept taken during the drain, the
 acknowledge comes 627 cycles after the request, once the readout has been
 released and the last packet stored. At the drain limit it comes after 1,043
-cycles.
+cycles. At the late limit, each of the five rounds starts with two accepts 4
+cycles apart into full derandomizers, and all 10 windows are ok and equal
+to the model's. After a core reset while off, the clamps open 182 cycles
+after the request falls.
 
 The bench does not cover the scan chains or the power grid, and no run
 changes ``scan_mode``.
@@ -312,28 +376,36 @@ These checks were added for the survivors of the first bench:
                                                                               read that follows a write, of the other mapping
 ====  ===================================================  =================  ==================================================
 
-The five survivors left cannot be reached from the ports:
+These five survive the present bench. The numbers are those of the first
+draw, as in the table above. The present draw lists 29 and 30 as 30 and 31.
 
 ====  ===================================================  ===============================================================
 #     change                                               reason
 ====  ===================================================  ===============================================================
-1     March ``start`` stuck at 0 in the fail flag's clear  The flag stays set only after a failing test, and the SRAM
-                                                           models never fail. The BIST owns the SRAM pins while it runs.
+1     March ``start`` stuck at 0 in the fail flag's clear  The flag stays set only after a failing test, and no port can
+      (partition 2)                                        make an SRAM fail. ``bist_fault`` catches it under the fault
+                                                           harness: the second BIST still names SRAM 10.
 4     ``sector_sum`` never reset                           The core reset always spans two clock edges through its
                                                            synchronizer, and the first reloads the sums from the cleared
                                                            pair registers. The thresholds also reset to their maximum,
                                                            which no sum of four energies exceeds.
 18    tail ``shape_entry`` never reset                     The amplitude resets to 0, so the product is 0 until a pulse
                                                            hands over, and by then the entry has been reloaded.
-29    timestamp bit 34 stuck at 0                          It shows only after 2³⁴ cycles (111 s at 155 MHz).
+29    timestamp bit 34 stuck at 0                          From the ports it shows only after 2³⁴ cycles (111 s at
+                                                           155 MHz). ``timestamp_wrap`` catches it under the fault
+                                                           harness: the counter falls back at the carry into bit 34.
 30    power request synchronizer output never reset        Its first stage is reset, and the output takes it at the first
                                                            edge of the reset, which always spans two edges.
 ====  ===================================================  ===============================================================
 
-The all-modules draw of this seed therefore stops at 25 of 30, one short of
-the bar. Mutants 4 and 30 would show only if the core reset could end without
-a clock edge, which takes a pulse on ``scan_mode`` between two edges, outside
-every mode of the specification.
+The two harness runs were tried on copies of the RTL with mutants 1 and 29
+made by hand, and both failed: ``bist_fault`` on BIST_STATUS after the
+fault was released, ``timestamp_wrap`` on the primitive timestamp and the
+timestamp registers from the carry on. Both runs reach inside the design,
+so they cannot join the sign-off bench, and the all-modules draw of this
+seed stays at 25 of 30, one short of the bar. Mutants 4 and 30 would show
+only if the core reset could end without a clock edge, which takes a pulse
+on ``scan_mode`` between two edges, outside every mode of the specification.
 
 Checks of the layouts
 ---------------------
@@ -354,7 +426,8 @@ target                 what it checks                                           
 ``flat-timing``        both levels' netlists and parasitics linked flat, in every   the routed top of run 13, which it
                        mode at every corner                                         failed at -0.332 ns
 ``netsim``             scan shift of all 20 chains, reset from X, BIST of the 22    ``netsim-bad``
-                       SRAMs and a power cycle of the final netlists
+                       SRAMs and a power cycle of the final netlists, with a cold
+                       start, a core reset while off and the restore after it
 ``ir-rails``           static drop per rail at 1.25 times the workload power, the   ``ir-rails-bad``: the VDD_CH trunks
                        partition's and the top's drops added, against 2%            over ``u_partition1`` cut to 2 um
 ``clock-report``       utilization, insertion delay and skew of each clock, the     ``clock-report-bad``: one partition
@@ -371,14 +444,29 @@ sign-off run of each level.
 
 ``ir-rails`` takes each instance's power from the level's sign-off run and
 solves each rail with OpenROAD's own analysis from the feed points in the
-level's sign-off configuration. At the top each partition draws its run's
-total power, split over its feed points by the cell nearest each point,
-through a piece of its TopMetal1 strap around each point. The partition's own
-supply pins are left out, because the solver would join all 27 shapes of a
-pin in one node and so bypass the trunks. TopMetal2 is taken as vertical for
-the analysis, as most of its wires are, because the solver cuts merged shapes
-across the layer's direction. It still joins the VDD_CH spine's two bands at
-one point each, so the top's figures are an upper bound.
+level's sign-off configuration. The partition is solved first, with its feed
+points where the top's TopVia2 land on its pins, and its power is split over
+those points: each cell's to the point nearest its centre, and each SRAM's
+evenly to the points around its supply pins, within half the points' pitch,
+because the SRAM's current enters through those pins and the Metal5 straps
+across it are too thin to carry it far. At the top each partition's pins are
+replaced by pieces of its TopMetal1 straps, one around each feed point, and
+each piece draws that point's share. The partition's pins are left out
+because the solver would join all the shapes of a pin in one node and so
+bypass the trunks. TopMetal2 is taken as vertical for the analysis, as most
+of its wires are, since the solver cuts merged shapes across the layer's
+direction and joins the pieces at one point each. The grid draws every
+spine, trunk and finger as a shape of its own for that reason (see the
+floorplan description, Power grid), so the solved network is the drawn one
+and the figures are the drop of this model, not a bound. What the model
+leaves out is the partition's own spreading of current between its straps
+through its Metal1 rails, which makes it pessimistic where one strap carries
+much.
+
+Sign-off's IR check, by contrast, draws each partition's current from the
+centres and ends of its pin shapes, so at the top it reads a lower drop on
+the trunks: 0.15% on VDD_CH in run 26 against 0.64% from ``ir-rails`` at the
+workload.
 
 ``clock-report`` times each level and corner in a session of its own with the
 functional constraints. Latency is the mean of the early and late rising

@@ -61,3 +61,46 @@ caught 25 of 30 over all modules (bar 26) and 20 of 20 in control logic (bar
 4 and 30 are reloaded by the first of the two reset edges that the reset
 synchronizer always gives, 18 is equivalent (the tail is zero until a pulse
 hands over), and 29 needs 2³⁴ cycles. They stay in ``signoff/pending``.
+
+Draw with the late-accept and reset-while-off runs
+--------------------------------------------------
+
+``signoff run signoff/l0tp.toml --only lock,design,bench,coverage,mutants``
+on commit (to be filled). The bench gained the run ``reset_while_off`` and a
+late-limit part of ``accepts``, and every run passed. The run took 6 min
+11 s.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 64 s
+   PASS  coverage     3 of 3 items passed, 77 s
+   OPEN  mutants      1 of 2 items passed, 370 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+
+The draws gave 25 of 30 over all modules (bar 26) and 20 of 20 in control
+logic (bar 14), as before. ``reset_while_off`` catches two of the control
+mutants, which other runs caught before.
+
+Mutants 1 and 29 were to be caught by a stuck SRAM read-data bit and by a
+timestamp loaded near its carries. Both need the bench to reach inside the
+design, which the design check rejects (``bench/inside``) and which the
+mutant check could not follow either, since it simulates a flattened
+netlist. The runs ``bist_fault`` and ``timestamp_wrap`` therefore run under
+a fault harness outside the sign-off bench. On copies of the RTL with each
+mutant made by hand, ``bist_fault`` failed with ``BIST failures 000400 after
+the fault was released`` and ``timestamp_wrap`` failed from the carry into
+bit 34 on, so both would catch their mutant if the check could run them.
+
+===  ====================================================  ========  =========================================================
+#    change                                                before    after
+===  ====================================================  ========  =========================================================
+1    March ``start`` stuck at 0 in the fail flag's clear   survived  survived; ``bist_fault`` catches it outside sign-off
+4    ``sector_sum`` never reset                            survived  survived
+18   shape index never reset                               survived  survived
+29   timestamp bit 34 stuck at 0                           survived  survived, caught by ``timestamp_wrap`` outside sign-off
+30   power request synchronizer never reset                survived  survived
+===  ====================================================  ========  =========================================================
+
+The draw lists 29 and 30 as 30 and 31. The all-modules draw stays one short
+of its bar, and ``signoff/pending`` keeps its row. No gate-level run was made
+of the new runs.

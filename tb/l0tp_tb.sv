@@ -202,12 +202,14 @@ module l0tp_tb;
   int accept_remaining;
   longint accept_age_min;
   longint accept_age_max;
+  bit accept_alternate;
   logic [47:0] hold_time;
   bit hold_fresh;
   int accept_count;
   longint last_accept_cycle;
   longint accept_present_cycle;
   longint accept_wait_max;
+  int accept_close;
 
   // register writes waiting to settle
   longint apply_cycle[$];
@@ -223,6 +225,13 @@ module l0tp_tb;
 
   function automatic longint ts_of(longint n);
     return n + ts_offset;
+  endfunction
+
+  // Cycle whose timestamp is t, taken nearest the present cycle
+  function automatic longint cycle_of(logic [47:0] t);
+    logic [47:0] difference;
+    difference = t - 48'(ts_of(cycle));
+    return cycle + longint'($signed(difference));
   endfunction
 
   function automatic void fail(string what);
@@ -439,7 +448,7 @@ module l0tp_tb;
       else
         top = WINDOW_OK;
       running = power.running(w.accept_cycle);
-      rows = power.rows_written(longint'(w.accept_time) - ts_offset, w.accept_cycle);
+      rows = power.rows_written(cycle_of(w.accept_time), w.accept_cycle);
       for (int p = 0; p < PARTITIONS; p++) begin
         w.allowed[p] = '0;
         if (running != 1)
@@ -496,14 +505,19 @@ module l0tp_tb;
     w.accept_cycle = cycle;
     w.accept_time = t;
     for (int p = 0; p < PARTITIONS; p++)
-      w.data_known[p] = ts_known && history.words(p, longint'(t) - ts_offset, w.data[p]);
+      w.data_known[p] = ts_known && history.words(p, cycle_of(t), w.data[p]);
     deferred.push_back(w);
     if (request_state && !ack_state)
       drain_accepts.push_back(cycle);
-    accept_count++;
-    last_accept_cycle = cycle;
     if (cycle - accept_present_cycle > accept_wait_max)
       accept_wait_max = cycle - accept_present_cycle;
+    if (cycle - last_accept_cycle <= 4)
+      accept_close++;
+    if (readout.verbose)
+      $display("[%0d] accept T=%0d at age %0d, %0d cycles after the last", cycle, t, ts_of(cycle) - longint'(t),
+               cycle - last_accept_cycle);
+    accept_count++;
+    last_accept_cycle = cycle;
     accept_present_cycle = cycle + 1;
     if (accept_remaining > 0)
       accept_remaining--;
@@ -529,7 +543,10 @@ module l0tp_tb;
       t = hold_time;
     end else if (accept_mode == ACCEPT_READY && ts_known && accept_ready === 1'b1) begin
       present = 1;
-      t = 48'(ts_of(cycle) - $urandom_range(int'(accept_age_max - accept_age_min)) - accept_age_min);
+      if (accept_alternate)
+        t = 48'(ts_of(cycle) - (accept_count % 2 == 0 ? accept_age_max : accept_age_min));
+      else
+        t = 48'(ts_of(cycle) - $urandom_range(int'(accept_age_max - accept_age_min)) - accept_age_min);
     end
     accept_valid = present;
     accept_timestamp = t;
@@ -1146,6 +1163,67 @@ module l0tp_tb;
       cycles($urandom_range(60));
     end
     wait_background();
+
+    ready_mode = READY_HIGH;
+    late_accept_stream();
+    finish_traffic();
+  endtask
+
+  // Take accepts at ages 192 and 191 in turn, each as soon as accept_ready
+  // allows, while a hit every W + 4 samples keeps the derandomizers full.
+  // Accepts pause for longer than a window takes to pass the records ahead
+  // of it, so that each round starts back to back into full derandomizers,
+  // and the order of the two ages changes from round to round.
+  task automatic late_accept_stream();
+    longint first;
+    int taken;
+    int dropped;
+    int value;
+    write_register(REG_PIPELINE, pipeline_value(4, 1, 4, 2, 13));
+    cycles(CONFIG_SETTLE + 20);
+    first = cycle;
+    taken = accept_count;
+    dropped = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_register(REG_DROPPED + 4 * p, value);
+      dropped -= value;
+    end
+    accept_alternate = 1;
+    accept_remaining = -1;
+    accept_close = 0;
+    $display("[%0d] accepts at ages %0d and %0d start", cycle, WINDOW_AGE_MAX, WINDOW_AGE_MAX - 1);
+    pulse_train_background(cycle + 10, cycle + 6000, 8, 9, 300, 1500);
+    cycles(600);
+    for (int round = 0; round < 5; round++) begin
+      accept_age_min = WINDOW_AGE_MAX - 1 + round % 2;
+      accept_age_max = WINDOW_AGE_MAX - round % 2;
+      accept_present_cycle = cycle + 1;
+      accept_mode = ACCEPT_READY;
+      cycles(100);
+      accept_mode = ACCEPT_OFF;
+      cycles(1000);
+    end
+    accept_alternate = 0;
+    wait_background();
+    taken = accept_count - taken;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_register(REG_DROPPED + 4 * p, value);
+      dropped += value;
+    end
+    $display("[%0d] %0d accepts at the late limit in %0d cycles, %0d of them 4 cycles after the one before, %0d records dropped",
+             cycle, taken, cycle - first, accept_close, dropped);
+    if (taken < 8 || accept_close < 4)
+      fail($sformatf("only %0d accepts at the late limit, %0d back to back", taken, accept_close));
+    if (dropped == 0)
+      fail("no record dropped, so the derandomizers never filled");
+  endtask
+
+  task automatic test_late_accepts();
+    watchdog = 20000;
+    start_core();
+    configure(pipeline_value(12, 2, 4, 2, 8), 3000, 20000, 100, 300, 40, 60, 128, 128, 0);
+    ready_mode = READY_HIGH;
+    late_accept_stream();
     finish_traffic();
   endtask
 
@@ -1909,58 +1987,272 @@ module l0tp_tb;
     finish_traffic();
   endtask
 
-  task automatic test_bist();
-    int value;
-    int waited;
+  // Start memory BIST and poll BIST_STATUS until it is done
+  task automatic run_bist(output int status);
     longint started;
     bit running_seen;
-    watchdog = 20000;
-    start_core();
-
-    // Copy and read out windows first, so that every SRAM output register
-    // holds data rather than its start-up value when the test begins
-    for (int ch = 0; ch < CHANNELS; ch++)
-      set_pedestal(ch, 100 + 7 * ch);
-    ready_mode = READY_HIGH;
-    cycles(100);
-    for (int i = 0; i < 2; i++) begin
-      accept_once(20 + 30 * i);
-      cycles(10);
-    end
-    wait_quiet();
-
-    // run the test with the readout held
-    ready_mode = READY_LOW;
     started = cycle;
     write_register(REG_BIST_CONTROL, 1);
     running_seen = 0;
-    waited = 0;
     do begin
-      read_register(REG_BIST_STATUS, value);
-      running_seen |= value[1];
-      waited++;
-    end while (!value[0] && cycle - started < 7000);
-    $display("[%0d] BIST status %08h after %0d cycles", cycle, value, cycle - started);
-    if (!value[0])
+      read_register(REG_BIST_STATUS, status);
+      running_seen |= status[1];
+    end while (!status[0] && cycle - started < 7000);
+    $display("[%0d] BIST status %08h after %0d cycles", cycle, status, cycle - started);
+    if (!status[0])
       fail("BIST not done within 6,000 cycles");
-    if (value[23:2] != 0)
-      fail($sformatf("BIST failures %06h", value[23:2]));
     if (!running_seen && cycle - started > 20)
       fail("BIST running bit never seen");
     if (cycle - started > 6000 + 20)
       fail($sformatf("BIST took %0d cycles", cycle - started));
+  endtask
 
-    // reset the core, then send windows through every memory
-    start_core();
-    expect_register(REG_BIST_STATUS, 0);
+  // Copy and read out windows, so that every SRAM output register holds
+  // data rather than its start-up value when BIST begins
+  task automatic windows_through_memories(int count);
     for (int ch = 0; ch < CHANNELS; ch++)
       set_pedestal(ch, 100 + 7 * ch);
     ready_mode = READY_HIGH;
     cycles(100);
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < count; i++) begin
       accept_once(20 + 30 * i);
       cycles(10);
     end
+  endtask
+
+  task automatic test_bist();
+    int value;
+    watchdog = 20000;
+    start_core();
+    windows_through_memories(2);
+    wait_quiet();
+
+    // run the test with the readout held
+    ready_mode = READY_LOW;
+    run_bist(value);
+    if (value[23:2] != 0)
+      fail($sformatf("BIST failures %06h", value[23:2]));
+
+    // reset the core, then send windows through every memory
+    start_core();
+    expect_register(REG_BIST_STATUS, 0);
+    windows_through_memories(6);
+    finish_traffic();
+  endtask
+
+  // Faults that the fault harness applies inside the design
+  bit fault_harness = 0;
+  bit sram_fault = 0;
+  event timestamp_load;
+  logic [47:0] timestamp_value;
+
+  // The harness holds partition 2's first history SRAM, SRAM 10 of BIST_STATUS
+  localparam int STUCK_SRAM = 5 * 2;
+
+  task automatic need_fault_harness();
+    if (!fault_harness) begin
+      fail($sformatf("test %s needs the fault harness l0tp_fault_tb as the top", test_name));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_bist_fault();
+    int value;
+    watchdog = 30000;
+    need_fault_harness();
+    start_core();
+    windows_through_memories(2);
+    wait_quiet();
+    ready_mode = READY_LOW;
+
+    // hold a read data bit of one SRAM, which BIST alone must name
+    sram_fault = 1;
+    cycles(2);
+    run_bist(value);
+    if (value[23:2] != 22'(1 << STUCK_SRAM))
+      fail($sformatf("BIST failures %06h with SRAM %0d stuck, expected %06h", value[23:2], STUCK_SRAM, 1 << STUCK_SRAM));
+
+    // release the fault and test again without a reset, which must clear the flag
+    sram_fault = 0;
+    cycles(2);
+    run_bist(value);
+    if (value[23:2] != 0)
+      fail($sformatf("BIST failures %06h after the fault was released", value[23:2]));
+
+    start_core();
+    expect_register(REG_BIST_STATUS, 0);
+    windows_through_memories(4);
+    finish_traffic();
+  endtask
+
+  // Load the timestamp counter through the harness, with the low nine bits
+  // unchanged so that the history rows and the window ages run on. The load
+  // is taken as the timestamp of the present cycle, and the time base moves
+  // as a whole, since the primitive timestamp is formed from the counter.
+  task automatic load_timestamp(logic [47:0] value);
+    while (9'(ts_of(cycle)) != value[8:0])
+      @(tick);
+    timestamp_value = value;
+    -> timestamp_load;
+    ts_offset = longint'(value) - cycle;
+    $display("[%0d] timestamp loaded with %012h", cycle, value);
+  endtask
+
+  // Read TIMESTAMP_LOW then TIMESTAMP_HIGH, check that the pair lies in the
+  // span of the reads, and give the cycle in which the low half was taken
+  task automatic read_timestamp(output logic [47:0] value, output longint taken);
+    int low;
+    int high;
+    longint first;
+    logic [47:0] offset;
+    first = ts_of(cycle);
+    read_register(REG_TIMESTAMP_LOW, low);
+    read_register(REG_TIMESTAMP_HIGH, high);
+    value = {16'(high), 32'(low)};
+    taken = cycle_of(value);
+    offset = value - 48'(first);
+    if ((high & 'hFFFF0000) != 0 || offset > 48'(ts_of(cycle) - first))
+      fail($sformatf("TIMESTAMP_HIGH, TIMESTAMP_LOW read as %04h %08h between timestamps %012h and %012h", high, low,
+                     48'(first), 48'(ts_of(cycle))));
+  endtask
+
+  // Run the counter through a carry at timestamp carry: the registers read
+  // before, across and after it, and accepts taken after it whose windows
+  // start on either side of it
+  task automatic cross_carry(longint carry, string what);
+    int ages[$];
+    logic [47:0] value;
+    longint start;
+    longint taken;
+    longint lead;
+    longint carry_cycle;
+    load_timestamp(48'(carry - 100));
+    carry_cycle = cycle + (carry - ts_of(cycle));
+
+    // learn how long after the read starts the low half is taken
+    start = cycle;
+    read_timestamp(value, taken);
+    lead = taken - start;
+    if (value[47:32] != 16'((carry >> 32) - 1))
+      fail($sformatf("%s: TIMESTAMP_HIGH %04h before the carry", what, value[47:32]));
+
+    fork
+      begin
+        // take the low half three cycles before the carry and the high half after it
+        while (cycle < carry_cycle - 3 - lead)
+          @(tick);
+        read_timestamp(value, taken);
+        $display("[%0d] %s: TIMESTAMP_LOW taken %0d cycles before the carry, TIMESTAMP_HIGH read %0d cycles after it",
+                 cycle, what, carry_cycle - taken, cycle - carry_cycle);
+        if (taken >= carry_cycle || cycle <= carry_cycle)
+          fail($sformatf("%s: timestamp halves not read on both sides of the carry", what));
+        read_timestamp(value, taken);
+        if (value[47:32] != 16'(carry >> 32))
+          fail($sformatf("%s: TIMESTAMP_HIGH %04h after the carry", what, value[47:32]));
+      end
+      begin
+        while (cycle < carry_cycle + 2)
+          @(tick);
+        ages = '{8, 193, 192, 40, 16, 191, 15, 100};
+        foreach (ages[i])
+          accept_once(ages[i]);
+      end
+    join
+    cycles(300);
+  endtask
+
+  task automatic test_timestamp_wrap();
+    watchdog = 20000;
+    need_fault_harness();
+    start_core();
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      set_pedestal(ch, 200 + 11 * ch);
+      source.noise[ch] = 40;
+    end
+    ready_mode = READY_HIGH;
+    cycles(300);
+    cross_carry(64'd1 << 34, "carry into bit 34");
+    cross_carry(64'd1 << 48, "48-bit wrap");
+    finish_traffic();
+  endtask
+
+  task automatic test_reset_while_off();
+    int value;
+    int state;
+    bit off_seen;
+    longint released;
+    watchdog = 30000;
+
+    // start cold with the request low from the first cycle
+    for (int ch = 0; ch < CHANNELS; ch++)
+      source.pedestal[ch] = 0;
+    rst_n = 0;
+    axil_rst_n = 0;
+    cycles(8);
+    rst_n = 1;
+    axil_rst_n = 1;
+    watch_sequencer('{4, 5, 6, 0});
+    wait_clamps_open();
+    $display("[%0d] cold start: clamps open %0d cycles after the core reset, no request edge", cycle, last_on_cycles);
+    sync_channels(0);
+
+    configure(pipeline_value(12, 2, 4, 2, 13), 3000, 20000, 150, 400, 40, 60, 128, 400, 2);
+    ready_mode = READY_HIGH;
+    pulse_train(cycle + 10, cycle + 400, 20, 40, 200, 3000);
+    cycles(150);
+    power_off(0);
+    check_saved_state();
+
+    // reset the core alone, at its minimum length, with the request held high
+    rst_n = 0;
+    cycles(4);
+    rst_n = 1;
+    released = cycle;
+    $display("[%0d] core reset while the partitions are off", cycle);
+
+    // The sequencer must return to off without a save or a restore, and
+    // the clamps and the acknowledge must stay as they are
+    off_seen = 0;
+    while (cycle < released + 400) begin
+      read_register(REG_STATUS, value);
+      state = value & 7;
+      if (!(state == 3 || state == 4 && !off_seen) || value[4:3] != 2'b11)
+        fail($sformatf("STATUS %08h after a core reset while off", value));
+      off_seen |= state == 3;
+    end
+    if (!off_seen)
+      fail("sequencer never back to off after a core reset while off");
+    while (!ts_known)
+      @(tick);
+    accept_once(40);
+
+    // nothing was saved from the partitions, so every saved value is the default
+    for (int p = 0; p < PARTITIONS; p++) begin
+      expect_register(REG_DROPPED + 4 * p, 0);
+      expect_register(REG_MASKED + 4 * p, 0);
+      expect_register(REG_LOST + 4 * p, 0);
+    end
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_register(REG_BASELINE + 4 * ch, 0);
+    expect_register(REG_PIPELINE, PIPELINE_DEFAULT);
+
+    // configure while off, then power up, which must restore all of it
+    configure(pipeline_value(10, 2, 4, 2, 13), 3000, 20000, 150, 400, 40, 60, 128, 400, 2);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      saved_baseline[ch] = 64 * source.pedestal[ch];
+      write_register(REG_BASELINE + 4 * ch, saved_baseline[ch]);
+    end
+    if (!ack_state)
+      fail("clamps opened after a core reset with the request high");
+    power_on_request();
+    wait_clamps_open();
+    $display("[%0d] clamps open %0d cycles after the request fell", cycle, last_on_cycles);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      expect_register(REG_BASELINE + 4 * ch, saved_baseline[ch]);
+    sync_channels(0);
+    pulse_train(cycle + 10, cycle + 600, 20, 40, 200, 3000);
+    for (int i = 0; i < 4; i++)
+      accept_once(30 + 50 * i);
     finish_traffic();
   endtask
 
@@ -2002,12 +2294,14 @@ module l0tp_tb;
     accept_remaining = 0;
     accept_age_min = WINDOW_AGE_MIN;
     accept_age_max = WINDOW_AGE_MAX;
+    accept_alternate = 0;
     hold_time = '0;
     hold_fresh = 1;
     accept_count = 0;
     last_accept_cycle = -10;
     accept_present_cycle = 0;
     accept_wait_max = 0;
+    accept_close = 0;
     previous_hit = '0;
     latency_max = 0;
     latency_count = 0;
@@ -2072,6 +2366,10 @@ module l0tp_tb;
       "resets": test_resets();
       "registers": test_registers();
       "bist": test_bist();
+      "late_accepts": test_late_accepts();
+      "reset_while_off": test_reset_while_off();
+      "bist_fault": test_bist_fault();
+      "timestamp_wrap": test_timestamp_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

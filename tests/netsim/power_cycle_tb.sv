@@ -15,6 +15,7 @@ module power_cycle_tb;
   localparam int OFF_CYCLES = 150;
   localparam int PULSE_CYCLES = 500;
   localparam int PRINT_LIMIT = 5;
+  localparam int RESTORE_WRITES = 77;
 
   block_model model;
   sample_source source;
@@ -35,6 +36,13 @@ module power_cycle_tb;
   int output_unknown_cycles = 0;
   int flop_unknown_cycles = 0;
   int flops_reported = 0;
+
+  // partition control while off, and configuration writes into each partition
+  bit off_watched = 0;
+  int off_faults = 0;
+  int config_writes [PARTITIONS] = '{default: 0};
+  wire [PARTITIONS-1:0] config_valid = {dut.u_partition3.config_valid, dut.u_partition2.config_valid,
+                                        dut.u_partition1.config_valid, dut.u_partition0.config_valid};
 
   // register writes waiting to reach the working copy
   longint apply_cycle[$];
@@ -192,9 +200,34 @@ module power_cycle_tb;
     end
   endfunction
 
+  // While off, the clamps stay closed, the partition resets asserted, the
+  // acknowledge high, and no configuration write reaches a partition
+  function automatic void check_off();
+    string what;
+    what = "";
+    if (power_off_ack !== 1'b1)
+      what = {what, $sformatf(" power_off_ack %b", power_off_ack)};
+    for (int p = 0; p < PARTITIONS; p++)
+      if ($countbits(probe_clamp_enable[p], 1'b1) != 0)
+        what = {what, $sformatf(" partition %0d clamp enables at 1", p)};
+    if (probe_partition_reset_n !== 4'b0000)
+      what = {what, $sformatf(" partition reset pins %b", probe_partition_reset_n)};
+    if (config_valid !== '0)
+      what = {what, $sformatf(" config_valid %b", config_valid)};
+    if (what != "") begin
+      off_faults++;
+      if (off_faults <= PRINT_LIMIT)
+        error($sformatf("while off:%s", what));
+    end
+  endfunction
+
   always @(tick) begin
     if (core_release >= 0 && cycle > core_release + 2)
       check_outputs();
+    if (off_watched)
+      check_off();
+    for (int p = 0; p < PARTITIONS; p++)
+      config_writes[p] += config_valid[p] === 1'b1;
     check_flops();
     check_primitive();
     take_readout();
@@ -269,6 +302,94 @@ module power_cycle_tb;
 
   int ages[4] = '{192, 120, 40, 16};
 
+  // Configure as the top-level bench does for its power cycle
+  task automatic configure_block();
+    write_setting(REG_PIPELINE, pipeline_value(12, 2, 4, 2, 13));
+    write_setting(REG_THRESHOLD_LOW, 3000);
+    write_setting(REG_THRESHOLD_HIGH, 20000);
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < SHAPE_ENTRIES; i++)
+        write_setting((t == 0 ? REG_SHAPE0 : REG_SHAPE1) + 4 * i, source.shape[t].table_entry(i));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      source.pedestal[ch] = 150 + $urandom_range(350);
+    cycles(200);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      source.detector[ch] = ch % 2;
+      write_setting(REG_CHANNEL + 4 * ch, (40 + $urandom_range(20)) | ((128 + $urandom_range(272)) << 12)
+                                         | ((ch % 2) << 22));
+    end
+    cycles(CONFIG_SETTLE + 20);
+    $display("[%0d] configured", cycle);
+  endtask
+
+  // Once the clamps are open, STATUS shows the sequencer running and each
+  // partition has taken the whole restore sweep. A clamp without an enable
+  // pin has its probe at x and is left out here.
+  task automatic check_restored(string what);
+    logic [31:0] value;
+    register_read(REG_STATUS, value);
+    if (value !== 32'd0)
+      failure($sformatf("%s: STATUS %08h once the clamps are open", what, value));
+    for (int p = 0; p < PARTITIONS; p++)
+      if ($countbits(probe_clamp_enable[p], 1'b0) != 0 || probe_partition_reset_n[p] !== 1'b1)
+        failure($sformatf("%s: partition %0d clamps or reset not released", what, p));
+    for (int p = 0; p < PARTITIONS; p++)
+      if (config_writes[p] != RESTORE_WRITES)
+        failure($sformatf("%s: partition %0d took %0d configuration writes, %0d expected", what, p,
+                          config_writes[p], RESTORE_WRITES));
+    $display("[%0d] %s: STATUS %08h, %0d configuration writes into each partition", cycle, what, value,
+             config_writes[0]);
+  endtask
+
+  // Reset the core alone while the partitions are off and the request is
+  // high: the sequencer goes back to off without a save or a restore
+  task automatic reset_core_while_off();
+    logic [31:0] value;
+    bit off_seen;
+    int waited;
+
+    // let the packet of the last accept leave first, since the reset would cut it
+    waited = 0;
+    while (accept_cycle.size() > 0 && waited < 1000) begin
+      @(tick);
+      waited++;
+    end
+    ts_known = 0;
+    core_release = -1;
+    rst_n = 0;
+    cycles(4);
+    rst_n = 1;
+    core_release = cycle;
+    $display("[%0d] core reset alone while off", cycle);
+
+    // registers and the working copy start again from their defaults
+    model.settings = new();
+    apply_cycle.delete();
+    apply_address.delete();
+    apply_value.delete();
+    off_seen = 0;
+    while (cycle < core_release + 300) begin
+      register_read(REG_STATUS, value);
+      if ($isunknown(value) || !(value[2:0] == 3'd3 || value[2:0] == 3'd4 && !off_seen) || value[4:3] !== 2'b11)
+        error($sformatf("STATUS %08h after the core reset while off", value));
+      off_seen |= value[2:0] == 3'd3;
+    end
+    if (!off_seen)
+      failure("sequencer not back to off after the core reset");
+    for (int ch = 0; ch < CHANNELS; ch += 5) begin
+      register_read(REG_BASELINE + 4 * ch, value);
+      if (value !== 32'd0)
+        failure($sformatf("BASELINE %0d reads %08h after the core reset while off", ch, value));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      register_read(REG_MASKED + 4 * p, value);
+      if (value !== 32'd0)
+        failure($sformatf("MASKED %0d reads %08h after the core reset while off", p, value));
+    end
+    accept_once(40);
+    $display("[%0d] sequencer off, saved values at their defaults", cycle);
+  endtask
+
   function automatic int unknown_clamp_inputs();
     int count;
     count = 0;
@@ -295,27 +416,12 @@ module power_cycle_tb;
         power.power_up.push_back(cycle);
       end
     join
-    wait_ack(1'b0, 2000, "after the reset");
+    // The request is low from time 0, so the clamps open with no request edge
+    wait_ack(1'b0, 2000, "after the reset, request low throughout");
     power.ack_fall.push_back(cycle);
+    check_restored("cold start");
     sync_channels(0);
-
-    // Configure as the top-level bench does for its power cycle
-    write_setting(REG_PIPELINE, pipeline_value(12, 2, 4, 2, 13));
-    write_setting(REG_THRESHOLD_LOW, 3000);
-    write_setting(REG_THRESHOLD_HIGH, 20000);
-    for (int t = 0; t < 2; t++)
-      for (int i = 0; i < SHAPE_ENTRIES; i++)
-        write_setting((t == 0 ? REG_SHAPE0 : REG_SHAPE1) + 4 * i, source.shape[t].table_entry(i));
-    for (int ch = 0; ch < CHANNELS; ch++)
-      source.pedestal[ch] = 150 + $urandom_range(350);
-    cycles(200);
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      source.detector[ch] = ch % 2;
-      write_setting(REG_CHANNEL + 4 * ch, (40 + $urandom_range(20)) | ((128 + $urandom_range(272)) << 12)
-                                         | ((ch % 2) << 22));
-    end
-    cycles(CONFIG_SETTLE + 20);
-    $display("[%0d] configured", cycle);
+    configure_block();
     pulses(PULSE_CYCLES);
 
     // Power off, and switch the partitions off once the clamps close
@@ -335,6 +441,7 @@ module power_cycle_tb;
     if (unknown_clamp_inputs() != PARTITIONS * PROBE_CLAMP_BITS)
       failure("partition outputs did not reach the clamps as unknown");
     flops_checked = 1;
+    off_watched = 1;
 
     // The top keeps working while the partitions are off
     register_read(REG_BASELINE, value);
@@ -342,8 +449,18 @@ module power_cycle_tb;
     accept_once(40);
     cycles(OFF_CYCLES);
 
+    // Reset the core, then configure and set the baselines while still off
+    reset_core_while_off();
+    configure_block();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      register_write(REG_BASELINE + 4 * ch, 64 * source.pedestal[ch]);
+    cycles(OFF_CYCLES);
+
     // Power up: the outputs return with the request falling
+    off_watched = 0;
     probe_release_outputs();
+    for (int p = 0; p < PARTITIONS; p++)
+      config_writes[p] = 0;
     power_off_request = 0;
     request_state = 0;
     power.power_up.push_back(cycle);
@@ -351,11 +468,22 @@ module power_cycle_tb;
     wait_ack(1'b0, 2000, "after the request fell");
     power.ack_fall.push_back(cycle);
 
-    // Windows across the partition reset, then restart the model
+    // Windows across the partition reset
     foreach (ages[i])
       accept_once(ages[i]);
+    check_restored("power-up after the core reset");
+
+    // The baselines written while off must be restored
+    for (int ch = 0; ch < CHANNELS; ch += 3) begin
+      register_read(REG_BASELINE + 4 * ch, value);
+      if (value !== 32'(64 * source.pedestal[ch]))
+        failure($sformatf("BASELINE %0d reads %08h after the power-up, %08h written while off", ch, value,
+                          64 * source.pedestal[ch]));
+    end
+
+    // restart the model
     cycles(200);
-    sync_channels(1);
+    sync_channels(0);
     pulses(PULSE_CYCLES);
 
     if (accept_cycle.size() != 0)
@@ -366,6 +494,8 @@ module power_cycle_tb;
       failure($sformatf("top outputs unknown in %0d cycles", output_unknown_cycles));
     if (flop_unknown_cycles != 0)
       failure($sformatf("always-on flops unknown in %0d cycles", flop_unknown_cycles));
+    if (off_faults != 0)
+      failure($sformatf("partition control wrong in %0d cycles while off", off_faults));
     $display("%0d primitives checked, %0d window packets, %0d hit packets, %0d flops watched from the power-off",
              primitives_checked, window_packets, hit_packets, PROBE_FLOPS);
     finish_bench("power_cycle");
