@@ -243,7 +243,7 @@ proc join_tree {input measure target {delay 0.1} {tries 10}} {
 }
 
 # Hang pins on the clk tree through a buffer of their own
-proc hang_on_tree {name iterms buffer_master target} {
+proc hang_on_tree {name iterms buffer_master target {source ""}} {
   set block [ord::get_db_block]
   lassign [centre_of $iterms] x y
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_clock_buffer]
@@ -255,7 +255,11 @@ proc hang_on_tree {name iterms buffer_master target} {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  join_tree [$buffer findITerm A] [pin_name [lindex $iterms 0]] $target
+  if {$source != ""} {
+    [$buffer findITerm A] connect $source
+  } else {
+    join_tree [$buffer findITerm A] [pin_name [lindex $iterms 0]] $target
+  }
   return $buffer
 }
 
@@ -288,10 +292,26 @@ set partition_latency [insertion_delay slow]
 set register_latency [mean_clock_arrival clk slow]
 puts [format "clock: mean register arrival of clk %.3f ns, partition registers %.3f ns, at the slow corner" \
   $register_latency $partition_latency]
-set hung {}
+set target [expr {$register_latency - $partition_latency + $partition_clock_offset + $routed_allowance}]
+
+# The partition branches share one buffer on the root net, so that they
+# all stand ahead of the delays that may follow the root. Joined one by one
+# to the tree, the fourth once found the root net full and went below it.
+set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set root_net [[$root findITerm X] getNet]
+set all_pins {}
 foreach {partition pins} $partition_clock_pins {
-  lappend hung [hang_on_tree [$partition getName] $pins sg13g2_buf_16 \
-    [expr {$register_latency - $partition_latency + $partition_clock_offset + $routed_allowance}]]
+  lappend all_pins {*}$pins
+}
+set hung [list [hang_on_tree partition_root $all_pins sg13g2_buf_16 $target $root_net]]
+set partition_root_net [[[lindex $hung 0] findITerm X] getNet]
+foreach {partition pins} $partition_clock_pins {
+  lappend hung [hang_on_tree [$partition getName] $pins sg13g2_buf_16 $target $partition_root_net]
+}
+estimate_parasitics -placement
+foreach {partition pins} $partition_clock_pins {
+  puts [format "clock: %s/clk arrival %.3f ns at the slow corner against a target of %.3f ns" \
+    [$partition getName] [rising_arrival [pin_name [lindex $pins 0]] slow] $target]
 }
 
 # Where the partition pins arrive late even from the root, the top's own
@@ -307,8 +327,6 @@ proc partition_lateness {} {
   }
   return [expr {$late - [mean_clock_arrival clk slow] - $::partition_clock_offset - $::routed_allowance}]
 }
-set root [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
-set root_net [[$root findITerm X] getNet]
 set root_delays 0
 set lateness [partition_lateness]
 while {$partition_latency > 0 && $lateness > 0.05 && $root_delays < 20} {
