@@ -297,11 +297,24 @@ run                 what it checks                                              
                     carry have windows that start on both sides of it.
 ==================  ========================================================================  =======
 
+You run both from the project root with Verilator:
+
 .. code-block:: sh
 
-   verilator --binary --timing -Wno-fatal --top-module l0tp_fault_tb \
-       -f tb/bench.f tb/l0tp_fault_tb.sv -Mdir build/fault -o l0tp_fault_tb
-   build/fault/l0tp_fault_tb +test=bist_fault +seed=1 +period_ns=6.4516
+   make bench-faults
+   make bench-faults-bad
+
+``make bench-faults`` builds the harness from the bench's file list into
+``build/faults`` and runs each with seed 1 at the nominal period. A run
+passes on ``BENCH PASS`` and a clean exit, and the target ends with
+``bench-faults: N passed, N failed``. The model is compiled without
+optimization, so the build takes under a minute and a run under 2 s.
+``make bench-faults-bad`` is their bad input. It writes two copies of the
+RTL, one with mutant 1 and one with mutant 29 of the tables under Mutants,
+builds the harness on each and runs the matching run. It succeeds only
+when ``bist_fault`` still finds SRAM 10 in BIST_STATUS after the fault is
+released, and ``timestamp_wrap`` sees the primitive timestamp and
+TIMESTAMP_HIGH fall back to 0 at the carry into bit 34.
 
 The four-state simulator takes the same files with the top
 ``l0tp_fault_tb``.
@@ -399,7 +412,7 @@ draw, as in the table above. The present draw lists 29 and 30 as 30 and 31.
 ====  ===================================================  ===============================================================
 
 The two harness runs were tried on copies of the RTL with mutants 1 and 29
-made by hand, and both failed: ``bist_fault`` on BIST_STATUS after the
+(``make bench-faults-bad`` writes them), and both failed: ``bist_fault`` on BIST_STATUS after the
 fault was released, ``timestamp_wrap`` on the primitive timestamp and the
 timestamp registers from the carry on. Both runs reach inside the design,
 so they cannot join the sign-off bench, and the all-modules draw of this
@@ -412,8 +425,9 @@ Checks of the layouts
 
 Besides the sign-off command, the project runs its own checks on the final
 layouts of both levels. Each reads the flow's build folders or a sign-off
-run's exported netlist, parasitics and power. Each was seen to reject a bad
-input.
+run's exported netlist, parasitics and power. The harness runs (see Runs
+with a fault inside the design) are listed with them, although they read
+the RTL. Each was seen to reject a bad input.
 
 =====================  ===========================================================  ======================================
 target                 what it checks                                               bad input it rejects
@@ -434,13 +448,15 @@ target                 what it checks                                           
                        SRAM lead and the partitions' balance to the top             register behind two delay cells
 ``tm2-spacing``        TopMetal2 lines beside a line wider than 5 um, along more    ``tm2-spacing-bad``
                        than 50 um, at least 5 um apart, on the top's GDS
+``bench-faults``       ``bist_fault`` and ``timestamp_wrap`` under the fault        ``bench-faults-bad``: mutants 1 and 29
+                       harness, on the RTL                                          in two copies of the RTL
 =====================  ===========================================================  ======================================
 
 ``make signoff`` builds both levels and runs the sign-off command on each,
 then these checks, and ends with ``signoff: N passed, N failed``. CI runs
 the route check, its bad input, equivalence and the netlist simulations on
-every landing, with the bad inputs of the first two. The others need a
-sign-off run of each level.
+every landing, with the bad inputs of the first two, and ``bench-faults``
+with its bad input. The others need a sign-off run of each level.
 
 ``ir-rails`` takes each instance's power from the level's sign-off run and
 solves each rail with OpenROAD's own analysis from the feed points in the

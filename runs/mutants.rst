@@ -87,7 +87,7 @@ design, which the design check rejects (``bench/inside``) and which the
 mutant check could not follow either, since it simulates a flattened
 netlist. The runs ``bist_fault`` and ``timestamp_wrap`` therefore run under
 a fault harness outside the sign-off bench. On copies of the RTL with each
-mutant made by hand, ``bist_fault`` failed with ``BIST failures 000400 after
+mutant, which ``make bench-faults-bad`` writes, ``bist_fault`` failed with ``BIST failures 000400 after
 the fault was released`` and ``timestamp_wrap`` failed from the carry into
 bit 34 on, so both would catch their mutant if the check could run them.
 

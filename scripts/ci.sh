@@ -77,6 +77,8 @@ step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
 step "netlist simulations on bad inputs" fails make netsim-bad
+step "fault-harness runs" make bench-faults
+step "fault-harness runs on their mutants" make bench-faults-bad
 
 echo
 for name in "${failures[@]:-}"; do

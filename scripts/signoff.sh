@@ -56,6 +56,7 @@ step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
+step "fault-harness runs" make bench-faults
 
 # Each check on its bad input: the route, equivalence and spacing targets
 # fail when the check rejects it, the others succeed
@@ -64,6 +65,7 @@ step "equivalence on a bad netlist" fails make equivalence-bad
 step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
 step "IR drop on a bad grid" make ir-rails-bad
 step "clock report on a bad layout" make clock-report-bad
+step "fault-harness runs on their mutants" make bench-faults-bad
 
 echo
 for name in "${failures[@]:-}"; do
