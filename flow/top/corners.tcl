@@ -60,14 +60,25 @@ proc read_corner_spefs {} {
   }
 }
 
+# Extract as sign-off does: the kit's rules and the via resistances of the
+# kit's technology LEF. The platform's rules with its own via resistances
+# read the long buffered paths across the die up to 0.08 ns better than
+# sign-off (run 30, from clamp_open[0] to the readout merge).
+proc extract_as_signoff {} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+}
+
 # Extract the routed wires once and time each corner with its own spread.
 # The port budgets count from a register picked near the mean clock arrival,
 # which the wires move, so the constraints are read again on the extracted
 # wires, and the wires once more after them, since a load set after the
 # parasitics is timed wrongly until they are read again.
 proc extract_corners {} {
-  global platform_dir corner_capacitance build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  global corner_capacitance build_dir
+  extract_as_signoff
   write_spef $build_dir/extracted.spef
   set file [open $build_dir/extracted.spef]
   set text [read $file]

@@ -18,8 +18,8 @@ set mode_sdc [dict create shift $::env(FLOW_SHIFT_SDC) functional ""]
 
 # Extract once and keep each corner's scaled copy for the modes
 proc extract_eco {} {
-  global platform_dir corner_capacitance build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  global corner_capacitance build_dir
+  extract_as_signoff
   write_spef $build_dir/eco.spef
   set file [open $build_dir/eco.spef]
   set text [read $file]
@@ -61,15 +61,22 @@ proc read_mode {mode {wires 1}} {
   }
 }
 
-# Report each mode, and count the endpoints below 0 ns
+# Setup is repaired up to a margin, since flat timing across the levels
+# reads the top's paths about 0.05 ns worse than the top alone (run 30:
+# +0.022 ns at sign-off and -0.027 ns flat for the path from clamp_open[0]
+# through the clamps to the readout merge).
+set setup_margin 0.1
+
+# Report each mode, and count the endpoints below the setup margin and
+# below 0 ns of hold
 proc report_modes {stage} {
   set counts {}
   foreach mode [dict keys $::mode_sdc] {
     read_mode $mode
     report_corner_timing [expr {$mode eq "functional" ? $stage : "${stage}_$mode"}]
-    set setup [violating_endpoints max]
+    set setup [violating_endpoints max $::setup_margin]
     set hold [violating_endpoints min]
-    puts "$stage $mode: $setup setup and $hold hold endpoints below 0 ns"
+    puts "$stage $mode: $setup setup endpoints below $::setup_margin ns and $hold hold endpoints below 0 ns"
     lappend counts $mode $setup $hold
   }
   return $counts
@@ -84,7 +91,7 @@ if {[violation_total $before] == 0} {
     file copy -force $build_dir/route.$suffix $build_dir/eco.$suffix
   }
   remove_parasitics
-  puts "eco: no endpoint below 0 ns in any mode, eco.odb is route.odb unchanged"
+  puts "eco: no endpoint below its margin in any mode, eco.odb is route.odb unchanged"
   puts "eco: [expr {[clock seconds] - $started}] s"
   exit
 }
@@ -94,7 +101,6 @@ if {[violation_total $before] == 0} {
 # mode goes first and the functional mode is counted again after it, because
 # a hold buffer on a shift path may delay a functional path too. Each round
 # routes the changed nets and extracts anew.
-set setup_margin 0.1
 set hold_margin 0.1
 remove_fillers
 set counts $before
@@ -104,7 +110,7 @@ for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
   foreach {mode setup hold} $counts {
     read_mode $mode 0
     if {$mode eq "functional"} {
-      set setup [violating_endpoints max]
+      set setup [violating_endpoints max $setup_margin]
       set hold [violating_endpoints min]
     }
     if {$setup > 0} {
@@ -140,5 +146,5 @@ for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
 check_placement -verbose
 report_modes eco_after
 remove_parasitics
-puts "eco: [violation_total $counts] endpoints below 0 ns after [expr {$round - 1}] rounds"
+puts "eco: [violation_total $counts] endpoints below their margins after [expr {$round - 1}] rounds"
 puts "eco: [expr {[clock seconds] - $started}] s"
