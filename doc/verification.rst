@@ -442,8 +442,9 @@ target                 what it checks                                           
 ``netsim``             scan shift of all 20 chains, reset from X, BIST of the 22    ``netsim-bad``
                        SRAMs and a power cycle of the final netlists, with a cold
                        start, a core reset while off and the restore after it
-``ir-rails``           static drop per rail at 1.25 times the workload power, the   ``ir-rails-bad``: the VDD_CH trunks
-                       partition's and the top's drops added, against 2%            over ``u_partition1`` cut to 2 um
+``ir-rails``           static drop per rail at 1.25 times the workload power, the   ``ir-rails-bad``: the VSS trunks over
+                       partition's and the top's drops added, against 2%            ``u_partition1`` cut to 2 um, at 2.5
+                                                                                    times the workload power
 ``clock-report``       utilization, insertion delay and skew of each clock, the     ``clock-report-bad``: one partition
                        SRAM lead and the partitions' balance to the top             register behind two delay cells
 ``tm2-spacing``        TopMetal2 lines beside a line wider than 5 um, along more    ``tm2-spacing-bad``

@@ -1,4 +1,5 @@
-# Top grid with the VDD_CH trunks of one partition cut to the least width
+# Top grid with upright TopMetal2 lines of one rail cut to the least width,
+# over one partition or over the whole partition row
 
 set partition_name $env(IR_BAD_PARTITION)
 set rail $env(IR_BAD_RAIL)
@@ -20,8 +21,11 @@ set cut 0
 foreach wire [[$block findNet $rail] getSWires] {
   set trunks {}
   foreach box [$wire getWires] {
-    if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > 10 * [$box getDX]
-        && [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]} {
+    if {[$box isVia] || [$box getTechLayer] ne $layer || [$box getDY] <= 10 * [$box getDX]} {
+      continue
+    }
+    if {$env(IR_BAD_WHERE) eq "row" ? [$box yMin] < [$outline yMax]
+        : [$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]} {
       lappend trunks $box
     }
   }
@@ -38,6 +42,6 @@ if {$cut == 0} {
   puts "bad ir grid: no $rail trunk over $partition_name"
   exit 1
 }
-puts "bad ir grid: $cut $rail trunks over $partition_name cut to [expr {double($width) / [$block getDbUnitsPerMicron]}] um"
+puts "bad ir grid: $cut $rail lines ($env(IR_BAD_WHERE)) cut to [expr {double($width) / [$block getDbUnitsPerMicron]}] um"
 write_db $env(IR_BAD_OUT)
 exit 0
