@@ -68,12 +68,16 @@ First review
        2.5%, while the partition's IR run sees ideal sources.
      - high
      - Upright TopMetal2 trunks over the partitions, joined to the
-       partition's TopMetal1 pins along their length. The partition's IR
-       run takes its sources where the top's TopVia2 land.
-     - IR runs at both levels with those sources (runs/top_signoff.rst,
-       run 23) and ``make ir-rails``, which sums them per rail at 1.25
-       times the power; the top's share misses 0.8% and stays listed in
-       signoff/pending
+       partition's TopMetal1 pins along their length, and joined to one
+       unnotched VDD_CH spine through TopMetal1 bridges; each north VSS
+       tap feeds three fingers. The partition's IR run takes its sources
+       where the top's TopVia2 land.
+     - IR runs at both levels with those sources and ``make ir-rails``,
+       which sums them per rail at 1.25 times the power
+       (runs/top_grid.rst). ``make signoff`` on ``78f2928``: the top's
+       share at the workload VDD_CH 0.155%, VSS 0.525%, VDD_AON 0.338%
+       against 0.8%, the levels summed at 1.25 times VDD_CH 0.816%, VSS
+       1.225%, VDD_AON 0.437% against 2%
    * - R6
      - Clamp enable and partition resets are sequencer flops on a top
        chain, so shifting 0101 closes the clamps on the partition

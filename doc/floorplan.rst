@@ -49,9 +49,10 @@ free after the keep-out (62,500) and the two SRAMs (186,361), so it would be
 59% full and the first bound holds.
 
 Utilization is standard-cell area, clock tree and repair buffers included
-and fill excluded, over the free area. Targets are 62% in the partition and
-66% in the top's north strip. The check fails a level that lies more than
-2 points from its target, above or below.
+and fill and spare cells excluded, over the free area. Targets are 62% in
+the partition and 66% in the top's north strip. The floorplan check holds a
+placed level to at most 2 points over its target, and the clock report holds
+the final layout within 2 points of it both ways.
 
 Rows
 ----
@@ -345,20 +346,25 @@ command                     result in ``build/l0tp/``
 
 Placement places the cells once with free pins, puts the pins beside their
 cells, places again against the timing, stitches the chains, settles the new
-wiring, repairs wide and slow nets and legalizes. The latest run gave:
+wiring, repairs wide and slow nets and legalizes. The final layouts of run 31
+give:
 
-==========================================  ======================
+==========================================  ==============================
 figure                                      value
-==========================================  ======================
-die                                         3,741.12 x 2,245.32 um
-north strip utilization, placed             57.4%
-worst setup slack, partition's slow view    -2.94 ns
-total negative slack                        -586 ns
-==========================================  ======================
+==========================================  ==============================
+die                                         3,741.12 x 1,855.98 um
+partition                                   910.08 x 1,504.44 um
+partition utilization, placed and routed    58.3%, 60.3%
+north strip utilization, placed and routed  56.8%, 63.1%
+spare cells, partition and top              168 and 216 cells, not counted
+worst setup slack at placement, top         +0.233 ns
+==========================================  ==============================
 
-The die is over 7 mm2 because the partition is 1,893.78 tall. The worst
-paths run from the clamp enable through the clamps and the readout merge to
-the readout buffer's write data, within one cycle.
+Both outlines stay as the RTL freeze gave them. A partition 8 rows shorter,
+at 62%, and one 29.28 narrower, which would bring the north strip to 66%,
+both left more than 150 gcell edges over capacity at global routing, and
+the north strip's height is set by the keep-out and the west pins, not by
+its cells (runs, Utilization).
 
 Checking the floorplan
 ----------------------

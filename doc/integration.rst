@@ -427,17 +427,18 @@ counts are given in Floorplan, section Spare cells.
 Open items
 ----------
 
-At the time of writing the block is not signed off. These items are
-open, and the README (Targets and results) gives their current figures:
+The block is not signed off. The partition gives SIGNOFF PASS, and the top
+passes every check of the sign-off command but its mutant draw, which the
+README (Targets and results) explains with the figures of the last
+``make signoff``. These items are open at the time of writing:
 
-* the static IR drop on VDD_CH and VSS, both of the top's grid against
-  its share of the limit and of both levels added against the limit
-  itself,
-* the balance of the clock trees, where the registers of
-  ``u_partition2`` arrive earlier than the clock report allows against
-  the top's registers,
-* mutants, where the all-modules draw falls one short of its bar because
-  its survivors cannot be reached from the ports.
+* mutants: the all-modules draw catches 25 of 30 against a bar of 26. Two
+  survivors need a fault inside the design, which the sign-off bench may not
+  apply; the fault-harness runs of ``make bench-faults`` catch both.
+* the clock report: the partition's register skew at the slow corner is
+  above the flow's own budget of 0.3 ns, and the top's north strip is below
+  its utilization target, since its height is set by the keep-out and the
+  west pins.
 
 The hand-off manifest records the verdict of each sign-off run, which
 shows whether a set of views comes from a passing run.

@@ -482,8 +482,8 @@ much.
 
 Sign-off's IR check, by contrast, draws each partition's current from the
 centres and ends of its pin shapes, so at the top it reads a lower drop on
-the trunks: 0.15% on VDD_CH in run 26 against 0.64% from ``ir-rails`` at the
-workload.
+the trunks: 0.155% on VDD_CH against 0.653% from ``ir-rails`` at the
+workload (``make signoff`` on commit ``78f2928``).
 
 ``clock-report`` times each level and corner in a session of its own with the
 functional constraints. Latency is the mean of the early and late rising

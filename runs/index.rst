@@ -290,6 +290,105 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 615,232
      - 6.943
+   * - 24, grid with TopMetal1 bridges
+     - before ``0affe49``
+     - top
+     - GDS (flow only)
+     - +0.179
+     - 0
+     - +0.122
+     - 29
+     - 42
+     - n/a
+     - 6.943
+   * - 25, open band in the abstract
+     - before ``0affe49``
+     - top
+     - sign-off IR and slack
+     - +0.122
+     - 0
+     - +0.134
+     - 46
+     - 0
+     - n/a
+     - 6.943
+   * - 26, north VSS fingers
+     - ``0affe49``
+     - top
+     - sign-off IR and slack
+     - +0.102
+     - 0
+     - +0.138
+     - 58
+     - 0
+     - n/a
+     - 6.943
+   * - 27, clock aimed at the partition mean
+     - ``8f383c7``
+     - top
+     - sign-off without the bench
+     - +0.113
+     - 0
+     - +0.135
+     - 58
+     - 0 (0 at sign-off)
+     - 610,570
+     - 6.943
+   * - 28, two VSS bands
+     - ``8b33100``
+     - top
+     - sign-off IR and slack
+     - +0.069
+     - 0
+     - +0.129
+     - 138
+     - 0
+     - n/a
+     - 6.943
+   * - 29, spare cells and ECO stage
+     - ``cde2b70``
+     - both
+     - GDS (flow only)
+     - +0.056 partition, +0.123 top
+     - 0
+     - +0.091, +0.124
+     - 105, 90
+     - 0
+     - n/a
+     - 6.943
+   * - 30, partition branches on one buffer
+     - ``25d12bd``
+     - partition
+     - whole sign-off
+     - +0.158
+     - 0
+     - +0.110
+     - 105
+     - 0 (0 at sign-off)
+     - 525,434
+     - 1.369
+   * - 30
+     - ``25d12bd``
+     - top
+     - whole sign-off
+     - +0.022
+     - 0
+     - +0.124
+     - 69
+     - 0 (0 at sign-off)
+     - 618,940
+     - 6.943
+   * - 31, top extracted as sign-off, ECO to 0.1 ns
+     - ``78f2928``
+     - both
+     - ``make signoff`` in a clean clone
+     - +0.158 partition, +0.111 top
+     - 0
+     - +0.110, +0.124
+     - 105, 69
+     - 0 (0 at sign-off)
+     - 525,434, 619,920
+     - 6.943
 
 Records
 -------
@@ -318,3 +417,12 @@ Records
 * ``top_signoff.rst``: the status address and accept changes, the clamps
   held through repair, and the whole sign-off runs of both levels (runs 20
   to 23).
+* ``top_grid.rst``: the top's grid reworked after the IR misses of run 23,
+  the solver's joins, the bridges and the north VSS paths (runs 24 to 28).
+* ``clock_balance.rst``: the top's tree aimed at the partition registers'
+  mean latency, the partition branches equalised and the allowance for
+  routing (runs 23 to 30).
+* ``utilization.rst``: the trials of smaller outlines and why both stay as
+  they are.
+* ``spares_eco.rst``: the spare cells, the partition branches on one buffer
+  and the ECO stage (runs 29 to 31).

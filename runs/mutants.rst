@@ -66,8 +66,9 @@ Draw with the late-accept and reset-while-off runs
 --------------------------------------------------
 
 ``signoff run signoff/l0tp.toml --only lock,design,bench,coverage,mutants``
-on commit (to be filled). The bench gained the run ``reset_while_off`` and a
-late-limit part of ``accepts``, and every run passed. The run took 6 min
+on the bench of commit ``9a85efe``, before it was committed. The bench
+gained the run ``reset_while_off`` and a late-limit part of ``accepts``,
+and every run passed. The run took 6 min
 11 s.
 
 .. code-block:: text
@@ -104,3 +105,8 @@ bit 34 on, so both would catch their mutant if the check could run them.
 The draw lists 29 and 30 as 30 and 31. The all-modules draw stays one short
 of its bar, and ``signoff/pending`` keeps its row. No gate-level run was made
 of the new runs.
+
+The whole sign-off run of ``make signoff`` on commit ``78f2928`` drew the
+same: 25 of 30 over all modules and 20 of 20 in control logic. The draw
+stays listed in ``signoff/pending`` with a ``tool:`` reason, and ``make
+bench-faults-bad`` shows the two harness runs catching mutants 1 and 29.

@@ -194,3 +194,47 @@ being listed:
 Every own check passed or failed as on run 23, and each rejected its bad
 input (the IR check read 4.22% on VDD_CH with the trunks over
 ``u_partition1`` cut to 2 um).
+
+Runs 30 and 31
+--------------
+
+Run 30 (commit ``25d12bd``) was judged by whole runs of both levels, the
+partition's first:
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN l0tp (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
+
+Run 31 is ``make signoff`` in a clean clone of commit ``78f2928``, which
+rebuilt both levels (the partition byte for byte as in run 30), judged each
+and ran every own check:
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN l0tp (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   failed: sign-off, l0tp
+   failed: utilization, insertion delay and skew
+   failed: IR drop on a bad grid
+   signoff: 17 passed, 3 failed
+
+It took 74 minutes. The top's run passed DRC, LVS, IR, slack, clocks and
+the outline goal; the three misses are the mutant draw, the clock report
+(see the record of the clock balance) and the bad input of the summed IR
+check, which the new grid no longer failed and which commit ``cb0cf2a``
+replaced. A first whole run of the top beside the partition's stopped its
+LVS with ``nothing shows that this macro is clean``, because the
+partition's run had not yet finished; ``make signoff`` runs them in turn.
+
+=====================================  =======================  =======================
+figure                                 run 23                   run 31
+=====================================  =======================  =======================
+setup, slow (ns), partition and top    +0.207, +0.067           +0.158, +0.111
+hold (ns), partition and top           +0.109, +0.131           +0.110, +0.124
+flat timing, setup and hold (ns)       +0.015, +0.061           +0.097, +0.094
+IR at the top, VDD_CH and VSS (%)      1.357, 1.090             0.155, 0.525
+cell area, partition and top (um²)     521,186, 615,232         525,434, 619,920
+power (mW)                             287.0                    288.8
+DRC markers, LVS                       0, clean                 0, clean
+=====================================  =======================  =======================

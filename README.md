@@ -15,52 +15,62 @@ SRAMs.
 
 The routed top level: four partitions along the south, the top's logic and
 the two readout SRAMs in the north strip, the keep-out at the northwest
-corner (picture made by `make doc/layout.png` from run 23, commit `9c3d72d`).
+corner (picture made by `make doc/layout.png` from run 31, commit `78f2928`).
 
-**Status: not signed off.** Both levels are routed, filled and merged to GDS,
-and the RTL is frozen at commit `550837b` (see the specification, RTL freeze).
-The partition gives SIGNOFF PASS in a whole sign-off run on the RTL of that
-commit. The top's whole run passes DRC, LVS, slack in every mode and corner,
-equivalence, gatesim and crossings, and fails the IR drop of its own grid
-(VDD_CH 1.357%, VSS 1.09%, against its share of 0.8%). Every open item is
-listed in `signoff/pending`. `make signoff` in a clean clone of commit
-`0127640` (65 minutes) rebuilt the same layouts, gave SIGNOFF PASS for the
-partition and SIGNOFF OPEN for the top (IR drop and mutants open), and ended
-`signoff: 15 passed, 3 failed`: the top's verdict, the summed IR check and
-the clock report, each listed.
+**Status: not signed off.** Both levels are routed, repaired by an ECO
+stage, filled and merged to GDS from the frozen RTL (commit `550837b`). `make signoff` in a
+clean clone of commit `78f2928` (74 minutes) rebuilt the same layouts, gave
+SIGNOFF PASS for `l0tp_partition` and SIGNOFF OPEN for `l0tp`, where every
+check passes but the mutant draw, and ended `signoff: 17 passed, 3 failed`:
+the top's verdict (mutants, 25 of 30 against 26, listed with a `tool:`
+reason, since the sign-off bench may not apply the faults that the two
+reachable survivors need), the clock report (46 of 52 figures, listed), and
+the summed IR check's bad input, which the reworked grid no longer failed
+and which commit `cb0cf2a` replaced (rejected since, on the sign-off runs of
+run 30). Every open item stands in `signoff/pending`.
+
+`make handoff` in the same clone built the integrator's 39 views from those
+runs in 108 seconds and read each back in a fresh session (27 read-backs
+passed); its manifest names commit `78f2928` and the verdicts above. On the
+final netlists of that run, memory BIST passes on all 22 SRAMs, the
+four-state power-down and power-up simulation passes with every partition
+output unknown while off, and the static IR drop of each rail is within 2%
+at 1.25 times the workload, each level and summed (table below). These views
+do not come from a passing run, so the block is not released.
 
 ## Targets and results
 
-Layout figures come from the whole sign-off runs of run 23 (commit
-`9c3d72d`): `build/signoff/l0tp_partition` for the partition (its layout is
-unchanged since commit `d2395ff`) and `build/signoff/l0tp` for the top,
-recorded in `runs/signoff.csv` and `runs/top_signoff.rst`. Own checks ran on
-those runs. Bench figures are from the same runs.
+Figures come from `make signoff` in a clean clone of commit `78f2928`, the
+layouts of run 31: the sign-off runs `build/signoff/l0tp_partition` and
+`build/signoff/l0tp` and the own checks on them. `runs/signoff.csv` holds the
+recorded figures of run 30, which differs from run 31 only in the top's
+routing repair and ECO.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at the slow corner, setup | 0 ns slack | +0.207 ns partition, +0.067 ns top (sign-off, every mode) | met |
-| hold at the fast corner | 0 ns slack | +0.109 ns partition, +0.131 ns top (sign-off) | met |
-| flat timing across the hierarchy | 0 ns slack | +0.015 ns setup (slow), +0.061 ns hold (fast) in all three modes at all three corners | met |
+| core clock at the slow corner, setup | 0 ns slack | +0.158 ns partition, +0.111 ns top (sign-off, every mode) | met |
+| hold at the fast corner | 0 ns slack | +0.110 ns partition, +0.124 ns top (sign-off) | met |
+| flat timing across the hierarchy | 0 ns slack | +0.097 ns setup (slow), +0.094 ns hold (fast), all three modes at all three corners | met |
 | primitive rate | 155 MHz | 155.0 MHz (`workload`) | met |
 | sample-to-primitive latency | at most 26 cycles | 24 cycles (`workload`) | met |
-| die area and shape | at most 7 mm2, about 2:1 | 3,741.12 x 1,855.98 um, 6.943 mm2, 2.02:1 | met |
+| die area and shape | at most 6,943,500 um2 (RTL freeze), about 2:1 | 3,741.12 x 1,855.98 um, 6,943,352 um2, 2.02:1 | met |
 | channels between partitions | at most 30 um | 20.16 um | met |
-| utilization | 62% partition, 66% top | 60.0% partition, 63.4% top north strip (routed, `make clock-report`) | met |
-| keep-out 250 x 250 um | no cells, no metal below TopMetal2 | 0 cells, 0 shapes | met |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | nearest 17.36 um (run 23) | met |
-| static IR drop, partition share | 0.8% | 0.154% (VDD_CH, workload power) | met |
-| static IR drop, top share | 0.8% | VDD_CH 1.357%, VSS 1.090%, VDD_AON passes | open |
-| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 2.25%, VSS 2.48%, VDD_AON 0.23% (`make ir-rails`, an upper bound) | open |
-| clamps open after power returns | 2,000 cycles | 182 cycles (bench `power_cycle`) | met |
-| router violations, antennas | 0 | 0 and 0 at both levels | met |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC clean | met |
-| equivalence of the routed netlists to the RTL | proved | proved at both levels | met |
-| clock trees | the flow's budgets | SRAM lead 0.45 to 0.56 ns, skew 0.26 ns partition and 0.35 ns top at the slow corner; `u_partition2` 0.354 ns early against 0.3 ns | open |
-| synthesized cells | 78,000 partition, 72,000 top | 27,953 partition, 24,172 top | met |
-| coverage | 90% lines and branches | 97.9% lines, 97.3% branches | met |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20; the five survivors cannot be reached from the ports | open |
-| netlist simulations | pass | scan shift, reset, BIST and power cycle pass | met |
+| utilization | 62% partition, 66% top, within 2 points | 60.3% partition, 63.1% top north strip (routed, `make clock-report`) | partition met, top open |
+| keep-out 250 x 250 um | no cells, no metal below TopMetal2 | 0 cells, 0 shapes (floorplan check) | met |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | nearest 5.00 um (`make tm2-spacing`) | met |
+| static IR drop, partition share, workload | 0.8% | VDD_CH 0.156%, VSS 0.186% | met |
+| static IR drop, top share, workload | 0.8% | VDD_CH 0.155%, VSS 0.525%, VDD_AON 0.338% | met |
+| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.816%, VSS 1.225%, VDD_AON 0.437% (`make ir-rails`) | met |
+| clamps open after power returns | 2,000 cycles | 182 cycles (bench `power_cycle`, `reset_while_off`) | met |
+| router violations, antennas | 0 | 0 and 0 at both levels, after the ECO stage | met |
+| DRC and LVS | clean | clean at both levels | met |
+| equivalence of the routed netlists to the RTL | proved | proved at both levels, spare cells included | met |
+| clock trees | the flow's budgets (`make clock-report`) | SRAM leads 0.48 to 0.64 ns at the slow corner; partitions 0.16 to 0.19 ns after the top's registers; skew 0.381 ns partition (0.30), 0.633 ns top (0.50); `axil_clk` 0.196 ns after `clk` (0.10) | open |
+| spare cells | a planned set, out of utilization | 168 partition, 216 top, about 0.4% of cell area | met |
+| synthesized cells | 78,000 partition, 72,000 top | 27,953 partition, 24,158 top | met |
+| coverage | 90% lines and branches | 98.1% lines, 97.5% branches (top) | met |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (top); 27 of 30, 19 of 20 (partition); `make bench-faults` catches the two reachable survivors outside the draw | open (`tool:`) |
+| netlist simulations | pass | scan shift, reset, BIST of all 22 SRAMs, power cycle with cold start and reset while off | met |
 
 The plan had eight channels a partition. At eight the die came to 8.16 mm2, so
 the partition holds six (`CHANNELS_PER_PARTITION`), the smallest count that
@@ -77,11 +87,13 @@ checkout.
 
 | command | what it does |
 |---|---|
-| `make flow` | both levels from synthesis to routed, filled layouts and GDS, about 5 minutes |
-| `make signoff` | `make flow`, the sign-off command on each level (about 15 and 30 minutes), then every own check below and its bad input; ends with `signoff: N passed, N failed` |
+| `make flow` | both levels from synthesis through placement (with spare cells), clock tree, routing, the ECO stage and fill to GDS, about 6 minutes |
+| `make signoff` | `make flow`, the sign-off command on each level (about 25 and 40 minutes), then every own check below and its bad input; ends with `signoff: N passed, N failed` |
 | `make route-check`, `make equivalence`, `make netsim` | checks of the routed layouts and netlists |
+| `make bench-faults` | the two bench runs that need a fault inside the design, under the fault harness |
 | `make flat-timing`, `make ir-rails`, `make clock-report`, `make tm2-spacing` | own checks that read the sign-off runs under `build/signoff` |
 | `make check-floorplan` | the floorplan check on both placed levels |
+| `make handoff` | the integrator's views from the layouts and sign-off runs, with a manifest, read back once |
 | `make doc/layout.png` | the README picture |
 | `bash .ci/run` | the test command: installs what is missing, then `make ci` |
 
@@ -91,8 +103,9 @@ lock,design,bench,coverage,mutants` and `--only lock,design` on the partition;
 each level's placed DEF; the floorplan check on both levels and on a bad input;
 the route check (router markers, slack not listed in `signoff/pending`,
 unrouted nets) and its bad input; the equivalence of both routed netlists to
-the RTL and a bad netlist; and the four netlist simulations and their bad
-inputs. It ends with a line `N passed, N failed`, in about 12 minutes.
+the RTL and a bad netlist; the four netlist simulations and their bad
+inputs; and the fault-harness runs and their mutants. It ends with a line
+`N passed, N failed`, in about 15 to 18 minutes.
 
 `doc/verification.rst` (Checks of the layouts) describes the project's own
 checks.
