@@ -190,11 +190,11 @@ I = 59.1 mA, and VSS carries 4 I plus the top's 62.7 mA, 299 mA in all. The
 grid is sized for about half the share, because the estimate spreads each
 partition's current evenly over its pins.
 
-* Spine. The south strip is 30.24 tall, since the die may not grow, and
-  holds the taps (8), the spine, 2 of space and the feet of the trunks. At
-  16 wide the spine has 0.91 mohm/um. Each tap feeds 4 I / 6 = 39.4 mA over
-  311.8 on either side, so the drop midway is
-  19.7 mA x 0.283 ohm / 2 = 2.8 mV.
+* Spine. The south strip is 30.24 tall, since the die may not grow. It
+  holds the taps, 8 tall, the spine, 16 tall, 2 of space and the feet of
+  the trunks. At 16 wide the spine has 0.91 mohm/um. Each tap feeds
+  4 I / 6 = 39.4 mA over 311.8 on either side, so the drop midway between
+  two taps is 19.7 mA x 0.283 ohm / 2 = 2.8 mV.
 * Bridges. A bridge has 28 cuts under the spine and 4 at the trunk's foot,
   with the pin under the trunk in parallel, about 0.2 ohm with its
   TopMetal1. It carries I / 9 = 6.6 mA, 1.3 mV.
