@@ -43,14 +43,15 @@ def main():
         if violations:
             failures.append(f"{violations} router violations")
 
-    # router violations left by the ECO stage, which routes again only when it repairs
+    # router violations left by the ECO stage, which routes again only when it
+    # balances the clock or repairs timing
     eco_log = os.path.join(args.dir, "eco.log")
     if not os.path.exists(eco_log):
         failures.append(f"no ECO log {eco_log}")
     else:
         with open(eco_log) as file:
             text = file.read()
-        rounds = re.findall(r"^eco: round \d+, (\d+) router violations", text, re.MULTILINE)
+        rounds = re.findall(r"^eco: (?:clock )?round \d+, (\d+) router violations", text, re.MULTILINE)
         if rounds:
             print(f"route check {args.level}: {rounds[-1]} router violations after the ECO's last round")
             if int(rounds[-1]):

@@ -50,18 +50,76 @@ proc remove_parasitics {} {
   }
 }
 
+# Route the nets that a repair changed, and extract anew: the snapshot
+# before the repair, and the name of the round
+proc route_changes {snapshot round} {
+  puts "eco: $round, [eco_place_changed_cells $snapshot] cells added or resized and placed, the others locked"
+  lassign [eco_destroy_changed_wires $snapshot] touched destroyed
+  puts "eco: $round, $touched nets changed, $destroyed routed nets unrouted"
+  global_route -end_incremental
+  detailed_route -output_drc $::build_dir/eco_drc.rpt -droute_time_limit 1200
+  set antennas [check_antennas -report_file $::build_dir/eco_antenna.rpt]
+  if {$antennas > 0} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    detailed_route -output_drc $::build_dir/eco_drc.rpt -droute_time_limit 1200
+    set antennas [check_antennas -report_file $::build_dir/eco_antenna.rpt]
+  }
+  puts "eco: $round, [detailed_route_num_drvs] router violations, $antennas antenna violations"
+  global_connect
+
+  # Write before extraction, which drops the router's patches
+  write_stage eco
+  write_signoff_parasitics eco
+}
+
 # Time the routed layout with sign-off's extraction
 set ::clock_tree_built 1
 read_constraints
 write_signoff_parasitics eco
+
+# Clock balance (flow/eco.tcl). The partition has no useful skew, and its
+# pin budgets keep 0.3 ns for a mismatch between its tree and the top's, so
+# that is the budget of its registers' spread. Branches come within half a
+# buffer's step of the target, so the margin keeps more than that. Branches of at most 200 registers spread by 0.1 ns at most
+# in run 31. A buffer of the step's size adds about 0.09 ns ahead of a tree
+# cell at the slow corner. The SRAMs keep the lead that the tree stage gave
+# them (flow/partition/cts.tcl).
+set clock_budget 0.3
+set clock_margin 0.1
+set clock_branch_size 200
+set clock_buffer sg13g2_buf_2
+set clock_step 0.09
+set sram_lead 0.5
+set sram_tolerance 0.08
+remove_fillers
+set_routing_layers -signal Metal1-Metal5
+set balanced 0
+for {set round 1} {$round <= 2} {incr round} {
+  read_mode functional
+  lassign [eco_balance_plan clk $clock_budget $clock_margin $clock_branch_size $clock_step] plan mean
+  set sram_plan [eco_sram_plan $mean $sram_lead $sram_tolerance $clock_step]
+  if {[llength $plan] == 0 && [llength $sram_plan] == 0} {
+    break
+  }
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  set added [eco_apply_plan [concat $plan $sram_plan] $clock_buffer]
+  puts "eco: clock round $round, $added buffers ahead of [expr {([llength $plan] + [llength $sram_plan]) / 2}] tree cells"
+  route_changes $snapshot "clock round $round"
+  incr balanced
+}
+if {$balanced > 0} {
+  read_mode functional
+  eco_balance_plan clk $clock_budget $clock_margin $clock_branch_size $clock_step
+}
 set before [report_modes eco_before]
 
-if {[violation_total $before] == 0} {
+if {[violation_total $before] == 0 && $balanced == 0} {
   foreach suffix {odb def} {
     file copy -force $build_dir/route.$suffix $build_dir/eco.$suffix
   }
   remove_parasitics
-  puts "eco: no endpoint below 0 ns in any mode, eco.odb is route.odb unchanged"
+  puts "eco: no endpoint below 0 ns in any mode and the clock balanced, eco.odb is route.odb unchanged"
   puts "eco: [expr {[clock seconds] - $started}] s"
   exit
 }
@@ -75,8 +133,6 @@ if {[violation_total $before] == 0} {
 # stage's rounds do.
 set setup_margin 0.05
 set hold_margin 0.05
-remove_fillers
-set_routing_layers -signal Metal1-Metal5
 set counts $before
 for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
   set snapshot [eco_snapshot]
@@ -94,25 +150,7 @@ for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
       repair_timing -hold -hold_margin $hold_margin
     }
   }
-  puts "eco: round $round, [eco_place_changed_cells $snapshot] cells added or resized and placed, the others locked"
-  lassign [eco_destroy_changed_wires $snapshot] touched destroyed
-  puts "eco: round $round, $touched nets changed, $destroyed routed nets unrouted"
-  global_route -end_incremental
-
-  # Route the changed nets
-  detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1200
-  set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
-  if {$antennas > 0} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit 1200
-    set antennas [check_antennas -report_file $build_dir/eco_antenna.rpt]
-  }
-  puts "eco: round $round, [detailed_route_num_drvs] router violations, $antennas antenna violations"
-  global_connect
-
-  # Write before extraction, which drops the router's patches
-  write_stage eco
-  write_signoff_parasitics eco
+  route_changes $snapshot "round $round"
   set counts [report_modes eco_round_$round]
 }
 check_placement -verbose
