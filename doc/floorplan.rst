@@ -314,12 +314,34 @@ reconnected. The floorplan check and the clock report leave the spares and
 their tie cells out of the utilization and print their count and area.
 
 The ECO stage (``make eco-partition``, ``make eco-top``) runs between
-routing and fill. It extracts the routed layout, times setup and hold at
-the slow and fast corners in the functional and shift modes, and repairs
-any endpoint below 0 ns on the routed database in up to three rounds. Each
-round legalizes only the new and resized cells, routes only the changed
-nets again and extracts anew. With nothing to repair it passes
-``route.odb`` on unchanged. The ``eco_before`` and ``eco_after`` timing
+routing and fill. It extracts the routed layout as sign-off does and first
+balances the clock trees on it, in up to two rounds. The tree builder
+balances with the placement's wire estimate, and once routed the branches
+drift apart: clock wires detour round the SRAMs, and the slow corner's
+wire resistance adds most where the wires are longest. The stage times
+every register's clock at the slow corner, cuts the tree into branches of
+at most 200 registers in the partition and 400 in the top, and puts
+``sg13g2_buf_2`` buffers (about 0.09 ns each) ahead of each branch whose
+earliest register stands more than the skew budget less a margin before
+the latest register, never so many that the branch's latest register
+passes it. Delay only goes in. The SRAMs' own clock buffers then get
+buffers ahead of them until their lead over the new register mean is
+within 0.08 ns of the planned 0.5 ns. At the top, gated branches follow the
+new mean, and the ``axil_clk`` chain at its port loses or gains buffers of
+about 0.1 ns until its registers are within 0.06 ns of the ``clk`` mean.
+The budgets are the clock report's: 0.30 ns in the partition with a margin
+of 0.1 ns, and 0.50 ns in the top with a margin of 0.05 ns, since each
+branch that goes later raises the mean and with it the port budgets. The
+new buffers are named ``clock_balance*``.
+
+It then times setup and hold at the slow and fast corners in the
+functional and shift modes, and repairs any endpoint below 0 ns (at the
+top, setup below 0.1 ns) on the routed database in up to three rounds. At
+the top each round first gives useful skew, as the routing stage does, to
+registers that still miss the setup margin while the paths that they start
+have room. Each round legalizes only the new and resized cells, routes
+only the changed nets again and extracts anew. With nothing to balance or
+repair it passes ``route.odb`` on unchanged. The ``eco_before`` and ``eco_after`` timing
 lines in ``eco.log`` give the worst slacks. To see a repair on a layout
 that meets timing, you can set ``FLOW_ECO_HOLD_UNCERTAINTY`` or
 ``FLOW_ECO_SETUP_UNCERTAINTY`` to a clock uncertainty in ns for every
@@ -346,8 +368,8 @@ command                     result in ``build/l0tp/``
 
 Placement places the cells once with free pins, puts the pins beside their
 cells, places again against the timing, stitches the chains, settles the new
-wiring, repairs wide and slow nets and legalizes. The final layouts of run 31
-give:
+wiring, repairs wide and slow nets and legalizes. The final layouts of run 32
+(commit ``ebe4f00``) give:
 
 ==========================================  ==============================
 figure                                      value
@@ -355,9 +377,9 @@ figure                                      value
 die                                         3,741.12 x 1,855.98 um
 partition                                   910.08 x 1,504.44 um
 partition utilization, placed and routed    58.3%, 60.3%
-north strip utilization, placed and routed  56.8%, 63.1%
+north strip utilization, placed and routed  56.7%, 63.9%
 spare cells, partition and top              168 and 216 cells, not counted
-worst setup slack at placement, top         +0.233 ns
+worst setup slack at placement, top         +0.300 ns
 ==========================================  ==============================
 
 Both outlines stay as the RTL freeze gave them. A partition 8 rows shorter,

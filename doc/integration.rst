@@ -433,12 +433,11 @@ README (Targets and results) explains with the figures of the last
 ``make signoff``. These items are open at the time of writing:
 
 * mutants: the all-modules draw catches 25 of 30 against a bar of 26. Two
-  survivors need a fault inside the design, which the sign-off bench may not
-  apply; the fault-harness runs of ``make bench-faults`` catch both.
-* the clock report: the partition's register skew at the slow corner is
-  above the flow's own budget of 0.3 ns, and the top's north strip is below
-  its utilization target, since its height is set by the keep-out and the
-  west pins.
+  survivors need a fault inside the design, which no bench that sign-off
+  runs can apply; the fault-harness runs of ``make bench-faults`` catch both.
+* utilization: the top's north strip is 0.1 point below the lower edge of
+  its window, since its height is set by the keep-out and the west pins.
+  Every clock figure of the clock report is within its budget.
 
 The hand-off manifest records the verdict of each sign-off run, which
 shows whether a set of views comes from a passing run.

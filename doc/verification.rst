@@ -420,6 +420,15 @@ seed stays at 25 of 30, one short of the bar. Mutants 4 and 30 would show
 only if the core reset could end without a clock edge, which takes a pulse
 on ``scan_mode`` between two edges, outside every mode of the specification.
 
+Sign-off 1.6d sets aside mutants 17 and 24 of this draw by its rule for
+SRAM pins and redraws them, and still counts 25 of 30. It also takes an
+extra bench of the same top, which does not count at a release. The fault
+harness was tried as one (``bist_fault`` and ``timestamp_wrap``): it passed
+the design and bench checks, but the mutant check builds every bench
+against the flattened netlist, where ``bench.dut.u_partition2`` does not
+exist, and stopped with a build error. The harness therefore stays outside
+sign-off.
+
 Checks of the layouts
 ---------------------
 

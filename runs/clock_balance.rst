@@ -82,3 +82,70 @@ allowance from the routed extraction rather than a constant, which the ECO
 stage can do by sizing the ``axil_clk`` and partition delay buffers on the
 routed database, and to build the partition's tree with the wire estimate
 that its routed extraction gives.
+
+Balance on the routed layout (run 32)
+-------------------------------------
+
+The figures that run 31 left open came from how the trees drift once
+routed. The branches of the partition's tree, read on the routed layout of
+run 31 with the flow's extraction, showed where:
+
+============================================  =================  =================
+partition branch (slow corner, registers)     at the tree        routed
+============================================  =================  =================
+south, ``clkbuf_3_0_0_clk`` (583)             1.244 to 1.294 ns  1.402 to 1.461 ns
+south, ``clkbuf_3_1_0_clk`` (594)             1.286 to 1.359 ns  1.455 to 1.524 ns
+north, ``clkbuf_3_2_0_clk`` (1,093)           1.355 to 1.415 ns  1.611 to 1.767 ns
+north, ``clkbuf_3_3_0_clk`` (794)             1.310 to 1.361 ns  1.617 to 1.798 ns
+============================================  =================  =================
+
+(these arrivals are the late ones of an own session, about 0.1 ns above the
+clock report's midpoints). The northern branches gained 0.28 to 0.32 ns in
+routing and the southern ones 0.16 ns. Their nets cross the derandomizer
+and history SRAMs, whose strips block Metal1 to Metal4: ``clknet_5_15_0_clk``
+runs 879 um for a bounding box of 274 um, and ``clknet_6_87__f_clk`` 837 um
+for 284 um. The latest registers, the derandomizer's read flops, hang there.
+At the top, the tree stage already left 0.55 ns between the western
+branches (``clkbuf_2_0_0_clk`` and ``clkbuf_2_1_0_clk``, 2,100 registers)
+and the eastern ones, and routing kept it.
+
+The tree builder cannot see the detours or the slow corner's wire
+resistance, so the ECO stage now balances the trees on the extracted
+layout (doc/floorplan.rst, Spare cells): it raises the
+earliest branches with buffers until the spread fits the budget less a
+margin, brings the SRAM clocks back to their planned lead, moves gated
+branches with the mean at the top, and sets the ``axil_clk`` chain to the
+``clk`` mean. The fixed allowance of 0.1 ns that the top's tree stage takes
+stays; the ECO stage measures what it left.
+
+The first trial raised the top's branches to a margin of 0.12 ns below the
+budget. That lifted the mean by 0.09 ns, and with it the port budgets,
+which cost the paths from ``accept_timestamp`` to the window status as
+much: the ECO stage ended at +0.005 ns against its setup margin of 0.1 ns.
+The top's margin is therefore 0.05 ns, so that only the earliest branches
+rise, and the ECO's repair rounds give useful skew again where a register
+still misses the margin.
+
+``make signoff`` in a clean clone of commit ``ebe4f00`` (run 32), on the
+sign-off runs of both levels:
+
+=============================================  =================  =================
+figure (slow corner)                           run 31             run 32
+=============================================  =================  =================
+partition ``clk`` skew (ns, at most 0.30)      0.381              0.251
+top ``clk`` skew (ns, at most 0.50)            0.633              0.443
+``axil_clk`` mean less ``clk`` mean (ns)       +0.196             -0.033
+partitions' registers after the top's (ns)     +0.155 to +0.185   -0.071 to -0.016
+SRAM leads, partition and top (ns)             0.48 to 0.64       0.44 to 0.55
+partition setup, hold at sign-off (ns)         +0.158, +0.110     +0.174, +0.047
+top setup, hold at sign-off (ns)               +0.111, +0.124     +0.142, +0.118
+flat timing setup, hold (ns)                   +0.097, +0.094     +0.080, +0.030
+=============================================  =================  =================
+
+Every clock figure of the clock report now passes (50 of 52 figures; the
+two left are the top's utilization). The partition's hold at the fast
+corner fell to +0.047 ns, since raised branches capture later from the
+branches that stayed. The partition gained 49 buffers ahead of 31 tree
+cells (28 branches and 3 SRAM clocks) and the top 9 ahead of 9 branches in
+two rounds, and the top's first repair round added 39 useful-skew buffers.
+

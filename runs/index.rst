@@ -389,6 +389,17 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 525,434, 619,920
      - 6.943
+   * - 32, clock trees balanced in the ECO stage
+     - ``ebe4f00``
+     - both
+     - ``make signoff`` in a clean clone
+     - +0.174 partition, +0.142 top
+     - 0
+     - +0.047, +0.118
+     - 105, 5
+     - 0 (0 at sign-off)
+     - 525,984, 625,839
+     - 6.943
 
 Records
 -------
@@ -421,7 +432,8 @@ Records
   the solver's joins, the bridges and the north VSS paths (runs 24 to 28).
 * ``clock_balance.rst``: the top's tree aimed at the partition registers'
   mean latency, the partition branches equalised and the allowance for
-  routing (runs 23 to 30).
+  routing (runs 23 to 30), and both trees balanced on the routed layouts in
+  the ECO stage (run 32).
 * ``utilization.rst``: the trials of smaller outlines and why both stay as
   they are.
 * ``spares_eco.rst``: the spare cells, the partition branches on one buffer

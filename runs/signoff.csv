@@ -1,30 +1,30 @@
 name,figure,value
 l0tp,bench_latency_cycles,24
 l0tp,bench_primitive_rate_mhz,155
-l0tp,cell_area_um2,618939
+l0tp,cell_area_um2,625839
 l0tp,core_area_um2,6.94344e+06
 l0tp,die_area_um2,6.94344e+06
 l0tp,excepted_endpoints,30
 l0tp,exceptions,11
-l0tp,hold_slack_ns,0.123577
+l0tp,hold_slack_ns,0.118485
 l0tp,max_delays_ns,69.3548
 l0tp,period_ns,6.4516
-l0tp,power_mw,288.804
-l0tp,setup_slack_ns,0.022133
+l0tp,power_mw,290.55
+l0tp,setup_slack_ns,0.14231
 l0tp,synth_cells,24158
 l0tp,timed_endpoints,46877
-l0tp,wire_length_um,3.08855e+06
+l0tp,wire_length_um,2.99616e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
-l0tp_partition,cell_area_um2,525434
+l0tp_partition,cell_area_um2,525984
 l0tp_partition,core_area_um2,1.34791e+06
 l0tp_partition,die_area_um2,1.36916e+06
 l0tp_partition,excepted_endpoints,0
 l0tp_partition,exceptions,4
-l0tp_partition,hold_slack_ns,0.110096
+l0tp_partition,hold_slack_ns,0.046528
 l0tp_partition,period_ns,6.4516
-l0tp_partition,power_mw,57.0767
-l0tp_partition,setup_slack_ns,0.157573
+l0tp_partition,power_mw,57.272
+l0tp_partition,setup_slack_ns,0.173668
 l0tp_partition,synth_cells,27953
 l0tp_partition,timed_endpoints,23790
-l0tp_partition,wire_length_um,2.10152e+06
+l0tp_partition,wire_length_um,2.1025e+06

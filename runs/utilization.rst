@@ -52,3 +52,10 @@ Both outlines therefore stay as they are. The partition is within the
 ``signoff/pending`` under ``clock_report`` with its figure from the final
 run. Spare cells, added after these trials (floorplan description, Spare
 cells), are left out of every figure.
+
+Run 32 balanced the clock trees in the ECO stage and added 58 clock
+buffers and 39 useful-skew buffers. The clock report of ``make signoff`` on
+commit ``ebe4f00`` gives the partition 60.3% and the top's north strip
+63.9% of the floorplan's free area (64.2% without the halos, within the
+window), 0.1 point under the window's lower edge. No cell was added to
+reach it.

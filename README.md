@@ -15,57 +15,57 @@ SRAMs.
 
 The routed top level: four partitions along the south, the top's logic and
 the two readout SRAMs in the north strip, the keep-out at the northwest
-corner (picture made by `make doc/layout.png` from run 31, commit `78f2928`).
+corner (picture made by `make doc/layout.png` from run 32, commit `ebe4f00`).
 
-**Status: not signed off.** Both levels are routed, repaired by an ECO
-stage, filled and merged to GDS from the frozen RTL (commit `550837b`). `make signoff` in a
-clean clone of commit `78f2928` (74 minutes) rebuilt the same layouts, gave
-SIGNOFF PASS for `l0tp_partition` and SIGNOFF OPEN for `l0tp`, where every
-check passes but the mutant draw, and ended `signoff: 17 passed, 3 failed`:
-the top's verdict (mutants, 25 of 30 against 26, listed with a `tool:`
-reason, since the sign-off bench may not apply the faults that the two
-reachable survivors need), the clock report (46 of 52 figures, listed), and
-the summed IR check's bad input, which the reworked grid no longer failed
-and which commit `cb0cf2a` replaced (rejected since, on the sign-off runs of
-run 30). Every open item stands in `signoff/pending`.
+**Status: not signed off.** Both levels are routed, balanced and repaired by
+an ECO stage, filled and merged to GDS from the frozen RTL (commit
+`550837b`). `make signoff` in a clean clone of commit `ebe4f00` (66
+minutes, run 32) gave SIGNOFF PASS for `l0tp_partition` and, for `l0tp`,
+every check passed but the mutant draw (25 of 30 against 26, listed with a
+`tool:` reason, since no bench that sign-off runs can apply the faults that
+the two reachable survivors need) and the record check, because
+`runs/signoff.csv` still held the wire length of run 30 (3.1% longer). It
+ended `signoff: 18 passed, 2 failed`: the top's verdict and the clock
+report, whose clock figures all pass and whose only misses are the top's
+utilization (63.9% against 64% to 68%, listed). `runs/signoff.csv` now holds
+run 32, recorded by `signoff run --record` on those layouts. Every open item
+stands in `signoff/pending`.
 
-`make handoff` in the same clone built the integrator's 39 views from those
-runs in 108 seconds and read each back in a fresh session (27 read-backs
-passed); its manifest names commit `78f2928` and the verdicts above. On the
-final netlists of that run, memory BIST passes on all 22 SRAMs, the
+On the final netlists of that run, memory BIST passes on all 22 SRAMs, the
 four-state power-down and power-up simulation passes with every partition
 output unknown while off, and the static IR drop of each rail is within 2%
-at 1.25 times the workload, each level and summed (table below). These views
-do not come from a passing run, so the block is not released.
+at 1.25 times the workload, each level and summed (table below). `make
+handoff` has not yet been run on these layouts, and the block is not
+released.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of commit `78f2928`, the
-layouts of run 31: the sign-off runs `build/signoff/l0tp_partition` and
-`build/signoff/l0tp` and the own checks on them. `runs/signoff.csv` holds the
-recorded figures of run 30, which differs from run 31 only in the top's
-routing repair and ECO.
+Figures come from `make signoff` in a clean clone of commit `ebe4f00`, the
+layouts of run 32: the sign-off runs `build/signoff/l0tp_partition` and
+`build/signoff/l0tp` and the own checks on them. `runs/signoff.csv` holds
+the figures of run 32, recorded by `signoff run --record` on the same
+layouts.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at the slow corner, setup | 0 ns slack | +0.158 ns partition, +0.111 ns top (sign-off, every mode) | met |
-| hold at the fast corner | 0 ns slack | +0.110 ns partition, +0.124 ns top (sign-off) | met |
-| flat timing across the hierarchy | 0 ns slack | +0.097 ns setup (slow), +0.094 ns hold (fast), all three modes at all three corners | met |
+| core clock at the slow corner, setup | 0 ns slack | +0.174 ns partition, +0.142 ns top (sign-off, every mode) | met |
+| hold at the fast corner | 0 ns slack | +0.047 ns partition, +0.118 ns top (sign-off) | met |
+| flat timing across the hierarchy | 0 ns slack | +0.080 ns setup (slow), +0.030 ns hold (fast), all three modes at all three corners | met |
 | primitive rate | 155 MHz | 155.0 MHz (`workload`) | met |
 | sample-to-primitive latency | at most 26 cycles | 24 cycles (`workload`) | met |
 | die area and shape | at most 6,943,500 um2 (RTL freeze), about 2:1 | 3,741.12 x 1,855.98 um, 6,943,352 um2, 2.02:1 | met |
 | channels between partitions | at most 30 um | 20.16 um | met |
-| utilization | 62% partition, 66% top, within 2 points | 60.3% partition, 63.1% top north strip (routed, `make clock-report`) | partition met, top open |
+| utilization | 62% partition, 66% top, within 2 points | 60.3% partition, 63.9% top north strip (64.2% without the halos; routed, `make clock-report`) | partition met, top open |
 | keep-out 250 x 250 um | no cells, no metal below TopMetal2 | 0 cells, 0 shapes (floorplan check) | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | nearest 5.00 um (`make tm2-spacing`) | met |
 | static IR drop, partition share, workload | 0.8% | VDD_CH 0.156%, VSS 0.186% | met |
-| static IR drop, top share, workload | 0.8% | VDD_CH 0.155%, VSS 0.525%, VDD_AON 0.338% | met |
-| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.816%, VSS 1.225%, VDD_AON 0.437% (`make ir-rails`) | met |
+| static IR drop, top share, workload | 0.8% | VDD_CH 0.155%, VSS 0.478%, VDD_AON 0.277% | met |
+| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.817%, VSS 1.233%, VDD_AON 0.361% (`make ir-rails`) | met |
 | clamps open after power returns | 2,000 cycles | 182 cycles (bench `power_cycle`, `reset_while_off`) | met |
 | router violations, antennas | 0 | 0 and 0 at both levels, after the ECO stage | met |
 | DRC and LVS | clean | clean at both levels | met |
 | equivalence of the routed netlists to the RTL | proved | proved at both levels, spare cells included | met |
-| clock trees | the flow's budgets (`make clock-report`) | SRAM leads 0.48 to 0.64 ns at the slow corner; partitions 0.16 to 0.19 ns after the top's registers; skew 0.381 ns partition (0.30), 0.633 ns top (0.50); `axil_clk` 0.196 ns after `clk` (0.10) | open |
+| clock trees | the flow's budgets (`make clock-report`) | skew 0.251 ns partition (0.30), 0.443 ns top (0.50) at the slow corner; SRAM leads 0.44 to 0.55 ns (0.35 to 0.65); partitions 0.016 to 0.071 ns before the top's registers (0.30); `axil_clk` 0.033 ns before `clk` (0.10) | met |
 | spare cells | a planned set, out of utilization | 168 partition, 216 top, about 0.4% of cell area | met |
 | synthesized cells | 78,000 partition, 72,000 top | 27,953 partition, 24,158 top | met |
 | coverage | 90% lines and branches | 98.1% lines, 97.5% branches (top) | met |
@@ -87,7 +87,7 @@ checkout.
 
 | command | what it does |
 |---|---|
-| `make flow` | both levels from synthesis through placement (with spare cells), clock tree, routing, the ECO stage and fill to GDS, about 6 minutes |
+| `make flow` | both levels from synthesis through placement (with spare cells), clock tree, routing, the ECO stage (clock balance and repair) and fill to GDS, about 6 minutes |
 | `make signoff` | `make flow`, the sign-off command on each level (about 25 and 40 minutes), then every own check below and its bad input; ends with `signoff: N passed, N failed` |
 | `make route-check`, `make equivalence`, `make netsim` | checks of the routed layouts and netlists |
 | `make bench-faults` | the two bench runs that need a fault inside the design, under the fault harness |
