@@ -427,10 +427,10 @@ counts are given in Floorplan, section Spare cells.
 Open items
 ----------
 
-The block is not signed off. The partition gives SIGNOFF PASS, and the top
-passes every check of the sign-off command but its mutant draw, which the
-README (Targets and results) explains with the figures of the last
-``make signoff``. These items are open at the time of writing:
+Release 1.0 is commit ``7872d55``, and the block is not signed off. The
+partition gives SIGNOFF PASS, and the top passes every check of the
+sign-off command but its mutant draw, which the README (Targets and
+results) explains with the figures of the release's ``make signoff``. These items are open at the time of writing:
 
 * mutants: the all-modules draw catches 25 of 30 against a bar of 26. Two
   survivors need a fault inside the design, which no bench that sign-off

@@ -438,3 +438,6 @@ Records
   they are.
 * ``spares_eco.rst``: the spare cells, the partition branches on one buffer
   and the ECO stage (runs 29 to 31).
+* ``release.rst``: release 1.0, commit ``7872d55``: the clean-checkout
+  ``make signoff`` and ``make handoff``, the release bars, the exit criteria
+  and what is open.

@@ -1,0 +1,77 @@
+Release 1.0
+===========
+
+Release 1.0 is commit ``7872d55``, the layouts of run 32. It is not signed
+off: the partition gives SIGNOFF PASS, and the top passes every check of the
+sign-off command but its mutant draw, which the sign-off command cannot
+judge for this design (``signoff/pending``, ``l0tp:mutants``). Of the
+project's own checks, only the clock report misses, on the top's
+utilization.
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``7872d55``, on this machine (71 and 2 minutes):
+
+.. code-block:: text
+
+   === layout of both levels: pass (419 s)
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN l0tp (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   flat timing: 9 passed, 0 failed
+   ir rails: PASS
+   clock report: FAIL, 2 of 52 figures: l0tp utilization, floorplan's free area, l0tp synthesis projection
+   netsim-bist: pass
+   netsim-power: pass
+   bench-faults: 2 passed, 0 failed
+   signoff: 18 passed, 2 failed
+   read-back: 27 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit 7872d5557e61b31ed9736f23a252fa8cae4068d2
+
+The two failed items of ``make signoff`` are the top's verdict, which is
+OPEN and not PASS, and the clock report. Every figure equals that of the
+clean-clone run of ``ebe4f00`` (run 32), whose layouts this commit
+rebuilds: only the record of figures and the documents changed between
+them.
+
+Release bars
+------------
+
+``signoff run --release`` on the same layouts, each level into a folder of
+its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 919 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL l0tp (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+At a release no item may stand open, so the top's mutant draw fails there.
+Every other check of both levels passes the release bars.
+
+Exit criteria
+-------------
+
+On the final netlists of the same run:
+
+- memory BIST passes on all 22 SRAMs (``bist: 2769 cycles, 0 errors``);
+- the four-state power-down and power-up simulation passes with every
+  partition output unknown while off (896 of 896 clamp inputs unknown, 0 of
+  5,496 always-on flops unknown, 5,833 primitives equal to the model);
+- the static drop of each rail at 1.25 times the workload power is within
+  2%, each level and summed: VDD_CH 0.817%, VSS 1.233%, VDD_AON 0.361%
+  (``make ir-rails``).
+
+What is open
+------------
+
+- ``l0tp:mutants``: 25 of 30 in the all-modules draw against a bar of 26.
+  The two reachable survivors need a fault inside the design, which no bench
+  that the sign-off command runs can apply; ``make bench-faults`` catches
+  both (doc/verification.rst, Mutants).
+- ``clock_report``: the top's north strip is at 63.9% of the floorplan's
+  free area (64.2% without the halos) against 64% to 68%, and its synthesis
+  projection at 62.3%; three trials of other outlines are in
+  ``utilization.rst``.

@@ -15,36 +15,41 @@ SRAMs.
 
 The routed top level: four partitions along the south, the top's logic and
 the two readout SRAMs in the north strip, the keep-out at the northwest
-corner (picture made by `make doc/layout.png` from run 32, commit `ebe4f00`).
+corner (picture made by `make doc/layout.png` from run 32, commit `ebe4f00`, the
+same layout as the release).
 
-**Status: not signed off.** Both levels are routed, balanced and repaired by
-an ECO stage, filled and merged to GDS from the frozen RTL (commit
-`550837b`). `make signoff` in a clean clone of commit `ebe4f00` (66
-minutes, run 32) gave SIGNOFF PASS for `l0tp_partition` and, for `l0tp`,
-every check passed but the mutant draw (25 of 30 against 26, listed with a
-`tool:` reason, since no bench that sign-off runs can apply the faults that
-the two reachable survivors need) and the record check, because
-`runs/signoff.csv` still held the wire length of run 30 (3.1% longer). It
-ended `signoff: 18 passed, 2 failed`: the top's verdict and the clock
-report, whose clock figures all pass and whose only misses are the top's
-utilization (63.9% against 64% to 68%, listed). `runs/signoff.csv` now holds
-run 32, recorded by `signoff run --record` on those layouts. Every open item
-stands in `signoff/pending`.
+**Release 1.0: commit `7872d55`, not signed off.** Both levels are routed,
+balanced and repaired by an ECO stage, filled and merged to GDS from the
+frozen RTL (commit `550837b`). `make signoff` in a clean clone of the
+release commit (71 minutes) gave SIGNOFF PASS for `l0tp_partition` and
+SIGNOFF OPEN for `l0tp`, where every check passes but the mutant draw (25
+of 30 against 26, listed with a `tool:` reason, since no bench that
+sign-off runs can apply the faults that the two reachable survivors need).
+It ended `signoff: 18 passed, 2 failed`: the top's verdict and the clock
+report, whose clock figures all pass and whose only miss is the top's
+utilization (63.9% against 64% to 68%, listed). `signoff run --release` on
+the same layouts passes the partition and fails the top on the mutant draw
+alone. Every open item
+stands in `signoff/pending`, and `runs/release.rst` gives the run's summary
+lines.
 
-On the final netlists of that run, memory BIST passes on all 22 SRAMs, the
+`make handoff` in the same clone built the integrator's 39 views from those
+runs in 2 minutes and read each back in a fresh session (27 read-backs
+passed); its manifest names the release commit and the verdicts above. On
+the final netlists of that run, memory BIST passes on all 22 SRAMs, the
 four-state power-down and power-up simulation passes with every partition
 output unknown while off, and the static IR drop of each rail is within 2%
-at 1.25 times the workload, each level and summed (table below). `make
-handoff` has not yet been run on these layouts, and the block is not
-released.
+at 1.25 times the workload, each level and summed (table below). So the
+partition is signed off, and the top and the block as a whole are not.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of commit `ebe4f00`, the
-layouts of run 32: the sign-off runs `build/signoff/l0tp_partition` and
-`build/signoff/l0tp` and the own checks on them. `runs/signoff.csv` holds
-the figures of run 32, recorded by `signoff run --record` on the same
-layouts.
+Figures come from `make signoff` in a clean clone of the release commit
+`7872d55`, the layouts of run 32: the sign-off runs
+`build/signoff/l0tp_partition` and `build/signoff/l0tp` and the own checks
+on them. The clean clone of commit `ebe4f00`, which builds the same
+layouts, gave the same figures. `runs/signoff.csv` holds the figures of run
+32, recorded by `signoff run --record` on those layouts.
 
 | target | limit | measured | state |
 |---|---|---|---|
