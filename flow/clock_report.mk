@@ -18,12 +18,11 @@ CLOCK_VIEW_slow := $(PARTITION_DIR)/$(PARTITION)_slow.lib
 CLOCK_VIEW_fast := $(PARTITION_DIR)/$(PARTITION)_fast.lib
 
 # Settings of the flow that the report judges against
-CLOCK_HALO_$(PARTITION) := $(shell sed -n 's/^cut_rows -halo_width_x \([0-9.]*\) -halo_width_y \([0-9.]*\)$$/\1 \2/p' flow/partition/floorplan.tcl)
-CLOCK_HALO_$(TOP) := $(shell sed -n 's/^set sram_side_halo //p' flow/top/settings.tcl) \
-  $(shell sed -n 's/^set macro_row_halo //p' flow/top/settings.tcl)
 CLOCK_SRAM_LEAD_$(PARTITION) := $(shell sed -n 's/^set sram_offset //p' flow/partition/cts.tcl)
 CLOCK_SRAM_LEAD_$(TOP) := $(shell sed -n 's/^set sram_clock_offset //p' flow/top/cts.tcl)
-CLOCK_GROWTH := $(shell sed -n 's/^set repair_growth //p' flow/top/settings.tcl)
+# Growth of the cell area over the scan netlist that each outline was sized
+# with: the partition's in the synthesis record, the top's in its settings
+CLOCK_GROWTH := $(PARTITION)=1.15 $(TOP)=$(shell sed -n 's/^set repair_growth //p' flow/top/settings.tcl)
 # A top built with another partition clock offset (1.0 in run 19) names it here
 CLOCK_PARTITION_OFFSET ?= $(shell sed -n 's/^set partition_clock_offset //p' flow/top/cts.tcl)
 
@@ -34,7 +33,7 @@ define clock_session
 	@rm -f $(6) $(6).part $(6:.txt=.log)
 	@echo "clock report: $(1) $(5) from $(2)"
 	@-CLOCK_LEVEL=$(1) CLOCK_DB=$(2) CLOCK_SPEF=$(3) CLOCK_SDC=$(4) CLOCK_CORNER=$(5) CLOCK_FIGURES=$(6) \
-	  CLOCK_LIBERTY='$(CLOCK_LIBERTY_$(5)) $(7)' CLOCK_LEF='$(8)' CLOCK_HALO='$(CLOCK_HALO_$(1))' \
+	  CLOCK_LIBERTY='$(CLOCK_LIBERTY_$(5)) $(7)' CLOCK_LEF='$(8)' \
 	  CLOCK_PARTITION=$(PARTITION) \
 	  openroad -no_init -no_splash -threads $(CLOCK_THREADS) -exit scripts/clock_report.tcl \
 	  > $(6:.txt=.log) 2>&1; \

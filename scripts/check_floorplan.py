@@ -21,7 +21,7 @@ PARTITION_LEF = f"build/{PARTITION}/abstract.lef"
 
 # Targets of the floorplan
 UTILIZATION = {PARTITION: 62.0, TOP: 66.0}
-UTILIZATION_MARGIN = 2.0
+UTILIZATION_WINDOW = 2.0
 SPARE_PREFIX = "spare_"
 DIE_LIMIT_MM2 = 7.0
 ASPECT_RANGE = (1.8, 2.2)
@@ -52,13 +52,18 @@ class Lef:
         self.layers = []
         self.macros = {}
         self.vias = {}
+        self.sites = {}
 
     def read(self, path):
-        macro = via = None
+        macro = via = site = None
+        properties = False
         with open(path) as lef:
             for line in lef:
                 words = line.replace(";", " ; ").split()
                 if not words:
+                    continue
+                if words[0] == "PROPERTYDEFINITIONS" or properties:
+                    properties = words[:2] != ["END", "PROPERTYDEFINITIONS"]
                     continue
                 if words[0] == "LAYER" and macro is None and via is None and len(words) > 1:
                     if words[1] not in self.layers:
@@ -66,6 +71,11 @@ class Lef:
                 elif words[0] == "MACRO":
                     macro = words[1]
                     self.macros[macro] = {"class": "", "size": (0.0, 0.0)}
+                elif words[0] == "SITE" and macro is None:
+                    site = words[1]
+                    self.sites[site] = (0.0, 0.0)
+                elif site and words[0] == "SIZE":
+                    self.sites[site] = (float(words[1]), float(words[3]))
                 elif words[0] == "VIA" and macro is None:
                     via = words[1]
                     self.vias[via] = None
@@ -76,8 +86,8 @@ class Lef:
                 elif via and words[0] == "RECT":
                     x1, y1, x2, y2 = (float(w) for w in words[1:5])
                     self.vias[via] = grow(self.vias[via], (x1, y1, x2, y2))
-                elif words[0] == "END" and len(words) > 1 and words[1] in (macro, via):
-                    macro = via = None
+                elif words[0] == "END" and len(words) > 1 and words[1] in (macro, via, site):
+                    macro = via = site = None
 
     def rank(self, layer):
         return self.layers.index(layer) if layer in self.layers else -1
@@ -106,12 +116,86 @@ def orient_box(box, orient):
     return (min(ax, bx), min(ay, by), max(ax, bx), max(ay, by))
 
 
+ROW = re.compile(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)")
+COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)")
+
+
+def read_placement(path):
+    """Rows as (site, x, y, sites) and placed components as (name, master, x, y) of a DEF, in um"""
+    rows, components = [], []
+    units = 1000.0
+    inside = False
+    with open(path) as text:
+        for line in text:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("ROW "):
+                match = ROW.match(line)
+                if not match:
+                    raise ValueError(f"unread row: {line.strip()}")
+                site, x, y, count_x, count_y = match.group(1, 2, 3, 4, 5)
+                rows.append((site, int(x) / units, int(y) / units, int(count_x) * int(count_y)))
+            elif re.match(r"^COMPONENTS \d+ ;", line):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith("- "):
+                match = COMPONENT.match(line)
+                if match:
+                    components.append((match.group(1), match.group(2),
+                                       int(match.group(3)) / units, int(match.group(4)) / units))
+    return rows, components
+
+
+# Utilization as the floorplan description defines it: the area of the
+# placed standard cells over the area of the rows, on the level as a whole.
+# Antenna diodes count. Fill, decap, tap and end cells and the spares are
+# left out, and so are the macros, which hold no rows.
+def cell_kind(name, macro):
+    kind = macro["class"]
+    if kind.startswith("BLOCK") or kind.startswith("PAD") or kind.startswith("COVER") or kind.startswith("RING"):
+        return "macro"
+    if kind.startswith("ENDCAP") or "WELLTAP" in kind:
+        return "tap"
+    if "SPACER" in kind:
+        return "fill"
+    if is_spare(name):
+        return "spare"
+    if "ANTENNACELL" in kind:
+        return "antenna"
+    if kind.startswith("CORE"):
+        return "logic"
+    raise ValueError(f"{name}: class {kind or 'none'} has no kind")
+
+
+def utilization(rows, components, lef):
+    """Percent, row area and {kind: (count, area)} of a placed level"""
+    row_area = 0.0
+    for site, _, _, count in rows:
+        if site not in lef.sites:
+            raise ValueError(f"no LEF site {site}")
+        width, height = lef.sites[site]
+        row_area += count * width * height
+    kinds = {kind: [0, 0.0] for kind in ("logic", "antenna", "fill", "tap", "spare", "macro")}
+    for name, master, _, _ in components:
+        if master not in lef.macros:
+            raise ValueError(f"no LEF macro {master}")
+        macro = lef.macros[master]
+        kind = cell_kind(name, macro)
+        kinds[kind][0] += 1
+        kinds[kind][1] += macro["size"][0] * macro["size"][1]
+    if row_area <= 0.0:
+        raise ValueError("no rows")
+    used = kinds["logic"][1] + kinds["antenna"][1]
+    return 100.0 * used / row_area, row_area, {kind: tuple(value) for kind, value in kinds.items()}
+
+
 class Def:
     def __init__(self, path, lef):
         self.lef = lef
+        self.path = path
         self.units = 1000.0
         self.die = (0.0, 0.0, 0.0, 0.0)
-        self.rows = None
         self.components = []
         self.pins = []
         self.shapes = []
@@ -120,11 +204,6 @@ class Def:
         self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
         die = [float(v) / self.units for v in re.search(r"DIEAREA(.*?);", text).group(1).replace("(", " ").replace(")", " ").split()]
         self.die = (min(die[0::2]), min(die[1::2]), max(die[0::2]), max(die[1::2]))
-        for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-            site, x, y, _, count_x, count_y, step_x, step_y = row.groups()
-            x, y = float(x) / self.units, float(y) / self.units
-            width = int(count_x) * int(step_x) / self.units if int(count_x) > 1 else 0.48
-            self.rows = grow(self.rows, (x, y, x + width, y + 3.78 * int(count_y)))
         self.read_vias(self.section(text, "VIAS"))
         self.read_components(self.section(text, "COMPONENTS"))
         self.read_pins(self.section(text, "PINS"))
@@ -250,54 +329,48 @@ class Report:
         print(f"  {name:<28} {value:<44} {'':<28} note", flush=True)
 
 
+# The routed layout is held from the specification's figure up to 2 points
+# over it
 def utilization_ok(level, utilization):
-    return abs(utilization - UTILIZATION[level]) <= UTILIZATION_MARGIN
+    return UTILIZATION[level] <= round(utilization, 1) <= UTILIZATION[level] + UTILIZATION_WINDOW
 
 
 def utilization_window(level):
     target = UTILIZATION[level]
-    return f"{target - UTILIZATION_MARGIN:.0f}% to {target + UTILIZATION_MARGIN:.0f}%"
+    return f"{target:.0f}% to {target + UTILIZATION_WINDOW:.0f}%"
 
 
 # A placed layout has no clock tree and little repair yet, which add 3 to 7
 # points, so it is held only from above. The clock report judges the final
 # layout from both sides.
 def placed_ok(level, utilization):
-    return utilization <= UTILIZATION[level] + UTILIZATION_MARGIN
+    return round(utilization, 1) <= UTILIZATION[level] + UTILIZATION_WINDOW
 
 
 def placed_window(level):
-    return f"at most {UTILIZATION[level] + UTILIZATION_MARGIN:.0f}%"
+    return f"at most {UTILIZATION[level] + UTILIZATION_WINDOW:.0f}%"
+
+
+def report_utilization(report, path, lef, level, ok, window):
+    try:
+        rows, components = read_placement(path)
+        percent, row_area, kinds = utilization(rows, components, lef)
+    except (OSError, ValueError) as error:
+        report.item("utilization", False, f"{path}: {error}", window)
+        return
+    used = kinds["logic"][1] + kinds["antenna"][1]
+    report.item("utilization", ok(level, percent), f"{percent:.1f}% ({used:.0f} of {row_area:.0f} um2 of rows)",
+                window)
+    for kind, label in (("antenna", "antenna diodes, counted"), ("spare", "spare cells, not counted"),
+                        ("fill", "fill and decap, not counted"), ("tap", "tap and end cells, not counted")):
+        count, area = kinds[kind]
+        report.note(label, f"{count} cells, {area:.0f} um2")
 
 
 # Spare cells and their tie cells, which stand ready for ECOs and are left
 # out of the utilization
 def is_spare(name):
     return name.startswith(SPARE_PREFIX)
-
-
-PLACED_COMPONENT = re.compile(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)")
-
-
-def placed_components(path, wanted):
-    """Name, master and lower left corner in um of each component whose name and master pass wanted"""
-    found = []
-    units = 1000.0
-    inside = False
-    with open(path) as text:
-        for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
-                units = float(line.split()[3])
-            elif re.match(r"^COMPONENTS \d+ ;", line):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = PLACED_COMPONENT.match(line)
-                if match and wanted(match.group(1), match.group(2)):
-                    found.append((match.group(1), match.group(2),
-                                  int(match.group(3)) / units, int(match.group(4)) / units))
-    return found
 
 
 def side_of(box, die):
@@ -312,22 +385,6 @@ def signal_layer_settings(path):
         return {}
     pairs = re.findall(r"(\w+) \{(\w+) (\w+)\}", match.group(1))
     return {level: top for level, _, top in pairs}
-
-
-def cell_area(layout, box, spares=False):
-    """Count and area of the standard cells whose centre lies in the box: spares or the others"""
-    count, area = 0, 0.0
-    for component in layout.components:
-        macro = layout.lef.macros.get(component["master"])
-        if not macro or not macro["class"].startswith("CORE") or "SPACER" in macro["class"]:
-            continue
-        if is_spare(component["name"]) != spares:
-            continue
-        cb = component["box"]
-        if cb and box[0] <= (cb[0] + cb[2]) / 2 <= box[2] and box[1] <= (cb[1] + cb[3]) / 2 <= box[3]:
-            count += 1
-            area += (cb[2] - cb[0]) * (cb[3] - cb[1])
-    return count, area
 
 
 def blocks(layout, master=None):
@@ -367,16 +424,7 @@ def check_common(layout, level, report):
 
 
 def check_partition(layout, report):
-    core = layout.rows or layout.die
-    macro_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in blocks(layout)
-                     if overlaps(c["box"], core))
-    free = (core[2] - core[0]) * (core[3] - core[1]) - macro_area
-    _, used = cell_area(layout, core)
-    utilization = 100.0 * used / free
-    report.item("utilization", placed_ok(PARTITION, utilization),
-                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", placed_window(PARTITION))
-    spares, spare_area = cell_area(layout, core, spares=True)
-    report.note("spare cells", f"{spares} cells, {spare_area:.0f} um2, not counted")
+    report_utilization(report, layout.path, layout.lef, PARTITION, placed_ok, placed_window(PARTITION))
 
     wrong = []
     for pin in layout.pins:
@@ -413,20 +461,8 @@ def check_top(layout, report):
     report.item("channels", all(0.0 <= g <= CHANNEL_LIMIT for g in gaps),
                 ", ".join(f"{g:.2f}" for g in gaps) + " um", f"0 to {CHANNEL_LIMIT:.0f} um")
 
-    row_top = max(c["box"][3] for c in partitions)
     keepout = (die[0], die[3] - KEEPOUT, die[0] + KEEPOUT, die[3])
-    strip = (die[0], row_top, die[2], die[3])
-    macro_area = sum((c["box"][2] - c["box"][0]) * (c["box"][3] - c["box"][1]) for c in blocks(layout)
-                     if overlaps(c["box"], strip))
-    free = (strip[2] - strip[0]) * (strip[3] - strip[1]) - KEEPOUT * KEEPOUT - macro_area
-    _, used = cell_area(layout, strip)
-    utilization = 100.0 * used / free
-    report.item("utilization, north strip", placed_ok(TOP, utilization),
-                f"{utilization:.1f}% ({used:.0f} of {free:.0f} um2)", placed_window(TOP))
-    spares, spare_area = cell_area(layout, strip, spares=True)
-    everywhere, everywhere_area = cell_area(layout, die, spares=True)
-    report.note("spare cells, north strip", f"{spares} cells, {spare_area:.0f} um2, not counted")
-    report.note("spare cells, south strip", f"{everywhere - spares} cells, {everywhere_area - spare_area:.0f} um2")
+    report_utilization(report, layout.path, layout.lef, TOP, placed_ok, placed_window(TOP))
 
     inside = [c["name"] for c in layout.components if c["box"] and overlaps(c["box"], keepout)]
     report.item("keep-out cells", not inside, f"{len(inside)} inside" + (f", first {inside[0]}" if inside else ""),

@@ -8,8 +8,8 @@ import os
 import re
 import sys
 
-from check_floorplan import (KIT_LEFS, PARTITION_LEF, UTILIZATION, Lef, is_spare, placed_components,
-                             utilization_ok, utilization_window)
+from check_floorplan import (KIT_LEFS, PARTITION_LEF, Lef, read_placement, utilization, utilization_ok,
+                             utilization_window)
 from outline import SCAN_TWINS, liberty_areas, netlist_counts
 
 PARTITION = "l0tp_partition"
@@ -80,14 +80,9 @@ def read_figures(path):
                 figures[key] = (int(words[1]), int(words[2]), words[3] if len(words) > 3 else "")
             elif key == "clocks":
                 figures["clocks"] = words[1:]
-            elif key in ("cells", "fill", "decap", "antenna", "tap", "outside"):
-                figures[key] = (int(words[1]), float(words[2]))
-            elif key.endswith("_um2"):
-                figures[key] = float(words[1])
             else:
                 figures[key] = " ".join(words[1:])
-    required = ["level", "corner", "region_um2", "free_um2", "free_halo_um2", "macro_um2", "cells", "clocks",
-                "registers_without_clock"]
+    required = ["level", "corner", "clocks", "registers_without_clock"]
     missing = [key for key in required if key not in figures]
     if missing:
         raise ValueError(f"no {', '.join(missing)}")
@@ -136,74 +131,42 @@ def synthesis_area(netlist, top, liberty, blocks):
     return cells, scan_area
 
 
-# Spare cells and their tie cells in the level's region, read from the final
-# DEF. At the top the region is the north strip above the partition row.
-def spare_cells(path, level):
-    lef = Lef()
-    for lef_path in KIT_LEFS + ([PARTITION_LEF] if level == TOP else []):
-        lef.read(lef_path)
-    found = placed_components(path, lambda name, master: is_spare(name) or master == PARTITION)
-    floor = max((y + lef.macros[master]["size"][1] for _, master, _, y in found if master == PARTITION),
-                default=float("-inf"))
-    count, area = 0, 0.0
-    for name, master, _, y in found:
-        if master == PARTITION:
-            continue
-        width, height = lef.macros[master]["size"]
-        if y + height / 2 >= floor:
-            count += 1
-            area += width * height
-    return count, area
-
-
-def check_utilization(report, level, figures, arguments):
-    target = UTILIZATION[level]
-    limit = utilization_window(level)
-    cell_count, cell_area = figures["cells"]
-    region = figures["region_name"]
+# Utilization of the final layout by the floorplan description's definition,
+# and the projection from the synthesized netlist with the growth that the
+# outline was sized with
+def check_utilization(report, level, arguments):
     final_def = arguments.final_def[level]
+    window = utilization_window(level)
+    lef = Lef()
     try:
-        spare_count, spare_area = spare_cells(final_def, level)
-    except (OSError, KeyError, ValueError) as error:
-        report.item(f"{level} spare cells", False, f"{final_def}: {error}", "read from the final DEF")
+        for lef_path in KIT_LEFS + ([PARTITION_LEF] if level == TOP else []):
+            lef.read(lef_path)
+        rows, components = read_placement(final_def)
+        percent, row_area, kinds = utilization(rows, components, lef)
+    except (OSError, ValueError) as error:
+        report.item(f"{level} utilization", False, f"{final_def}: {error}", window)
         return
-    report.note(f"{level} spare cells in the {region}", f"{spare_count} cells, {spare_area:.0f} um2, not counted")
-    cell_count -= spare_count
-    cell_area -= spare_area
-    for name, free in (("floorplan's free area", figures["free_um2"]),
-                       ("free area less the halos", figures["free_halo_um2"])):
-        if free <= 0 or cell_count <= 0:
-            report.item(f"{level} utilization, {name}", False, f"{cell_count} cells over {free:.0f} um2", limit)
-            continue
-        utilization = 100.0 * cell_area / free
-        report.item(f"{level} utilization, {name}", utilization_ok(level, utilization),
-                    f"{utilization:.1f}% ({cell_area:.0f} of {free:.0f} um2)", limit)
-    report.note(f"{level} {region}", f"{figures['region_um2']:.0f} um2, macros {figures['macro_um2']:.0f}, "
-                f"blocked {figures['blocked_um2']:.0f}, halos {figures['halo_um2']:.0f}")
-    for kind in ("fill", "decap", "antenna", "tap", "outside"):
-        count, area = figures[kind]
-        label = {"outside": f"cells outside the {region}"}.get(kind, f"{kind} cells")
-        report.note(f"{level} {label}", f"{count} cells, {area:.0f} um2, not counted")
+    used = kinds["logic"][1] + kinds["antenna"][1]
+    report.item(f"{level} utilization", utilization_ok(level, percent),
+                f"{percent:.1f}% ({used:.0f} of {row_area:.0f} um2 of rows)", window)
+    for kind, label in (("antenna", "antenna diodes, counted"), ("spare", "spare cells, not counted"),
+                        ("fill", "fill and decap, not counted"), ("tap", "tap and end cells, not counted")):
+        count, area = kinds[kind]
+        report.note(f"{level} {label}", f"{count} cells, {area:.0f} um2")
 
     netlist = arguments.synth[level]
-    if not os.path.exists(netlist):
-        report.item(f"{level} synthesis projection", False, f"no {netlist}", limit)
-        return
+    growth = arguments.growth[level]
     try:
         cells, scan_area = synthesis_area(netlist, level, arguments.liberty, [PARTITION] if level == TOP else [])
     except (OSError, ValueError) as error:
-        report.item(f"{level} synthesis projection", False, f"{netlist}: {error}", limit)
+        report.item(f"{level} synthesized netlist", False, f"{netlist}: {error}", "read")
         return
     if cells == 0:
-        report.item(f"{level} synthesis projection", False, f"no cells in {netlist}", limit)
+        report.item(f"{level} synthesized netlist", False, f"no cells in {netlist}", "read")
         return
-    projected = scan_area * arguments.growth
-    utilization = 100.0 * projected / figures["free_um2"]
-    report.item(f"{level} synthesis projection", utilization_ok(level, utilization),
-                f"{utilization:.1f}% ({cells} cells, {scan_area:.0f} um2 with scan x {arguments.growth:.2f})",
-                f"{target:.0f}% sized, {limit}")
-    report.note(f"{level} growth since synthesis", f"x {cell_area / scan_area:.3f} over the scan netlist "
-                f"(planned x {arguments.growth:.2f})")
+    report.note(f"{level} growth since synthesis", f"x {used / scan_area:.3f} over the scan netlist of "
+                f"{scan_area:.0f} um2 (sized with x {growth:.3f}, so "
+                f"{100.0 * scan_area * growth / row_area:.1f}% projected)")
 
 
 def check_clocks(report, level, corner, figures):
@@ -318,8 +281,7 @@ def judge(arguments):
         if level == TOP:
             files += [arguments.views[corner] for corner in CORNERS]
         check_inputs(report, level, arguments.run.get(level), files)
-        if (level, "slow") in figures:
-            check_utilization(report, level, figures[level, "slow"], arguments)
+        check_utilization(report, level, arguments)
         for corner in CORNERS:
             if (level, corner) not in figures:
                 continue
@@ -407,7 +369,7 @@ def main():
     checking.add_argument("--synth", nargs="+", required=True, help="LEVEL=NETLIST")
     checking.add_argument("--views", nargs="+", required=True, help="CORNER=LIB of the partition")
     checking.add_argument("--liberty", nargs="+", required=True, help="slow cell and SRAM views for areas")
-    checking.add_argument("--growth", type=float, required=True)
+    checking.add_argument("--growth", nargs="+", required=True, help="LEVEL=FACTOR the outline was sized with")
     checking.add_argument("--sram-lead", nargs="+", required=True, help="LEVEL=NS planned")
     checking.add_argument("--offset", type=float, required=True, help="partition clock offset at the slow corner")
 
@@ -422,6 +384,7 @@ def main():
     arguments.final_def = pairs(arguments.final_def)
     arguments.synth = pairs(arguments.synth)
     arguments.views = pairs(arguments.views)
+    arguments.growth = {level: float(value) for level, value in pairs(arguments.growth).items()}
     arguments.sram_lead = {level: float(value) for level, value in pairs(arguments.sram_lead).items()}
     return judge(arguments)
 

@@ -1,4 +1,4 @@
-# Clock and utilization figures of a final layout
+# Clock figures of a final layout
 
 set level $env(CLOCK_LEVEL)
 set corner $env(CLOCK_CORNER)
@@ -24,12 +24,6 @@ foreach path [list $env(CLOCK_DB) $env(CLOCK_SPEF) $env(CLOCK_SDC) {*}$liberty] 
     stop "cannot read $path"
   }
 }
-set halo $env(CLOCK_HALO)
-if {[llength $halo] != 2 || ![string is double -strict [lindex $halo 0]] \
-    || ![string is double -strict [lindex $halo 1]]} {
-  stop "macro halo '$halo' is not two numbers"
-}
-
 # Read the final database, or a DEF with its LEF views, and the corner's views
 if {[string match *.def $env(CLOCK_DB)]} {
   foreach lef $env(CLOCK_LEF) {
@@ -61,154 +55,13 @@ set figures [open $figures_path.part w]
 puts $figures "level $level"
 puts $figures "corner $corner"
 
-proc dbu_um {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-proc box_um {box} {
-  return [list [dbu_um [$box xMin]] [dbu_um [$box yMin]] [dbu_um [$box xMax]] [dbu_um [$box yMax]]]
-}
-
-proc clip {box region} {
-  lassign $box x1 y1 x2 y2
-  lassign $region rx1 ry1 rx2 ry2
-  set x1 [expr {max($x1, $rx1)}]
-  set y1 [expr {max($y1, $ry1)}]
-  set x2 [expr {min($x2, $rx2)}]
-  set y2 [expr {min($y2, $ry2)}]
-  if {$x2 <= $x1 || $y2 <= $y1} {
-    return {}
-  }
-  return [list $x1 $y1 $x2 $y2]
-}
-
-# Area covered by a set of boxes, each counted once where they overlap
-proc union_area {boxes} {
-  set xs {}
-  foreach box $boxes {
-    lappend xs [lindex $box 0] [lindex $box 2]
-  }
-  set xs [lsort -real -unique $xs]
-  set area 0.0
-  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
-    set spans {}
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      if {$x1 <= $left && $x2 >= $right} {
-        lappend spans [list $y1 $y2]
-      }
-    }
-    set covered 0.0
-    set reach -1e30
-    foreach span [lsort -real -index 0 $spans] {
-      lassign $span low high
-      set low [expr {max($low, $reach)}]
-      if {$high > $low} {
-        set covered [expr {$covered + $high - $low}]
-      }
-      set reach [expr {max($reach, $high)}]
-    }
-    set area [expr {$area + ($right - $left) * $covered}]
-  }
-  return $area
-}
-
-# Region that the utilization target holds for: the partition's core, the
-# top's north strip above the partition row
+# Macros: the SRAMs and, at the top, the partitions
 set macros {}
-set partition_top -1e30
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-    if {[[$inst getMaster] getName] eq $env(CLOCK_PARTITION)} {
-      set partition_top [expr {max($partition_top, [dbu_um [[$inst getBBox] yMax]])}]
-    }
   }
 }
-if {$level eq $env(CLOCK_PARTITION)} {
-  set region [box_um [$block getCoreArea]]
-  set region_name core
-} else {
-  if {$partition_top < -1e29} {
-    stop "$level holds no instance of $env(CLOCK_PARTITION)"
-  }
-  lassign [box_um [$block getDieArea]] x1 y1 x2 y2
-  set region [list $x1 $partition_top $x2 $y2]
-  set region_name "north strip"
-}
-lassign $region x1 y1 x2 y2
-set region_area [expr {($x2 - $x1) * ($y2 - $y1)}]
-
-# Macros, their halos and the placement blockages inside the region
-lassign $halo halo_x halo_y
-set macro_boxes {}
-set halo_boxes {}
-foreach inst $macros {
-  lassign [box_um [$inst getBBox]] mx1 my1 mx2 my2
-  set inside [clip [list $mx1 $my1 $mx2 $my2] $region]
-  if {$inside eq {}} {
-    continue
-  }
-  lappend macro_boxes $inside
-  set grown [clip [list [expr {$mx1 - $halo_x}] [expr {$my1 - $halo_y}] \
-    [expr {$mx2 + $halo_x}] [expr {$my2 + $halo_y}]] $region]
-  lappend halo_boxes $grown
-}
-set blocked_boxes {}
-foreach blockage [$block getBlockages] {
-  set inside [clip [box_um [$blockage getBBox]] $region]
-  if {$inside ne {}} {
-    lappend blocked_boxes $inside
-  }
-}
-set macro_area [union_area $macro_boxes]
-set unusable [union_area [concat $macro_boxes $blocked_boxes]]
-set unusable_halo [union_area [concat $halo_boxes $blocked_boxes]]
-puts $figures "region_name $region_name"
-puts $figures [format "region_um2 %.3f" $region_area]
-puts $figures [format "macro_um2 %.3f" $macro_area]
-puts $figures "macros [llength $macro_boxes]"
-puts $figures [format "blocked_um2 %.3f" [expr {$unusable - $macro_area}]]
-puts $figures [format "halo_um2 %.3f" [expr {$unusable_halo - $unusable}]]
-puts $figures [format "free_um2 %.3f" [expr {$region_area - $unusable}]]
-puts $figures [format "free_halo_um2 %.3f" [expr {$region_area - $unusable_halo}]]
-
-# Standard cells by kind, counted where their centre lies
-set kinds {cells fill decap antenna tap outside}
-foreach kind $kinds {
-  set count($kind) 0
-  set area($kind) 0.0
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set type [$master getType]
-  set name [$master getName]
-  if {$type eq "CORE_SPACER"} {
-    set kind [expr {[string match *decap* $name] ? "decap" : "fill"}]
-  } elseif {$type eq "CORE_ANTENNACELL"} {
-    set kind antenna
-  } elseif {$type eq "CORE_WELLTAP" || $type eq "ENDCAP"} {
-    set kind tap
-  } else {
-    set kind cells
-  }
-  lassign [box_um [$inst getBBox]] cx1 cy1 cx2 cy2
-  set x [expr {($cx1 + $cx2) / 2}]
-  set y [expr {($cy1 + $cy2) / 2}]
-  if {$kind eq "cells" && ($x < $x1 || $x > $x2 || $y < $y1 || $y > $y2)} {
-    set kind outside
-  }
-  incr count($kind)
-  set area($kind) [expr {$area($kind) + ($cx2 - $cx1) * ($cy2 - $cy1)}]
-}
-foreach kind $kinds {
-  puts $figures [format "%s %d %.3f" $kind $count($kind) $area($kind)]
-}
-progress [format "%d cells of %.0f um2 in the %s, %.0f um2 free, %.0f um2 without the halos" \
-  $count(cells) $area(cells) $region_name [expr {$region_area - $unusable}] [expr {$region_area - $unusable_halo}]]
 
 # Annotate the wires and time the functional mode with the built trees
 if {[catch {read_spef $env(CLOCK_SPEF)} message]} {

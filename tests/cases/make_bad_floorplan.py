@@ -46,7 +46,16 @@ def main():
 
     lines = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN l0tp ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(DIE[0])} {dbu(DIE[1])} ) ;",
-             f"COMPONENTS {len(components)} ;"]
+             ]
+    # rows over the north strip, full width
+    row = 1538.46
+    index = 0
+    while row + 3.78 <= DIE[1] + 1e-6:
+        orient = "N" if index % 2 == 0 else "FS"
+        lines.append(f"ROW ROW_{index} CoreSite 0 {dbu(row)} {orient} DO {int(round(DIE[0] / 0.48))} BY 1 STEP 480 0 ;")
+        row += 3.78
+        index += 1
+    lines.append(f"COMPONENTS {len(components)} ;")
     for name, master, x, y, orient in components:
         lines.append(f"    - {name} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orient} ;")
     lines.append("END COMPONENTS")
