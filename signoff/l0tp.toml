@@ -66,12 +66,12 @@ sources.VDD_CH = [
   ["TopMetal2", 2182.32, 4.0], ["TopMetal2", 2805.84, 4.0], ["TopMetal2", 3429.36, 4.0]
 ]
 sources.VDD_AON = [
-  ["TopMetal2", 467.64, 1851.98], ["TopMetal2", 1402.92, 1851.98],
-  ["TopMetal2", 2338.2, 1851.98], ["TopMetal2", 3273.48, 1851.98]
+  ["TopMetal2", 467.64, 1840.64], ["TopMetal2", 1402.92, 1840.64],
+  ["TopMetal2", 2338.2, 1840.64], ["TopMetal2", 3273.48, 1840.64]
 ]
 sources.VSS = [
   ["TopMetal2", 604.96, 3.0], ["TopMetal2", 1835.2, 3.0], ["TopMetal2", 3095.68, 3.0],
-  ["TopMetal2", 591.48, 1852.98], ["TopMetal2", 1909.32, 1852.98], ["TopMetal2", 3149.64, 1852.98]
+  ["TopMetal2", 591.48, 1841.64], ["TopMetal2", 1909.32, 1841.64], ["TopMetal2", 3149.64, 1841.64]
 ]
 
 # Register interface bits that no register holds

@@ -6,6 +6,7 @@ source flow/top/settings.tcl
 source flow/top/procedures.tcl
 source flow/top/scan.tcl
 source flow/top/supply.tcl
+source flow/top/pins.tcl
 
 read_libraries slow
 read_verilog $build_dir/synth.v
@@ -34,9 +35,28 @@ set die_width [snap [expr {2 * $edge_margin + $partition_count * $partition_widt
 set cell_area [standard_cell_area]
 set scan_area [scan_swap_growth $scan_masters]
 set projected_area [expr {($cell_area + $scan_area) * $repair_growth}]
-set north_needed [expr {$projected_area / $north_utilization + $keepout_size * $keepout_size \
-  + [llength $srams] * $sram_width * $sram_height}]
-set north_strip [snap_up [expr {max($north_strip_min, $north_needed / $die_width)}] $row_height]
+
+# North strip, first bound: rows for the projected cells at the target. The
+# south strip's rows count, and the strip loses the row on the partitions and
+# the rows cut for the keep-out and the SRAMs with their halos.
+set row_area [expr {$die_width * $row_height}]
+set rows_needed [expr {$projected_area / $north_utilization - $south_rows * $row_area}]
+set keepout_cut [expr {ceil($keepout_size / $row_height) * $row_height * [snap_up $keepout_size $site_width]}]
+set sram_cut [expr {[llength $srams] * ceil(($sram_height + $sram_bottom_halo) / $row_height) * $row_height \
+  * ($sram_width + 2 * $sram_side_halo)}]
+set cell_rows [expr {int(floor(($rows_needed + $keepout_cut + $sram_cut) / $row_area + 1e-9)) + 1}]
+
+# Second bound: the keep-out and a band for the west pins, two tracks apart
+# on each horizontal edge layer
+set west_count [llength [ports_matching $west_pins]]
+set pin_pitch [expr {2 * [dbu_um [[[ord::get_db_tech] findLayer [lindex $edge_layers_horizontal 0]] getPitch]]}]
+set west_band [expr {ceil($west_count / double([llength $edge_layers_horizontal])) * $pin_pitch \
+  + 2 * $west_pin_end}]
+set pin_rows [expr {int(ceil(($keepout_size + $west_band) / $row_height - 1e-9))}]
+puts [format "floorplan: north strip of %d rows for the cells at %.0f%%, %d rows for the keep-out and %d west pins (band %.2f um)" \
+  $cell_rows [expr {100 * $north_utilization}] $pin_rows $west_count $west_band]
+set north_strip [expr {max($cell_rows, $pin_rows) * $row_height}]
+
 set row_top [expr {$south_strip + $partition_height}]
 set die_height [snap_up [expr {$row_top + $north_strip}] $row_height]
 set north_strip [expr {$die_height - $row_top}]
@@ -106,7 +126,12 @@ foreach partition $partitions {
 create_blockage -region [list $x $south_strip $die_width $row_top]
 cut_rows_in $x $row_low $die_width $row_high
 
-source flow/top/pins.tcl
+# The south strip keeps only the rows next to the partitions, for the sample
+# port buffers, their repair and four spare clusters, which keep 5 um from the
+# partitions on every second row. Rows further south would stay empty.
+set south_low [expr {$south_strip - ($south_rows + 1) * $row_height}]
+cut_rows_in 0 0 $die_width $south_low
+
 place_top_pins
 
 # Scan flops go in before the grid, because the swap fails once the grid is built

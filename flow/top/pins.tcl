@@ -40,7 +40,7 @@ proc partition_pin_of {port_name partition_master} {
 # Place every port on the side the interface gives it. Sample ports go
 # under the partition pin they reach, the core clock to the north centre.
 proc place_top_pins {} {
-  global block partitions srams partition_master site_width row_top keepout_size \
+  global block partitions srams partition_master site_width row_top keepout_size west_pin_end \
     sram_width sram_height readout_pin_gap west_pins north_pins readout_pins east_pins \
     edge_layers_horizontal edge_layers_vertical pin_size
   set die_box [$block getDieArea]
@@ -74,8 +74,8 @@ proc place_top_pins {} {
     -pin_size $pin_size
 
   # west: register interface and power handshake, between the partition row and the keep-out
-  set west_low [expr {$row_top + 2.0}]
-  set west_high [expr {$die_top - $keepout_size - 2.0}]
+  set west_low [expr {$row_top + $west_pin_end}]
+  set west_high [expr {$die_top - $keepout_size - $west_pin_end}]
   set_io_pin_constraint -pin_names [ports_matching $west_pins] -region left:$west_low-$west_high
 
   # north: primitives and accepts from the keep-out to the first SRAM, readout between the SRAMs

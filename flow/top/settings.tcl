@@ -7,10 +7,14 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set edge_margin 20.16
 set partition_channel 20.16
 set south_strip 30.24
-set north_strip_min 321.30
+set south_rows 3
 set keepout_size 250.0
-set north_utilization 0.66
-set repair_growth 1.15
+set west_pin_end 2.0
+# The routed cells of release 1.0 came to 1.207 times the scan netlist. The
+# strip is sized for 67%, the middle of the 66% to 68% that the clock report
+# holds, because the tree and repair differ by most of a point between layouts.
+set north_utilization 0.67
+set repair_growth 1.207
 set readout_pin_gap 100.32
 set macro_row_halo 1.0
 set sram_side_halo 5.0
