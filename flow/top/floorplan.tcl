@@ -44,7 +44,7 @@ set rows_needed [expr {$projected_area / $north_utilization - $south_rows * $row
 set keepout_cut [expr {ceil($keepout_size / $row_height) * $row_height * [snap_up $keepout_size $site_width]}]
 set sram_cut [expr {[llength $srams] * ceil(($sram_height + $sram_bottom_halo) / $row_height) * $row_height \
   * ($sram_width + 2 * $sram_side_halo)}]
-set cell_rows [expr {int(floor(($rows_needed + $keepout_cut + $sram_cut) / $row_area + 1e-9)) + 1}]
+set cell_rows [expr {int(round(($rows_needed + $keepout_cut + $sram_cut) / $row_area)) + 1}]
 
 # Second bound: the keep-out and a band for the west pins, two tracks apart
 # on each horizontal edge layer
@@ -126,9 +126,10 @@ foreach partition $partitions {
 create_blockage -region [list $x $south_strip $die_width $row_top]
 cut_rows_in $x $row_low $die_width $row_high
 
-# The south strip keeps only the rows next to the partitions, for the sample
-# port buffers, their repair and four spare clusters, which keep 5 um from the
-# partitions on every second row. Rows further south would stay empty.
+# The south strip keeps three rows below the empty row on the partitions, for
+# the sample port buffers, their repair and four spare clusters, which keep
+# 5 um from the partitions on every second row. Rows further south would stay
+# empty.
 set south_low [expr {$south_strip - ($south_rows + 1) * $row_height}]
 cut_rows_in 0 0 $die_width $south_low
 
