@@ -429,6 +429,15 @@ against the flattened netlist, where ``bench.dut.u_partition2`` does not
 exist, and stopped with a build error. The harness therefore stays outside
 sign-off.
 
+The sign-off command does judge the draw. It builds and runs every mutant
+against the bench, and its proof finds none of the five survivors equal to
+the design (``25 of 30 caught (0 others proved equivalent, 2 set aside)``).
+Survivors 1 and 30 (29 in the first draw) need a fault inside the design,
+which the bench rules forbid, and 4, 18 and 31 are registers left without
+reset that the reset sequence reloads before they are read. The testbench
+is frozen at release 1.0, so the draw stays at 25 of 30 and stands open in
+``signoff/pending``.
+
 Checks of the layouts
 ---------------------
 

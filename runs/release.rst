@@ -3,8 +3,8 @@ Release 1.0
 
 Release 1.0 is commit ``7872d55``, the layouts of run 32. It is not signed
 off: the partition gives SIGNOFF PASS, and the top passes every check of the
-sign-off command but its mutant draw, which the sign-off command cannot
-judge for this design (``signoff/pending``, ``l0tp:mutants``). Of the
+sign-off command but its mutant draw, 25 of 30 against 26
+(``signoff/pending``, ``l0tp:mutants``). Of the
 project's own checks, only the clock report misses, on the top's
 utilization.
 
@@ -68,9 +68,10 @@ What is open
 ------------
 
 - ``l0tp:mutants``: 25 of 30 in the all-modules draw against a bar of 26.
-  The two reachable survivors need a fault inside the design, which no bench
-  that the sign-off command runs can apply; ``make bench-faults`` catches
-  both (doc/verification.rst, Mutants).
+  Survivors 1 and 30 need a fault inside the design, which the bench rules
+  forbid, and ``make bench-faults`` catches both under the fault harness.
+  Survivors 4, 18 and 31 are registers left without reset, which the
+  command's proof did not show equivalent (doc/verification.rst, Mutants).
 - ``clock_report``: the top's north strip is at 63.9% of the floorplan's
   free area (64.2% without the halos) against 64% to 68%, and its synthesis
   projection at 62.3%; three trials of other outlines are in
