@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came later from a
-reading of the plan and the requirements. Each row gives the failing case,
+reading of the plan and the requirements, and a third from a review of the
+outline of release 1.1 against the requirements and a routed trial of it. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
 (doc/verification.rst) or flow run (runs/) that covers it. Bench run names
 are the ``+test=`` values.
@@ -216,3 +217,51 @@ Second review
        reset on the final netlists with every partition output unknown,
        clamps, partition resets and configuration writes watched while off,
        the restore after the request falls and the cold start; pass
+
+Review of the release 1.1 outline
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The north strip is sized as if the south strip's three rows took
+       logic. In the 82-row trial the north strip's own rows are 69.4%
+       full (614,167 of 884,413 um2) and the south rows 14.4%, so the
+       level's 66.9% rests on empty south sites.
+     - high
+     - None. The specification gives the top one figure, and the
+       definition takes the level's rows, the south strip's included. The
+       outline that kept the north strip's own rows near 67% (84 rows, one
+       south row) routed at 68.6% for the level, over the window.
+     - runs/utilization.rst (run 33, three outlines); clock report
+   * - T2
+     - The keep-out moved down to y = 1,594.64, so the top 5.04 um of the
+       northern VSS spine band (TopMetal2) lie inside it, and the
+       integration notes listed fingers there that the layout does not
+       have.
+     - medium
+     - TopMetal2 is allowed in the keep-out, and no cell or metal below
+       TopMetal2 is inside. The integration notes (Keep-out) list the
+       shapes of the routed layout.
+     - floorplan check (keep-out cells and metal); run 33
+   * - T3
+     - The floorplan description removed five south rows where the script
+       removes four, and kept figures, a VSS strap offset and one VSS spine
+       band from the old outline.
+     - low
+     - Text corrected from the routed layout.
+     - run 33
+   * - T4
+     - Whole rows rounded down put the projection anywhere from 67% to 68%,
+       and the tree and repair spread about a point, so a layout could pass
+       68%.
+     - low
+     - Rows rounded to the nearest, around 67%.
+     - clock report of run 33

@@ -19,12 +19,13 @@ the top's cell area from its netlist, so the outline follows both.
 =============  ===============================  ========================================
 region         size                             contents
 =============  ===============================  ========================================
-south strip    full width, 30.24 tall           sample port buffers, VDD_CH spine, taps
+south strip    full width, 30.24 tall           three rows of sample port buffers and
+                                                spares, VDD_CH spine, taps
 margins        20.16 wide, west and east        VDD_AON trunks
 partitions     the abstract's size, from        ``u_partition0`` to ``u_partition3``,
                y = 30.24                        west to east
 channels       20.16 wide                       VDD_AON trunks
-north strip    full width, at least 321.30      the top's logic and readout SRAMs
+north strip    full width, 82 rows (309.96)     the top's logic and readout SRAMs
 keep-out       250 x 250 at the northwest       nothing below TopMetal2
 =============  ===============================  ========================================
 
@@ -32,35 +33,60 @@ The die width is two margins, four partitions and three channels:
 2 x 20.16 + 4 x 910.08 + 3 x 20.16 = 3,741.12. The height is the south
 strip, the partition and the north strip. The partition's outline,
 910.08 x 1,504.44, is derived from its netlist in the synthesis record, and
-gives a die of 3,741.12 x 1,855.98, 6.943 mm2 at 2.02:1. For the 7 mm2 limit
-the partition may be at most 1,515.78 tall (401 rows) at this width.
+the north strip from the top's cells as below. The die is
+3,741.12 x 1,844.64, 6.901 mm2 at 2.03:1.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of the placed standard cells over the area of the
+rows, for the level as a whole. The rows are the core less the macros, the
+rows cut round them, the keep-out and every other place without rows, such
+as the margins, the channels and the south strip below its three rows. The
+cell area counts logic, clock tree, repair and hold buffers, tie cells and
+the antenna diodes that routing adds. Diodes count because they are
+connected cells that hold sites no other cell can use, and they are counted
+the same way at both levels. Fill, decap, tap and end cells are left out,
+since they only take the sites that remain, and so are the spare cells. The
+targets are the specification's 62% in the partition and 66% in the top.
+The floorplan check holds a placed level to at most 2 points over its
+target, and the clock report holds the routed layout from the target to 2
+points over it.
+
+North strip
+~~~~~~~~~~~
 
 The north strip has two lower bounds, and the larger one is taken:
 
-* The keep-out plus a band of about 70 for the 111 west pins, so 320,
-  rounded up to 85 rows (321.30).
-* The top's projected cell area at 66%. The script takes the netlist's cell
-  area, adds the scan flops' growth, multiplies by 1.15 for the clock tree
-  and repair buffers, and divides by 0.66. Keep-out and SRAMs come on top.
+* Rows for the top's cells at 67%. The script takes the netlist's cell
+  area, adds the scan flops' growth and multiplies by 1.207, the growth of
+  the routed top of release 1.0 over its scan netlist (516,272 to
+  623,321 um2, diodes included). It divides by 0.67, takes off the rows of
+  the south strip and adds the rows cut for the keep-out (67 rows 250.08
+  wide), the two SRAMs with their halos (33 rows 794.48 wide each) and the
+  empty row on the partitions, and rounds to whole rows. The strip is
+  sized for 67% and not 66%, the middle of the window that the clock
+  report holds, because the tree and repair differ by up to 2.5% of the
+  cell area between layouts of one netlist (runs, Utilization).
+* The keep-out and a band for the 111 west pins. At two tracks (0.84) on
+  each of Metal3 and Metal5, 56 places a layer take 47.04, and with 2 at
+  each end the band is 51.04, so the bound is 301.04, or 80 rows.
 
-With the netlist of commit 10dffaf (413,426 um2 of cells and 5,116 flops)
-the projection is 560,838 um2. The north strip of 321.30 has 953,161 um2
-free after the keep-out (62,500) and the two SRAMs (186,361), so it would be
-59% full and the first bound holds.
-
-Utilization is standard-cell area, clock tree and repair buffers included
-and fill and spare cells excluded, over the free area. Targets are 62% in
-the partition and 66% in the top's north strip. The floorplan check holds a
-placed level to at most 2 points over its target, and the clock report holds
-the final layout within 2 points of it both ways.
+With the netlist of the frozen RTL the first bound gives 82 rows (309.96),
+projected at 67.2%. Release 1.0 had 85 rows, set by the keep-out and a
+band of 70 for the pins, and 60.8% by this definition.
 
 Rows
 ----
 
-Rows fill the south and north strips only. The script removes them from the
-margins, the channels and the keep-out, and leaves the row that touches a
-partition or an SRAM empty. A partition's obstruction takes the rail on its
-edge, so a cell in that row would lose one supply.
+Rows fill the north strip and three rows of the south strip, below the
+empty row on the partitions. The script removes them from the margins, the channels and the
+keep-out, and leaves the row that touches a partition or an SRAM empty. A
+partition's obstruction takes the rail on its edge, so a cell in that row
+would lose one supply. The south strip's cells are the 288 sample port
+buffers, their hold and repair buffers and diodes, and four spare clusters,
+which keep 5 from the partitions on every second row. Its four southern
+rows would stay empty, so they are removed.
 
 Macros
 ------
@@ -90,9 +116,9 @@ VDD_CH, VSS, VDD_AON         south  TopMetal2        supply taps, see below
 ===========================  =====  ===============  ==================================================
 
 Signal pins are 0.20 wide and 0.72 to 0.74 deep, which meets the least area
-of Metal2, and keep at least two tracks apart. The west band is 67.3 long
-inside its 2 um ends and takes 80 pins on each of its two layers, against 111
-ports. The 92.3 between the SRAMs hold 192 readout places on two layers,
+of Metal2, and keep at least two tracks apart. The west band is 55.96 long
+inside its 2 um ends and takes 67 pins on each of its two layers, 134 in
+all, against 111 ports. The 92.3 between the SRAMs hold 192 readout places on two layers,
 against 67 ports. A sample port is placed where its buffer's output meets
 the partition, found by following the netlist from the port, so each sample
 wire runs straight up.
@@ -109,9 +135,10 @@ In the strips, Metal1 rails connect through via stacks to upright TopMetal1
 straps, 6 wide. Their pitch is the partition pitch over twelve,
 (910.08 + 20.16) / 12 = 77.52, with a VDD_AON strap at 10.08, the centre of
 the west margin. Every twelfth VDD_AON strap therefore runs up the middle of
-a margin or channel, from the south strip to the north strip. VSS straps lie
-half a pitch to the east. Over each SRAM, Metal5 straps 2 wide at a 10.08
-pitch cross its upright Metal4 supply pins and join the TopMetal1 straps.
+a margin or channel, from the south strip to the north strip. Each VSS strap
+lies 25.84 east of a VDD_AON strap, a third of the pitch. Over each SRAM,
+Metal5 straps 2 wide at a 10.08 pitch cross its upright Metal4 supply pins
+and join the TopMetal1 straps.
 
 No two nets cross on TopMetal2. Where one net must pass another's
 TopMetal2, it does so on TopMetal1:
@@ -130,8 +157,8 @@ south VSS plates       VSS       TopMetal1 under each south VSS tap and the spin
 trunks                 VDD_CH,   over each partition pin, 30 wide and centred on it, from
                        VSS       y = 26 (2 above the spine), joined to the pin by TopVia2 along
                                  its whole length
-VSS spine              VSS       full width, 29 wide, 2 above the partition row, joined to the
-                                 VSS trunks
+VSS spine              VSS       full width, two bands 29 wide and 5 apart from 2 above the
+                                 partition row, joined to the VSS trunks
 VDD_AON trunks         VDD_AON   6 wide, over the TopMetal1 strap in each margin and channel,
                                  from y = 26, broken where the VSS spine passes and bridged by
                                  the strap
@@ -368,25 +395,24 @@ command                     result in ``build/l0tp/``
 
 Placement places the cells once with free pins, puts the pins beside their
 cells, places again against the timing, stitches the chains, settles the new
-wiring, repairs wide and slow nets and legalizes. The final layouts of run 32
-(commit ``ebe4f00``) give:
+wiring, repairs wide and slow nets and legalizes. The final layouts of run 33
+(commit ``82e401b``) give:
 
 ==========================================  ==============================
 figure                                      value
 ==========================================  ==============================
-die                                         3,741.12 x 1,855.98 um
+die                                         3,741.12 x 1,844.64 um
 partition                                   910.08 x 1,504.44 um
-partition utilization, placed and routed    58.3%, 60.3%
-north strip utilization, placed and routed  56.7%, 63.9%
+partition utilization, placed and routed    60.4%, 62.6%
+top utilization, placed and routed          58.7%, 66.9%
 spare cells, partition and top              168 and 216 cells, not counted
-worst setup slack at placement, top         +0.300 ns
+worst setup slack at placement, top         +0.302 ns
 ==========================================  ==============================
 
-Both outlines stay as the RTL freeze gave them. A partition 8 rows shorter,
-at 62%, and one 29.28 narrower, which would bring the north strip to 66%,
-both left more than 150 gcell edges over capacity at global routing, and
-the north strip's height is set by the keep-out and the west pins, not by
-its cells (runs, Utilization).
+The partition keeps the outline that the RTL freeze gave it, since it is
+within its window. A partition 8 rows shorter, at the old definition's 62%,
+left more than 150 gcell edges over capacity at global routing (runs,
+Utilization).
 
 Checking the floorplan
 ----------------------
@@ -404,9 +430,9 @@ flow's top signal layer   both       the flow routes up to the limit's layer (Me
                                      TopMetal1)
 signal layers             both       no signal pin or wire lies above that layer
 supply layers             both       no supply wire lies above the limit's supply layer
-utilization               both       at most 2 points over the target, spares left out; the
-                                     final layout is held within 2 points both ways by the
-                                     clock report
+utilization               both       at most 2 points over the target, as defined in Outline;
+                                     the clock report holds the routed layout from the target
+                                     to 2 points over it
 die area, aspect          top        at most 7 mm2, 1.8:1 to 2.2:1
 partition row, channels   top        four partitions in one row along the south, channels
                                      of at most 30

@@ -17,7 +17,7 @@ The block at a glance
 ==================  ==============================================================
 item                value
 ==================  ==============================================================
-outline             rectangle, 3,741.12 x 1,855.98 um, 6.943 mm²
+outline             rectangle, 3,741.12 x 1,844.64 um, 6.901 mm²
 partitions          ``u_partition0`` to ``u_partition3``, 910.08 x 1,504.44 um
                     each, in one row along the south edge from x = 20.16, y = 30.24,
                     at a pitch of 930.24
@@ -141,14 +141,14 @@ edge   layer   ports                                          pins  position (um
 =====  ======  =============================================  ====  ========================
 south  Metal2  ``adc_sample``                                 288   x = 26.40 to 3,714.72
 north  Metal4  ``clk``                                        1     x = 1,870.56
-north  Metal2  ``primitive_*``, ``accept_*``                  77    x = 490.56 to 2,050.56
-north  Metal4  ``primitive_*``, ``accept_*``                  70    x = 464.64 to 2,050.56
-north  Metal2  ``readout_*``                                  45    x = 2,899.20 to 2,952.00
-north  Metal4  ``readout_*``                                  22    x = 2,906.88 to 2,952.00
-west   Metal3  ``axil_*``, ``rst_n``, ``power_off_request``   64    y = 1,537.20 to 1,603.56
-west   Metal5  ``axil_*``, ``power_off_ack``                  47    y = 1,537.20 to 1,603.56
-east   Metal3  ``scan_*``                                     27    y = 1,537.20 to 1,729.56
-east   Metal5  ``scan_*``                                     15    y = 1,537.20 to 1,729.56
+north  Metal2  ``primitive_*``, ``accept_*``                  77    x = 460.80 to 2,047.68
+north  Metal4  ``primitive_*``, ``accept_*``                  70    x = 478.08 to 2,047.68
+north  Metal2  ``readout_*``                                  41    x = 2,899.20 to 2,952.00
+north  Metal4  ``readout_*``                                  26    x = 2,900.16 to 2,952.00
+west   Metal3  ``axil_*``, ``rst_n``, ``power_off_request``   63    y = 1,537.20 to 1,592.64
+west   Metal5  ``axil_*``, ``power_off_ack``                  48    y = 1,537.20 to 1,592.64
+east   Metal3  ``scan_*``                                     29    y = 1,537.20 to 1,723.68
+east   Metal5  ``scan_*``                                     13    y = 1,537.20 to 1,723.68
 =====  ======  =============================================  ====  ========================
 
 The clock, reset, handshake and test control pins are placed here:
@@ -156,13 +156,13 @@ The clock, reset, handshake and test control pins are placed here:
 =======================  =====  ======  ===============
 port                     edge   layer   position (um)
 =======================  =====  ======  ===============
-``axil_clk``             west   Metal3  y = 1,578.36
-``rst_n``                west   Metal3  y = 1,539.72
-``axil_rst_n``           west   Metal5  y = 1,543.08
-``power_off_request``    west   Metal3  y = 1,600.20
-``power_off_ack``        west   Metal5  y = 1,600.20
-``scan_mode``            east   Metal5  y = 1,555.68
-``scan_enable``          east   Metal3  y = 1,664.88
+``axil_clk``             west   Metal5  y = 1,568.28
+``rst_n``                west   Metal3  y = 1,548.12
+``axil_rst_n``           west   Metal3  y = 1,552.32
+``power_off_request``    west   Metal3  y = 1,573.32
+``power_off_ack``        west   Metal5  y = 1,573.32
+``scan_mode``            east   Metal5  y = 1,538.88
+``scan_enable``          east   Metal3  y = 1,662.36
 =======================  =====  ======  ===============
 
 ``clk`` enters at the centre of the north edge. The west pins lie between
@@ -191,13 +191,13 @@ VDD_CH   south  3,409.36 to 3,449.36      0 to 8.00                 TopMetal2
 VSS      south  584.96 to 624.96          0 to 6.00                 TopMetal2
 VSS      south  1,815.20 to 1,855.20      0 to 6.00                 TopMetal2
 VSS      south  3,075.68 to 3,115.68      0 to 6.00                 TopMetal2
-VDD_AON  north  447.64 to 487.64          1,840.98 to 1,855.98      TopMetal2
-VDD_AON  north  1,382.92 to 1,422.92      1,840.98 to 1,855.98      TopMetal2
-VDD_AON  north  2,318.20 to 2,358.20      1,840.98 to 1,855.98      TopMetal2
-VDD_AON  north  3,253.48 to 3,293.48      1,840.98 to 1,855.98      TopMetal2
-VSS      north  499.46 to 683.50          1,845.98 to 1,855.98      TopMetal2
-VSS      north  1,817.30 to 2,001.34      1,845.98 to 1,855.98      TopMetal2
-VSS      north  3,057.62 to 3,241.66      1,845.98 to 1,855.98      TopMetal2
+VDD_AON  north  447.64 to 487.64          1,829.64 to 1,844.64      TopMetal2
+VDD_AON  north  1,382.92 to 1,422.92      1,829.64 to 1,844.64      TopMetal2
+VDD_AON  north  2,318.20 to 2,358.20      1,829.64 to 1,844.64      TopMetal2
+VDD_AON  north  3,253.48 to 3,293.48      1,829.64 to 1,844.64      TopMetal2
+VSS      north  499.46 to 683.50          1,834.64 to 1,844.64      TopMetal2
+VSS      north  1,817.30 to 2,001.34      1,834.64 to 1,844.64      TopMetal2
+VSS      north  3,057.62 to 3,241.66      1,834.64 to 1,844.64      TopMetal2
 =======  =====  ========================  ========================  =========
 
 Place a bump or pad connection over every tap and leave none of them
@@ -213,15 +213,15 @@ the kit's TM2.bR spacing to the wide lines of the block.
 Keep-out
 --------
 
-The keep-out at the northwest corner (x = 0 to 250, y = 1,605.98 to
-1,855.98) holds no cells and no metal below TopMetal2. It is reserved for
+The keep-out at the northwest corner (x = 0 to 250, y = 1,594.64 to
+1,844.64) holds no cells and no metal below TopMetal2. It is reserved for
 the VDD_CH ESD clamp of the chip. The block offers no VDD_CH tap near it,
 and the clamp must be connected to VDD_CH by the chip's own network.
 
 Only the grid of the block crosses the keep-out, on TopMetal2: the VDD_AON
-spine (12 um wide, y = 1,828.98 to 1,840.98) and the upright fingers of
-the north strip, 6 um wide, of VDD_AON at x = 10.08, 87.60, 165.12 and
-242.64 and of VSS at x = 35.92, 113.44 and 190.96 (centres). In ``l0tp.lef``
+spine (12 um wide, y = 1,817.64 to 1,829.64), the VDD_AON finger at
+x = 10.08 (6 um wide, from y = 1,601.68 up to the spine) and the top 5.04 um
+of the northern VSS spine band (y = 1,570.68 to 1,599.68). In ``l0tp.lef``
 these shapes are the only obstruction over the keep-out, and every layer
 up to TopMetal1 is open there. You can place the clamp and wire it on
 Metal1 to TopMetal1 in that area.
@@ -427,17 +427,22 @@ counts are given in Floorplan, section Spare cells.
 Open items
 ----------
 
-Release 1.0 is commit ``7872d55``, and the block is not signed off. The
-partition gives SIGNOFF PASS, and the top passes every check of the
-sign-off command but its mutant draw, which the README (Targets and
-results) explains with the figures of the release's ``make signoff``. These items are open at the time of writing:
+The block is not signed off. The partition gives SIGNOFF PASS, and the top
+passes every check of the sign-off command but its mutant draw, which the
+README (Targets and results) explains with the figures of the latest
+``make signoff``. This item is open at the time of writing:
 
-* mutants: the all-modules draw catches 25 of 30 against a bar of 26. Two
-  survivors need a fault inside the design, which no bench that sign-off
-  runs can apply; the fault-harness runs of ``make bench-faults`` catch both.
-* utilization: the top's north strip is 0.1 point below the lower edge of
-  its window, since its height is set by the keep-out and the west pins.
-  Every clock figure of the clock report is within its budget.
+* mutants: the all-modules draw catches 25 of 30 against a bar of 26.
+  Survivors 1 and 30 need a fault inside the design, which the bench rules
+  forbid, and the fault-harness runs of ``make bench-faults`` catch both.
+  Survivors 4, 18 and 31 are registers left without reset, which the
+  command's proof did not show equivalent.
+
+Release 1.0 (commit ``7872d55``) had a die of 3,741.12 x 1,855.98 um. In
+the outline given here the die is 11.34 um lower. The north edge with its
+taps, the keep-out and the VDD_AON spine lie 11.34 um further south, and
+the pins of the north, west and east edges were placed anew (Pins). The
+partitions, the sample pins and the south taps stay where they were.
 
 The hand-off manifest records the verdict of each sign-off run, which
 shows whether a set of views comes from a passing run.

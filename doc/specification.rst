@@ -364,7 +364,9 @@ die                                           910.08 x 1,504.44 um    3,741.12 x
                                                                       6.943 mm², 2.02:1
 ============================================  ======================  ============================
 
-The top's north strip is held at 321.30 um, the floor that the register bus
-under the keep-out needs, so the die is the one built since the trial
-netlist.
+Up to release 1.0 the top's north strip was held at 321.30 um, the floor
+that the register bus under the keep-out was given, so the die was the one
+built since the trial netlist. Release 1.1 sizes the strip from the top's
+routed cells (Floorplan, North strip) at 309.96 um, and the die is
+3,741.12 x 1,844.64 um, 6.901 mm², 2.03:1.
 

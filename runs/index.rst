@@ -400,6 +400,17 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 525,984, 625,839
      - 6.943
+   * - 33, north strip from its cells, one utilization definition
+     - ``82e401b``
+     - both
+     - ``make signoff`` in a clean clone
+     - +0.174 partition, +0.138 top
+     - 0
+     - +0.047, +0.118
+     - 105, 4
+     - 0 (0 at sign-off)
+     - 525,984, 622,811
+     - 6.901
 
 Records
 -------
@@ -434,10 +445,11 @@ Records
   mean latency, the partition branches equalised and the allowance for
   routing (runs 23 to 30), and both trees balanced on the routed layouts in
   the ECO stage (run 32).
-* ``utilization.rst``: the trials of smaller outlines and why both stay as
-  they are.
+* ``utilization.rst``: the trials of smaller outlines (runs 23 to 32), the
+  one definition of utilization and the top's north strip sized from its
+  cells (run 33).
 * ``spares_eco.rst``: the spare cells, the partition branches on one buffer
   and the ECO stage (runs 29 to 31).
-* ``release.rst``: release 1.0, commit ``7872d55``: the clean-checkout
-  ``make signoff`` and ``make handoff``, the release bars, the exit criteria
-  and what is open.
+* ``release.rst``: releases 1.0 (commit ``7872d55``) and 1.1: the
+  clean-checkout ``make signoff`` and ``make handoff``, the release bars,
+  the exit criteria and what is open.

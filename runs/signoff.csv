@@ -1,19 +1,19 @@
 name,figure,value
 l0tp,bench_latency_cycles,24
 l0tp,bench_primitive_rate_mhz,155
-l0tp,cell_area_um2,625839
-l0tp,core_area_um2,6.94344e+06
-l0tp,die_area_um2,6.94344e+06
+l0tp,cell_area_um2,622811
+l0tp,core_area_um2,6.84445e+06
+l0tp,die_area_um2,6.90102e+06
 l0tp,excepted_endpoints,30
 l0tp,exceptions,11
-l0tp,hold_slack_ns,0.118485
+l0tp,hold_slack_ns,0.118142
 l0tp,max_delays_ns,69.3548
 l0tp,period_ns,6.4516
-l0tp,power_mw,290.55
-l0tp,setup_slack_ns,0.14231
+l0tp,power_mw,289.699
+l0tp,setup_slack_ns,0.137912
 l0tp,synth_cells,24158
 l0tp,timed_endpoints,46877
-l0tp,wire_length_um,2.99616e+06
+l0tp,wire_length_um,2.92988e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
 l0tp_partition,cell_area_um2,525984

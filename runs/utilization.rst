@@ -59,3 +59,66 @@ commit ``ebe4f00`` gives the partition 60.3% and the top's north strip
 63.9% of the floorplan's free area (64.2% without the halos, within the
 window), 0.1 point under the window's lower edge. No cell was added to
 reach it.
+
+Run 33: one definition, north strip from its cells
+---------------------------------------------------
+
+Up to run 32 the clock report gave two figures for each level, over the
+floorplan's free area with and without the halos, and the top's figure
+covered only its north strip. Both levels are now measured one way
+(floorplan description, Utilization): the placed standard cells, antenna
+diodes included, over the area of the level's rows. On the layouts of
+release 1.0 that gives 62.6% in the partition and 60.8% in the top. The
+top's figure is lower than before because its south strip held seven rows
+of 99,000 um2 with 5,200 um2 of cells in them, and they now count. The
+diodes (9,177 um2 at the top) count too. The north strip's own rows were
+66.6% full.
+
+The north strip of 85 rows was set by the keep-out and a 70 um band for the
+west pins. The band needs 51.04 um for 111 pins at two tracks on two
+layers, so that bound fell to 80 rows, and the cells became the larger
+bound. The floorplan script now takes the scan netlist's area times 1.207,
+the growth of the routed top of release 1.0 with its diodes, and sizes the
+rows for 67%. Three outlines were placed and routed from the netlist of the
+frozen RTL:
+
+=============================  ============  ============  ==============  =========================
+trial                          north strip   south strip   utilization     result
+=============================  ============  ============  ==============  =========================
+two south rows                 83 rows       2 rows        n/a             stopped at placement
+one south row                  84 rows       1 row         68.6%           routed, over the window
+three south rows (run 33)      82 rows       3 rows        66.9%           routed, kept
+=============================  ============  ============  ==============  =========================
+
+The spare clusters of the south strip keep 5 um from the partitions on
+every second row, so with two rows they found no site. With one row their
+clearance was cut to that row's gap. That outline kept the north strip's
+own rows at about 67%, but its routed cells came to 636,158 um2, 2.6% more
+than the 82-row layout's 620,292 um2 from the same netlist: the repair
+after global routing sized up 2,161 cells and added 376 buffers, and the
+repair after detailed routing added 391 buffers to bring its last endpoint,
+a clock gate's enable, to the 0.1 ns margin.
+That is more than the window's 2 points, so the row count cannot centre
+every layout in it. The 82-row outline keeps the spares as they were and
+gives 66.9%. Its north strip's own rows are 69.4% full and the three south
+rows 14%.
+
+The 82-row trial was judged at global routing before the layout went on:
+
+==========================================  ==================  ==================
+figure                                      run 32 (85 rows)    run 33 (82 rows)
+==========================================  ==================  ==================
+gcell edges over capacity, global route     33                  105
+setup slack after global route, no repair   -0.404 ns           -0.251 ns
+setup slack after global route and repair   +0.204 ns           +0.120 ns
+hold slack after global route, fast         +0.101 ns           +0.100 ns
+setup and hold after the ECO stage          +0.058, +0.107 ns   +0.106, +0.109 ns
+router violations, antennas                 0, 0                0, 0
+==========================================  ==================  ==================
+
+The tightest gcells lie at the foot of the north strip over the middle of
+the partition row (x = 1,800, y = 1,512 to 1,541, 119% of what detailed
+routing can fill), where the energy lanes leave the partitions. The
+keep-out now starts at y = 1,594.64, so the top 5.04 um of the VSS spine's
+northern band, on TopMetal2, lie inside it, which the specification
+allows. No cell and no metal below TopMetal2 is inside.

@@ -15,66 +15,61 @@ SRAMs.
 
 The routed top level: four partitions along the south, the top's logic and
 the two readout SRAMs in the north strip, the keep-out at the northwest
-corner (picture made by `make doc/layout.png` from run 32, commit `ebe4f00`, the
-same layout as the release).
+corner (picture made by `make doc/layout.png` from run 33, commit `82e401b`).
 
-**Release 1.0: commit `7872d55`, not signed off.** Both levels are routed,
-balanced and repaired by an ECO stage, filled and merged to GDS from the
-frozen RTL (commit `550837b`). `make signoff` in a clean clone of the
-release commit (71 minutes) gave SIGNOFF PASS for `l0tp_partition` and
-SIGNOFF OPEN for `l0tp`, where every check passes but the mutant draw (25
-of 30 against 26, listed with a `tool:` reason, since no bench that
-sign-off runs can apply the faults that the two reachable survivors need).
-It ended `signoff: 18 passed, 2 failed`: the top's verdict and the clock
-report, whose clock figures all pass and whose only miss is the top's
-utilization (63.9% against 64% to 68%, listed). `signoff run --release` on
-the same layouts passes the partition and fails the top on the mutant draw
-alone. Every open item
-stands in `signoff/pending`, and `runs/release.rst` gives the run's summary
-lines.
+**Status: not signed off.** Run 33 sizes the top's north strip from its
+routed cells and measures utilization one way at both levels (the placed
+standard cells, antenna diodes included, over the level's row area). The die
+shrinks from 3,741.12 x 1,855.98 um (6,943,352 um2) to
+3,741.12 x 1,844.64 um (6,901,020 um2), and both levels are within their
+utilization windows. `make signoff` in a clean clone of commit `82e401b`
+(run 33) gave SIGNOFF PASS for `l0tp_partition` and, for `l0tp`, every
+check passed but the mutant draw (25 of 30 against 26, listed) and the
+record check, since `runs/signoff.csv` still held the top's wire length of
+run 32 (2.2% longer). It ended `signoff: 19 passed, 1 failed`, the top's
+verdict. `runs/signoff.csv` now holds run 33, recorded on those layouts by
+`signoff run --only placement,routing,power,slack --record`, the checks
+whose figures the new outline moved. The RTL is frozen at commit `550837b`
+and the testbench at release 1.0.
 
-`make handoff` in the same clone built the integrator's 39 views from those
-runs in 2 minutes and read each back in a fresh session (27 read-backs
-passed); its manifest names the release commit and the verdicts above. On
-the final netlists of that run, memory BIST passes on all 22 SRAMs, the
-four-state power-down and power-up simulation passes with every partition
-output unknown while off, and the static IR drop of each rail is within 2%
-at 1.25 times the workload, each level and summed (table below). So the
-partition is signed off, and the top and the block as a whole are not.
+Release 1.0 is commit `7872d55`. It builds from its own checkout with `make
+signoff` and is described in `runs/release.rst`. On the final netlists of
+run 33, memory BIST passes on all 22 SRAMs, the four-state power-down and
+power-up simulation passes with every partition output unknown while off,
+and the static IR drop of each rail is within 2% at 1.25 times the
+workload, each level and summed (table below).
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of the release commit
-`7872d55`, the layouts of run 32: the sign-off runs
-`build/signoff/l0tp_partition` and `build/signoff/l0tp` and the own checks
-on them. The clean clone of commit `ebe4f00`, which builds the same
-layouts, gave the same figures. `runs/signoff.csv` holds the figures of run
-32, recorded by `signoff run --record` on those layouts.
+Figures come from `make signoff` in a clean clone of commit `82e401b`, the
+layouts of run 33: the sign-off runs `build/signoff/l0tp_partition` and
+`build/signoff/l0tp` and the own checks on them. The partition's layout is
+the same as in release 1.0.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock at the slow corner, setup | 0 ns slack | +0.174 ns partition, +0.142 ns top (sign-off, every mode) | met |
+| core clock at the slow corner, setup | 0 ns slack | +0.174 ns partition, +0.138 ns top (sign-off, every mode) | met |
 | hold at the fast corner | 0 ns slack | +0.047 ns partition, +0.118 ns top (sign-off) | met |
-| flat timing across the hierarchy | 0 ns slack | +0.080 ns setup (slow), +0.030 ns hold (fast), all three modes at all three corners | met |
+| flat timing across the hierarchy | 0 ns slack | +0.112 ns setup (slow), +0.030 ns hold (fast), all three modes at all three corners | met |
 | primitive rate | 155 MHz | 155.0 MHz (`workload`) | met |
 | sample-to-primitive latency | at most 26 cycles | 24 cycles (`workload`) | met |
-| die area and shape | at most 6,943,500 um2 (RTL freeze), about 2:1 | 3,741.12 x 1,855.98 um, 6,943,352 um2, 2.02:1 | met |
+| die area and shape | at most 6,943,500 um2 (RTL freeze), about 2:1 | 3,741.12 x 1,844.64 um, 6,901,020 um2, 2.03:1 | met |
 | channels between partitions | at most 30 um | 20.16 um | met |
-| utilization | 62% partition, 66% top, within 2 points | 60.3% partition, 63.9% top north strip (64.2% without the halos; routed, `make clock-report`) | partition met, top open |
+| utilization | 62% partition, 66% top (the clock report holds up to 2 points over) | 62.6% partition, 66.9% top (routed, `make clock-report`); the north strip's own rows are 69.4% full and the south strip's 14% | met |
 | keep-out 250 x 250 um | no cells, no metal below TopMetal2 | 0 cells, 0 shapes (floorplan check) | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | nearest 5.00 um (`make tm2-spacing`) | met |
 | static IR drop, partition share, workload | 0.8% | VDD_CH 0.156%, VSS 0.186% | met |
-| static IR drop, top share, workload | 0.8% | VDD_CH 0.155%, VSS 0.478%, VDD_AON 0.277% | met |
-| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.817%, VSS 1.233%, VDD_AON 0.361% (`make ir-rails`) | met |
+| static IR drop, top share, workload | 0.8% | VDD_CH 0.155%, VSS 0.448%, VDD_AON 0.279% | met |
+| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.817%, VSS 1.217%, VDD_AON 0.357% (`make ir-rails`) | met |
 | clamps open after power returns | 2,000 cycles | 182 cycles (bench `power_cycle`, `reset_while_off`) | met |
 | router violations, antennas | 0 | 0 and 0 at both levels, after the ECO stage | met |
 | DRC and LVS | clean | clean at both levels | met |
 | equivalence of the routed netlists to the RTL | proved | proved at both levels, spare cells included | met |
-| clock trees | the flow's budgets (`make clock-report`) | skew 0.251 ns partition (0.30), 0.443 ns top (0.50) at the slow corner; SRAM leads 0.44 to 0.55 ns (0.35 to 0.65); partitions 0.016 to 0.071 ns before the top's registers (0.30); `axil_clk` 0.033 ns before `clk` (0.10) | met |
+| clock trees | the flow's budgets (`make clock-report`) | skew 0.251 ns partition (0.30), 0.360 ns top (0.50) at the slow corner; SRAM leads 0.44 to 0.56 ns (0.35 to 0.65); partitions 0.157 to 0.179 ns after the top's registers (0.30); `axil_clk` 0.062 ns after `clk` (0.10) | met |
 | spare cells | a planned set, out of utilization | 168 partition, 216 top, about 0.4% of cell area | met |
 | synthesized cells | 78,000 partition, 72,000 top | 27,953 partition, 24,158 top | met |
 | coverage | 90% lines and branches | 98.1% lines, 97.5% branches (top) | met |
-| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (top); 27 of 30, 19 of 20 (partition); `make bench-faults` catches the two reachable survivors outside the draw | open (`tool:`) |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30, 20 of 20 (top); 27 of 30, 19 of 20 (partition); survivors 1 and 30 need a fault inside the design, which `make bench-faults` applies and catches | open |
 | netlist simulations | pass | scan shift, reset, BIST of all 22 SRAMs, power cycle with cold start and reset while off | met |
 
 The plan had eight channels a partition. At eight the die came to 8.16 mm2, so
