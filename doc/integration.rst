@@ -427,10 +427,11 @@ counts are given in Floorplan, section Spare cells.
 Open items
 ----------
 
-The block is not signed off. The partition gives SIGNOFF PASS, and the top
-passes every check of the sign-off command but its mutant draw, which the
-README (Targets and results) explains with the figures of the latest
-``make signoff``. This item is open at the time of writing:
+Release 1.1 is commit ``2b8145d``, and the block is not signed off. The
+partition gives SIGNOFF PASS, and the top passes every check of the
+sign-off command but its mutant draw, which the README (Targets and
+results) explains with the figures of the release's ``make signoff``. This
+item is open at the time of writing:
 
 * mutants: the all-modules draw catches 25 of 30 against a bar of 26.
   Survivors 1 and 30 need a fault inside the design, which the bench rules
@@ -439,7 +440,7 @@ README (Targets and results) explains with the figures of the latest
   command's proof did not show equivalent.
 
 Release 1.0 (commit ``7872d55``) had a die of 3,741.12 x 1,855.98 um. In
-the outline given here the die is 11.34 um lower. The north edge with its
+release 1.1 the die is 11.34 um lower. The north edge with its
 taps, the keep-out and the VDD_AON spine lie 11.34 um further south, and
 the pins of the north, west and east edges were placed anew (Pins). The
 partitions, the sample pins and the south taps stay where they were.

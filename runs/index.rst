@@ -450,6 +450,6 @@ Records
   cells (run 33).
 * ``spares_eco.rst``: the spare cells, the partition branches on one buffer
   and the ECO stage (runs 29 to 31).
-* ``release.rst``: releases 1.0 (commit ``7872d55``) and 1.1: the
-  clean-checkout ``make signoff`` and ``make handoff``, the release bars,
-  the exit criteria and what is open.
+* ``release.rst``: releases 1.0 (commit ``7872d55``) and 1.1 (commit
+  ``2b8145d``): the clean-checkout ``make signoff`` and ``make handoff``,
+  the release bars, the exit criteria and what is open.

@@ -1,3 +1,115 @@
+Release 1.1
+===========
+
+Release 1.1 is commit ``2b8145d``, the layouts of run 33. It sizes the top's
+north strip from its routed cells and measures utilization one way at both
+levels (floorplan description, Utilization). The die shrinks from
+3,741.12 x 1,855.98 um (6,943,352 um2) to 3,741.12 x 1,844.64 um
+(6,901,020 um2). The partition's layout is that of release 1.0. It is not
+signed off: the partition gives SIGNOFF PASS, and the top passes every check
+of the sign-off command but its mutant draw, 25 of 30 against 26
+(``signoff/pending``, ``l0tp:mutants``). Every project check passes.
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``2b8145d``, on this machine (79 minutes, with a CI run of the same commit
+beside it for the first 22, and 2 minutes):
+
+.. code-block:: text
+
+   === layout of both levels: pass (368 s)
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN l0tp (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   flat timing: 9 passed, 0 failed
+   ir rails: PASS
+   clock report: PASS
+   netsim-bist: pass
+   netsim-power: pass
+   bench-faults: 2 passed, 0 failed
+   signoff: 19 passed, 1 failed
+   read-back: 27 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit 2b8145d6a0f1288e776c687d5e3299f09a7a68ce
+
+The one failed item of ``make signoff`` is the top's verdict, which is OPEN
+and not PASS. Every figure equals that of the clean-clone run of
+``82e401b`` (run 33), whose layouts this commit rebuilds.
+
+Release bars
+------------
+
+``signoff run --release`` on the same layouts, each level into a folder of
+its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 721 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL l0tp (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+At a release no item may stand open, so the top's mutant draw fails there.
+Every other check of both levels passes the release bars.
+
+Against release 1.0
+-------------------
+
+=====================================  ===================  ===================
+figure                                 release 1.0          release 1.1
+=====================================  ===================  ===================
+die                                    6,943,352 um2        6,901,020 um2
+top north strip                        85 rows, 321.30 um   82 rows, 309.96 um
+top south strip rows                   7                    3
+utilization, partition and top         62.6%, 60.8%         62.6%, 66.9%
+top setup and hold at sign-off         +0.142, +0.118 ns    +0.138, +0.118 ns
+flat setup and hold                    +0.080, +0.030 ns    +0.112, +0.030 ns
+top clk skew, slow corner              0.443 ns             0.360 ns
+summed IR, VDD_CH, VSS, VDD_AON        0.817, 1.233,        0.817, 1.217,
+                                       0.361%               0.357%
+gcell edges over capacity, top         33                   105
+=====================================  ===================  ===================
+
+Utilization of release 1.0 is given here by the definition of release 1.1.
+The top's setup margin at sign-off fell by 0.004 ns, which bought the
+smaller die and the top's utilization window. The flat setup margin rose by
+0.032 ns, and flat hold is the partition's own path, as before.
+
+A whole ``signoff run --record`` of run 33 was started first and stopped
+after its DRC decks ran about ten times slower than in the clean clone.
+The figures were then recorded with ``--only
+placement,routing,power,slack``, the checks whose figures the outline
+moved.
+
+Exit criteria
+-------------
+
+On the final netlists of the same run:
+
+- memory BIST passes on all 22 SRAMs (``bist: 2769 cycles, 0 errors``);
+- the four-state power-down and power-up simulation passes with every
+  partition output unknown while off (896 of 896 clamp inputs unknown, 0 of
+  5,496 always-on flops unknown, 5,833 primitives equal to the model);
+- the static drop of each rail at 1.25 times the workload power is within
+  2%, each level and summed: VDD_CH 0.817%, VSS 1.217%, VDD_AON 0.357%
+  (``make ir-rails``).
+
+What is open
+------------
+
+- ``l0tp:mutants``: 25 of 30 in the all-modules draw against a bar of 26.
+  Survivors 1 and 30 need a fault inside the design, which the bench rules
+  forbid, and ``make bench-faults`` catches both under the fault harness.
+  Survivors 4, 18 and 31 are registers left without reset, which the
+  command's proof did not show equivalent (doc/verification.rst, Mutants).
+  The testbench is frozen at release 1.0.
+- Weakness: the top's north strip's own rows are 69.4% full and its three
+  south rows 14%, so the level's 66.9% rests partly on the sparse south
+  rows (design review, T1). The 84-row outline that kept the north strip
+  near 67% routed at 68.6% for the level (runs, Utilization).
+- Weakness: the partition's hold at the fast corner is +0.047 ns, and flat
+  hold +0.030 ns, as in release 1.0.
+
 Release 1.0
 ===========
 

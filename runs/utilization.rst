@@ -103,7 +103,8 @@ every layout in it. The 82-row outline keeps the spares as they were and
 gives 66.9%. Its north strip's own rows are 69.4% full and the three south
 rows 14%.
 
-The 82-row trial was judged at global routing before the layout went on:
+The 82-row trial was judged at global routing before the layout went on,
+and its routed figures compare with run 32 as follows:
 
 ==========================================  ==================  ==================
 figure                                      run 32 (85 rows)    run 33 (82 rows)
@@ -114,7 +115,13 @@ setup slack after global route and repair   +0.204 ns           +0.120 ns
 hold slack after global route, fast         +0.101 ns           +0.100 ns
 setup and hold after the ECO stage          +0.058, +0.107 ns   +0.106, +0.109 ns
 router violations, antennas                 0, 0                0, 0
+top setup and hold at sign-off              +0.142, +0.118 ns   +0.138, +0.118 ns
+utilization, routed (this definition)       60.8%               66.9%
+die                                         6,943,352 um2       6,901,020 um2
 ==========================================  ==================  ==================
+
+The sign-off rows come from ``make signoff`` in clean clones of commits
+``7872d55`` (run 32) and ``82e401b`` (run 33).
 
 The tightest gcells lie at the foot of the north strip over the middle of
 the partition row (x = 1,800, y = 1,512 to 1,541, 119% of what detailed

@@ -15,36 +15,46 @@ SRAMs.
 
 The routed top level: four partitions along the south, the top's logic and
 the two readout SRAMs in the north strip, the keep-out at the northwest
-corner (picture made by `make doc/layout.png` from run 33, commit `82e401b`).
+corner (picture made by `make doc/layout.png` from run 33, commit `82e401b`,
+the same layout as the release).
 
-**Status: not signed off.** Run 33 sizes the top's north strip from its
-routed cells and measures utilization one way at both levels (the placed
-standard cells, antenna diodes included, over the level's row area). The die
-shrinks from 3,741.12 x 1,855.98 um (6,943,352 um2) to
-3,741.12 x 1,844.64 um (6,901,020 um2), and both levels are within their
-utilization windows. `make signoff` in a clean clone of commit `82e401b`
-(run 33) gave SIGNOFF PASS for `l0tp_partition` and, for `l0tp`, every
-check passed but the mutant draw (25 of 30 against 26, listed) and the
-record check, since `runs/signoff.csv` still held the top's wire length of
-run 32 (2.2% longer). It ended `signoff: 19 passed, 1 failed`, the top's
-verdict. `runs/signoff.csv` now holds run 33, recorded on those layouts by
-`signoff run --only placement,routing,power,slack --record`, the checks
-whose figures the new outline moved. The RTL is frozen at commit `550837b`
-and the testbench at release 1.0.
+**Release 1.1: commit `2b8145d`, not signed off.** Release 1.1 sizes the
+top's north strip from its routed cells and measures utilization one way at
+both levels (the placed standard cells, antenna diodes included, over the
+level's row area). The die shrinks from 3,741.12 x 1,855.98 um
+(6,943,352 um2) to 3,741.12 x 1,844.64 um (6,901,020 um2), and both levels
+are within their utilization windows. `make signoff` in a clean clone of the
+release commit (79 minutes) gave SIGNOFF PASS for `l0tp_partition` and
+SIGNOFF OPEN for `l0tp`, where every check passes but the mutant draw (25
+of 30 against 26, listed in `signoff/pending`). It ended `signoff: 19
+passed, 1 failed`, the top's verdict. `signoff run --release` on the same
+layouts passes the partition and fails the top on the mutant draw alone.
+The RTL is frozen at commit `550837b` and the testbench at release 1.0.
 
-Release 1.0 is commit `7872d55`. It builds from its own checkout with `make
-signoff` and is described in `runs/release.rst`. On the final netlists of
-run 33, memory BIST passes on all 22 SRAMs, the four-state power-down and
-power-up simulation passes with every partition output unknown while off,
-and the static IR drop of each rail is within 2% at 1.25 times the
-workload, each level and summed (table below).
+`make handoff` in the same clone built the integrator's 39 views from those
+runs in 2 minutes and read each back in a fresh session (27 read-backs
+passed); its manifest names the release commit and the verdicts above. On
+the final netlists of that run, memory BIST passes on all 22 SRAMs, the
+four-state power-down and power-up simulation passes with every partition
+output unknown while off, and the static IR drop of each rail is within 2%
+at 1.25 times the workload, each level and summed (table below). So the
+partition is signed off, and the top and the block as a whole are not.
+`runs/release.rst` gives the runs' summary lines.
+
+Release 1.0 is commit `7872d55`, with the die of 6,943,352 um2. It builds
+from its own checkout with `make signoff`, and `runs/release.rst` describes
+it too.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean clone of commit `82e401b`, the
-layouts of run 33: the sign-off runs `build/signoff/l0tp_partition` and
-`build/signoff/l0tp` and the own checks on them. The partition's layout is
-the same as in release 1.0.
+Figures come from `make signoff` in a clean clone of the release commit
+`2b8145d`, the layouts of run 33: the sign-off runs
+`build/signoff/l0tp_partition` and `build/signoff/l0tp` and the own checks
+on them. The clean clone of commit `82e401b`, which builds the same
+layouts, gave the same figures. The partition's layout is that of release
+1.0. `runs/signoff.csv` holds the figures of run 33, recorded on those
+layouts by `signoff run --only placement,routing,power,slack --record`,
+the checks whose figures the new outline moved.
 
 | target | limit | measured | state |
 |---|---|---|---|
