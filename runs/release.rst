@@ -67,7 +67,7 @@ flat setup and hold                    +0.080, +0.030 ns    +0.112, +0.030 ns
 top clk skew, slow corner              0.443 ns             0.360 ns
 summed IR, VDD_CH, VSS, VDD_AON        0.817, 1.233,        0.817, 1.217,
                                        0.361%               0.357%
-gcell edges over capacity, top         33                   105
+edges over capacity, global route     33                   105
 =====================================  ===================  ===================
 
 Utilization of release 1.0 is given here by the definition of release 1.1.

@@ -30,6 +30,8 @@ of 30 against 26, listed in `signoff/pending`). It ended `signoff: 19
 passed, 1 failed`, the top's verdict. `signoff run --release` on the same
 layouts passes the partition and fails the top on the mutant draw alone.
 The RTL is frozen at commit `550837b` and the testbench at release 1.0.
+The top's figure rests partly on the sparse rows of its south strip, which
+`runs/release.rst` lists as a weakness.
 
 `make handoff` in the same clone built the integrator's 39 views from those
 runs in 2 minutes and read each back in a fresh session (27 read-backs
@@ -65,7 +67,7 @@ the checks whose figures the new outline moved.
 | sample-to-primitive latency | at most 26 cycles | 24 cycles (`workload`) | met |
 | die area and shape | at most 6,943,500 um2 (RTL freeze), about 2:1 | 3,741.12 x 1,844.64 um, 6,901,020 um2, 2.03:1 | met |
 | channels between partitions | at most 30 um | 20.16 um | met |
-| utilization | 62% partition, 66% top (the clock report holds up to 2 points over) | 62.6% partition, 66.9% top (routed, `make clock-report`); the north strip's own rows are 69.4% full and the south strip's 14% | met |
+| utilization | 62% partition, 66% top (the clock report holds up to 2 points over) | 62.6% partition, 66.9% top (routed, `make clock-report`) | met |
 | keep-out 250 x 250 um | no cells, no metal below TopMetal2 | 0 cells, 0 shapes (floorplan check) | met |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | nearest 5.00 um (`make tm2-spacing`) | met |
 | static IR drop, partition share, workload | 0.8% | VDD_CH 0.156%, VSS 0.186% | met |
