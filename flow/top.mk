@@ -155,15 +155,20 @@ $(TOP_DIR)/gds.stamp: FORCE | $(TOP_DIR)/final.def
 	@$(STAMP) $@ $(TOP_DIR)/final.def $(TOP_GDS_LEFS) $(TOP_GDS_CELLS) $(wildcard $(PARTITION_GDS)) \
 	  $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp $(TOP_DIR)/final.def
-	@echo "gds: $(TOP)$(if $(wildcard $(PARTITION_GDS)),, with the partition cell empty, since $(PARTITION_GDS) does not exist yet)"
+# Merge a top's final DEF into a GDS: folder, GDS
+define merge_top_gds
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/sg13g2.lyt \
-	  --output $(TOP_DIR)/final.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_DIR) \
+	  --output $(1)/final.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(1) \
 	  --map-files $(PLATFORM)/sg13g2.map
 	@GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)$(if $(wildcard $(PARTITION_GDS)),,|$(PARTITION))' \
-	  klayout -zz -rd design_name=$(TOP) -rd in_def=$(TOP_DIR)/final.def \
+	  klayout -zz -rd design_name=$(TOP) -rd in_def=$(1)/final.def \
 	  -rd in_files="$(TOP_GDS_CELLS) $(wildcard $(PARTITION_GDS))" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(TOP_DIR)/final.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
-	@grep -h 'ERROR\|WARNING' $(TOP_DIR)/gds.log | sort | uniq -c | head -n 5
+	  -rd out_file=$(2) -rd tech_file=$(1)/final.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; exit 1; }
+	@grep -h 'ERROR\|WARNING' $(1)/gds.log | sort | uniq -c | head -n 5
+endef
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.stamp $(TOP_DIR)/final.def
+	@echo "gds: $(TOP)$(if $(wildcard $(PARTITION_GDS)),, with the partition cell empty, since $(PARTITION_GDS) does not exist yet)"
+	$(call merge_top_gds,$(TOP_DIR),$@)

@@ -27,13 +27,15 @@ def main():
     parser.add_argument("--dir", required=True, help="the level's build folder")
     parser.add_argument("--lef", action="append", default=[], help="LEF files in reading order")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--drc-report", default="route_drc.rpt", help="the last detailed route's report, in the folder")
+    parser.add_argument("--timing-log", default="finish.log", help="log with the final timing lines, in the folder")
     args = parser.parse_args()
 
     failures = []
     opened = []
 
     # router violations left by the last detailed route
-    drc = os.path.join(args.dir, "route_drc.rpt")
+    drc = os.path.join(args.dir, args.drc_report)
     if not os.path.exists(drc):
         failures.append(f"no router report {drc}")
     else:
@@ -62,7 +64,7 @@ def main():
             failures.append(f"neither a routed round nor an unchanged database in {eco_log}")
 
     # slack of the final database at both corners, from the flow's extraction
-    finish = os.path.join(args.dir, "finish.log")
+    finish = os.path.join(args.dir, args.timing_log)
     corners = {}
     if os.path.exists(finish):
         with open(finish) as file:
