@@ -5,7 +5,7 @@
 # Each level is read from a sign-off run (the folder given to --out): its
 # final database, its netlist and its parasitics
 CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
-CLOCK_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+CLOCK_TOP_RUN ?= $(BUILD)/signoff/$(RELEASE_TOP)
 CLOCK_PARTITION_RUN ?= $(BUILD)/signoff/$(PARTITION)
 CLOCK_THREADS ?= 4
 CLOCK_PYTHON ?= python3 -B
@@ -46,8 +46,8 @@ clock_spef = $(1)/parasitics/$(CLOCK_CORNER_$(2)).spef
 clock_run = $(call clock_session,$(1),$(2)/layout/final.odb,$(call clock_spef,$(2),$(3)),$(4),$(3),$(6)/$(1)_$(3).txt,$(5),)
 
 clock_judge = $(CLOCK_PYTHON) scripts/clock_report.py judge --out $(1) --levels $(2) \
-  --final-def $(PARTITION)=$(PARTITION_DIR)/final.def $(TOP)=$(TOP_DIR)/final.def \
-  --synth $(PARTITION)=$(PARTITION_DIR)/synth.v $(TOP)=$(TOP_DIR)/synth.v \
+  --final-def $(PARTITION)=$(PARTITION_DIR)/final.def $(TOP)=$(RELEASE_TOP_DIR)/final.def \
+  --synth $(PARTITION)=$(PARTITION_DIR)/synth.v $(TOP)=$(RELEASE_TOP_DIR)/synth.v \
   --views slow=$(CLOCK_VIEW_slow) fast=$(CLOCK_VIEW_fast) \
   --liberty $(SLOW_CELLS) $(SLOW_SRAMS) --growth $(CLOCK_GROWTH) \
   --sram-lead $(PARTITION)=$(CLOCK_SRAM_LEAD_$(PARTITION)) $(TOP)=$(CLOCK_SRAM_LEAD_$(TOP)) \

@@ -8,7 +8,8 @@
 # of starting a stage.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_BAD_DIR ?= $(HANDOFF_DIR)_bad
-HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_TOP_DIR ?= $(RELEASE_TOP_DIR)
+HANDOFF_TOP_RUN ?= $(BUILD)/signoff/$(RELEASE_TOP)
 HANDOFF_PARTITION_RUN ?= $(BUILD)/signoff/$(PARTITION)
 HANDOFF_IR_DIR ?= $(BUILD)/ir_rails
 HANDOFF_JOBS ?= 4
@@ -36,11 +37,11 @@ comma := ,
 
 # Views copied as they are: view=source
 HANDOFF_COPIES := \
-  $(TOP).gds=$(TOP_DIR)/final.gds \
+  $(TOP).gds=$(HANDOFF_TOP_DIR)/final.gds \
   $(PARTITION).gds=$(PARTITION_DIR)/final.gds \
   $(PARTITION).lef=$(PARTITION_DIR)/abstract.lef \
   $(foreach corner,$(CORNERS),$(PARTITION)_$(corner).lib=$(PARTITION_DIR)/$(PARTITION)_$(corner).lib) \
-  $(TOP).v=$(TOP_DIR)/final.v \
+  $(TOP).v=$(HANDOFF_TOP_DIR)/final.v \
   $(PARTITION).v=$(PARTITION_DIR)/final.v \
   $(TOP).pg.v=$(HANDOFF_TOP_RUN)/layout/final.pg.v \
   $(PARTITION).pg.v=$(HANDOFF_PARTITION_RUN)/layout/final.pg.v \
@@ -54,14 +55,14 @@ HANDOFF_COPIES := \
 
 # Views written here: view=sources
 HANDOFF_WRITTEN := \
-  $(TOP).lef=$(TOP_DIR)/final.odb \
-  $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib=$(TOP_DIR)/final.odb,$(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner)),$(PARTITION_DIR)/$(PARTITION)_$(corner).lib,$(TOP_SDC)) \
+  $(TOP).lef=$(HANDOFF_TOP_DIR)/final.odb \
+  $(foreach corner,$(CORNERS),$(TOP)_$(corner).lib=$(HANDOFF_TOP_DIR)/final.odb,$(call handoff_spef,$(HANDOFF_TOP_RUN),$(corner)),$(PARTITION_DIR)/$(PARTITION)_$(corner).lib,$(TOP_SDC)) \
   $(foreach mode,$(HANDOFF_TOP_MODES),$(TOP).$(mode).sdc=constraints/$(TOP).$(mode).sdc) \
   $(foreach mode,$(HANDOFF_PARTITION_MODES),$(PARTITION).$(mode).sdc=constraints/$(PARTITION).$(mode).sdc) \
   $(foreach rail,$(HANDOFF_TOP_RAILS),ir_$(rail).rpt=$(HANDOFF_IR_DIR)/ir_rails.json,$(HANDOFF_IR_DIR)/ir_rails.txt)
 
 HANDOFF_INPUTS := $(sort $(foreach pair,$(HANDOFF_COPIES) $(HANDOFF_WRITTEN),$(subst $(comma), ,$(lastword $(subst =, ,$(pair))))) \
-  $(TOP_DIR)/final.v $(TOP_CONSTRAINTS) $(PARTITION_CONSTRAINTS) \
+  $(HANDOFF_TOP_DIR)/final.v $(TOP_CONSTRAINTS) $(PARTITION_CONSTRAINTS) \
   $(HANDOFF_TOP_RUN)/report.json $(HANDOFF_TOP_RUN)/layout/final.def \
   $(HANDOFF_PARTITION_RUN)/report.json $(HANDOFF_PARTITION_RUN)/layout/final.def \
   $(foreach corner,$(CORNERS),$(HANDOFF_KIT_$(corner))) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
@@ -74,9 +75,9 @@ handoff:
 	fi
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK) $(HANDOFF_DIR)/ir
 	@date +%s > $(HANDOFF_WORK)/start
-	@echo "handoff: views of $(TOP_DIR) and $(PARTITION_DIR) into $(HANDOFF_DIR)"
+	@echo "handoff: views of $(HANDOFF_TOP_DIR) and $(PARTITION_DIR) into $(HANDOFF_DIR)"
 	@$(HANDOFF_SCRIPT) inputs --run $(TOP)=$(HANDOFF_TOP_RUN) --run $(PARTITION)=$(HANDOFF_PARTITION_RUN) \
-	  --level-dir $(TOP)=$(TOP_DIR) --level-dir $(PARTITION)=$(PARTITION_DIR) --ir-dir $(HANDOFF_IR_DIR) \
+	  --level-dir $(TOP)=$(HANDOFF_TOP_DIR) --level-dir $(PARTITION)=$(PARTITION_DIR) --ir-dir $(HANDOFF_IR_DIR) \
 	  --require-pass $(HANDOFF_REQUIRE_PASS) --out $(HANDOFF_WORK)/inputs.json $(HANDOFF_INPUTS)
 	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) handoff-views \
 	  || { echo "handoff: FAIL, a view could not be made"; exit 1; }
@@ -106,7 +107,7 @@ handoff-copies:
 # Top abstract, with the keep-out opened below TopMetal2
 handoff-abstract: LAYOUT_THREADS = 1
 handoff-abstract:
-	@HANDOFF_DB=$(TOP_DIR)/final.odb HANDOFF_RAW_LEF=$(HANDOFF_WORK)/$(TOP).raw.lef \
+	@HANDOFF_DB=$(HANDOFF_TOP_DIR)/final.odb HANDOFF_RAW_LEF=$(HANDOFF_WORK)/$(TOP).raw.lef \
 	  HANDOFF_SHAPES=$(HANDOFF_WORK)/$(TOP).shapes.txt \
 	  $(call layout,scripts/handoff_abstract.tcl,$(HANDOFF_LOGS)/abstract.log)
 	@$(HANDOFF_SCRIPT) abstract --raw $(HANDOFF_WORK)/$(TOP).raw.lef --shapes $(HANDOFF_WORK)/$(TOP).shapes.txt \
@@ -131,7 +132,7 @@ handoff-view-constraints:
 # One corner in each session, with the partition's view of the same corner
 $(HANDOFF_LIBERTY_VIEWS): LAYOUT_THREADS = 1
 $(HANDOFF_LIBERTY_VIEWS): handoff-liberty-%: handoff-view-constraints
-	@HANDOFF_CORNER=$* HANDOFF_LEVEL=$(TOP) HANDOFF_DB=$(TOP_DIR)/final.odb \
+	@HANDOFF_CORNER=$* HANDOFF_LEVEL=$(TOP) HANDOFF_DB=$(HANDOFF_TOP_DIR)/final.odb \
 	  HANDOFF_LIBERTY='$(HANDOFF_KIT_$*) $(PARTITION_DIR)/$(PARTITION)_$*.lib' \
 	  HANDOFF_SDC=$(HANDOFF_VIEW_SDC) HANDOFF_SPEF=$(call handoff_spef,$(HANDOFF_TOP_RUN),$*) \
 	  HANDOFF_OUT=$(HANDOFF_DIR)/$(TOP)_$*.lib \
@@ -143,7 +144,7 @@ $(HANDOFF_LIBERTY_VIEWS): handoff-liberty-%: handoff-view-constraints
 # of them
 handoff_level_libs = $(HANDOFF_KIT_$(2)) $(if $(filter $(TOP),$(1)),$(PARTITION_DIR)/$(PARTITION)_$(2).lib)
 handoff_level_run = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_RUN),$(HANDOFF_PARTITION_RUN))
-handoff_level_dir = $(if $(filter $(TOP),$(1)),$(TOP_DIR),$(PARTITION_DIR))
+handoff_level_dir = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(PARTITION_DIR))
 
 define handoff_sdc_rule
 handoff-sdc-$(1)-$(2):

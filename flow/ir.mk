@@ -5,7 +5,7 @@
 # Each level's grid and power come from a sign-off run (the folder given to
 # --out). The partition's drop and the top's add on the rails they share.
 IR_DIR ?= $(BUILD)/ir_rails
-IR_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+IR_TOP_RUN ?= $(BUILD)/signoff/$(RELEASE_TOP)
 IR_PARTITION_RUN ?= $(BUILD)/signoff/$(PARTITION)
 IR_SCALE ?= 1.25
 IR_VOLTAGE ?= 1.2
@@ -16,7 +16,7 @@ IR_PARTITION_MODEL ?= feeds
 # Run the check: top run, partition run, output folder
 ir_rails = python3 scripts/ir_rails.py --top $(TOP) --partition $(PARTITION) \
   --top-run $(1) --partition-run $(2) --out $(3) --build $(BUILD) \
-  --top-config signoff/$(TOP).toml --partition-config signoff/$(PARTITION).toml \
+  --top-config signoff/$(RELEASE_TOP).toml --partition-config signoff/$(PARTITION).toml \
   --scale $(IR_SCALE) --voltage $(IR_VOLTAGE) --limit-pct $(IR_LIMIT_PCT) \
   --threads $(IR_THREADS) --model $(IR_PARTITION_MODEL)
 

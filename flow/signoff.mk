@@ -4,7 +4,7 @@
 # exported them, from the final DEF that the flow wrote. Name other runs with
 # FLAT_TOP_RUN and FLAT_PARTITION_RUN (the folders given to --out).
 FLAT_TIMING_DIR ?= $(BUILD)/flat_timing
-FLAT_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+FLAT_TOP_RUN ?= $(BUILD)/signoff/$(RELEASE_TOP)
 FLAT_PARTITION_RUN ?= $(BUILD)/signoff/$(PARTITION)
 FLAT_THREADS ?= 4
 FLAT_CORNER_slow := slow_1p08V_125C
@@ -30,7 +30,7 @@ flat_fresh = cmp -s $(1)/layout/final.def $(2)/final.def \
 # loaded a generated clock's latency mixes them
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@mkdir -p $(FLAT_TIMING_DIR)
-	@$(call flat_fresh,$(FLAT_TOP_RUN),$(TOP_DIR),$*)
+	@$(call flat_fresh,$(FLAT_TOP_RUN),$(RELEASE_TOP_DIR),$*)
 	@$(call flat_fresh,$(FLAT_PARTITION_RUN),$(PARTITION_DIR),$*)
 	@echo "flat timing $*: $(FLAT_TOP_RUN) with $(FLAT_PARTITION_RUN)"
 	@{ FLAT_CORNER=$* FLAT_TOP=$(TOP) FLAT_PARTITION=$(PARTITION) \
@@ -64,7 +64,7 @@ flat-timing:
 	[ $$failed -eq 0 ]
 
 # TopMetal2 spacing of the top's GDS, which holds the partitions' layouts too
-TM2_GDS ?= $(TOP_DIR)/final.gds
+TM2_GDS ?= $(RELEASE_TOP_DIR)/final.gds
 TM2_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 tm2-spacing:
