@@ -1,6 +1,8 @@
 # Netlist simulations
 
 NETSIM_DIR ?= $(BUILD)/netsim
+# The release 1.2 top holds primitive_valid low while the lanes are clamped
+NETSIM_POWER_PLUSARGS ?= +valid_rule=1.2
 NETSIM_PLUSARGS ?=
 NETSIM_BENCHES := tests/netsim
 NETSIM_SCRIPTS := $(NETSIM_BENCHES)/netlist.py $(NETSIM_BENCHES)/probes.py
@@ -19,6 +21,7 @@ netsim_source = $(firstword $(wildcard $(foreach stage,$(NETSIM_STAGES),$(BUILD)
 # Copies and netlists in the simulation folder keep the flow's own targets
 # out of these runs, so a simulation never starts a stage of the flow
 NETSIM_TOP := $(NETSIM_DIR)/$(TOP).v
+NETSIM_TOP_LEVEL ?= $(RELEASE_TOP)
 NETSIM_PARTITION := $(NETSIM_DIR)/$(PARTITION).v
 
 # Take a level's netlist, or write it from the DEF: level, netlist
@@ -34,8 +37,8 @@ endef
 $(NETSIM_DIR)/%.netlist.stamp: FORCE
 	@$(STAMP) $@ --text '$(call netsim_source,$*)' $(call netsim_source,$*) $(NETSIM_BENCHES)/netlist.tcl flow/common.tcl
 
-$(NETSIM_TOP): $(NETSIM_DIR)/$(TOP).netlist.stamp
-	$(call netsim_take_netlist,$(TOP),$@)
+$(NETSIM_TOP): $(NETSIM_DIR)/$(NETSIM_TOP_LEVEL).netlist.stamp
+	$(call netsim_take_netlist,$(NETSIM_TOP_LEVEL),$@)
 
 $(NETSIM_PARTITION): $(NETSIM_DIR)/$(PARTITION).netlist.stamp
 	$(call netsim_take_netlist,$(PARTITION),$@)
@@ -87,7 +90,8 @@ define netsim_reject
 endef
 
 .PHONY: netsim netsim-scan netsim-reset netsim-bist netsim-power \
-  netsim-bad netsim-scan-bad netsim-scan-mode-bad netsim-reset-bad netsim-bist-bad netsim-power-bad
+  netsim-bad netsim-scan-bad netsim-scan-mode-bad netsim-reset-bad netsim-bist-bad netsim-power-bad \
+  netsim-power-valid-bad
 
 NETSIM_INPUTS := $(NETSIM_TOP) $(NETSIM_PARTITION) $(NETSIM_DIR)/probes/probes.svh
 
@@ -104,7 +108,7 @@ netsim-bist: $(NETSIM_INPUTS)
 	$(call netsim_verdict,$@)
 
 netsim-power: $(NETSIM_INPUTS)
-	$(call netsim_simulate,$@,power_cycle_tb.sv,$(NETSIM_TOP),$(NETSIM_PARTITION),$(NETSIM_DIR)/probes,$(NETSIM_PLUSARGS))
+	$(call netsim_simulate,$@,power_cycle_tb.sv,$(NETSIM_TOP),$(NETSIM_PARTITION),$(NETSIM_DIR)/probes,$(NETSIM_POWER_PLUSARGS) $(NETSIM_PLUSARGS))
 	$(call netsim_verdict,$@)
 
 # All four, each run whatever the others gave
@@ -144,14 +148,29 @@ netsim-bist-bad: $(NETSIM_INPUTS)
 	  SRAM 7 alone with a read data bit held at 0)
 
 netsim-power-bad: $(NETSIM_BAD_CLAMP_INPUTS)
-	$(call netsim_simulate,$@,power_cycle_tb.sv,$(NETSIM_BAD)/bad_clamp_top.v,$(NETSIM_PARTITION),$(NETSIM_BAD)/clamp,)
+	$(call netsim_simulate,$@,power_cycle_tb.sv,$(NETSIM_BAD)/bad_clamp_top.v,$(NETSIM_PARTITION),$(NETSIM_BAD)/clamp,$(NETSIM_POWER_PLUSARGS))
 	$(call netsim_reject,$@,grep -q 'always-on flop unknown: u_sectors' $(NETSIM_DIR)/$@.log,\
 	  an unknown from partition 1 in the sector flops behind the missing clamp)
+
+# The release 1.1 top, whose primitive_valid stays 1 behind closed clamps,
+# judged by the rule of release 1.2
+NETSIM_RELEASE_1_1_DIR := $(NETSIM_DIR)/release_1_1
+
+netsim-power-valid-bad:
+	@mkdir -p $(NETSIM_RELEASE_1_1_DIR)
+	@-$(MAKE) --no-print-directory netsim-power NETSIM_DIR=$(NETSIM_RELEASE_1_1_DIR) NETSIM_TOP_LEVEL=$(TOP) \
+	  NETSIM_POWER_PLUSARGS=+valid_rule=1.2 > $(NETSIM_DIR)/$@.log 2>&1
+	@grep '^FAIL\|^NETSIM' $(NETSIM_RELEASE_1_1_DIR)/netsim-power.log | tail -n 3
+	@if grep -q '^FAIL .*primitive_valid wrong in [0-9]* of [0-9]* cycles (rule of release 1.2)' $(NETSIM_RELEASE_1_1_DIR)/netsim-power.log; then \
+	  echo "$@: rejected for primitive_valid at 1 behind closed clamps"; exit 1; \
+	else \
+	  echo "$@: not rejected for primitive_valid"; \
+	fi
 
 # Every faulty input, each run whatever the others gave
 netsim-bad:
 	@rejected=0; missed=0; \
-	for run in scan scan-mode reset bist power; do \
+	for run in scan scan-mode reset bist power power-valid; do \
 	  if $(MAKE) --no-print-directory netsim-$$run-bad; then missed=$$((missed + 1)); else rejected=$$((rejected + 1)); fi; \
 	done; \
 	echo "netsim-bad: $$rejected rejected, $$missed not rejected"; \

@@ -16,6 +16,8 @@ module power_cycle_tb;
   localparam int PULSE_CYCLES = 500;
   localparam int PRINT_LIMIT = 5;
   localparam int RESTORE_WRITES = 77;
+  localparam int VALID_SETTLE = 32;
+  localparam int EDGE_PRINT_LIMIT = 10;
 
   block_model model;
   sample_source source;
@@ -36,6 +38,20 @@ module power_cycle_tb;
   int output_unknown_cycles = 0;
   int flop_unknown_cycles = 0;
   int flops_reported = 0;
+
+  // primitive_valid by the rule of release 1.1 or 1.2
+  bit valid_rule_12 = 0;
+  longint core_reset_cycle = 0;
+  bit clamps_closed_history[$];
+  bit clamps_closed = 1;
+  longint clamps_changed_cycle = 0;
+  logic valid_seen = 1'bx;
+  int valid_edges = 0;
+  int valid_checked = 0;
+  int valid_in_reset = 0;
+  int valid_blind = 0;
+  int valid_settling = 0;
+  int valid_wrong = 0;
 
   // partition control while off, and configuration writes into each partition
   bit off_watched = 0;
@@ -102,7 +118,7 @@ module power_cycle_tb;
     logic [CHANNELS-1:0] hit;
     if (core_release < 0)
       return;
-    if (primitive_valid !== 1'b1) begin
+    if (primitive_valid !== 1'b1 && !valid_rule_12) begin
       if (ts_known)
         error($sformatf("primitive_valid %b", primitive_valid));
       return;
@@ -128,6 +144,80 @@ module power_cycle_tb;
         error($sformatf("primitive: expected low %03h high %03h hit %06h, seen low %03h high %03h hit %06h", low,
                         high, hit, primitive_low, primitive_high, primitive_hit));
     end
+  endfunction
+
+  // Release 1.2 holds primitive_valid at 0 while the primitive is formed
+  // from lanes captured behind closed clamps. A clamp without an enable pin
+  // has its probe at x and counts as open here.
+  function automatic bit any_clamp_closed();
+    for (int p = 0; p < PARTITIONS; p++)
+      if ($countbits(probe_clamp_enable[p], 1'b0) != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_valid();
+    bit closed;
+    bit blind;
+    logic expected;
+    string why;
+
+    // record the clamps for the primitive six cycles on
+    closed = any_clamp_closed();
+    if (closed != clamps_closed) begin
+      $display("[%0d] clamps %s", cycle, closed ? "closed" : "open");
+      clamps_closed = closed;
+      clamps_changed_cycle = cycle;
+    end
+    clamps_closed_history.push_back(closed);
+    if (clamps_closed_history.size() > TOP_LATENCY + 1)
+      void'(clamps_closed_history.pop_front());
+    blind = clamps_closed_history.size() == TOP_LATENCY + 1 && clamps_closed_history[0];
+    if (cycle < core_reset_cycle + 2)
+      return;
+
+    // expected value, or x where only a known value is asked for
+    if (core_release < 0) begin
+      expected = 1'b0;
+      why = "in the core reset";
+      valid_in_reset++;
+    end else if (blind) begin
+      valid_blind++;
+      why = "with lanes captured behind closed clamps";
+      if (valid_rule_12)
+        expected = 1'b0;
+      else if (cycle >= core_release + VALID_SETTLE)
+        expected = 1'b1;
+      else
+        expected = 1'bx;
+    end else if (cycle >= core_release + VALID_SETTLE) begin
+      expected = 1'b1;
+      why = "with lanes captured behind open clamps";
+    end else begin
+      expected = 1'bx;
+      why = "after the core reset";
+      valid_settling++;
+    end
+    valid_checked++;
+
+    if ($isunknown(primitive_valid) || expected !== 1'bx && primitive_valid !== expected) begin
+      valid_wrong++;
+      if (valid_wrong <= PRINT_LIMIT)
+        error($sformatf("primitive_valid %b %s, expected %s", primitive_valid, why,
+                        expected === 1'bx ? "known" : $sformatf("%b", expected)));
+    end
+
+    // report each edge against the last clamp change
+    if ($isunknown(primitive_valid))
+      return;
+    if (valid_seen !== 1'bx && primitive_valid !== valid_seen && ++valid_edges <= EDGE_PRINT_LIMIT) begin
+      if (core_release < 0)
+        $display("[%0d] primitive_valid %b in the core reset", cycle, primitive_valid);
+      else
+        $display("[%0d] primitive_valid %b, %0d cycles after the clamps %s in cycle %0d", cycle, primitive_valid,
+                 cycle - clamps_changed_cycle, clamps_closed ? "closed" : "opened", clamps_changed_cycle);
+    end
+    valid_seen = primitive_valid;
   endfunction
 
   // Samples of this cycle into the ports, the history and the model
@@ -229,6 +319,7 @@ module power_cycle_tb;
     for (int p = 0; p < PARTITIONS; p++)
       config_writes[p] += config_valid[p] === 1'b1;
     check_flops();
+    check_valid();
     check_primitive();
     take_readout();
     drive_samples();
@@ -356,6 +447,7 @@ module power_cycle_tb;
     end
     ts_known = 0;
     core_release = -1;
+    core_reset_cycle = cycle;
     rst_n = 0;
     cycles(4);
     rst_n = 1;
@@ -398,9 +490,22 @@ module power_cycle_tb;
     return count;
   endfunction
 
+  // Take the rule from +valid_rule=1.1 or 1.2
+  function automatic void choose_valid_rule();
+    string rule;
+    rule = "1.1";
+    void'($value$plusargs("valid_rule=%s", rule));
+    if (rule == "1.2")
+      valid_rule_12 = 1;
+    else if (rule != "1.1")
+      failure($sformatf("valid_rule %s, expected 1.1 or 1.2", rule));
+    $display("primitive_valid by the rule of release %s", valid_rule_12 ? "1.2" : "1.1");
+  endfunction
+
   initial begin
     logic [31:0] value;
     seed_stimulus();
+    choose_valid_rule();
     model = new();
     source = new();
     history = new();
@@ -496,6 +601,11 @@ module power_cycle_tb;
       failure($sformatf("always-on flops unknown in %0d cycles", flop_unknown_cycles));
     if (off_faults != 0)
       failure($sformatf("partition control wrong in %0d cycles while off", off_faults));
+    $display("cycles of primitive_valid checked: %0d, blind: %0d, in reset: %0d, settling: %0d, wrong: %0d",
+             valid_checked, valid_blind, valid_in_reset, valid_settling, valid_wrong);
+    if (valid_wrong != 0)
+      failure($sformatf("primitive_valid wrong in %0d of %0d cycles (rule of release %s)", valid_wrong,
+                        valid_checked, valid_rule_12 ? "1.2" : "1.1"));
     $display("%0d primitives checked, %0d window packets, %0d hit packets, %0d flops watched from the power-off",
              primitives_checked, window_packets, hit_packets, PROBE_FLOPS);
     finish_bench("power_cycle");
