@@ -19,6 +19,7 @@ DEFAULT_TILE_UM = 50.0
 DEFAULT_THREADS = 4
 GDS_HEADER = b"\x00\x06\x00\x02"
 GDS_ENDLIB = b"\x00\x04\x04\x00"
+
 # Skip the boolean in a tile whose two lists of polygons match, because equal
 # shapes give an empty XOR whatever they overlap. The lists are compared
 # unmerged, which takes a fraction of the time of the XOR.
@@ -39,6 +40,7 @@ var after = revised_labels.polygons(1, 1);
 _output(moved_labels, before.not(after, PropertyConstraint.SamePropertiesConstraint)
   + after.not(before, PropertyConstraint.SamePropertiesConstraint))
 """
+
 TSV_COLUMNS = ["name", "layer", "datatype", "base", "xor_area_um2", "xor_shapes", "labels", "result"]
 
 
@@ -249,7 +251,8 @@ def main():
         say("changed masks: " + ", ".join(layer_label((row["layer"], row["datatype"]), names) for row in changed))
     else:
         say("no layer changed")
-    say(f"{len(rows)} layers compared in {time.time() - started:.0f} s")
+    compared = sum(1 for row in rows if row["result"] != "not compared")
+    say(f"{compared} of {len(rows)} layers compared in {time.time() - started:.0f} s")
     faults = []
     broken = [layer_label((row["layer"], row["datatype"]), names) for row in changed if row["base"] == "yes"]
     if broken:
