@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came later from a
 reading of the plan and the requirements, and a third from a review of the
-outline of release 1.1 against the requirements and a routed trial of it. Each row gives the failing case,
+outline of release 1.1 against the requirements and a routed trial of it.
+The change of release 1.2 had a review of its own, by a reviewer who was
+given only the specification, the change and its RTL patch. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
 (doc/verification.rst) or flow run (runs/) that covers it. Bench run names
 are the ``+test=`` values.
@@ -265,3 +267,192 @@ Review of the release 1.1 outline
      - low
      - Rows rounded to the nearest, around 67%.
      - clock report of run 33
+
+Review of the release 1.2 change
+--------------------------------
+
+The change holds ``primitive_valid`` low while the primitive uses clamped
+lanes, as a metal-only ECO of the release 1.1 top (runs/eco1.rst). In the
+rows, cycle k is the first with the clamps closed and cycle j the first
+with them open again, and ``running`` is the release 1.1 valid, which
+rises once the primitive timestamp is non-negative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Power-off edge. The lanes of cycle k are the first clamped ones, so
+       the primitive of cycle k + 6 is the first that the rule clears.
+       ``hit_mask`` has zeroed the lanes by then, so the primitive data
+       cannot show the edge.
+     - none
+     - Valid is 1 in cycle k + 5 and 0 from k + 6. The bench takes the
+       edge from ``power_off_ack``, which changes on the clamps' edge.
+     - bench ``power_off``, ``power_cycle``, ``reset_while_off`` (every
+       cycle); ``make netsim-power`` (falls 6 cycles after the clamp
+       cells close)
+   * - E2
+     - Power-up edge. The lanes of cycle j are the first open ones. After a
+       core reset, j ends the first power-up, so valid rises about 185
+       cycles after the reset where release 1.1 gave at most 32.
+     - none
+     - Valid is 0 up to j + 5 and 1 from j + 6. The specification and the
+       interface description give the new rise.
+     - bench, every run (each starts with a power-up); ``make
+       netsim-power``
+   * - E3
+     - The clamp register is not at a port, so a bench at the ports cannot
+       find k and j unless the documents tie them to a port.
+     - medium
+     - The interface description (Primitive valid) gives the edges
+       against ``power_off_ack``, which changes on the same clock edge as
+       the clamps, with a table of the cycles around both.
+     - bench, which checks the edges from the ports alone
+   * - E4
+     - The ring can still be blind with valid at 1. ``hit_mask`` zeroes
+       the lanes from the power-off request, about 24 cycles before the
+       primitives show it, until the clamps close, and windows opened
+       before j stay masked after it.
+     - high
+     - Open. The rule is the specification's and covers the clamps only.
+       The interface description states the masked cycles, so that the
+       Level-0 processor can allow for them. A gate on ``hit_mask`` would
+       need a counter of five more spare flops.
+     - none; listed in runs/eco1.rst
+   * - E5
+     - A request that rises during a power-up sends the sequencer back to
+       off before the clamps open, and valid must not pulse.
+     - none
+     - Valid follows the clamp register whatever the sequencer does.
+     - bench ``power_cycle`` (requests 100 and 162 cycles into a
+       power-up)
+   * - E6
+     - A core reset while the partitions are off.
+     - none
+     - Every new register is reset, and valid stays 0 until j + 6 of the
+       first power-up that completes.
+     - bench ``reset_while_off``; ``make netsim-power`` (no unknown after
+       the reset)
+   * - E7
+     - The spare flops come with D and RESET_B tied. A tied RESET_B on the
+       output register breaks "0 from the assertion of the core reset".
+     - high
+     - All six spare flops take the core reset by metal, each from the
+       nearest net of the sectors' reset tree with room for a load, and
+       every D leaves its tie net.
+     - bench ``resets`` (valid 0 a quarter cycle after the reset
+       asserts); sign-off slack (recovery and removal); equivalence
+   * - E8
+     - Scan mode holds the clamps open, so the delay line fills with ones,
+       and only the ``running`` term keeps valid low in the first cycles
+       after a reset. The new flops are on no chain, so no unknown reaches
+       a chain.
+     - none
+     - The clamps are open in scan mode, which the rule allows.
+     - bench ``resets`` (scan-mode section after a core reset); ``make
+       netsim-scan``
+   * - E9
+     - Six flops without scan and five gates leave about 60 stuck-at
+       faults out of scan test, and the port is no longer driven by a scan
+       flop.
+     - low
+     - Open. The RTL bench exercises the logic functionally; the project
+       has no ATPG.
+     - none; listed in doc/integration.rst (ECO 1)
+   * - E10
+     - ``channel_off`` holds the clamps closed, so valid is constant 0,
+       and the port path could drop out of the timing report.
+     - low
+     - The path from the output register to the port is still timed,
+       since constants are not carried through registers.
+     - sign-off slack and constrained in ``channel_off``
+   * - E11
+     - The 2.9 ns port budget from a spare flop, whose cluster may lie far
+       from the pin.
+     - medium
+     - The output register is the flop of the cluster nearest the sectors'
+       register, and it drives the hold buffer and port buffer of release
+       1.1.
+     - ECO stage (port setup 2.168 to 2.027 ns, hold 0.205 to 0.263 ns);
+       sign-off slack in both functional modes
+   * - E12
+     - Setup of the new paths: the next state of the sectors' register and
+       the AND of the four clamp enables gathered over 3.6 mm.
+     - low
+     - The AND is made beside the sequencer, where the enables start, and
+       each enable is tapped where its paths keep a nanosecond of slack.
+     - ECO stage (worst new path +0.885 ns); sign-off slack
+   * - E13
+     - Hold of the short hops between spare flops on different clock
+       leaves.
+     - low
+     - The hops are 365 to 730 um.
+     - sign-off slack at the fast corner in every mode
+   * - E14
+     - The primitive rate. A count from 32 cycles after the reset would
+       now include about 150 blind cycles.
+     - medium
+     - The workload counts over the cycles of its spill whose clamps were
+       open in that cycle and six cycles before.
+     - bench ``workload`` (155.000 MHz over cycles 1,536 to 9,535)
+   * - E15
+     - The Level-0 processor now sees valid fall at every power-off and
+       after every reset.
+     - medium
+     - The interface description says what valid 0 means. What the
+       processor does with it is outside the block.
+     - interface description
+   * - E16
+     - The RTL patch changes no document.
+     - medium
+     - The specification, the interface description and the verification
+       notes carry the rule of release 1.2, and say that release 1.1
+       differs.
+     - this release
+   * - E17
+     - The sectors' register must keep its function and name.
+     - none
+     - It still takes ``valid | (timestamp == 23)``, and the patch only
+       brings that out as ``primitive_valid_next``.
+     - ``make equivalence`` (release 1.1 against rtl/, ECO against the
+       patched RTL)
+   * - E18
+     - The spare flops carry spare names, and the next state of the
+       sectors' register may not be a net of the release 1.1 netlist.
+     - medium
+     - The proof pairs registers by function, with no map. The next state
+       is the net on the register's D pin.
+     - ``make equivalence-eco1``; sign-off equiv and rtl
+   * - E19
+     - Mutants that no functional bench can tell apart.
+     - low
+     - A scan-mode section in the bench kills those of the ``running``
+       term. The delay line's reset and the AND against OR of four enables
+       that always move together stay equivalent, by argument.
+     - ``make eco1-mutants``
+   * - E20
+     - Six of the twelve north flops and long wires on a filled layout,
+       where a diode would be a new cell.
+     - medium
+     - The fill stays, the new wires keep to Metal2 to Metal5, and no
+       antenna violation was found, so no layer jump was needed.
+     - sign-off antenna, drc and frozen; ``make eco1-masks``
+   * - E21
+     - A buffer left on the cut net from the sectors' register would float.
+     - low
+     - The hold buffer that the port path began with now takes the new
+       register, so nothing floats. The sectors' register drives its next
+       state and its scan chain.
+     - sign-off lvs and structure
+   * - E22
+     - Does the patch meet the rule?
+     - none
+     - It gives valid(m) = running(m) and every clamp enable in cycle
+       m − 6, from a register with the core reset.
+     - bench; ``make netsim-power``

@@ -16,7 +16,7 @@ port                       dir    width     clock           function
 ``clk``                    in     1                         core clock, 155 MHz
 ``rst_n``                  in     1         async assert    core reset, active low
 ``adc_sample``             in     288       clk             channel c in bits 12c+11 to 12c, unsigned
-``primitive_valid``        out    1         clk             1 in every cycle once the pipeline runs
+``primitive_valid``        out    1         clk             0 while the primitive uses clamped lanes (below)
 ``primitive_timestamp``    out    48        clk             ts(m − 24) in cycle m
 ``primitive_low``          out    12        clk             sector sum above THRESHOLD_LOW
 ``primitive_high``         out    12        clk             sector sum above THRESHOLD_HIGH
@@ -47,6 +47,43 @@ port                       dir    width     clock           function
 
 In functional use ``scan_enable`` and ``scan_mode`` are 0. Outputs are
 driven from registers, except ``scan_out`` in scan mode.
+
+Primitive valid
+---------------
+
+From release 1.2, ``primitive_valid`` is 0 in exactly those cycles whose
+primitive uses lanes that were captured while the clamps of any partition
+were closed, and 1 in every other cycle from at most 32 cycles after the
+core reset ends. The primitive of cycle *m* uses the lanes of cycle m − 6. It is 0 from
+the assertion of the core reset. The clamps close and open on the clock edge
+on which ``power_off_ack`` rises and falls, so with cycle *k* the first with
+``power_off_ack`` at 1 and cycle *j* the first with it at 0 again:
+
+============================  ======================  ======================
+cycle                         ``power_off_ack``       ``primitive_valid``
+============================  ======================  ======================
+k − 1                         0                       1
+k to k + 5                    1                       1
+k + 6 to j + 5                1, then 0 from j        0
+j + 6 onwards                 0                       1
+============================  ======================  ======================
+
+After a core reset the clamps stay closed until the end of the first
+power-up, so ``primitive_valid`` first rises 6 cycles after
+``power_off_ack`` first falls, about 185 cycles after the reset. A request
+that rises during a power-up keeps the clamps closed, and
+``primitive_valid`` stays 0. In scan mode the clamps are held open. The
+timestamp keeps counting through all of this, and the primitive's other
+fields are formed as in every cycle, from zeros while the lanes are
+clamped.
+
+Note that ``hit_mask`` clears the lanes before the clamps close. From about
+24 cycles after a power-off request until cycle k + 5, and for the windows
+that opened before cycle j, the primitives carry no energy and no hits while
+``primitive_valid`` is 1.
+
+Release 1.1 differs here: its ``primitive_valid`` is 1 in every cycle from
+at most 32 cycles after the core reset ends, clamps closed or not.
 
 Registers
 ---------

@@ -152,8 +152,14 @@ The primitive on the ports in cycle *m* uses the lanes of cycle m − 6 and
 carries ``primitive_timestamp`` = ts(m − 24). A hit opened by the sample of
 cycle s₀ therefore shows in the primitives of cycles s₀ + 24 to s₀ + 23 + C.
 The latency of 24 cycles is within the specification's 26.
-``primitive_valid`` is 1 in every cycle from at most 32 cycles after the
-core reset ends, so the primitive rate equals the clock rate.
+From release 1.2, ``primitive_valid`` is 0 in exactly those cycles whose
+primitive uses lanes that were captured while the clamps of any partition
+were closed, from cycle k + 6 to cycle j + 5 around a power-off whose clamps
+close in cycle k and open in cycle j, and 1 otherwise from at most 32
+cycles after the core reset ends. It is 0 from the assertion of the core reset and
+driven from a register. While the partitions run, the primitive rate equals
+the clock rate. Release 1.1 holds ``primitive_valid`` at 1 from at most 32
+cycles after the core reset ends, whatever the clamps.
 
 History, accepts and windows
 ----------------------------
