@@ -114,3 +114,14 @@ eco1-mutants-bad: $(ECO1_SRC)/patched
 	else \
 	  echo "eco1-mutants-bad: not rejected"; exit 1; \
 	fi
+
+# Picture of the ECO's nets over the north strip, committed with this rule.
+# Highlights need the GUI, which runs offscreen.
+$(ECO1_DIR)/eco1.png: $(ECO1_DIR)/final.def flow/common.tcl flow/top/eco1_picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen FLOW_ECO_DIR=$(ECO1_DIR) \
+	  openroad -no_init -no_splash -gui flow/top/eco1_picture.tcl > $(ECO1_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(ECO1_DIR)/picture.log; exit 1; }
+
+doc/eco1.png: $(ECO1_DIR)/eco1.png
+	cp $< $@
