@@ -43,11 +43,15 @@ fails() {
 
 mkdir -p "$out"
 
-step "layout of both levels" make flow
+# The release 1.1 top is the start of ECO 1 and is rebuilt unchanged; the
+# sign-off command runs on the partition and on the ECO's top
+step "layout of both levels and ECO 1" make flow
 step "sign-off, l0tp_partition" whole_run l0tp_partition
-step "sign-off, l0tp" whole_run l0tp
+step "sign-off, l0tp_eco1" whole_run l0tp_eco1
 step "routed layouts" make route-check
 step "equivalence of the routed netlists" make equivalence
+step "masks changed by ECO 1" make eco1-masks
+step "mutants of ECO 1" make eco1-mutants
 step "flat timing" make flat-timing
 step "TopMetal2 spacing" make tm2-spacing
 step "IR drop per rail, levels summed" make ir-rails
@@ -58,10 +62,14 @@ step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
 step "fault-harness runs" make bench-faults
 
-# Each check on its bad input: the route, equivalence and spacing targets
-# fail when the check rejects it, the others succeed
+# Each check on its bad input: the route, equivalence, mask, netlist
+# simulation and spacing targets fail when the check rejects it, the others
+# succeed
 step "route check on a bad input" fails make route-check-bad
 step "equivalence on a bad netlist" fails make equivalence-bad
+step "mask check on a bad input" fails make eco1-masks-bad
+step "netlist simulations on bad inputs" fails make netsim-bad
+step "ECO 1 mutants on a bad bench" make eco1-mutants-bad
 step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
 step "IR drop on a bad grid" make ir-rails-bad
 step "clock report on a bad layout" make clock-report-bad
