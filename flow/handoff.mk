@@ -77,7 +77,8 @@ handoff:
 	@date +%s > $(HANDOFF_WORK)/start
 	@echo "handoff: views of $(HANDOFF_TOP_DIR) and $(PARTITION_DIR) into $(HANDOFF_DIR)"
 	@$(HANDOFF_SCRIPT) inputs --run $(TOP)=$(HANDOFF_TOP_RUN) --run $(PARTITION)=$(HANDOFF_PARTITION_RUN) \
-	  --level-dir $(TOP)=$(HANDOFF_TOP_DIR) --level-dir $(PARTITION)=$(PARTITION_DIR) --ir-dir $(HANDOFF_IR_DIR) \
+	  --level-dir $(TOP)=$(TOP_DIR) --level-dir $(notdir $(HANDOFF_TOP_DIR))=$(HANDOFF_TOP_DIR) \
+	  --level-dir $(PARTITION)=$(PARTITION_DIR) --ir-dir $(HANDOFF_IR_DIR) \
 	  --require-pass $(HANDOFF_REQUIRE_PASS) --out $(HANDOFF_WORK)/inputs.json $(HANDOFF_INPUTS)
 	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) handoff-views \
 	  || { echo "handoff: FAIL, a view could not be made"; exit 1; }
