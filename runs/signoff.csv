@@ -14,13 +14,20 @@ l0tp,setup_slack_ns,0.137912
 l0tp,synth_cells,24158
 l0tp,timed_endpoints,46877
 l0tp,wire_length_um,2.92988e+06
+l0tp_eco1,bench_latency_cycles,24
+l0tp_eco1,bench_primitive_rate_mhz,155
 l0tp_eco1,cell_area_um2,622811
 l0tp_eco1,core_area_um2,6.84445e+06
 l0tp_eco1,die_area_um2,6.90102e+06
+l0tp_eco1,excepted_endpoints,30
+l0tp_eco1,exceptions,11
 l0tp_eco1,hold_slack_ns,0.118105
+l0tp_eco1,max_delays_ns,69.3548
 l0tp_eco1,period_ns,6.4516
 l0tp_eco1,power_mw,289.713
 l0tp_eco1,setup_slack_ns,0.136694
+l0tp_eco1,synth_cells,24219
+l0tp_eco1,timed_endpoints,46905
 l0tp_eco1,wire_length_um,2.93454e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
