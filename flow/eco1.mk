@@ -94,8 +94,8 @@ eco1-mutants: $(ECO1_SRC)/patched
 	@python3 -B scripts/eco_mutants.py --rtl $(ECO1_SRC)/rtl --tb $(ECO1_SRC)/tb --out $(ECO1_MUTANTS_DIR) \
 	  --jobs $(ECO1_MUTANTS_JOBS) 2>&1 | tee $(ECO1_MUTANTS_DIR).log; exit $${PIPESTATUS[0]}
 
-# The bad bench is the patched one with either value of primitive_valid
-# allowed in every cycle, which leaves only its count of edges. The target
+# The bad bench is the patched one that judges no value of primitive_valid,
+# which leaves only its count of edges. The target
 # succeeds when, and only when, the run rejects it for mutants that the full
 # bench catches.
 ECO1_MUTANTS_BAD_DIR ?= $(ECO1_DIR)/mutants_bad
@@ -110,7 +110,7 @@ eco1-mutants-bad: $(ECO1_SRC)/patched
 	tail -n 3 $(ECO1_MUTANTS_BAD_DIR).log; \
 	if grep -q '^eco_mutants: FAIL, [0-9]* of [0-9]* mutants caught' $(ECO1_MUTANTS_BAD_DIR).log \
 	  && grep -q '^survived: ' $(ECO1_MUTANTS_BAD_DIR).log; then \
-	  echo "eco1-mutants-bad: rejected, mutants survive the bench that allows any valid"; \
+	  echo "eco1-mutants-bad: rejected, mutants survive the bench that judges no valid"; \
 	else \
 	  echo "eco1-mutants-bad: not rejected"; exit 1; \
 	fi
