@@ -392,7 +392,8 @@ rises once the primitive timestamp is non-negative.
      - Hold of the short hops between spare flops on different clock
        leaves.
      - low
-     - The hops are 365 to 730 um.
+     - The spare flops of the delay stand 365 to 745 um apart, so each
+       hop has the wire delay of at least 365 um.
      - sign-off slack at the fast corner in every mode
    * - E14
      - The primitive rate. A count from 32 cycles after the reset would

@@ -53,7 +53,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``
-(``HANDOFF_DIR``). It reads what ``make flow``, ``make signoff`` and
+(``HANDOFF_DIR``), the top's from ECO 1 (``build/l0tp_eco1`` and its
+sign-off run). It reads what ``make flow``, ``make signoff`` and
 ``make ir-rails`` left in ``build/`` and starts none of them. It stops and
 names the file when an input is missing, or when a layout file differs from
 the one that its sign-off run judged. It takes about two minutes on four
@@ -424,20 +425,64 @@ metal-only ECOs. Their instance names begin with ``spare_``, and the
 query ``get_cells spare_*`` finds them in either level. Their kinds and
 counts are given in Floorplan, section Spare cells.
 
+ECO 1
+-----
+
+Release 1.2 is ECO 1 of the release 1.1 top, a change by metal alone:
+``primitive_valid`` is now 0 in the cycles whose primitive uses clamped
+lanes (interface description, Primitive valid). The cells, their places,
+the fill, the pins, the outline and TopMetal2 are those of release 1.1, and
+the partition is unchanged. An XOR of the two GDS files, layer by layer,
+shows these masks changed:
+
+=============  ================================================
+masks          state
+=============  ================================================
+Via1           changed
+Metal2         changed
+Via2           changed
+Metal3         changed
+Via3           changed
+Metal4         changed
+Via4           changed
+Metal5         changed
+other layers   unchanged: every front-end layer, Cont, Metal1,
+               TopVia1, TopMetal1, TopVia2 and TopMetal2
+=============  ================================================
+
+The change uses six spare flops, which are on no scan chain and take the
+core reset. ``spare_dfrbp_5`` is the register that now drives
+``primitive_valid``, through the hold and port buffers of release 1.1.
+``spare_dfrbp_2``, ``spare_dfrbp_3``, ``spare_dfrbp_4``, ``spare_dfrbp_1``
+and ``spare_dfrbp_10`` delay the clamp state by five cycles, in that order.
+Scan test does not reach these six flops or the four gates before them
+(``spare_nand2_2``, ``spare_nand2_4``, ``spare_nor2_2`` and
+``spare_and2_5``). The sectors' register that drove the port in release
+1.1 stays on its chain. Six spare flops of the north strip remain, in
+clusters 0, 6, 7, 8, 9 and 11.
+
 Open items
 ----------
 
-Release 1.1 is commit ``2b8145d``, and the block is not signed off. The
-partition gives SIGNOFF PASS, and the top passes every check of the
-sign-off command but its mutant draw, which the README (Targets and
-results) explains with the figures of the release's ``make signoff``. This
-item is open at the time of writing:
+Release 1.2 is commit ``ce5617b``, and the block is not signed off.
+The partition gives SIGNOFF PASS, and the ECO 1 top passes every check of
+the sign-off command but its mutant draw, which the README (Targets and
+results) explains with the figures of the release's ``make signoff``.
+These items are open at the time of writing:
 
-* mutants: the all-modules draw catches 25 of 30 against a bar of 26.
-  Survivors 1 and 30 need a fault inside the design, which the bench rules
-  forbid, and the fault-harness runs of ``make bench-faults`` catch both.
-  Survivors 4, 18 and 31 are registers left without reset, which the
-  command's proof did not show equivalent.
+* mutants: the all-modules draw catches 25 of 30 against a bar of 26, in
+  release 1.1 and 1.2 alike. Survivors 1 and 30 need a fault inside the
+  design, which the bench rules forbid, and the fault-harness runs of
+  ``make bench-faults`` catch both. Survivors 4, 18 and 31 are registers
+  left without reset, which the command's proof left undecided.
+* ``primitive_valid`` is 1 while ``hit_mask`` clears the lanes, from
+  about 24 cycles after a power-off request until six cycles before the
+  clamps close, and for windows opened before the clamps open
+  (interface description, Primitive valid).
+* the six flops of ECO 1 are outside scan test (ECO 1).
+
+Release 1.1 (commit ``2b8145d``) has the same layout but the ECO, and holds
+``primitive_valid`` at 1 whatever the clamps.
 
 Release 1.0 (commit ``7872d55``) had a die of 3,741.12 x 1,855.98 um. In
 release 1.1 the die is 11.34 um lower. The north edge with its

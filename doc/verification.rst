@@ -438,11 +438,69 @@ reset that the reset sequence reloads before they are read. The testbench
 is frozen at release 1.0, so the draw stays at 25 of 30 and stands open in
 ``signoff/pending``.
 
+Release 1.2
+-----------
+
+The bench in ``tb/`` is frozen at release 1.0. Release 1.2 changes
+``primitive_valid`` (interface description, Primitive valid), and its bench
+is the frozen one with ``eco/primitive_valid.patch`` applied, which
+``make eco1-src`` writes to ``build/l0tp_eco1/src/tb``. The patch changes
+only ``l0tp_tb.sv`` and ``l0tp_model_pkg.sv``, and keeps the twelve runs.
+
+The bench takes the clamps as closed in the cycles in which it sees
+``power_off_ack`` at 1 and during a core reset, and a primitive as blind
+when the clamps were closed six cycles before. In every cycle after a core
+reset ends it compares ``primitive_valid`` with that expectation, and at
+the end of each run it checks that valid fell once for each closing and
+rose once for each opening. Valid must also be 0 a quarter cycle after
+``rst_n`` falls. These checks replace the three of release 1.0 that the
+new rule breaks (valid never falls, and its first rise within 32 cycles of
+the reset). ``primitive_timestamp`` is checked in every cycle, blind ones
+too, and the primitive data against the model as before.
+
+Two runs gained cases. ``power_cycle`` now cuts a second power-up short
+with a request 20 cycles before the clamps would open, and valid must stay
+0 through it. ``resets`` ends with a scan-mode section: ``scan_mode`` goes
+to 1 three cycles after a core reset, which opens the clamps at once, so
+valid must rise at the point where the primitive timestamp turns
+non-negative and not six cycles after the clamps. A pulse on ``rst_n``
+follows, which scan mode ignores, and ``scan_mode`` falls again before the
+bench returns to functional use with a full reset. Primitive data, latency,
+the rate and the readout are not checked during the section.
+
+The workload's primitive rate now counts the cycles of the spill in which
+the clamps were open both in that cycle and six cycles before (cycles 1,536
+to 9,535 with seed 1), and gives 155.000 MHz. Every run of the patched
+bench fails on the RTL of release 1.1, from its first power-up on.
+
+``make eco1-mutants`` runs every mutant of the new logic against the
+patched bench: each bit of each operator, condition, constant and register
+of ``l0tp_primitive_gate`` and of the lines that the patch changes in
+``l0tp_sectors`` and ``l0tp``, stuck or inverted, each lost reset, the
+delay one stage short and one long, and the gate's inputs swapped for
+their neighbours. It builds each mutant with Verilator and stops at the
+first failing run, and takes 20 to 26 minutes on four threads. Five
+mutants are equivalent by argument and must pass every run: the AND of the
+four clamp enables as OR and one enable stuck at 1 (the sequencer moves
+all four together, and scan mode forces all four), and the delay line
+reset to ones, held through the reset or not reset (the clamps are closed
+from every reset on and fill the line with zeros in five cycles, before
+the running term can be 1). ``make eco1-mutants-bad`` runs five mutants
+against a copy of the bench that judges no value of
+``primitive_valid`` and expects survivors. The sign-off draw of the
+patched design holds no mutant of the new logic (``signoff/pending``).
+
+``make netsim-power`` checks the same rule on the final netlist of the
+ECO, in four states: valid known from the reset on, 0 in every blind
+cycle and 1 otherwise. ``make netsim-power-valid-bad`` runs it on the
+release 1.1 netlist, which it must reject.
+
 Checks of the layouts
 ---------------------
 
 Besides the sign-off command, the project runs its own checks on the final
-layouts of both levels. Each reads the flow's build folders or a sign-off
+layouts of both levels, where the top is that of ECO 1 from release 1.2 on
+(``RELEASE_TOP`` in the ``Makefile``). Each reads the flow's build folders or a sign-off
 run's exported netlist, parasitics and power. The harness runs (see Runs
 with a fault inside the design) are listed with them, although they read
 the RTL. Each was seen to reject a bad input.
@@ -452,7 +510,7 @@ target                 what it checks                                           
 =====================  ===========================================================  ======================================
 ``route-check``        no router marker, no negative slack in the flow's final      ``route-check-bad``: the routed
                        timing unless ``signoff/pending`` lists the level's slack,   partition with one net's wires
-                       and no signal net without wires, at both levels              removed, a marker and a setup miss
+                       and no signal net without wires, at both levels and ECO 1    removed, a marker and a setup miss
 ``equivalence``        each level's final netlist equal to its RTL, scan held off   ``equivalence-bad``: the top's netlist
                                                                                     with one clamp replaced by a buffer
 ``flat-timing``        both levels' netlists and parasitics linked flat, in every   the routed top of run 13, which it
@@ -469,6 +527,10 @@ target                 what it checks                                           
                        than 50 um, at least 5 um apart, on the top's GDS
 ``bench-faults``       ``bist_fault`` and ``timestamp_wrap`` under the fault        ``bench-faults-bad``: mutants 1 and 29
                        harness, on the RTL                                          in two copies of the RTL
+``eco1-masks``         the XOR of the release 1.1 and ECO 1 GDS files, layer by     ``eco1-masks-bad``: the ECO's GDS with
+                       layer, with no front-end or cell layer changed               one spare flop moved 2.4 um
+``eco1-mutants``       every mutant of the ECO 1 logic caught by the patched        ``eco1-mutants-bad``: a bench that
+                       bench, but those its table gives as equivalent               judges no value of the valid
 =====================  ===========================================================  ======================================
 
 ``make signoff`` builds both levels and runs the sign-off command on each,

@@ -411,6 +411,17 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 525,984, 622,811
      - 6.901
+   * - 34, ECO 1 on the top of run 33
+     - ``ce5617b``
+     - top
+     - ``make signoff`` in a clean clone
+     - +0.137 top
+     - 0
+     - +0.118
+     - n/a (incremental)
+     - 0 (0 at sign-off)
+     - 622,811
+     - 6.901
 
 Records
 -------
@@ -450,6 +461,11 @@ Records
   cells (run 33).
 * ``spares_eco.rst``: the spare cells, the partition branches on one buffer
   and the ECO stage (runs 29 to 31).
-* ``release.rst``: releases 1.0 (commit ``7872d55``) and 1.1 (commit
-  ``2b8145d``): the clean-checkout ``make signoff`` and ``make handoff``,
-  the release bars, the exit criteria and what is open.
+* ``eco1.rst``: ECO 1, ``primitive_valid`` low while the lanes are
+  clamped, by metal on the release 1.1 top: the spare cells used, the nets
+  rerouted, the touched paths before and after, the masks and the sign-off
+  lines (run 34).
+* ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
+  ``2b8145d``) and 1.2 (commit ``ce5617b``): the clean-checkout
+  ``make signoff`` and ``make handoff``, the release bars, the exit
+  criteria and what is open.

@@ -1,3 +1,94 @@
+Release 1.2
+===========
+
+Release 1.2 is commit ``ce5617b``: the partition of releases 1.0
+and 1.1, and the top of release 1.1 with ECO 1 (``runs/eco1.rst``), which
+holds ``primitive_valid`` at 0 while the primitive uses clamped lanes. It is
+not signed off: the partition gives SIGNOFF PASS, and the ECO's top passes
+every check of the sign-off command, its frozen table included, but the
+mutant draw, 25 of 30 against 26 (``signoff/pending``,
+``l0tp_eco1:mutants``). Every project check passes.
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``ce5617b``, on this machine (150 minutes, with a CI run and the release
+runs below beside it for part of the time, and 2 minutes):
+
+.. code-block:: text
+
+   === layout of both levels and ECO 1: pass (594 s)
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN l0tp_eco1 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+   route check: 3 passed, 0 failed
+   equivalence: 3 passed, 0 failed
+   gds xor: PASS
+   eco_mutants: PASS, 57 of 57 mutants caught, 5 equivalent, 0 errors, reference passes 12 runs, 26.3 min
+   flat timing: 9 passed, 0 failed
+   ir rails: PASS
+   clock report: PASS
+   netsim-power: pass
+   === ECO 1 mutants on a bad bench: FAIL (1146 s)
+   signoff: 23 passed, 2 failed
+   read-back: 27 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit ce5617bb9ee0d9f1e792aa7e9e2c4cc2a0cf5cb3
+
+The two failed items are the ECO's verdict, which is OPEN and not PASS,
+and the bad input of the ECO's mutant run. That bad bench, made by
+``tests/cases/make_bad_eco_bench.py`` at the release commit, told the bench
+to accept either value of the valid by returning "either" from the
+expectation, which the final bench keeps in a queue until the time base is
+known, so every run of the reference hung; the step was stopped after 19
+minutes. The bad input was seen to fail once as intended on an earlier
+bench, but not on the released one. The commit after the release makes the
+bad bench skip the judgement of the valid instead, and ``make
+eco1-mutants-bad`` then rejects it as intended (``survived: G01, G02``,
+``3 of 5 mutants caught``, 4.5 minutes on the layouts of ``ce5617b``). No
+design, layout or check of the release changed. Every figure equals that of
+the trial runs on the same layouts.
+
+Release bars
+------------
+
+``signoff run --release``, each level into a folder of its own, in a
+clone built at ``06782a5`` and then moved to ``ce5617b``, which changes
+only ``runs/signoff.csv`` and the tools guide. Its final DEF files and the
+ECO's reference netlist equal those of the clean-checkout run byte for
+byte (10 and 16 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 869 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL l0tp_eco1 (not signed off): 31 passed; failed: mutants; not applicable: rebuilt, faults
+
+At a release no item may stand open, so the ECO's mutant draw fails there.
+Every other check of both levels passes the release bars, the frozen
+table and the goals of the ECO among them.
+
+Against release 1.1
+-------------------
+
+=====================================  ===================  ===================
+figure                                 release 1.1          release 1.2
+=====================================  ===================  ===================
+top setup, slow (ns)                   +0.138               +0.137
+top hold, fast (ns)                    +0.118               +0.118
+flat timing, setup and hold (ns)       +0.112, +0.030       +0.112, +0.030
+summed IR at 1.25 times, VDD_CH (%)    0.817                0.817
+summed IR at 1.25 times, VSS (%)       1.217                1.217
+summed IR at 1.25 times, VDD_AON (%)   0.357                0.357
+top wire length (um)                   2,929,880            2,934,540
+top clk skew, slow (ns)                0.360                0.360
+cells, die, pins                       run 33               unchanged
+=====================================  ===================  ===================
+
+The 0.001 ns of setup went to the loads that the ECO hangs on the clamp
+enables and the reset tree, and to the neighbours that the router
+re-laid.
+
 Release 1.1
 ===========
 
