@@ -46,7 +46,8 @@ $(ECO1_DIR)/synth.v: $(ECO1_DIR)/synth.stamp $(ECO1_SRC)/patched
 # Spare cells joined by metal on the routed and filled top of release 1.1
 $(ECO1_DIR)/final.stamp: FORCE | $(TOP_DIR)/final.odb
 	@$(STAMP) $@ --text '$(TOOL_VERSIONS)' $(TOP_DIR)/final.odb $(TOP_CORNER_VIEWS) \
-	  $(TOP_LATE_SCRIPTS) flow/eco.tcl flow/top/eco1.tcl $(TOP_CONSTRAINTS) $(TOP_SHIFT_SDC) $(KIT_VIEWS)
+	  $(TOP_LATE_SCRIPTS) flow/eco.tcl flow/top/eco_procedures.tcl flow/top/eco1.tcl $(TOP_CONSTRAINTS) \
+	  $(TOP_SHIFT_SDC) $(KIT_VIEWS)
 
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v: LAYOUT_THREADS = $(TOP_THREADS)
 $(ECO1_DIR)/final.odb $(ECO1_DIR)/final.def $(ECO1_DIR)/final.v &: $(ECO1_DIR)/final.stamp $(TOP_DIR)/final.odb
@@ -91,7 +92,7 @@ ECO1_MUTANTS_JOBS ?= 4
 eco1-mutants: SHELL := /bin/bash
 eco1-mutants: $(ECO1_SRC)/patched
 	@mkdir -p $(ECO1_MUTANTS_DIR)
-	@python3 -B scripts/eco_mutants.py --rtl $(ECO1_SRC)/rtl --tb $(ECO1_SRC)/tb --out $(ECO1_MUTANTS_DIR) \
+	@python3 -B scripts/eco_mutants.py --change 1 --rtl $(ECO1_SRC)/rtl --tb $(ECO1_SRC)/tb --out $(ECO1_MUTANTS_DIR) \
 	  --jobs $(ECO1_MUTANTS_JOBS) 2>&1 | tee $(ECO1_MUTANTS_DIR).log; exit $${PIPESTATUS[0]}
 
 # The bad bench is the patched one that judges no value of primitive_valid,
