@@ -1,8 +1,9 @@
 # Netlist simulations
 
 NETSIM_DIR ?= $(BUILD)/netsim
-# The release 1.2 top holds primitive_valid low while the lanes are clamped
-NETSIM_POWER_PLUSARGS ?= +valid_rule=1.2
+# The release 1.3 top holds primitive_valid low from 25 cycles after the
+# power-off request until 28 cycles after power_off_ack falls
+NETSIM_POWER_PLUSARGS ?= +valid_rule=1.3
 NETSIM_PLUSARGS ?=
 NETSIM_BENCHES := tests/netsim
 NETSIM_SCRIPTS := $(NETSIM_BENCHES)/netlist.py $(NETSIM_BENCHES)/probes.py
@@ -152,17 +153,18 @@ netsim-power-bad: $(NETSIM_BAD_CLAMP_INPUTS)
 	$(call netsim_reject,$@,grep -q 'always-on flop unknown: u_sectors' $(NETSIM_DIR)/$@.log,\
 	  an unknown from partition 1 in the sector flops behind the missing clamp)
 
-# The release 1.1 top, whose primitive_valid stays 1 behind closed clamps,
-# judged by the rule of release 1.2
-NETSIM_RELEASE_1_1_DIR := $(NETSIM_DIR)/release_1_1
+# The release 1.2 top, whose primitive_valid stays 1 from 25 cycles after the
+# request until 5 cycles after the clamps close and from 6 to 28 cycles after
+# they open, judged by the rule of release 1.3. Both stretches must be found.
+NETSIM_RELEASE_1_2_DIR := $(NETSIM_DIR)/release_1_2
 
 netsim-power-valid-bad:
-	@mkdir -p $(NETSIM_RELEASE_1_1_DIR)
-	@-$(MAKE) --no-print-directory netsim-power NETSIM_DIR=$(NETSIM_RELEASE_1_1_DIR) NETSIM_TOP_LEVEL=$(TOP) \
-	  NETSIM_POWER_PLUSARGS=+valid_rule=1.2 > $(NETSIM_DIR)/$@.log 2>&1
-	@grep '^FAIL\|^NETSIM' $(NETSIM_RELEASE_1_1_DIR)/netsim-power.log | tail -n 3
-	@if grep -q '^FAIL .*primitive_valid wrong in [0-9]* of [0-9]* cycles (rule of release 1.2)' $(NETSIM_RELEASE_1_1_DIR)/netsim-power.log; then \
-	  echo "$@: rejected for primitive_valid at 1 behind closed clamps"; exit 1; \
+	@mkdir -p $(NETSIM_RELEASE_1_2_DIR)
+	@-$(MAKE) --no-print-directory netsim-power NETSIM_DIR=$(NETSIM_RELEASE_1_2_DIR) NETSIM_TOP_LEVEL=$(ECO1) \
+	  NETSIM_POWER_PLUSARGS=+valid_rule=1.3 > $(NETSIM_DIR)/$@.log 2>&1
+	@grep '^FAIL\|^NETSIM' $(NETSIM_RELEASE_1_2_DIR)/netsim-power.log | tail -n 3
+	@if grep -q '^FAIL .*primitive_valid wrong in [0-9]* of [0-9]* cycles (rule of release 1.3): [1-9][0-9]* with hit_mask set, [1-9][0-9]* in the hold-off' $(NETSIM_RELEASE_1_2_DIR)/netsim-power.log; then \
+	  echo "$@: rejected for primitive_valid at 1 with hit_mask set and in the hold-off"; exit 1; \
 	else \
 	  echo "$@: not rejected for primitive_valid"; \
 	fi

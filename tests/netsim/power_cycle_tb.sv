@@ -39,8 +39,8 @@ module power_cycle_tb;
   int flop_unknown_cycles = 0;
   int flops_reported = 0;
 
-  // primitive_valid by the rule of release 1.1 or 1.2
-  bit valid_rule_12 = 0;
+  // primitive_valid by the rule of release 1.1, 1.2 or 1.3
+  string valid_rule = "1.1";
   longint core_reset_cycle = 0;
   bit clamps_closed_history[$];
   bit clamps_closed = 1;
@@ -52,6 +52,20 @@ module power_cycle_tb;
   int valid_blind = 0;
   int valid_settling = 0;
   int valid_wrong = 0;
+
+  // hit_mask and the sequencer's lane flag for the rule of release 1.3
+  bit hit_mask_history[$];
+  logic [4:0] hold_off_count = '0;
+  bit lanes_complete = 0;
+  bit lanes_complete_before = 0;
+  logic hit_mask_seen = 1'bx;
+  logic ack_seen = 1'bx;
+  longint ack_fall_cycle = -1;
+  int hit_mask_faults = 0;
+  int valid_masked = 0;
+  int valid_hold_off = 0;
+  int valid_wrong_masked = 0;
+  int valid_wrong_hold_off = 0;
 
   // partition control while off, and configuration writes into each partition
   bit off_watched = 0;
@@ -118,7 +132,7 @@ module power_cycle_tb;
     logic [CHANNELS-1:0] hit;
     if (core_release < 0)
       return;
-    if (primitive_valid !== 1'b1 && !valid_rule_12) begin
+    if (primitive_valid !== 1'b1 && valid_rule == "1.1") begin
       if (ts_known)
         error($sformatf("primitive_valid %b", primitive_valid));
       return;
@@ -156,9 +170,77 @@ module power_cycle_tb;
     return 0;
   endfunction
 
+  // Record hit_mask and check its edges against the ports. It must rise 3
+  // cycles after the request pin or in the core reset, and fall in the cycle
+  // in which power_off_ack falls. An unknown counts as set.
+  function automatic void track_hit_mask();
+    bit timed;
+    if (power_off_ack === 1'b0 && ack_seen === 1'b1)
+      ack_fall_cycle = cycle;
+    ack_seen = power_off_ack;
+    hit_mask_history.push_back(probe_hit_mask !== 1'b0);
+    if (hit_mask_history.size() > 3)
+      void'(hit_mask_history.pop_front());
+    if (cycle < core_reset_cycle + 2)
+      return;
+
+    if ($isunknown(probe_hit_mask)) begin
+      if (++hit_mask_faults <= PRINT_LIMIT)
+        error($sformatf("hit_mask %b", probe_hit_mask));
+      hit_mask_seen = 1'bx;
+      return;
+    end
+    if (probe_hit_mask === hit_mask_seen)
+      return;
+    if (hit_mask_seen !== 1'bx) begin
+      if (probe_hit_mask) begin
+        timed = core_release < 0 || request_state && cycle == request_rise_cycle + 3;
+        $display("[%0d] hit_mask 1, %0d cycles after the request rose in cycle %0d", cycle,
+                 cycle - request_rise_cycle, request_rise_cycle);
+      end else begin
+        timed = cycle == ack_fall_cycle;
+        $display("[%0d] hit_mask 0, %0d cycles after power_off_ack fell in cycle %0d", cycle,
+                 cycle - ack_fall_cycle, ack_fall_cycle);
+      end
+      if (!timed && ++hit_mask_faults <= PRINT_LIMIT)
+        error($sformatf("hit_mask %b off its timing at the ports", probe_hit_mask));
+    end
+    hit_mask_seen = probe_hit_mask;
+  endfunction
+
+  // Step the lane flag as the sequencer does, from hit_mask of this cycle.
+  // The flag clears 20 cycles after hit_mask rises and sets 28 cycles after
+  // it falls, and the valid of each cycle takes the flag of the cycle before.
+  function automatic void step_lanes_complete();
+    bit hit_mask_set;
+    logic [4:0] count;
+    bit complete;
+    hit_mask_set = hit_mask_history[hit_mask_history.size() - 1];
+    count = hold_off_count;
+    complete = lanes_complete;
+    lanes_complete_before = lanes_complete;
+    if (core_release < 0) begin
+      hold_off_count = '0;
+      lanes_complete = 0;
+      return;
+    end
+
+    if (hit_mask_set != complete)
+      hold_off_count = complete ? 5'd0 : 5'd4;
+    else
+      hold_off_count = count + 5'd1;
+    if (hit_mask_set)
+      lanes_complete = complete && !(count[4] && count[2]);
+    else
+      lanes_complete = complete || count == 5'd31;
+  endfunction
+
   function automatic void check_valid();
     bit closed;
     bit blind;
+    bit gated;
+    bit masked;
+    bit held;
     logic expected;
     string why;
 
@@ -173,18 +255,39 @@ module power_cycle_tb;
     if (clamps_closed_history.size() > TOP_LATENCY + 1)
       void'(clamps_closed_history.pop_front());
     blind = clamps_closed_history.size() == TOP_LATENCY + 1 && clamps_closed_history[0];
+    if (valid_rule == "1.3") begin
+      gated = !lanes_complete_before;
+      track_hit_mask();
+      step_lanes_complete();
+    end
     if (cycle < core_reset_cycle + 2)
       return;
+
+    // lane flag clear, with hit_mask set two cycles back or in the hold-off
+    masked = 0;
+    held = 0;
+    if (valid_rule == "1.3" && core_release >= 0 && gated) begin
+      masked = hit_mask_history.size() == 3 && hit_mask_history[0];
+      held = !masked;
+    end
 
     // expected value, or x where only a known value is asked for
     if (core_release < 0) begin
       expected = 1'b0;
       why = "in the core reset";
       valid_in_reset++;
+    end else if (masked) begin
+      expected = 1'b0;
+      why = $sformatf("with hit_mask set in cycle %0d", cycle - 2);
+      valid_masked++;
+    end else if (held) begin
+      expected = 1'b0;
+      why = "in the hold-off after hit_mask fell";
+      valid_hold_off++;
     end else if (blind) begin
       valid_blind++;
       why = "with lanes captured behind closed clamps";
-      if (valid_rule_12)
+      if (valid_rule != "1.1")
         expected = 1'b0;
       else if (cycle >= core_release + VALID_SETTLE)
         expected = 1'b1;
@@ -202,6 +305,8 @@ module power_cycle_tb;
 
     if ($isunknown(primitive_valid) || expected !== 1'bx && primitive_valid !== expected) begin
       valid_wrong++;
+      valid_wrong_masked += masked;
+      valid_wrong_hold_off += held;
       if (valid_wrong <= PRINT_LIMIT)
         error($sformatf("primitive_valid %b %s, expected %s", primitive_valid, why,
                         expected === 1'bx ? "known" : $sformatf("%b", expected)));
@@ -213,6 +318,12 @@ module power_cycle_tb;
     if (valid_seen !== 1'bx && primitive_valid !== valid_seen && ++valid_edges <= EDGE_PRINT_LIMIT) begin
       if (core_release < 0)
         $display("[%0d] primitive_valid %b in the core reset", cycle, primitive_valid);
+      else if (valid_rule == "1.3" && primitive_valid)
+        $display("[%0d] primitive_valid 1, %0d cycles after power_off_ack fell in cycle %0d", cycle,
+                 cycle - ack_fall_cycle, ack_fall_cycle);
+      else if (valid_rule == "1.3")
+        $display("[%0d] primitive_valid 0, %0d cycles after the request rose in cycle %0d", cycle,
+                 cycle - request_rise_cycle, request_rise_cycle);
       else
         $display("[%0d] primitive_valid %b, %0d cycles after the clamps %s in cycle %0d", cycle, primitive_valid,
                  cycle - clamps_changed_cycle, clamps_closed ? "closed" : "opened", clamps_changed_cycle);
@@ -490,16 +601,14 @@ module power_cycle_tb;
     return count;
   endfunction
 
-  // Take the rule from +valid_rule=1.1 or 1.2
+  // Take the rule from +valid_rule=1.1, 1.2 or 1.3
   function automatic void choose_valid_rule();
-    string rule;
-    rule = "1.1";
-    void'($value$plusargs("valid_rule=%s", rule));
-    if (rule == "1.2")
-      valid_rule_12 = 1;
-    else if (rule != "1.1")
-      failure($sformatf("valid_rule %s, expected 1.1 or 1.2", rule));
-    $display("primitive_valid by the rule of release %s", valid_rule_12 ? "1.2" : "1.1");
+    void'($value$plusargs("valid_rule=%s", valid_rule));
+    if (valid_rule != "1.1" && valid_rule != "1.2" && valid_rule != "1.3") begin
+      failure($sformatf("valid_rule %s, expected 1.1, 1.2 or 1.3", valid_rule));
+      valid_rule = "1.1";
+    end
+    $display("primitive_valid by the rule of release %s", valid_rule);
   endfunction
 
   initial begin
@@ -601,11 +710,23 @@ module power_cycle_tb;
       failure($sformatf("always-on flops unknown in %0d cycles", flop_unknown_cycles));
     if (off_faults != 0)
       failure($sformatf("partition control wrong in %0d cycles while off", off_faults));
-    $display("cycles of primitive_valid checked: %0d, blind: %0d, in reset: %0d, settling: %0d, wrong: %0d",
-             valid_checked, valid_blind, valid_in_reset, valid_settling, valid_wrong);
-    if (valid_wrong != 0)
-      failure($sformatf("primitive_valid wrong in %0d of %0d cycles (rule of release %s)", valid_wrong,
-                        valid_checked, valid_rule_12 ? "1.2" : "1.1"));
+    if (valid_rule == "1.3") begin
+      $display("cycles of primitive_valid checked: %0d, hit_mask set: %0d, hold-off: %0d,", valid_checked,
+               valid_masked, valid_hold_off, " blind: %0d, in reset: %0d, settling: %0d, wrong: %0d", valid_blind,
+               valid_in_reset, valid_settling, valid_wrong);
+      if (hit_mask_faults != 0)
+        failure($sformatf("hit_mask unknown or off its timing at the ports in %0d cycles", hit_mask_faults));
+      if (valid_wrong != 0)
+        failure($sformatf({"primitive_valid wrong in %0d of %0d cycles (rule of release 1.3): %0d with ",
+                           "hit_mask set, %0d in the hold-off"}, valid_wrong, valid_checked, valid_wrong_masked,
+                          valid_wrong_hold_off));
+    end else begin
+      $display("cycles of primitive_valid checked: %0d, blind: %0d, in reset: %0d, settling: %0d, wrong: %0d",
+               valid_checked, valid_blind, valid_in_reset, valid_settling, valid_wrong);
+      if (valid_wrong != 0)
+        failure($sformatf("primitive_valid wrong in %0d of %0d cycles (rule of release %s)", valid_wrong,
+                          valid_checked, valid_rule));
+    end
     $display("%0d primitives checked, %0d window packets, %0d hit packets, %0d flops watched from the power-off",
              primitives_checked, window_packets, hit_packets, PROBE_FLOPS);
     finish_bench("power_cycle");
