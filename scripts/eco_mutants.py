@@ -60,8 +60,9 @@ FLUSHED = ("running_next stays 0 for 23 cycles after the core reset ends, and th
 MUTANTS = []
 
 
-def mutant(ident, path, edits, what, equivalent=None):
-    MUTANTS.append({"id": ident, "file": path, "edits": edits, "what": what, "equivalent": equivalent})
+def mutant(ident, path, edits, what, equivalent=None, change=1):
+    MUTANTS.append({"id": ident, "file": path, "edits": edits, "what": what, "equivalent": equivalent,
+                    "change": change})
 
 
 # delay line length and tap
@@ -150,6 +151,103 @@ mutant("T06", TOP, [("    .rst_n           (core_rst_n),\n    .clamp_enable",
 mutant("T07", TOP, [("    .primitive_valid     (primitive_running),", "    .primitive_valid     (primitive_valid),"),
                     ("    .primitive_valid (primitive_valid)\n", "    .primitive_valid ()\n")],
        "gate bypassed, sectors drive the port")
+
+# Lines of the ECO 2 logic, the hold-off after hit_mask
+COUNT_NEXT = "      holdoff_count <= holdoff_count + 1'b1;\n"
+DONE_NEXT = "      holdoff_done <= holdoff_over;\n"
+OVER = "  assign holdoff_over = holdoff_done || (&holdoff_count);\n"
+HOLDOFF_VALID = "      primitive_valid <= running_next && lanes_open[LANE_DELAY-1] && holdoff_over;\n"
+HOLDOFF_RESET = """    if (!rst_n) begin
+      holdoff_count <= '0;
+      holdoff_done <= 1'b0;
+    end else if (hit_mask) begin
+"""
+HOLDOFF_CLEAR = """    end else if (hit_mask) begin
+      holdoff_count <= '0;
+      holdoff_done <= 1'b0;
+    end else begin
+"""
+HOLDOFF_BLOCK = """  always_ff @(posedge clk or negedge rst_n) begin
+""" + HOLDOFF_RESET
+GATE_HIT_MASK = "    .hit_mask        (hit_mask),\n"
+
+CLEARED_AT_START = ("the core reset sets hit_mask, which clears the count and the flag on the first edge after the "
+                    "reset ends, and running_next stays 0 for 23 cycles after it, so the reset value is never read")
+SAME_EDGES = ("the sequencer clears accept_enable on every edge that sets hit_mask and sets it on every edge that "
+              "clears it, and both reset to the opposite values, so the two are always complements")
+
+
+def mutant2(ident, path, edits, what, equivalent=None):
+    mutant(ident, path, edits, what, equivalent, change=2)
+
+
+# hold-off length
+mutant2("H01", GATE, [("HOLDOFF_BITS = 5;", "HOLDOFF_BITS = 4;")], "count of four bits, valid 16 cycles early")
+mutant2("H02", GATE, [("HOLDOFF_BITS = 5;", "HOLDOFF_BITS = 6;")], "count of six bits, valid 32 cycles late")
+mutant2("H03", GATE, [(OVER, OVER.replace("(&holdoff_count)", "(holdoff_count == 5'd30)"))],
+        "hold-off one cycle short")
+mutant2("H04", GATE, [(OVER, OVER.replace("(&holdoff_count)", "(&holdoff_count[3:0])"))],
+        "hold-off ends at a count of 15")
+mutant2("H05", GATE, [(OVER, OVER.replace("(&holdoff_count)", "(&holdoff_count[4:1])"))],
+        "hold-off ends at a count of 30")
+
+# done flag and its OR
+mutant2("H06", GATE, [(OVER, OVER.replace("||", "&&"))], "OR of flag and last count as AND")
+mutant2("H07", GATE, [(OVER, "  assign holdoff_over = holdoff_done;\n")], "last count left out of the OR")
+mutant2("H08", GATE, [(OVER, "  assign holdoff_over = &holdoff_count;\n")], "flag left out of the OR")
+mutant2("H09", GATE, [(OVER, OVER.replace("holdoff_done ||", "!holdoff_done ||"))], "flag inverted in the OR")
+mutant2("H10", GATE, [(DONE_NEXT, "      holdoff_done <= &holdoff_count;\n")], "flag takes the last count only")
+mutant2("H11", GATE, [(DONE_NEXT, "      holdoff_done <= 1'b1;\n")], "flag set at once")
+mutant2("H12", GATE, [(DONE_NEXT, "      holdoff_done <= 1'b0;\n")], "flag never set")
+mutant2("H13", GATE, [(DONE_NEXT, "      holdoff_done <= holdoff_done;\n")], "flag holds its value")
+
+# clear by hit_mask
+mutant2("H14", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("(hit_mask)", "(!hit_mask)"))], "clear condition inverted")
+mutant2("H15", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("      holdoff_count <= '0;\n", ""))],
+        "count not cleared by hit_mask")
+mutant2("H16", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("      holdoff_done <= 1'b0;\n", ""))],
+        "flag not cleared by hit_mask")
+mutant2("H17", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("(hit_mask)", "(1'b0)"))], "never cleared")
+mutant2("H18", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("      holdoff_count <= '0;\n",
+                                                               "      holdoff_count <= 5'd1;\n"))],
+        "count cleared to 1")
+
+# count
+mutant2("H19", GATE, [(COUNT_NEXT, COUNT_NEXT.replace("1'b1", "5'd2"))], "count steps by 2")
+mutant2("H20", GATE, [(COUNT_NEXT, COUNT_NEXT.replace("+", "-"))], "count down")
+mutant2("H21", GATE, [(COUNT_NEXT, "      holdoff_count <= holdoff_count;\n")], "count holds")
+for bit in range(5):
+    mask = f"5'b{1 << bit:05b}"
+    mutant2(f"H{22 + 2 * bit}", GATE, [(COUNT_NEXT, COUNT_NEXT.replace(";\n", f" & ~{mask};\n"))],
+            f"count bit {bit} stuck at 0")
+    mutant2(f"H{23 + 2 * bit}", GATE, [(COUNT_NEXT, COUNT_NEXT.replace(";\n", f" | {mask};\n"))],
+            f"count bit {bit} stuck at 1")
+
+# reset of the count and flag
+mutant2("H32", GATE, [(HOLDOFF_RESET, HOLDOFF_RESET.replace("holdoff_count <= '0;", "holdoff_count <= '1;"))],
+        "count reset to ones", CLEARED_AT_START)
+mutant2("H33", GATE, [(HOLDOFF_RESET, HOLDOFF_RESET.replace("holdoff_done <= 1'b0;", "holdoff_done <= 1'b1;"))],
+        "flag reset to 1", CLEARED_AT_START)
+mutant2("H34", GATE, [(HOLDOFF_BLOCK, "  always_ff @(posedge clk) begin\n    if (1'b0) begin\n"
+                                       "      holdoff_count <= '0;\n      holdoff_done <= 1'b0;\n"
+                                       "    end else if (hit_mask) begin\n")],
+        "count and flag without reset", CLEARED_AT_START)
+
+# output register
+mutant2("H35", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace(" && holdoff_over", ""))], "hold-off term left out")
+mutant2("H36", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("holdoff_over", "holdoff_done"))],
+        "valid takes the flag alone, one cycle late")
+mutant2("H37", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("holdoff_over", "!holdoff_over"))],
+        "hold-off term inverted")
+mutant2("H38", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("&& holdoff_over", "|| holdoff_over"))],
+        "AND with the hold-off as OR")
+
+# connection in the top
+mutant2("T08", TOP, [(GATE_HIT_MASK, "    .hit_mask        (1'b0),\n")], "gate hit_mask tied to 0")
+mutant2("T09", TOP, [(GATE_HIT_MASK, "    .hit_mask        (~clamp_enable[0]),\n")],
+        "gate takes the clamps instead of hit_mask")
+mutant2("T10", TOP, [(GATE_HIT_MASK, "    .hit_mask        (!accept_enable),\n")],
+        "gate takes the inverted accept enable", SAME_EDGES)
 
 print_lock = threading.Lock()
 
@@ -264,6 +362,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="builds at once, 1 to 4")
     parser.add_argument("--only", default="", help="comma-separated mutant ids")
     parser.add_argument("--keep", action="store_true", help="keep every mutant's binary")
+    parser.add_argument("--change", type=int, choices=(1, 2), default=1,
+                        help="1 for the ECO 1 gate on the once-patched RTL, 2 for the hold-off on the twice-patched")
     args = parser.parse_args()
     args.rtl = args.rtl.resolve()
     args.tb = args.tb.resolve()
@@ -286,15 +386,16 @@ def main():
         print("eco_mutants: stopped before any build")
         return 2
 
-    selected = MUTANTS
+    table = [m for m in MUTANTS if m["change"] == args.change]
+    selected = table
     if args.only:
         wanted = set(args.only.split(","))
-        selected = [m for m in MUTANTS if m["id"] in wanted]
-        unknown = wanted - {m["id"] for m in MUTANTS}
+        selected = [m for m in table if m["id"] in wanted]
+        unknown = wanted - {m["id"] for m in table}
         if unknown:
             print(f"eco_mutants: unknown mutants {', '.join(sorted(unknown))}")
             return 2
-    print(f"eco_mutants: {len(selected)} of {len(MUTANTS)} mutants, RTL {args.rtl}, bench {args.tb}, "
+    print(f"eco_mutants: change {args.change}, {len(selected)} of {len(table)} mutants, RTL {args.rtl}, bench {args.tb}, "
           f"{args.jobs} builds at once, output in {args.out}", flush=True)
 
     # check that every mutant applies before spending time on builds
