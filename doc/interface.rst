@@ -16,7 +16,7 @@ port                       dir    width     clock           function
 ``clk``                    in     1                         core clock, 155 MHz
 ``rst_n``                  in     1         async assert    core reset, active low
 ``adc_sample``             in     288       clk             channel c in bits 12c+11 to 12c, unsigned
-``primitive_valid``        out    1         clk             0 while the primitive uses clamped lanes (below)
+``primitive_valid``        out    1         clk             0 while a lane could lack its energy (below)
 ``primitive_timestamp``    out    48        clk             ts(m − 24) in cycle m
 ``primitive_low``          out    12        clk             sector sum above THRESHOLD_LOW
 ``primitive_high``         out    12        clk             sector sum above THRESHOLD_HIGH
@@ -51,39 +51,62 @@ driven from registers, except ``scan_out`` in scan mode.
 Primitive valid
 ---------------
 
-From release 1.2, ``primitive_valid`` is 0 in exactly those cycles whose
-primitive uses lanes that were captured while the clamps of any partition
-were closed, and 1 in every other cycle from at most 32 cycles after the
-core reset ends. The primitive of cycle *m* uses the lanes of cycle m − 6. It is 0 from
-the assertion of the core reset. The clamps close and open on the clock edge
-on which ``power_off_ack`` rises and falls, so with cycle *k* the first with
-``power_off_ack`` at 1 and cycle *j* the first with it at 0 again:
+From release 1.3, ``primitive_valid`` is 0 in every cycle whose primitive
+could lack a lane's energy because the lane was clamped or its window was
+masked, and 1 in every other cycle from at most 32 cycles after the core
+reset ends, but for the few cycles that this section names. It is driven
+from a register and is 0 from the assertion of the core reset.
 
-============================  ======================  ======================
-cycle                         ``power_off_ack``       ``primitive_valid``
-============================  ======================  ======================
-k − 1                         0                       1
-k to k + 5                    1                       1
-k + 6 to j + 5                1, then 0 from j        0
-j + 6 onwards                 0                       1
-============================  ======================  ======================
+The primitive of cycle *m* uses the lanes of cycle m − 6, and a window
+opened by the sample of cycle *s* puts its energy into the primitives of
+cycles s + 24 to s + 23 + C (specification, Energy bus and latency). The
+window is masked when ``hit_mask`` is set in cycle s + 2, as the channel
+decides to open it. With cycle *p* the first with ``power_off_request`` at
+1, cycle *k* the first with ``power_off_ack`` at 1 and cycle *j* the first
+with ``power_off_ack`` at 0 again, ``hit_mask`` is set from cycle p + 3 to
+cycle j − 1, and the clamps are closed from cycle k to cycle j − 1. The
+windows opened by the samples of cycles p + 1 to j − 3 are therefore
+masked, and the primitives of cycles p + 25 to j + 20 + C could lack their
+energy. That range holds the primitives formed from clamped lanes, k + 6 to
+j + 5.
 
-After a core reset the clamps stay closed until the end of the first
-power-up, so ``primitive_valid`` first rises 6 cycles after
-``power_off_ack`` first falls, about 185 cycles after the reset. A request
-that rises during a power-up keeps the clamps closed, and
-``primitive_valid`` stays 0. In scan mode the clamps are held open. The
-timestamp keeps counting through all of this, and the primitive's other
-fields are formed as in every cycle, from zeros while the lanes are
-clamped.
+================  =====================  ==============  ==================  ======================
+cycle             ``power_off_request``  ``hit_mask``    ``power_off_ack``   ``primitive_valid``
+================  =====================  ==============  ==================  ======================
+p − 1             0                      0               0                   1
+p to p + 2        1                      0               0                   1
+p + 3 to p + 24   1                      1               0                   1
+p + 25 to k − 1   1                      1               0                   0
+k to j − 1        1, then 0              1               1                   0
+j to j + 28       0                      0               0                   0
+j + 29 onwards    0                      0               0                   1
+================  =====================  ==============  ==================  ======================
 
-Note that ``hit_mask`` clears the lanes before the clamps close. From about
-24 cycles after a power-off request until cycle k + 5, and for the windows
-that opened before cycle j, the primitives carry no energy and no hits while
-``primitive_valid`` is 1.
+``primitive_valid`` falls 25 cycles after the request and rises 29 cycles
+after ``power_off_ack`` falls. The fall is exact. The rise suits the
+largest coincidence time, so with C below 8 the primitives of cycles
+j + 21 + C to j + 28 are complete but stay at 0, at most 7 cycles at C = 1.
+Cycles p to p + 3 follow the request pin through the two-flop
+synchronizer, so a request that changes close to a clock edge moves both
+``hit_mask`` and the fall by one cycle.
 
-Release 1.1 differs here: its ``primitive_valid`` is 1 in every cycle from
-at most 32 cycles after the core reset ends, clamps closed or not.
+A request that rises during a power-up finds ``hit_mask`` set, and
+``primitive_valid`` stays 0 until cycle j + 28 of the power-up that
+completes. A request in cycles j to j + 24, before the hold-off after the
+clamps open has ended, also keeps it at 0 until cycle j + 28 of the next
+power-up. The primitives of cycles j + 29 to p + 24 are then complete but
+at 0, at most 20 cycles. After a core reset ``hit_mask`` is set until the
+end of the first power-up, so ``primitive_valid`` first rises 29 cycles
+after ``power_off_ack`` first falls, about 210 cycles after the reset. In
+scan mode the clamps are held open, but ``hit_mask`` follows the sequencer
+and ``primitive_valid`` with it. The timestamp keeps counting through all
+of this, and the primitive's other fields are formed as in every cycle.
+
+Releases 1.1 and 1.2 differ here. Release 1.2 holds ``primitive_valid`` at 0
+only from cycle k + 6 to cycle j + 5, so its primitives can lack the masked
+windows' energy with ``primitive_valid`` at 1 from cycle p + 25 to k + 5
+and from j + 6 to j + 28. Release 1.1 holds it at 1 in every cycle from at
+most 32 cycles after the core reset ends.
 
 Registers
 ---------

@@ -152,14 +152,23 @@ The primitive on the ports in cycle *m* uses the lanes of cycle m − 6 and
 carries ``primitive_timestamp`` = ts(m − 24). A hit opened by the sample of
 cycle s₀ therefore shows in the primitives of cycles s₀ + 24 to s₀ + 23 + C.
 The latency of 24 cycles is within the specification's 26.
-From release 1.2, ``primitive_valid`` is 0 in exactly those cycles whose
-primitive uses lanes that were captured while the clamps of any partition
-were closed, from cycle k + 6 to cycle j + 5 around a power-off whose clamps
-close in cycle k and open in cycle j, and 1 otherwise from at most 32
-cycles after the core reset ends. It is 0 from the assertion of the core reset and
-driven from a register. While the partitions run, the primitive rate equals
-the clock rate. Release 1.1 holds ``primitive_valid`` at 1 from at most 32
-cycles after the core reset ends, whatever the clamps.
+From release 1.3, ``primitive_valid`` is 0 in every cycle whose primitive
+could lack a lane's energy because the lane was clamped or its window was
+masked. A window opened by the sample of cycle s₀ is masked when
+``hit_mask`` is set in cycle s₀ + 2. Around a power-off requested in cycle
+*p* whose clamps open again in cycle *j* (the first cycle with
+``power_off_ack`` at 0), ``primitive_valid`` is 0 from cycle p + 25 to
+cycle j + 28, and after a core reset until cycle j + 28 of the first
+power-up. It is 1 otherwise, from at most 32 cycles after the core reset
+ends, but for cycles j + 21 + C to j + 28 when C is below 8, and for a
+request made before cycle j + 25, which holds it at 0 until the next
+power-up's j + 28. It is 0 from the assertion of the core reset and driven
+from a register. The interface description (Primitive valid) gives the
+cycles around the request and both edges of ``power_off_ack``. While the
+partitions run, the primitive rate equals the clock rate. Release 1.2 holds
+``primitive_valid`` at 0 only while the primitive uses lanes captured behind
+closed clamps, and release 1.1 holds it at 1 from at most 32 cycles after
+the core reset ends, whatever the clamps.
 
 History, accepts and windows
 ----------------------------
