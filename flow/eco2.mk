@@ -113,3 +113,57 @@ eco2-mutants: $(ECO2_SRC)/patched
 	@mkdir -p $(ECO2_MUTANTS_DIR)
 	@python3 -B scripts/eco_mutants.py --change 2 --rtl $(ECO2_SRC)/rtl --tb $(ECO2_SRC)/tb --out $(ECO2_MUTANTS_DIR) \
 	  --jobs $(ECO2_MUTANTS_JOBS) 2>&1 | tee $(ECO2_MUTANTS_DIR).log; exit $${PIPESTATUS[0]}
+
+# The bad bench is the twice-patched one that judges no value of
+# primitive_valid. The target succeeds when, and only when, the run rejects
+# it for mutants that the full bench catches.
+ECO2_MUTANTS_BAD_DIR ?= $(ECO2_DIR)/mutants_bad
+ECO2_MUTANTS_BAD_SET := H02,H06,H42
+
+.PHONY: eco2-mutants-bad eco2-bench-bad
+
+eco2-mutants-bad: $(ECO2_SRC)/patched
+	@rm -rf $(ECO2_MUTANTS_BAD_DIR) && mkdir -p $(ECO2_MUTANTS_BAD_DIR)
+	@python3 -B tests/cases/make_bad_eco2_bench.py --tb $(ECO2_SRC)/tb --out $(ECO2_MUTANTS_BAD_DIR)/tb
+	@python3 -B scripts/eco_mutants.py --change 2 --rtl $(ECO2_SRC)/rtl --tb $(ECO2_MUTANTS_BAD_DIR)/tb \
+	  --out $(ECO2_MUTANTS_BAD_DIR)/run --jobs $(ECO2_MUTANTS_JOBS) --only $(ECO2_MUTANTS_BAD_SET) \
+	  > $(ECO2_MUTANTS_BAD_DIR).log 2>&1; \
+	tail -n 3 $(ECO2_MUTANTS_BAD_DIR).log; \
+	if grep -q '^eco_mutants: FAIL, [0-9]* of [0-9]* mutants caught' $(ECO2_MUTANTS_BAD_DIR).log \
+	  && grep -q '^survived: ' $(ECO2_MUTANTS_BAD_DIR).log; then \
+	  echo "eco2-mutants-bad: rejected, mutants survive the bench that judges no valid"; \
+	else \
+	  echo "eco2-mutants-bad: not rejected"; exit 1; \
+	fi
+
+# The bench must fail a design or a model that lets valid be 1 with a
+# masked or clamped lane: the release 1.2 RTL under the twice-patched bench,
+# and the twice-patched RTL under a model with the release 1.2 rule. The
+# target succeeds when, and only when, the power_cycle run rejects both for
+# primitive_valid.
+ECO2_BENCH_BAD_DIR ?= $(ECO2_DIR)/bench_bad
+
+eco2-bench-bad: $(ECO1_SRC)/patched $(ECO2_SRC)/patched
+	@rm -rf $(ECO2_BENCH_BAD_DIR) && mkdir -p $(ECO2_BENCH_BAD_DIR)/release_1_2 $(ECO2_BENCH_BAD_DIR)/model
+	@cp -a $(ECO1_SRC)/rtl $(ECO2_BENCH_BAD_DIR)/release_1_2/rtl
+	@cp -a $(ECO2_SRC)/tb $(ECO2_BENCH_BAD_DIR)/release_1_2/tb
+	@cp -a $(ECO2_SRC)/rtl $(ECO2_BENCH_BAD_DIR)/model/rtl
+	@python3 -B tests/cases/make_bad_eco2_model.py --tb $(ECO2_SRC)/tb --out $(ECO2_BENCH_BAD_DIR)/model/tb
+	@for case in release_1_2 model; do \
+	  echo "eco2-bench-bad: building $$case"; \
+	  (cd $(ECO2_BENCH_BAD_DIR)/$$case && verilator --binary --timing -Wno-fatal -j 4 --top-module l0tp_tb \
+	    -CFLAGS -O0 -f tb/bench.f -Mdir obj -o l0tp_tb > build.log 2>&1 \
+	    && timeout 300 obj/l0tp_tb +test=power_cycle +seed=1 +period_ns=6.4516 > power_cycle.log 2>&1); \
+	  grep -m 1 '^MISMATCH' $(ECO2_BENCH_BAD_DIR)/$$case/power_cycle.log | cut -c1-200; \
+	  grep '^BENCH' $(ECO2_BENCH_BAD_DIR)/$$case/power_cycle.log; \
+	done
+	@if grep -q '^BENCH FAIL$$' $(ECO2_BENCH_BAD_DIR)/release_1_2/power_cycle.log \
+	  && grep -q '^MISMATCH .*valid safety: primitive_valid 1, but the window opened by the masked sample' \
+	    $(ECO2_BENCH_BAD_DIR)/release_1_2/power_cycle.log \
+	  && grep -q '^BENCH FAIL$$' $(ECO2_BENCH_BAD_DIR)/model/power_cycle.log \
+	  && grep -q '^MISMATCH .*primitive_valid 0 outside every power-off and core reset hold' \
+	    $(ECO2_BENCH_BAD_DIR)/model/power_cycle.log; then \
+	  echo "eco2-bench-bad: rejected the release 1.2 RTL and the release 1.2 model for primitive_valid"; \
+	else \
+	  echo "eco2-bench-bad: not rejected for primitive_valid"; exit 1; \
+	fi

@@ -21,8 +21,11 @@ TESTS = ["workload", "accepts", "window_length", "power_off", "power_cycle", "am
 
 # Runs that see a power cycle, core resets with scan mode after one, and a
 # core reset while off come first, so that most mutants fall in the first two
-ORDER = ["power_cycle", "resets", "reset_while_off", "power_off"] + \
-        [t for t in TESTS if t not in ("power_cycle", "resets", "reset_while_off", "power_off")]
+FIRST = ["power_cycle", "resets", "reset_while_off", "power_off"]
+
+
+def run_order(tests):
+    return FIRST + [t for t in tests if t not in FIRST]
 
 PLUSARGS = ["+seed=1", "+period_ns=6.4516"]
 RUN_TIMEOUT = 120
@@ -152,27 +155,32 @@ mutant("T07", TOP, [("    .primitive_valid     (primitive_running),", "    .prim
                     ("    .primitive_valid (primitive_valid)\n", "    .primitive_valid ()\n")],
        "gate bypassed, sectors drive the port")
 
-# Lines of the ECO 2 logic, the hold-off after hit_mask
-COUNT_NEXT = "      holdoff_count <= holdoff_count + 1'b1;\n"
-DONE_NEXT = "      holdoff_done <= holdoff_over;\n"
-OVER = "  assign holdoff_over = holdoff_done || (&holdoff_count);\n"
-HOLDOFF_VALID = "      primitive_valid <= running_next && lanes_open[LANE_DELAY-1] && holdoff_over;\n"
-HOLDOFF_RESET = """    if (!rst_n) begin
+# Lines of the ECO 2 logic, the hold-off around hit_mask
+COUNT_FALL = "  assign count_fall = holdoff_count[4] && holdoff_count[2];\n"
+COUNT_RISE = "  assign count_rise = &holdoff_count;\n"
+WAIT_IF = "      if (hit_mask != lanes_complete) begin\n"
+WAIT_LOAD = "        holdoff_count <= {2'b00, !lanes_complete, 2'b00};\n"
+COUNT_NEXT = "        holdoff_count <= holdoff_count + 1'b1;\n"
+MASKED_IF = "      if (hit_mask) begin\n        lanes_complete <= lanes_complete && !count_fall;\n"
+KEEP = "        lanes_complete <= lanes_complete && !count_fall;\n"
+SET = "        lanes_complete <= lanes_complete || count_rise;\n"
+HOLDOFF_RESET = "      holdoff_count <= '0;\n      lanes_complete <= 1'b0;\n"
+HOLDOFF_BLOCK = """  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       holdoff_count <= '0;
-      holdoff_done <= 1'b0;
-    end else if (hit_mask) begin
-"""
-HOLDOFF_CLEAR = """    end else if (hit_mask) begin
-      holdoff_count <= '0;
-      holdoff_done <= 1'b0;
+      lanes_complete <= 1'b0;
     end else begin
 """
-HOLDOFF_BLOCK = """  always_ff @(posedge clk or negedge rst_n) begin
-""" + HOLDOFF_RESET
+HOLDOFF_VALID = "      primitive_valid <= running_next && lanes_open[LANE_DELAY-1] && lanes_complete;\n"
 GATE_HIT_MASK = "    .hit_mask        (hit_mask),\n"
 
-CLEARED_AT_START = ("the core reset sets hit_mask, which clears the count and the flag on the first edge after the "
-                    "reset ends, and running_next stays 0 for 23 cycles after it, so the reset value is never read")
+COUNT_UNREAD = ("the core reset sets hit_mask and clears the flag, so the count loads 4 on the first edge after "
+                "the reset ends and its reset value is never read")
+FLAG_CLEARED = ("hit_mask is set from the core reset, so a flag left at 1 by the reset clears on the edge that ends "
+                "the 21st cycle after the reset ends, while running_next stays 0 for 23 cycles after it")
+NO_RESET = ("hit_mask is set from the core reset and the clock runs through it, so the flag clears within 21 "
+            "cycles of the reset's start and the count then waits at 4, while running_next stays 0 for 23 "
+            "cycles after the reset ends and the output register has its own reset")
 SAME_EDGES = ("the sequencer clears accept_enable on every edge that sets hit_mask and sets it on every edge that "
               "clears it, and both reset to the opposite values, so the two are always complements")
 
@@ -181,41 +189,44 @@ def mutant2(ident, path, edits, what, equivalent=None):
     mutant(ident, path, edits, what, equivalent, change=2)
 
 
-# hold-off length
-mutant2("H01", GATE, [("HOLDOFF_BITS = 5;", "HOLDOFF_BITS = 4;")], "count of four bits, valid 16 cycles early")
-mutant2("H02", GATE, [("HOLDOFF_BITS = 5;", "HOLDOFF_BITS = 6;")], "count of six bits, valid 32 cycles late")
-mutant2("H03", GATE, [(OVER, OVER.replace("(&holdoff_count)", "(holdoff_count == 5'd30)"))],
-        "hold-off one cycle short")
-mutant2("H04", GATE, [(OVER, OVER.replace("(&holdoff_count)", "(&holdoff_count[3:0])"))],
-        "hold-off ends at a count of 15")
-mutant2("H05", GATE, [(OVER, OVER.replace("(&holdoff_count)", "(&holdoff_count[4:1])"))],
-        "hold-off ends at a count of 30")
+# count that ends the wait after the request
+mutant2("H01", GATE, [(COUNT_FALL, COUNT_FALL.replace("holdoff_count[2]", "holdoff_count[3]"))],
+        "flag clears at a count of 24, valid falls 4 cycles late")
+mutant2("H02", GATE, [(COUNT_FALL, COUNT_FALL.replace("holdoff_count[2]", "holdoff_count[1]"))],
+        "flag clears at a count of 18, valid falls 2 cycles early")
+mutant2("H03", GATE, [(COUNT_FALL, "  assign count_fall = holdoff_count[4];\n")],
+        "flag clears at a count of 16")
+mutant2("H04", GATE, [(COUNT_FALL, COUNT_FALL.replace("holdoff_count[4]", "holdoff_count[3]"))],
+        "flag clears at a count of 12")
+mutant2("H05", GATE, [(COUNT_FALL, COUNT_FALL.replace("&&", "||"))], "AND of the fall bits as OR")
 
-# done flag and its OR
-mutant2("H06", GATE, [(OVER, OVER.replace("||", "&&"))], "OR of flag and last count as AND")
-mutant2("H07", GATE, [(OVER, "  assign holdoff_over = holdoff_done;\n")], "last count left out of the OR")
-mutant2("H08", GATE, [(OVER, "  assign holdoff_over = &holdoff_count;\n")], "flag left out of the OR")
-mutant2("H09", GATE, [(OVER, OVER.replace("holdoff_done ||", "!holdoff_done ||"))], "flag inverted in the OR")
-mutant2("H10", GATE, [(DONE_NEXT, "      holdoff_done <= &holdoff_count;\n")], "flag takes the last count only")
-mutant2("H11", GATE, [(DONE_NEXT, "      holdoff_done <= 1'b1;\n")], "flag set at once")
-mutant2("H12", GATE, [(DONE_NEXT, "      holdoff_done <= 1'b0;\n")], "flag never set")
-mutant2("H13", GATE, [(DONE_NEXT, "      holdoff_done <= holdoff_done;\n")], "flag holds its value")
+# count that ends the hold-off after the clamps open
+mutant2("H06", GATE, [(COUNT_RISE, "  assign count_rise = holdoff_count == 5'd30;\n")],
+        "flag sets at a count of 30, valid rises one cycle early")
+mutant2("H07", GATE, [(COUNT_RISE, "  assign count_rise = &holdoff_count[3:0];\n")],
+        "flag sets at a count of 15")
+mutant2("H08", GATE, [(COUNT_RISE, "  assign count_rise = &holdoff_count[4:1];\n")],
+        "flag sets at a count of 30 by its top bits")
+mutant2("H09", GATE, [(COUNT_RISE, "  assign count_rise = |holdoff_count;\n")], "AND of the count as OR")
 
-# clear by hit_mask
-mutant2("H14", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("(hit_mask)", "(!hit_mask)"))], "clear condition inverted")
-mutant2("H15", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("      holdoff_count <= '0;\n", ""))],
-        "count not cleared by hit_mask")
-mutant2("H16", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("      holdoff_done <= 1'b0;\n", ""))],
-        "flag not cleared by hit_mask")
-mutant2("H17", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("(hit_mask)", "(1'b0)"))], "never cleared")
-mutant2("H18", GATE, [(HOLDOFF_CLEAR, HOLDOFF_CLEAR.replace("      holdoff_count <= '0;\n",
-                                                               "      holdoff_count <= 5'd1;\n"))],
-        "count cleared to 1")
+# wait values and condition
+mutant2("H10", GATE, [(WAIT_LOAD, WAIT_LOAD.replace("!lanes_complete", "lanes_complete"))],
+        "wait value of bit 2 inverted")
+mutant2("H11", GATE, [(WAIT_LOAD, "        holdoff_count <= 5'd4;\n")], "count waits at 4 while running too")
+mutant2("H12", GATE, [(WAIT_LOAD, "        holdoff_count <= '0;\n")], "count waits at 0 while masked too")
+mutant2("H13", GATE, [(WAIT_LOAD, "        holdoff_count <= {2'b00, !lanes_complete, 1'b0, !lanes_complete};\n")],
+        "count waits at 5 while masked, valid rises one cycle early")
+mutant2("H14", GATE, [(WAIT_LOAD, "        holdoff_count <= {2'b00, !lanes_complete, 1'b1, !lanes_complete};\n")],
+        "count waits at 7 while masked")
+mutant2("H15", GATE, [(WAIT_IF, WAIT_IF.replace("!=", "=="))], "wait condition inverted")
+mutant2("H16", GATE, [(WAIT_IF, "      if (hit_mask) begin\n")], "count waits whenever hit_mask is set")
+mutant2("H17", GATE, [(WAIT_IF, "      if (lanes_complete) begin\n")], "count waits whenever the flag is set")
+mutant2("H18", GATE, [(WAIT_IF, "      if (1'b0) begin\n")], "count never waits")
 
 # count
 mutant2("H19", GATE, [(COUNT_NEXT, COUNT_NEXT.replace("1'b1", "5'd2"))], "count steps by 2")
 mutant2("H20", GATE, [(COUNT_NEXT, COUNT_NEXT.replace("+", "-"))], "count down")
-mutant2("H21", GATE, [(COUNT_NEXT, "      holdoff_count <= holdoff_count;\n")], "count holds")
+mutant2("H21", GATE, [(COUNT_NEXT, "        holdoff_count <= holdoff_count;\n")], "count holds")
 for bit in range(5):
     mask = f"5'b{1 << bit:05b}"
     mutant2(f"H{22 + 2 * bit}", GATE, [(COUNT_NEXT, COUNT_NEXT.replace(";\n", f" & ~{mask};\n"))],
@@ -223,24 +234,31 @@ for bit in range(5):
     mutant2(f"H{23 + 2 * bit}", GATE, [(COUNT_NEXT, COUNT_NEXT.replace(";\n", f" | {mask};\n"))],
             f"count bit {bit} stuck at 1")
 
+# flag
+mutant2("H32", GATE, [(KEEP, "        lanes_complete <= !count_fall;\n")], "flag set while masked below the count")
+mutant2("H33", GATE, [(KEEP, "        lanes_complete <= lanes_complete;\n")], "flag never clears")
+mutant2("H34", GATE, [(KEEP, "        lanes_complete <= lanes_complete && count_fall;\n")],
+        "flag clears unless the count shows 20")
+mutant2("H35", GATE, [(SET, "        lanes_complete <= count_rise;\n")], "flag holds only at a count of 31")
+mutant2("H36", GATE, [(SET, "        lanes_complete <= 1'b1;\n")], "flag sets as the clamps open")
+mutant2("H37", GATE, [(SET, SET.replace("count_rise", "count_fall"))], "flag sets at the fall count")
+mutant2("H38", GATE, [(MASKED_IF, MASKED_IF.replace("(hit_mask)", "(!hit_mask)"))], "flag's hit_mask branch inverted")
+
 # reset of the count and flag
-mutant2("H32", GATE, [(HOLDOFF_RESET, HOLDOFF_RESET.replace("holdoff_count <= '0;", "holdoff_count <= '1;"))],
-        "count reset to ones", CLEARED_AT_START)
-mutant2("H33", GATE, [(HOLDOFF_RESET, HOLDOFF_RESET.replace("holdoff_done <= 1'b0;", "holdoff_done <= 1'b1;"))],
-        "flag reset to 1", CLEARED_AT_START)
-mutant2("H34", GATE, [(HOLDOFF_BLOCK, "  always_ff @(posedge clk) begin\n    if (1'b0) begin\n"
-                                       "      holdoff_count <= '0;\n      holdoff_done <= 1'b0;\n"
-                                       "    end else if (hit_mask) begin\n")],
-        "count and flag without reset", CLEARED_AT_START)
+mutant2("H39", GATE, [(HOLDOFF_RESET, HOLDOFF_RESET.replace("holdoff_count <= '0;", "holdoff_count <= '1;"))],
+        "count reset to ones", COUNT_UNREAD)
+mutant2("H40", GATE, [(HOLDOFF_RESET, HOLDOFF_RESET.replace("lanes_complete <= 1'b0;", "lanes_complete <= 1'b1;"))],
+        "flag reset to 1", FLAG_CLEARED)
+mutant2("H41", GATE, [(HOLDOFF_BLOCK, "  always_ff @(posedge clk) begin\n    if (1'b0) begin\n"
+                                       "      holdoff_count <= '0;\n      lanes_complete <= 1'b0;\n"
+                                       "    end else begin\n")],
+        "count and flag without reset", NO_RESET)
 
 # output register
-mutant2("H35", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace(" && holdoff_over", ""))], "hold-off term left out")
-mutant2("H36", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("holdoff_over", "holdoff_done"))],
-        "valid takes the flag alone, one cycle late")
-mutant2("H37", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("holdoff_over", "!holdoff_over"))],
-        "hold-off term inverted")
-mutant2("H38", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("&& holdoff_over", "|| holdoff_over"))],
-        "AND with the hold-off as OR")
+mutant2("H42", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace(" && lanes_complete", ""))], "flag left out of valid")
+mutant2("H43", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("lanes_complete", "!lanes_complete"))], "flag inverted")
+mutant2("H44", GATE, [(HOLDOFF_VALID, HOLDOFF_VALID.replace("&& lanes_complete", "|| lanes_complete"))],
+        "AND with the flag as OR")
 
 # connection in the top
 mutant2("T08", TOP, [(GATE_HIT_MASK, "    .hit_mask        (1'b0),\n")], "gate hit_mask tied to 0")
@@ -334,7 +352,7 @@ def run_mutant(entry, index, total, args):
     # Run every test on an equivalent mutant, and stop at the first failing
     # one otherwise
     result["verdict"] = "survived"
-    for test in ORDER:
+    for test in run_order(args.tests):
         verdict, seconds, detail = run_test(root, test, root)
         if verdict == "unparsed":
             result.update(verdict="error", test=test, detail=detail)
@@ -386,6 +404,7 @@ def main():
         print("eco_mutants: stopped before any build")
         return 2
 
+    args.tests = TESTS
     table = [m for m in MUTANTS if m["change"] == args.change]
     selected = table
     if args.only:
@@ -416,12 +435,12 @@ def main():
         print("eco_mutants: FAIL, the unmutated design does not build")
         return 1
     failures = 0
-    for test in TESTS:
+    for test in args.tests:
         verdict, seconds, detail = run_test(reference, test, reference)
         print(f"reference: {test} {verdict} in {seconds:.1f} s" + (f": {detail}" if detail else ""), flush=True)
         failures += verdict != "pass"
     if failures:
-        print(f"eco_mutants: FAIL, the unmutated design fails {failures} of {len(TESTS)} runs")
+        print(f"eco_mutants: FAIL, the unmutated design fails {failures} of {len(args.tests)} runs")
         return 1
 
     # build and run the mutants
@@ -453,7 +472,7 @@ def main():
         print(f"errors: {', '.join(errors)}")
     status = "PASS" if not survived and not errors else "FAIL"
     print(f"eco_mutants: {status}, {caught} of {len(countable)} mutants caught, {equivalent} equivalent, "
-          f"{len(errors)} errors, reference passes {len(TESTS)} runs, {minutes:.1f} min")
+          f"{len(errors)} errors, reference passes {len(args.tests)} runs, {minutes:.1f} min")
     return 0 if status == "PASS" else 1
 
 
