@@ -124,5 +124,5 @@ $(ECO1_DIR)/eco1.png: $(ECO1_DIR)/final.def flow/common.tcl flow/top/eco1_pictur
 	  openroad -no_init -no_splash -gui flow/top/eco1_picture.tcl > $(ECO1_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(ECO1_DIR)/picture.log; exit 1; }
 
-doc/eco1.png: $(ECO1_DIR)/eco1.png
+runs/eco1.png: $(ECO1_DIR)/eco1.png
 	cp $< $@

@@ -11,6 +11,12 @@ spare cells of the release 1.1 database by metal, reroutes the changed nets
 incrementally and writes the database, the netlist and the GDS. The stage
 takes about 30 seconds.
 
+.. image:: eco1.png
+   :alt: ECO 1 nets
+
+The nets of ECO 1 over the east of the north strip (picture made by
+``make runs/eco1.png`` from run 34, commit ``ce5617b``).
+
 Logic
 -----
 
