@@ -63,7 +63,7 @@ step "lock" signoff lock
 step "function, top" verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,coverage,mutants
 step "function, partition" verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design
 step "flow" make flow
-step "function, ECO 1" verdict build/ci-function-l0tp_eco1 signoff/l0tp_eco1.toml --only lock,design,bench
+step "function, ECO 2" verdict build/ci-function-l0tp_eco2 signoff/l0tp_eco2.toml --only lock,design,bench
 step "early, partition" verdict build/ci-early-l0tp_partition signoff/l0tp_partition.toml --early build/l0tp_partition/place.def
 step "early, top" verdict build/ci-early-l0tp signoff/l0tp.toml --early build/l0tp/place.def
 step "floorplan, partition" make check-floorplan-partition
