@@ -29,6 +29,21 @@ l0tp_eco1,setup_slack_ns,0.136694
 l0tp_eco1,synth_cells,24219
 l0tp_eco1,timed_endpoints,46905
 l0tp_eco1,wire_length_um,2.93454e+06
+l0tp_eco2,bench_latency_cycles,24
+l0tp_eco2,bench_primitive_rate_mhz,155
+l0tp_eco2,cell_area_um2,622811
+l0tp_eco2,core_area_um2,6.84445e+06
+l0tp_eco2,die_area_um2,6.90102e+06
+l0tp_eco2,excepted_endpoints,30
+l0tp_eco2,exceptions,11
+l0tp_eco2,hold_slack_ns,0.118105
+l0tp_eco2,max_delays_ns,69.3548
+l0tp_eco2,period_ns,6.4516
+l0tp_eco2,power_mw,289.718
+l0tp_eco2,setup_slack_ns,0.136586
+l0tp_eco2,synth_cells,24210
+l0tp_eco2,timed_endpoints,46935
+l0tp_eco2,wire_length_um,2.94066e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
 l0tp_partition,cell_area_um2,525984
