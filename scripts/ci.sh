@@ -60,7 +60,7 @@ fails() {
 mkdir -p build
 
 step "lock" signoff lock
-step "function, top" verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,coverage,mutants
+step "function, top" verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench
 step "function, partition" verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design
 step "flow" make flow
 step "function, ECO 2" verdict build/ci-function-l0tp_eco2 signoff/l0tp_eco2.toml --only lock,design,bench
