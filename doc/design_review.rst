@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked concrete cases through it. A second set of cases came later from a
 reading of the plan and the requirements, and a third from a review of the
 outline of release 1.1 against the requirements and a routed trial of it.
-The change of release 1.2 had a review of its own, by a reviewer who was
-given only the specification, the change and its RTL patch. Each row gives the failing case,
+The changes of releases 1.2 and 1.3 each had a review of their own, by a
+reviewer who was given only the specification, the change and its RTL
+patch. Each row gives the failing case,
 its severity, the fix that the specification now carries, and the bench run
 (doc/verification.rst) or flow run (runs/) that covers it. Bench run names
 are the ``+test=`` values.
@@ -320,11 +321,11 @@ rises once the primitive timestamp is non-negative.
        primitives show it, until the clamps close, and windows opened
        before j stay masked after it.
      - high
-     - Open. The rule is the specification's and covers the clamps only.
-       The interface description states the masked cycles, so that the
-       Level-0 processor can allow for them. A gate on ``hit_mask`` would
-       need a counter of five more spare flops.
-     - none; listed in runs/eco1.rst
+     - Closed in release 1.3 by ECO 2, which holds valid at 0 in every
+       cycle whose primitive could lack a masked window's energy (Review
+       of the release 1.3 change).
+     - bench ``power_off``, ``power_cycle``; ``make netsim-power``;
+       sign-off of ``l0tp_eco2``
    * - E5
      - A request that rises during a power-up sends the sequencer back to
        off before the clamps open, and valid must not pulse.
@@ -457,3 +458,149 @@ rises once the primitive timestamp is non-negative.
      - It gives valid(m) = running(m) and every clamp enable in cycle
        m − 6, from a register with the core reset.
      - bench; ``make netsim-power``
+
+Review of the release 1.3 change
+--------------------------------
+
+The change holds ``primitive_valid`` low while a primitive could lack the
+energy of a window that ``hit_mask`` masked, as a metal-only ECO of the
+release 1.2 top (runs/eco2.rst). In the rows, cycle p is the first with
+``power_off_request`` at 1, k the first with ``power_off_ack`` at 1 and j
+the first with it at 0 again. The reviewer worked the cases through the
+patched RTL and settled most of them by simulation. The change as reviewed
+kept valid at 0 from p + 5 to j + 31. Row F12 found the masked samples
+three cycles earlier than the change assumed, and the change was then made
+exact, from p + 25 to j + 28, before any layout work. The rows give the
+change as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A pulse whose window opens in the settling phase and ends after j.
+     - none
+     - The window is masked and never loads the lane. Its energy could
+       reach the primitives up to j + 20 + C, and valid is 0 to j + 28.
+     - bench ``power_cycle`` (a window opened 4 cycles before j, counted
+       in MASKED, no record)
+   * - F2
+     - A pulse in the first cycle after the request is taken.
+     - none
+     - ``hit_mask`` is set from p + 3 and the channel takes it with its
+       opening decision in cycle s + 2, so sample p is the last unmasked
+       one and p + 1 the first masked one. Valid falls at p + 25, with the
+       first primitive that could lack energy.
+     - bench ``power_off`` (windows on samples p and p + 1)
+   * - F3
+     - A request during the hold-off after j.
+     - none
+     - A request up to p = j + 24 sets ``hit_mask`` before the count ends,
+       and valid stays 0 until j + 28 of the next power-up. From
+       p = j + 25 valid rises at j + 29 and falls again at p + 25.
+     - bench ``power_cycle`` (requests at j + 10 and j + 25)
+   * - F4
+     - A request that rises during a power-up.
+     - none
+     - ``hit_mask`` stays set, so the count waits and valid rises 29 cycles
+       after the final j.
+     - bench ``power_cycle`` (requests 100 and 162 cycles into a
+       power-up and 20 cycles before the clamps would open)
+   * - F5
+     - A core reset while the partitions are off, and one during the
+       hold-off.
+     - none
+     - The reset clears the count, the flag and valid and sets
+       ``hit_mask``, so valid first rises at j + 29 of the next power-up,
+       about 210 cycles after the reset.
+     - bench ``reset_while_off``, ``resets`` (a reset 10 cycles after j);
+       ``make netsim-power`` (cold start)
+   * - F6
+     - Scan mode, with the clamps held open and ``hit_mask`` from the
+       sequencer.
+     - none
+     - Masked windows carry no energy in scan mode either, so valid follows
+       ``hit_mask`` there too. The interface description says so.
+     - bench ``resets`` (``scan_mode`` held through the sequencer's
+       power-up)
+   * - F7
+     - The ``channel_off`` mode.
+     - none
+     - The new flops are not constant under its case analysis, so their
+       paths are timed in that mode too.
+     - sign-off slack, all three modes; ``make flat-timing``
+   * - F8
+     - Port budget and fast-corner hold of ``primitive_valid``.
+     - low
+     - Valid still leaves ECO 1's register through the hold and port
+       buffers of release 1.1. Every spare flop is clocked from a leaf of
+       the core tree. The multiplexer before its D adds delay, and the
+       port's hold slack went from 0.263 to 0.240 ns in the flow's timing.
+     - sign-off slack; runs/eco2.rst
+   * - F9
+     - Setup and slew of the count across clusters up to 1.3 mm apart.
+     - medium
+     - The count runs west to east, one bit a cluster, so each carry goes
+       to the next cluster only, and the shared wait select is buffered
+       once. The ECO's paths keep at least 2.2 ns of setup slack at the
+       slow corner and no slew violation.
+     - sign-off slack and electrical; runs/eco2.rst
+   * - F10
+     - Load added to ``hit_mask``.
+     - none
+     - Two pins on the tree net nearest the sequencer with more than
+       1 ns of setup slack. Its setup slack went from 2.640 to 2.295 ns and
+       its hold slack from 0.855 to 0.374 ns.
+     - runs/eco2.rst (tapped nets before and after)
+   * - F11
+     - The workload's primitive rate at 155 MHz.
+     - low
+     - The rate counts the spill cycles in which the rule allows valid at
+       1. The workload's spill has no power-off, so that is every spill
+       cycle after the first power-up's hold-off.
+     - bench ``workload``
+   * - F12
+     - Exactness of both edges. The change as reviewed took a window as
+       masked when ``hit_mask`` was set in cycle s − 1.
+     - medium
+     - The channel takes ``hit_mask`` in cycle s + 2, so the masked
+       samples are p + 1 to j − 3 and the primitives that could lack
+       energy are p + 25 to j + 20 + C. The change was made exact: valid
+       falls at p + 25 and rises at j + 29, with j + 21 + C to j + 28 at 0
+       without need when C is below 8. The release 1.0 model masked from
+       request + 4 and was three cycles late; no run had a pulse there. The
+       release 1.3 bench masks from request + 1.
+     - bench ``power_off`` (samples p, p + 1, j − 3 and j − 2); ``make
+       netsim-power``
+   * - F13
+     - The count wraps and the reset values.
+     - none
+     - The count waits at 0 while valid may be 1 and at 4 while masked, so
+       it wraps only within a hold-off. The core reset clears the count
+       and the flag, and ``hit_mask`` then holds them.
+     - bench, every run; ``make eco2-mutants`` (the reset mutants are
+       equivalent by argument)
+   * - F14
+     - Spare cells of the implementation.
+     - low
+     - 6 flops and 19 gates: five XOR and four AND for the count, seven
+       multiplexers, an OR and an AOI for the flag, and one buffer. No cell
+       is added, and the routed netlist is proved equal to the patched RTL.
+     - ``make equivalence``; sign-off equiv and rtl
+   * - F15
+     - The six new flops are on no scan chain.
+     - low
+     - Open, as for ECO 1 (E9). Scan test does not reach the twelve ECO
+       flops and their gates. doc/integration.rst lists them.
+     - none
+   * - F16
+     - Documents for release 1.3.
+     - low
+     - The interface description and the specification give the new rule
+       and the extra cycles.
+     - this review

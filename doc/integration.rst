@@ -53,7 +53,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``
-(``HANDOFF_DIR``), the top's from ECO 1 (``build/l0tp_eco1`` and its
+(``HANDOFF_DIR``), the top's from ECO 2 (``build/l0tp_eco2`` and its
 sign-off run). It reads what ``make flow``, ``make signoff`` and
 ``make ir-rails`` left in ``build/`` and starts none of them. It stops and
 names the file when an input is missing, or when a layout file differs from
@@ -461,27 +461,69 @@ Scan test does not reach these six flops or the four gates before them
 1.1 stays on its chain. Six spare flops of the north strip remain, in
 clusters 0, 6, 7, 8, 9 and 11.
 
+ECO 2
+-----
+
+Release 1.3 is ECO 2, again by metal alone, on the routed top of release
+1.2: ``primitive_valid`` is now 0 in every cycle whose primitive could lack
+a lane's energy because its window was masked, not only behind closed
+clamps (interface description, Primitive valid). The cells, their places,
+the fill, the pins, the outline and TopMetal2 are those of releases 1.1
+and 1.2, and the partition is unchanged. An XOR of the GDS files of
+release 1.2 and 1.3 (``make eco2-masks``) shows the same eight masks
+changed as ECO 1 did against release 1.1, Via1 to Metal5, and every other
+layer unchanged.
+
+The change uses the last six spare flops of the north strip, which are on
+no scan chain and take the core reset: ``spare_dfrbp_0``,
+``spare_dfrbp_11``, ``spare_dfrbp_6``, ``spare_dfrbp_7`` and
+``spare_dfrbp_8`` hold the hold-off count, bit 0 to bit 4, and
+``spare_dfrbp_9`` the flag that lets ``primitive_valid`` be 1. The flag
+gates the input of ECO 1's output register ``spare_dfrbp_5`` through
+``spare_mux2_5``. Scan test does not reach these flops or their 19 gates.
+
+These spare cells remain for a later ECO:
+
+============  ========================================  ====================================
+cluster       place                                     free cells
+============  ========================================  ====================================
+0             north strip, west end                     inv, buf, nand2, nor2, and2, or2,
+                                                        xor2, a21oi
+11, 6, 7, 8   north strip, x 386 to 1,174 um            inv, buf, nand2, nor2, or2, a21oi
+                                                        in each
+9             north strip, beside the sequencer         inv, nand2, nor2, and2
+10, 1, 3      north strip, x 1,730, 2,402, 3,516 um     inv, buf, nand2, nor2, and2, or2,
+                                                        xor2, mux2, a21oi in each
+5             north strip, x 2,038 um                   inv, buf, nand2, nor2, or2, xor2,
+                                                        a21oi
+4             north strip, x 2,786 um                   inv, buf, nor2, and2, or2, xor2,
+                                                        mux2, a21oi
+2             north strip, x 3,151 um                   inv, buf, and2, or2, xor2, mux2,
+                                                        a21oi
+12 to 15      south strip, no flop                      all nine gates in each
+============  ========================================  ====================================
+
+No spare flop is left in the top: a later change that needs state must
+take it from logic that a change retires, or wait for a new layout.
+
 Open items
 ----------
 
-Release 1.2 is commit ``ce5617b``, and the block is not signed off.
-The partition gives SIGNOFF PASS, and the ECO 1 top passes every check of
-the sign-off command but its mutant draw, which the README (Targets and
-results) explains with the figures of the release's ``make signoff``.
-These items are open at the time of writing:
+In release 1.3 the partition and the ECO 2 top each pass every check of
+the sign-off command, the top's mutant draw included, and the README
+(Release 1.3) gives the runs. These items are open at the time of writing:
 
-* mutants: the all-modules draw catches 25 of 30 against a bar of 26, in
-  release 1.1 and 1.2 alike. Survivors 1 and 30 need a fault inside the
-  design, which the bench rules forbid, and the fault-harness runs of
-  ``make bench-faults`` catch both. Survivors 4, 18 and 31 are registers
-  left without reset, which the command's proof left undecided.
-* ``primitive_valid`` is 1 while ``hit_mask`` clears the lanes, from
-  about 24 cycles after a power-off request until six cycles before the
-  clamps close, and for windows opened before the clamps open
-  (interface description, Primitive valid).
-* the six flops of ECO 1 are outside scan test (ECO 1).
+* the twelve flops of ECO 1 and ECO 2 are outside scan test, and no spare
+  flop is left in the top.
+* the frozen top of release 1.1, which ECO 1 and ECO 2 start from, keeps
+  its mutant draw of 25 of 30 against a bar of 26 (``signoff/pending``).
 
-Release 1.1 (commit ``2b8145d``) has the same layout but the ECO, and holds
+Release 1.2 (commit ``ce5617b``) has the layout of release 1.3 without
+ECO 2. Its ``primitive_valid`` is 1 while ``hit_mask`` clears the lanes,
+from cycle p + 25 until six cycles after the clamps close, and up to 23
+cycles after the clamps open.
+
+Release 1.1 (commit ``2b8145d``) has the same layout but the ECOs, and holds
 ``primitive_valid`` at 1 whatever the clamps.
 
 Release 1.0 (commit ``7872d55``) had a die of 3,741.12 x 1,855.98 um. In

@@ -495,12 +495,101 @@ ECO, in four states: valid known from the reset on, 0 in every blind
 cycle and 1 otherwise. ``make netsim-power-valid-bad`` runs it on the
 release 1.1 netlist, which it must reject.
 
+Release 1.3
+-----------
+
+Release 1.3 changes ``primitive_valid`` again (interface description,
+Primitive valid), and its bench is the frozen one with both patches
+applied, ``eco/primitive_valid.patch`` and then
+``eco/primitive_valid_masked.patch``, which ``make eco2-src`` writes to
+``build/l0tp_eco2/src/tb``. The second patch changes only ``l0tp_tb.sv``
+and ``l0tp_model_pkg.sv``, and keeps the twelve runs.
+
+The bench rebuilds ``hit_mask`` from the pins: set from three cycles after
+the request pin rises until ``power_off_ack`` falls, and from a core reset
+to the first fall, with ``rst_n`` ignored while ``scan_mode`` is set. It
+steps the hold-off count and flag of the rule on it and expects valid at 0
+in every cycle after one in which the flag is clear. A second check is
+independent of the rule's numbers: valid at 1 in cycle m is a mismatch when
+the lanes of cycle m − 6 were captured behind closed clamps, or when a
+window opened by a sample s with ``hit_mask`` set in cycle s + 2 could put
+energy into it (m from s + 24 to s + 31). At the end of each run the bench
+counts the falls due 25 cycles after a request and the rises due 29 cycles
+after ``power_off_ack`` falls. The quarter-cycle check after ``rst_n``
+falls stays.
+
+The release 1.0 model masked the windows of samples from four cycles after
+the request, where the channel masks them from one cycle after it (design
+review, F12). No run had a pulse in those three cycles, so no run failed.
+The model now masks from one cycle after the request.
+
+Four runs gained cases:
+
+* ``power_off`` ends with windows on the samples at both edges of
+  ``hit_mask``. Sample p gives its record and energy, p + 1 is counted in
+  MASKED 0, j − 3 in MASKED 1, and j − 2 gives its record and energy, for
+  which the model of that channel starts in the settle.
+* ``power_cycle`` opens a window 4 cycles before the clamps open, which
+  must be counted in MASKED 3 and give no record, and requests power-off
+  10 and 25 cycles after the clamps open: the first keeps valid at 0 to the
+  next power-up's j + 28, the second lets it rise at j + 29 and fall at
+  p + 25.
+* ``resets`` takes a core reset 10 cycles after the clamps open, and its
+  scan-mode section now holds ``scan_mode`` through the sequencer's
+  power-up, after which valid rises 29 cycles after ``power_off_ack``
+  falls and holds through the ``rst_n`` pulse.
+* ``reset_while_off`` is judged by the new rule.
+
+The workload's primitive rate counts the spill cycles in which the rule
+allows valid at 1 (cycles 1,536 to 9,535 with seed 1, every spill cycle),
+and gives 155.000 MHz.
+
+``make eco2-bench-bad`` shows the bench failing a design and a model that
+let valid be 1 with a masked lane: ``power_cycle`` on the release 1.2 RTL
+fails in cycle 195, 6 cycles after the first power-up, on both checks, and
+on the release 1.3 RTL with a model that has the release 1.2 rule
+(``tests/cases/make_bad_eco2_model.py``) it fails in the same cycle.
+
+``make eco2-mutants`` runs every mutant of the new logic against the
+twice-patched bench: each decoded count, each wait value and condition,
+the count's step and each of its bits stuck, each term of the flag, each
+lost reset, the output term, and the gate's ``hit_mask`` input tied or
+swapped. Four of the 47 are equivalent by argument and must pass every
+run: the count reset to ones (the reset sets ``hit_mask`` and clears the
+flag, so the count loads 4 before it is read), the flag reset to 1 (it
+clears 21 cycles after the reset ends, before ``running_next`` can be 1),
+both without reset (the clock runs through the reset, which sets
+``hit_mask``), and ``hit_mask`` taken as the inverted accept enable, which
+the sequencer moves on the same edges. ``make eco2-mutants-bad`` runs three
+mutants against a copy of the bench that judges no value of
+``primitive_valid`` (``tests/cases/make_bad_eco2_bench.py``) and expects
+survivors.
+
+The sign-off command draws its mutants from the design it is given, so the
+draw of the twice-patched design differs from that of releases 1.1 and 1.2.
+It holds one mutant of the new logic (the flag inverted where it gives the
+count's wait value), which the bench catches, and the twice-patched bench
+catches 26 of 30 in the all-modules draw, the bar, and 20 of 20 in control
+logic. The four survivors are mutants 1, 4 and 18 of the earlier draws
+(a BIST start stuck at 0, and two registers without reset that are
+reloaded before they are read) and the timestamp's bit 34 stuck at 0, all
+explained under Mutants. Note that the new term implies the
+clamp term of ECO 1 in every mode but scan mode, so mutants of ECO 1's
+logic that only widen valid's 0 period behind the clamps would survive
+this bench. ``make eco1-mutants`` keeps judging ECO 1's logic against the
+once-patched bench.
+
+``make netsim-power`` checks the same rule on the final netlist of ECO 2,
+in four states, from a probe on the sequencer's ``hit_mask`` register.
+``make netsim-power-valid-bad`` runs it on the release 1.2 netlist, which
+it must reject.
+
 Checks of the layouts
 ---------------------
 
 Besides the sign-off command, the project runs its own checks on the final
-layouts of both levels, where the top is that of ECO 1 from release 1.2 on
-(``RELEASE_TOP`` in the ``Makefile``). Each reads the flow's build folders or a sign-off
+layouts of both levels, where the top is that of ECO 1 in release 1.2 and
+that of ECO 2 from release 1.3 on (``RELEASE_TOP`` in the ``Makefile``). Each reads the flow's build folders or a sign-off
 run's exported netlist, parasitics and power. The harness runs (see Runs
 with a fault inside the design) are listed with them, although they read
 the RTL. Each was seen to reject a bad input.
@@ -510,7 +599,7 @@ target                 what it checks                                           
 =====================  ===========================================================  ======================================
 ``route-check``        no router marker, no negative slack in the flow's final      ``route-check-bad``: the routed
                        timing unless ``signoff/pending`` lists the level's slack,   partition with one net's wires
-                       and no signal net without wires, at both levels and ECO 1    removed, a marker and a setup miss
+                       and no signal net without wires, at both levels and ECOs     removed, a marker and a setup miss
 ``equivalence``        each level's final netlist equal to its RTL, scan held off   ``equivalence-bad``: the top's netlist
                                                                                     with one clamp replaced by a buffer
 ``flat-timing``        both levels' netlists and parasitics linked flat, in every   the routed top of run 13, which it
@@ -531,6 +620,13 @@ target                 what it checks                                           
                        layer, with no front-end or cell layer changed               one spare flop moved 2.4 um
 ``eco1-mutants``       every mutant of the ECO 1 logic caught by the patched        ``eco1-mutants-bad``: a bench that
                        bench, but those its table gives as equivalent               judges no value of the valid
+``eco2-masks``         the XOR of the release 1.2 and ECO 2 GDS files, with the     ``eco1-masks-bad``, which runs the
+                       script and layer list of ``eco1-masks``                      same script
+``eco2-mutants``       every mutant of the ECO 2 logic caught by the                ``eco2-mutants-bad``: a bench that
+                       twice-patched bench, but those its table gives as            judges no value of the valid
+                       equivalent
+``eco2-bench-bad``     the twice-patched bench fails the release 1.2 RTL, and the   the two inputs are its own
+                       release 1.3 RTL under a model with the release 1.2 rule
 =====================  ===========================================================  ======================================
 
 ``make signoff`` builds both levels and runs the sign-off command on each,

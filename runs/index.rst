@@ -422,6 +422,17 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 622,811
      - 6.901
+   * - 35, ECO 2 on the top of run 34
+     - after ``3a10e35``
+     - top
+     - ECO 2 stage, sign-off run
+     - +0.137 top
+     - 0
+     - +0.118
+     - n/a (incremental)
+     - 0 (0 at sign-off)
+     - 622,811
+     - 6.901
 
 Records
 -------
@@ -464,7 +475,10 @@ Records
 * ``eco1.rst``: ECO 1, ``primitive_valid`` low while the lanes are
   clamped, by metal on the release 1.1 top: the spare cells used, the nets
   rerouted, the touched paths before and after, the masks and the sign-off
-  lines (run 34).
+  lines, and its picture (run 34).
+* ``eco2.rst``: ECO 2, ``primitive_valid`` low while a lane could lack a
+  masked window's energy, by metal on the release 1.2 top, with the same
+  contents and its picture (run 35).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
   ``2b8145d``) and 1.2 (commit ``ce5617b``): the clean-checkout
   ``make signoff`` and ``make handoff``, the release bars, the exit
