@@ -509,9 +509,10 @@ take it from logic that a change retires, or wait for a new layout.
 Open items
 ----------
 
-In release 1.3 the partition and the ECO 2 top each pass every check of
-the sign-off command, the top's mutant draw included, and the README
-(Release 1.3) gives the runs. These items are open at the time of writing:
+Release 1.3 is commit ``58c5db0``, and the block is signed off: the
+partition and the ECO 2 top each give SIGNOFF PASS, in a clean checkout and
+at the release bars (README, Release 1.3). These items are open at the time
+of writing:
 
 * the twelve flops of ECO 1 and ECO 2 are outside scan test, and no spare
   flop is left in the top.

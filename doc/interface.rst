@@ -53,8 +53,9 @@ Primitive valid
 
 From release 1.3, ``primitive_valid`` is 0 in every cycle whose primitive
 could lack a lane's energy because the lane was clamped or its window was
-masked, and 1 in every other cycle from at most 32 cycles after the core
-reset ends, but for the few cycles that this section names. It is driven
+masked, and 1 in every other cycle once the primitive timestamp is
+non-negative, at most 32 cycles after the core reset ends, but for the few
+cycles that this section names. It is driven
 from a register and is 0 from the assertion of the core reset.
 
 The primitive of cycle *m* uses the lanes of cycle m − 6, and a window

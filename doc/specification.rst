@@ -159,9 +159,9 @@ masked. A window opened by the sample of cycle s₀ is masked when
 *p* whose clamps open again in cycle *j* (the first cycle with
 ``power_off_ack`` at 0), ``primitive_valid`` is 0 from cycle p + 25 to
 cycle j + 28, and after a core reset until cycle j + 28 of the first
-power-up. It is 1 otherwise, from at most 32 cycles after the core reset
-ends, but for cycles j + 21 + C to j + 28 when C is below 8, and for a
-request made before cycle j + 25, which holds it at 0 until the next
+power-up. It is 1 in every other cycle once the primitive timestamp is
+non-negative, but for cycles j + 21 + C to j + 28 when C is below 8, and
+for a request made before cycle j + 25, which holds it at 0 until the next
 power-up's j + 28. It is 0 from the assertion of the core reset and driven
 from a register. The interface description (Primitive valid) gives the
 cycles around the request and both edges of ``power_off_ack``. While the

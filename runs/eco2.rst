@@ -191,7 +191,8 @@ loads on the reset and ``hit_mask`` trees and the multiplexer before ECO
 made from the design, so it changed with ECO 2: it holds one mutant of the
 new logic, caught, and the twice-patched bench catches 26 of 30, the bar
 (doc/verification.rst, Release 1.3). The clean-checkout run of the release
-is in runs/release.rst.
+commit ``58c5db0`` gave SIGNOFF PASS for the ECO's top in 51 minutes, with
+the same frozen items, goals and draw (runs/release.rst).
 
 Open
 ----

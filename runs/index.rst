@@ -423,9 +423,9 @@ without the SRAMs.
      - 622,811
      - 6.901
    * - 35, ECO 2 on the top of run 34
-     - after ``3a10e35``
+     - ``58c5db0``
      - top
-     - ECO 2 stage, sign-off run
+     - ``make signoff`` in a clean clone
      - +0.137 top
      - 0
      - +0.118
@@ -480,6 +480,7 @@ Records
   masked window's energy, by metal on the release 1.2 top, with the same
   contents and its picture (run 35).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
-  ``2b8145d``) and 1.2 (commit ``ce5617b``): the clean-checkout
+  ``2b8145d``), 1.2 (commit ``ce5617b``) and 1.3 (commit ``58c5db0``): the
+  clean-checkout
   ``make signoff`` and ``make handoff``, the release bars, the exit
   criteria and what is open.

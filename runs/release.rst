@@ -1,3 +1,81 @@
+Release 1.3
+===========
+
+Release 1.3 is commit ``58c5db0``: the partition of releases 1.0 to 1.2,
+and the top of release 1.2 with ECO 2 (``runs/eco2.rst``), which holds
+``primitive_valid`` at 0 in every cycle whose primitive could lack a
+masked window's energy. It is signed off: both levels give SIGNOFF PASS,
+in a clean checkout and at the release bars, and every project check
+passes.
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``58c5db0``, on this machine (156 minutes, with a CI run beside it
+for 19 of them, and 2.5 minutes):
+
+.. code-block:: text
+
+   === layout of both levels and both ECOs: pass (1032 s)
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp_eco2: 32 passed; not applicable: rebuilt, faults
+   route check: 4 passed, 0 failed
+   equivalence: 4 passed, 0 failed
+   gds xor: PASS
+   gds xor: PASS
+   eco_mutants: PASS, 43 of 43 mutants caught, 4 equivalent, 0 errors, reference passes 12 runs, 23.2 min
+   flat timing: 9 passed, 0 failed
+   ir rails: PASS
+   clock report: PASS
+   netsim-power: pass
+   eco2-mutants-bad: rejected, mutants survive the bench that judges no valid
+   eco2-bench-bad: rejected the release 1.2 RTL and the release 1.2 model for primitive_valid
+   signoff: 27 passed, 0 failed
+   read-back: 27 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit 58c5db0fb4be4cc7726721022a2193e4f332decc
+
+The partition's run took 26 minutes and the top's 51, most of it the DRC
+deck (3,035 s). The ECO's goals read cells added, removed and moved 0 and
+nets rerouted 66 (at most 250), and its frozen items show 0 changes. The
+top's mutant draw catches 26 of 30 (the bar) and 20 of 20.
+
+Release bars
+------------
+
+``signoff run --release``, each level into a folder of its own, in the
+working tree at ``58c5db0`` (15 and 24 minutes). Its final DEF files and
+netlists, the ECO's reference netlist among them, equal those of the
+clean-checkout run byte for byte:
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp_eco2: 32 passed; not applicable: rebuilt, faults
+
+Against release 1.2
+-------------------
+
+=====================================  ===================  ===================
+figure                                 release 1.2          release 1.3
+=====================================  ===================  ===================
+top setup, slow (ns)                   +0.1367              +0.1366
+top hold, fast (ns)                    +0.118               +0.118
+flat timing, setup and hold (ns)       +0.112, +0.030       +0.112, +0.030
+summed IR at 1.25 times, VDD_CH (%)    0.817                0.817
+summed IR at 1.25 times, VSS (%)       1.217                1.217
+summed IR at 1.25 times, VDD_AON (%)   0.357                0.357
+top wire length (um)                   2,934,540            2,940,655
+top clk skew, slow (ns)                0.360                0.358
+top mutant draw, all modules           25 of 30             26 of 30
+cells, die, pins                       run 33               unchanged
+=====================================  ===================  ===================
+
+The 0.0001 ns of setup went to the multiplexer before ECO 1's output
+register and the loads on the reset and ``hit_mask`` trees. The mutant
+draw is made from the design, so it changed with ECO 2, and the
+twice-patched bench catches the bar.
+
 Release 1.2
 ===========
 
@@ -158,7 +236,7 @@ flat setup and hold                    +0.080, +0.030 ns    +0.112, +0.030 ns
 top clk skew, slow corner              0.443 ns             0.360 ns
 summed IR, VDD_CH, VSS, VDD_AON        0.817, 1.233,        0.817, 1.217,
                                        0.361%               0.357%
-edges over capacity, global route     33                   105
+edges over capacity, global route      33                   105
 =====================================  ===================  ===================
 
 Utilization of release 1.0 is given here by the definition of release 1.1.

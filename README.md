@@ -20,12 +20,15 @@ the layout of release 1.1, on which releases 1.2 and 1.3 change only metal).
 
 ## Release 1.3
 
-**Release 1.3: this commit, its clean-checkout sign-off still to run.** In
-the working tree of run 35 both levels passed every check of the sign-off
-command, the top's mutant draw included (26 of 30 against a bar of 26),
-and the project's own checks of the ECO 2 top passed: flat timing, IR,
-clock report, TopMetal2 spacing, masks, route check, equivalence, the
-netlist simulations and the mutants of the new logic.
+**Release 1.3 is commit `58c5db0`, signed off.** `make signoff` in a clean
+clone of it gave SIGNOFF PASS for both levels, `l0tp_partition` and the
+ECO 2 top `l0tp_eco2`, and every project check and bad input passed
+(`signoff: 27 passed, 0 failed`, 156 minutes, with a CI run beside it for
+part of the time). `make handoff` in the same clone built the integrator's
+39 views from the ECO 2 top and the partition and read each back (27
+read-backs passed); its manifest names the release commit. `signoff run
+--release` passed both levels on layouts whose DEF files and netlists equal
+the clone's byte for byte.
 
 From release 1.3, `primitive_valid` is 0 in every cycle whose primitive
 could lack a lane's energy because the lane was clamped or its window was
@@ -43,27 +46,20 @@ joins the last six spare flops and 19 spare gates of the north strip into
 a five-bit hold-off count and a flag. No cell is added, removed or moved,
 66 nets are rerouted, the same eight masks change as in release 1.2 (Via1
 to Metal5), and the partition is untouched. `runs/eco2.rst` records the
-ECO.
+ECO and `runs/release.rst` the release runs.
 
-The top's sign-off run in that tree (59 minutes) failed only its design
-check, on a bench of thirteen runs where the limits allow twelve, and its
-record check, before `runs/signoff.csv` held the ECO's figures; the cases
-then moved into `power_off`, and the function checks passed again on the
-twelve runs. The partition's sign-off run is that of releases 1.1 and 1.2,
-on the same layout. CI passed in a clean clone of `3a10e35` (21 passed, in
-30 minutes beside the sign-off runs).
-
-Open in release 1.3: the twelve flops of both ECOs are outside scan test,
-and no spare flop is left in the top (design review, E9 and F15); the top's
-utilization rests partly on the sparse rows of its south strip (T1); and
-the partition's fast hold slack is +0.047 ns (+0.030 ns in flat timing).
-The frozen top of release 1.1 keeps its mutant draw of 25 of 30 against
-26, listed in `signoff/pending` with the same draw on release 1.2.
+Open in release 1.3, as weaknesses rather than misses: the twelve flops
+of both ECOs are outside scan test, and no spare flop is left in the top
+(design review, E9 and F15); the top's utilization rests partly on the
+sparse rows of its south strip (T1); and the partition's fast hold slack is
++0.047 ns (+0.030 ns in flat timing). The frozen top of release 1.1, which
+the ECOs start from, keeps its mutant draw of 25 of 30 against 26, listed
+in `signoff/pending` with the same draw on release 1.2.
 
 ## Targets and results
 
-Figures come from the working tree of run 35 (ECO 2 on the layouts of
-release 1.2): the sign-off runs
+Figures come from `make signoff` in a clean clone of the release commit
+`58c5db0`, the layouts of run 35: the sign-off runs
 `build/signoff/l0tp_partition` and `build/signoff/l0tp_eco2` and the own
 checks on them. The partition's layout is that of releases 1.0 to 1.2, and
 the top's is that of release 1.1 with ECO 1 and ECO 2. `runs/signoff.csv`
@@ -132,7 +128,7 @@ checkout.
 |---|---|
 | `make flow` | both levels from synthesis through placement (with spare cells), clock tree, routing, the ECO stage (clock balance and repair) and fill to GDS, then ECO 1 and ECO 2 on the top, about 10 minutes |
 | `make eco1`, `make eco2` | one ECO alone: the patched copy of `rtl/` and `tb/`, its synthesis as the reference, the spare cells joined by metal on its start and the GDS, in `build/l0tp_eco1` or `build/l0tp_eco2` |
-| `make signoff` | `make flow`, the sign-off command on the partition and on the ECO 2 top (about 20 and 60 minutes), then every own check below and its bad input; ends with `signoff: N passed, N failed` |
+| `make signoff` | `make flow`, the sign-off command on the partition and on the ECO 2 top (about 25 and 50 minutes), then every own check below and its bad input; ends with `signoff: N passed, N failed`. The release 1.1 top and ECO 1 are rebuilt unchanged as the ECOs' starts: the frozen check compares against them and `make equivalence` proves each equal to its RTL, so the command does not run on them again |
 | `make route-check`, `make equivalence`, `make netsim` | checks of the routed layouts and netlists, both ECOs included |
 | `make eco2-masks`, `make eco2-mutants`, `make eco2-bench-bad` | the masks that ECO 2 changes, from an XOR of the two GDS files, every mutant of the new logic against the twice-patched bench, and that bench on the release 1.2 RTL and model (the `eco1-` targets do the same for ECO 1) |
 | `make bench-faults` | the two bench runs that need a fault inside the design, under the fault harness |
