@@ -39,6 +39,7 @@
       "rtl/top/l0tp_accept_queue.sv",
       "rtl/top/l0tp_axil.sv",
       "rtl/top/l0tp_merge.sv",
+      "rtl/top/l0tp_primitive_gate.sv",
       "rtl/top/l0tp_readout.sv",
       "rtl/top/l0tp_readout_bist.sv",
       "rtl/top/l0tp_readout_buffer.sv",

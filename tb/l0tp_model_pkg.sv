@@ -6,6 +6,7 @@ package l0tp_model_pkg;
 
   localparam int ENERGY_LIMIT = (1 << ENERGY_BITS) - 1;
   localparam int LANE_RING = 64;
+  localparam int CLAMP_RING = 64;
   localparam int HISTORY_DEPTH = 1024;
   localparam int TAIL_SPAN = 32;
   localparam int ROW_BITS = 96;
@@ -65,18 +66,21 @@ package l0tp_model_pkg;
   // Error counting
   class bench_log;
     static int errors = 0;
-    static int printed[2] = '{0, 0};
-    static int limit[2] = '{60, 20};
+    static int printed[3] = '{0, 0, 0};
+    static int limit[3] = '{60, 20, 20};
 
-    // Primitive mismatches repeat every cycle, so they have their own print limit
+    // Primitive mismatches repeat every cycle, so they have their own print
+    // limit, and so do those of the valid safety check
     static function void mismatch(longint cycle, string what, int kind = 0);
+      string kinds[3];
+      kinds = '{"readout and register", "primitive", "valid safety"};
       errors++;
       if (printed[kind] < limit[kind]) begin
         printed[kind]++;
         $display("MISMATCH cycle %0d: %s", cycle, what);
       end else if (printed[kind] == limit[kind]) begin
         printed[kind]++;
-        $display("MISMATCH further %s mismatches not printed", kind == 1 ? "primitive" : "readout and register");
+        $display("MISMATCH further %s mismatches not printed", kinds[kind]);
       end
     endfunction
   endclass
@@ -568,12 +572,132 @@ package l0tp_model_pkg;
     longint ack_rise[$];
     longint ack_fall[$];
     longint power_up[$];
+    bit closed[CLAMP_RING];
+
+    // hit_mask and the valid hold-off count, both rebuilt from the pins
+    bit masking[CLAMP_RING];
+    bit complete[CLAMP_RING];
+    bit sequencer_running;
+    bit complete_now;
+    bit [4:0] holdoff_count;
+    longint last_request;
+    longint last_fall;
+
+    function new();
+      clear();
+    endfunction
 
     function void clear();
       request_rise.delete();
       ack_rise.delete();
       ack_fall.delete();
       power_up.delete();
+      foreach (closed[i])
+        closed[i] = 1;
+      foreach (masking[i]) begin
+        masking[i] = 1;
+        complete[i] = 0;
+      end
+      sequencer_running = 0;
+      complete_now = 0;
+      holdoff_count = 0;
+      last_request = -1000000;
+      last_fall = -1000000;
+    endfunction
+
+    // Record a request pin rise seen in cycle p
+    function void request(longint p);
+      last_request = p;
+    endfunction
+
+    // The core reset asserted in cycle n sets hit_mask and clears the
+    // hold-off state at once, before the bench has filled in cycle n + 1
+    function void core_reset(longint n);
+      sequencer_running = 0;
+      complete_now = 0;
+      holdoff_count = 0;
+      masking[n % CLAMP_RING] = 1;
+      complete[n % CLAMP_RING] = 0;
+    endfunction
+
+    // power_off_ack falls in cycle j with the sequencer back in RUNNING
+    function void acknowledge_fall(longint j);
+      sequencer_running = 1;
+      last_fall = j;
+    endfunction
+
+    // Fill in cycle n once its pins are seen, then step the hold-off count
+    // as the gate does on the edge that ends cycle n. hit_mask rises three
+    // cycles after the request pin, behind its synchronizer. A request of
+    // cycle j - 3 or earlier keeps the sequencer in the power-up, so only
+    // rises from j - 2 on can end RUNNING.
+    function void advance(longint n, bit resetting = 0);
+      bit mask_now;
+      bit [4:0] count;
+      if (sequencer_running && last_request >= last_fall - 2 && last_request <= n - 3)
+        sequencer_running = 0;
+      mask_now = resetting || !sequencer_running;
+      masking[n % CLAMP_RING] = mask_now;
+      complete[n % CLAMP_RING] = complete_now;
+      if (resetting) begin
+        holdoff_count = 0;
+        complete_now = 0;
+        return;
+      end
+
+      // step the count and the lanes_complete flag
+      count = holdoff_count;
+      if (mask_now != complete_now)
+        holdoff_count = complete_now ? 0 : 4;
+      else
+        holdoff_count = count + 1;
+      if (mask_now)
+        complete_now = complete_now && !(count[4] && count[2]);
+      else
+        complete_now = complete_now || count == 31;
+    endfunction
+
+    // Valid of cycle m is held at 0 unless the lanes were complete in cycle m - 1
+    function bit held_in(longint m);
+      if (m < 2)
+        return 1;
+      return !complete[(m - 1) % CLAMP_RING];
+    endfunction
+
+    function bit masking_in(longint n);
+      if (n < 1)
+        return 1;
+      return masking[n % CLAMP_RING];
+    endfunction
+
+    // Sample of a masked window whose energy could reach the lanes of cycle
+    // m - TOP_LATENCY (the last such sample, or -1 if there is none). The
+    // channel takes hit_mask into the window two cycles after the sample,
+    // so the window of sample s is masked when hit_mask is set in s + 2.
+    // Its energy would reach the primitives of cycles s + PRIMITIVE_LATENCY
+    // to s + PRIMITIVE_LATENCY + C - 1.
+    function longint masked_source(longint m, int coincidence_max = 8);
+      for (longint s = m - PRIMITIVE_LATENCY; s > m - PRIMITIVE_LATENCY - coincidence_max; s--)
+        if (masking_in(s + 2))
+          return s;
+      return -1;
+    endfunction
+
+    // Clamp state of cycle n, which power_off_ack shows in the same cycle
+    function void clamps(longint n, bit closed_now);
+      closed[n % CLAMP_RING] = closed_now;
+    endfunction
+
+    function bit closed_in(longint n);
+      if (n < 1)
+        return 1;
+      return closed[n % CLAMP_RING];
+    endfunction
+
+    // The primitive of cycle m is blind when its lanes, those of cycle
+    // m - TOP_LATENCY, were captured with the clamps closed
+    function bit blind(longint m);
+      return closed_in(m - TOP_LATENCY);
     endfunction
 
     static function longint last_before(longint list[$], longint m);
@@ -628,6 +752,9 @@ package l0tp_model_pkg;
     int extra[PARTITIONS];
     longint tolerated_from[$];
     longint tolerated_to[$];
+    int forbidden_channel[$];
+    longint forbidden_from[$];
+    longint forbidden_to[$];
     int log_enable;
     logic [63:0] log[$];
 
@@ -648,6 +775,9 @@ package l0tp_model_pkg;
       end
       tolerated_from.delete();
       tolerated_to.delete();
+      forbidden_channel.delete();
+      forbidden_from.delete();
+      forbidden_to.delete();
     endfunction
 
     function void add(logic [63:0] r, longint cycle);
@@ -665,6 +795,22 @@ package l0tp_model_pkg;
     function void tolerate(longint from, longint to);
       tolerated_from.push_back(from);
       tolerated_to.push_back(to);
+    endfunction
+
+    // A masked window of this channel must give no record, even where a
+    // power-up tolerance covers its hit time
+    function void forbid(int channel, longint from, longint to);
+      forbidden_channel.push_back(channel);
+      forbidden_from.push_back(from);
+      forbidden_to.push_back(to);
+    endfunction
+
+    function bit forbidden(int channel, logic [31:0] hit_time);
+      for (int i = 0; i < forbidden_from.size(); i++)
+        if (channel == forbidden_channel[i] && longint'(hit_time) >= forbidden_from[i]
+            && longint'(hit_time) <= forbidden_to[i])
+          return 1;
+      return 0;
     endfunction
 
     function bit tolerated(logic [31:0] hit_time);
@@ -685,6 +831,10 @@ package l0tp_model_pkg;
         return;
       end
       c = r[60:58];
+      if (forbidden(p * CHANNELS_PER_PARTITION + c, r[31:0])) begin
+        bench_log::mismatch(cycle, $sformatf("partition %0d channel %0d record %016h from a window masked by hit_mask", p, c, r));
+        return;
+      end
       found = -1;
       for (int i = 0; i < expected[p][c].size(); i++)
         if (expected[p][c][i] === r) begin

@@ -30,6 +30,9 @@ module l0tp_tb;
   // follows the request pin by up to 3 cycles
   localparam int QUIET_ACK_LIMIT = 83;
 
+  // The timestamp is 0 within this many cycles of the core reset release
+  localparam int TIMESTAMP_START_LIMIT = 5;
+
   // A window packet goes into a single-port buffer one word a cycle
   localparam int PACKET_STORE_CYCLES = 1 + PARTITIONS * WINDOW_WORDS;
 
@@ -162,9 +165,29 @@ module l0tp_tb;
   // time base
   bit ts_known;
   longint ts_offset;
-  bit primitive_running;
-  bit valid_late_reported;
-  longint valid_count;
+
+  // primitive valid against the power sequence pins
+  bit valid_previous;
+  longint valid_rise_cycle;
+  longint valid_checks;
+  bit request_pin;
+  longint request_pin_rise;
+  longint clamp_open_cycle;
+  int falls_due;
+  int rises_due;
+  int valid_falls;
+  int valid_rises;
+  longint rate_cycles;
+  longint rate_valid;
+
+  // valid samples held until the time base is known
+  longint pending_valid_cycle[$];
+  bit pending_valid_value[$];
+
+  // scan mode
+  bit scan_state;
+  bit scan_suspended;
+  int scan_reset_cycles;
 
   // core reset
   bit core_low;
@@ -263,8 +286,13 @@ module l0tp_tb;
     records.clear();
     deferred.delete();
     ts_known = 0;
-    primitive_running = 0;
-    valid_late_reported = 0;
+    valid_previous = 0;
+    valid_rise_cycle = -1;
+    request_pin_rise = -1;
+    clamp_open_cycle = -1;
+    pending_valid_cycle.delete();
+    pending_valid_value.delete();
+    scan_suspended = 0;
     apply_cycle.delete();
     apply_address.delete();
     apply_value.delete();
@@ -286,11 +314,20 @@ module l0tp_tb;
     power.ack_rise.push_back(cycle);
   endfunction
 
+  // Scan mode holds the synchronized core reset released, so rst_n low
+  // while scan_mode is set resets nothing and is only counted
   function automatic void observe_reset();
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 && scan_state && !core_low)
+      scan_reset_cycles++;
+    else if (rst_n !== 1'b1) begin
       if (!core_low) begin
         core_low = 1;
         core_reset_model();
+
+        // The reset closed the clamps and set hit_mask in the cycle before,
+        // after the bench had looked
+        power.clamps(cycle - 1, 1);
+        power.core_reset(cycle - 1);
       end else begin
         if (accept_ready !== 1'b0)
           fail("accept_ready not 0 during core reset");
@@ -338,8 +375,18 @@ module l0tp_tb;
   endfunction
 
   function automatic void observe_power();
+    // The pin seen now was captured by the edge that ended the cycle before
+    if (power_off_request === 1'b1 && !request_pin) begin
+      request_pin = 1;
+      request_pin_rise = cycle - 1;
+      power.request(cycle - 1);
+    end else if (power_off_request === 1'b0)
+      request_pin = 0;
+
     if (core_low) begin
       ack_state = 1;
+      power.clamps(cycle, 1);
+      power.advance(cycle, 1);
       return;
     end
     if (power_off_ack === 1'b1 && !ack_state) begin
@@ -352,7 +399,9 @@ module l0tp_tb;
       partitions_off();
     end else if (power_off_ack === 1'b0 && ack_state) begin
       ack_state = 0;
+      clamp_open_cycle = cycle;
       power.ack_fall.push_back(cycle);
+      power.acknowledge_fall(cycle);
       if (request_state)
         fail("power_off_ack fell while the request is high");
       last_on_cycles = cycle - power_up_start;
@@ -360,6 +409,8 @@ module l0tp_tb;
       records.tolerate(ts_of(power_up_start) - 8, ts_of(cycle) + 8);
     end else if (power_off_ack !== 1'b0 && power_off_ack !== 1'b1)
       fail("power_off_ack unknown");
+    power.clamps(cycle, ack_state && !scan_state);
+    power.advance(cycle);
 
     // check the handshake bounds
     if (request_state && !ack_state && cycle - request_rise_cycle > ACK_RISE_LIMIT && !ack_late_reported) begin
@@ -372,6 +423,105 @@ module l0tp_tb;
     end
   endfunction
 
+  // primitive_valid expected in cycle m (2 where either is allowed). Valid is
+  // 0 in blind cycles, while the hold-off count rebuilt from the pins holds
+  // it (from 25 cycles after a request or from a core reset until 28 cycles
+  // after power_off_ack falls), and before the primitive timestamp turns
+  // non-negative, which the bench knows to the cycle only once it has learnt
+  // the time base.
+  function automatic int valid_expected(longint m);
+    if (power.blind(m))
+      return 0;
+    if (power.held_in(m))
+      return 0;
+    if (ts_known)
+      return ts_of(m - PRIMITIVE_LATENCY) >= 0 ? 1 : 0;
+    if (m < core_release + PRIMITIVE_LATENCY)
+      return 0;
+    if (m >= core_release + PRIMITIVE_LATENCY + TIMESTAMP_START_LIMIT)
+      return 1;
+    return 2;
+  endfunction
+
+  // Compare the valid of cycle m with the rule. A value in the cycles where
+  // the time base is not yet known is kept and judged once it is.
+  function automatic void judge_valid(longint m, logic value);
+    int expected;
+    expected = valid_expected(m);
+    if (value !== 1'b0 && value !== 1'b1)
+      bench_log::mismatch(m, "primitive_valid unknown", 1);
+    else if (expected == 2) begin
+      pending_valid_cycle.push_back(m);
+      pending_valid_value.push_back(value);
+    end else if (expected == 0 && value && power.blind(m))
+      bench_log::mismatch(m, $sformatf("primitive_valid 1, but the lanes of cycle %0d were captured with the clamps closed",
+                                       m - TOP_LATENCY), 1);
+    else if (expected == 0 && value && power.held_in(m))
+      bench_log::mismatch(m, $sformatf("primitive_valid 1 while a power-off or core reset holds it at 0 until 28 cycles after power_off_ack falls (request pin last rose in cycle %0d, power_off_ack last fell in cycle %0d)",
+                                       request_pin_rise, clamp_open_cycle), 1);
+    else if (expected == 0 && value)
+      bench_log::mismatch(m, "primitive_valid 1 before the primitive timestamp is non-negative", 1);
+    else if (expected == 1 && !value)
+      bench_log::mismatch(m, $sformatf("primitive_valid 0 outside every power-off and core reset hold, with the primitive timestamp non-negative (request pin last rose in cycle %0d, power_off_ack last fell in cycle %0d)",
+                                       request_pin_rise, clamp_open_cycle), 1);
+  endfunction
+
+  function automatic void judge_pending_valid();
+    while (pending_valid_cycle.size() > 0) begin
+      judge_valid(pending_valid_cycle[0], pending_valid_value[0]);
+      void'(pending_valid_cycle.pop_front());
+      void'(pending_valid_value.pop_front());
+    end
+  endfunction
+
+  // Valid at 1 is unsafe when the lanes of the primitive were captured
+  // behind closed clamps or could lack the energy of a window that hit_mask
+  // suppressed. This holds whatever the hold times of the rule are.
+  function automatic void check_valid_safety();
+    longint sample;
+    if (primitive_valid !== 1'b1)
+      return;
+    if (power.blind(cycle))
+      bench_log::mismatch(cycle, $sformatf("valid safety: primitive_valid 1, but the lanes of cycle %0d were captured with the clamps closed",
+                                           cycle - TOP_LATENCY), 2);
+    else begin
+      sample = power.masked_source(cycle);
+      if (sample >= 0)
+        bench_log::mismatch(cycle, $sformatf("valid safety: primitive_valid 1, but the window opened by the masked sample of cycle %0d could put energy on the lanes of cycle %0d",
+                                             sample, cycle - TOP_LATENCY), 2);
+    end
+  endfunction
+
+  function automatic void check_valid();
+    int expected;
+    judge_valid(cycle, primitive_valid);
+    check_valid_safety();
+    valid_checks++;
+    expected = valid_expected(cycle);
+
+    // report each valid edge against the pin edge that caused it
+    if (primitive_valid === 1'b1 && !valid_previous) begin
+      valid_rises++;
+      valid_rise_cycle = cycle;
+      $display("[%0d] primitive_valid rose %0d cycles after power_off_ack fell", cycle, cycle - clamp_open_cycle);
+    end else if (primitive_valid === 1'b0 && valid_previous) begin
+      valid_falls++;
+      $display("[%0d] primitive_valid fell %0d cycles after the request pin rose", cycle, cycle - request_pin_rise);
+    end
+    if (request_pin_rise >= 0 && cycle == request_pin_rise + 25 && expected == 0 && valid_expected(cycle - 1) == 1)
+      falls_due++;
+    if (clamp_open_cycle >= 0 && cycle == clamp_open_cycle + 29 && expected == 1 && valid_expected(cycle - 1) == 0)
+      rises_due++;
+    valid_previous = primitive_valid === 1'b1;
+
+    // The rate counts the cycles in which the rule allows valid at 1
+    if (!scan_suspended && expected == 1) begin
+      rate_cycles++;
+      if (primitive_valid === 1'b1)
+        rate_valid++;
+    end
+  endfunction
+
   function automatic void check_primitive();
     logic [SECTORS-1:0] low;
     logic [SECTORS-1:0] high;
@@ -379,27 +529,29 @@ module l0tp_tb;
     longint zero_cycle;
     if (core_low)
       return;
-    if (primitive_valid === 1'b1) begin
-      if (!primitive_running) begin
-        primitive_running = 1;
-        if (cycle > core_release + 3 + 32)
-          fail($sformatf("primitive_valid first 1 at %0d cycles after reset", cycle - core_release));
+
+    // learn the time base once the timestamp covers cycles after reset, then
+    // check it in every cycle, since it keeps counting while valid is 0
+    if (!ts_known) begin
+      if (cycle >= core_release + 32) begin
+        ts_offset = longint'(primitive_timestamp) - (cycle - PRIMITIVE_LATENCY);
+        ts_known = 1;
+        zero_cycle = -ts_offset;
+        if (zero_cycle < core_release || zero_cycle > core_release + TIMESTAMP_START_LIMIT)
+          fail($sformatf("timestamp 0 in cycle %0d, core reset released in cycle %0d", zero_cycle, core_release));
+        judge_pending_valid();
       end
-      valid_count++;
+    end else if (primitive_timestamp !== 48'(ts_of(cycle - PRIMITIVE_LATENCY)))
+      fail($sformatf("primitive_timestamp: expected %0d, seen %0d", ts_of(cycle - PRIMITIVE_LATENCY), primitive_timestamp));
 
-      // learn the time base once the timestamp covers cycles after reset
-      if (!ts_known) begin
-        if (cycle >= core_release + 32) begin
-          ts_offset = longint'(primitive_timestamp) - (cycle - PRIMITIVE_LATENCY);
-          ts_known = 1;
-          zero_cycle = -ts_offset;
-          if (zero_cycle < core_release || zero_cycle > core_release + 5)
-            fail($sformatf("timestamp 0 in cycle %0d, core reset released in cycle %0d", zero_cycle, core_release));
-        end
-      end else if (primitive_timestamp !== 48'(ts_of(cycle - PRIMITIVE_LATENCY)))
-        fail($sformatf("primitive_timestamp: expected %0d, seen %0d", ts_of(cycle - PRIMITIVE_LATENCY), primitive_timestamp));
+    check_valid();
 
-      model.predict(cycle, low, high, hit);
+    // Scan mode runs the partitions from their reset state, which the model does not follow
+    if (scan_suspended)
+      return;
+
+    model.predict(cycle, low, high, hit);
+    if (primitive_valid === 1'b1) begin
       if (primitive_low !== low || primitive_high !== high || primitive_hit !== hit)
         bench_log::mismatch(cycle, $sformatf("primitive: expected low %04h high %04h hit %08h, seen low %04h high %04h hit %08h",
                                             low, high, hit, primitive_low, primitive_high, primitive_hit), 1);
@@ -416,19 +568,21 @@ module l0tp_tb;
         end
       end
       previous_hit = primitive_hit;
-    end else begin
-      model.predict(cycle, low, high, hit);
-      if (primitive_low !== low || primitive_high !== high || primitive_hit !== hit)
-        bench_log::mismatch(cycle, $sformatf("primitive while not valid: expected low %04h high %04h hit %08h, seen low %04h high %04h hit %08h",
-                                            low, high, hit, primitive_low, primitive_high, primitive_hit), 1);
-      if (primitive_running)
-        fail("primitive_valid fell");
-      else if (cycle > core_release + 3 + 32 && !valid_late_reported) begin
-        valid_late_reported = 1;
-        fail("primitive_valid not 1 within 32 cycles of the core reset");
-      end
-    end
+    end else if (primitive_low !== low || primitive_high !== high || primitive_hit !== hit)
+      bench_log::mismatch(cycle, $sformatf("primitive while not valid: expected low %04h high %04h hit %08h, seen low %04h high %04h hit %08h",
+                                          low, high, hit, primitive_low, primitive_high, primitive_hit), 1);
   endfunction
+
+  // The valid clears with the assertion of the core reset, before the next
+  // edge. With scan_mode set the core reset stays released and valid holds.
+  always @(negedge rst_n) begin
+    #(period_ns / 4.0);
+    if (scan_state && !core_low) begin
+      if (valid_previous && primitive_valid !== 1'b1)
+        fail("primitive_valid fell with rst_n while scan_mode was set");
+    end else if (primitive_valid !== 1'b0)
+      fail("primitive_valid not 0 a quarter cycle after the core reset asserted");
+  end
 
   function automatic void finalize_deferred(bit all);
     window_expect w;
@@ -477,7 +631,7 @@ module l0tp_tb;
       default: ready = $urandom_range(99) < ready_percent;
     endcase
     readout_tready = ready;
-    if (core_low) begin
+    if (core_low || scan_suspended) begin
       stream_hold = 0;
       return;
     end
@@ -573,8 +727,9 @@ module l0tp_tb;
     end
     history.write(cycle, value);
 
+    // hit_mask rises at p + 3 and masks the window of the sample two cycles before
     for (int p = 0; p < PARTITIONS; p++)
-      mask[p] = request_state && cycle >= request_rise_cycle + 4;
+      mask[p] = request_state && cycle >= request_rise_cycle + 1;
     model.step(cycle, value, mask);
     while (model.finished.size() > 0) begin
       w = model.finished.pop_front();
@@ -864,6 +1019,14 @@ module l0tp_tb;
     $display("[%0d] configured", cycle);
   endtask
 
+  // Samples from the start of a pulse until it lifts a quiet channel over its level
+  function automatic int crossing_offset(int ch, int amplitude);
+    for (int t = 0; t < 16; t++)
+      if (source.pedestal[ch] + source.shape[source.detector[ch]].at(t, 0, amplitude) > model.channel[ch].level)
+        return t;
+    return -1;
+  endfunction
+
   // Send random pulses on every channel from cycle first to last
   task automatic pulse_train(longint first, longint last, int spacing_min, int spacing_max, int amplitude_min,
                              int amplitude_max);
@@ -922,6 +1085,20 @@ module l0tp_tb;
     power.request_rise.push_back(cycle);
     ack_late_reported = 0;
     drain_accepts.delete();
+  endfunction
+
+  // Scan mode opens and closes the clamps in the cycle it is driven in
+  function automatic void scan_on();
+    scan_mode = 1;
+    scan_state = 1;
+    scan_suspended = 1;
+    power.clamps(cycle, 0);
+  endfunction
+
+  function automatic void scan_off();
+    scan_mode = 0;
+    scan_state = 0;
+    power.clamps(cycle, ack_state);
   endfunction
 
   task automatic power_off(bit drain_cut);
@@ -1075,6 +1252,10 @@ module l0tp_tb;
   endtask
 
   task automatic finish_run();
+    $display("primitive_valid checked in %0d cycles: fell %0d times for %0d falls due 25 cycles after a request, rose %0d times for %0d rises due 29 cycles after power_off_ack fell",
+             valid_checks, valid_falls, falls_due, valid_rises, rises_due);
+    if (valid_falls != falls_due || valid_rises != rises_due)
+      fail("primitive_valid edges do not match the request and power_off_ack edges");
     $display("%0d cycles, %0d accepts, %0d mismatches", cycle, accept_count, bench_log::errors);
     if (bench_log::errors == 0)
       $display("BENCH PASS");
@@ -1091,7 +1272,9 @@ module l0tp_tb;
   task automatic test_workload();
     longint spill_start;
     longint spill_end;
+    longint cycles_start;
     longint valid_start;
+    longint measured;
     real rate;
     watchdog = 40000;
     start_core();
@@ -1104,15 +1287,24 @@ module l0tp_tb;
     accept_remaining = -1;
     accept_mode = ACCEPT_READY;
     spill_start = cycle;
-    valid_start = valid_count;
+    cycles_start = rate_cycles;
+    valid_start = rate_valid;
     latency_max = 0;
     latency_count = 0;
     $display("[%0d] spill starts", cycle);
     pulse_train(cycle + 10, cycle + 8000, 17, 30, 100, 3800);
     spill_end = cycle;
     accept_mode = ACCEPT_OFF;
-    rate = 1000.0 * real'(valid_count - valid_start) / (real'(spill_end - spill_start) * period_ns);
-    $display("[%0d] spill ends, %0d accepts", cycle, accept_count);
+
+    // take the rate over the spill cycles in which the rule allows valid at 1
+    measured = rate_cycles - cycles_start;
+    $display("[%0d] spill ends, %0d accepts, primitive rate over the %0d of the %0d spill cycles %0d to %0d in which the rule allows primitive_valid at 1",
+             cycle, accept_count, measured, spill_end - spill_start, spill_start + 1, spill_end);
+    rate = 0.0;
+    if (measured == 0)
+      fail("no spill cycle in which the rule allows primitive_valid at 1");
+    else
+      rate = 1000.0 * real'(rate_valid - valid_start) / (real'(measured) * period_ns);
     finish_traffic();
     $display("FIGURE primitive_rate_mhz %.3f", rate);
     $display("FIGURE latency_cycles %0d", latency_max);
@@ -1299,6 +1491,92 @@ module l0tp_tb;
     finish_traffic();
   endtask
 
+  // Open windows on the samples next to both ends of the mask. At the
+  // request (cycle p) the window of channel 0 on sample p must give its
+  // record and energy, and that of channel 1 on sample p + 1 must only be
+  // counted in MASKED 0. At the power-up (power_off_ack falling in cycle j)
+  // the window of channel 6 on sample j - 3 must only be counted in
+  // MASKED 1, and that of channel 7 on sample j - 2 must give its record and
+  // energy.
+  task automatic masked_edges();
+    localparam int LATE_MASKED = 6;
+    localparam int LATE_KEPT = 7;
+    longint opening;
+    longint predicted;
+    int masked_before;
+    int seen_before;
+    int reference;
+    int value;
+    int dropped;
+    int masked;
+
+    // take MASKED 1 after a power-up without pulses
+    power_off_quiet();
+    power_on_request();
+    wait_clamps_open();
+    cycles(40);
+    read_register(REG_MASKED + 4, reference);
+    sync_channels(1);
+
+    // pulses on samples p and p + 1
+    wait_quiet();
+    read_register(REG_MASKED, masked_before);
+    seen_before = records.seen[0];
+    opening = cycle + 40;
+    source.add(0, opening - crossing_offset(0, 2500), 2500, 0);
+    source.add(1, opening + 1 - crossing_offset(1, 2500), 2500, 0);
+    while (cycle < opening)
+      @(tick);
+    power_off(0);
+    if (window_log[0].size() == 0 || window_log[0][window_log[0].size() - 1] != opening
+        || window_log[1].size() == 0 || window_log[1][window_log[1].size() - 1] != opening + 1)
+      fail($sformatf("windows not opened on the samples of cycles %0d and %0d", opening, opening + 1));
+
+    // The save is taken before the pulse tails end, while the model saves its
+    // baselines as the clamps close, so the saved baselines are not compared
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_register(REG_DROPPED + 4 * p, dropped);
+      read_dropped_total[p] += dropped;
+      read_register(REG_MASKED + 4 * p, masked);
+      read_masked_total[p] += masked;
+      if (p == 0)
+        value = masked;
+    end
+    $display("[%0d] windows opened by samples p and p + 1 (request in cycle %0d): MASKED 0 went from %0d to %0d, %0d records of partition 0 seen",
+             cycle, opening, masked_before, value, records.seen[0] - seen_before);
+    if (value != masked_before + 1)
+      fail($sformatf("MASKED 0: expected %0d after a window on sample p + 1, seen %0d", masked_before + 1, value));
+    if (records.seen[0] != seen_before + 1 || records.expected[0][0].size() != 0)
+      fail("record of the window on sample p not seen before the clamps closed");
+
+    // pulses on samples j - 3 and j - 2, with j taken from the last power-up
+    cycles(30);
+    power_on_request();
+    predicted = power_up_start + last_on_cycles;
+    source.add(LATE_MASKED, predicted - 3 - crossing_offset(LATE_MASKED, 2500), 2500, 0);
+    source.add(LATE_KEPT, predicted - 2 - crossing_offset(LATE_KEPT, 2500), 2500, 0);
+    records.forbid(LATE_MASKED, ts_of(predicted - 3) - 4, ts_of(predicted - 3) + 16);
+
+    // Start the model of the kept channel in the settle, from its restored
+    // baseline, so that its record and energy are expected. The other model
+    // channels start only after the power-up as usual.
+    while (cycle < predicted - 12)
+      @(tick);
+    model.channel[LATE_KEPT].sync(source.pedestal[LATE_KEPT], saved_baseline[LATE_KEPT], model.settings);
+    wait_clamps_open();
+    cycles(40);
+    read_register(REG_MASKED + 4, value);
+    $display("[%0d] windows opened by samples j - 3 and j - 2 (power_off_ack fell in cycle %0d, predicted %0d): MASKED 1 reads %0d, %0d without them",
+             cycle, clamp_open_cycle, predicted, value, reference);
+    if (clamp_open_cycle != predicted)
+      fail($sformatf("power_off_ack fell in cycle %0d, not in cycle %0d as in the power-up before", clamp_open_cycle, predicted));
+    if (value != reference + 1)
+      fail($sformatf("MASKED 1: expected %0d after a window on sample j - 3, seen %0d", reference + 1, value));
+    if (window_log[LATE_KEPT].size() == 0 || window_log[LATE_KEPT][window_log[LATE_KEPT].size() - 1] != predicted - 2)
+      fail($sformatf("model window of channel %0d not opened on the sample of cycle %0d", LATE_KEPT, predicted - 2));
+    sync_channels(1);
+  endtask
+
   task automatic test_power_off();
     int value;
     watchdog = 40000;
@@ -1385,6 +1663,11 @@ module l0tp_tb;
     power_on(1);
     pulse_train(cycle + 10, cycle + 400, 20, 40, 200, 3000);
     finish_traffic();
+
+    // windows on the samples at both edges of hit_mask
+    masked_edges();
+    pulse_train(cycle + 10, cycle + 400, 20, 40, 200, 3000);
+    finish_traffic();
   endtask
 
   task automatic test_power_cycle();
@@ -1429,6 +1712,16 @@ module l0tp_tb;
     if (!ack_state)
       fail("clamps opened after a request during the power-up");
     check_saved_state(0);
+
+    // request again in the settle, 20 cycles before the clamps would open
+    power_on_request();
+    while (cycle < power_up_start + last_on_cycles - 20)
+      @(tick);
+    raise_request();
+    $display("[%0d] power-off requested again %0d cycles into the power-up", cycle, cycle - power_up_start);
+    cycles(100);
+    if (!ack_state)
+      fail("clamps opened after a request late in the power-up");
     power_on(1);
     pulse_train(cycle + 10, cycle + 300, 20, 40, 200, 3000);
     cycles(150);
@@ -1449,7 +1742,76 @@ module l0tp_tb;
       @(tick);
     sync_channels(1);
     pulse_train(cycle + 10, cycle + 600, 20, 40, 200, 3000);
+    cycles(150);
+
+    // request again in the hold-off, 10 cycles after the clamps open
+    power_off(0);
+    cycles(30);
+    power_on_request();
+    wait_clamps_open();
+    cycles(10);
+    raise_request();
+    $display("[%0d] power-off requested again %0d cycles after power_off_ack fell", cycle, cycle - clamp_open_cycle);
+    wait_clamps_closed();
+    $display("[%0d] clamps closed %0d cycles after the request", cycle, last_off_cycles);
+    power_on(1);
+    cycles(100);
+
+    // request again 25 cycles after the clamps open. hit_mask rises only
+    // after the hold-off has ended, so valid rises and then falls again.
+    power_off(0);
+    cycles(30);
+    power_on_request();
+    wait_clamps_open();
+    cycles(25);
+    raise_request();
+    $display("[%0d] power-off requested again %0d cycles after power_off_ack fell", cycle, cycle - clamp_open_cycle);
+    wait_clamps_closed();
+    $display("[%0d] clamps closed %0d cycles after the request", cycle, last_off_cycles);
+    power_on(1);
+    cycles(100);
+
+    settling_window();
+    pulse_train(cycle + 10, cycle + 400, 20, 40, 200, 3000);
     finish_traffic();
+  endtask
+
+  // Power-up windows differ with the pedestals, so MASKED 3 is read after a
+  // power-up without the pulse first, then after one with it. The pulse
+  // has passed before the model channels start, 40 cycles after the clamps open.
+  task automatic settling_window();
+    localparam int CHANNEL = 20;
+    longint opening;
+    longint predicted;
+    int reference;
+    int value;
+    power_off(0);
+    cycles(30);
+    power_on_request();
+    wait_clamps_open();
+    cycles(40);
+    read_register(REG_MASKED + 12, reference);
+    sync_channels(1);
+    cycles(100);
+
+    // open a window 4 cycles before the clamps open, to close 8 cycles after
+    power_off(0);
+    cycles(30);
+    power_on_request();
+    predicted = power_up_start + last_on_cycles;
+    opening = predicted - 4;
+    source.add(CHANNEL, opening - crossing_offset(CHANNEL, 2500), 2500, 0);
+    records.forbid(CHANNEL, ts_of(opening) - 4, ts_of(opening) + 16);
+    wait_clamps_open();
+    cycles(40);
+    read_register(REG_MASKED + 12, value);
+    $display("[%0d] window opened 4 cycles before power_off_ack fell in cycle %0d (predicted %0d): MASKED 3 reads %0d, %0d without it",
+             cycle, clamp_open_cycle, predicted, value, reference);
+    if (clamp_open_cycle != predicted)
+      fail($sformatf("power_off_ack fell in cycle %0d, not in cycle %0d as in the power-up before", clamp_open_cycle, predicted));
+    if (value != reference + 1)
+      fail($sformatf("MASKED 3: expected %0d with a window opened in the settling phase, seen %0d", reference + 1, value));
+    sync_channels(1);
   endtask
 
   task automatic test_amplitudes();
@@ -1696,6 +2058,73 @@ module l0tp_tb;
     accept_mode = ACCEPT_OFF;
   endtask
 
+  // Set scan_mode right after a core reset, while the sequencer still holds
+  // the clamps closed. Scan mode opens them at once, but hit_mask follows the
+  // sequencer, so primitive_valid must wait until 29 cycles after its
+  // power-up ends. A pulse on rst_n follows, which scan mode keeps from the
+  // core, so valid must hold through it. The primitive data, the readout and
+  // the partitions stay unchecked until the next core reset.
+  task automatic scan_after_reset();
+    longint scan_start;
+    longint scan_end;
+    longint reset_start;
+    longint pulse_start;
+    int falls_before;
+    int waited;
+    reset_start = cycle + 1;
+    rst_n = 0;
+    cycles(8);
+    rst_n = 1;
+    cycles(4);
+    if (!ack_state)
+      fail("clamps open before scan_mode is set");
+    scan_on();
+    scan_start = cycle;
+    $display("[%0d] scan_mode set %0d cycles after the core reset ended, clamps open", cycle, cycle - core_release);
+
+    // hold scan mode through the power-up of the sequencer and the hold-off
+    wait_clamps_open();
+    $display("[%0d] power_off_ack fell %0d cycles after the core reset ended, scan_mode set", cycle,
+             cycle - core_release);
+    waited = 0;
+    while (primitive_valid !== 1'b1 && waited < 40) begin
+      @(tick);
+      waited++;
+    end
+    if (primitive_valid !== 1'b1)
+      fail("primitive_valid not 1 in scan mode 40 cycles after power_off_ack fell");
+    cycles(2);
+
+    // pulse rst_n with scan_mode set
+    falls_before = valid_falls;
+    scan_reset_cycles = 0;
+    pulse_start = cycle + 1;
+    rst_n = 0;
+    cycles(4);
+    rst_n = 1;
+
+    // Keep scan_mode set until the synchronizer has left reset. Clearing it
+    // earlier would let the pulse through as a real core reset.
+    cycles(6);
+    if (scan_reset_cycles != 4)
+      fail($sformatf("rst_n seen low for %0d cycles with scan_mode set, 4 driven", scan_reset_cycles));
+    if (valid_falls != falls_before || primitive_valid !== 1'b1)
+      fail("primitive_valid fell during the rst_n pulse with scan_mode set");
+    $display("[%0d] rst_n low in cycles %0d to %0d with scan_mode set, primitive_valid held", cycle, pulse_start,
+             pulse_start + 3);
+    scan_off();
+    scan_end = cycle;
+    $display("[%0d] scan_mode cleared, primitive_valid rose in cycle %0d (%0d cycles after power_off_ack fell, %0d after scan_mode was set)",
+             cycle, valid_rise_cycle, valid_rise_cycle - clamp_open_cycle, valid_rise_cycle - scan_start);
+
+    // the sequencer has opened the clamps as well, so valid stays at 1
+    cycles(TOP_LATENCY + 2);
+    if (primitive_valid !== 1'b1)
+      fail("primitive_valid fell after scan_mode cleared with the clamps open");
+    $display("[%0d] scan-mode section done, %0d cycles from the core reset, %0d with scan_mode set",
+             cycle, cycle - reset_start + 1, scan_end - scan_start);
+  endtask
+
   task automatic test_resets();
     int resp;
     int value;
@@ -1763,6 +2192,17 @@ module l0tp_tb;
       expect_register(REG_CHANNEL, CHANNEL_DEFAULT);
     end
 
+    // reset the core 10 cycles into the hold-off after the clamps open
+    wait_clamps_open();
+    cycles(10);
+    rst_n = 0;
+    cycles(4);
+    rst_n = 1;
+    $display("[%0d] core reset in cycles %0d to %0d, in the hold-off after power_off_ack fell in cycle %0d", cycle,
+             cycle - 4, cycle - 1, power.ack_fall[power.ack_fall.size() - 1]);
+    wait_clamps_open();
+    cycles(40);
+
     // present a read during a long core reset: it waits for the reset to end
     reset_assert_cycle = cycle;
     rst_n = 0;
@@ -1802,6 +2242,17 @@ module l0tp_tb;
 
     wait_clamps_open();
     cycles(100);
+    finish_traffic();
+
+    // scan mode, then back to functional use from a full reset
+    scan_after_reset();
+    start_core();
+    configure(pipeline_value(10, 2, 4, 2, 13), 3000, 'hFFFF0, 100, 300, 40, 60, 128, 256, 2);
+    ready_mode = READY_HIGH;
+    pulse_train_background(cycle + 10, cycle + 400, 20, 50, 200, 3000);
+    for (int i = 0; i < 4; i++)
+      accept_once(30 + 50 * i);
+    wait_background();
     finish_traffic();
   endtask
 
@@ -2260,9 +2711,22 @@ module l0tp_tb;
   function automatic void clear_state();
     ts_known = 0;
     ts_offset = 0;
-    primitive_running = 0;
-    valid_late_reported = 0;
-    valid_count = 0;
+    valid_previous = 0;
+    valid_rise_cycle = -1;
+    valid_checks = 0;
+    request_pin = 0;
+    request_pin_rise = -1;
+    clamp_open_cycle = -1;
+    falls_due = 0;
+    rises_due = 0;
+    valid_falls = 0;
+    valid_rises = 0;
+    rate_cycles = 0;
+    rate_valid = 0;
+    pending_valid_cycle.delete();
+    pending_valid_value.delete();
+    scan_state = 0;
+    scan_suspended = 0;
     core_low = 0;
     core_release = 0;
     axil_low_cycles = 0;

@@ -84,6 +84,8 @@ module l0tp
   logic [31:0]                      response_data;
   logic                             response_error;
   logic                             core_running;
+  logic                             primitive_running;
+  logic                             primitive_running_next;
 
   // power sequencer
   logic [2:0]                       sequencer_state;
@@ -463,11 +465,23 @@ module l0tp
     .timestamp           (timestamp),
     .threshold_low       (threshold_low),
     .threshold_high      (threshold_high),
-    .primitive_valid     (primitive_valid),
+    .primitive_valid     (primitive_running),
+    .primitive_valid_next(primitive_running_next),
     .primitive_timestamp (primitive_timestamp),
     .primitive_low       (primitive_low),
     .primitive_high      (primitive_high),
     .primitive_hit       (primitive_hit)
+  );
+
+  // hold primitive_valid low while the lanes carry clamped zeros or could
+  // lack the energy of a masked window
+  l0tp_primitive_gate u_primitive_gate (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .clamp_enable    (clamp_enable),
+    .hit_mask        (hit_mask),
+    .running_next    (primitive_running_next),
+    .primitive_valid (primitive_valid)
   );
 
   // merge the readout streams

@@ -13,6 +13,7 @@ module l0tp_sectors
   input  logic [SECTOR_BITS-1:0]              threshold_high,
 
   output logic                                primitive_valid,
+  output logic                                primitive_valid_next,
   output logic [TIMESTAMP_BITS-1:0]           primitive_timestamp,
   output logic [SECTORS-1:0]                  primitive_low,
   output logic [SECTORS-1:0]                  primitive_high,
@@ -110,15 +111,15 @@ module l0tp_sectors
 
   // The output register holds ts(m-24) in cycle m, so it takes ts(m-1) - 23.
   // Valid rises with the first non-negative primitive timestamp.
+  assign primitive_valid_next = primitive_valid || timestamp == TIMESTAMP_BITS'(PRIMITIVE_LATENCY - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       primitive_timestamp <= '0;
       primitive_valid <= 1'b0;
     end else begin
       primitive_timestamp <= timestamp - TIMESTAMP_BITS'(PRIMITIVE_LATENCY - 1);
-      if (timestamp == TIMESTAMP_BITS'(PRIMITIVE_LATENCY - 1)) begin
-        primitive_valid <= 1'b1;
-      end
+      primitive_valid <= primitive_valid_next;
     end
   end
 
