@@ -9,6 +9,11 @@ synth = "build/l0tp/synth.v"
 def = "build/l0tp/final.def"
 gds = "build/l0tp/final.gds"
 
+# Power at the workload, at least 15% under the 289.72 mW of release 1.3, partitions included
+[[goal]]
+figure = "power_mw"
+max = 246.26
+
 # Modes
 [[mode]]
 name = "functional"

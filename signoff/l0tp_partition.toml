@@ -6,6 +6,11 @@ synth = "build/l0tp_partition/synth.v"
 def = "build/l0tp_partition/final.def"
 gds = "build/l0tp_partition/final.gds"
 
+# Power at the workload, at least 15% under the 57.27 mW of release 1.3
+[[goal]]
+figure = "power_mw"
+max = 48.68
+
 # Modes
 [[mode]]
 name = "functional"
