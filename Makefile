@@ -45,9 +45,8 @@ TOP_SDC ?= constraints/$(TOP).functional.sdc
 PARTITION_CONSTRAINTS := $(PARTITION_SDC) $(wildcard constraints/$(PARTITION).common.tcl)
 TOP_CONSTRAINTS := $(TOP_SDC) $(wildcard constraints/$(TOP).common.tcl)
 
-# The top that the release carries, ECO 2 on ECO 1 of the release 1.1 top,
-# on which the own checks and the hand-off run
-RELEASE_TOP := l0tp_eco2
+# The top that the release carries, on which the own checks and the hand-off run
+RELEASE_TOP := $(TOP)
 RELEASE_TOP_DIR := $(BUILD)/$(RELEASE_TOP)
 
 .PHONY: flow synth-partition place-partition views-partition synth-top pictures ci signoff FORCE
@@ -56,8 +55,6 @@ RELEASE_TOP_DIR := $(BUILD)/$(RELEASE_TOP)
 flow:
 	$(MAKE) synth-partition place-partition views-partition gds-partition
 	$(MAKE) synth-top place-top gds-top
-	$(MAKE) eco1
-	$(MAKE) eco2
 	$(MAKE) pictures
 
 # Partition synthesis

@@ -45,10 +45,10 @@ equivalence-top:
 	@$(call prove_equivalence,$(TOP),$(EQUIVALENCE_TOP_NETLIST),$(REFERENCE_LIBS),clk axil_clk,\
 	  $(SCAN_HOLD),$(SCAN_OUTPUTS),$(EQUIVALENCE_DIR)/$(TOP))
 
-# Both levels and both ECOs of the top, each run whatever the others gave
+# Both levels, each run whatever the others gave
 equivalence:
 	@passed=0; failed=0; \
-	for level in partition top eco1 eco2; do \
+	for level in partition top; do \
 	  if $(MAKE) --no-print-directory equivalence-$$level; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "equivalence: $$passed passed, $$failed failed"; \

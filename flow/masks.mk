@@ -1,4 +1,4 @@
-# Masks changed by ECO 1
+# Masks that a metal-only change may alter
 
 MASKS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASKS_THREADS ?= 4
@@ -12,30 +12,34 @@ MASKS_BASE_LAYERS := Substrate NWell PWell nBuLay Activ GatPoly PolyRes pSD nSD 
 masks_xor = $(MASKS_PYTHON) scripts/gds_xor.py $(1) $(2) --top $(TOP) --base '$(MASKS_BASE_LAYERS)' \
   --threads $(MASKS_THREADS) --out $(3)
 
-.PHONY: eco1-masks eco1-masks-bad
+.PHONY: masks masks-bad
 
-# Release 1.1 against the ECO's GDS
-eco1-masks:
-	@mkdir -p $(ECO1_DIR)
-	@$(call masks_xor,$(TOP_DIR)/final.gds,$(ECO1_DIR)/final.gds,$(ECO1_DIR)/masks.tsv) 2>&1 \
-	  | tee $(ECO1_DIR)/masks.log
-	@grep -q '^gds xor: PASS$$' $(ECO1_DIR)/masks.log
+# A metal-only change against its start: make masks MASKS_BEFORE=A.gds
+# MASKS_AFTER=B.gds
+MASKS_DIR ?= $(BUILD)/masks
 
-# The bad GDS is the ECO's with one spare flop moved 2.4 um east, so its
-# front-end layers differ from release 1.1. As with the other bad inputs, the
-# target fails when, and only when, the check rejects it for Activ, GatPoly
-# and Cont.
+masks:
+	@test -n "$(MASKS_BEFORE)" -a -n "$(MASKS_AFTER)" \
+	  || { echo "masks: give MASKS_BEFORE and MASKS_AFTER, the GDS files to compare"; exit 1; }
+	@mkdir -p $(MASKS_DIR)
+	@$(call masks_xor,$(MASKS_BEFORE),$(MASKS_AFTER),$(MASKS_DIR)/masks.tsv) 2>&1 \
+	  | tee $(MASKS_DIR)/masks.log
+	@grep -q '^gds xor: PASS$$' $(MASKS_DIR)/masks.log
+
+# The bad GDS is the release top's with one spare flop moved 2.4 um east, so
+# its front-end layers differ. As with the other bad inputs, the target fails
+# when, and only when, the check rejects it for Activ, GatPoly and Cont.
 MASKS_BAD_DIR ?= $(BUILD)/masks_bad
 
-eco1-masks-bad:
+masks-bad: $(RELEASE_TOP_DIR)/final.gds
 	@mkdir -p $(MASKS_BAD_DIR)
-	@$(MASKS_PYTHON) tests/cases/make_bad_eco_gds.py $(ECO1_DIR)/final.gds $(MASKS_BAD_DIR)
-	@$(call masks_xor,$(TOP_DIR)/final.gds,$(MASKS_BAD_DIR)/bad_eco.gds,$(MASKS_BAD_DIR)/masks.tsv) 2>&1 \
+	@$(MASKS_PYTHON) tests/cases/make_bad_gds.py $(RELEASE_TOP_DIR)/final.gds $(MASKS_BAD_DIR)
+	@$(call masks_xor,$(RELEASE_TOP_DIR)/final.gds,$(MASKS_BAD_DIR)/bad_top.gds,$(MASKS_BAD_DIR)/masks.tsv) 2>&1 \
 	  | tee $(MASKS_BAD_DIR)/masks.log; \
 	if grep -q '^gds xor: FAIL, base layers changed: .*Activ\.drawing 1/0' $(MASKS_BAD_DIR)/masks.log \
 	  && grep -q '^gds xor: FAIL, base layers changed: .*GatPoly\.drawing 5/0' $(MASKS_BAD_DIR)/masks.log \
 	  && grep -q '^gds xor: FAIL, base layers changed: .*Cont\.drawing 6/0' $(MASKS_BAD_DIR)/masks.log; then \
-	  echo "eco1-masks-bad: rejected for the moved flop's Activ, GatPoly and Cont"; exit 1; \
+	  echo "masks-bad: rejected for the moved flop's Activ, GatPoly and Cont"; exit 1; \
 	else \
-	  echo "eco1-masks-bad: not rejected for the moved flop"; \
+	  echo "masks-bad: not rejected for the moved flop"; \
 	fi

@@ -12,10 +12,10 @@ route-check-top:
 	@python3 scripts/route_check.py $(TOP) --dir $(TOP_DIR) $(ROUTE_CHECK_LEFS) \
 	  --lef $(PARTITION_DIR)/abstract.lef
 
-# Both levels and both ECOs of the top, each run whatever the others gave
+# Both levels, each run whatever the others gave
 route-check:
 	@passed=0; failed=0; \
-	for level in partition top eco1 eco2; do \
+	for level in partition top; do \
 	  if $(MAKE) --no-print-directory route-check-$$level; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "route check: $$passed passed, $$failed failed"; \

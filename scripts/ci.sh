@@ -59,11 +59,28 @@ fails() {
 
 mkdir -p build
 
+# The function checks of both levels take longest and read only the RTL and
+# the testbench, so they run beside the flow
+background() {
+  local name=$1
+  shift
+  local log=build/ci-$name.step
+  ( "$@" >"$log" 2>&1; echo "exit $?" >>"$log" ) &
+  echo "$!" >"build/ci-$name.pid"
+}
+
+collect() {
+  local title=$1 name=$2
+  wait "$(cat "build/ci-$name.pid")"
+  step "$title" sh -c "cat build/ci-$name.step; tail -n 1 build/ci-$name.step | grep -qx 'exit 0'"
+}
+
 step "lock" signoff lock
-step "function, top" verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench
-step "function, partition" verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design
+background function-top verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,coverage,mutants
+background function-partition verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design,bench,coverage,mutants
+step "RTL against release 1.3 and the folded RTL" make rtl-equivalence
+step "RTL proofs on bad inputs" fails make rtl-equivalence-bad
 step "flow" make flow
-step "function, ECO 2" verdict build/ci-function-l0tp_eco2 signoff/l0tp_eco2.toml --only lock,design,bench
 step "early, partition" verdict build/ci-early-l0tp_partition signoff/l0tp_partition.toml --early build/l0tp_partition/place.def
 step "early, top" verdict build/ci-early-l0tp signoff/l0tp.toml --early build/l0tp/place.def
 step "floorplan, partition" make check-floorplan-partition
@@ -78,8 +95,8 @@ step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
 step "netlist simulations on bad inputs" fails make netsim-bad
-step "fault-harness runs" make bench-faults
-step "fault-harness runs on their mutants" make bench-faults-bad
+collect "function, top" function-top
+collect "function, partition" function-partition
 
 echo
 for name in "${failures[@]:-}"; do

@@ -43,17 +43,12 @@ fails() {
 
 mkdir -p "$out"
 
-# The release 1.1 top and its ECO 1 are the starts of ECO 1 and ECO 2 and
-# are rebuilt unchanged; the sign-off command runs on the partition and on
-# the top of ECO 2
-step "layout of both levels and both ECOs" make flow
+step "layout of both levels" make flow
 step "sign-off, l0tp_partition" whole_run l0tp_partition
-step "sign-off, l0tp_eco2" whole_run l0tp_eco2
+step "sign-off, l0tp" whole_run l0tp
 step "routed layouts" make route-check
 step "equivalence of the routed netlists" make equivalence
-step "masks changed by ECO 1" make eco1-masks
-step "masks changed by ECO 2" make eco2-masks
-step "mutants of ECO 2" make eco2-mutants
+step "RTL against release 1.3 and the folded RTL" make rtl-equivalence
 step "flat timing" make flat-timing
 step "TopMetal2 spacing" make tm2-spacing
 step "IR drop per rail, levels summed" make ir-rails
@@ -69,10 +64,9 @@ step "fault-harness runs" make bench-faults
 # succeed
 step "route check on a bad input" fails make route-check-bad
 step "equivalence on a bad netlist" fails make equivalence-bad
-step "mask check on a bad input" fails make eco1-masks-bad
+step "RTL proofs on bad inputs" fails make rtl-equivalence-bad
+step "mask check on a bad input" fails make masks-bad
 step "netlist simulations on bad inputs" fails make netsim-bad
-step "ECO 2 mutants on a bad bench" make eco2-mutants-bad
-step "ECO 2 bench on the release 1.2 RTL and model" make eco2-bench-bad
 step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
 step "IR drop on a bad grid" make ir-rails-bad
 step "clock report on a bad layout" make clock-report-bad

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# ECO GDS with one standard cell moved
+# Top GDS with one standard cell moved
 
 import argparse
 import os
@@ -14,19 +14,19 @@ except ImportError:
 # five sites.
 DEFAULT_MASTER = "sg13g2_dfrbp_1"
 DEFAULT_SHIFT_UM = 2.4
-OUT_NAME = "bad_eco.gds"
+OUT_NAME = "bad_top.gds"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy an ECO GDS with one standard cell of the top cell moved, "
+    parser = argparse.ArgumentParser(description="Copy a top GDS with one standard cell of the top cell moved, "
                                      "so that its front-end layers differ.")
-    parser.add_argument("gds", help="the ECO's GDS")
+    parser.add_argument("gds", help="the top's GDS")
     parser.add_argument("out_dir", help=f"folder for {OUT_NAME}")
     parser.add_argument("--master", default=DEFAULT_MASTER, help="cell whose placement in the top cell is moved")
     parser.add_argument("--shift", type=float, default=DEFAULT_SHIFT_UM, help="move east in um")
     arguments = parser.parse_args()
 
-    # Read the ECO's layout
+    # Read the layout
     if not os.path.isfile(arguments.gds):
         sys.exit(f"make_bad_eco_gds: cannot read {arguments.gds}")
     layout = db.Layout()
