@@ -35,6 +35,8 @@ def parse_arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--checker", default="eqcheck")
+    parser.add_argument("--clock-gates-as-enables", action="store_true",
+                        help="let a library clock gate of either design stand for a load enable")
     return parser.parse_args()
 
 
@@ -95,6 +97,8 @@ def write_job(folder, arguments, golden_x):
     # is off with several and the crossings are left to the sign-off
     if len(arguments.clock) > 1:
         lines.append("control_rule: off")
+    if arguments.clock_gates_as_enables:
+        lines.append("clock_gates: as_enables")
     if arguments.hold:
         held = ", ".join(f"{name}: {value}" for name, value in (hold.split("=", 1) for hold in arguments.hold))
         lines.append(f"constants: {{{held}}}")

@@ -47,14 +47,16 @@ EQUIVALENCE_BUDGET_S ?= 3600
 # Synthesize again with the stages that guide eqcheck: the arguments of
 # synthesize up to the resets, the flow's synthesis netlist, run folder. The
 # run should give the flow's netlist byte for byte. Where it does not, the
-# proof still holds, but the stages guide it less.
+# proof still holds, but the stages guide it less. With no flow netlist the
+# run's own netlist in the run folder is the candidate.
 synthesize_stages = rm -rf $(9)/in && mkdir -p $(9)/in && \
   SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)' \
   SYNTH_LEFS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_RESETS='$(7)' SYNTH_NETLIST='$(9)/in/synth.v' \
   SYNTH_STAGES='$(9)/in/stages' SYNTH_THREADS='$(EQUIVALENCE_THREADS)' \
   $(SYNTH) tools/synth_stages.tcl > $(9)/synth.log 2>&1 \
   || { tail -n 30 $(9)/synth.log; exit 1; }; \
-  if cmp -s $(9)/in/synth.v $(8); then echo "equivalence $(1): stages written, netlist equal to $(8)"; \
+  if [ -z '$(8)' ]; then echo "equivalence $(1): stages and netlist written to $(9)/in"; \
+  elif cmp -s $(9)/in/synth.v $(8); then echo "equivalence $(1): stages written, netlist equal to $(8)"; \
   else echo "equivalence $(1): stages written, netlist differs from $(8)"; fi
 
 # Reference of the RTL for eqcheck: top, RTL files, Liberty files, black
@@ -65,9 +67,13 @@ write_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix -
   echo "equivalence $(1): reference of the RTL written$(if $(4), with $(4) as black box)"
 
 # Prove a netlist against the reference: top, netlist, Liberty files, clocks,
-# held inputs (NAME=VALUE), outputs left out, run folder. Only eqcheck's exit
-# 0 passes.
+# held inputs (NAME=VALUE), outputs left out, run folder, further options of
+# tools/equivalence.py. Only eqcheck's exit 0 passes.
 prove_equivalence = python3 tools/equivalence.py --top $(1) --netlist $(2) \
   $(addprefix --lib ,$(3)) $(addprefix --clock ,$(4)) $(addprefix --hold ,$(5)) \
   $(addprefix --remove-port ,$(6)) --threads $(EQUIVALENCE_THREADS) \
-  --budget $(EQUIVALENCE_BUDGET_S) --checker $(EQUIVALENCE) $(7)
+  --budget $(EQUIVALENCE_BUDGET_S) --checker $(EQUIVALENCE) $(8) $(7)
+
+# Read every clock gate of the library as the load enable it stands for, in
+# proofs between RTL with and without the gates
+CLOCK_GATES_AS_ENABLES := --clock-gates-as-enables
