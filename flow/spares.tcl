@@ -15,7 +15,7 @@ set spare_cluster {
   mux2 sg13g2_mux2_1
   tielo sg13g2_tielo
   a21oi sg13g2_a21oi_1
-  dfrbp sg13g2_dfrbp_1
+  sdfrbp sg13g2_sdfrbp_1
   tiehi sg13g2_tiehi
 }
 
@@ -28,10 +28,12 @@ set spare_regions {
   l0tp {north 12 1 south 4 0}
 }
 
-# Clearances in um, and a lattice of sites on every second row
+# Clearances in um, and a lattice of sites on every second row, or on every
+# row of the top's two south rows, whose upper row is within the margin of
+# the partitions
 set spare_margin 5.0
 set spare_channel 60.0
-set spare_lattice_rows 2
+set spare_lattice_rows {core 2 north 2 south 1}
 set spare_lattice_step 19.2
 
 set block [ord::get_db_block]
@@ -104,13 +106,13 @@ proc spare_clear {x1 y1 x2 y2} {
 
 # Sites where a whole cluster fits in one row, clear of macros and
 # blockages, on a lattice over the region: {centre_x centre_y x y orient}
-proc spare_sites {region_box} {
+proc spare_sites {region_box lattice_rows} {
   lassign $region_box rx1 ry1 rx2 ry2
   set step [expr {round($::spare_lattice_step * $::dbu)}]
   set sites {}
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $ry1 || [$box yMax] > $ry2 || ([$box yMin] / [$box dy]) % $::spare_lattice_rows} {
+    if {[$box yMin] < $ry1 || [$box yMax] > $ry2 || ([$box yMin] / [$box dy]) % $lattice_rows} {
       continue
     }
     set pitch [$row getSpacing]
@@ -223,6 +225,12 @@ if {$clock_net eq "NULL"} {
   error "spares: no net on the clk port"
 }
 
+# Scan enable, which the chains' flops share
+set scan_enable_net [[$block findBTerm scan_enable] getNet]
+if {$scan_enable_net eq "NULL"} {
+  error "spares: no net on the scan_enable port"
+}
+
 # Build and place each cluster
 set spare_count [dict create]
 set spare_cells {}
@@ -230,7 +238,7 @@ set cluster 0
 foreach {region count flops} [dict get $spare_regions $level] {
   set kinds {}
   foreach {kind master} $spare_cluster {
-    if {$flops || $kind ni {dfrbp tiehi}} {
+    if {$flops || $kind ni {sdfrbp tiehi}} {
       lappend kinds $kind $master
     }
   }
@@ -238,7 +246,7 @@ foreach {region count flops} [dict get $spare_regions $level] {
   foreach {kind master} $kinds {
     incr spare_width [[$db findMaster $master] getWidth]
   }
-  set sites [spare_sites [spare_region_box $region]]
+  set sites [spare_sites [spare_region_box $region] [dict get $spare_lattice_rows $region]]
   if {[llength $sites] < $count} {
     error "spares: $region has room for [llength $sites] clusters, $count wanted"
   }
@@ -268,10 +276,13 @@ foreach {region count flops} [dict get $spare_regions $level] {
           [$previous_flop findITerm RESET_B] connect $tie_high
           $inst setDoNotTouch 1
         }
-        dfrbp {
-          # The flop stays free, since the tree builder cannot take a held sink
+        sdfrbp {
+          # The flop stays free, since the tree builder cannot take a held
+          # sink. It is a scan flop, so the chains take it like any other
+          # and an ECO that uses it stays on scan.
           [$inst findITerm CLK] connect $clock_net
           [$inst findITerm D] connect $tie_low
+          [$inst findITerm SCE] connect $scan_enable_net
           set previous_flop $inst
         }
         default {

@@ -265,9 +265,9 @@ proc eco_finish {} {
   # Time the result
   extract_corners
   report_corner_timing final
-  report_checks -path_delay max -through [get_pins spare_dfrbp_*/D] -group_path_count 20 \
+  report_checks -path_delay max -through [get_pins spare_sdfrbp_*/D] -group_path_count 20 \
     -format full_clock_expanded > $build_dir/eco_paths.rpt
-  report_checks -path_delay min -through [get_pins spare_dfrbp_*/D] -group_path_count 20 \
+  report_checks -path_delay min -through [get_pins spare_sdfrbp_*/D] -group_path_count 20 \
     -format full_clock_expanded >> $build_dir/eco_paths.rpt
   report_checks -path_delay max -to [get_ports primitive_valid] -format full_clock_expanded >> $build_dir/eco_paths.rpt
   report_checks -path_delay min -to [get_ports primitive_valid] -format full_clock_expanded >> $build_dir/eco_paths.rpt

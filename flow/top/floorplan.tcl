@@ -126,10 +126,10 @@ foreach partition $partitions {
 create_blockage -region [list $x $south_strip $die_width $row_top]
 cut_rows_in $x $row_low $die_width $row_high
 
-# The south strip keeps three rows below the empty row on the partitions, for
+# The south strip keeps two rows below the empty row on the partitions, for
 # the sample port buffers, their repair and four spare clusters, which keep
-# 5 um from the partitions on every second row. Rows further south would stay
-# empty.
+# 5 um from the partitions. Rows further south would stay empty and only
+# lower the level's utilization, which the north strip would then make up.
 set south_low [expr {$south_strip - ($south_rows + 1) * $row_height}]
 cut_rows_in 0 0 $die_width $south_low
 

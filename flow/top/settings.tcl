@@ -7,7 +7,7 @@ set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set edge_margin 20.16
 set partition_channel 20.16
 set south_strip 30.24
-set south_rows 3
+set south_rows 2
 set keepout_size 250.0
 set west_pin_end 2.0
 # The routed cells of release 1.0 came to 1.207 times the scan netlist. The
