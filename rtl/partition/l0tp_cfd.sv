@@ -10,6 +10,7 @@ module l0tp_cfd
   input  logic [3:0]                    cfd_fraction,
   input  logic                          window_first,
   input  logic                          window_active,
+  output logic                          crossing_armed,
   output logic                          crossing,
   output logic                          crossing_found,
   output logic [RESIDUAL_BITS:0]        dividend,
@@ -49,10 +50,10 @@ module l0tp_cfd
   assign fraction = weighted_extended - residual_extended;
 
   // detect the first rising zero crossing of the window
-  assign crossing = window_active
-                  && (window_first || !crossing_found)
-                  && fraction_previous[FRACTION_BITS-1]
-                  && !fraction[FRACTION_BITS-1];
+  assign crossing_armed = window_active
+                        && (window_first || !crossing_found)
+                        && fraction_previous[FRACTION_BITS-1];
+  assign crossing = crossing_armed && !fraction[FRACTION_BITS-1];
 
   // a = -cf[m-1] and a + b = cf[m] - cf[m-1]
   assign dividend = -fraction_previous;

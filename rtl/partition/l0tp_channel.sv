@@ -7,6 +7,7 @@ module l0tp_channel
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_enable,
   input  logic [SAMPLE_BITS-1:0]        sample,
   input  logic [11:0]                   threshold,
   input  logic [GAIN_BITS-1:0]          gain,
@@ -53,6 +54,7 @@ module l0tp_channel
   logic [SAMPLE_BITS-1:0]       peak_amplitude;
   logic                         gain_start;
   logic                         record_start;
+  logic                         crossing_armed;
   logic                         crossing;
   logic                         crossing_found;
   logic [RESIDUAL_BITS:0]       dividend;
@@ -72,6 +74,15 @@ module l0tp_channel
   logic                         record_ready;
   logic [3:0]                   padded_length;
   logic [FINE_TIME_BITS-1:0]    record_fine;
+  logic                         record_load;
+  logic [AGE_BITS-1:0]          record_age;
+  logic [FINE_TIME_BITS+ENERGY_BITS+2:0] record_fields;
+
+  logic                         lane_delay_load;
+  logic                         lane_delay_clock;
+  logic                         lane_load;
+  logic                         lane_clock;
+  logic                         record_clock;
 
   // register the sample and remove the tail
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,6 +100,7 @@ module l0tp_channel
   l0tp_tail u_tail (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_enable        (scan_enable),
     .shapes             (shapes),
     .detector_type      (detector_type),
     .handover           (handover),
@@ -115,6 +127,7 @@ module l0tp_channel
   l0tp_energy_window u_energy_window (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .window_open    (window_open),
     .window_length  (window_length),
     .hit_mask       (hit_mask),
@@ -144,6 +157,7 @@ module l0tp_channel
     .cfd_fraction   (cfd_fraction),
     .window_first   (window_first),
     .window_active  (window_active),
+    .crossing_armed (crossing_armed),
     .crossing       (crossing),
     .crossing_found (crossing_found),
     .dividend       (dividend),
@@ -151,24 +165,27 @@ module l0tp_channel
   );
 
   l0tp_fine_divider u_fine_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (crossing),
-    .dividend (dividend),
-    .divisor  (divisor),
-    .fine     (fine),
-    .done     (divider_done)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_enable   (scan_enable),
+    .start_armed   (crossing_armed),
+    .start         (crossing),
+    .dividend      (dividend),
+    .divisor       (divisor),
+    .fine          (fine),
+    .done          (divider_done)
   );
 
   l0tp_gain u_gain (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (gain_start),
-    .window_sum (window_sum),
-    .gain       (gain),
-    .energy     (energy),
-    .saturated  (saturated),
-    .finish     (gain_finish)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_enable (scan_enable),
+    .start       (gain_start),
+    .window_sum  (window_sum),
+    .gain        (gain),
+    .energy      (energy),
+    .saturated   (saturated),
+    .finish      (gain_finish)
   );
 
   assign masked_window = window_first && window_masked;
@@ -176,7 +193,17 @@ module l0tp_channel
   // pad the energy to the fixed lane time
   assign padded_length = length < 4'd6 ? 4'd6 : length;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lane_delay_load = gain_finish || lane_delay != 3'd0;
+
+  // Hold the lane delay between energies
+  l0tp_clock_gate u_lane_delay_gate (
+    .clk         (clk),
+    .enable      (lane_delay_load),
+    .test_enable (scan_enable),
+    .gated_clock (lane_delay_clock)
+  );
+
+  always_ff @(posedge lane_delay_clock or negedge rst_n) begin
     if (!rst_n) begin
       lane_delay <= '0;
       pending_pileup <= 1'b0;
@@ -186,14 +213,24 @@ module l0tp_channel
         lane_delay <= 3'(LANE_DELAY_BASE - padded_length);
         pending_pileup <= window_pileup;
         pending_no_crossing <= !crossing_found;
-      end else if (lane_delay != 3'd0) begin
+      end else begin
         lane_delay <= lane_delay - 3'd1;
       end
     end
   end
 
   // drive the lane for C cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lane_load = lane_delay == 3'd1 || lane[LANE_BITS-1];
+
+  // Hold the lane while no energy is driven
+  l0tp_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_enable),
+    .gated_clock (lane_clock)
+  );
+
+  always_ff @(posedge lane_clock or negedge rst_n) begin
     if (!rst_n) begin
       lane <= '0;
       lane_hold <= '0;
@@ -201,12 +238,10 @@ module l0tp_channel
       if (lane_delay == 3'd1) begin
         lane <= {1'b1, energy};
         lane_hold <= 3'(coincidence - 4'd1);
-      end else if (lane[LANE_BITS-1]) begin
-        if (lane_hold == 3'd0) begin
-          lane <= '0;
-        end else begin
-          lane_hold <= lane_hold - 3'd1;
-        end
+      end else if (lane_hold == 3'd0) begin
+        lane <= '0;
+      end else begin
+        lane_hold <= lane_hold - 3'd1;
       end
     end
   end
@@ -233,12 +268,14 @@ module l0tp_channel
   // timestamp of the previous cycle.
   assign record_ready = record_delay == 2'd1;
   assign record_fine = pending_no_crossing ? '0 : fine;
+  assign record_load = record_ready && (!record_valid || record_taken);
+  assign record = {record_fields, record_age};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_delay <= '0;
       record_valid <= 1'b0;
-      record <= '0;
+      record_age <= '0;
       record_dropped <= 1'b0;
     end else begin
       if (record_start) begin
@@ -247,15 +284,33 @@ module l0tp_channel
         record_delay <= record_delay - 2'd1;
       end
       record_dropped <= record_ready && record_valid && !record_taken;
-      if (record_ready && (!record_valid || record_taken)) begin
-        record <= {pending_pileup, saturated, pending_no_crossing, record_fine, energy, AGE_BITS'(hit_age)};
+      if (record_load) begin
+        record_age <= AGE_BITS'(hit_age);
         record_valid <= 1'b1;
       end else begin
-        record[AGE_BITS-1:0] <= record[AGE_BITS-1:0] + 1'b1;
+        record_age <= record_age + 1'b1;
         if (record_taken) begin
           record_valid <= 1'b0;
         end
       end
+    end
+  end
+
+  // Hold the record fields between loads. The gate opens on record_ready
+  // alone and the take stays a data condition, to keep the arbiter's
+  // search off the enable path.
+  l0tp_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_ready),
+    .test_enable (scan_enable),
+    .gated_clock (record_clock)
+  );
+
+  always_ff @(posedge record_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      record_fields <= '0;
+    end else if (!record_valid || record_taken) begin
+      record_fields <= {pending_pileup, saturated, pending_no_crossing, record_fine, energy};
     end
   end
 

@@ -5,6 +5,7 @@ module l0tp_derandomizer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_enable,
 
   // write side
   input  logic             record_write,
@@ -69,6 +70,14 @@ module l0tp_derandomizer
   logic [2:0]                         in_system;
   logic                               placed;
 
+  logic                               write_clock;
+  logic                               marker_load;
+  logic                               marker_clock;
+  logic                               has_room;
+  logic                               read_clock;
+  logic                               output_load;
+  logic                               output_clock;
+
   // Register the write port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,20 +91,38 @@ module l0tp_derandomizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the write pointer between writes
+  l0tp_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_enable),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-    end else if (write_valid) begin
+    end else begin
       write_pointer <= write_pointer + 8'd1;
     end
   end
 
   // Store the start of every window
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign marker_load = write_valid && write_marker;
+
+  // Hold the markers, written once per window
+  l0tp_clock_gate u_marker_gate (
+    .clk         (clk),
+    .enable      (marker_load),
+    .test_enable (scan_enable),
+    .gated_clock (marker_clock)
+  );
+
+  always_ff @(posedge marker_clock or negedge rst_n) begin
     if (!rst_n) begin
       marker <= '0;
       marker_tail <= '0;
-    end else if (write_valid && write_marker) begin
+    end else begin
       for (int m = 0; m < MARKER_DEPTH; m++) begin
         if (2'(m) == marker_tail) begin
           marker[m] <= write_pointer;
@@ -118,36 +145,47 @@ module l0tp_derandomizer
   assign issue_window = issue_header || window_remaining != '0;
   assign header_fetched = issue && issue_header;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      marker_head <= '0;
-      window_remaining <= '0;
-    end else if (issue && issue_header) begin
-      marker_head <= marker_head + 2'd1;
-      window_remaining <= WINDOW_LAST;
-    end else if (issue && window_remaining != '0) begin
-      window_remaining <= window_remaining - 5'd1;
-    end
-  end
-
-  // Fetch while the output entries can take the word
+  // Fetch while the output entries can take the word. The room is formed
+  // from registers alone, so stream_ready passes only two gates on its way
+  // to the SRAM read enable and the read gate.
   assign stream_taken = output_valid[0] && stream_ready;
   assign in_system = 3'(output_valid[0]) + 3'(output_valid[1]) + 3'(output_valid[2])
                      + 3'(fetch_valid[0]) + 3'(fetch_valid[1]);
-  assign issue = read_enable && (in_system < 3'(OUTPUT_DEPTH) || stream_taken);
+  assign has_room = read_enable && in_system < 3'(OUTPUT_DEPTH);
+  assign issue = has_room || (read_enable && output_valid[0] && stream_ready);
   assign unread_next = unread + 9'(write_valid) - 9'(issue);
+
+  // Hold the read side between fetches
+  l0tp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_enable),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      marker_head <= '0;
+      window_remaining <= '0;
+    end else begin
+      read_pointer <= read_pointer + 8'd1;
+      if (issue_header) begin
+        marker_head <= marker_head + 2'd1;
+        window_remaining <= WINDOW_LAST;
+      end else if (window_remaining != '0) begin
+        window_remaining <= window_remaining - 5'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
       unread <= '0;
       read_enable <= 1'b0;
       fetch_valid <= '0;
       fetch_window <= '0;
     end else begin
-      if (issue) begin
-        read_pointer <= read_pointer + 8'd1;
-      end
       unread <= unread_next;
       read_enable <= unread_next != '0;
       fetch_valid <= {fetch_valid[0], issue};
@@ -188,7 +226,17 @@ module l0tp_derandomizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the output entries unless a word is taken or placed
+  assign output_load = stream_taken || fetch_valid[1];
+
+  l0tp_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_enable),
+    .gated_clock (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= '0;
       output_window <= '0;
@@ -204,7 +252,9 @@ module l0tp_derandomizer
   assign stream_window = output_window[0];
   assign stream_data = output_data[0];
 
-  // Store the 64-bit entries in two SRAMs side by side
+  // Store the 64-bit entries in two SRAMs side by side. The SRAMs read
+  // only in the cycles that issue, because an unread entry is never
+  // written and an idle read would fetch the same word.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     l0tp_sram_2p u_sram (
       .clk           (clk),
@@ -212,7 +262,7 @@ module l0tp_derandomizer
       .write_enable  (write_valid),
       .write_address (write_pointer),
       .write_data    (write_data[32*bank +: 32]),
-      .read_enable   (read_enable),
+      .read_enable   (issue),
       .read_address  (read_pointer),
       .read_data     (memory_data[32*bank +: 32]),
       .bist_enable   (bist_enable[bank]),

@@ -5,6 +5,7 @@ module l0tp_energy_window
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_enable,
   input  logic                          window_open,
   input  logic [3:0]                    window_length,
   input  logic                          hit_mask,
@@ -37,6 +38,8 @@ module l0tp_energy_window
   logic [4:0]               peak_index;
   logic [SAMPLE_BITS:0]     residual_positive;
   logic                     new_peak;
+  logic                     sum_load;
+  logic                     sum_clock;
 
   assign busy = busy_count != 4'd0;
   assign window_first = busy_count == length + 4'd3;
@@ -84,8 +87,18 @@ module l0tp_energy_window
     end
   end
 
+  // Hold the sum and peak outside the window
+  assign sum_load = window_first || window_active;
+
+  l0tp_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_enable),
+    .gated_clock (sum_clock)
+  );
+
   // sum the residuals and find the first largest
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sum_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_sum <= '0;
       peak <= '0;
@@ -95,7 +108,7 @@ module l0tp_energy_window
         window_sum <= ENERGY_BITS'($signed(residual));
         peak <= residual_positive;
         peak_index <= PEAK_INDEX_START;
-      end else if (window_active) begin
+      end else begin
         window_sum <= window_sum + ENERGY_BITS'($signed(residual));
         if (new_peak) begin
           peak <= residual_positive;

@@ -5,6 +5,8 @@ module l0tp_fine_divider
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_enable,
+  input  logic                          start_armed,
   input  logic                          start,
   input  logic [RESIDUAL_BITS:0]        dividend,
   input  logic [RESIDUAL_BITS:0]        divisor,
@@ -22,20 +24,37 @@ module l0tp_fine_divider
   logic [OPERAND_BITS:0]    doubled;
   logic [OPERAND_BITS+1:0]  difference;
   logic                     quotient_bit;
+  logic                     divide_load;
+  logic                     divide_clock;
+  logic                     fine_load;
+  logic                     fine_clock;
 
   assign doubled = {remainder, 1'b0};
   assign difference = {1'b0, doubled} - {2'b00, divisor_q};
   assign quotient_bit = !difference[OPERAND_BITS+1];
   assign done = step == 3'd1;
 
+  // Open the operand gate in every cycle that can start, taken from
+  // registers only. The start itself waits for the discriminator's
+  // subtraction, which is too late for a clock gate.
+  assign divide_load = start_armed || step != 3'd0;
+  assign fine_load = step != 3'd0;
+
+  // Hold the operands between divisions
+  l0tp_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (divide_load),
+    .test_enable (scan_enable),
+    .gated_clock (divide_clock)
+  );
+
   // A new start can meet the last step of the previous division. The start
   // wins on the operands, and the last quotient bit is still shifted in.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge divide_clock or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
       divisor_q <= '0;
       step <= '0;
-      fine <= '0;
     end else begin
       if (start) begin
         remainder <= dividend;
@@ -45,9 +64,22 @@ module l0tp_fine_divider
         remainder <= quotient_bit ? difference[OPERAND_BITS-1:0] : doubled[OPERAND_BITS-1:0];
         step <= step - 3'd1;
       end
-      if (step != 3'd0) begin
-        fine <= {fine[FINE_TIME_BITS-2:0], quotient_bit};
-      end
+    end
+  end
+
+  // Hold the quotient between divisions
+  l0tp_clock_gate u_fine_gate (
+    .clk         (clk),
+    .enable      (fine_load),
+    .test_enable (scan_enable),
+    .gated_clock (fine_clock)
+  );
+
+  always_ff @(posedge fine_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      fine <= '0;
+    end else begin
+      fine <= {fine[FINE_TIME_BITS-2:0], quotient_bit};
     end
   end
 

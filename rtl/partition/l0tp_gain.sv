@@ -5,6 +5,7 @@ module l0tp_gain
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_enable,
   input  logic                          start,
   input  logic [ENERGY_BITS-1:0]        window_sum,
   input  logic [GAIN_BITS-1:0]          gain,
@@ -28,6 +29,8 @@ module l0tp_gain
   logic [PRODUCT_BITS-1:0]  total;
   logic [SCALED_BITS-1:0]   scaled;
   logic                     overflow;
+  logic                     result_load;
+  logic                     result_clock;
 
   // share one multiplier between the steps
   // A negative sum clears the narrow gain operand rather than the wide sum.
@@ -54,15 +57,29 @@ module l0tp_gain
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result <= '0;
       finish <= 1'b0;
     end else begin
-      if (start) begin
-        result <= (ENERGY_BITS+1)'(total >> HALF_BITS);
-      end else if (finish) begin
-        result <= {overflow, scaled[ENERGY_BITS-1:0]};
-      end
       finish <= start;
+    end
+  end
+
+  assign result_load = start || finish;
+
+  // Hold the result between the two steps of a window
+  l0tp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_enable),
+    .gated_clock (result_clock)
+  );
+
+  always_ff @(posedge result_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      result <= '0;
+    end else if (start) begin
+      result <= (ENERGY_BITS+1)'(total >> HALF_BITS);
+    end else begin
+      result <= {overflow, scaled[ENERGY_BITS-1:0]};
     end
   end
 

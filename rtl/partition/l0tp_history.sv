@@ -5,6 +5,7 @@ module l0tp_history
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_enable,
 
   // write side, the samples with the timestamp of their cycle
   input  logic [7:0]                  timestamp,
@@ -25,6 +26,8 @@ module l0tp_history
 );
 
   logic       writing;
+  logic       rows_load;
+  logic       rows_clock;
 
   // Start writing with the first registered samples
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,10 +39,20 @@ module l0tp_history
   end
 
   // Count rows written since reset, up to the whole ring
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign rows_load = writing && !rows_written[8];
+
+  // Hold the count once the ring is full
+  l0tp_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (rows_load),
+    .test_enable (scan_enable),
+    .gated_clock (rows_clock)
+  );
+
+  always_ff @(posedge rows_clock or negedge rst_n) begin
     if (!rst_n) begin
       rows_written <= '0;
-    end else if (writing && !rows_written[8]) begin
+    end else begin
       rows_written <= rows_written + 9'd1;
     end
   end

@@ -145,6 +145,7 @@ module l0tp_partition
     ) u_channel (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_enable    (scan_enable),
       .sample         (adc_sample[SAMPLE_BITS*channel +: SAMPLE_BITS]),
       .threshold      (threshold[channel]),
       .gain           (gain[channel]),
@@ -176,6 +177,7 @@ module l0tp_partition
   l0tp_history u_history (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_enable  (scan_enable),
     .timestamp    (timestamp_registered[7:0]),
     .samples      (HISTORY_ROW_BITS'(sample_registered)),
     .read_enable  (history_read_enable),
@@ -211,6 +213,7 @@ module l0tp_partition
   l0tp_window_engine u_window_engine (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_enable          (scan_enable),
     .partition_index      (partition_index),
     .timestamp            (timestamp_registered[8:0]),
     .rows_written         (rows_written),
@@ -236,6 +239,7 @@ module l0tp_partition
   l0tp_derandomizer u_derandomizer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
     .record_write   (record_write),
     .record_data    (record_data),
     .window_write   (window_write),
@@ -260,6 +264,7 @@ module l0tp_partition
   l0tp_partition_status u_status (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_enable     (scan_enable),
     .status_address  (status_address),
     .status_data     (status_data),
     .baseline        (baseline),

@@ -46,6 +46,8 @@ module l0tp_partition_config
   logic [2:0]                        shift_limited;
   logic [1:0]                        delay_limited;
   logic [CHANNELS_PER_PARTITION-1:0] baseline_select;
+  logic                              block_clock;
+  logic                              baseline_value_clock;
 
   // Decode the address
   assign channel_write = config_valid && config_address[7:3] == CFG_CHANNEL[7:3]
@@ -82,28 +84,56 @@ module l0tp_partition_config
 
   // Store the channel settings
   for (genvar channel = 0; channel < CHANNELS_PER_PARTITION; channel++) begin : g_channel
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic                   settings_load;
+    logic                   settings_clock;
+    logic [SAMPLE_BITS-1:0] channel_threshold;
+    logic [GAIN_BITS-1:0]   channel_gain;
+    logic                   channel_type;
+
+    assign settings_load = channel_write && 32'(config_address[2:0]) == channel;
+
+    // Hold the settings, written only from the register interface
+    l0tp_clock_gate u_settings_gate (
+      .clk         (clk),
+      .enable      (settings_load),
+      .test_enable (scan_enable),
+      .gated_clock (settings_clock)
+    );
+
+    always_ff @(posedge settings_clock or negedge rst_n) begin
       if (!rst_n) begin
-        threshold[channel] <= THRESHOLD_DEFAULT;
-        gain[channel] <= GAIN_DEFAULT;
-        detector_type[channel] <= 1'b0;
-      end else if (channel_write && 32'(config_address[2:0]) == channel) begin
-        threshold[channel] <= config_data[11:0];
-        gain[channel] <= config_data[21:12];
-        detector_type[channel] <= config_data[22];
+        channel_threshold <= THRESHOLD_DEFAULT;
+        channel_gain <= GAIN_DEFAULT;
+        channel_type <= 1'b0;
+      end else begin
+        channel_threshold <= config_data[11:0];
+        channel_gain <= config_data[21:12];
+        channel_type <= config_data[22];
       end
     end
+
+    assign threshold[channel] = channel_threshold;
+    assign gain[channel] = channel_gain;
+    assign detector_type[channel] = channel_type;
   end
 
+  // Hold the block settings, written only from the register interface
+  l0tp_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (block_write),
+    .test_enable (scan_enable),
+    .gated_clock (block_clock)
+  );
+
   // Store the block settings (PIPELINE register defaults)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_length <= 4'd12;
       coincidence <= 4'd2;
       baseline_shift <= 3'd4;
       cfd_delay <= 2'd2;
       cfd_fraction <= 4'd8;
-    end else if (block_write) begin
+    end else begin
       window_length <= window_limited;
       coincidence <= {1'b0, config_data[6:4]} + 4'd1;
       baseline_shift <= shift_limited;
@@ -126,10 +156,18 @@ module l0tp_partition_config
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the baseline value, written only from the register interface
+  l0tp_clock_gate u_baseline_value_gate (
+    .clk         (clk),
+    .enable      (baseline_write),
+    .test_enable (scan_enable),
+    .gated_clock (baseline_value_clock)
+  );
+
+  always_ff @(posedge baseline_value_clock or negedge rst_n) begin
     if (!rst_n) begin
       baseline_value <= '0;
-    end else if (baseline_write) begin
+    end else begin
       baseline_value <= config_data[BASELINE_BITS-1:0];
     end
   end

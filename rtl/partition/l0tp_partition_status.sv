@@ -5,6 +5,7 @@ module l0tp_partition_status
 (
   input  logic                                              clk,
   input  logic                                              rst_n,
+  input  logic                                              scan_enable,
 
   // status bus
   input  logic [3:0]                                        status_address,
@@ -27,6 +28,10 @@ module l0tp_partition_status
   logic [31:0]           dropped_count;
   logic [31:0]           masked_count;
   logic [31:0]           selected;
+  logic                  dropped_load;
+  logic                  dropped_clock;
+  logic                  masked_load;
+  logic                  masked_clock;
 
   function automatic logic [31:0] saturating_add(input logic [31:0] count, input logic [31:0] increment);
     logic [32:0] sum;
@@ -55,12 +60,36 @@ module l0tp_partition_status
   end
 
   // Count with saturation
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign dropped_load = dropped_events != '0;
+  assign masked_load = masked_events != '0;
+
+  // Hold each count in the cycles without events
+  l0tp_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (dropped_load),
+    .test_enable (scan_enable),
+    .gated_clock (dropped_clock)
+  );
+
+  l0tp_clock_gate u_masked_gate (
+    .clk         (clk),
+    .enable      (masked_load),
+    .test_enable (scan_enable),
+    .gated_clock (masked_clock)
+  );
+
+  always_ff @(posedge dropped_clock or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= '0;
-      masked_count <= '0;
     end else begin
       dropped_count <= saturating_add(dropped_count, 32'(dropped_events));
+    end
+  end
+
+  always_ff @(posedge masked_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      masked_count <= '0;
+    end else begin
       masked_count <= saturating_add(masked_count, 32'(masked_events));
     end
   end

@@ -5,6 +5,7 @@ module l0tp_tail
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_enable,
   input  logic [2*SHAPE_ENTRIES*SHAPE_BITS-1:0] shapes,
   input  logic                                  detector_type,
   input  logic                                  handover,
@@ -22,6 +23,7 @@ module l0tp_tail
   logic [SHAPE_BITS-1:0]      entries [2*SHAPE_ENTRIES];
   logic [SHAPE_BITS-1:0]      entry_next;
   logic [SAMPLE_BITS+SHAPE_BITS-1:0] product;
+  logic                       amplitude_clock;
 
   // unpack both shape tables
   always_comb begin
@@ -36,12 +38,10 @@ module l0tp_tail
   // scale by the amplitude of the current sample
   assign product = amplitude * shape_entry;
 
-  // The amplitude is loaded one cycle after the index, because the index runs
-  // one sample ahead of the multiplier.
+  // step the index and register the tail
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index <= 6'd32;
-      amplitude <= '0;
       shape_entry <= '0;
       tail <= '0;
     end else begin
@@ -50,11 +50,26 @@ module l0tp_tail
       end else if (!index[5]) begin
         index <= index + 6'd1;
       end
-      if (amplitude_load) begin
-        amplitude <= handover_amplitude;
-      end
       shape_entry <= entry_next;
       tail <= SAMPLE_BITS'(product >> SHAPE_BITS);
+    end
+  end
+
+  // Hold the amplitude, loaded once per window. It is loaded one cycle
+  // after the index, because the index runs one sample ahead of the
+  // multiplier.
+  l0tp_clock_gate u_amplitude_gate (
+    .clk         (clk),
+    .enable      (amplitude_load),
+    .test_enable (scan_enable),
+    .gated_clock (amplitude_clock)
+  );
+
+  always_ff @(posedge amplitude_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      amplitude <= '0;
+    end else begin
+      amplitude <= handover_amplitude;
     end
   end
 

@@ -5,6 +5,7 @@ module l0tp_window_engine
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_enable,
   input  logic [1:0]                  partition_index,
   input  logic [8:0]                  timestamp,          // of the previous cycle
   input  logic [8:0]                  rows_written,
@@ -48,6 +49,8 @@ module l0tp_window_engine
   logic              request_push;
   logic              request_pop;
   logic [1:0]        request_count_next;
+  logic              request_load;
+  logic              request_clock;
 
   logic              window_copied;
   logic              active;
@@ -60,6 +63,8 @@ module l0tp_window_engine
   logic [7:0]        address_low;
   logic [7:0]        address_high;
   logic [2:0]        read_pattern;
+  logic              copy_load;
+  logic              copy_clock;
 
   logic [8:0]        age;
   logic              rows_missing;
@@ -79,10 +84,26 @@ module l0tp_window_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_count <= '0;
+    end else begin
+      request_count <= request_count_next;
+    end
+  end
+
+  assign request_load = request_push || request_pop;
+
+  // Hold the queued requests between a push and a pop
+  l0tp_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_enable),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
       request_timestamp <= '0;
       request_status <= '0;
     end else begin
-      request_count <= request_count_next;
       if (request_pop) begin
         request_timestamp[0] <= request_timestamp[1];
         request_status[0] <= request_status[1];
@@ -108,8 +129,17 @@ module l0tp_window_engine
   // Step through the slots of one window
   assign start = !active && request_count != '0;
   assign window_copied = active && slot == LAST_SLOT;
+  assign copy_load = start || active;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the copy state between windows
+  l0tp_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (scan_enable),
+    .gated_clock (copy_clock)
+  );
+
+  always_ff @(posedge copy_clock or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       slot <= '0;
@@ -120,7 +150,7 @@ module l0tp_window_engine
       slot <= '0;
       phase <= '0;
       copy_status <= final_status;
-    end else if (active) begin
+    end else begin
       active <= !window_copied;
       slot <= slot + 5'd1;
       phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
@@ -131,12 +161,12 @@ module l0tp_window_engine
   // 2k+1 feeds words 3k+1 and 3k+2, and each SRAM holds one third of a
   // row, so each SRAM reads in the two slots whose words use its part.
   // SRAM 0 reads at phases 0 and 1, SRAM 1 at 0 and 2, SRAM 2 at 1 and 2.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge copy_clock or negedge rst_n) begin
     if (!rst_n) begin
       address_low <= '0;
     end else if (start) begin
       address_low <= request_timestamp[0][7:0];
-    end else if (active && phase != 2'd2) begin
+    end else if (phase != 2'd2) begin
       address_low <= address_low + 8'd1;
     end
   end
