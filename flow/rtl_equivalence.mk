@@ -15,6 +15,13 @@ RTL_EQUIVALENCE_DIR ?= $(BUILD)/rtl_equivalence
 RTL_RELEASE_1_3 := $(RTL_EQUIVALENCE_DIR)/release_1_3
 RTL_RELEASE_1_2 := $(RTL_EQUIVALENCE_DIR)/release_1_2
 RTL_FOLDED := $(RTL_EQUIVALENCE_DIR)/folded
+
+# Changes that the checker leaves undecided, each with its reason in the
+# patch's folder, are applied to the folded RTL before the power proofs, so
+# that those proofs cover every other change. The locked testbench and the
+# netlist simulations cover these.
+RTL_UNDECIDED_PATCHES := $(sort $(wildcard flow/undecided/*.patch))
+RTL_FOLDED_GOLDEN := $(RTL_EQUIVALENCE_DIR)/folded_golden
 RTL_POWER_BAD := $(RTL_EQUIVALENCE_DIR)/power_bad
 
 .PHONY: rtl-equivalence rtl-equivalence-fold rtl-equivalence-power \
@@ -50,6 +57,12 @@ rtl-source-release-1.2:
 
 rtl-source-folded:
 	@$(call rtl_from_git,$(FOLDED_COMMIT),$(RTL_FOLDED))
+	@$(call rtl_from_git,$(FOLDED_COMMIT),$(RTL_FOLDED_GOLDEN))
+	@for patch in $(RTL_UNDECIDED_PATCHES); do \
+	  patch -d $(RTL_FOLDED_GOLDEN) -p1 -s --no-backup-if-mismatch < $$patch \
+	  || { echo "rtl-equivalence: FAIL, $$patch does not apply to the folded RTL"; exit 1; }; \
+	  echo "rtl-equivalence: $$patch applied to the folded RTL for the power proofs"; \
+	done
 
 # One proof
 
@@ -110,7 +123,7 @@ rtl-equivalence-fold-partition rtl-equivalence-fold-top: rtl-equivalence-fold-%:
 # Current RTL against the folded RTL, with clock gates read as enables
 
 rtl-equivalence-power-partition rtl-equivalence-power-top: rtl-equivalence-power-%: rtl-source-folded
-	@$(call rtl_proof,rtl-equivalence-power,$*,$(RTL_FOLDED)/rtl,rtl,$(RTL_EQUIVALENCE_DIR)/power/$*,$(CLOCK_GATES_AS_ENABLES))
+	@$(call rtl_proof,rtl-equivalence-power,$*,$(RTL_FOLDED_GOLDEN)/rtl,rtl,$(RTL_EQUIVALENCE_DIR)/power/$*,$(CLOCK_GATES_AS_ENABLES))
 
 # Both levels of a comparison, each run whatever the other gave
 rtl-equivalence-fold rtl-equivalence-power:
@@ -152,7 +165,7 @@ rtl-equivalence-power-bad: rtl-source-folded
 	@python3 -B tests/cases/make_bad_clock_gate.py --rtl rtl --out $(RTL_POWER_BAD)/rtl \
 	  | tee $(RTL_POWER_BAD)/edit.log; exit $${PIPESTATUS[0]}
 	@level=$$(sed -n 's/^level: //p' $(RTL_POWER_BAD)/edit.log); \
-	$(MAKE) --no-print-directory rtl-proof-$$level RTL_PROOF_GOLDEN=$(RTL_FOLDED)/rtl \
+	$(MAKE) --no-print-directory rtl-proof-$$level RTL_PROOF_GOLDEN=$(RTL_FOLDED_GOLDEN)/rtl \
 	  RTL_PROOF_CANDIDATE=$(RTL_POWER_BAD)/rtl RTL_PROOF_DIR=$(RTL_POWER_BAD)/$$level \
 	  RTL_PROOF_OPTIONS='$(CLOCK_GATES_AS_ENABLES)' > $(RTL_POWER_BAD)/equivalence.log 2>&1; \
 	grep '^equivalence [a-z_0-9]*: ' $(RTL_POWER_BAD)/equivalence.log | tail -n 2; \
