@@ -43,8 +43,11 @@ if {[llength $history] != 3 || [llength $derandomizer] != 2} {
   error "expected three history and two derandomizer SRAMs, found $history and $derandomizer"
 }
 
-# Stack from the south: pins face the channel band and the two logic channels
-set north_band 40.0
+# Stack from the south: pins face the channel band and the two logic channels.
+# The band above the stack carries the north pins down to the logic east of
+# it; at 40 um its vertical tracks ran out (up to 42 gcell edges over
+# capacity in one 100 um square), at 60 um they did not.
+set north_band 60.0
 set logic_channel 50.0
 set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]
 set stack_height [expr {5 * $sram_height + 2 * $logic_channel}]

@@ -91,8 +91,11 @@ estimate_parasitics -global_routing
 report_corner_timing global_route
 
 # Repair what the routes cost
+# Only the cells of failing paths change. Sized together, the repair also
+# shrank cells on paths that met (779 of 1,712 resized down on the clock-gated
+# netlist), and once their nets were routed again they missed by up to 0.9 ns.
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.1
+repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.1 -few_cells
 buffer_far_sram_inputs
 detailed_placement
 global_route -end_incremental
