@@ -77,3 +77,7 @@ prove_equivalence = python3 tools/equivalence.py --top $(1) --netlist $(2) \
 # Read every clock gate of the library as the load enable it stands for, in
 # proofs between RTL with and without the gates
 CLOCK_GATES_AS_ENABLES := --clock-gates-as-enables
+
+# Hold the named active-low resets at the start of both designs, so that the
+# proof holds from reset on: reset ports
+proof_from_reset = $(addprefix --reset ,$(addsuffix =0,$(1)))
