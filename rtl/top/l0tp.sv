@@ -199,6 +199,7 @@ module l0tp
     .axil_clk        (axil_clk),
     .axil_rst_n      (axil_rst_n),
     .scan_mode       (scan_mode_buffered),
+    .scan_enable     (scan_enable_buffered),
     .core_running    (core_running),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),
@@ -230,6 +231,7 @@ module l0tp
   l0tp_registers u_registers (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_enable         (scan_enable_buffered),
     .request_valid       (request_valid),
     .request_write       (request_write),
     .request_address     (request_address),
@@ -461,6 +463,7 @@ module l0tp
   l0tp_sectors u_sectors (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_enable         (scan_enable_buffered),
     .energy_bus          (energy_bus),
     .timestamp           (timestamp),
     .threshold_low       (threshold_low),

@@ -5,6 +5,7 @@ module l0tp_registers
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_enable,
 
   // requests from the register interface
   input  logic                                  request_valid,
@@ -159,6 +160,39 @@ module l0tp_registers
   logic        is_shape;
   logic        is_baseline;
   logic        mapped;
+
+  // clock gates
+  logic        response_load;
+  logic        response_clock;
+  logic        timestamp_high_load;
+  logic        timestamp_high_clock;
+  logic        pipeline_load;
+  logic        pipeline_clock;
+  logic        threshold_low_load;
+  logic        threshold_low_clock;
+  logic        threshold_high_load;
+  logic        threshold_high_clock;
+  logic        dropped_load;
+  logic        dropped_clock;
+  logic        masked_load;
+  logic        masked_clock;
+  logic        lost_load;
+  logic        lost_clock;
+  logic        forward_load;
+  logic        forward_clock;
+  logic        lookup_load;
+  logic        lookup_clock;
+  logic        entry_load;
+  logic        entry_clock;
+  logic        config_word_clock;
+  logic        status_request_load;
+  logic        status_address_load;
+  logic        status_request_clock;
+  logic        status_issued_clock;
+  logic        status_sent_load;
+  logic        status_sent_clock;
+  logic        status_last_load;
+  logic        status_last_clock;
 
   // request flow
   logic        request_busy;
@@ -353,10 +387,7 @@ module l0tp_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
       request_busy <= 1'b0;
-      timestamp_high_held <= '0;
     end else begin
       if (response_valid && !request_valid_q) begin
         response_valid <= 1'b0;
@@ -364,88 +395,251 @@ module l0tp_registers
 
       if (write_now || local_read_now) begin
         response_valid <= 1'b1;
-        response_error <= !mapped;
-        response_data <= write_now ? '0 : local_read_data;
-      end
-      if (local_read_now && is_timestamp_low) begin
-        timestamp_high_held <= timestamp[TIMESTAMP_BITS-1:32];
       end
 
       if (lookup_read_now || status_read_now) begin
         request_busy <= 1'b1;
       end
-      if (entry_read) begin
+      if (entry_read || status_read_last) begin
         response_valid <= 1'b1;
-        response_error <= 1'b0;
-        response_data <= 32'(lookup_data[request_partition]);
-        request_busy <= 1'b0;
-      end
-      if (status_read_last) begin
-        response_valid <= 1'b1;
-        response_error <= 1'b0;
-        response_data <= is_baseline ? 32'(status_word[request_partition][BASELINE_BITS-1:0]) : status_word[request_partition];
         request_busy <= 1'b0;
       end
     end
   end
 
-  // update the master copy
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Hold the response, loaded only when a request is answered
+  assign response_load = write_now || local_read_now || entry_read || status_read_last;
+
+  l0tp_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_enable),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      response_data <= '0;
+      response_error <= 1'b0;
+    end else if (status_read_last) begin
+      response_error <= 1'b0;
+      response_data <= is_baseline ? 32'(status_word[request_partition][BASELINE_BITS-1:0]) : status_word[request_partition];
+    end else if (entry_read) begin
+      response_error <= 1'b0;
+      response_data <= 32'(lookup_data[request_partition]);
+    end else begin
+      response_error <= !mapped;
+      response_data <= write_now ? '0 : local_read_data;
+    end
+  end
+
+  // Hold the upper timestamp, loaded only by a read of the lower half
+  assign timestamp_high_load = local_read_now && is_timestamp_low;
+
+  l0tp_clock_gate u_timestamp_high_gate (
+    .clk         (clk),
+    .enable      (timestamp_high_load),
+    .test_enable (scan_enable),
+    .gated_clock (timestamp_high_clock)
+  );
+
+  always_ff @(posedge timestamp_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      timestamp_high_held <= '0;
+    end else begin
+      timestamp_high_held <= timestamp[TIMESTAMP_BITS-1:32];
+    end
+  end
+
+  // Every word of the master copy sits behind its own clock gate, because
+  // it changes only on a register write or a status save at power-off. A
+  // write in the same cycle as a save wins, as it did with load enables.
+  // Words with a non-zero reset value also open their gates during reset.
+  // A reset held from time zero gives the simulator no edge, so these
+  // flops would otherwise keep their initial zeros.
+  assign pipeline_load = (write_now && is_pipeline) || !rst_n;
+
+  l0tp_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_load),
+    .test_enable (scan_enable),
+    .gated_clock (pipeline_clock)
+  );
+
+  always_ff @(posedge pipeline_clock or negedge rst_n) begin
     if (!rst_n) begin
       pipeline <= PIPELINE_DEFAULT;
+    end else begin
+      pipeline <= PIPELINE_BITS'(merge(32'(pipeline), request_data_q, request_strobe_q));
+    end
+  end
+
+  // thresholds, written only from the register interface
+  assign threshold_low_load = (write_now && is_threshold_low) || !rst_n;
+  assign threshold_high_load = (write_now && is_threshold_high) || !rst_n;
+
+  l0tp_clock_gate u_threshold_low_gate (
+    .clk         (clk),
+    .enable      (threshold_low_load),
+    .test_enable (scan_enable),
+    .gated_clock (threshold_low_clock)
+  );
+
+  l0tp_clock_gate u_threshold_high_gate (
+    .clk         (clk),
+    .enable      (threshold_high_load),
+    .test_enable (scan_enable),
+    .gated_clock (threshold_high_clock)
+  );
+
+  always_ff @(posedge threshold_low_clock or negedge rst_n) begin
+    if (!rst_n) begin
       threshold_low <= THRESHOLD_DEFAULT;
+    end else begin
+      threshold_low <= SECTOR_BITS'(merge(32'(threshold_low), request_data_q, request_strobe_q));
+    end
+  end
+
+  always_ff @(posedge threshold_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
       threshold_high <= THRESHOLD_DEFAULT;
-      channel_setting <= {CHANNELS{CHANNEL_DEFAULT}};
-      shape <= '0;
-      baseline <= '0;
+    end else begin
+      threshold_high <= SECTOR_BITS'(merge(32'(threshold_high), request_data_q, request_strobe_q));
+    end
+  end
+
+  // channel settings and baselines, one gate for each
+  for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
+    localparam int PARTITION = ch / CHANNELS_PER_PARTITION;
+    localparam logic [3:0] STATUS_ADDRESS = 4'(STATUS_BASELINE + ch % CHANNELS_PER_PARTITION);
+
+    logic                            setting_load;
+    logic                            setting_clock;
+    logic [CHANNEL_SETTING_BITS-1:0] setting_value;
+    logic                            baseline_write;
+    logic                            baseline_save;
+    logic                            baseline_load;
+    logic                            baseline_clock;
+    logic [BASELINE_BITS-1:0]        baseline_value;
+
+    assign setting_load = (write_now && is_channel && channel_number == 5'(ch)) || !rst_n;
+
+    l0tp_clock_gate u_setting_gate (
+      .clk         (clk),
+      .enable      (setting_load),
+      .test_enable (scan_enable),
+      .gated_clock (setting_clock)
+    );
+
+    always_ff @(posedge setting_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        setting_value <= CHANNEL_DEFAULT;
+      end else begin
+        setting_value <= CHANNEL_SETTING_BITS'(merge(32'(setting_value), request_data_q, request_strobe_q));
+      end
+    end
+
+    assign channel_setting[ch] = setting_value;
+
+    // Hold the baseline, written from the register interface or saved
+    assign baseline_write = write_now && is_baseline && channel_number == 5'(ch);
+    assign baseline_save = status_save_last && status_address_last == STATUS_ADDRESS;
+    assign baseline_load = baseline_write || baseline_save;
+
+    l0tp_clock_gate u_baseline_gate (
+      .clk         (clk),
+      .enable      (baseline_load),
+      .test_enable (scan_enable),
+      .gated_clock (baseline_clock)
+    );
+
+    always_ff @(posedge baseline_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        baseline_value <= '0;
+      end else if (baseline_write) begin
+        baseline_value <= BASELINE_BITS'(merge(32'(baseline_value), request_data_q, request_strobe_q));
+      end else begin
+        baseline_value <= status_word[PARTITION][BASELINE_BITS-1:0];
+      end
+    end
+
+    assign baseline[ch] = baseline_value;
+  end
+
+  // shape tables, one gate for each word
+  for (genvar i = 0; i < SHAPE_WORDS; i++) begin : g_shape
+    logic                  shape_load;
+    logic                  shape_clock;
+    logic [SHAPE_BITS-1:0] shape_value;
+
+    assign shape_load = write_now && is_shape && address[7:2] == 6'(i);
+
+    l0tp_clock_gate u_shape_gate (
+      .clk         (clk),
+      .enable      (shape_load),
+      .test_enable (scan_enable),
+      .gated_clock (shape_clock)
+    );
+
+    always_ff @(posedge shape_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        shape_value <= '0;
+      end else begin
+        shape_value <= SHAPE_BITS'(merge(32'(shape_value), request_data_q, request_strobe_q));
+      end
+    end
+
+    assign shape[i] = shape_value;
+  end
+
+  // Hold the saved status, loaded only at its step of the save sweep
+  assign dropped_load = status_save_last && status_address_last == STATUS_DROPPED;
+  assign masked_load = status_save_last && status_address_last == STATUS_MASKED;
+  assign lost_load = status_save_last && status_address_last == STATUS_OCCUPANCY;
+
+  l0tp_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (dropped_load),
+    .test_enable (scan_enable),
+    .gated_clock (dropped_clock)
+  );
+
+  l0tp_clock_gate u_masked_gate (
+    .clk         (clk),
+    .enable      (masked_load),
+    .test_enable (scan_enable),
+    .gated_clock (masked_clock)
+  );
+
+  l0tp_clock_gate u_lost_gate (
+    .clk         (clk),
+    .enable      (lost_load),
+    .test_enable (scan_enable),
+    .gated_clock (lost_clock)
+  );
+
+  always_ff @(posedge dropped_clock or negedge rst_n) begin
+    if (!rst_n) begin
       dropped_saved <= '0;
+    end else begin
+      dropped_saved <= status_word;
+    end
+  end
+
+  always_ff @(posedge masked_clock or negedge rst_n) begin
+    if (!rst_n) begin
       masked_saved <= '0;
+    end else begin
+      masked_saved <= status_word;
+    end
+  end
+
+  always_ff @(posedge lost_clock or negedge rst_n) begin
+    if (!rst_n) begin
       lost <= '0;
     end else begin
-      // save partition status
-      if (status_save_last) begin
-        for (int p = 0; p < PARTITIONS; p++) begin
-          for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
-            if (status_address_last == 4'(STATUS_BASELINE + c)) begin
-              baseline[p*CHANNELS_PER_PARTITION + c] <= status_word[p][BASELINE_BITS-1:0];
-            end
-          end
-          if (status_address_last == STATUS_DROPPED) begin
-            dropped_saved[p] <= status_word[p];
-          end
-          if (status_address_last == STATUS_MASKED) begin
-            masked_saved[p] <= status_word[p];
-          end
-          if (status_address_last == STATUS_OCCUPANCY) begin
-            lost[p] <= lost_sum[p][32] ? '1 : lost_sum[p][31:0];
-          end
-        end
-      end
-
-      // Apply writes after the save, so that a write wins.
-      if (write_now) begin
-        if (is_pipeline) begin
-          pipeline <= PIPELINE_BITS'(merge(32'(pipeline), request_data_q, request_strobe_q));
-        end
-        if (is_threshold_low) begin
-          threshold_low <= SECTOR_BITS'(merge(32'(threshold_low), request_data_q, request_strobe_q));
-        end
-        if (is_threshold_high) begin
-          threshold_high <= SECTOR_BITS'(merge(32'(threshold_high), request_data_q, request_strobe_q));
-        end
-        for (int ch = 0; ch < CHANNELS; ch++) begin
-          if (is_channel && int'(channel_number) == ch) begin
-            channel_setting[ch] <= CHANNEL_SETTING_BITS'(merge(32'(channel_setting[ch]), request_data_q, request_strobe_q));
-          end
-          if (is_baseline && int'(channel_number) == ch) begin
-            baseline[ch] <= BASELINE_BITS'(merge(32'(baseline[ch]), request_data_q, request_strobe_q));
-          end
-        end
-        for (int i = 0; i < SHAPE_WORDS; i++) begin
-          if (is_shape && int'(address[7:2]) == i) begin
-            shape[i] <= SHAPE_BITS'(merge(32'(shape[i]), request_data_q, request_strobe_q));
-          end
-        end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        lost[p] <= lost_sum[p][32] ? '1 : lost_sum[p][31:0];
       end
     end
   end
@@ -509,18 +703,37 @@ module l0tp_registers
 
   assign lookup_shape = shape[{lookup_address[6], lookup_address[4:0]}];
 
+  // The entry registers take the lookup one cycle late, so they can only
+  // change after a load of the lookup registers or the master copy. A flag
+  // of those loads is their gate's enable. It resets to 1 so that the first
+  // edge still takes the lookup of the reset values.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_config <= 1'b0;
+      entry_read <= 1'b0;
+      entry_load <= 1'b1;
+    end else begin
+      entry_config <= lookup_config;
+      entry_read <= lookup_read;
+      entry_load <= lookup_load || write_now || status_save_last;
+    end
+  end
+
+  l0tp_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_enable),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock or negedge rst_n) begin
     if (!rst_n) begin
       entry_address <= '0;
       entry_partitions <= '0;
-      entry_config <= 1'b0;
-      entry_read <= 1'b0;
       entry_group <= GROUP_NONE;
       entry_setting <= '0;
       entry_shape <= '0;
     end else begin
-      entry_config <= lookup_config;
-      entry_read <= lookup_read;
       entry_address <= lookup_address;
       entry_partitions <= lookup_partitions;
       entry_group <= lookup_group;
@@ -547,21 +760,18 @@ module l0tp_registers
   // so that its ready does not wait for the partition state.
   assign restore_ready = !forward_pending && !(read_new && (is_channel || is_shape || is_baseline));
 
+  assign forward_load = write_now && (is_pipeline || is_channel || is_shape || is_baseline);
+  assign lookup_load = forward_pending || lookup_read_now || (restore_valid && restore_ready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       forward_pending <= 1'b0;
-      forward_address <= '0;
-      forward_partitions <= '0;
-      lookup_address <= '0;
-      lookup_partitions <= '0;
       lookup_config <= 1'b0;
       lookup_read <= 1'b0;
     end else begin
       // forward writes of partition settings
-      if (write_now && (is_pipeline || is_channel || is_shape || is_baseline)) begin
+      if (forward_load) begin
         forward_pending <= 1'b1;
-        forward_address <= request_config_address;
-        forward_partitions <= (is_channel || is_baseline) ? PARTITIONS'(1) << request_partition : '1;
       end
 
       // choose the lookup
@@ -569,17 +779,53 @@ module l0tp_registers
       lookup_read <= 1'b0;
       if (forward_pending) begin
         forward_pending <= 1'b0;
-        lookup_address <= forward_address;
-        lookup_partitions <= forward_partitions;
         lookup_config <= 1'b1;
       end else if (lookup_read_now) begin
-        lookup_address <= request_config_address;
         lookup_read <= 1'b1;
       end else if (restore_valid && restore_ready) begin
-        lookup_address <= restore_address;
-        lookup_partitions <= {PARTITIONS{config_mapped(restore_address)}};
         lookup_config <= 1'b1;
       end
+    end
+  end
+
+  // hold the forwarded write
+  l0tp_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (forward_load),
+    .test_enable (scan_enable),
+    .gated_clock (forward_clock)
+  );
+
+  always_ff @(posedge forward_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      forward_address <= '0;
+      forward_partitions <= '0;
+    end else begin
+      forward_address <= request_config_address;
+      forward_partitions <= (is_channel || is_baseline) ? PARTITIONS'(1) << request_partition : '1;
+    end
+  end
+
+  // hold the lookup address
+  l0tp_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_load),
+    .test_enable (scan_enable),
+    .gated_clock (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_address <= '0;
+      lookup_partitions <= '0;
+    end else if (forward_pending) begin
+      lookup_address <= forward_address;
+      lookup_partitions <= forward_partitions;
+    end else if (lookup_read_now) begin
+      lookup_address <= request_config_address;
+    end else begin
+      lookup_address <= restore_address;
+      lookup_partitions <= {PARTITIONS{config_mapped(restore_address)}};
     end
   end
 
@@ -587,14 +833,26 @@ module l0tp_registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_valid <= '0;
+    end else begin
+      config_valid <= entry_config ? entry_partitions & partition_active : '0;
+    end
+  end
+
+  // hold the configuration word
+  l0tp_clock_gate u_config_word_gate (
+    .clk         (clk),
+    .enable      (entry_config),
+    .test_enable (scan_enable),
+    .gated_clock (config_word_clock)
+  );
+
+  always_ff @(posedge config_word_clock or negedge rst_n) begin
+    if (!rst_n) begin
       config_word_address <= '0;
       config_word <= '0;
     end else begin
-      config_valid <= entry_config ? entry_partitions & partition_active : '0;
-      if (entry_config) begin
-        config_word_address <= entry_address;
-        config_word <= lookup_data;
-      end
+      config_word_address <= entry_address;
+      config_word <= lookup_data;
     end
   end
 
@@ -626,34 +884,91 @@ module l0tp_registers
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_address <= '0;
       status_save_issued <= 1'b0;
       status_read_issued <= 1'b0;
-      status_address_issued <= '0;
       status_save_sent <= 1'b0;
       status_read_sent <= 1'b0;
-      status_address_sent <= '0;
       status_save_returned <= 1'b0;
       status_read_returned <= 1'b0;
       status_save_last <= 1'b0;
       status_read_last <= 1'b0;
-      status_address_last <= '0;
     end else begin
-      if (save_valid) begin
-        status_address <= save_address;
-      end else if (status_read_now) begin
-        status_address <= read_status_address;
-      end
       status_save_issued <= save_valid;
       status_read_issued <= status_read_now;
-      status_address_issued <= status_address;
       status_save_sent <= status_save_issued;
       status_read_sent <= status_read_issued;
-      status_address_sent <= status_address_issued;
       status_save_returned <= status_save_sent;
       status_read_returned <= status_read_sent;
       status_save_last <= status_save_returned;
       status_read_last <= status_read_returned;
+    end
+  end
+
+  // Clock each copy of the status address only in the cycle after the one
+  // before it was loaded, as the save and read flags travel with it.
+  assign status_request_load = save_valid || status_read_now;
+  assign status_address_load = status_save_issued || status_read_issued;
+  assign status_sent_load = status_save_sent || status_read_sent;
+  assign status_last_load = status_save_returned || status_read_returned;
+
+  l0tp_clock_gate u_status_request_gate (
+    .clk         (clk),
+    .enable      (status_request_load),
+    .test_enable (scan_enable),
+    .gated_clock (status_request_clock)
+  );
+
+  l0tp_clock_gate u_status_issued_gate (
+    .clk         (clk),
+    .enable      (status_address_load),
+    .test_enable (scan_enable),
+    .gated_clock (status_issued_clock)
+  );
+
+  l0tp_clock_gate u_status_sent_gate (
+    .clk         (clk),
+    .enable      (status_sent_load),
+    .test_enable (scan_enable),
+    .gated_clock (status_sent_clock)
+  );
+
+  l0tp_clock_gate u_status_last_gate (
+    .clk         (clk),
+    .enable      (status_last_load),
+    .test_enable (scan_enable),
+    .gated_clock (status_last_clock)
+  );
+
+  always_ff @(posedge status_request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      status_address <= '0;
+    end else if (save_valid) begin
+      status_address <= save_address;
+    end else begin
+      status_address <= read_status_address;
+    end
+  end
+
+  always_ff @(posedge status_issued_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      status_address_issued <= '0;
+    end else begin
+      status_address_issued <= status_address;
+    end
+  end
+
+  always_ff @(posedge status_sent_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      status_address_sent <= '0;
+    end else begin
+      status_address_sent <= status_address_issued;
+    end
+  end
+
+  always_ff @(posedge status_last_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      status_address_last <= '0;
+    end else begin
       status_address_last <= status_address_sent;
     end
   end
