@@ -53,7 +53,7 @@ endef
 
 # Faulty netlists that the benches must reject
 NETSIM_BAD := $(NETSIM_DIR)/bad
-NETSIM_BAD_NETLISTS := $(addprefix $(NETSIM_BAD)/,bad_scan_partition.v bad_reset_top.v bad_clamp_top.v)
+NETSIM_BAD_NETLISTS := $(addprefix $(NETSIM_BAD)/,bad_scan_partition.v bad_reset_top.v bad_clamp_top.v bad_valid_top.v)
 
 $(NETSIM_BAD_NETLISTS) &: $(NETSIM_TOP) $(NETSIM_PARTITION) tests/cases/make_bad_netlists.py $(NETSIM_SCRIPTS)
 	@python3 -B tests/cases/make_bad_netlists.py --top $(NETSIM_TOP) --partition $(NETSIM_PARTITION) --out $(NETSIM_BAD)
@@ -153,21 +153,13 @@ netsim-power-bad: $(NETSIM_BAD_CLAMP_INPUTS)
 	$(call netsim_reject,$@,grep -q 'always-on flop unknown: u_sectors' $(NETSIM_DIR)/$@.log,\
 	  an unknown from partition 1 in the sector flops behind the missing clamp)
 
-# The release 1.2 top, whose primitive_valid stays 1 from 25 cycles after the
-# request until 5 cycles after the clamps close and from 6 to 28 cycles after
-# they open, judged by the rule of release 1.3. Both stretches must be found.
-NETSIM_RELEASE_1_2_DIR := $(NETSIM_DIR)/release_1_2
-
-netsim-power-valid-bad:
-	@mkdir -p $(NETSIM_RELEASE_1_2_DIR)
-	@-$(MAKE) --no-print-directory netsim-power NETSIM_DIR=$(NETSIM_RELEASE_1_2_DIR) NETSIM_TOP_LEVEL=$(ECO1) \
-	  NETSIM_POWER_PLUSARGS=+valid_rule=1.3 > $(NETSIM_DIR)/$@.log 2>&1
-	@grep '^FAIL\|^NETSIM' $(NETSIM_RELEASE_1_2_DIR)/netsim-power.log | tail -n 3
-	@if grep -q '^FAIL .*primitive_valid wrong in [0-9]* of [0-9]* cycles (rule of release 1.3): [1-9][0-9]* with hit_mask set, [1-9][0-9]* in the hold-off' $(NETSIM_RELEASE_1_2_DIR)/netsim-power.log; then \
-	  echo "$@: rejected for primitive_valid at 1 with hit_mask set and in the hold-off"; exit 1; \
-	else \
-	  echo "$@: not rejected for primitive_valid"; \
-	fi
+# The top with the primitive gate's lanes_complete flag loading 1, so that
+# primitive_valid is 1 in the hold-off after the clamps open and while
+# hit_mask is set, judged by the rule of release 1.3. Both must be found.
+netsim-power-valid-bad: $(NETSIM_BAD)/bad_valid_top.v $(NETSIM_INPUTS)
+	$(call netsim_simulate,$@,power_cycle_tb.sv,$(NETSIM_BAD)/bad_valid_top.v,$(NETSIM_PARTITION),$(NETSIM_DIR)/probes,$(NETSIM_POWER_PLUSARGS))
+	$(call netsim_reject,$@,grep -q '^FAIL .*primitive_valid wrong in [0-9]* of [0-9]* cycles (rule of release 1.3): [1-9][0-9]* with hit_mask set, [1-9][0-9]* in the hold-off' $(NETSIM_DIR)/$@.log,\
+	  primitive_valid at 1 with hit_mask set and in the hold-off)
 
 # Every faulty input, each run whatever the others gave
 netsim-bad:

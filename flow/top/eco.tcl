@@ -252,8 +252,11 @@ for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
       set setup [violating_endpoints max $setup_margin]
       set hold [violating_endpoints min]
     }
-    if {$setup > 0 && $mode eq "functional"} {
-      puts "eco: round $round, [eco_delay_register_clocks $setup_margin] clock buffers added for useful skew"
+    # Useful skew only for endpoints that fail: two SRAM read registers
+    # within the margin, delayed, took the accept gate's enable from the
+    # accept_valid port from +0.06 to -0.01 ns
+    if {$setup > 0 && $mode eq "functional" && [sta::worst_slack -max] < 0} {
+      puts "eco: round $round, [eco_delay_register_clocks 0.0] clock buffers added for useful skew"
       set setup [violating_endpoints max $setup_margin]
     }
     if {$setup > 0} {

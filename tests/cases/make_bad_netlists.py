@@ -14,6 +14,7 @@ SCAN_CHAIN_PORT = "scan_in[2]"
 UNRESET = re.compile(r"^u_sequencer\.current\[\d\]")
 UNCLAMPED_PARTITION = "u_partition1"
 UNCLAMPED_PIN = "energy_bus[56]"
+LANES_COMPLETE = re.compile(r"^u_primitive_gate\.lanes_complete\$")
 
 
 def statement(text, name):
@@ -80,11 +81,28 @@ def bad_reset(top_path, modules, out):
     print(f"{out}: reset pins tied high on {', '.join(names)}")
 
 
-def add_tie(text):
+def add_tie(text, net="bad_reset_high"):
     first_wire = re.search(r"^ wire ", text, flags=re.M).start()
-    text = text[:first_wire] + " wire bad_reset_high;\n" + text[first_wire:]
+    text = text[:first_wire] + f" wire {net};\n" + text[first_wire:]
     end = text.rindex("endmodule")
-    return text[:end] + " sg13g2_tiehi bad_reset_tie (.L_HI(bad_reset_high));\n" + text[end:]
+    return text[:end] + f" sg13g2_tiehi {net}_tie (.L_HI({net}));\n" + text[end:]
+
+
+# The primitive gate's flag that all lanes are complete again loads 1 in
+# every cycle, so primitive_valid is no longer held low after the clamps open
+# or while hit_mask masks the windows
+def bad_valid(top_path, modules, out):
+    top = modules["l0tp"]
+    names = sorted(name for name, instance in top.instances.items() if instance.is_flop() and LANES_COMPLETE.match(name))
+    if len(names) != 1:
+        sys.exit(f"make_bad_netlists: {len(names)} lanes_complete flops in the primitive gate, 1 expected")
+    with open(top_path) as handle:
+        text = handle.read()
+    text = reconnect(text, names[0], "D", "bad_valid_high")
+    text = add_tie(text, "bad_valid_high")
+    with open(out, "w") as handle:
+        handle.write(text)
+    print(f"{out}: data pin of {names[0]} tied high")
 
 
 # The clamp on the hit bit of partition 1's channel 2 becomes a buffer, so a
@@ -123,6 +141,7 @@ def main():
     bad_scan(args.partition, modules, os.path.join(args.out, "bad_scan_partition.v"))
     bad_reset(args.top, modules, os.path.join(args.out, "bad_reset_top.v"))
     bad_clamp(args.top, modules, os.path.join(args.out, "bad_clamp_top.v"))
+    bad_valid(args.top, modules, os.path.join(args.out, "bad_valid_top.v"))
 
 
 if __name__ == "__main__":

@@ -11,13 +11,14 @@ PARTITIONS = 4
 PARTITION_CHAINS = 4
 TOP_CHAINS = {"clk": (16, 3), "axil_clk": (19, 1)}
 SCAN_CHAINS = 20
-# Spare flops stand ready for ECOs, outside every chain
+# Spare flops stand ready for ECOs, on the chains like every other flop
 SPARE_PREFIX = "spare_"
 CLAMP = re.compile(r"^g_clamp\[(\d)\]\.u_clamp\.g_bit\[(\d+)\]\.u_and$")
 HISTORY = re.compile(r"^u_history\.g_bank\[(\d)\]\.u_sram\.u_macro$")
 DERANDOMIZER = re.compile(r"^u_derandomizer\.g_bank\[(\d)\]\.u_sram\.u_macro$")
 READOUT = re.compile(r"^u_readout\.u_buffer\.g_buffer\[(\d)\]\.u_sram\.u_macro$")
-HIT_MASK_FLOP = "u_sequencer.hit_mask$_DFFE_PP1P_"
+# synthesis suffixes the register's name with its kind
+HIT_MASK_FLOP = "u_sequencer.hit_mask$"
 # kit model of each SRAM: core instance, array, read register, read port
 SRAM_CORE = {
     "RM_IHPSG13_2P_256x32_c2_bm_bist": ("i_SRAM_2P_behavioral_bm_bist", "mem_arr", "dr_b_r", "B_DOUT"),
@@ -98,8 +99,7 @@ def main():
     lengths = [0] * SCAN_CHAINS
     partition_wires = netlist.Connectivity(partition, pins_of)
     partition_clocks = {}
-    partition_flops = [instance for instance in partition.instances.values()
-                       if instance.is_flop() and not instance.name.startswith(SPARE_PREFIX)]
+    partition_flops = [instance for instance in partition.instances.values() if instance.is_flop()]
     for instance in partition_flops:
         clock = partition_wires.trace_back(instance.net("CLK"))
         partition_clocks[clock] = partition_clocks.get(clock, 0) + 1
@@ -116,13 +116,14 @@ def main():
     top_wires = netlist.Connectivity(top, pins_of)
     top_flops = sorted(name for name, instance in top.instances.items()
                        if instance.is_flop() and not name.startswith(SPARE_PREFIX))
+    chain_flops = sorted(name for name, instance in top.instances.items() if instance.is_flop())
     top_clocks = {}
-    for name in top_flops:
+    for name in chain_flops:
         clock = top_wires.trace_back(top.instances[name].net("CLK"))
         top_clocks[clock] = top_clocks.get(clock, 0) + 1
     if set(top_clocks) != set(TOP_CHAINS):
         fail(f"top flops on clocks {top_clocks}, expected {sorted(TOP_CHAINS)}")
-    top_flop_instances = [top.instances[name] for name in top_flops]
+    top_flop_instances = [top.instances[name] for name in chain_flops]
     for clock, (first, count) in TOP_CHAINS.items():
         for chain in range(first, first + count):
             lengths[chain] = chain_length(top_wires, top_flop_instances, f"scan_in[{chain}]")
@@ -178,9 +179,9 @@ def main():
     hit_mask_sources = {driving_pin(top_wires, top.instances[f"u_partition{p}"].net("hit_mask"))
                         for p in range(PARTITIONS)}
     hit_mask_name, hit_mask_pin, hit_mask_inverted = next(iter(hit_mask_sources))
-    if len(hit_mask_sources) == 1 and hit_mask_name == HIT_MASK_FLOP and hit_mask_pin in ("Q", "Q_N"):
-        hit_mask_probe = f"{'~' if hit_mask_inverted else ''}dut.{netlist.escaped(HIT_MASK_FLOP)}.{hit_mask_pin}"
-        print(f"probes: hit_mask from {HIT_MASK_FLOP} pin {hit_mask_pin}{', inverted' if hit_mask_inverted else ''}")
+    if len(hit_mask_sources) == 1 and str(hit_mask_name).startswith(HIT_MASK_FLOP) and hit_mask_pin in ("Q", "Q_N"):
+        hit_mask_probe = f"{'~' if hit_mask_inverted else ''}dut.{netlist.escaped(hit_mask_name)}.{hit_mask_pin}"
+        print(f"probes: hit_mask from {hit_mask_name} pin {hit_mask_pin}{', inverted' if hit_mask_inverted else ''}")
     else:
         hit_mask_probe = "1'bx"
         sources = sorted(str(source) for source in hit_mask_sources)
