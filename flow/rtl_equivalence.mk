@@ -122,17 +122,17 @@ rtl-equivalence-fold-partition rtl-equivalence-fold-top: rtl-equivalence-fold-%:
 
 # Current RTL against the folded RTL, with clock gates read as enables
 
-# The top's copies of the configuration bus and of the status address now
-# load only with their source, so before the first reset they may hold
-# another value than the release 1.3 copies, which took their source in
-# every cycle. Its proof therefore starts from the core and register
-# interface resets.
-POWER_PROOF_RESETS_partition :=
-POWER_PROOF_RESETS_top := rst_n axil_rst_n
+# The gates also pass the clock while their reset is asserted, so that
+# every gated register sees an edge in reset. The resets are released by a
+# synchronizer or the sequencer just after a clock edge, and sign-off times
+# their recovery and removal, so the proofs take a release as settled before
+# the edge it follows; otherwise a register could load at a release that
+# coincides with an edge, which the design does not allow.
+RTL_POWER_PROOF_OPTIONS := $(CLOCK_GATES_AS_ENABLES) $(SYNCHRONOUS_RESET_RELEASE)
 
 rtl-equivalence-power-partition rtl-equivalence-power-top: rtl-equivalence-power-%: rtl-source-folded
 	@$(call rtl_proof,rtl-equivalence-power,$*,$(RTL_FOLDED_GOLDEN)/rtl,rtl,$(RTL_EQUIVALENCE_DIR)/power/$*,\
-	  $(CLOCK_GATES_AS_ENABLES) $(call proof_from_reset,$(POWER_PROOF_RESETS_$*)))
+	  $(RTL_POWER_PROOF_OPTIONS))
 
 # Both levels of a comparison, each run whatever the other gave
 rtl-equivalence-fold rtl-equivalence-power:
@@ -176,7 +176,7 @@ rtl-equivalence-power-bad: rtl-source-folded
 	@level=$$(sed -n 's/^level: //p' $(RTL_POWER_BAD)/edit.log); \
 	$(MAKE) --no-print-directory rtl-proof-$$level RTL_PROOF_GOLDEN=$(RTL_FOLDED_GOLDEN)/rtl \
 	  RTL_PROOF_CANDIDATE=$(RTL_POWER_BAD)/rtl RTL_PROOF_DIR=$(RTL_POWER_BAD)/$$level \
-	  RTL_PROOF_OPTIONS="$(CLOCK_GATES_AS_ENABLES) $$([ $$level = top ] && echo '$(call proof_from_reset,$(POWER_PROOF_RESETS_top))')" \
+	  RTL_PROOF_OPTIONS='$(RTL_POWER_PROOF_OPTIONS)' \
 	  > $(RTL_POWER_BAD)/equivalence.log 2>&1; \
 	grep '^equivalence [a-z_0-9]*: ' $(RTL_POWER_BAD)/equivalence.log | tail -n 2; \
 	if grep -q '^equivalence [a-z_0-9]*: FAIL, .*(not equivalent)' $(RTL_POWER_BAD)/equivalence.log; then \

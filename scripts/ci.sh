@@ -78,7 +78,7 @@ collect() {
 step "lock" signoff lock
 background function-top verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,coverage,mutants
 background function-partition verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design,bench,coverage,mutants
-step "RTL against release 1.3 and the folded RTL" make rtl-equivalence
+step "folded RTL against release 1.3" make rtl-equivalence-fold
 step "RTL proofs on bad inputs" fails make rtl-equivalence-bad
 step "flow" make flow
 step "early, partition" verdict build/ci-early-l0tp_partition signoff/l0tp_partition.toml --early build/l0tp_partition/place.def

@@ -407,9 +407,11 @@ puts [format "before repair: worst setup slack %.3f ns (slow), worst hold slack 
 
 # Repair slew and load, then setup and hold at both corners
 # The hold margin covers the SRAM inputs, whose hold the routed wires and the
-# extraction move most.
+# extraction move most. The setup margin covers global routing, which read
+# up to 0.6 ns worse than the tree's estimate on the clock-gated netlist,
+# most on paths that run round the SRAM stack.
 repair_design
-repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1
+repair_timing -setup -hold -setup_margin 0.3 -hold_margin 0.1
 
 # Repair hold on the shift paths
 # The functional constraints hold scan_enable low, so no shift path is timed

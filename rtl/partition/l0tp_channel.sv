@@ -31,6 +31,13 @@ module l0tp_channel
   output logic [SAMPLE_BITS-1:0]        sample_q
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   // The gain finishes max(W + 4, 10) cycles after the opening sample and the lane
   // is loaded PARTITION_LATENCY - 1 cycles after it.
   localparam logic [3:0] LANE_DELAY_BASE = 4'(PARTITION_LATENCY - 1 - 4);
@@ -199,7 +206,7 @@ module l0tp_channel
   l0tp_clock_gate u_lane_delay_gate (
     .clk         (clk),
     .enable      (lane_delay_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (lane_delay_clock)
   );
 
@@ -226,7 +233,7 @@ module l0tp_channel
   l0tp_clock_gate u_lane_gate (
     .clk         (clk),
     .enable      (lane_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (lane_clock)
   );
 
@@ -302,7 +309,7 @@ module l0tp_channel
   l0tp_clock_gate u_record_gate (
     .clk         (clk),
     .enable      (record_ready),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (record_clock)
   );
 

@@ -34,6 +34,13 @@ module l0tp_derandomizer
   output logic [63:0]      memory_data
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   // Three output entries cover a read, its pin register and the transfer,
   // so the stream keeps one word a cycle.
   localparam int OUTPUT_DEPTH = 3;
@@ -95,7 +102,7 @@ module l0tp_derandomizer
   l0tp_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_valid),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (write_clock)
   );
 
@@ -114,7 +121,7 @@ module l0tp_derandomizer
   l0tp_clock_gate u_marker_gate (
     .clk         (clk),
     .enable      (marker_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (marker_clock)
   );
 
@@ -159,7 +166,7 @@ module l0tp_derandomizer
   l0tp_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (issue),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (read_clock)
   );
 
@@ -232,7 +239,7 @@ module l0tp_derandomizer
   l0tp_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (output_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (output_clock)
   );
 

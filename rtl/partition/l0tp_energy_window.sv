@@ -27,6 +27,13 @@ module l0tp_energy_window
   output logic                          record_start
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   // A residual reaches this stage three cycles after its sample, and the tail
   // index counts for the sample arriving in the next cycle, so a new peak gives 5.
   localparam logic [4:0] PEAK_INDEX_START = 5'd5;
@@ -93,7 +100,7 @@ module l0tp_energy_window
   l0tp_clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (sum_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (sum_clock)
   );
 

@@ -14,6 +14,13 @@ module l0tp_fine_divider
   output logic                          done
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   localparam int OPERAND_BITS = RESIDUAL_BITS + 1;
 
   // Restoring division of 32a by a + b, one quotient bit a cycle. Because
@@ -44,7 +51,7 @@ module l0tp_fine_divider
   l0tp_clock_gate u_divide_gate (
     .clk         (clk),
     .enable      (divide_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (divide_clock)
   );
 
@@ -71,7 +78,7 @@ module l0tp_fine_divider
   l0tp_clock_gate u_fine_gate (
     .clk         (clk),
     .enable      (fine_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (fine_clock)
   );
 

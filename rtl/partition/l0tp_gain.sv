@@ -14,6 +14,13 @@ module l0tp_gain
   output logic                          finish
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   localparam int POSITIVE_BITS = ENERGY_BITS - 1;
   localparam int HALF_BITS = GAIN_BITS / 2;
   localparam int PRODUCT_BITS = POSITIVE_BITS + HALF_BITS;
@@ -69,7 +76,7 @@ module l0tp_gain
   l0tp_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (result_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (result_clock)
   );
 

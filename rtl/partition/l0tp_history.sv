@@ -25,6 +25,13 @@ module l0tp_history
   input  logic [2:0][31:0]            bist_data
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   logic       writing;
   logic       rows_load;
   logic       rows_clock;
@@ -45,7 +52,7 @@ module l0tp_history
   l0tp_clock_gate u_rows_gate (
     .clk         (clk),
     .enable      (rows_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (rows_clock)
   );
 

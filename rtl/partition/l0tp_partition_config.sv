@@ -32,6 +32,13 @@ module l0tp_partition_config
   output logic [BASELINE_BITS-1:0]                       baseline_value
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   localparam logic [11:0] THRESHOLD_DEFAULT = 12'hFFF;
   localparam logic [9:0]  GAIN_DEFAULT = 10'h080;
 
@@ -96,7 +103,7 @@ module l0tp_partition_config
     l0tp_clock_gate u_settings_gate (
       .clk         (clk),
       .enable      (settings_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (settings_clock)
     );
 
@@ -121,7 +128,7 @@ module l0tp_partition_config
   l0tp_clock_gate u_block_gate (
     .clk         (clk),
     .enable      (block_write),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (block_clock)
   );
 
@@ -160,7 +167,7 @@ module l0tp_partition_config
   l0tp_clock_gate u_baseline_value_gate (
     .clk         (clk),
     .enable      (baseline_write),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (baseline_value_clock)
   );
 
@@ -185,7 +192,7 @@ module l0tp_partition_config
     l0tp_clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_write),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (entry_clock)
     );
 

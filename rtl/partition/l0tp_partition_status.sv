@@ -19,6 +19,13 @@ module l0tp_partition_status
   input  logic [8:0]                                        occupancy
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   localparam int EVENT_BITS = $clog2(CHANNELS_PER_PARTITION + 2);
 
   logic [EVENT_BITS-1:0] dropped_events;
@@ -67,14 +74,14 @@ module l0tp_partition_status
   l0tp_clock_gate u_dropped_gate (
     .clk         (clk),
     .enable      (dropped_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (dropped_clock)
   );
 
   l0tp_clock_gate u_masked_gate (
     .clk         (clk),
     .enable      (masked_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (masked_clock)
   );
 

@@ -15,6 +15,13 @@ module l0tp_tail
   output logic [SAMPLE_BITS-1:0]                tail
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   // The index holds n - P of the sample that arrives in the next cycle, and 32
   // once the shape has run out.
   logic [5:0]                 index;
@@ -61,7 +68,7 @@ module l0tp_tail
   l0tp_clock_gate u_amplitude_gate (
     .clk         (clk),
     .enable      (amplitude_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (amplitude_clock)
   );
 

@@ -35,6 +35,13 @@ module l0tp_window_engine
   output logic                        stream_empty
 );
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   // Slot 0 starts the reads, slot 1 writes the header and slots 2 to 25
   // write the words read two cycles before.
   localparam logic [4:0] LAST_READ = 5'(WINDOW_WORDS - 1);
@@ -95,7 +102,7 @@ module l0tp_window_engine
   l0tp_clock_gate u_request_gate (
     .clk         (clk),
     .enable      (request_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (request_clock)
   );
 
@@ -135,7 +142,7 @@ module l0tp_window_engine
   l0tp_clock_gate u_copy_gate (
     .clk         (clk),
     .enable      (copy_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (copy_clock)
   );
 

@@ -199,7 +199,6 @@ module l0tp
     .axil_clk        (axil_clk),
     .axil_rst_n      (axil_rst_n),
     .scan_mode       (scan_mode_buffered),
-    .scan_enable     (scan_enable_buffered),
     .core_running    (core_running),
     .axil_awvalid    (axil_awvalid),
     .axil_awready    (axil_awready),

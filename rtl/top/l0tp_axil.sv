@@ -4,7 +4,6 @@ module l0tp_axil (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
   input  logic        scan_mode,
-  input  logic        scan_enable,
   input  logic        core_running,
 
   // write
@@ -70,10 +69,6 @@ module l0tp_axil (
   logic        read_address_held_next;
   logic        bvalid_next;
   logic        rvalid_next;
-  logic        write_address_clock;
-  logic        write_data_clock;
-  logic        read_address_clock;
-  logic        read_response_clock;
 
   l0tp_reset_sync u_reset_sync (
     .clk          (axil_clk),
@@ -151,77 +146,34 @@ module l0tp_axil (
     end
   end
 
-  // Capture the payload. Each part sits behind its own gate on axil_clk,
-  // loaded only at its handshake.
-  l0tp_clock_gate u_write_address_gate (
-    .clk         (axil_clk),
-    .enable      (address_take),
-    .test_enable (scan_enable),
-    .gated_clock (write_address_clock)
-  );
-
-  l0tp_clock_gate u_write_data_gate (
-    .clk         (axil_clk),
-    .enable      (data_take),
-    .test_enable (scan_enable),
-    .gated_clock (write_data_clock)
-  );
-
-  l0tp_clock_gate u_read_address_gate (
-    .clk         (axil_clk),
-    .enable      (read_take),
-    .test_enable (scan_enable),
-    .gated_clock (read_address_clock)
-  );
-
-  l0tp_clock_gate u_read_response_gate (
-    .clk         (axil_clk),
-    .enable      (read_complete),
-    .test_enable (scan_enable),
-    .gated_clock (read_response_clock)
-  );
-
-  always_ff @(posedge write_address_clock or negedge rst_n) begin
+  // capture the payload
+  always_ff @(posedge axil_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
-    end else begin
-      write_address <= axil_awaddr;
-    end
-  end
-
-  always_ff @(posedge write_data_clock or negedge rst_n) begin
-    if (!rst_n) begin
       write_data <= '0;
       write_strobe <= '0;
-    end else begin
-      write_data <= axil_wdata;
-      write_strobe <= axil_wstrb;
-    end
-  end
-
-  always_ff @(posedge read_address_clock or negedge rst_n) begin
-    if (!rst_n) begin
       read_address <= '0;
-    end else begin
-      read_address <= axil_araddr;
-    end
-  end
-
-  always_ff @(posedge read_response_clock or negedge rst_n) begin
-    if (!rst_n) begin
+      write_error <= 1'b0;
       read_error <= 1'b0;
       axil_rdata <= '0;
     end else begin
-      read_error <= read_abort || response_error;
-      axil_rdata <= read_abort ? '0 : response_data;
-    end
-  end
-
-  always_ff @(posedge axil_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_error <= 1'b0;
-    end else if (write_complete) begin
-      write_error <= write_abort || response_error;
+      if (address_take) begin
+        write_address <= axil_awaddr;
+      end
+      if (data_take) begin
+        write_data <= axil_wdata;
+        write_strobe <= axil_wstrb;
+      end
+      if (read_take) begin
+        read_address <= axil_araddr;
+      end
+      if (write_complete) begin
+        write_error <= write_abort || response_error;
+      end
+      if (read_complete) begin
+        read_error <= read_abort || response_error;
+        axil_rdata <= read_abort ? '0 : response_data;
+      end
     end
   end
 

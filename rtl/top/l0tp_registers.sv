@@ -410,10 +410,17 @@ module l0tp_registers
   // Hold the response, loaded only when a request is answered
   assign response_load = write_now || local_read_now || entry_read || status_read_last;
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   l0tp_clock_gate u_response_gate (
     .clk         (clk),
     .enable      (response_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (response_clock)
   );
 
@@ -439,7 +446,7 @@ module l0tp_registers
   l0tp_clock_gate u_timestamp_high_gate (
     .clk         (clk),
     .enable      (timestamp_high_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (timestamp_high_clock)
   );
 
@@ -462,7 +469,7 @@ module l0tp_registers
   l0tp_clock_gate u_pipeline_gate (
     .clk         (clk),
     .enable      (pipeline_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (pipeline_clock)
   );
 
@@ -481,14 +488,14 @@ module l0tp_registers
   l0tp_clock_gate u_threshold_low_gate (
     .clk         (clk),
     .enable      (threshold_low_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (threshold_low_clock)
   );
 
   l0tp_clock_gate u_threshold_high_gate (
     .clk         (clk),
     .enable      (threshold_high_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (threshold_high_clock)
   );
 
@@ -527,7 +534,7 @@ module l0tp_registers
     l0tp_clock_gate u_setting_gate (
       .clk         (clk),
       .enable      (setting_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (setting_clock)
     );
 
@@ -549,7 +556,7 @@ module l0tp_registers
     l0tp_clock_gate u_baseline_gate (
       .clk         (clk),
       .enable      (baseline_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (baseline_clock)
     );
 
@@ -577,7 +584,7 @@ module l0tp_registers
     l0tp_clock_gate u_shape_gate (
       .clk         (clk),
       .enable      (shape_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (shape_clock)
     );
 
@@ -600,21 +607,21 @@ module l0tp_registers
   l0tp_clock_gate u_dropped_gate (
     .clk         (clk),
     .enable      (dropped_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (dropped_clock)
   );
 
   l0tp_clock_gate u_masked_gate (
     .clk         (clk),
     .enable      (masked_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (masked_clock)
   );
 
   l0tp_clock_gate u_lost_gate (
     .clk         (clk),
     .enable      (lost_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (lost_clock)
   );
 
@@ -722,7 +729,7 @@ module l0tp_registers
   l0tp_clock_gate u_entry_gate (
     .clk         (clk),
     .enable      (entry_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (entry_clock)
   );
 
@@ -792,7 +799,7 @@ module l0tp_registers
   l0tp_clock_gate u_forward_gate (
     .clk         (clk),
     .enable      (forward_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (forward_clock)
   );
 
@@ -810,7 +817,7 @@ module l0tp_registers
   l0tp_clock_gate u_lookup_gate (
     .clk         (clk),
     .enable      (lookup_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (lookup_clock)
   );
 
@@ -842,7 +849,7 @@ module l0tp_registers
   l0tp_clock_gate u_config_word_gate (
     .clk         (clk),
     .enable      (entry_config),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (config_word_clock)
   );
 
@@ -914,28 +921,28 @@ module l0tp_registers
   l0tp_clock_gate u_status_request_gate (
     .clk         (clk),
     .enable      (status_request_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (status_request_clock)
   );
 
   l0tp_clock_gate u_status_issued_gate (
     .clk         (clk),
     .enable      (status_address_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (status_issued_clock)
   );
 
   l0tp_clock_gate u_status_sent_gate (
     .clk         (clk),
     .enable      (status_sent_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (status_sent_clock)
   );
 
   l0tp_clock_gate u_status_last_gate (
     .clk         (clk),
     .enable      (status_last_load),
-    .test_enable (scan_enable),
+    .test_enable (clock_force),
     .gated_clock (status_last_clock)
   );
 

@@ -38,6 +38,13 @@ module l0tp_sectors
   logic [SECTORS-1:0]                  transport_busy;
   logic [SECTORS-1:0]                  sector_busy;
 
+  // Clock every gated register during reset as well, since a register
+  // behind a closed gate would otherwise see no clock edge while its
+  // asynchronous reset is held from power-up
+  logic clock_force;
+
+  assign clock_force = scan_enable || !rst_n;
+
   // A group whose input and own value are both zero would only load zeros
   // again, so each lane, pair and sector runs on a clock gate that is open
   // while either is non-zero. Quiet channels then draw no clock power.
@@ -53,7 +60,7 @@ module l0tp_sectors
     l0tp_clock_gate u_lane_gate (
       .clk         (clk),
       .enable      (lane_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (lane_clock)
     );
 
@@ -85,7 +92,7 @@ module l0tp_sectors
     l0tp_clock_gate u_pair_gate (
       .clk         (clk),
       .enable      (pair_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (pair_clock)
     );
 
@@ -109,7 +116,7 @@ module l0tp_sectors
     l0tp_clock_gate u_transport_gate (
       .clk         (clk),
       .enable      (transport_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (transport_clock)
     );
 
@@ -140,7 +147,7 @@ module l0tp_sectors
     l0tp_clock_gate u_sector_gate (
       .clk         (clk),
       .enable      (sector_load),
-      .test_enable (scan_enable),
+      .test_enable (clock_force),
       .gated_clock (sector_clock)
     );
 
