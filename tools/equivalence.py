@@ -35,9 +35,8 @@ def parse_arguments():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--checker", default="eqcheck")
-    parser.add_argument("--reset", action="append", default=[],
-                        help="reset held at the start of both designs, NAME=VALUE; the proof then holds from reset")
-    parser.add_argument("--reset-cycles", type=int, default=4)
+    parser.add_argument("--race-hold", action="store_true",
+                        help="take a clear or preset that ends at a clock edge as settled at that edge")
     parser.add_argument("--clock-gates-as-enables", action="store_true",
                         help="let a library clock gate of either design stand for a load enable")
     return parser.parse_args()
@@ -90,7 +89,7 @@ def write_job(folder, arguments, golden_x):
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(libs)}",
-        f"mode: {'reset' if arguments.reset else 'replace'}",
+        "mode: replace",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(arguments.clock)}",
@@ -102,10 +101,8 @@ def write_job(folder, arguments, golden_x):
         lines.append("control_rule: off")
     if arguments.clock_gates_as_enables:
         lines.append("clock_gates: as_enables")
-    if arguments.reset:
-        reset = ", ".join(f"{name}: {value}" for name, value in (item.split("=", 1) for item in arguments.reset))
-        lines.append(f"reset: {{{reset}}}")
-        lines.append(f"reset_cycles: {arguments.reset_cycles}")
+    if arguments.race_hold:
+        lines.append("race: hold")
     if arguments.hold:
         held = ", ".join(f"{name}: {value}" for name, value in (hold.split("=", 1) for hold in arguments.hold))
         lines.append(f"constants: {{{held}}}")

@@ -78,6 +78,6 @@ prove_equivalence = python3 tools/equivalence.py --top $(1) --netlist $(2) \
 # proofs between RTL with and without the gates
 CLOCK_GATES_AS_ENABLES := --clock-gates-as-enables
 
-# Hold the named active-low resets at the start of both designs, so that the
-# proof holds from reset on: reset ports
-proof_from_reset = $(addprefix --reset ,$(addsuffix =0,$(1)))
+# Take a reset that ends at a clock edge as having ended before it, as the
+# synchronizers and the sequencer release every reset of the design
+SYNCHRONOUS_RESET_RELEASE := --race-hold
