@@ -134,19 +134,12 @@ module l0tp_accept_queue
   assign head_timestamp = entry_timestamp[count[1:0] - 2'd1];
   assign head_asked = entry_asked[count[1:0] - 2'd1];
 
-  // Clock every gated register during reset as well, since a register
-  // behind a closed gate would otherwise see no clock edge while its
-  // asynchronous reset is held from power-up
-  logic clock_force;
-
-  assign clock_force = scan_enable || !rst_n;
-
   // Timestamps, the window status and the count change only on an accept,
   // so they run on a gated clock rather than as 226 flops with enables.
   l0tp_clock_gate u_accept_clock_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (clock_force),
+    .test_enable (scan_enable),
     .gated_clock (accept_clock)
   );
 
