@@ -62,13 +62,25 @@ In ``scan_shift``, ``scan_mode`` holds the clamps open and the partition
 resets released, so the partition chains are timed through the top's buffers
 and clamps.
 
+Clock gates
+-----------
+
+Both levels run register groups on clock gates (specification, Clock
+gates). A gated clock needs no constraint of its own. Timing follows each
+clock through its gates to the registers behind them, and the library's
+clock-gating checks time every enable against the clock at its gate. That
+clock arrives earlier than the registers' clock, because the gate sits above
+its branch of the tree, so an enable has less of the period than a
+register's data. No exception was added for the gates.
+
 Port budgets at the top
 -----------------------
 
 Budgets are external delays in ns. Every ``-max`` is measured from the mean
-clock arrival at the registers (``at_mean_arrival``), and every ``-min`` is 0,
-so every port keeps a full hold check. Each input is driven by
-``sg13g2_buf_4`` and each output loads 30 fF.
+clock arrival at the registers (``at_mean_arrival``), which the gated
+branches raise, and every ``-min`` is 0, so every port keeps a full hold
+check. Each input is driven by ``sg13g2_buf_4`` and each output loads
+30 fF.
 
 ======================================  =========  ==========  ===========
 ports                                   clock      functional  scan_shift

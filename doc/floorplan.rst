@@ -19,22 +19,23 @@ the top's cell area from its netlist, so the outline follows both.
 =============  ===============================  ========================================
 region         size                             contents
 =============  ===============================  ========================================
-south strip    full width, 30.24 tall           three rows of sample port buffers and
+south strip    full width, 30.24 tall           two rows of sample port buffers and
                                                 spares, VDD_CH spine, taps
 margins        20.16 wide, west and east        VDD_AON trunks
 partitions     the abstract's size, from        ``u_partition0`` to ``u_partition3``,
                y = 30.24                        west to east
 channels       20.16 wide                       VDD_AON trunks
-north strip    full width, 82 rows (309.96)     the top's logic and readout SRAMs
+north strip    full width, 83 rows (313.74)     the top's logic and readout SRAMs
 keep-out       250 x 250 at the northwest       nothing below TopMetal2
 =============  ===============================  ========================================
 
 The die width is two margins, four partitions and three channels:
 2 x 20.16 + 4 x 910.08 + 3 x 20.16 = 3,741.12. The height is the south
 strip, the partition and the north strip. The partition's outline,
-910.08 x 1,504.44, is derived from its netlist in the synthesis record, and
-the north strip from the top's cells as below. The die is
-3,741.12 x 1,844.64, 6.901 mm2 at 2.03:1.
+910.08 x 1,504.44, was derived from its netlist in the synthesis record and
+is kept for release 2.0 (Partition, below), and the north strip follows
+from the top's cells as below. The die is
+3,741.12 x 1,848.42, 6.915 mm2 at 2.02:1.
 
 Utilization
 ~~~~~~~~~~~
@@ -42,7 +43,7 @@ Utilization
 Utilization is the area of the placed standard cells over the area of the
 rows, for the level as a whole. The rows are the core less the macros, the
 rows cut round them, the keep-out and every other place without rows, such
-as the margins, the channels and the south strip below its three rows. The
+as the margins, the channels and the south strip below its two rows. The
 cell area counts logic, clock tree, repair and hold buffers, tie cells and
 the antenna diodes that routing adds. Diodes count because they are
 connected cells that hold sites no other cell can use, and they are counted
@@ -72,21 +73,41 @@ The north strip has two lower bounds, and the larger one is taken:
   each of Metal3 and Metal5, 56 places a layer take 47.04, and with 2 at
   each end the band is 51.04, so the bound is 301.04, or 80 rows.
 
-With the netlist of the frozen RTL the first bound gives 82 rows (309.96),
-projected at 67.2%. Release 1.0 had 85 rows, set by the keep-out and a
-band of 70 for the pins, and 60.8% by this definition.
+With the netlist of release 2.0 the first bound gives 83 rows (313.74), one
+more than for release 1.3. Release 1.0 had 85 rows, set by
+the keep-out and a band of 70 for the pins, and 60.8% by this definition.
+
+Partition
+~~~~~~~~~
+
+The partition stacks its five SRAMs at the west edge, the three history
+SRAMs below the two of the derandomizer, with a 50 um logic channel after
+each pair of them. The channel pipelines fill the band south of the stack
+and the strip east of it. The band between the stack and the north edge is
+60 um tall. It carries the north pins down to the logic east of the stack.
+With the clock-gated netlist of release 2.0, global routing ran out of
+vertical tracks in the 40 um band of earlier releases, and 148 to 505 gcell
+edges stayed over capacity, most of them in that band. The 60 um band
+leaves 58.
+
+The outline is 910.08 x 1,504.44, 396 rows. The derivation at 62% gives
+392 to 394 rows for the release 2.0 netlists (specification, RTL freeze), but
+394-row outlines failed at global routing, so the outline of release 1.3 is
+kept.
 
 Rows
 ----
 
-Rows fill the north strip and three rows of the south strip, below the
-empty row on the partitions. The script removes them from the margins, the channels and the
-keep-out, and leaves the row that touches a partition or an SRAM empty. A
-partition's obstruction takes the rail on its edge, so a cell in that row
-would lose one supply. The south strip's cells are the 288 sample port
-buffers, their hold and repair buffers and diodes, and four spare clusters,
-which keep 5 from the partitions on every second row. Its four southern
-rows would stay empty, so they are removed.
+Rows fill the north strip and two rows of the south strip, below the empty
+row on the partitions. The script removes them from the margins, the
+channels and the keep-out, and leaves the row that touches a partition or
+an SRAM empty. A partition's obstruction takes the rail on its edge, so a
+cell in that row would lose one supply. The south strip's cells are the 288
+sample port buffers, their hold and repair buffers and diodes, and four
+spare clusters on the lower of the two rows, since the upper one lies within
+5 of the partitions. Its five southern rows would stay empty and only lower
+the level's utilization, which the north strip would then have to make up,
+so they are removed. Up to release 1.3 the south strip kept three rows.
 
 Macros
 ------
@@ -269,18 +290,21 @@ buffer tree of ``scan_enable`` within the cells' fan-out limit of 8.
 =====  ===========  ===========  =====================
 chain  clock        flops        ports
 =====  ===========  ===========  =====================
-16     clk          1,799        scan_in[16], scan_out[16]
-17     clk          1,799        scan_in[17], scan_out[17]
-18     clk          1,799        scan_in[18], scan_out[18]
+16     clk          1,807        scan_in[16], scan_out[16]
+17     clk          1,807        scan_in[17], scan_out[17]
+18     clk          1,808        scan_in[18], scan_out[18]
 19     axil_clk     99           scan_in[19], scan_out[19]
 =====  ===========  ===========  =====================
+
+The ``clk`` chains include the twelve spare flops of the north strip, which
+are scan flops like the others (Spare cells).
 
 Spare cells
 -----------
 
 Both levels carry clusters of spare cells, so that a fault found after
 release can be mended by a metal-only ECO. A cluster is one row of abutted
-cells, 45.6 um wide, in which each gate input is tied to a tie-low cell of
+cells, 49.92 um wide, in which each gate input is tied to a tie-low cell of
 its own cluster:
 
 ======  ===================  ============================================
@@ -295,7 +319,8 @@ or2     ``sg13g2_or2_1``     tie-low
 xor2    ``sg13g2_xor2_1``    tie-low
 mux2    ``sg13g2_mux2_1``    tie-low
 a21oi   ``sg13g2_a21oi_1``   tie-low
-dfrbp   ``sg13g2_dfrbp_1``   D tie-low, RESET_B tie-high, CLK on ``clk``
+sdfrbp  ``sg13g2_sdfrbp_1``  D tie-low, RESET_B tie-high, CLK on ``clk``,
+                             SCE on ``scan_enable``, SCD from its chain
 tielo   ``sg13g2_tielo``     three a cluster, each driving at most 8 pins
 tiehi   ``sg13g2_tiehi``     one a cluster, for the flop's reset
 ======  ===================  ============================================
@@ -303,12 +328,12 @@ tiehi   ``sg13g2_tiehi``     one a cluster, for the flop's reset
 ==================  =================================  =========  =========
 level               clusters                           cells      area
 ==================  =================================  =========  =========
-``l0tp_partition``  12 in the core                     168        2,068 um2
-``l0tp``            12 in the north strip, 4 without   216        2,518 um2
+``l0tp_partition``  12 in the core                     168        2,264 um2
+``l0tp``            12 in the north strip, 4 without   216        2,714 um2
                     flop in the south strip
 ==================  =================================  =========  =========
 
-The spares come to about 0.4% of each level's cell area. The count is set by
+The spares come to about 0.5% of each level's cell area. The count is set by
 reach rather than by area: at twelve clusters, half of the cells of the
 placed partition lie within 140 um of a cluster and 95% within 260 um
 (Manhattan), and the top is much the same, so a patch adds only short
@@ -326,11 +351,15 @@ legalization moves them. The gates and tie cells are dont_touch, so that
 repair neither removes nor resizes them. The flop is left free, because the
 tree builder does not take a held sink, and its clock pin is on ``clk``, so
 the tree reaches it. With its data low and its reset held off, it loads 0
-at the first edge and stays quiet. Being a plain ``sg13g2_dfrbp_1``, it
-joins no scan chain.
+at the first edge and stays quiet. It is a scan flop with its scan enable
+on ``scan_enable``, so the chains take it like any other flop, and logic
+that a later ECO builds from it stays on scan. The partition's twelve spare
+flops lie on its four chains and the top's twelve on its ``clk`` chains.
+Up to release 1.3 the spare flop was a plain ``sg13g2_dfrbp_1`` on no
+chain.
 
 An ECO script finds the spares by name. Each is called
-``spare_<kind>_<n>`` (``spare_nand2_3``, ``spare_dfrbp_0``), its tie cells
+``spare_<kind>_<n>`` (``spare_nand2_3``, ``spare_sdfrbp_0``), its tie cells
 ``spare_tielo_<n>`` and ``spare_tiehi_<n>``, and their nets
 ``spare_tielo_<n>_net`` and ``spare_tiehi_<n>_net``, so
 ``[get_cells spare_nor2_*]`` gives every spare NOR gate. The placement
@@ -396,12 +425,12 @@ command                     result in ``build/l0tp/``
 Placement places the cells once with free pins, puts the pins beside their
 cells, places again against the timing, stitches the chains, settles the new
 wiring, repairs wide and slow nets and legalizes. The final layouts of run 33
-(commit ``82e401b``) give:
+(commit ``82e401b``, release 1.1) give:
 
 ==========================================  ==============================
 figure                                      value
 ==========================================  ==============================
-die                                         3,741.12 x 1,844.64 um
+die                                         3,741.12 x 1,848.42 um
 partition                                   910.08 x 1,504.44 um
 partition utilization, placed and routed    60.4%, 62.6%
 top utilization, placed and routed          58.7%, 66.9%

@@ -13,7 +13,7 @@ The block is built in IHP SG13G2 as a top level (``l0tp``) on the always-on
 supply VDD_AON and four identical channel partitions (``l0tp_partition``,
 instances ``u_partition0`` to ``u_partition3`` from west to east) on the
 switched supply VDD_CH. Ports, registers and packet formats are in the
-interface description (doc/interface.rst). This document gives the function
+interface description. This document gives the function
 exactly enough to write a reference model from it, then the clocking, power,
 test and physical plan.
 
@@ -345,14 +345,118 @@ mode                      level       held by case analysis
 ``scan_shift``            both        scan_enable = 1, scan_mode = 1
 ========================  ==========  ========================================
 
+Clock gates
+~~~~~~~~~~~
+
+Every register group that holds its value in most cycles runs on an
+integrated clock gate, the wrapper ``l0tp_clock_gate`` around the kit's
+cell ``sg13g2_slgcp_1``. The gate's enable is exactly the load condition of
+its group, so every port behaves as in release 1.3, cycle for cycle. Where
+part of a load condition is too deep for an enable (the arbiter's grant,
+the sign of the fraction, a compare with a marker), the gate opens on a
+wider condition and the rest stays in the register's own logic, so the
+register still changes in the same cycles.
+
+The test enable of every gate but the accept queue's is ``scan_enable`` or
+the block's reset, so shift clocks every flop, and every gated register is
+clocked while its reset is held. In capture a gate follows its functional
+enable. The accept queue's gate keeps ``scan_enable`` alone, as in release
+1.0.
+
+==========  ================================  =====  =====  =============================================
+level       group                             gates  flops  enable
+==========  ================================  =====  =====  =============================================
+partition   channel lane, lane delay and      12     162    gain finish or delay running (delay and
+            pending flags                                   flags), delay at 1 or hit bit set (lane)
+partition   channel record fields             6      156    record ready
+partition   channel energy sum and peak       6      216    first sample of the window or window open
+partition   channel gain result               6      114    gain start or finish
+partition   channel divider operands and      12     228    armed crossing or divider step running
+            fine time                                       (operands), step running (fine time)
+partition   channel tail amplitude            6      72     tail hand-over at the end of the hold-off
+partition   derandomizer output entries       1      198    word taken by the stream or fetched word
+                                                            placed
+partition   derandomizer write side and       2      42     word written (pointer), first word of a
+            markers                                         window written (markers)
+partition   derandomizer read side            1      15     fetch issued
+partition   configuration                     8      174    write to that channel's settings (six
+                                                            gates), block write, baseline write
+partition   window engine request queue       1      68     request pushed or popped
+partition   window engine copy state          1      18     copy started or running
+partition   status counts                     2      64     dropped or masked events in the cycle
+partition   history row count                 1      9      writing, with fewer than 256 rows written
+top         register file shape words         64     640    write to that word
+top         register file channel settings    24     552    write to that channel, or core reset
+top         register file saved baselines     24     456    baseline write, or the save step of that
+                                                            channel
+top         register file saved status        3      384    save step of that counter (DROPPED, MASKED,
+                                                            LOST)
+top         register file pipeline and        3      56     write to that register, or core reset
+            thresholds
+top         register file timestamp high      1      16     read of the low word
+            word
+top         register file response            1      33     write, local read, entry read or last status
+                                                            answer
+top         register file forward and         2      22     forwarded write (forward), forward pending,
+            lookup                                          register read or restore step (lookup)
+top         register file entry               1      115    a flag of a lookup load, a write or the last
+                                                            save step, set to 1 by reset
+top         register file configuration word  1      99     entry holds a configuration write
+top         register file status address      4      16     status save or read reaching that stage
+            stages
+top         sector lanes                      24     456    lane input or stored lane non-zero
+top         sector pair sums                  12     252    either lane or the stored pair non-zero
+top         sector transports                 12     252    pair sum or stored transport non-zero
+top         sector sums                       12     264    either transport or the stored sum non-zero
+top         accept queue (release 1.0)        1      226    accept taken
+==========  ================================  =====  =====  =============================================
+
+The channel rows count all six channels of a partition. The partition
+holds 65 gates over 1,536 flops, and the top 188 gates plus the accept
+queue's gate. The register interface on ``axil_clk`` has no gate. A sector stage computes zero from zero inputs, so
+a group whose input and stored value are both zero would only load zeros
+again. The sector enables are therefore exact whatever a lane carries,
+and they need no assumption about the partitions.
+
+A reset held low from time zero gives a simulator that starts every flop at
+a random value no falling reset edge, and a flop then takes its reset value
+only at a clock edge while the reset is held. The gates therefore pass the
+clock while their block's reset is asserted. In silicon the extra edges fall
+inside reset and change nothing. The pipeline, threshold and channel-setting
+gates of the register file also open on the core reset through their
+functional enables.
+
+The derandomizer's two SRAMs read only in the cycles that issue a fetch. A
+macro holds its output between reads, and an unread entry is never written,
+so every word placed in the output entries is the one that release 1.3
+placed there.
+
+Power
+-----
+
+Release 2.0 is a full-layer revision for power. At the workload (the locked
+testbench's traffic at the sign-off period, typical corner, with extracted
+parasitics) it must draw at least 15% less than release 1.3:
+
+================================  ============  ============
+level                             release 1.3   goal
+================================  ============  ============
+partition                         57.27 mW      48.68 mW
+top with its four partitions      289.72 mW     246.26 mW
+================================  ============  ============
+
+Both goals are checked at sign-off. Release 1.3's power by unit, and where
+it goes, is recorded in runs/ (Power at the workload).
+
 Test
 ----
 
 Each partition has four scan chains and the top three on ``clk`` and one on
-``axil_clk``. No chain crosses between power domains or clocks, and none ends
-on a synchronizer's first stage. ``scan_mode`` holds the clamps open and the
-partition resets released through always-on gates, so shifting the top's
-chains never cuts or clears a partition chain. Memory BIST runs a March test
+``axil_clk``. Every flop is on a chain, the spare flops included. No chain
+crosses between power domains or clocks, and none ends on a synchronizer's
+first stage. ``scan_mode`` holds the clamps open and the partition resets
+released through always-on gates, so shifting the top's chains never cuts
+or clears a partition chain. Memory BIST runs a March test
 on every SRAM through its BIST port, started and read through registers.
 Outside scan mode every ``scan_out`` port is 0. The partition chains pass
 the clamps and an AND with ``scan_mode``, and the top's own chains end in an
@@ -361,27 +465,34 @@ AND with ``scan_mode`` that layout puts in place of the port's tie cell.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``550837b``. A later change needs a reason from
-a sign-off report, a review finding or a failing test, and is recorded in
-runs/. The frozen netlists give this outline at the utilization targets
+The RTL was frozen at commit ``550837b`` for releases 1.0 to 1.3, whose
+later fixes (ECO 1 and ECO 2) were metal changes. Release 2.0 lifts the
+freeze for the power changes, with the power record (runs/, Power at the
+workload) as their reason, and folds both ECO changes into the RTL. Any
+later change needs a reason from a sign-off report, a review finding or a
+failing test, and is recorded in runs/.
+
+The netlists of release 2.0 give this outline at the utilization targets
 (62% of the partition's free core, 66% of the top's north strip), with scan
 flops and 15% for the clock tree and repair:
 
 ============================================  ======================  ============================
 figure                                        partition               top
 ============================================  ======================  ============================
-cells, flops                                  27,953, 3,704           24,172, 5,496
-cell area with scan flops                     466,538 um²             516,710 um²
-with clock tree and repair                    536,519 um²             594,216 um²
-core                                          900.48 x 1,495.5 um     north strip 310.5 um tall,
-                                                                      321.30 um as built (R10)
-die                                           910.08 x 1,504.44 um    3,741.12 x 1,855.98 um,
-                                                                      6.943 mm², 2.02:1
+cells, flops                                  27,051, 3,704           22,384, 5,509
+cell area with scan flops                     459,814 um²             511,510 um²
+with clock tree and repair                    528,787 um²             588,236 um²
+core                                          900.48 x 1,481.7 um,    north strip 83 rows,
+                                              392 rows (396 as        313.74 um
+                                              built)
+die                                           910.08 x 1,504.44 um    3,741.12 x 1,848.42 um,
+                                                                      6.915 mm², 2.02:1
 ============================================  ======================  ============================
 
-Up to release 1.0 the top's north strip was held at 321.30 um, the floor
-that the register bus under the keep-out was given, so the die was the one
-built since the trial netlist. Release 1.1 sizes the strip from the top's
-routed cells (Floorplan, North strip) at 309.96 um, and the die is
-3,741.12 x 1,844.64 um, 6.901 mm², 2.03:1.
-
+The partition's die is that of release 1.3. It keeps its 396 rows,
+because outlines of 394 rows failed at global routing with the
+clock-gated netlist (runs, Release 2.0). The top's north strip, sized from
+its cells, came to 83 rows, one more than in release 1.3. Up to release 1.0 the north strip was held at
+321.30 um, the floor that the register bus under the keep-out was given,
+and from release 1.1 it is sized from the top's routed cells (Floorplan,
+North strip).

@@ -51,6 +51,11 @@ without a tail, saturation, a pedestal step through the run counter, a
 negative energy) and against a second implementation on 40 random sample
 streams with pileup, pedestal steps and random settings.
 
+The model masks the windows of samples from one cycle after a power-off
+request, as the channel does (design review, F12). Until release 1.3 it
+masked them from four cycles after the request, which no run exposed
+because no run had a pulse in those three cycles.
+
 Timing of the bench
 -------------------
 
@@ -86,10 +91,9 @@ Checks
 =====================  ====================================================================
 item                   check
 =====================  ====================================================================
-primitives             In every cycle with ``primitive_valid`` the timestamp, low, high and
-                       hit bits equal the model's. ``primitive_valid`` is 1 within 32
-                       cycles of the core reset and never falls afterwards. Before it
-                       rises, low, high and hit must be 0, since no lane carries energy.
+primitives             In every cycle with ``primitive_valid`` the low, high and hit bits
+                       equal the model's. ``primitive_timestamp`` is checked in every
+                       cycle, and ``primitive_valid`` by the rule under Primitive valid.
 window packets         Packets come in the order of the accepts, and the header, T, the
                        four statuses and all 96 words are checked. Words are zero unless
                        the status is ok.
@@ -149,12 +153,63 @@ register access cut by a core reset           OKAY if the response was shown bef
 register write cut by ``axil_rst_n``          the old or the new value
 ============================================  ===============================================
 
+Primitive valid
+---------------
+
+The bench judges ``primitive_valid`` by the rule of release 1.3 (interface
+description, Primitive valid). Take p as the first cycle with the request
+pin at 1 and j as the first cycle with ``power_off_ack`` at 0 again.
+
+The bench takes the clamps as closed in the cycles in which it sees
+``power_off_ack`` at 1 and during a core reset, and a primitive as blind
+when the clamps were closed six cycles before. It rebuilds ``hit_mask``
+from the pins: set from p + 3 until ``power_off_ack`` falls, and from a
+core reset to the first fall, with ``rst_n`` ignored while ``scan_mode``
+is set. It steps the hold-off count and flag of the rule on that signal.
+In every cycle after a core reset, valid must be 0 in a blind cycle and in
+every cycle after one in which the flag is clear, and 1 otherwise once the
+primitive timestamp is non-negative. Valid must also be 0 a quarter cycle
+after ``rst_n`` falls.
+
+A second check does not depend on the rule's numbers. Valid at 1 in cycle
+m is a mismatch when the lanes of cycle m − 6 were captured behind closed
+clamps, or when a window opened by a sample s with ``hit_mask`` set in
+cycle s + 2 could put energy into it (m from s + 24 to s + 31). At the end
+of each run the bench counts the falls due in cycle p + 25 and the rises
+due in cycle j + 29, and valid must have fallen and risen exactly as
+often.
+
+Four runs hold the cases of the rule:
+
+* ``power_off`` ends with windows on the samples at both edges of
+  ``hit_mask``. Sample p gives its record and energy, p + 1 is counted in
+  MASKED 0, j − 3 in MASKED 1, and j − 2 gives its record and energy, for
+  which the model of that channel starts in the settle.
+* ``power_cycle`` cuts a power-up short with a request 20 cycles before
+  the clamps would open, and valid must stay 0 through it. It opens a
+  window 4 cycles before the clamps open, which must be counted in MASKED 3
+  and give no record, and requests power-off 10 and 25 cycles after the
+  clamps open. The first keeps valid at 0 to the next power-up's j + 28,
+  and the second lets it rise at j + 29 and fall at p + 25.
+* ``resets`` takes a core reset 10 cycles after the clamps open and ends
+  with a scan-mode section. ``scan_mode`` goes to 1 three cycles after a
+  core reset, which opens the clamps at once, and is held through the
+  sequencer's power-up, after which valid rises 29 cycles after
+  ``power_off_ack`` falls and holds through a pulse on ``rst_n``, which
+  scan mode ignores. ``scan_mode`` falls again before the bench returns to
+  functional use with a full reset. Primitive data, latency, the rate and
+  the readout are not checked during the section.
+* ``reset_while_off`` applies the rule to a core reset while the
+  partitions are off.
+
 Runs
 ----
 
-A run is chosen with ``+test=NAME``. Cycles and Verilator times are for seed 1
-at the nominal period, with the RTL at six channels a partition, as the
-sign-off bench check measured them. All twelve runs take 5.0 s together.
+A run is chosen with ``+test=NAME``. Cycles and Verilator times are those
+that the sign-off bench check measured on the bench of release 1.0, before
+the runs gained the cases under Primitive valid, for seed 1 at the nominal
+period with the RTL at six channels a partition. All twelve runs took 5.0 s
+together.
 
 ===================  ====================================================  ==========  =======  =======
 run                  what it checks                                        review      cycles   seconds
@@ -236,8 +291,8 @@ run                  what it checks                                        revie
 
 The review column names the findings of the design review that each run
 covers. The workload prints ``FIGURE primitive_rate_mhz`` (cycles with
-``primitive_valid`` per microsecond over the spill, at the ``+period_ns``
-period) and ``FIGURE latency_cycles`` (the largest count from the sample that
+``primitive_valid`` per microsecond over the spill cycles in which the rule
+allows it, at the ``+period_ns`` period) and ``FIGURE latency_cycles`` (the largest count from the sample that
 opens a window to the first primitive that shows its hit).
 
 Running the bench
@@ -322,7 +377,8 @@ The four-state simulator takes the same files with the top
 Results on the RTL
 ------------------
 
-The RTL at six channels a partition gives these results with seed 1.
+The release 1.1 RTL at six channels a partition gave these results with
+seed 1 and the bench of release 1.0.
 
 ===================  ==========  ======================
 run                  Verilator   four-state simulator
@@ -364,10 +420,12 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in
 control logic, and a mutant is caught when some run fails or hangs. You run
 it from the project root with
 ``signoff run signoff/l0tp.toml --only bench,mutants --out build/NAME``. It
-takes about 5 minutes. The draws below use the default seed.
+takes about 5 minutes. The command draws from the design it is given, so
+every change of the RTL gives new draws. Those below are of the release 1.1
+RTL with the default seed.
 
 ==============  ====  ======================  ======================
-draw            bar   first bench             present bench
+draw            bar   first bench             release 1.0 bench
 ==============  ====  ======================  ======================
 all modules     26    21 of 30                25 of 30
 control logic   14    19 of 20                20 of 20
@@ -389,8 +447,9 @@ These checks were added for the survivors of the first bench:
                                                                               read that follows a write, of the other mapping
 ====  ===================================================  =================  ==================================================
 
-These five survive the present bench. The numbers are those of the first
-draw, as in the table above. The present draw lists 29 and 30 as 30 and 31.
+These five survived the release 1.0 bench. The numbers are those of the
+first draw, as in the table above. The later draw lists 29 and 30 as 30 and
+31.
 
 ====  ===================================================  ===============================================================
 #     change                                               reason
@@ -435,173 +494,153 @@ the design (``25 of 30 caught (0 others proved equivalent, 2 set aside)``).
 Survivors 1 and 30 (29 in the first draw) need a fault inside the design,
 which the bench rules forbid, and 4, 18 and 31 are registers left without
 reset that the reset sequence reloads before they are read. The testbench
-is frozen at release 1.0, so the draw stays at 25 of 30 and stands open in
+was frozen at release 1.0, so the draw stayed at 25 of 30 and stood open in
 ``signoff/pending``.
+
+The twice-patched design of release 1.3 drew one mutant of the new logic
+(the flag inverted where it gives the count's wait value), which the bench
+caught. Its bench caught 26 of 30 in the all-modules draw, the bar, and 20
+of 20 in control logic. The survivors were mutants 1, 4 and 18 of the
+earlier draws and the timestamp's bit 34 stuck at 0, all explained above.
+
+With the RTL of release 2.0 the draws are new, since they are made from the
+design. The partition's mutant check passed in a sign-off run of its
+clock-gated layout (2 of 2 items). The top's drew 28 of 30 caught in all
+modules (2 set aside by rule) and 17 of 20 in control logic, both over
+their bars (``signoff run signoff/l0tp.toml --only
+lock,design,bench,coverage,mutants``). Its survivors: the March start
+stuck at 0 and the timestamp's bit 34 stuck at 0, as before; a channel
+number compare stuck at 1 in one baseline write decode; a sector gate's
+enable with one transport term stuck at 1, which only opens the gate more
+often; and a partition gate's test enable stuck at 0, which leaves a gated
+register unclocked only during reset. The pending row of release 1.1 is
+removed, since nothing fails under it.
 
 Release 1.2
 -----------
 
-The bench in ``tb/`` is frozen at release 1.0. Release 1.2 changes
-``primitive_valid`` (interface description, Primitive valid), and its bench
-is the frozen one with ``eco/primitive_valid.patch`` applied, which
-``make eco1-src`` writes to ``build/l0tp_eco1/src/tb``. The patch changes
-only ``l0tp_tb.sv`` and ``l0tp_model_pkg.sv``, and keeps the twelve runs.
-
-The bench takes the clamps as closed in the cycles in which it sees
-``power_off_ack`` at 1 and during a core reset, and a primitive as blind
-when the clamps were closed six cycles before. In every cycle after a core
-reset ends it compares ``primitive_valid`` with that expectation, and at
-the end of each run it checks that valid fell once for each closing and
-rose once for each opening. Valid must also be 0 a quarter cycle after
-``rst_n`` falls. These checks replace the three of release 1.0 that the
-new rule breaks (valid never falls, and its first rise within 32 cycles of
-the reset). ``primitive_timestamp`` is checked in every cycle, blind ones
-too, and the primitive data against the model as before.
-
-Two runs gained cases. ``power_cycle`` now cuts a second power-up short
-with a request 20 cycles before the clamps would open, and valid must stay
-0 through it. ``resets`` ends with a scan-mode section: ``scan_mode`` goes
-to 1 three cycles after a core reset, which opens the clamps at once, so
-valid must rise at the point where the primitive timestamp turns
-non-negative and not six cycles after the clamps. A pulse on ``rst_n``
-follows, which scan mode ignores, and ``scan_mode`` falls again before the
-bench returns to functional use with a full reset. Primitive data, latency,
-the rate and the readout are not checked during the section.
-
-The workload's primitive rate now counts the cycles of the spill in which
-the clamps were open both in that cycle and six cycles before (cycles 1,536
-to 9,535 with seed 1), and gives 155.000 MHz. Every run of the patched
-bench fails on the RTL of release 1.1, from its first power-up on.
-
-``make eco1-mutants`` runs every mutant of the new logic against the
-patched bench: each bit of each operator, condition, constant and register
-of ``l0tp_primitive_gate`` and of the lines that the patch changes in
-``l0tp_sectors`` and ``l0tp``, stuck or inverted, each lost reset, the
-delay one stage short and one long, and the gate's inputs swapped for
-their neighbours. It builds each mutant with Verilator and stops at the
-first failing run, and takes 20 to 26 minutes on four threads. Five
-mutants are equivalent by argument and must pass every run: the AND of the
-four clamp enables as OR and one enable stuck at 1 (the sequencer moves
-all four together, and scan mode forces all four), and the delay line
-reset to ones, held through the reset or not reset (the clamps are closed
-from every reset on and fill the line with zeros in five cycles, before
-the running term can be 1). ``make eco1-mutants-bad`` runs five mutants
-against a copy of the bench that judges no value of
-``primitive_valid`` and expects survivors. The sign-off draw of the
-patched design holds no mutant of the new logic (``signoff/pending``).
-
-``make netsim-power`` checks the same rule on the final netlist of the
-ECO, in four states: valid known from the reset on, 0 in every blind
-cycle and 1 otherwise. ``make netsim-power-valid-bad`` runs it on the
-release 1.1 netlist, which it must reject.
+Release 1.2 held ``primitive_valid`` at 0 while a primitive is formed from
+lanes captured behind closed clamps (interface description, Primitive
+valid). It was ECO 1, a metal-only change of the routed release 1.1 top,
+made from a patch to copies of the RTL and the bench of release 1.0. Its
+checks were the ``eco1-`` targets of that release: the patched sources, the
+mask XOR against the release 1.1 GDS, every mutant of the new logic against
+the patched bench, and their bad inputs. You can build them from commit
+``ce5617b``.
 
 Release 1.3
 -----------
 
-Release 1.3 changes ``primitive_valid`` again (interface description,
-Primitive valid), and its bench is the frozen one with both patches
-applied, ``eco/primitive_valid.patch`` and then
-``eco/primitive_valid_masked.patch``, which ``make eco2-src`` writes to
-``build/l0tp_eco2/src/tb``. The second patch changes only ``l0tp_tb.sv``
-and ``l0tp_model_pkg.sv``, and keeps the twelve runs.
+Release 1.3 also held ``primitive_valid`` at 0 while a primitive can lack
+the energy of a window that ``hit_mask`` has masked, through a hold-off
+that ends 29 cycles after ``power_off_ack`` falls. It was ECO 2, made by
+metal alone on the routed top of release 1.2 from a second patch applied
+after the first. Its checks were the ``eco2-`` targets: the mask XOR
+against the release 1.2 GDS, every mutant of the new logic against the
+twice-patched bench, and that bench on the release 1.2 RTL and on a model
+with the release 1.2 rule. You can build them from commit ``58c5db0``.
 
-The bench rebuilds ``hit_mask`` from the pins: set from three cycles after
-the request pin rises until ``power_off_ack`` falls, and from a core reset
-to the first fall, with ``rst_n`` ignored while ``scan_mode`` is set. It
-steps the hold-off count and flag of the rule on it and expects valid at 0
-in every cycle after one in which the flag is clear. A second check is
-independent of the rule's numbers: valid at 1 in cycle m is a mismatch when
-the lanes of cycle m − 6 were captured behind closed clamps, or when a
-window opened by a sample s with ``hit_mask`` set in cycle s + 2 could put
-energy into it (m from s + 24 to s + 31). At the end of each run the bench
-counts the falls due 25 cycles after a request and the rises due 29 cycles
-after ``power_off_ack`` falls. The quarter-cycle check after ``rst_n``
-falls stays.
+Release 2.0
+-----------
 
-The release 1.0 model masked the windows of samples from four cycles after
-the request, where the channel masks them from one cycle after it (design
-review, F12). No run had a pulse in those three cycles, so no run failed.
-The model now masks from one cycle after the request.
+Release 2.0 folds both patches into ``rtl/`` and ``tb/`` (commit
+``30a07d8``), so the testbench in ``tb/`` is that of release 1.3 and is
+locked for sign-off. The RTL then gained clock gates on the partition's
+register groups and on the top's register copies, interface registers and
+sector pipeline, and the derandomizer now reads its SRAMs only to fetch.
+The ECO stages, their patches and their checks are gone, and the top is
+built from ``rtl/`` like the partition.
 
-Four runs gained cases:
+Two proofs tie the RTL to release 1.3, each at both levels. At the top the
+partition is a black box on both sides, taken from each tree's own ports,
+so its copies are compared at their pins.
 
-* ``power_off`` ends with windows on the samples at both edges of
-  ``hit_mask``. Sample p gives its record and energy, p + 1 is counted in
-  MASKED 0, j − 3 in MASKED 1, and j − 2 gives its record and energy, for
-  which the model of that channel starts in the settle.
-* ``power_cycle`` opens a window 4 cycles before the clamps open, which
-  must be counted in MASKED 3 and give no record, and requests power-off
-  10 and 25 cycles after the clamps open: the first keeps valid at 0 to the
-  next power-up's j + 28, the second lets it rise at j + 29 and fall at
-  p + 25.
-* ``resets`` takes a core reset 10 cycles after the clamps open, and its
-  scan-mode section now holds ``scan_mode`` through the sequencer's
-  power-up, after which valid rises 29 cycles after ``power_off_ack``
-  falls and holds through the ``rst_n`` pulse.
-* ``reset_while_off`` is judged by the new rule.
+==============================  =====================================  =======================================
+target                          reference                              compared RTL
+==============================  =====================================  =======================================
+``make rtl-equivalence-fold``   release 1.3 as signed off: ``rtl/``    the folded RTL, ``rtl/`` of ``30a07d8``
+                                of ``58c5db0`` with both patches of
+                                that commit applied in turn
+``make rtl-equivalence-power``  the folded RTL with the changes below  ``rtl/``
+                                applied
+``make rtl-equivalence``        both proofs at both levels, each run
+                                whatever the others gave
+==============================  =====================================  =======================================
 
-The workload's primitive rate counts the spill cycles in which the rule
-allows valid at 1 (cycles 1,536 to 9,535 with seed 1, every spill cycle),
-and gives 155.000 MHz.
+Both sources are taken from git, so your clone must hold both commits in
+its history, and a shallow clone fails at once. The trees and the runs go
+to ``build/rtl_equivalence``. Each proof prints ``PASS`` or ``FAIL`` with
+its time, and ``make rtl-equivalence`` ends with ``rtl-equivalence: N
+passed, N failed``.
 
-``make eco2-bench-bad`` shows the bench failing a design and a model that
-let valid be 1 with a masked lane: ``power_cycle`` on the release 1.2 RTL
-fails in cycle 195, 6 cycles after the first power-up, on both checks, and
-on the release 1.3 RTL with a model that has the release 1.2 rule
-(``tests/cases/make_bad_eco2_model.py``) it fails in the same cycle.
+The power proof reads every clock gate as an enable. The gates also pass
+the clock while their reset is asserted, so that every gated register sees
+an edge in reset. A synchronizer or the sequencer releases each reset just
+after a clock edge, and sign-off times recovery and removal, so the proof
+takes a release as settled before the edge that it follows. Without that,
+a register could load at a release that coincides with an edge, which the
+design never does.
 
-``make eco2-mutants`` runs every mutant of the new logic against the
-twice-patched bench: each decoded count, each wait value and condition,
-the count's step and each of its bits stuck, each term of the flag, each
-lost reset, the output term, and the gate's ``hit_mask`` input tied or
-swapped. Four of the 47 are equivalent by argument and must pass every
-run: the count reset to ones (the reset sets ``hit_mask`` and clears the
-flag, so the count loads 4 before it is read), the flag reset to 1 (it
-clears 21 cycles after the reset ends, before ``running_next`` can be 1),
-both without reset (the clock runs through the reset, which sets
-``hit_mask``), and ``hit_mask`` taken as the inverted accept enable, which
-the sequencer moves on the same edges. ``make eco2-mutants-bad`` runs three
-mutants against a copy of the bench that judges no value of
-``primitive_valid`` (``tests/cases/make_bad_eco2_bench.py``) and expects
-survivors.
+The checker cannot decide three of the changes. Each is applied to the
+folded RTL before the power proofs, which therefore cover every other
+change, and the locked testbench and the netlist simulations cover these
+three. The patches are kept in ``flow/undecided``, and Changes left to
+simulation gives the reason for each.
 
-The sign-off command draws its mutants from the design it is given, so the
-draw of the twice-patched design differs from that of releases 1.1 and 1.2.
-It holds one mutant of the new logic (the flag inverted where it gives the
-count's wait value), which the bench catches, and the twice-patched bench
-catches 26 of 30 in the all-modules draw, the bar, and 20 of 20 in control
-logic. The four survivors are mutants 1, 4 and 18 of the earlier draws
-(a BIST start stuck at 0, and two registers without reset that are
-reloaded before they are read) and the timestamp's bit 34 stuck at 0, all
-explained under Mutants. Note that the new term implies the
-clamp term of ECO 1 in every mode but scan mode, so mutants of ECO 1's
-logic that only widen valid's 0 period behind the clamps would survive
-this bench. ``make eco1-mutants`` keeps judging ECO 1's logic against the
-once-patched bench.
+=================================  ==================================================================
+patch                              change
+=================================  ==================================================================
+``derandomizer_read_enable``       the derandomizer's SRAMs read only in the cycles that issue a fetch
+``register_file_gates``            the clock gates of the top's register file
+``sector_gates``                   the clock gates of the sector pipeline
+=================================  ==================================================================
 
-``make netsim-power`` checks the same rule on the final netlist of ECO 2,
-in four states, from a probe on the sequencer's ``hit_mask`` register.
-``make netsim-power-valid-bad`` runs it on the release 1.2 netlist, which
-it must reject.
+``make rtl-equivalence-bad`` runs both bad inputs and fails when both are
+rejected as not equivalent, ending with ``rtl-equivalence-bad: N rejected,
+N not rejected``.
+
+=================================  ==================================================================
+target                             bad input
+=================================  ==================================================================
+``rtl-equivalence-fold-bad``       the release 1.2 RTL (``58c5db0`` with the first patch alone)
+                                   against the folded RTL at the top, which holds the hold-off that
+                                   release 1.2 lacks
+``rtl-equivalence-power-bad``      a copy of ``rtl/`` with the enable of its first clock gate
+                                   inverted (``tests/cases/make_bad_clock_gate.py``), proved at the
+                                   level that holds the gate
+=================================  ==================================================================
+
+A later metal-only change is checked with ``make masks
+MASKS_BEFORE=A.gds MASKS_AFTER=B.gds``, which XORs the two GDS files layer
+by layer and fails if a front-end or cell layer differs. Metal1 and Via1
+are left out of those layers, because joining a spare cell's pins can add
+wires and vias on them. Its bad input, ``make masks-bad``, moves one spare
+scan flop of the release top's GDS 2.4 um east
+(``tests/cases/make_bad_gds.py``) and must be rejected for Activ, GatPoly
+and Cont.
 
 Checks of the layouts
 ---------------------
 
 Besides the sign-off command, the project runs its own checks on the final
-layouts of both levels, where the top is that of ECO 1 in release 1.2 and
-that of ECO 2 from release 1.3 on (``RELEASE_TOP`` in the ``Makefile``). Each reads the flow's build folders or a sign-off
-run's exported netlist, parasitics and power. The harness runs (see Runs
-with a fault inside the design) are listed with them, although they read
-the RTL. Each was seen to reject a bad input.
+layouts of both levels, where the top is ``l0tp`` (``RELEASE_TOP`` in the
+``Makefile``). Each reads the flow's build folders or a sign-off run's
+exported netlist, parasitics and power. The RTL proofs and the harness runs
+(see Runs with a fault inside the design) are listed with them, although
+they read the RTL. Each check has a bad input that it must reject.
 
 =====================  ===========================================================  ======================================
 target                 what it checks                                               bad input it rejects
 =====================  ===========================================================  ======================================
 ``route-check``        no router marker, no negative slack in the flow's final      ``route-check-bad``: the routed
                        timing unless ``signoff/pending`` lists the level's slack,   partition with one net's wires
-                       and no signal net without wires, at both levels and ECOs     removed, a marker and a setup miss
+                       and no signal net without wires, at both levels              removed, a marker and a setup miss
 ``equivalence``        each level's final netlist equal to its RTL, scan held off   ``equivalence-bad``: the top's netlist
                                                                                     with one clamp replaced by a buffer
+``rtl-equivalence``    the folded RTL equal to release 1.3's and ``rtl/`` equal     ``rtl-equivalence-bad``: the release
+                       to the folded RTL, at both levels (see Release 2.0)          1.2 RTL against the folded RTL, and
+                                                                                    ``rtl/`` with one clock gate's enable
+                                                                                    inverted
 ``flat-timing``        both levels' netlists and parasitics linked flat, in every   the routed top of run 13, which it
                        mode at every corner                                         failed at -0.332 ns
 ``netsim``             scan shift of all 20 chains, reset from X, BIST of the 22    ``netsim-bad``
@@ -614,26 +653,30 @@ target                 what it checks                                           
                        SRAM lead and the partitions' balance to the top             register behind two delay cells
 ``tm2-spacing``        TopMetal2 lines beside a line wider than 5 um, along more    ``tm2-spacing-bad``
                        than 50 um, at least 5 um apart, on the top's GDS
+``masks``              the XOR of two GDS files of a metal-only change, layer by    ``masks-bad``: the release top's GDS
+                       layer, with no front-end or cell layer changed               with one spare scan flop moved 2.4 um
 ``bench-faults``       ``bist_fault`` and ``timestamp_wrap`` under the fault        ``bench-faults-bad``: mutants 1 and 29
                        harness, on the RTL                                          in two copies of the RTL
-``eco1-masks``         the XOR of the release 1.1 and ECO 1 GDS files, layer by     ``eco1-masks-bad``: the ECO's GDS with
-                       layer, with no front-end or cell layer changed               one spare flop moved 2.4 um
-``eco1-mutants``       every mutant of the ECO 1 logic caught by the patched        ``eco1-mutants-bad``: a bench that
-                       bench, but those its table gives as equivalent               judges no value of the valid
-``eco2-masks``         the XOR of the release 1.2 and ECO 2 GDS files, with the     ``eco1-masks-bad``, which runs the
-                       script and layer list of ``eco1-masks``                      same script
-``eco2-mutants``       every mutant of the ECO 2 logic caught by the                ``eco2-mutants-bad``: a bench that
-                       twice-patched bench, but those its table gives as            judges no value of the valid
-                       equivalent
-``eco2-bench-bad``     the twice-patched bench fails the release 1.2 RTL, and the   the two inputs are its own
-                       release 1.3 RTL under a model with the release 1.2 rule
 =====================  ===========================================================  ======================================
 
 ``make signoff`` builds both levels and runs the sign-off command on each,
-then these checks, and ends with ``signoff: N passed, N failed``. CI runs
-the route check, its bad input, equivalence and the netlist simulations on
-every landing, with the bad inputs of the first two, and ``bench-faults``
-with its bad input. The others need a sign-off run of each level.
+then these checks and their bad inputs, and ends with ``signoff: N passed,
+N failed``. It runs ``masks`` only through its bad input, since the check
+needs the two GDS files of a change.
+
+``make ci`` (``scripts/ci.sh``) runs on every landing. It starts the
+sign-off command's function checks on both levels
+(``signoff run --only lock,design,bench,coverage,mutants``) beside the
+flow, since they read only the RTL and the testbench, and then runs:
+
+* the fold proof and the RTL proofs' bad inputs,
+* the flow, and the sign-off command with ``--early`` on both levels,
+* the floorplan check, ``route-check`` and ``equivalence``, each with its
+  bad input,
+* the four netlist simulations and ``netsim-bad``.
+
+The power proofs, ``masks-bad``, ``bench-faults`` and the other checks of
+the table run only in ``make signoff``.
 
 ``ir-rails`` takes each instance's power from the level's sign-off run and
 solves each rail with OpenROAD's own analysis from the feed points in the
