@@ -72,6 +72,29 @@ proc route_changes {snapshot round} {
   write_signoff_parasitics eco
 }
 
+# A register whose output still exceeds its load limit takes the stronger
+# twin, which repair_design leaves to the routed repair: the SRAM read
+# registers stand at the SRAM pins
+proc overloaded_registers {} {
+  set names [dict create]
+  foreach corner {slow fast} {
+    sta::with_output_to_variable text {
+      report_check_types -violators -max_capacitance -scenes $corner
+    }
+    foreach {line name} [regexp -all -inline -line {^(\S+)/Q\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+      dict set names $name 1
+    }
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $names [string map {\\ {}} [$inst getName]]] \
+        && [[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
 # Time the routed layout with sign-off's extraction
 set ::clock_tree_built 1
 read_constraints
@@ -114,7 +137,7 @@ if {$balanced > 0} {
 }
 set before [report_modes eco_before]
 
-if {[violation_total $before] == 0 && $balanced == 0} {
+if {[violation_total $before] == 0 && $balanced == 0 && [limit_violations] == 0} {
   foreach suffix {odb def} {
     file copy -force $build_dir/route.$suffix $build_dir/eco.$suffix
   }
@@ -133,7 +156,19 @@ if {[violation_total $before] == 0 && $balanced == 0} {
 # stage's rounds do.
 set setup_margin 0.05
 set hold_margin 0.05
-set counts $before
+
+# Limits first, with 5% in hand, so that the timing rounds repair what the
+# buffers cost: sign-off's extraction read one SRAM read register's net at
+# 302 fF against its 300 fF limit
+read_mode functional
+set snapshot [eco_snapshot]
+global_route -start_incremental
+repair_design -cap_margin 5 -slew_margin 5
+route_changes $snapshot "limits"
+read_mode functional
+puts "eco: [limit_violations] pins over their slew, load or fanout limit after the limits round"
+set counts [report_modes eco_limits]
+
 for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
   set snapshot [eco_snapshot]
   global_route -start_incremental
@@ -153,6 +188,22 @@ for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
   route_changes $snapshot "round $round"
   set counts [report_modes eco_round_$round]
 }
+
+
+# Registers still over their load limit on the routed wires take the
+# stronger twin
+read_mode functional
+set overloaded [overloaded_registers]
+if {[llength $overloaded] > 0} {
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  foreach inst $overloaded {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+  }
+  puts "eco: [llength $overloaded] registers upsized for their load"
+  route_changes $snapshot "upsizing"
+}
+
 check_placement -verbose
 report_modes eco_after
 remove_parasitics
