@@ -92,3 +92,18 @@ top. The gated branches deepened both clock trees: the partition's
 registers arrive 0.35 ns later than in release 1.3, and the top's mean
 register arrival rose from 2.22 to 2.65 ns, while the accept gate's clock
 input stays about 1.4 ns ahead of its 226 registers.
+
+Load limits after routing
+-------------------------
+
+The first clean-checkout sign-off of the partition failed its electrical
+check on one pin: the output of an SRAM read register of the
+derandomizer (``u_derandomizer.g_bank[0].u_sram.read_data[3]``) drove
+302 fF against its 300 fF limit at the slow corner, in both modes. The ECO
+stage repaired timing only. It now repairs slew and load first, with 5% in
+hand, so that its timing rounds take back what the buffers cost, and at the
+end gives every register still over its load limit on the routed wires
+its stronger twin (``sg13g2_sdfrbpq_2``, 600 fF). The read registers stand
+at the SRAM pins, where the load repair did not split the net. The stage
+then left no pin over its limit, at +0.039 ns of setup and +0.101 ns of
+hold in the flow's own timing.
