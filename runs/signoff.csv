@@ -17,21 +17,14 @@ l0tp,wire_length_um,3.05852e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
 l0tp_partition,cell_area_um2,532505
-l0tp_partition,clock_power_mw,7.72803
-l0tp_partition,combinational_power_mw,5.85105
 l0tp_partition,core_area_um2,1.34791e+06
 l0tp_partition,die_area_um2,1.36916e+06
 l0tp_partition,excepted_endpoints,0
 l0tp_partition,exceptions,4
 l0tp_partition,hold_slack_ns,0.117677
-l0tp_partition,internal_power_mw,35.5009
-l0tp_partition,leakage_power_mw,0.00765755
-l0tp_partition,macro_power_mw,16.5192
 l0tp_partition,period_ns,6.4516
 l0tp_partition,power_mw,44.352
-l0tp_partition,sequential_power_mw,14.2537
 l0tp_partition,setup_slack_ns,0.18607
-l0tp_partition,switching_power_mw,8.84344
 l0tp_partition,synth_cells,27051
 l0tp_partition,timed_endpoints,24073
 l0tp_partition,wire_length_um,2.13346e+06
