@@ -604,3 +604,232 @@ change as built.
      - The interface description and the specification give the new rule
        and the extra cycles.
      - this review
+
+Review of the release 2.0 power changes
+---------------------------------------
+
+This review judges the release 2.0 power changes of Tetbury-L0TP against the
+Tetbury-L0TP specification and the Tetbury-L0TP interface description alone.
+It reads the RTL difference from the folded release 1.3 RTL and the list of
+changes with their reasons, and no other source, history or test of the
+block. The fix and covered-by columns give what was then done and run. Each row below is a case in which a change could break the function,
+test, timing or power cycle, with the severity of a miss, the fix and the run
+that would show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 8 36 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A gate in the top takes its enable from a partition output while
+       VDD_CH is off, so a four-state power cycle could clock the sector
+       lanes with an unknown enable.
+     - high
+     - None. The lane gates in ``l0tp_sectors`` are the only top gates fed by
+       a partition output, and they take ``energy_bus`` behind the isolation
+       clamps, which are closed from the core reset and from cycle k to
+       j − 1. When the clamps open the partition has run 64 cycles out of
+       reset, so the lanes are known.
+     - Four-state power-cycle netlist simulation, with VDD_CH switched off
+       and on and a core reset while it is off.
+   * - P2
+     - The 65 gates of a partition lose their latch state with VDD_CH, so a
+       gate could pass an unknown clock when power returns.
+     - high
+     - None. Each gated partition flop keeps its asynchronous reset, and the
+       partition reset is held for 16 cycles with ``clk`` running. The gate
+       latches therefore reload an enable formed from reset flops or
+       always-on inputs before the first restore write.
+     - Four-state power-cycle netlist simulation.
+   * - P3
+     - Scan shift or capture through a gate fails, or a chain mixes clocks or
+       supplies through a gated branch.
+     - high
+     - None. The ``test_enable`` of each gate is ``scan_enable`` (the
+       partition pin, or ``scan_enable_buffered`` in the top for ``clk`` and
+       ``axil_clk`` alike), so gated flops shift, and in capture the gate
+       follows its functional enable, which the gated blocks need because
+       they no longer hold their load condition in the data path. A gated
+       clock keeps its root clock and supply, so chains stitched by root
+       clock stay within one clock and one power domain.
+     - Scan shift netlist simulation of all 20 chains, and the test design
+       rule check with ``l0tp_clock_gate`` recognised as a clock gate.
+   * - P4
+     - Partition enables formed from partition inputs miss setup at a gate
+       that sits early in the clock tree. The worst is ``stream_ready``, which
+       now passes two gates to ``u_read_gate``, ``u_output_gate`` and the
+       read enables of both derandomizer SRAMs, followed by ``window_valid``
+       to ``u_request_gate`` and the configuration decode to the settings,
+       block and baseline gates.
+     - medium
+     - None in the RTL. The enables stay as written, and the read enable
+       keeps its saving, which the suggested register term would give up
+       (it is 1 whenever unread words exist). Sign-off timing of the
+       partition passes at both corners in every mode with the gates'
+       clocks early (setup +0.186 ns, hold +0.118 ns).
+     - Sign-off timing of the partition, run 36.
+   * - P5
+     - Top enables with long paths miss setup at their gates. These are the
+       lane gates (``energy_bus`` from the partition pins through the clamp
+       and a 19-input OR), the sector gates (two 21-bit reductions of the
+       transport registers) and the ``write_now`` decodes into 112 gates of
+       the register file.
+     - medium
+     - None in the RTL. The lane, pair and sector enables and the register
+       file's decodes meet at the slow corner (top setup +0.270 ns); the
+       tightest port path into a gate is release 1.0's accept gate, with
+       useful skew in the routed repair kept to failing paths (runs,
+       Release 2.0).
+     - Sign-off timing of the top, run 36.
+   * - P6
+     - Hold fails at the fast corner at a gate enable, at a gated flop or on
+       the new combinational SRAM read enable.
+     - medium
+     - None. An enable is checked at a clock pin earlier than the clocks of
+       the flops that launch it, which adds hold margin, and the gated flops
+       are repaired like any other leaf. The SRAM read enable and the shift
+       paths between gated and free-running flops are checked in the same
+       runs.
+     - Sign-off timing, fast corner, in the functional and scan_shift modes.
+   * - P7
+     - Memory BIST runs through a gated clock in an SRAM wrapper, a BIST
+       controller or a read data register.
+     - high
+     - None. No SRAM clock, BIST controller or read data register is behind
+       a new gate, and BIST reads go through the macros' BIST ports.
+       BIST_STATUS reaches the bus through ``u_response_gate``, whose enable
+       is the answer condition itself.
+     - Memory BIST netlist simulation on all 22 SRAMs, followed by the core
+       reset and a readout.
+   * - P8
+     - The core reset or the register-interface reset, alone or together,
+       arrives while a gate is closed, or the first edge after release is
+       lost.
+     - high
+     - None. Gated flops keep their asynchronous reset, which needs no clock
+       edge, and the enables come from reset flops, so after release a gate
+       opens only on its load condition, apart from ``entry_load``, which
+       resets to 1 so that the first edge takes the lookup of the reset
+       values as release 1.3 did. The register-interface flops reset on
+       ``axil_rst_n`` alone, so the master copy keeps its values.
+     - Locked testbench, resets test (each reset alone, both together, and
+       each during an outstanding access), and recovery and removal checks
+       at the gated clock pins.
+   * - P9
+     - The reset term added to the pipeline, threshold and channel-setting
+       gates works around a reset held from time zero in the simulator, but
+       the partition's working copy has gated words with non-zero defaults
+       (threshold and gain behind ``u_settings_gate``, W, C, k, D and F
+       behind ``u_block_gate``) without it. In a two-state run these start at
+       0 until the restore writes them, so a channel with threshold 0 can
+       open masked windows and change MASKED.
+     - medium
+     - Taken, more widely: every gate of both levels also passes the clock
+       while its block's reset is asserted (test enable scan_enable or not
+       reset). Without it, sign-off's netlist simulation, which starts each
+       flop at a random value, left two partitions' status counts and
+       markers and register 0x048 of the top at their start values.
+     - Sign-off netlist simulation (gatesim) of both levels, synthesized
+       and final netlists, run 36; locked testbench, resets test.
+   * - P10
+     - The restore of the configuration and the saved baselines does not
+       finish within 2,000 cycles after power returns, or restores a wrong
+       value.
+     - high
+     - None. The lookup, entry and configuration word gates open on the
+       restore steps themselves (lookup_load holds restore_valid and
+       restore_ready, and entry_load follows a cycle later), so the 77
+       writes keep their 96 cycles. The copies of the configuration bus
+       beside the partitions stay on the free clock (P12). Baselines are
+       saved through u_baseline_gate on the save step, and a write in the
+       same cycle still wins.
+     - Locked testbench, power-cycle test with BASELINE and CHANNEL reads
+       and hit records after the clamps open, and the four-state power-cycle
+       netlist simulation.
+
+   * - P11
+     - An AXI4-Lite write reaches a gated register in the cycle in which the
+       gate's enable changes (a save step, a restore lookup, a pulse in the
+       channel).
+     - medium
+     - None. A master-copy gate's enable is the write decode itself, the
+       priority of a write over a save stays inside the baseline block, and
+       ``write_now`` sets ``entry_load``, so the next edge takes the new
+       lookup. In the partition a new C is taken when ``lane_delay`` is 1,
+       which opens ``u_lane_gate``, and W is taken by a register outside the
+       new gates.
+     - Locked testbench, register test with writes in a save step, during
+       the restore and during a pulse.
+   * - P12
+     - ``u_config_gate`` (160 flops) and ``u_status_address_gate`` (16
+       flops) each clock copies placed beside all four partitions, so one
+       gated net spans the die and its enable must cross from the register
+       file in the west in a cycle less the clock advance. This undoes the
+       reason for the copies and breaks the skew and insertion budgets.
+     - medium
+     - Taken: both copies are back on the free clock (1.1 mW given up), so
+       no gated net spans the die and the partitions' pins carry release
+       1.3's values in every cycle.
+     - Power proof of the top; clock report, run 36.
+   * - P13
+     - The extra stage in 454 gated branches breaks the insertion and skew
+       budgets, or misaligns ``clk`` and ``axil_clk`` while
+       ``response_data`` passes from a gated ``clk`` branch to a gated
+       ``axil_clk`` branch.
+     - medium
+     - None in the RTL. The tree stages hang each gated branch at the
+       registers' mean arrival, and the ECO stage balances both trees on
+       the routed layouts; the clock report's budgets hold (top clk skew
+       0.412 ns, partition 0.247 ns). Every gate is the wrapper around
+       sg13g2_slgcp_1.
+     - Clock report and sign-off clocks check, run 36.
+   * - P14
+     - With the narrowed SRAM read enable, the derandomizer uses a word other
+       than the one read, after a reset, BIST, a power-up or back-pressure.
+     - high
+     - None. A word is used only with ``fetch_valid[1]`` and comes from the
+       read made at its fetch edge at ``read_pointer``, an unread entry is
+       not written before that read, and ``read_data`` takes it at the next
+       edge, so the change relies on no hold behaviour of the macro. After a
+       reset, a power-up or BIST (with the core reset that must follow it)
+       the first word used again comes from a fresh read, and back-pressure
+       only delays the fetch.
+     - Locked testbench with readout back-pressure at full occupancy, memory
+       BIST netlist simulation followed by a readout, and the four-state
+       power-cycle netlist simulation.
+   * - P15
+     - An enable is narrower than the old load condition in a case the
+       workload does not reach, since the one comparison so far covers a
+       single workload of 11,197 edges.
+     - high
+     - None. Each enable matches its old load condition, or is wider with the
+       exact condition kept inside (record fields, divider operands, read
+       side, ``address_low``, pending flags). The sector enables hold a group
+       only where a load would give the same zeros, whatever a lane carries.
+     - Equivalence check of release 1.3 against release 2.0 with clock
+       gating recognised, and the locked testbench.
+   * - P16
+     - Release 2.0 misses the 15% cut at the workload, because the power
+       check has not been rerun.
+     - medium
+     - Measured: the sign-off power check gives 44.35 mW for the
+       partition (goal 48.68) and 212.91 mW for the top with its
+       partitions (goal 246.26), counting every gate, its enable logic and
+       the SRAM reads.
+     - Sign-off power check, run 36; runs, Power at the workload.
+
+The full-layer revision also closes three earlier rows. E9 and F15: the
+logic of both ECOs is now RTL, so its flops are on the scan chains like
+every other, and the spare flops of both levels are scan flops on the
+chains, so logic that a later ECO builds from them stays on scan (scan shift
+netlist simulation, run 36). T1: the top's south strip keeps two rows,
+so the level's utilization no longer rests on sparse south rows. The level
+itself came to 70.1%, over its window of 66% to 68%, because its routed
+cells grew 1.265 times over the scan netlist where the strip is sized for
+1.207, and the frozen die-area goal leaves no room for the three more rows
+that would take it back (clock report, run 36; signoff/pending).

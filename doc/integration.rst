@@ -17,7 +17,7 @@ The block at a glance
 ==================  ==============================================================
 item                value
 ==================  ==============================================================
-outline             rectangle, 3,741.12 x 1,844.64 um, 6.901 mm²
+outline             rectangle, 3,741.12 x 1,848.42 um, 6.915 mm²
 partitions          ``u_partition0`` to ``u_partition3``, 910.08 x 1,504.44 um
                     each, in one row along the south edge from x = 20.16, y = 30.24,
                     at a pitch of 930.24
@@ -53,9 +53,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``
-(``HANDOFF_DIR``), the top's from ECO 2 (``build/l0tp_eco2`` and its
-sign-off run). It reads what ``make flow``, ``make signoff`` and
-``make ir-rails`` left in ``build/`` and starts none of them. It stops and
+(``HANDOFF_DIR``), from the final layouts in ``build/l0tp_partition`` and
+``build/l0tp`` and their sign-off runs. It reads what ``make flow``,
+``make signoff`` and ``make ir-rails`` left in ``build/`` and starts none
+of them. It stops and
 names the file when an input is missing, or when a layout file differs from
 the one that its sign-off run judged. It takes about two minutes on four
 threads.
@@ -142,14 +143,14 @@ edge   layer   ports                                          pins  position (um
 =====  ======  =============================================  ====  ========================
 south  Metal2  ``adc_sample``                                 288   x = 26.40 to 3,714.72
 north  Metal4  ``clk``                                        1     x = 1,870.56
-north  Metal2  ``primitive_*``, ``accept_*``                  77    x = 460.80 to 2,047.68
-north  Metal4  ``primitive_*``, ``accept_*``                  70    x = 478.08 to 2,047.68
-north  Metal2  ``readout_*``                                  41    x = 2,899.20 to 2,952.00
-north  Metal4  ``readout_*``                                  26    x = 2,900.16 to 2,952.00
-west   Metal3  ``axil_*``, ``rst_n``, ``power_off_request``   63    y = 1,537.20 to 1,592.64
-west   Metal5  ``axil_*``, ``power_off_ack``                  48    y = 1,537.20 to 1,592.64
-east   Metal3  ``scan_*``                                     29    y = 1,537.20 to 1,723.68
-east   Metal5  ``scan_*``                                     13    y = 1,537.20 to 1,723.68
+north  Metal2  ``primitive_*``, ``accept_*``                  90    x = 1,731.84 to 2,050.56
+north  Metal4  ``primitive_*``, ``accept_*``                  57    x = 1,733.76 to 2,050.56
+north  Metal2  ``readout_*``                                  41    x = 2,897.28 to 2,952.00
+north  Metal4  ``readout_*``                                  26    x = 2,898.24 to 2,952.00
+west   Metal3  ``axil_*``, ``rst_n``                          61    y = 1,537.20 to 1,596.00
+west   Metal5  ``axil_*``, ``power_off_*``                    50    y = 1,537.20 to 1,596.00
+east   Metal3  ``scan_*``                                     30    y = 1,537.20 to 1,727.04
+east   Metal5  ``scan_*``                                     12    y = 1,537.20 to 1,726.20
 =====  ======  =============================================  ====  ========================
 
 The clock, reset, handshake and test control pins are placed here:
@@ -158,12 +159,12 @@ The clock, reset, handshake and test control pins are placed here:
 port                     edge   layer   position (um)
 =======================  =====  ======  ===============
 ``axil_clk``             west   Metal5  y = 1,568.28
-``rst_n``                west   Metal3  y = 1,548.12
-``axil_rst_n``           west   Metal3  y = 1,552.32
-``power_off_request``    west   Metal3  y = 1,573.32
-``power_off_ack``        west   Metal5  y = 1,573.32
-``scan_mode``            east   Metal5  y = 1,538.88
-``scan_enable``          east   Metal3  y = 1,662.36
+``rst_n``                west   Metal3  y = 1,540.56
+``axil_rst_n``           west   Metal3  y = 1,543.08
+``power_off_request``    west   Metal5  y = 1,595.16
+``power_off_ack``        west   Metal5  y = 1,594.32
+``scan_mode``            east   Metal3  y = 1,559.04
+``scan_enable``          east   Metal3  y = 1,666.56
 =======================  =====  ======  ===============
 
 ``clk`` enters at the centre of the north edge. The west pins lie between
@@ -192,13 +193,13 @@ VDD_CH   south  3,409.36 to 3,449.36      0 to 8.00                 TopMetal2
 VSS      south  584.96 to 624.96          0 to 6.00                 TopMetal2
 VSS      south  1,815.20 to 1,855.20      0 to 6.00                 TopMetal2
 VSS      south  3,075.68 to 3,115.68      0 to 6.00                 TopMetal2
-VDD_AON  north  447.64 to 487.64          1,829.64 to 1,844.64      TopMetal2
-VDD_AON  north  1,382.92 to 1,422.92      1,829.64 to 1,844.64      TopMetal2
-VDD_AON  north  2,318.20 to 2,358.20      1,829.64 to 1,844.64      TopMetal2
-VDD_AON  north  3,253.48 to 3,293.48      1,829.64 to 1,844.64      TopMetal2
-VSS      north  499.46 to 683.50          1,834.64 to 1,844.64      TopMetal2
-VSS      north  1,817.30 to 2,001.34      1,834.64 to 1,844.64      TopMetal2
-VSS      north  3,057.62 to 3,241.66      1,834.64 to 1,844.64      TopMetal2
+VDD_AON  north  447.64 to 487.64          1,833.42 to 1,848.42      TopMetal2
+VDD_AON  north  1,382.92 to 1,422.92      1,833.42 to 1,848.42      TopMetal2
+VDD_AON  north  2,318.20 to 2,358.20      1,833.42 to 1,848.42      TopMetal2
+VDD_AON  north  3,253.48 to 3,293.48      1,833.42 to 1,848.42      TopMetal2
+VSS      north  499.46 to 683.50          1,838.42 to 1,848.42      TopMetal2
+VSS      north  1,817.30 to 2,001.34      1,838.42 to 1,848.42      TopMetal2
+VSS      north  3,057.62 to 3,241.66      1,838.42 to 1,848.42      TopMetal2
 =======  =====  ========================  ========================  =========
 
 Place a bump or pad connection over every tap and leave none of them
@@ -214,18 +215,17 @@ the kit's TM2.bR spacing to the wide lines of the block.
 Keep-out
 --------
 
-The keep-out at the northwest corner (x = 0 to 250, y = 1,594.64 to
-1,844.64) holds no cells and no metal below TopMetal2. It is reserved for
+The keep-out at the northwest corner (x = 0 to 250, y = 1,598.42 to
+1,848.42) holds no cells and no metal below TopMetal2. It is reserved for
 the VDD_CH ESD clamp of the chip. The block offers no VDD_CH tap near it,
 and the clamp must be connected to VDD_CH by the chip's own network.
 
 Only the grid of the block crosses the keep-out, on TopMetal2: the VDD_AON
-spine (12 um wide, y = 1,817.64 to 1,829.64), the VDD_AON finger at
-x = 10.08 (6 um wide, from y = 1,601.68 up to the spine) and the top 5.04 um
-of the northern VSS spine band (y = 1,570.68 to 1,599.68). In ``l0tp.lef``
-these shapes are the only obstruction over the keep-out, and every layer
-up to TopMetal1 is open there. You can place the clamp and wire it on
-Metal1 to TopMetal1 in that area.
+spine along the north edge, the VDD_AON finger at x = 10.08 and the top of
+the northern VSS spine band. In ``l0tp.lef`` these shapes are the only
+obstruction over the keep-out, and every layer up to TopMetal1 is open
+there. You can place the clamp and wire it on Metal1 to TopMetal1 in that
+area.
 
 Power domains and clamps
 ------------------------
@@ -305,7 +305,9 @@ step  power controller                  block                                   
 
 From the request until the clamps open, a window that a channel opens
 gives no energy and no record and is counted in MASKED. The primitives
-then carry no hits, and ``primitive_valid`` stays 1 throughout. Accepts
+then carry no hits, and ``primitive_valid`` is 0 in every cycle whose
+primitive could lack a lane's energy (interface description, Primitive
+valid). Accepts
 are taken while the accept queue has room, and their packets carry all four windows
 absent. Keep ``readout_tready`` high during the drain, because
 back-pressure stretches it. Words still in a partition at the drain limit
@@ -365,7 +367,8 @@ reset           clock         clears                                            
 Both resets are asserted asynchronously and released through a two-flop
 synchronizer in their own domain, and the minimum length counts cycles of
 a running clock. The timestamp starts 2 to 3 cycles after ``rst_n`` rises,
-and ``primitive_valid`` is 1 within 32 cycles. While a domain is in reset,
+and ``primitive_valid`` stays 0 until 28 cycles after the clamps first open
+(specification, Energy bus and latency). While a domain is in reset,
 none of its ports accepts a transfer, and an AXI4-Lite access whose
 address was taken before a core reset answers SLVERR.
 
@@ -376,15 +379,16 @@ Hold ``scan_mode`` at 1 for the whole scan test and keep VDD_CH on.
 ``scan_mode`` holds the clamps open and the partition resets released
 through always-on gates, and keeps the synchronized outside resets
 released. Shifting therefore never cuts or clears a chain.
-``scan_enable`` selects shift. Every chain runs on one clock and stays in
-one power domain. Outside scan mode every ``scan_out`` is 0, because each
-chain ends in an AND with ``scan_mode``.
+``scan_enable`` selects shift. Every flop is on a chain, the spare flops
+included. Every chain runs on one clock and stays in one power domain.
+Outside scan mode every ``scan_out`` is 0, because each chain ends in an
+AND with ``scan_mode``.
 
 =============  =============  ============  ======================
 chains         level          clock         flops
 =============  =============  ============  ======================
-4p to 4p + 3   partition *p*  ``clk``       926, 926, 932 and 920
-16 to 18       top            ``clk``       1,799 each
+4p to 4p + 3   partition *p*  ``clk``       929 each
+16 to 18       top            ``clk``       1,807, 1,807 and 1,808
 19             top            ``axil_clk``  99
 =============  =============  ============  ======================
 
@@ -422,102 +426,49 @@ Spare cells
 
 Spare cells are placed in both levels, the partition and the top, for
 metal-only ECOs. Their instance names begin with ``spare_``, and the
-query ``get_cells spare_*`` finds them in either level. Their kinds and
-counts are given in Floorplan, section Spare cells.
+query ``get_cells spare_*`` finds them in either level. Each spare flop
+is a scan flop on a chain, so logic that an ECO builds from it stays on
+scan. Their kinds and counts are given in Floorplan, section Spare cells.
 
-ECO 1
------
+Changes since release 1.3
+-------------------------
 
-Release 1.2 is ECO 1 of the release 1.1 top, a change by metal alone:
-``primitive_valid`` is now 0 in the cycles whose primitive uses clamped
-lanes (interface description, Primitive valid). The cells, their places,
-the fill, the pins, the outline and TopMetal2 are those of release 1.1, and
-the partition is unchanged. An XOR of the two GDS files, layer by layer,
-shows these masks changed:
+Release 2.0 is a new layout of both levels, built from RTL that runs its
+register groups on clock gates and reads the derandomizer's SRAMs only to
+fetch a word (specification, Clock gates and Power). Every port behaves as
+in release 1.3, cycle for cycle. The partition's outline and pins are unchanged. The top is one row taller
+(3,741.12 x 1,848.42 um, an 83-row north strip), so its north taps and the
+keep-out are 3.78 um higher than in release 1.3, and layout placed its
+signal pins anew beside their cells: the north ``primitive_*`` and
+``accept_*`` pins now lie at x = 1,731.84 to 2,050.56 and the west and east
+bands at y = 1,537.20 to 1,727.04 (Pins gives every group).
+Both dies, every signal pin, the supply taps and the keep-out are where
+release 1.3 has them, so the pin and tap tables on this page hold for both
+releases.
 
-=============  ================================================
-masks          state
-=============  ================================================
-Via1           changed
-Metal2         changed
-Via2           changed
-Metal3         changed
-Via3           changed
-Metal4         changed
-Via4           changed
-Metal5         changed
-other layers   unchanged: every front-end layer, Cont, Metal1,
-               TopVia1, TopMetal1, TopVia2 and TopMetal2
-=============  ================================================
+The spare flops of both levels are now scan flops on the chains, twelve in
+each partition and twelve in the top's north strip. Each partition chain
+grows to 929 flops, and the top's chains hold 1,807, 1,807 and 1,808 flops on
+``clk`` and 99 on ``axil_clk`` (Scan).
 
-The change uses six spare flops, which are on no scan chain and take the
-core reset. ``spare_dfrbp_5`` is the register that now drives
-``primitive_valid``, through the hold and port buffers of release 1.1.
-``spare_dfrbp_2``, ``spare_dfrbp_3``, ``spare_dfrbp_4``, ``spare_dfrbp_1``
-and ``spare_dfrbp_10`` delay the clamp state by five cycles, in that order.
-Scan test does not reach these six flops or the four gates before them
-(``spare_nand2_2``, ``spare_nand2_4``, ``spare_nor2_2`` and
-``spare_and2_5``). The sectors' register that drove the port in release
-1.1 stays on its chain. Six spare flops of the north strip remain, in
-clusters 0, 6, 7, 8, 9 and 11.
+The logic of ECO 1 and ECO 2, which holds ``primitive_valid`` at 0 while
+lanes are clamped or windows masked, is now part of the RTL and on scan.
+Release 1.3's twelve ECO flops outside scan test are gone, and so are its
+used-up spare cells. Every spare cluster of both levels is whole again.
 
-ECO 2
------
+At the workload the four partitions draw 177.41 mW from VDD_CH and the
+top's own cells and SRAMs 35.51 mW from VDD_AON, 212.91 mW in all
+against 289.72 mW in release 1.3 (sign-off power check of run 36). At 1.25
+times the workload power, where the static IR drop is solved, the rails
+carry 221.76 mW on VDD_CH and 44.38 mW on VDD_AON.
 
-Release 1.3 is ECO 2, again by metal alone, on the routed top of release
-1.2: ``primitive_valid`` is now 0 in every cycle whose primitive could lack
-a lane's energy because its window was masked, not only behind closed
-clamps (interface description, Primitive valid). The cells, their places,
-the fill, the pins, the outline and TopMetal2 are those of releases 1.1
-and 1.2, and the partition is unchanged. An XOR of the GDS files of
-release 1.2 and 1.3 (``make eco2-masks``) shows the same eight masks
-changed as ECO 1 did against release 1.1, Via1 to Metal5, and every other
-layer unchanged.
+Earlier releases
+----------------
 
-The change uses the last six spare flops of the north strip, which are on
-no scan chain and take the core reset: ``spare_dfrbp_0``,
-``spare_dfrbp_11``, ``spare_dfrbp_6``, ``spare_dfrbp_7`` and
-``spare_dfrbp_8`` hold the hold-off count, bit 0 to bit 4, and
-``spare_dfrbp_9`` the flag that lets ``primitive_valid`` be 1. The flag
-gates the input of ECO 1's output register ``spare_dfrbp_5`` through
-``spare_mux2_5``. Scan test does not reach these flops or their 19 gates.
-
-These spare cells remain for a later ECO:
-
-============  ========================================  ====================================
-cluster       place                                     free cells
-============  ========================================  ====================================
-0             north strip, west end                     inv, buf, nand2, nor2, and2, or2,
-                                                        xor2, a21oi
-11, 6, 7, 8   north strip, x 386 to 1,174 um            inv, buf, nand2, nor2, or2, a21oi
-                                                        in each
-9             north strip, beside the sequencer         inv, nand2, nor2, and2
-10, 1, 3      north strip, x 1,730, 2,402, 3,516 um     inv, buf, nand2, nor2, and2, or2,
-                                                        xor2, mux2, a21oi in each
-5             north strip, x 2,038 um                   inv, buf, nand2, nor2, or2, xor2,
-                                                        a21oi
-4             north strip, x 2,786 um                   inv, buf, nor2, and2, or2, xor2,
-                                                        mux2, a21oi
-2             north strip, x 3,151 um                   inv, buf, and2, or2, xor2, mux2,
-                                                        a21oi
-12 to 15      south strip, no flop                      all nine gates in each
-============  ========================================  ====================================
-
-No spare flop is left in the top: a later change that needs state must
-take it from logic that a change retires, or wait for a new layout.
-
-Open items
-----------
-
-Release 1.3 is commit ``58c5db0``, and the block is signed off: the
-partition and the ECO 2 top each give SIGNOFF PASS, in a clean checkout and
-at the release bars (README, Release 1.3). These items are open at the time
-of writing:
-
-* the twelve flops of ECO 1 and ECO 2 are outside scan test, and no spare
-  flop is left in the top.
-* the frozen top of release 1.1, which ECO 1 and ECO 2 start from, keeps
-  its mutant draw of 25 of 30 against a bar of 26 (``signoff/pending``).
+Release 1.3 (commit ``58c5db0``) is signed off. It is the layout of
+release 1.1 with ECO 1 and ECO 2, two changes of the top by metal alone
+that set ``primitive_valid`` to 0 behind closed clamps and masked windows,
+built from twelve spare flops outside the scan chains.
 
 Release 1.2 (commit ``ce5617b``) has the layout of release 1.3 without
 ECO 2. Its ``primitive_valid`` is 1 while ``hit_mask`` clears the lanes,

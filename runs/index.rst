@@ -433,6 +433,17 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 622,811
      - 6.901
+   * - 36, release 2.0, clock-gated RTL laid out anew
+     - ``78780ec``
+     - both
+     - ``make signoff`` in a clean clone
+     - +0.186 partition, +0.270 top
+     - 0
+     - +0.118 partition, +0.101 top
+     - 102 partition (global route)
+     - 0 (0 at sign-off)
+     - 532,505 partition, 652,444 top
+     - 6.901
 
 Records
 -------
@@ -479,8 +490,15 @@ Records
 * ``eco2.rst``: ECO 2, ``primitive_valid`` low while a lane could lack a
   masked window's energy, by metal on the release 1.2 top, with the same
   contents and its picture (run 35).
+* ``power.rst``: the power at the workload, release 1.3 by figure and unit,
+  the measures with their estimates stated before the first trial, and
+  release 2.0 by figure and unit with each measure's measured saving
+  (run 36).
+* ``revision20.rst``: the full-layer revision of release 2.0: the
+  partition's trials at global routing, the clock edges in reset that the
+  netlist simulation needed, and the top's useful skew (run 36).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
-  ``2b8145d``), 1.2 (commit ``ce5617b``) and 1.3 (commit ``58c5db0``): the
+  ``2b8145d``), 1.2 (commit ``ce5617b``), 1.3 (commit ``58c5db0``) and 2.0: the
   clean-checkout
   ``make signoff`` and ``make handoff``, the release bars, the exit
   criteria and what is open.

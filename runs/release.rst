@@ -1,3 +1,49 @@
+Release 2.0
+===========
+
+Release 2.0 is commit ``78780ec``: both levels laid out anew from the
+clock-gated RTL, which holds the changes of releases 1.2 and 1.3
+(``runs/revision20.rst``, ``runs/power.rst``). The sign-off command gives
+SIGNOFF PASS at both levels, in a clean checkout and at the release bars,
+with the power goals met. One project check misses: the top's utilization
+is 70.1% against its window of 66% to 68% (``signoff/pending``).
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``78780ec``, on this machine (108 minutes, with the release runs of the
+working tree beside it for about 35 of them, and 2.5 minutes):
+
+.. code-block:: text
+
+   === layout of both levels: pass (777 s)
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp: 31 passed; not applicable: frozen, rebuilt, faults
+   route check: 2 passed, 0 failed
+   equivalence: 2 passed, 0 failed
+   rtl-equivalence: 4 passed, 0 failed
+   flat timing: 9 passed, 0 failed
+   tm2 spacing: PASS, no wide TopMetal2 line within 5 um of another along more than 50 um
+   ir rails: PASS
+   clock report: FAIL, 1 of 48 figures: l0tp utilization
+   bench-faults: 2 passed, 0 failed
+   signoff: 23 passed, 1 failed
+   read-back: 27 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit 78780ec9180e6f32afd0a2b5f788b3f9d11661c0
+
+Release bars
+------------
+
+``signoff run --release`` on both levels, in the working tree on layouts
+built from the same flow inputs (commit ``184a215``, which differs from
+``78780ec`` only in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.3
 ===========
 
