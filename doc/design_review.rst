@@ -832,4 +832,4 @@ so the level's utilization no longer rests on sparse south rows. The level
 itself came to 70.1%, over its window of 66% to 68%, because its routed
 cells grew 1.265 times over the scan netlist where the strip is sized for
 1.207, and the frozen die-area goal leaves no room for the three more rows
-that would take it back (clock report, run 36; signoff/pending).
+that would take it back (clock report, run 36; runs, Release 2.0).

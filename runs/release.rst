@@ -6,7 +6,10 @@ clock-gated RTL, which holds the changes of releases 1.2 and 1.3
 (``runs/revision20.rst``, ``runs/power.rst``). The sign-off command gives
 SIGNOFF PASS at both levels, in a clean checkout and at the release bars,
 with the power goals met. One project check misses: the top's utilization
-is 70.1% against its window of 66% to 68% (``signoff/pending``).
+is 70.1% against its window of 66% to 68%: its routed cells grew 1.265
+times over the scan netlist where the north strip is sized for 1.207, and
+the frozen die-area goal (6,943,500 um2, at most 85 north rows) leaves no
+room for the 86 rows that would take it back to 67%.
 
 Clean-checkout run
 ------------------

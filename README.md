@@ -49,8 +49,9 @@ that its netlists' area gives at 62% failed at global routing
 (`runs/revision20.rst`). Missed: the top's utilization is 70.1%, over its
 window of 66% to 68%, because its routed cells grew 1.265 times over the
 scan netlist (the north strip is sized for 1.207) and the frozen die-area
-goal leaves no room for the three more rows that would bring it back; the
-item stands in `signoff/pending`.
+goal leaves no room for the three more rows that would bring it back. The
+sign-off command takes pending rows for its own checks only, so this miss
+of the project's clock report is listed here and in `runs/release.rst`.
 
 ## Targets and results
 
@@ -69,7 +70,7 @@ of both levels.
 | primitive rate | 155 MHz | 155.0 MHz | 155.0 MHz (`workload`) | met |
 | sample-to-primitive latency | at most 26 cycles | 24 cycles | 24 cycles (`workload`) | met |
 | die area and shape | at most 6,943,500 um2, about 2:1 | 3,741.12 x 1,844.64 um | 3,741.12 x 1,848.42 um, 6,915,160 um2, 2.02:1 (one more north row) | met |
-| utilization | 62% partition, 66% top (up to 2 points over) | 62.6%, 66.9% | 63.4%, 70.1% (routed, `make clock-report`) | missed at the top, listed in `signoff/pending` |
+| utilization | 62% partition, 66% top (up to 2 points over) | 62.6%, 66.9% | 63.4%, 70.1% (routed, `make clock-report`) | missed at the top (see Release 2.0) |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 5.00 um | nearest 5.00 um (`make tm2-spacing`) | met |
 | static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.817%, VSS 1.217%, VDD_AON 0.357% | VDD_CH 0.661%, VSS 0.941%, VDD_AON 0.333% (`make ir-rails`) | met |
 | clock trees | the flow's budgets (`make clock-report`) | 48 of 48 | 47 of 48 figures, every skew, lead and offset within budget (clk skew 0.247 ns partition, 0.412 ns top, slow); the 48th is the top utilization | met |
