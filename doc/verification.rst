@@ -661,8 +661,13 @@ target                 what it checks                                           
 
 ``make signoff`` builds both levels and runs the sign-off command on each,
 then these checks and their bad inputs, and ends with ``signoff: N passed,
-N failed``. It runs ``masks`` only through its bad input, since the check
-needs the two GDS files of a change.
+N failed, N open``. It runs ``masks`` only through its bad input, since the
+check needs the two GDS files of a change. A miss of a project check that
+stands in ``signoff/pending`` under the project's own key (a key without a
+colon, such as ``top_utilization``) is counted open, and only when the
+check's report names exactly that miss. A row under which the check passes
+fails the run until it is removed, as the sign-off command treats its own
+rows.
 
 ``make ci`` (``scripts/ci.sh``) runs on every landing. It starts the
 sign-off command's function checks on both levels

@@ -443,7 +443,7 @@ without the SRAMs.
      - 102 partition (global route)
      - 0 (0 at sign-off)
      - 532,505 partition, 652,444 top
-     - 6.901
+     - 6.915
 
 Records
 -------

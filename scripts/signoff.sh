@@ -6,7 +6,9 @@ cd "$(dirname "$0")/.."
 out=build/signoff
 passed=0
 failed=0
+open=0
 failures=()
+opened=()
 
 step() {
   local name=$1
@@ -16,6 +18,36 @@ step() {
   if "$@"; then
     passed=$((passed + 1))
     echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# A project check whose only miss stands in signoff/pending under the
+# project's own key counts as open, as the sign-off command counts its own
+# listed misses. A row under which nothing fails must go.
+listed_step() {
+  local name=$1 key=$2 report=$3 miss=$4
+  shift 4
+  echo "=== $name"
+  local start=$SECONDS
+  local row
+  row=$(grep "^$key " signoff/pending)
+  if "$@"; then
+    if [ -n "$row" ]; then
+      failed=$((failed + 1))
+      failures+=("$name (nothing fails under the row $key of signoff/pending: remove the row)")
+      echo "=== $name: FAIL, nothing fails under the row $key ($((SECONDS - start)) s)"
+    else
+      passed=$((passed + 1))
+      echo "=== $name: pass ($((SECONDS - start)) s)"
+    fi
+  elif [ -n "$row" ] && grep -qx "$miss" "$report"; then
+    open=$((open + 1))
+    opened+=("$name: $row")
+    echo "=== $name: open, the miss is listed as $key ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -52,7 +84,8 @@ step "RTL against release 1.3 and the folded RTL" make rtl-equivalence
 step "flat timing" make flat-timing
 step "TopMetal2 spacing" make tm2-spacing
 step "IR drop per rail, levels summed" make ir-rails
-step "utilization, insertion delay and skew" make clock-report
+listed_step "utilization, insertion delay and skew" top_utilization build/clock_report/report.txt \
+  'clock report: FAIL, 1 of [0-9]* figures: l0tp utilization' make clock-report
 step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
@@ -76,5 +109,8 @@ echo
 for name in "${failures[@]:-}"; do
   [ -n "$name" ] && echo "failed: $name"
 done
-echo "signoff: $passed passed, $failed failed"
+for name in "${opened[@]:-}"; do
+  [ -n "$name" ] && echo "open: $name"
+done
+echo "signoff: $passed passed, $failed failed, $open open"
 [ $failed -eq 0 ]

@@ -20,7 +20,7 @@ commit `78780ec`).
 
 ## Release 2.0
 
-**Release 2.0 is commit `78780ec`, signed off by the sign-off command at both levels, with one project check missed.** `make signoff` in a clean clone of it (run 36) gave SIGNOFF PASS for `l0tp_partition` and `l0tp`, with the power goals met, and every project check and bad input passed except the clock report, whose top utilization is over its window (`signoff: 23 passed, 1 failed`, 108 minutes, with a CI run and the release runs beside it for part of the time). `make handoff` in the same clone built the integrator's 39 views and read each back; its manifest names the release commit. `signoff run --release` passed both levels in the working tree on layouts built from the same inputs.
+**Release 2.0 is commit `78780ec`. It is not signed off: it meets both power goals and passes the sign-off command at both levels, but misses the top's utilization, so release 1.3 (`58c5db0`) stays the last signed-off release.** `make signoff` in a clean clone of it (run 36) gave SIGNOFF PASS for `l0tp_partition` and `l0tp`, with the power goals met, and every project check and bad input passed except the clock report, whose top utilization is over its window (`signoff: 23 passed, 1 failed`, 108 minutes, with a CI run and the release runs beside it for part of the time). `make handoff` in the same clone built the integrator's 39 views and read each back; its manifest names the release commit. `signoff run --release` passed both levels in the working tree on layouts built from the same inputs.
 
 Release 2.0 draws 212.91 mW at the workload, against 289.72 mW for
 release 1.3 (26.5% less), and each partition 44.35 mW against 57.27 mW
@@ -50,8 +50,8 @@ that its netlists' area gives at 62% failed at global routing
 window of 66% to 68%, because its routed cells grew 1.265 times over the
 scan netlist (the north strip is sized for 1.207) and the frozen die-area
 goal leaves no room for the three more rows that would bring it back. The
-sign-off command takes pending rows for its own checks only, so this miss
-of the project's clock report is listed here and in `runs/release.rst`.
+miss stands in `signoff/pending` under the project's own key
+`top_utilization`, which `make signoff` reports as open.
 
 ## Targets and results
 
