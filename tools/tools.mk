@@ -7,7 +7,8 @@ SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 
 # Versions enter every stage stamp, so a tool update reruns the flow
-TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null) $(shell $(LAYOUT) -version 2>/dev/null)
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>/dev/null) $(shell $(LAYOUT) -version 2>/dev/null) \
+  $(shell sha256sum tools/layout_options.tcl)
 
 # Synthesize: top, RTL files, SDC, Liberty files (slow cells first), LEF files,
 # black boxes, reset ports, netlist
@@ -18,8 +19,9 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_LIBS='$(4)
   || { tail -n 30 $(dir $(8))synth.log; exit 1; }; \
   grep -h 'FLOW-040' $(dir $(8))synth.log
 
-# Run one layout script: script, log
-layout = $(LAYOUT) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1) \
+# Run one layout script: script, log. The layout scripts read the repair
+# options that only laypnr has from tools/layout_options.tcl.
+layout = FLOW_LAYOUT_OPTIONS=tools/layout_options.tcl $(LAYOUT) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit -log $(2) $(1) \
   > /dev/null 2>&1 || { tail -n 30 $(2); exit 1; }
 
 # Run a bench on netlists in four states from X, with the kit's cell models
