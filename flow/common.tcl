@@ -129,6 +129,15 @@ set place_density 0.70
 # Timing
 set ocv_derate 0.05
 
+# Repair options of the layout tool beyond OpenROAD's, empty where it has none:
+# setup repair of failing paths alone, and hold repair of the ends under the
+# margin alone
+set repair_failing_paths {}
+set hold_missed_only {}
+if {[info exists ::env(FLOW_LAYOUT_OPTIONS)]} {
+  source $::env(FLOW_LAYOUT_OPTIONS)
+}
+
 proc report_stage_timing {stage} {
   set report $::build_dir/${stage}_timing.rpt
   report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} \

@@ -95,6 +95,8 @@ step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
 step "netlist simulations on bad inputs" fails make netsim-bad
+step "area by class" make area-classes
+step "area report on a bad input" make area-classes-bad
 collect "function, top" function-top
 collect "function, partition" function-partition
 

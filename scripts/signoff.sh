@@ -91,6 +91,7 @@ step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
 step "fault-harness runs" make bench-faults
+step "area by class" make area-classes
 
 # Each check on its bad input: the route, equivalence, mask, netlist
 # simulation and spacing targets fail when the check rejects it, the others
@@ -104,6 +105,7 @@ step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
 step "IR drop on a bad grid" make ir-rails-bad
 step "clock report on a bad layout" make clock-report-bad
 step "fault-harness runs on their mutants" make bench-faults-bad
+step "area report on a bad input" make area-classes-bad
 
 echo
 for name in "${failures[@]:-}"; do

@@ -95,7 +95,7 @@ report_corner_timing global_route
 # shrank cells on paths that met (779 of 1,712 resized down on the clock-gated
 # netlist), and once their nets were routed again they missed by up to 0.9 ns.
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.1 -few_cells
+repair_timing -setup -hold -setup_margin 0.03 -hold_margin 0.1 {*}$::repair_failing_paths
 buffer_far_sram_inputs
 detailed_placement
 global_route -end_incremental

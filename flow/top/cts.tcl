@@ -514,7 +514,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 set late_registers [delay_register_clocks $setup_margin -placement]
 puts "cts: $late_registers clock buffers added for useful skew"
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_missed_only
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -260,10 +260,10 @@ for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
       set setup [violating_endpoints max $setup_margin]
     }
     if {$setup > 0} {
-      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$::repair_failing_paths
     }
     if {$hold > 0} {
-      repair_timing -hold -hold_margin $hold_margin
+      repair_timing -hold -hold_margin $hold_margin {*}$::hold_missed_only
     }
   }
   route_changes $snapshot "round $round"

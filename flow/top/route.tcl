@@ -138,7 +138,10 @@ report_corner_timing route_global
 
 # Repair slew and load in both modes, then setup where the tree's margin was
 # spent, and hold. Setup keeps 0.1 ns in hand, since sign-off read the long
-# port wires that much worse than the flow's own extraction.
+# port wires that much worse than the flow's own extraction. Setup repair
+# changes the cells of failing paths alone, and hold repair pads only the
+# ends under its margin: padding ends that met it took 2,268 buffers after
+# the first detailed route of release 2.0.
 set setup_margin 0.1
 set hold_margin 0.1
 global_route -start_incremental
@@ -152,9 +155,9 @@ estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 if {[sta::worst_slack -max] < $setup_margin} {
   puts "route: [delay_register_clocks $setup_margin -global_routing] clock buffers added for useful skew"
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$::repair_failing_paths
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/route_congestion.rpt
 
@@ -201,8 +204,8 @@ report_corner_timing route_first
 # Repair what the extracted wires still miss, and route the changes
 if {[sta::worst_slack -corner slow -max] < $setup_margin || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal {*}$::repair_failing_paths
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_missed_only
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer Metal2 \
