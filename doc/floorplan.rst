@@ -33,7 +33,7 @@ The die width is two margins, four partitions and three channels:
 2 x 20.16 + 4 x 910.08 + 3 x 20.16 = 3,741.12. The height is the south
 strip, the partition and the north strip. The partition's outline,
 910.08 x 1,504.44, was derived from its netlist in the synthesis record and
-is kept for release 2.0 (Partition, below), and the north strip follows
+is kept for releases 2.0 and 2.1 (Partition, below), and the north strip follows
 from the top's cells as below. The die is
 3,741.12 x 1,848.42, 6.915 mm2 at 2.02:1.
 
@@ -60,22 +60,29 @@ North strip
 The north strip has two lower bounds, and the larger one is taken:
 
 * Rows for the top's cells at 67%. The script takes the netlist's cell
-  area, adds the scan flops' growth and multiplies by 1.207, the growth of
-  the routed top of release 1.0 over its scan netlist (516,272 to
-  623,321 um2, diodes included). It divides by 0.67, takes off the rows of
-  the south strip and adds the rows cut for the keep-out (67 rows 250.08
-  wide), the two SRAMs with their halos (33 rows 794.48 wide each) and the
-  empty row on the partitions, and rounds to whole rows. The strip is
-  sized for 67% and not 66%, the middle of the window that the clock
-  report holds, because the tree and repair differ by up to 2.5% of the
-  cell area between layouts of one netlist (runs, Utilization).
+  area, adds the scan flops' growth and multiplies by 1.213, the growth of
+  the routed clock-gated top over its scan netlist (513,619 to
+  623,000 um2, diodes included), with hold repair padding only the ends
+  under its margin (runs, Release 2.1: the top's area by class). It
+  divides by 0.67, takes off the rows of the south strip and adds the rows
+  cut for the keep-out (67 rows 250.08 wide), the two SRAMs with their
+  halos (33 rows 794.48 wide each) and the empty row on the partitions, and
+  rounds to whole rows. The strip is sized for 67% and not 66%, the middle
+  of the window that the clock report holds, because the tree and repair
+  differ by up to 2.5% of the cell area between layouts of one netlist
+  (runs, Utilization).
 * The keep-out and a band for the 111 west pins. At two tracks (0.84) on
   each of Metal3 and Metal5, 56 places a layer take 47.04, and with 2 at
   each end the band is 51.04, so the bound is 301.04, or 80 rows.
 
-With the netlist of release 2.0 the first bound gives 83 rows (313.74), one
-more than for release 1.3. Release 1.0 had 85 rows, set by
-the keep-out and a band of 70 for the pins, and 60.8% by this definition.
+With the netlist of release 2.0 the first bound gives 82.25 rows before
+rounding, so 83 rows (313.74), one more than for release 1.3; 84 rows
+would take a growth of 1.218 or more. Release 2.0 was sized with release
+1.0's growth of 1.207, which gave the same 83 rows, but its routed cells
+grew 1.265 times, since its hold repair padded ends that met the margin:
+that would have needed 86 rows, one more than the die-area goal leaves.
+Release 1.0 had 85 rows, set by the keep-out and a band of 70 for the
+pins, and 60.8% by this definition.
 
 Partition
 ~~~~~~~~~

@@ -10,12 +10,13 @@ set south_strip 30.24
 set south_rows 2
 set keepout_size 250.0
 set west_pin_end 2.0
-# The routed cells of release 1.0 came to 1.207 times the scan netlist. The
+# The routed cells of the clock-gated top came to 1.213 times the scan
+# netlist, with hold repair padding only the ends under its margin. The
 # strip is sized for 67%, the middle of the 66% to 68% that the clock report
 # holds, because the tree and repair differ by up to 2.5% of the cell area
 # between layouts.
 set north_utilization 0.67
-set repair_growth 1.207
+set repair_growth 1.213
 set readout_pin_gap 100.32
 set macro_row_halo 1.0
 set sram_side_halo 5.0
