@@ -657,6 +657,15 @@ target                 what it checks                                           
                        layer, with no front-end or cell layer changed               with one spare scan flop moved 2.4 um
 ``bench-faults``       ``bist_fault`` and ``timestamp_wrap`` under the fault        ``bench-faults-bad``: mutants 1 and 29
                        harness, on the RTL                                          in two copies of the RTL
+``formal``             the invariants of the three changes left to simulation,      ``formal-bad``: four mutants, each
+                       by k-induction on each module against its ungated copy       refuted on its own assertion
+                       (``flow/formal/README.rst``)
+``bench-limit``        the derandomizer writers' limit of 256 entries, which the    ``bench-limit-bad``: the limit
+                       derandomizer proof assumes, by an assertion bound into       lowered to 150, which ``full_rate``
+                       every derandomizer in all 15 bench runs                      breaks
+``area-classes``       the routed cell area of both levels by class and stage of    ``area-classes-bad``: the top's DEF
+                       origin (a report; it fails on a cell of no class or areas    with one hold buffer renamed
+                       that do not add up)
 =====================  ===========================================================  ======================================
 
 ``make signoff`` builds both levels and runs the sign-off command on each,
@@ -678,7 +687,9 @@ flow, since they read only the RTL and the testbench, and then runs:
 * the flow, and the sign-off command with ``--early`` on both levels,
 * the floorplan check, ``route-check`` and ``equivalence``, each with its
   bad input,
-* the four netlist simulations and ``netsim-bad``.
+* the four netlist simulations and ``netsim-bad``,
+* ``area-classes`` and its bad input,
+* beside the flow, ``formal`` and ``bench-limit``, each with its bad input.
 
 The power proofs, ``masks-bad``, ``bench-faults`` and the other checks of
 the table run only in ``make signoff``.

@@ -92,6 +92,8 @@ step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
 step "fault-harness runs" make bench-faults
 step "area by class" make area-classes
+step "proofs of the changes left to simulation" make formal
+step "bench runs with the derandomizer's writer limit" make bench-limit
 
 # Each check on its bad input: the route, equivalence, mask, netlist
 # simulation and spacing targets fail when the check rejects it, the others
@@ -106,6 +108,8 @@ step "IR drop on a bad grid" make ir-rails-bad
 step "clock report on a bad layout" make clock-report-bad
 step "fault-harness runs on their mutants" make bench-faults-bad
 step "area report on a bad input" make area-classes-bad
+step "proofs on bad inputs" make formal-bad
+step "writer limit on a bad input" make bench-limit-bad
 
 echo
 for name in "${failures[@]:-}"; do
