@@ -430,8 +430,23 @@ query ``get_cells spare_*`` finds them in either level. Each spare flop
 is a scan flop on a chain, so logic that an ECO builds from it stays on
 scan. Their kinds and counts are given in Floorplan, section Spare cells.
 
-Changes since release 1.3
+Changes since release 2.0
 -------------------------
+
+Release 2.1 has release 2.0's RTL, partition layout, die, signal pins,
+supply taps and keep-out, so the tables on this page hold for both. Only the
+top's own cells were placed and routed again, with about 3,000 fewer
+buffers (runs, Release 2.1: the top's area by class). Its timing views
+change with them: at the slow corner the top's setup slack is +0.169 ns, and
+at the fast corner its hold slack is +0.090 ns (sign-off, run 39).
+
+At the workload the four partitions draw 177.41 mW from VDD_CH, as in
+release 2.0, and the top's own cells and SRAMs 35.22 mW from VDD_AON
+(35.51 mW in release 2.0), 212.63 mW in all. At 1.25 times the workload
+power the rails carry 221.76 mW on VDD_CH and 44.02 mW on VDD_AON.
+
+Changes from release 1.3 to release 2.0
+---------------------------------------
 
 Release 2.0 is a new layout of both levels, built from RTL that runs its
 register groups on clock gates and reads the derandomizer's SRAMs only to

@@ -468,9 +468,11 @@ RTL freeze
 The RTL was frozen at commit ``550837b`` for releases 1.0 to 1.3, whose
 later fixes (ECO 1 and ECO 2) were metal changes. Release 2.0 lifts the
 freeze for the power changes, with the power record (runs/, Power at the
-workload) as their reason, and folds both ECO changes into the RTL. Any
-later change needs a reason from a sign-off report, a review finding or a
-failing test, and is recorded in runs/.
+workload) as their reason, and folds both ECO changes into the RTL. The
+RTL and testbench of release 2.0 (commit ``78780ec``) are frozen again for
+release 2.1, a physical revision. Any later change needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded in
+runs/.
 
 The netlists of release 2.0 give this outline at the utilization targets
 (62% of the partition's free core, 66% of the top's north strip), with scan

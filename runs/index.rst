@@ -444,6 +444,28 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 532,505 partition, 652,444 top
      - 6.915
+   * - 37, top: hold repair under the margin alone, setup repair of failing paths alone
+     - ``e68816f``
+     - top
+     - layout of the top, ``signoff run --only slack,electrical,clocks``
+     - +0.169 top
+     - 0
+     - +0.090 top
+     - n/a
+     - 0
+     - 623,000 top
+     - 6.915
+   * - 38, top: hold repair under the margin alone (run 37 without its setup measure)
+     - ``e68816f`` with ``repair_failing_paths`` empty
+     - top
+     - layout of the top, ``signoff run --only slack,electrical,clocks``
+     - +0.198 top
+     - 0
+     - +0.087 top
+     - n/a
+     - 0
+     - 626,942 top
+     - 6.915
 
 Records
 -------
@@ -497,8 +519,13 @@ Records
 * ``revision20.rst``: the full-layer revision of release 2.0: the
   partition's trials at global routing, the clock edges in reset that the
   netlist simulation needed, and the top's useful skew (run 36).
+* ``area.rst``: the routed cell area of both levels by class and stage of
+  origin, for releases 1.3 and 2.0 and the trials of release 2.1, the
+  measures with their estimates stated before the first trial and their
+  measured savings, and what was not taken (runs 37 to 39).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
-  ``2b8145d``), 1.2 (commit ``ce5617b``), 1.3 (commit ``58c5db0``) and 2.0: the
+  ``2b8145d``), 1.2 (commit ``ce5617b``), 1.3 (commit ``58c5db0``), 2.0
+  (commit ``78780ec``) and 2.1: the
   clean-checkout
   ``make signoff`` and ``make handoff``, the release bars, the exit
   criteria and what is open.
