@@ -466,6 +466,17 @@ without the SRAMs.
      - 0
      - 626,942 top
      - 6.915
+   * - 39, release 2.1, the top with the area recovered
+     - ``be5fa15``
+     - both
+     - ``make signoff`` in a clean clone
+     - +0.186 partition, +0.169 top
+     - 0
+     - +0.118 partition, +0.090 top
+     - 102 partition (global route)
+     - 0 (0 at sign-off)
+     - 532,505 partition, 625,714 top
+     - 6.915
 
 Records
 -------

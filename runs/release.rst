@@ -1,3 +1,108 @@
+Release 2.1
+===========
+
+Release 2.1 is commit ``be5fa15``: release 2.0's RTL, testbench, partition
+layout and outline, with the top's own cells placed and routed again under
+two repair settings (``runs/area.rst``). Hold repair pads only the ends
+under its margin, and setup repair after the clock tree changes only the
+cells of failing paths. The top's routed cells fell from 649,729 to
+623,000 um2, and its utilization from 70.1% to 67.2%, inside the window of
+66% to 68%. The three changes that the equivalence checker left undecided
+are proved by k-induction (``make formal``). It is signed off: both levels
+give SIGNOFF PASS, in a clean checkout and at the release bars, and every
+project check passes with nothing listed open.
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``be5fa15`` (run 39), on this machine (69 minutes, with a CI run and the
+release runs of the working tree beside it for part of the time, and
+1.5 minutes):
+
+.. code-block:: text
+
+   === layout of both levels: pass (435 s)
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp: 31 passed; not applicable: frozen, rebuilt, faults
+   route check: 2 passed, 0 failed
+   equivalence: 2 passed, 0 failed
+   rtl-equivalence: 4 passed, 0 failed
+   flat timing: 9 passed, 0 failed
+   tm2 spacing: PASS, no wide TopMetal2 line within 5 um of another along more than 50 um
+   ir rails: PASS
+   clock report: PASS
+   bench-faults: 2 passed, 0 failed
+   area classes l0tp: 623000 um2 of counted cells, scan netlist 513619 um2, x 1.213
+   formal: 3 passed, 0 failed
+   bench limit: 15 passed, 0 failed
+   formal-bad: 4 refuted, 0 not refuted
+   signoff: 30 passed, 0 failed, 0 open
+   read-back: 27 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit be5fa151684ecc35ae1c47849c3c5c3140f10594
+
+The partition's layout, timing views and abstract equal release 2.0's byte
+for byte, and so does its sign-off (44.35 mW, +0.186 / +0.118 ns). The
+clock report passes 48 of 48 figures: utilization 63.4% and 67.2%, growth
+1.154 and 1.213 over the scan netlists.
+
+Release bars
+------------
+
+``signoff run --release`` on both levels, each into a folder of its own,
+in the working tree on layouts built from the same flow inputs (final DEF
+files and netlists equal to those of the clean-checkout run byte for
+byte):
+
+.. code-block:: text
+
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp: 31 passed; not applicable: frozen, rebuilt, faults
+
+Against release 2.0
+-------------------
+
+=====================================  ===================  ===================
+figure                                 release 2.0          release 2.1
+=====================================  ===================  ===================
+top routed cells (um2)                 649,729              623,000
+top utilization                        70.1%                67.2%
+top setup, slow (ns)                   +0.270               +0.169
+top hold, fast (ns)                    +0.101               +0.090
+flat timing, setup and hold (ns)       +0.062, +0.079       +0.062, +0.055
+power, top with partitions (mW)        212.91               212.63
+summed IR at 1.25 times, VDD_CH (%)    0.661                0.661
+summed IR at 1.25 times, VSS (%)       0.941                0.941
+summed IR at 1.25 times, VDD_AON (%)   0.333                0.365
+top wire length (um)                   3,058,520            3,022,843
+top clk skew, slow (ns)                0.411                0.410
+partition, die, pins, taps             run 36               unchanged
+=====================================  ===================  ===================
+
+The top's setup slack went to the setup repair that now changes only the
+cells of failing paths. Its worst path at sign-off now runs from
+``u_partition0``'s ``stream_data[10]`` output to the readout merge's head
+register (+0.169 ns, functional mode, slow corner). The hold slack went to the ends that
+hold repair no longer pads above its margin: the worst flat hold path is a
+scan hop in the register file, at the fast corner. VDD_AON's summed drop
+rose by 0.03 points although the top draws 0.29 mW less, since its worst
+load moved within the strip.
+
+Open in release 2.1
+-------------------
+
+* The derandomizer proof keeps one data bit of each SRAM word. The argument
+  that one bit serves (the derandomizer never branches on stored data) is
+  written in ``flow/formal/README.rst`` but not checked by the tool.
+* The register-file and derandomizer proofs hold ``scan_enable`` low and
+  the derandomizer's BIST off. The ``scan_enable`` wires that the gates
+  add at the top are outside the proofs, which run on the modules.
+* The derandomizer proof assumes the writers' limit of 256 entries, which
+  the RTL does not prove. ``make bench-limit`` checks it in all 15 bench
+  runs, and ``make bench-limit-bad`` shows the check failing at a limit of
+  150.
+* The partition keeps release 1.3's 396-row outline (release 2.0).
+
 Release 2.0
 ===========
 
