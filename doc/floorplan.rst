@@ -80,7 +80,9 @@ rounding, so 83 rows (313.74), one more than for release 1.3; 84 rows
 would take a growth of 1.218 or more. Release 2.0 was sized with release
 1.0's growth of 1.207, which gave the same 83 rows, but its routed cells
 grew 1.265 times, since its hold repair padded ends that met the margin:
-that would have needed 86 rows, one more than the die-area goal leaves.
+that would have needed 86 rows. The die-area goal leaves room for 84: at
+85 rows the die would be 3,741.12 x 1,855.98, 6,943,525 um2, over the goal's
+6,943,500.
 Release 1.0 had 85 rows, set by the keep-out and a band of 70 for the
 pins, and 60.8% by this definition.
 

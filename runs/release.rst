@@ -113,7 +113,7 @@ SIGNOFF PASS at both levels, in a clean checkout and at the release bars,
 with the power goals met. One project check misses: the top's utilization
 is 70.1% against its window of 66% to 68%: its routed cells grew 1.265
 times over the scan netlist where the north strip is sized for 1.207, and
-the frozen die-area goal (6,943,500 um2, at most 85 north rows) leaves no
+the frozen die-area goal (6,943,500 um2, at most 84 north rows) leaves no
 room for the 86 rows that would take it back to 67%. Release 2.0 is
 therefore not signed off, and release 1.3 stays the last signed-off
 release. The miss stands in ``signoff/pending`` under the project's own key
