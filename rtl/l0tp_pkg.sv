@@ -48,6 +48,7 @@ package l0tp_pkg;
   localparam int WINDOW_AGE_MAX = 192;
   localparam int DERANDOMIZER_ENTRIES = 256;
   localparam int RESERVED_WINDOWS = 2;
+  localparam int COPY_PAUSES = 8;
 
   // window status codes
   localparam logic [1:0] WINDOW_OK = 2'd0;
@@ -63,6 +64,7 @@ package l0tp_pkg;
   // partition configuration bus addresses
   localparam logic [7:0] CFG_CHANNEL = 8'h00;
   localparam logic [7:0] CFG_PIPELINE = 8'h08;
+  localparam logic [7:0] CFG_WINDOW_STOP = 8'h09;
   localparam logic [7:0] CFG_BASELINE = 8'h10;
   localparam logic [7:0] CFG_SHAPE = 8'h20;
   localparam int CFG_WORDS = 96;

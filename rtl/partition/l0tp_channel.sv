@@ -21,10 +21,12 @@ module l0tp_channel
   input  logic                          baseline_load,
   input  logic [BASELINE_BITS-1:0]      baseline_value,
   input  logic                          hit_mask,
+  input  logic                          window_stop,
   output logic [LANE_BITS-1:0]          lane,
   output logic [BASELINE_BITS-1:0]      baseline,
   output logic                          masked_window,
   output logic                          record_valid,
+  output logic                          record_ready,
   output logic [AGE_BITS+FINE_TIME_BITS+ENERGY_BITS+2:0] record,
   input  logic                          record_taken,
   output logic                          record_dropped,
@@ -47,6 +49,7 @@ module l0tp_channel
   logic                         tail_present;
   logic                         busy;
   logic                         window_open;
+  logic                         window_start;
   logic [RESIDUAL_BITS-1:0]     residual;
   logic                         window_first;
   logic                         window_active;
@@ -78,7 +81,6 @@ module l0tp_channel
   logic                         pending_no_crossing;
   logic [4:0]                   hit_age;
   logic [1:0]                   record_delay;
-  logic                         record_ready;
   logic [3:0]                   padded_length;
   logic [FINE_TIME_BITS-1:0]    record_fine;
   logic                         record_load;
@@ -131,11 +133,14 @@ module l0tp_channel
     .residual       (residual)
   );
 
+  // Open no window once the partition is told to stop
+  assign window_start = window_open && !window_stop;
+
   l0tp_energy_window u_energy_window (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_enable    (scan_enable),
-    .window_open    (window_open),
+    .window_open    (window_start),
     .window_length  (window_length),
     .hit_mask       (hit_mask),
     .tail_present   (tail_present),

@@ -12,6 +12,7 @@ module l0tp_derandomizer
   input  logic [63:0]      record_data,
   input  logic             window_write,
   input  logic             window_header,
+  input  logic             window_last,
   input  logic [63:0]      window_data,
 
   // readout stream
@@ -48,9 +49,17 @@ module l0tp_derandomizer
   localparam logic [4:0] WINDOW_LAST = 5'(WINDOW_WORDS);
 
   logic                               write_valid;
+  logic                               write_window;
   logic                               write_marker;
+  logic                               write_last;
   logic [63:0]                        write_data;
   logic [7:0]                         write_pointer;
+  logic [7:0]                         entry_pointer;
+  logic [7:0]                         spill_pointer;
+  logic                               filling;
+  logic                               write_spill;
+  logic [3:0]                         spilled;
+  logic [8:0]                         written;
 
   logic [7:0]                         read_pointer;
   logic                               read_enable;
@@ -89,16 +98,26 @@ module l0tp_derandomizer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
+      write_window <= 1'b0;
       write_marker <= 1'b0;
+      write_last <= 1'b0;
       write_data <= '0;
     end else begin
       write_valid <= record_write || window_write;
+      write_window <= window_write;
       write_marker <= window_write && window_header;
+      write_last <= window_write && window_last;
       write_data <= window_write ? window_data : record_data;
     end
   end
 
-  // Hold the write pointer between writes
+  // Keep the 25 entries of a window together, so that the stream gives
+  // them in a row. A record written while a window is copied goes behind
+  // the window's entries and becomes unread with the window's last word.
+  assign write_spill = filling && !write_window;
+  assign write_pointer = write_spill ? spill_pointer : entry_pointer;
+
+  // Hold the pointers between writes
   l0tp_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_valid),
@@ -108,9 +127,44 @@ module l0tp_derandomizer
 
   always_ff @(posedge write_clock or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer <= '0;
+      entry_pointer <= '0;
+      spill_pointer <= '0;
+      filling <= 1'b0;
+    end else if (write_marker) begin
+      entry_pointer <= entry_pointer + 8'd1;
+      spill_pointer <= entry_pointer + 8'(WINDOW_ENTRIES);
+      filling <= 1'b1;
+    end else if (write_last) begin
+      entry_pointer <= spill_pointer;
+      filling <= 1'b0;
+    end else if (write_spill) begin
+      spill_pointer <= spill_pointer + 8'd1;
     end else begin
-      write_pointer <= write_pointer + 8'd1;
+      entry_pointer <= entry_pointer + 8'd1;
+    end
+  end
+
+  // Count the records stored behind the window. The pointers sit at the
+  // SRAMs' pins and the unread count with the read side, across an SRAM
+  // from them, so the count is kept apart instead of taken from the
+  // pointers.
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      spilled <= '0;
+    end else if (write_marker) begin
+      spilled <= '0;
+    end else if (write_spill) begin
+      spilled <= spilled + 4'd1;
+    end
+  end
+
+  // Count the entries that become unread, in order. The last word of a
+  // window brings the records behind it, at most COPY_PAUSES of them.
+  always_comb begin
+    if (write_last) begin
+      written = 9'(spilled) + 9'd1;
+    end else begin
+      written = 9'(write_valid && !write_spill);
     end
   end
 
@@ -160,7 +214,7 @@ module l0tp_derandomizer
                      + 3'(fetch_valid[0]) + 3'(fetch_valid[1]);
   assign has_room = read_enable && in_system < 3'(OUTPUT_DEPTH);
   assign issue = has_room || (read_enable && output_valid[0] && stream_ready);
-  assign unread_next = unread + 9'(write_valid) - 9'(issue);
+  assign unread_next = unread + written - 9'(issue);
 
   // Hold the read side between fetches
   l0tp_clock_gate u_read_gate (

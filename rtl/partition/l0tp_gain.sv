@@ -32,6 +32,7 @@ module l0tp_gain
   logic [ENERGY_BITS:0]     result;
   logic [POSITIVE_BITS-1:0] positive;
   logic [HALF_BITS-1:0]     gain_half;
+  logic [HALF_BITS-1:0]     gain_high;
   logic [POSITIVE_BITS-1:0] addend;
   logic [PRODUCT_BITS-1:0]  total;
   logic [SCALED_BITS-1:0]   scaled;
@@ -46,7 +47,7 @@ module l0tp_gain
     if (window_sum[ENERGY_BITS-1]) begin
       gain_half = '0;
     end else if (finish) begin
-      gain_half = gain[GAIN_BITS-1:HALF_BITS];
+      gain_half = gain_high;
     end else begin
       gain_half = gain[HALF_BITS-1:0];
     end
@@ -72,7 +73,10 @@ module l0tp_gain
 
   assign result_load = start || finish;
 
-  // Hold the result between the two steps of a window
+  // Hold the result between the two steps of a window, and the gain's high
+  // half from the first step, so that a write between the steps cannot mix
+  // two gains. The high half is loaded at both steps, since the load at the
+  // second one is never used.
   l0tp_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (result_load),
@@ -83,10 +87,14 @@ module l0tp_gain
   always_ff @(posedge result_clock or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
-    end else if (start) begin
-      result <= (ENERGY_BITS+1)'(total >> HALF_BITS);
+      gain_high <= '0;
     end else begin
-      result <= {overflow, scaled[ENERGY_BITS-1:0]};
+      gain_high <= gain[GAIN_BITS-1:HALF_BITS];
+      if (start) begin
+        result <= (ENERGY_BITS+1)'(total >> HALF_BITS);
+      end else begin
+        result <= {overflow, scaled[ENERGY_BITS-1:0]};
+      end
     end
   end
 

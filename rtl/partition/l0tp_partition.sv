@@ -49,8 +49,8 @@ module l0tp_partition
 
   // A waiting record holds the age of its hit time, at most WINDOW_MAX + 9
   // when the record appears. The arbiter takes it within one grant per
-  // channel, and each window holds the grants off for WINDOW_ENTRIES cycles
-  // and then leaves at least two cycles free.
+  // channel, and each window holds the grants off for at most WINDOW_ENTRIES
+  // cycles and then leaves at least two cycles free.
   localparam int RECORD_AGE_MAX = WINDOW_MAX + 9 + WINDOW_ENTRIES * ((CHANNELS_PER_PARTITION + 1) / 2)
                                   + CHANNELS_PER_PARTITION;
   localparam int RECORD_AGE_BITS = $clog2(RECORD_AGE_MAX + 1);
@@ -71,12 +71,14 @@ module l0tp_partition
   logic [2*SHAPE_ENTRIES*SHAPE_BITS-1:0]                shapes;
   logic [CHANNELS_PER_PARTITION-1:0]                    baseline_load;
   logic [BASELINE_BITS-1:0]                             baseline_value;
+  logic                                                 window_stop;
 
   // channel outputs
   logic [CHANNELS_PER_PARTITION-1:0][LANE_BITS-1:0]     lane;
   logic [CHANNELS_PER_PARTITION-1:0][BASELINE_BITS-1:0] baseline;
   logic [CHANNELS_PER_PARTITION-1:0]                    masked_window;
   logic [CHANNELS_PER_PARTITION-1:0]                    record_valid;
+  logic [CHANNELS_PER_PARTITION-1:0]                    record_ready;
   logic [CHANNELS_PER_PARTITION-1:0][RECORD_BITS-1:0]   record;
   logic [CHANNELS_PER_PARTITION-1:0]                    record_taken;
   logic [CHANNELS_PER_PARTITION-1:0]                    record_dropped;
@@ -92,8 +94,10 @@ module l0tp_partition
   logic                                                 record_write;
   logic [63:0]                                          record_data;
   logic                                                 arbiter_dropped;
+  logic                                                 record_expected;
   logic                                                 window_write;
   logic                                                 window_header;
+  logic                                                 window_last;
   logic [63:0]                                          window_data;
   logic                                                 stream_taken;
   logic                                                 header_fetched;
@@ -135,7 +139,8 @@ module l0tp_partition
     .cfd_fraction   (cfd_fraction),
     .shapes         (shapes),
     .baseline_load  (baseline_load),
-    .baseline_value (baseline_value)
+    .baseline_value (baseline_value),
+    .window_stop    (window_stop)
   );
 
   // Run the channel pipelines
@@ -159,10 +164,12 @@ module l0tp_partition
       .baseline_load  (baseline_load[channel]),
       .baseline_value (baseline_value),
       .hit_mask       (hit_mask),
+      .window_stop    (window_stop),
       .lane           (lane[channel]),
       .baseline       (baseline[channel]),
       .masked_window  (masked_window[channel]),
       .record_valid   (record_valid[channel]),
+      .record_ready   (record_ready[channel]),
       .record         (record[channel]),
       .record_taken   (record_taken[channel]),
       .record_dropped (record_dropped[channel]),
@@ -201,7 +208,9 @@ module l0tp_partition
     .timestamp       (timestamp_registered),
     .record_valid    (record_valid),
     .record          (record),
+    .record_ready    (record_ready),
     .record_taken    (record_taken),
+    .record_expected (record_expected),
     .window_write    (window_write),
     .committed       (committed),
     .record_write    (record_write),
@@ -224,8 +233,10 @@ module l0tp_partition
     .history_read_enable  (history_read_enable),
     .history_read_address (history_read_address),
     .history_rows         (history_rows),
+    .record_expected      (record_expected),
     .window_write         (window_write),
     .window_header        (window_header),
+    .window_last          (window_last),
     .window_data          (window_data),
     .record_write         (record_write),
     .records_pending      (|record_valid),
@@ -244,6 +255,7 @@ module l0tp_partition
     .record_data    (record_data),
     .window_write   (window_write),
     .window_header  (window_header),
+    .window_last    (window_last),
     .window_data    (window_data),
     .stream_data    (stream_data),
     .stream_window  (stream_window),

@@ -29,7 +29,10 @@ module l0tp_partition_config
 
   // baseline loads
   output logic [CHANNELS_PER_PARTITION-1:0]              baseline_load,
-  output logic [BASELINE_BITS-1:0]                       baseline_value
+  output logic [BASELINE_BITS-1:0]                       baseline_value,
+
+  // no new windows until the partition reset
+  output logic                                           window_stop
 );
 
   // Clock every gated register during reset as well, since a register
@@ -46,6 +49,7 @@ module l0tp_partition_config
   logic                              block_write;
   logic                              baseline_write;
   logic                              shape_write;
+  logic                              stop_write;
   logic [3:0]                        window_field;
   logic [2:0]                        shift_field;
   logic [1:0]                        delay_field;
@@ -63,6 +67,7 @@ module l0tp_partition_config
   assign baseline_write = config_valid && config_address[7:3] == CFG_BASELINE[7:3]
                           && 32'(config_address[2:0]) < CHANNELS_PER_PARTITION;
   assign shape_write = config_valid && (config_address[7:5] == 3'b001 || config_address[7:5] == 3'b010);
+  assign stop_write = config_valid && config_address == CFG_WINDOW_STOP;
 
   // Limit the block fields to their ranges
   assign window_field = config_data[3:0];
@@ -176,6 +181,15 @@ module l0tp_partition_config
       baseline_value <= '0;
     end else begin
       baseline_value <= config_data[BASELINE_BITS-1:0];
+    end
+  end
+
+  // Set the window stop on a write of any data
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_stop <= 1'b0;
+    end else if (stop_write) begin
+      window_stop <= 1'b1;
     end
   end
 

@@ -13,7 +13,9 @@ module l0tp_record_arbiter
   // channel records, with the age of the hit time in the low bits
   input  logic [CHANNELS_PER_PARTITION-1:0]     record_valid,
   input  logic [CHANNELS_PER_PARTITION-1:0][AGE_BITS+FINE_TIME_BITS+ENERGY_BITS+2:0] record,
+  input  logic [CHANNELS_PER_PARTITION-1:0]     record_ready,
   output logic [CHANNELS_PER_PARTITION-1:0]     record_taken,
+  output logic                                  record_expected,
 
   // derandomizer write port
   input  logic                                  window_write,
@@ -59,6 +61,9 @@ module l0tp_record_arbiter
   assign room = 32'(committed) <= RECORD_LIMIT;
   assign record_write = found && !window_write && room;
   assign record_dropped = found && !window_write && !room;
+
+  // Tell the window engine whether a record will wait in the next cycle
+  assign record_expected = |(record_ready | (record_valid & ~record_taken));
 
   // Form the hit time of the winner from its age
   assign age = record[winner][AGE_BITS-1:0];

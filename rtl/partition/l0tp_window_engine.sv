@@ -21,9 +21,11 @@ module l0tp_window_engine
   output logic [2:0][7:0]             history_read_address,
   input  logic [HISTORY_ROW_BITS-1:0] history_rows,
 
-  // derandomizer write port
+  // derandomizer write port, shared with the records
+  input  logic                        record_expected,
   output logic                        window_write,
   output logic                        window_header,
+  output logic                        window_last,
   output logic [63:0]                 window_data,
 
   // derandomizer accounting
@@ -43,12 +45,16 @@ module l0tp_window_engine
   assign clock_force = scan_enable || !rst_n;
 
   // Slot 0 starts the reads, slot 1 writes the header and slots 2 to 25
-  // write the words read two cycles before.
+  // write the words read two slots before.
   localparam logic [4:0] LAST_READ = 5'(WINDOW_WORDS - 1);
   localparam logic [4:0] LAST_SLOT = 5'(WINDOW_WORDS + 1);
   localparam int READY_LIMIT = DERANDOMIZER_ENTRIES - WINDOW_ENTRIES;
   localparam int REQUEST_DEPTH = 2;
   localparam int WINDOW_LIMIT = 4;
+
+  // Rows read by an ok window stay this many rows clear of the history's
+  // write address (specification, History, accepts and windows)
+  localparam int HISTORY_MARGIN = 11;
 
   logic [1:0]        request_count;
   logic [1:0][31:0]  request_timestamp;
@@ -72,6 +78,9 @@ module l0tp_window_engine
   logic [2:0]        read_pattern;
   logic              copy_load;
   logic              copy_clock;
+  logic              pause_next;
+  logic              paused;
+  logic [3:0]        pause_count;
 
   logic [8:0]        age;
   logic              rows_missing;
@@ -136,9 +145,31 @@ module l0tp_window_engine
   // Step through the slots of one window
   assign start = !active && request_count != '0;
   assign window_copied = active && slot == LAST_SLOT;
-  assign copy_load = start || active;
+  assign copy_load = start || (active && !pause_next);
 
-  // Hold the copy state between windows
+  // Give the write port to a record expected in the next cycle, up to
+  // COPY_PAUSES times a copy. The read data passes the SRAM output and the
+  // wrapper's register, and only the first holds while no read is made, so
+  // the reads stop a cycle ahead of the write: the slot before a pause
+  // writes and holds without its read, and reads in the pause.
+  assign pause_next = active && slot != LAST_SLOT && record_expected
+                      && 32'(pause_count) < COPY_PAUSES;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paused <= 1'b0;
+      pause_count <= '0;
+    end else begin
+      paused <= pause_next;
+      if (start) begin
+        pause_count <= '0;
+      end else if (pause_next) begin
+        pause_count <= pause_count + 4'd1;
+      end
+    end
+  end
+
+  // Hold the copy state between windows and before a pause
   l0tp_clock_gate u_copy_gate (
     .clk         (clk),
     .enable      (copy_load),
@@ -189,7 +220,7 @@ module l0tp_window_engine
     endcase
   end
 
-  assign reading = active && slot <= LAST_READ;
+  assign reading = active && slot <= LAST_READ && !pause_next;
   assign history_read_enable = reading ? read_pattern : 3'b000;
   assign history_read_address[0] = address_low;
   assign history_read_address[1] = address_high;
@@ -207,8 +238,9 @@ module l0tp_window_engine
   end
 
   assign header_word = {partition_index, 14'd0, request_timestamp[0], 14'd0, copy_status};
-  assign window_write = active && slot != '0;
+  assign window_write = active && slot != '0 && !paused;
   assign window_header = slot == 5'd1;
+  assign window_last = window_copied;
 
   always_comb begin
     if (window_header) begin
@@ -248,6 +280,15 @@ module l0tp_window_engine
                       && 32'(windows_next) < WINDOW_LIMIT;
       stream_empty <= committed_next == '0 && !records_pending;
     end
+  end
+
+  // Check that every row an ok window reads was written before this cycle
+  // and is not yet written over. The reset clears active, so no read is
+  // checked during it.
+  for (genvar bank = 0; bank < 3; bank++) begin : g_row_check
+    row_in_history: assert property (@(posedge clk)
+      !history_read_enable[bank] || copy_status != WINDOW_OK
+      || 8'(timestamp[7:0] - history_read_address[bank] - 8'd1) < 8'(255 - HISTORY_MARGIN));
   end
 
 endmodule
