@@ -6,7 +6,7 @@ module l0tp_registers_proof
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  scan_enable,
-  input  logic                                  request_valid,
+  input  logic                                  request_idle,
   input  logic                                  request_write,
   input  logic [11:0]                           request_address,
   input  logic [31:0]                           request_data,
@@ -17,6 +17,7 @@ module l0tp_registers_proof
   input  logic [PARTITIONS-1:0]                 partition_on,
   input  logic [PARTITIONS-1:0]                 partition_active,
   input  logic [31:0]                           accept_count,
+  input  logic                                  window_stop,
   input  logic                                  save_valid,
   input  logic [3:0]                            save_address,
   input  logic                                  restore_valid,
@@ -58,7 +59,7 @@ module l0tp_registers_proof
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_enable         (scan_enable),
-    .request_valid       (request_valid),
+    .request_idle        (request_idle),
     .request_write       (request_write),
     .request_address     (request_address),
     .request_data        (request_data),
@@ -73,6 +74,7 @@ module l0tp_registers_proof
     .partition_on        (partition_on),
     .partition_active    (partition_active),
     .accept_count        (accept_count),
+    .window_stop         (window_stop),
     .save_valid          (save_valid),
     .save_address        (save_address),
     .restore_valid       (restore_valid),
@@ -95,7 +97,7 @@ module l0tp_registers_proof
   l0tp_registers_golden u_golden (
     .clk                 (clk),
     .rst_n               (rst_n),
-    .request_valid       (request_valid),
+    .request_idle        (request_idle),
     .request_write       (request_write),
     .request_address     (request_address),
     .request_data        (request_data),
@@ -110,6 +112,7 @@ module l0tp_registers_proof
     .partition_on        (partition_on),
     .partition_active    (partition_active),
     .accept_count        (accept_count),
+    .window_stop         (window_stop),
     .save_valid          (save_valid),
     .save_address        (save_address),
     .restore_valid       (restore_valid),
@@ -129,7 +132,8 @@ module l0tp_registers_proof
     .readout_bist_fail   (readout_bist_fail)
   );
 
-  // start in reset
+  // Start in reset. The response registers have no reset, so both copies
+  // start from one response.
   logic started = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -139,6 +143,8 @@ module l0tp_registers_proof
   always_comb begin
     if (!started) begin
       assume (!rst_n);
+      assume (u_gated.response_data == u_golden.response_data
+              && u_gated.response_error == u_golden.response_error);
     end
     assume (!scan_enable);
   end
@@ -172,7 +178,8 @@ module l0tp_registers_proof
                                && u_gated.shape == u_golden.shape);
     saved_status_equal: assert (u_gated.dropped_saved == u_golden.dropped_saved
                                 && u_gated.masked_saved == u_golden.masked_saved
-                                && u_gated.lost == u_golden.lost);
+                                && u_gated.lost == u_golden.lost
+                                && u_gated.baseline_kept == u_golden.baseline_kept);
     forward_equal: assert (u_gated.forward_address == u_golden.forward_address
                            && u_gated.forward_partitions == u_golden.forward_partitions);
     lookup_equal: assert (u_gated.lookup_address == u_golden.lookup_address
@@ -192,7 +199,8 @@ module l0tp_registers_proof
 
   // compare the registers left on the free clock
   always_comb begin
-    control_equal: assert (u_gated.request_valid_q == u_golden.request_valid_q
+    control_equal: assert (u_gated.request_armed == u_golden.request_armed
+                           && u_gated.request_valid_q == u_golden.request_valid_q
                            && u_gated.request_write_q == u_golden.request_write_q
                            && u_gated.request_address_q == u_golden.request_address_q
                            && u_gated.request_data_q == u_golden.request_data_q

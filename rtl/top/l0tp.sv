@@ -76,6 +76,7 @@ module l0tp
 
   // register requests between the two clock domains
   logic                             request_valid;
+  logic                             request_idle;
   logic                             request_write;
   logic [11:0]                      request_address;
   logic [31:0]                      request_data;
@@ -92,9 +93,11 @@ module l0tp
   logic [PARTITIONS-1:0]            partition_reset_n;
   logic [PARTITIONS-1:0]            clamp_open;
   logic [PARTITIONS-1:0]            partition_rst_n;
-  logic [PARTITIONS-1:0]            clamp_enable;
+  (* keep *) logic [PARTITIONS-1:0] clamp_enable;
   logic                             hit_mask;
   logic                             accept_enable;
+  logic                             window_stop;
+  logic                             stream_stop;
   logic                             save_valid;
   logic [3:0]                       save_address;
   logic                             restore_valid;
@@ -198,6 +201,7 @@ module l0tp
   l0tp_axil u_axil (
     .axil_clk        (axil_clk),
     .axil_rst_n      (axil_rst_n),
+    .core_rst_n      (core_rst_n),
     .scan_mode       (scan_mode_buffered),
     .core_running    (core_running),
     .axil_awvalid    (axil_awvalid),
@@ -227,11 +231,20 @@ module l0tp
     .response_error  (response_error)
   );
 
+  // Take the request flag into clk inverted, so that the synchronizer's
+  // reset value reads as a request not yet withdrawn.
+  l0tp_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (!request_valid),
+    .q     (request_idle)
+  );
+
   l0tp_registers u_registers (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_enable         (scan_enable_buffered),
-    .request_valid       (request_valid),
+    .request_idle        (request_idle),
     .request_write       (request_write),
     .request_address     (request_address),
     .request_data        (request_data),
@@ -246,6 +259,7 @@ module l0tp
     .partition_on        (clamp_open),
     .partition_active    (partition_reset_n),
     .accept_count        (accept_count),
+    .window_stop         (window_stop),
     .save_valid          (save_valid),
     .save_address        (save_address),
     .restore_valid       (restore_valid),
@@ -278,6 +292,8 @@ module l0tp
     .clamp_open        (clamp_open),
     .hit_mask          (hit_mask),
     .accept_enable     (accept_enable),
+    .window_stop       (window_stop),
+    .stream_stop       (stream_stop),
     .save_valid        (save_valid),
     .save_address      (save_address),
     .restore_valid     (restore_valid),
@@ -287,8 +303,15 @@ module l0tp
 
   // Scan mode holds the clamps open and the partition resets released
   // whatever the sequencer flops hold while the top chains shift.
-  assign clamp_enable = clamp_open | {PARTITIONS{scan_mode_buffered}};
   assign partition_rst_n = partition_reset_n | {PARTITIONS{scan_mode_buffered}};
+
+  // Drive the clamp enables from kept buffers, so that the nets which the
+  // power intent names as isolation controls keep their names in every
+  // netlist.
+  l0tp_buffer #(.WIDTH(PARTITIONS)) u_clamp_enable_buffer (
+    .data_in  (clamp_open | {PARTITIONS{scan_mode_buffered}}),
+    .data_out (clamp_enable)
+  );
 
   // place the channel partitions
   l0tp_partition u_partition0 (
@@ -496,6 +519,7 @@ module l0tp
     .accept_timestamp (accept_timestamp_buffered),
     .partition_on     (clamp_open),
     .accept_enable    (accept_enable),
+    .stream_stop      (stream_stop),
     .window_valid     (window_valid),
     .window_timestamp (window_timestamp),
     .window_status    (window_status),

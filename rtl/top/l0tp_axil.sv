@@ -3,6 +3,7 @@
 module l0tp_axil (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_mode,
   input  logic        core_running,
 
@@ -39,7 +40,9 @@ module l0tp_axil (
 );
 
   logic        rst_n;
+  logic        ready_rst_n;
   logic        core_running_axil;
+  logic        response_seen;
   logic        write_address_held;
   logic        write_data_held;
   logic        write_failed;
@@ -77,22 +80,44 @@ module l0tp_axil (
     .synced_rst_n (rst_n)
   );
 
+  // Clear the readies as soon as either reset asserts, so that no address
+  // or data is taken at the next edge while the core is already in reset.
+  // The core reset comes from its synchronizer on clk, whose release is
+  // timed to axil_clk like any path between the two clocks.
+  assign ready_rst_n = rst_n & core_rst_n;
+
+  // take the core state through synchronizers
+  l0tp_sync u_running_sync (
+    .clk   (axil_clk),
+    .rst_n (rst_n),
+    .d     (core_running),
+    .q     (core_running_axil)
+  );
+
+  l0tp_sync u_response_sync (
+    .clk   (axil_clk),
+    .rst_n (rst_n),
+    .d     (response_valid),
+    .q     (response_seen)
+  );
+
   // detect handshakes
   assign address_take = axil_awvalid && axil_awready;
   assign data_take = axil_wvalid && axil_wready;
   assign read_take = axil_arvalid && axil_arready;
 
   // A transaction held while the core domain is in reset ends with SLVERR.
-  // A write caught half taken is marked and fails once its other half
-  // arrives.
+  // A write whose address was taken before the reset is marked and fails
+  // once its data arrives. Data alone held at the reset waits for an
+  // address taken afterwards, and the write is then done.
   assign write_held = write_address_held && write_data_held;
   assign write_abort = write_held && (write_failed || !core_running_axil);
   assign read_abort = read_address_held && !core_running_axil;
-  assign write_complete = write_abort || (request_valid && request_write && response_valid);
-  assign read_complete = read_abort || (request_valid && !request_write && response_valid);
+  assign write_complete = write_abort || (request_valid && request_write && response_seen);
+  assign read_complete = read_abort || (request_valid && !request_write && response_seen);
 
   // grant requests in turn
-  assign issue_allowed = !request_valid && !response_valid && core_running_axil;
+  assign issue_allowed = !request_valid && !response_seen && core_running_axil;
   assign write_wanted = write_held && !write_failed;
   assign grant_write = issue_allowed && write_wanted && (!read_address_held || !last_grant_write);
   assign grant_read = issue_allowed && read_address_held && (!write_wanted || last_grant_write);
@@ -106,67 +131,79 @@ module l0tp_axil (
 
   always_ff @(posedge axil_clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_running_axil <= 1'b0;
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       write_failed <= 1'b0;
       read_address_held <= 1'b0;
-      axil_awready <= 1'b0;
-      axil_wready <= 1'b0;
-      axil_arready <= 1'b0;
       axil_bvalid <= 1'b0;
       axil_rvalid <= 1'b0;
       request_valid <= 1'b0;
-      request_write <= 1'b0;
       last_grant_write <= 1'b0;
     end else begin
-      // copy the core reset state
-      core_running_axil <= core_running;
-
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
-      write_failed <= (write_failed || (!core_running_axil && (write_address_held || write_data_held))) && !write_complete;
-
-      // register the ready outputs
-      axil_awready <= core_running && !write_address_held_next && !bvalid_next;
-      axil_wready <= core_running && !write_data_held_next && !bvalid_next;
-      axil_arready <= core_running && !read_address_held_next && !rvalid_next;
+      write_failed <= (write_failed || (!core_running_axil && write_address_held)) && !write_complete;
       axil_bvalid <= bvalid_next;
       axil_rvalid <= rvalid_next;
 
       // hold requests until answered
       if (grant_write || grant_read) begin
         request_valid <= 1'b1;
-        request_write <= grant_write;
         last_grant_write <= grant_write;
-      end else if (request_valid && (response_valid || !core_running_axil)) begin
+      end else if (request_valid && (response_seen || !core_running_axil)) begin
         request_valid <= 1'b0;
       end
     end
   end
 
-  // capture the payload
+  // register the ready outputs
+  always_ff @(posedge axil_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      axil_awready <= 1'b0;
+      axil_wready <= 1'b0;
+      axil_arready <= 1'b0;
+    end else begin
+      axil_awready <= core_running_axil && !write_address_held_next && !bvalid_next;
+      axil_wready <= core_running_axil && !write_data_held_next && !bvalid_next;
+      axil_arready <= core_running_axil && !read_address_held_next && !rvalid_next;
+    end
+  end
+
+  // Hold the request for the core in registers that no reset clears, so
+  // that an axil reset never changes a request that the core has started.
+  // Each is loaded when its transfer is taken, before the grant, and its
+  // ready stays 0 until the response. The core answers a started request
+  // within 8 clk cycles of the reset asserting, and the slave cannot take
+  // a transfer again for at least 14, because the reset lasts 4 axil_clk
+  // cycles and both synchronizers must fill after it.
+  always_ff @(posedge axil_clk) begin
+    if (address_take) begin
+      write_address <= axil_awaddr;
+    end
+    if (data_take) begin
+      write_data <= axil_wdata;
+      write_strobe <= axil_wstrb;
+    end
+    if (read_take) begin
+      read_address <= axil_araddr;
+    end
+    if (grant_write || grant_read) begin
+      request_write <= grant_write;
+    end
+  end
+
+  assign request_address = request_write ? write_address : read_address;
+  assign request_data = write_data;
+  assign request_strobe = write_strobe;
+
+  // capture the responses
   always_ff @(posedge axil_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_address <= '0;
-      write_data <= '0;
-      write_strobe <= '0;
-      read_address <= '0;
       write_error <= 1'b0;
       read_error <= 1'b0;
       axil_rdata <= '0;
     end else begin
-      if (address_take) begin
-        write_address <= axil_awaddr;
-      end
-      if (data_take) begin
-        write_data <= axil_wdata;
-        write_strobe <= axil_wstrb;
-      end
-      if (read_take) begin
-        read_address <= axil_araddr;
-      end
       if (write_complete) begin
         write_error <= write_abort || response_error;
       end
@@ -179,9 +216,5 @@ module l0tp_axil (
 
   assign axil_bresp = {write_error, 1'b0};
   assign axil_rresp = {read_error, 1'b0};
-
-  assign request_address = request_write ? write_address : read_address;
-  assign request_data = write_data;
-  assign request_strobe = write_strobe;
 
 endmodule

@@ -8,6 +8,7 @@ module l0tp_merge
 
   // partition streams, behind the clamps
   input  logic [PARTITIONS-1:0]     partition_on,
+  input  logic                      stream_stop,
   input  logic [PARTITIONS*64-1:0]  stream_data,
   input  logic [PARTITIONS-1:0]     stream_window,
   input  logic [PARTITIONS-1:0]     stream_valid,
@@ -92,6 +93,7 @@ module l0tp_merge
   logic [PARTITIONS-1:0]     taken;
   logic [PARTITIONS*64-1:0]  head_data;
   logic [PARTITIONS-1:0]     hold;
+  logic [PARTITIONS-1:0]     stream_open;
 
   logic                      arrival;
   logic                      arrival_record;
@@ -107,6 +109,12 @@ module l0tp_merge
   logic [1:0]                hit_part;
   logic                      enter_section;
   logic [1:0]                enter_part;
+
+  // From the end of the drain every stream counts as closed, while the
+  // clamps stay open for the status save. A word asked for in the last cycle
+  // before still arrives and completes its hit packet, since the in-flight
+  // term follows the clamps alone.
+  assign stream_open = partition_on & ~{PARTITIONS{stream_stop}};
 
   // Capture the streams behind the clamps, as the energy lanes are. The
   // registers also show the scheduler each stream's head one cycle late.
@@ -165,12 +173,12 @@ module l0tp_merge
   // Choose the next packet. The scheduler sees the heads one cycle late,
   // but it runs only after the last word of a packet has arrived, when
   // they are current again.
-  assign record_waiting = head_valid & ~head_window & partition_on;
+  assign record_waiting = head_valid & ~head_window & stream_open;
 
   always_comb begin
     window_blocked = 1'b0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (head_asked[p] && partition_on[p] && !parked[p] && !(head_valid[p] && head_window[p])) begin
+      if (head_asked[p] && stream_open[p] && !parked[p] && !(head_valid[p] && head_window[p])) begin
         window_blocked = 1'b1;
       end
     end
@@ -199,7 +207,7 @@ module l0tp_merge
     statuses_next = statuses;
     ready_next = '0;
     retry_next = '0;
-    parked_next = parked & partition_on;
+    parked_next = parked & stream_open;
     parked_status_next = parked_status;
     turn_next = turn;
     enter_section = 1'b0;
@@ -209,7 +217,7 @@ module l0tp_merge
     write_data = incoming_data;
     swap = 1'b0;
     accept_done = 1'b0;
-    parked_full_next = parked_full & partition_on;
+    parked_full_next = parked_full & stream_open;
 
     case (state)
       IDLE: begin
@@ -235,7 +243,7 @@ module l0tp_merge
       HITS: begin
         if (arrival && incoming_window) begin
           // park a window header taken while asking for records
-          if (partition_on[part]) begin
+          if (stream_open[part]) begin
             parked_next[part] = 1'b1;
             parked_status_next = with_status(parked_status_next, part, incoming_data[1:0]);
           end
@@ -253,7 +261,7 @@ module l0tp_merge
           // end the packet once nothing more can arrive
           if (received == HIT_LENGTH) begin
             state_next = HIT_HEADER;
-          end else if ((!arrival && patience == PATIENCE) || !partition_on[part]) begin
+          end else if ((!arrival && patience == PATIENCE) || !stream_open[part]) begin
             if (!in_flight) begin
               state_next = HIT_HEADER;
             end
@@ -268,7 +276,7 @@ module l0tp_merge
       // header and its first word may be taken as well. Both are parked
       // until the window's section is built.
       HIT_HEADER: begin
-        if (arrival && partition_on[part]) begin
+        if (arrival && stream_open[part]) begin
           parked_full_next[part] = 1'b1;
         end
         if (count != 5'd0) begin
@@ -286,7 +294,7 @@ module l0tp_merge
       // Header and words are asked for without a break, since the header
       // is at the head of the stream and all 25 words follow it.
       SECTION_HEADER: begin
-        if (!partition_on[part]) begin
+        if (!stream_open[part]) begin
           statuses_next = with_status(statuses_next, part, WINDOW_ABSENT);
           count_next = '0;
           state_next = SECTION_ZEROS;
@@ -302,7 +310,7 @@ module l0tp_merge
       // The last word may arrive in the cycle the clamp closes, and then
       // completes the section as usual.
       SECTION_WORDS: begin
-        if (arrival && (partition_on[part] || count == LAST_WORD)) begin
+        if (arrival && (stream_open[part] || count == LAST_WORD)) begin
           write_enable = 1'b1;
           write_data = window_ok ? incoming_data : '0;
           address_next = address + 9'd1;
@@ -313,7 +321,7 @@ module l0tp_merge
             ready_next[part] = count + 5'd1 + 5'(in_flight) < SECTION_LENGTH;
             retry_next[part] = in_flight && count + 5'd2 == SECTION_LENGTH;
           end
-        end else if (!partition_on[part]) begin
+        end else if (!stream_open[part]) begin
           // rewrite the whole section as absent when the clamp closes
           statuses_next = with_status(statuses_next, part, WINDOW_ABSENT);
           address_next = address - 9'(count);
@@ -369,7 +377,7 @@ module l0tp_merge
       part_next = enter_part;
       if (state != IDLE && part == 2'(PARTITIONS - 1)) begin
         state_next = WINDOW_HEADER;
-      end else if (head_asked[enter_part] && partition_on[enter_part]) begin
+      end else if (head_asked[enter_part] && stream_open[enter_part]) begin
         ready_next[enter_part] = 1'b1;
         if (parked[enter_part]) begin
           statuses_next = with_status(statuses_next, enter_part, parked_status[enter_part*2 +: 2]);
@@ -407,7 +415,7 @@ module l0tp_merge
       address <= address_next;
       fill <= fill_next;
       statuses <= statuses_next;
-      stream_ready <= (ready_next | (retry_next & ~stream_valid)) & partition_on;
+      stream_ready <= (ready_next | (retry_next & ~stream_valid)) & stream_open;
       parked <= parked_next;
       parked_status <= parked_status_next;
       parked_full <= parked_full_next;

@@ -7,8 +7,8 @@ module l0tp_registers
   input  logic                                  rst_n,
   input  logic                                  scan_enable,
 
-  // requests from the register interface
-  input  logic                                  request_valid,
+  // requests from the register interface, the flag inverted and synchronized
+  input  logic                                  request_idle,
   input  logic                                  request_write,
   input  logic [11:0]                           request_address,
   input  logic [31:0]                           request_data,
@@ -27,6 +27,7 @@ module l0tp_registers
   input  logic [31:0]                           accept_count,
 
   // power sequencer
+  input  logic                                  window_stop,
   input  logic                                  save_valid,
   input  logic [3:0]                            save_address,
   input  logic                                  restore_valid,
@@ -54,28 +55,35 @@ module l0tp_registers
 
   // Requests come from the register interface on axil_clk. Taking them into
   // clk flops first keeps the decode and its wide fanout inside one clk
-  // cycle, since the two clocks are timed as related.
+  // cycle, since the two clocks are timed as related. The request is held
+  // from before its flag rises, and the flag arrives through a synchronizer.
+  logic        request_armed;
   logic        request_valid_q;
   logic        request_write_q;
   logic [11:0] request_address_q;
   logic [31:0] request_data_q;
   logic [3:0]  request_strobe_q;
 
+  // After a core reset take a request only once its flag has been seen low,
+  // so that a request the interface is still withdrawing is not done again.
+  // The synchronizer resets to a flag that is still high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid_q <= 1'b0;
+      request_armed <= 1'b0;
       request_write_q <= 1'b0;
       request_address_q <= '0;
       request_data_q <= '0;
       request_strobe_q <= '0;
     end else begin
-      request_valid_q <= request_valid;
+      request_armed <= request_armed || request_idle;
       request_write_q <= request_write;
       request_address_q <= request_address;
       request_data_q <= request_data;
       request_strobe_q <= request_strobe;
     end
   end
+
+  assign request_valid_q = request_armed && !request_idle;
 
   localparam logic [31:0] ID = 32'h4C30_5450;
 
@@ -99,6 +107,9 @@ module l0tp_registers
   localparam logic [11:0] ADDRESS_BIST_CONTROL   = 12'h020;
   localparam logic [11:0] ADDRESS_BIST_STATUS    = 12'h024;
   localparam logic [11:0] ADDRESS_ACCEPTS        = 12'h028;
+
+  localparam logic [2:0] STATE_DRAINING = 3'd1;
+  localparam logic [2:0] STATE_SAVING   = 3'd2;
 
   localparam logic [1:0] GROUP_NONE     = 2'd0;
   localparam logic [1:0] GROUP_SETTING  = 2'd1;
@@ -132,6 +143,7 @@ module l0tp_registers
   logic [PARTITIONS-1:0][31:0]                     lost;
   logic [TIMESTAMP_BITS-33:0]                      timestamp_high_held;
   logic                                            bist_started;
+  logic [CHANNELS-1:0]                             baseline_kept;
 
   // request decode, registered before use
   logic [11:0] address;
@@ -193,6 +205,8 @@ module l0tp_registers
   logic        status_sent_clock;
   logic        status_last_load;
   logic        status_last_clock;
+  logic        baseline_kept_load;
+  logic        baseline_kept_clock;
 
   // request flow
   logic        request_busy;
@@ -208,6 +222,7 @@ module l0tp_registers
   logic        local_read_now;
   logic [31:0] local_read_data;
   logic        bist_all_done;
+  logic        power_off_write;
   logic [PARTITIONS-1:0]                 partition_bist_done_q;
   logic [PARTITIONS*PARTITION_SRAMS-1:0] partition_bist_fail_q;
 
@@ -250,7 +265,7 @@ module l0tp_registers
   logic [3:0]                  read_status_address;
 
   // Out of reset from the cycle after the core reset ends. The register
-  // interface keeps a copy of it in its own domain.
+  // interface takes it through a synchronizer into its own domain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_running <= 1'b0;
@@ -349,7 +364,7 @@ module l0tp_registers
   assign status_wait = status_kind && save_valid;
   assign lookup_kind = is_channel || is_shape || (is_baseline && !status_live);
   assign status_read_now = read_new && status_live && !save_valid;
-  assign lookup_read_now = read_new && lookup_kind && !status_wait && !forward_pending;
+  assign lookup_read_now = read_new && lookup_kind && !status_wait && !forward_pending && !window_stop;
   assign local_read_now = read_new && !lookup_kind && !status_live && !status_wait;
 
   // capture the BIST results behind the clamps
@@ -417,18 +432,18 @@ module l0tp_registers
 
   assign clock_force = scan_enable || !rst_n;
 
+  // The response has no reset and its gate stays closed during the core
+  // reset, so the register interface may still take a response that it
+  // saw before the reset reached it.
   l0tp_clock_gate u_response_gate (
     .clk         (clk),
     .enable      (response_load),
-    .test_enable (clock_force),
+    .test_enable (scan_enable),
     .gated_clock (response_clock)
   );
 
-  always_ff @(posedge response_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      response_data <= '0;
-      response_error <= 1'b0;
-    end else if (status_read_last) begin
+  always_ff @(posedge response_clock) begin
+    if (status_read_last) begin
       response_error <= 1'b0;
       response_data <= is_baseline ? 32'(status_word[request_partition][BASELINE_BITS-1:0]) : status_word[request_partition];
     end else if (entry_read) begin
@@ -515,6 +530,29 @@ module l0tp_registers
     end
   end
 
+  // A BASELINE write from the start of the drain until the partition
+  // resets sets the value restored at power-up, so the save leaves that
+  // channel alone. The flags clear in the restore sweep.
+  assign power_off_write = sequencer_state == STATE_DRAINING || sequencer_state == STATE_SAVING;
+  assign baseline_kept_load = (write_now && is_baseline && power_off_write) || restore_valid;
+
+  l0tp_clock_gate u_baseline_kept_gate (
+    .clk         (clk),
+    .enable      (baseline_kept_load),
+    .test_enable (clock_force),
+    .gated_clock (baseline_kept_clock)
+  );
+
+  always_ff @(posedge baseline_kept_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      baseline_kept <= '0;
+    end else if (restore_valid) begin
+      baseline_kept <= '0;
+    end else begin
+      baseline_kept <= baseline_kept | (CHANNELS'(1) << channel_number);
+    end
+  end
+
   // channel settings and baselines, one gate for each
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel
     localparam int PARTITION = ch / CHANNELS_PER_PARTITION;
@@ -550,7 +588,7 @@ module l0tp_registers
 
     // Hold the baseline, written from the register interface or saved
     assign baseline_write = write_now && is_baseline && channel_number == 5'(ch);
-    assign baseline_save = status_save_last && status_address_last == STATUS_ADDRESS;
+    assign baseline_save = status_save_last && status_address_last == STATUS_ADDRESS && !baseline_kept[ch];
     assign baseline_load = baseline_write || baseline_save;
 
     l0tp_clock_gate u_baseline_gate (
@@ -760,15 +798,17 @@ module l0tp_registers
     end
   end
 
-  // A forwarded write takes the lookup before a read or the restore sweep.
-  // It is sent from the master copy after the write, so a restore word
-  // taken just before the write is corrected by it. The sweep gives way to
-  // any read that may need the lookup, even one that goes to a status bus,
-  // so that its ready does not wait for the partition state.
-  assign restore_ready = !forward_pending && !(read_new && (is_channel || is_shape || is_baseline));
+  // The window stop at the end of the drain takes the lookup first, and a
+  // forwarded write waits one cycle behind it. A forwarded write takes the
+  // lookup before a read or the restore sweep. It is sent from the master
+  // copy after the write, so a restore word taken just before the write is
+  // corrected by it. The sweep gives way to any read that may need the
+  // lookup, even one that goes to a status bus, so that its ready does not
+  // wait for the partition state.
+  assign restore_ready = !window_stop && !forward_pending && !(read_new && (is_channel || is_shape || is_baseline));
 
   assign forward_load = write_now && (is_pipeline || is_channel || is_shape || is_baseline);
-  assign lookup_load = forward_pending || lookup_read_now || (restore_valid && restore_ready);
+  assign lookup_load = window_stop || forward_pending || lookup_read_now || (restore_valid && restore_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -784,7 +824,9 @@ module l0tp_registers
       // choose the lookup
       lookup_config <= 1'b0;
       lookup_read <= 1'b0;
-      if (forward_pending) begin
+      if (window_stop) begin
+        lookup_config <= 1'b1;
+      end else if (forward_pending) begin
         forward_pending <= 1'b0;
         lookup_config <= 1'b1;
       end else if (lookup_read_now) begin
@@ -825,6 +867,9 @@ module l0tp_registers
     if (!rst_n) begin
       lookup_address <= '0;
       lookup_partitions <= '0;
+    end else if (window_stop) begin
+      lookup_address <= CFG_WINDOW_STOP[6:0];
+      lookup_partitions <= '1;
     end else if (forward_pending) begin
       lookup_address <= forward_address;
       lookup_partitions <= forward_partitions;

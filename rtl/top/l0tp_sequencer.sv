@@ -21,6 +21,10 @@ module l0tp_sequencer
   output logic                  hit_mask,
   output logic                  accept_enable,
 
+  // end of the drain
+  output logic                  window_stop,
+  output logic                  stream_stop,
+
   // status save and configuration restore
   output logic                  save_valid,
   output logic [3:0]            save_address,
@@ -30,7 +34,24 @@ module l0tp_sequencer
 );
 
   localparam int DRAIN_MINIMUM_CYCLES = 32;
-  localparam int SAVE_CYCLES = 16;
+
+  // The window stop reaches the partition pins 4 cycles after the save
+  // starts, and at most 24 cycles later the masked count on a partition's
+  // status pins holds every window opened before it. Status data for an
+  // address sent in save cycle k is at the pins in cycle k + 3, while the
+  // clamps are still open. MASKED is read last, and the other status in
+  // the twelve cycles before it, so that the saved baselines are those of
+  // the last cycles before the clamps close.
+  localparam int STOP_LATENCY = 4;
+  localparam int MASKED_SETTLE_CYCLES = 24;
+  localparam int STATUS_LATENCY = 3;
+  localparam int MASKED_READY = STOP_LATENCY + MASKED_SETTLE_CYCLES - STATUS_LATENCY;
+  localparam int MASKED_STEP = MASKED_READY > 12 ? MASKED_READY : 12;
+  localparam int SWEEP_START = MASKED_STEP - 12;
+  localparam int SAVE_CYCLES = MASKED_STEP + STATUS_LATENCY + 1;
+
+  // a status address that reads 0 and is saved nowhere
+  localparam logic [3:0] STATUS_NONE = 4'hF;
 
   // The register file needs three cycles from a restore address to its
   // configuration bus, so the settle time is counted from there.
@@ -51,6 +72,7 @@ module l0tp_sequencer
   logic       request;
   logic       drained;
   logic [PARTITIONS-1:0] partitions_empty;
+  logic [3:0] sweep_address;
 
   // synchronize the request
   l0tp_sync u_request_sync (
@@ -81,6 +103,7 @@ module l0tp_sequencer
       count <= '0;
       partition_reset_n <= '0;
       clamp_open <= '0;
+      stream_stop <= 1'b0;
       hit_mask <= 1'b1;
       accept_enable <= 1'b0;
       power_off_ack <= 1'b1;
@@ -100,6 +123,7 @@ module l0tp_sequencer
           if (drained || count == 10'(DRAIN_TIMEOUT_CYCLES - 1)) begin
             current <= SAVING;
             count <= '0;
+            stream_stop <= 1'b1;
           end
         end
 
@@ -108,6 +132,7 @@ module l0tp_sequencer
             current <= OFF;
             count <= '0;
             clamp_open <= '0;
+            stream_stop <= 1'b0;
             partition_reset_n <= '0;
             power_off_ack <= 1'b1;
           end
@@ -164,6 +189,7 @@ module l0tp_sequencer
           current <= OFF;
           count <= '0;
           clamp_open <= '0;
+          stream_stop <= 1'b0;
           partition_reset_n <= '0;
           power_off_ack <= 1'b1;
           hit_mask <= 1'b1;
@@ -174,8 +200,25 @@ module l0tp_sequencer
   end
 
   assign state = current;
+
+  // stop the windows in the first cycle of the save
+  assign window_stop = current == SAVING && count == '0;
+
+  // Sweep the status addresses, MASKED last. In the other cycles of the
+  // save an address that is saved nowhere goes out, so that save_valid
+  // still keeps register reads off the status buses for the whole save.
+  assign sweep_address = 4'(count - 10'(SWEEP_START));
   assign save_valid = current == SAVING;
-  assign save_address = count[3:0];
+
+  always_comb begin
+    save_address = STATUS_NONE;
+    if (count == 10'(MASKED_STEP)) begin
+      save_address = STATUS_MASKED;
+    end else if (count >= 10'(SWEEP_START) && count < 10'(MASKED_STEP) && sweep_address != STATUS_MASKED) begin
+      save_address = sweep_address;
+    end
+  end
+
   assign restore_valid = current == RESTORING;
   assign restore_address = count[6:0];
 
