@@ -67,7 +67,7 @@ package l0tp_model_pkg;
   class bench_log;
     static int errors = 0;
     static int printed[3] = '{0, 0, 0};
-    static int limit[3] = '{60, 20, 20};
+    static int limit[3] = '{200, 20, 20};
 
     // Primitive mismatches repeat every cycle, so they have their own print
     // limit, and so do those of the valid safety check
@@ -231,6 +231,9 @@ package l0tp_model_pkg;
     bit saturated;
     bit pileup;
     bit masked;
+    bit either;
+    int energy_other;
+    bit saturated_other;
   } window_result_t;
 
   // One channel pipeline
@@ -265,9 +268,25 @@ package l0tp_model_pkg;
     int last_tail;
     int last_residual;
 
+    // A gain write that meets the windows opened from either_from to
+    // either_to lets each of them take the old or the new gain
+    int either_gain[2];
+    longint either_from;
+    longint either_to;
+
     function new(int index);
       this.index = index;
       active = 0;
+      either_from = 1;
+      either_to = 0;
+    endfunction
+
+    static function int gained(int sum, int gain, output bit saturated);
+      int product;
+      product = (sum > 0 ? sum : 0) * gain;
+      product = product >>> GAIN_FRACTION_BITS;
+      saturated = product >= ENERGY_LIMIT;
+      return saturated ? ENERGY_LIMIT : product;
     endfunction
 
     // Start from a quiet channel at a constant pedestal
@@ -306,7 +325,6 @@ package l0tp_model_pkg;
       bit shift;
       bit update;
       bit closes;
-      int product;
 
       done = '{default: 0};
       closes = 0;
@@ -387,10 +405,15 @@ package l0tp_model_pkg;
             done.fine = 0;
             done.hit_cycle = window_start;
           end
-          product = (window_sum > 0 ? window_sum : 0) * s.gain[index];
-          product = product >>> GAIN_FRACTION_BITS;
-          done.saturated = product >= ENERGY_LIMIT;
-          done.energy = done.saturated ? ENERGY_LIMIT : product;
+          if (window_start >= either_from && window_start <= either_to) begin
+            done.either = 1;
+            done.energy = gained(window_sum, either_gain[0], done.saturated);
+            done.energy_other = gained(window_sum, either_gain[1], done.saturated_other);
+          end else begin
+            done.energy = gained(window_sum, s.gain[index], done.saturated);
+            done.energy_other = done.energy;
+            done.saturated_other = done.saturated;
+          end
         end
       end
 
@@ -416,15 +439,21 @@ package l0tp_model_pkg;
     model_settings settings;
     channel_model channel[CHANNELS];
     int lane_energy[CHANNELS][LANE_RING];
+    int lane_other[CHANNELS][LANE_RING];
+    bit lane_either[CHANNELS][LANE_RING];
+    longint lane_start[CHANNELS][LANE_RING];
     longint lane_tag[CHANNELS][LANE_RING];
+    longint either_last;
     window_result_t pending[$];
     window_result_t finished[$];
     int masked_count[PARTITIONS];
+    longint masked_start[PARTITION_SLOTS][$];
 
     function new();
       settings = new();
       for (int ch = 0; ch < CHANNELS; ch++)
         channel[ch] = new(ch);
+      either_last = -1;
       clear();
     endfunction
 
@@ -442,7 +471,18 @@ package l0tp_model_pkg;
     function void clear_counts();
       for (int p = 0; p < PARTITIONS; p++) begin
         masked_count[p] = 0;
+        masked_start[p].delete();
       end
+    endfunction
+
+    // Masked windows of partition p opened by the samples up to cycle last
+    function int masked_until(int p, longint last);
+      int n;
+      n = 0;
+      foreach (masked_start[p][i])
+        if (masked_start[p][i] <= last)
+          n++;
+      return n;
     endfunction
 
     function void stop_partition(int p);
@@ -457,9 +497,10 @@ package l0tp_model_pkg;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         p = ch / CHANNELS_PER_PARTITION;
         if (channel[ch].step(n, sample[ch], settings, mask[p], done)) begin
-          if (done.masked)
+          if (done.masked) begin
             masked_count[p]++;
-          else begin
+            masked_start[p].push_back(done.start);
+          end else begin
             pending.push_back(done);
             finished.push_back(done);
           end
@@ -474,21 +515,41 @@ package l0tp_model_pkg;
             longint m;
             m = done.start + PRIMITIVE_LATENCY + i;
             lane_energy[done.channel][m % LANE_RING] = done.energy;
+            lane_other[done.channel][m % LANE_RING] = done.energy_other;
+            lane_either[done.channel][m % LANE_RING] = done.either;
+            lane_start[done.channel][m % LANE_RING] = done.start;
             lane_tag[done.channel][m % LANE_RING] = m;
+            if (done.either && m > either_last)
+              either_last = m;
           end
       end
     endfunction
 
-    // Primitive of cycle m
+    // Lane of cycle m that carries an energy of either gain, with the start
+    // of its window (-1 if there is none)
+    function int either_lane(longint m, output longint start);
+      start = -1;
+      if (m > either_last)
+        return -1;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (lane_tag[ch][m % LANE_RING] == m && lane_either[ch][m % LANE_RING]) begin
+          start = lane_start[ch][m % LANE_RING];
+          return ch;
+        end
+      return -1;
+    endfunction
+
+    // Primitive of cycle m, with the new-gain energy on the lanes that may
+    // carry either when other is set
     function void predict(longint m, output logic [SECTORS-1:0] low, output logic [SECTORS-1:0] high,
-                            output logic [CHANNELS-1:0] hit);
+                            output logic [CHANNELS-1:0] hit, input bit other = 0);
       int energy[CHANNELS];
       int pair[SECTORS];
       int sum;
       for (int ch = 0; ch < CHANNELS; ch++) begin
         if (lane_tag[ch][m % LANE_RING] == m) begin
           hit[ch] = 1;
-          energy[ch] = lane_energy[ch][m % LANE_RING];
+          energy[ch] = other ? lane_other[ch][m % LANE_RING] : lane_energy[ch][m % LANE_RING];
         end else begin
           hit[ch] = 0;
           energy[ch] = 0;
@@ -504,7 +565,7 @@ package l0tp_model_pkg;
     endfunction
 
     // Hit record of a finished window
-    static function logic [63:0] record(window_result_t w, longint offset);
+    static function logic [63:0] record(window_result_t w, longint offset, bit other = 0);
       logic [63:0] r;
       longint time_stamp;
       time_stamp = w.hit_cycle + offset;
@@ -512,10 +573,10 @@ package l0tp_model_pkg;
       r[63:62] = 2'(w.channel / CHANNELS_PER_PARTITION);
       r[60:58] = 3'(w.channel % CHANNELS_PER_PARTITION);
       r[57] = w.pileup;
-      r[56] = w.saturated;
+      r[56] = other ? w.saturated_other : w.saturated;
       r[55] = !w.crossed;
       r[54:50] = 5'(w.fine);
-      r[49:32] = 18'(w.energy);
+      r[49:32] = 18'(other ? w.energy_other : w.energy);
       r[31:0] = 32'(time_stamp);
       return r;
     endfunction
@@ -746,6 +807,12 @@ package l0tp_model_pkg;
   // Hit records per partition and channel
   class record_board;
     logic [63:0] expected[PARTITIONS][PARTITION_SLOTS][$];
+    logic [63:0] other[PARTITIONS][PARTITION_SLOTS][$];
+    longint start[PARTITIONS][PARTITION_SLOTS][$];
+
+    // Gains that the lanes of a window with either gain agreed with, by
+    // window start and channel (bit 0 old gain, bit 1 new gain)
+    bit [1:0] lane_choice[longint];
     int produced[PARTITIONS];
     int seen[PARTITIONS];
     int skipped[PARTITIONS];
@@ -767,6 +834,8 @@ package l0tp_model_pkg;
       for (int p = 0; p < PARTITIONS; p++) begin
         for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
           expected[p][c].delete();
+          other[p][c].delete();
+          start[p][c].delete();
         end
         produced[p] = 0;
         seen[p] = 0;
@@ -778,17 +847,36 @@ package l0tp_model_pkg;
       forbidden_channel.delete();
       forbidden_from.delete();
       forbidden_to.delete();
+      lane_choice.delete();
     endfunction
 
-    function void add(logic [63:0] r, longint cycle);
+    static function longint window_key(longint window_start, int channel);
+      return window_start * CHANNEL_SLOTS + channel;
+    endfunction
+
+    // Record of the window opened in cycle window_start, and the one it
+    // gives with the new gain where a gain write met it
+    function void add(logic [63:0] r, longint window_start, logic [63:0] r_other = r);
       int p;
       int c;
       p = r[63:62];
       c = r[60:58];
       if (log_enable > 1)
-        $display("[%0d] model record %016h", cycle, r);
+        $display("[%0d] model record %016h", window_start, r);
       expected[p][c].push_back(r);
+      other[p][c].push_back(r_other);
+      start[p][c].push_back(window_start);
       produced[p]++;
+    endfunction
+
+    // Count the records of partition p that never came out as skipped
+    function void close_missing(int p);
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
+        skipped[p] += expected[p][c].size();
+        expected[p][c].delete();
+        other[p][c].delete();
+        start[p][c].delete();
+      end
     endfunction
 
     // Hit times in these ranges may come from power-up windows
@@ -837,10 +925,22 @@ package l0tp_model_pkg;
       end
       found = -1;
       for (int i = 0; i < expected[p][c].size(); i++)
-        if (expected[p][c][i] === r) begin
+        if (expected[p][c][i] === r || other[p][c][i] === r) begin
           found = i;
           break;
         end
+      if (found >= 0 && other[p][c][found] !== expected[p][c][found])
+        check_gain(cycle, p, c, found, r);
+
+      // A window that a gain write met may only differ in its energy
+      if (found < 0)
+        for (int i = 0; i < expected[p][c].size(); i++)
+          if (other[p][c][i] !== expected[p][c][i] && energy_free(r) === energy_free(expected[p][c][i])) begin
+            bench_log::mismatch(cycle, $sformatf("partition %0d channel %0d record %016h of the window of cycle %0d: energy %0d, neither %0d with the old gain nor %0d with the new",
+                                                p, c, r, start[p][c][i], r[49:32], expected[p][c][i][49:32], other[p][c][i][49:32]));
+            found = i;
+            break;
+          end
       if (found < 0) begin
         if (tolerated(r[31:0])) begin
           extra[p]++;
@@ -856,10 +956,29 @@ package l0tp_model_pkg;
       skipped[p] += found;
       for (int i = 0; i <= found; i++) begin
         void'(expected[p][c].pop_front());
+        void'(other[p][c].pop_front());
+        void'(start[p][c].pop_front());
       end
       seen[p]++;
       if (log_enable)
         log.push_back(r);
+    endfunction
+
+    static function logic [63:0] energy_free(logic [63:0] r);
+      r[56] = 1'b0;
+      r[49:32] = '0;
+      return r;
+    endfunction
+
+    // The record must carry the gain that the lanes of its window carried
+    function void check_gain(longint cycle, int p, int c, int i, logic [63:0] r);
+      longint key;
+      bit [1:0] chosen;
+      key = window_key(start[p][c][i], p * CHANNELS_PER_PARTITION + c);
+      chosen = r === expected[p][c][i] ? 2'b01 : 2'b10;
+      if (lane_choice.exists(key) && (lane_choice[key] & chosen) == 2'b00)
+        bench_log::mismatch(cycle, $sformatf("partition %0d channel %0d record %016h of the window of cycle %0d: energy with the %s gain, its lanes with the other",
+                                            p, c, r, start[p][c][i], chosen[0] ? "old" : "new"));
     endfunction
 
     function int outstanding(int p);

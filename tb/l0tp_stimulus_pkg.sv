@@ -79,6 +79,7 @@ package l0tp_stimulus_pkg;
     int detector[CHANNELS];
     int noise[CHANNELS];
     pulse_t pulses[CHANNEL_SLOTS][$];
+    int trace[CHANNEL_SLOTS][longint];
 
     function new();
       shape[0] = new(0);
@@ -104,13 +105,36 @@ package l0tp_stimulus_pkg;
     endfunction
 
     function void clear_pulses();
-      for (int ch = 0; ch < CHANNELS; ch++)
+      for (int ch = 0; ch < CHANNELS; ch++) begin
         pulses[ch].delete();
+        trace[ch].delete();
+      end
+    endfunction
+
+    // Exact samples of channel ch from cycle start on, in place of the
+    // pedestal, noise and pulses
+    function void add_trace(int ch, longint start, int values[$]);
+      foreach (values[i])
+        trace[ch][start + i] = values[i];
+    endfunction
+
+    function bit pending(int ch);
+      return pulses[ch].size() > 0 || trace[ch].num() > 0;
     endfunction
 
     // Sample of channel ch in cycle n, clipped to the ADC range
     function int sample(int ch, longint n);
       int value;
+      longint first;
+      if (trace[ch].num() > 0) begin
+        while (trace[ch].first(first) && first < n)
+          trace[ch].delete(first);
+        if (trace[ch].exists(n)) begin
+          value = trace[ch][n];
+          trace[ch].delete(n);
+          return value;
+        end
+      end
       value = pedestal[ch];
       if (noise[ch] > 0)
         value += $urandom_range(2 * noise[ch]) - noise[ch];

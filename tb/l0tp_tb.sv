@@ -23,7 +23,7 @@ module l0tp_tb;
   localparam int ACK_RISE_LIMIT = 1100;
   localparam int ACK_FALL_LIMIT = 2000;
   localparam int CONFIG_SETTLE = 16;
-  localparam int SAVE_CYCLES = 16;
+  localparam int SAVE_CYCLES = 29;
   localparam int DRAIN_LIMIT = 1024;
 
   // The quiet bound of 80 cycles counts from the synchronizer output, which
@@ -32,6 +32,13 @@ module l0tp_tb;
 
   // The timestamp is 0 within this many cycles of the core reset release
   localparam int TIMESTAMP_START_LIMIT = 5;
+
+  // The window stop, written as the save starts, lets the samples open
+  // windows up to this many cycles before power_off_ack rises
+  localparam int WINDOW_STOP_LEAD = 27;
+
+  // The core reset leaves the core through its two-flop synchronizer
+  localparam int CORE_RELEASE_CYCLES = 2;
 
   // A window packet goes into a single-port buffer one word a cycle
   localparam int PACKET_STORE_CYCLES = 1 + PARTITIONS * WINDOW_WORDS;
@@ -352,8 +359,8 @@ module l0tp_tb;
       if (model.channel[ch].active)
         saved_baseline[ch] = model.channel[ch].baseline;
     for (int p = 0; p < PARTITIONS; p++) begin
-      epoch_masked[p] = model.masked_count[p];
-      model_masked_total[p] += model.masked_count[p];
+      epoch_masked[p] = model.masked_until(p, cycle - WINDOW_STOP_LEAD);
+      model_masked_total[p] += epoch_masked[p];
       model.stop_partition(p);
     end
     model.clear_counts();
@@ -522,6 +529,40 @@ module l0tp_tb;
     end
   endfunction
 
+  // A lane whose window a gain write met may carry the old-gain or the
+  // new-gain energy, the same in every cycle of the window, so the
+  // primitive must match one of the two predictions and keep to it
+  function automatic bit primitive_matches(logic [SECTORS-1:0] low, logic [SECTORS-1:0] high, logic [CHANNELS-1:0] hit,
+                                           string what);
+    logic [SECTORS-1:0] low_other;
+    logic [SECTORS-1:0] high_other;
+    logic [CHANNELS-1:0] hit_other;
+    bit [1:0] matched;
+    longint start;
+    longint key;
+    int ch;
+    matched[0] = primitive_low === low && primitive_high === high && primitive_hit === hit;
+    ch = model.either_lane(cycle, start);
+    if (ch < 0)
+      return matched[0];
+    model.predict(cycle, low_other, high_other, hit_other, 1);
+    matched[1] = primitive_low === low_other && primitive_high === high_other && primitive_hit === hit_other;
+    if (matched == 2'b00) begin
+      bench_log::mismatch(cycle, $sformatf("%s: expected low %04h high %04h (old gain) or low %04h high %04h (new gain) hit %08h on the window of cycle %0d, channel %0d, seen low %04h high %04h hit %08h",
+                                          what, low, high, low_other, high_other, hit, start, ch,
+                                          primitive_low, primitive_high, primitive_hit), 1);
+      return 1;
+    end
+    key = record_board::window_key(start, ch);
+    if (!records.lane_choice.exists(key))
+      records.lane_choice[key] = 2'b11;
+    if ((records.lane_choice[key] & matched) == 2'b00)
+      bench_log::mismatch(cycle, $sformatf("%s: channel %0d carries the old-gain and the new-gain energy of the window of cycle %0d in different cycles",
+                                          what, ch, start), 1);
+    records.lane_choice[key] &= matched;
+    return 1;
+  endfunction
+
   function automatic void check_primitive();
     logic [SECTORS-1:0] low;
     logic [SECTORS-1:0] high;
@@ -552,7 +593,7 @@ module l0tp_tb;
 
     model.predict(cycle, low, high, hit);
     if (primitive_valid === 1'b1) begin
-      if (primitive_low !== low || primitive_high !== high || primitive_hit !== hit)
+      if (!primitive_matches(low, high, hit, "primitive"))
         bench_log::mismatch(cycle, $sformatf("primitive: expected low %04h high %04h hit %08h, seen low %04h high %04h hit %08h",
                                             low, high, hit, primitive_low, primitive_high, primitive_hit), 1);
 
@@ -568,20 +609,42 @@ module l0tp_tb;
         end
       end
       previous_hit = primitive_hit;
-    end else if (primitive_low !== low || primitive_high !== high || primitive_hit !== hit)
+    end else if (!primitive_matches(low, high, hit, "primitive while not valid"))
       bench_log::mismatch(cycle, $sformatf("primitive while not valid: expected low %04h high %04h hit %08h, seen low %04h high %04h hit %08h",
                                           low, high, hit, primitive_low, primitive_high, primitive_hit), 1);
   endfunction
 
-  // The valid clears with the assertion of the core reset, before the next
-  // edge. With scan_mode set the core reset stays released and valid holds.
+  // The valid and the register readies clear with the assertion of the
+  // core reset, before the next edge. With scan_mode set the core reset
+  // stays released and valid holds.
   always @(negedge rst_n) begin
     #(period_ns / 4.0);
     if (scan_state && !core_low) begin
       if (valid_previous && primitive_valid !== 1'b1)
         fail("primitive_valid fell with rst_n while scan_mode was set");
-    end else if (primitive_valid !== 1'b0)
-      fail("primitive_valid not 0 a quarter cycle after the core reset asserted");
+    end else begin
+      if (primitive_valid !== 1'b0)
+        fail("primitive_valid not 0 a quarter cycle after the core reset asserted");
+      if (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1)
+        fail($sformatf("register readies not 0 a quarter cycle after the core reset asserted: awready %b wready %b arready %b",
+                       axil_awready, axil_wready, axil_arready));
+    end
+  end
+
+  // Take each register handshake as the rising axil_clk edge sees it, so
+  // that a ready cleared by a reset between the bench's look and the edge
+  // counts as it acts. No ready may be 1 at an edge during the core reset.
+  bit address_handshake;
+  bit data_handshake;
+  bit read_handshake;
+
+  always @(posedge axil_clk) begin
+    address_handshake <= axil_awvalid === 1'b1 && axil_awready === 1'b1;
+    data_handshake <= axil_wvalid === 1'b1 && axil_wready === 1'b1;
+    read_handshake <= axil_arvalid === 1'b1 && axil_arready === 1'b1;
+    if (rst_n === 1'b0 && !scan_state && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
+      fail($sformatf("register ready at an axil_clk edge during the core reset: awready %b wready %b arready %b",
+                     axil_awready, axil_wready, axil_arready));
   end
 
   function automatic void finalize_deferred(bit all);
@@ -733,7 +796,7 @@ module l0tp_tb;
     model.step(cycle, value, mask);
     while (model.finished.size() > 0) begin
       w = model.finished.pop_front();
-      records.add(block_model::record(w, ts_offset), w.start);
+      records.add(block_model::record(w, ts_offset), w.start, block_model::record(w, ts_offset, 1));
       latency_start[w.channel].push_back(w.start);
     end
     for (int ch = 0; ch < CHANNELS; ch++)
@@ -792,9 +855,9 @@ module l0tp_tb;
     data_done = 0;
     waited = 0;
     while (!(address_done && data_done)) begin
-      address_taken = axil_awvalid && axil_awready === 1'b1;
-      data_taken = axil_wvalid && axil_wready === 1'b1;
       axil_edge();
+      address_taken = address_handshake;
+      data_taken = data_handshake;
       if (axil_rst_n !== 1'b1) begin
         axil_awvalid = 0;
         axil_wvalid = 0;
@@ -851,8 +914,8 @@ module l0tp_tb;
     axil_arvalid = 1;
     waited = 0;
     forever begin
-      taken = axil_arready === 1'b1;
       axil_edge();
+      taken = read_handshake;
       if (axil_rst_n !== 1'b1) begin
         axil_arvalid = 0;
         return;
@@ -1078,6 +1141,60 @@ module l0tp_tb;
     end
   endtask
 
+  // Present one accept in cycle a, which accept_ready must take at once
+  task automatic accept_at(longint a, longint age);
+    while (cycle < a - 1)
+      @(tick);
+    accept_age_min = age;
+    accept_age_max = age;
+    accept_remaining = 1;
+    accept_present_cycle = a;
+    accept_mode = ACCEPT_READY;
+    @(tick);
+    if (last_accept_cycle != a) begin
+      fail($sformatf("accept at age %0d not taken in cycle %0d", age, a));
+      accept_mode = ACCEPT_OFF;
+    end
+  endtask
+
+  // First cycle from n on whose tick falls in the first half of an axil_clk cycle
+  function automatic longint axil_cycle_from(longint n);
+    longint first;
+    first = axil_clk === 1'b1 ? cycle : cycle + 1;
+    return n <= first ? first : first + 2 * ((n - first + 1) / 2);
+  endfunction
+
+  // Clear both pulse shapes, so that no tail follows a window
+  task automatic clear_shapes();
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < SHAPE_ENTRIES; i++)
+        write_register((t == 0 ? REG_SHAPE0 : REG_SHAPE1) + 4 * i, 0);
+  endtask
+
+  // Samples that open windows 8 cycles apart (W = 4) on a channel resting at 200
+  function automatic void window_train(int ch, longint start, int windows);
+    int values[$];
+    for (int k = 0; k < windows; k++) begin
+      values = {values, 800, 700, 500, 300};
+      if (k < windows - 1)
+        values = {values, 200, 200, 200, 200};
+    end
+    source.add_trace(ch, start, values);
+  endfunction
+
+  // Whether the model opened the windows of a train, and no other, in cycles start to start + 8 windows - 1
+  function automatic bit train_opened(int ch, longint start, int windows);
+    int n;
+    n = 0;
+    foreach (window_log[ch][i])
+      if (window_log[ch][i] >= start && window_log[ch][i] < start + 8 * windows) begin
+        if (window_log[ch][i] != start + 8 * n)
+          return 0;
+        n++;
+      end
+    return n == windows;
+  endfunction
+
   function automatic void raise_request();
     power_off_request = 1;
     request_state = 1;
@@ -1124,7 +1241,7 @@ module l0tp_tb;
       @(tick);
       busy = deferred.size() > 0 || !readout.idle() || cycle - last_word_cycle < 64;
       for (int ch = 0; ch < CHANNELS; ch++)
-        busy |= source.pulses[ch].size() > 0 || (model.channel[ch].active && cycle <= model.channel[ch].busy_end + 64);
+        busy |= source.pending(ch) || (model.channel[ch].active && cycle <= model.channel[ch].busy_end + 64);
       if (++waited > 5000) begin
         fail("traffic never ended");
         break;
@@ -1315,7 +1432,7 @@ module l0tp_tb;
   task automatic test_accepts();
     int taken;
     longint ages[$];
-    watchdog = 30000;
+    watchdog = 60000;
     start_core();
     configure(pipeline_value(12, 2, 4, 2, 8), 3000, 20000, 100, 300, 40, 60, 128, 128, 0);
 
@@ -1358,6 +1475,8 @@ module l0tp_tb;
 
     ready_mode = READY_HIGH;
     late_accept_stream();
+    copy_meets_records();
+    late_copies_paused();
     finish_traffic();
   endtask
 
@@ -1408,6 +1527,136 @@ module l0tp_tb;
       fail($sformatf("only %0d accepts at the late limit, %0d back to back", taken, accept_close));
     if (dropped == 0)
       fail("no record dropped, so the derandomizers never filled");
+  endtask
+
+  // One accept at age 50 and trains of windows that start at chosen
+  // offsets from it, on count[p] channels of partition p from channel first
+  // on, with the derandomizers empty and the readout ready. Every record
+  // must come out.
+  task automatic copy_group(int offset[PARTITIONS], int count[PARTITIONS], int windows[PARTITIONS], int first);
+    longint accepted;
+    longint start;
+    int skipped_before[PARTITIONS];
+    int missing;
+    int ch;
+    accepted = cycle + 20;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      skipped_before[p] = records.skipped[p];
+      for (int k = 0; k < count[p]; k++)
+        window_train(p * CHANNELS_PER_PARTITION + (first + k) % CHANNELS_PER_PARTITION, accepted + offset[p], windows[p]);
+    end
+    accept_at(accepted, 50);
+    while (cycle < accepted + 160)
+      @(tick);
+    for (int waited = 0; waited < 400 && (!readout.idle() || deferred.size() > 0 || cycle - last_word_cycle < 10); waited++)
+      @(tick);
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      start = accepted + offset[p];
+      for (int k = 0; k < count[p]; k++) begin
+        ch = p * CHANNELS_PER_PARTITION + (first + k) % CHANNELS_PER_PARTITION;
+        if (!train_opened(ch, start, windows[p]))
+          fail($sformatf("copy and records: model of channel %0d did not open %0d windows 8 cycles apart from cycle %0d",
+                         ch, windows[p], start));
+      end
+      records.close_missing(p);
+      missing = records.skipped[p] - skipped_before[p];
+      if (missing != 0)
+        fail($sformatf("copy and records: partition %0d, %0d channels with %0d windows from %0d cycles after the accept: %0d records not sent",
+                       p, count[p], windows[p], offset[p], missing));
+    end
+  endtask
+
+  // Records that become ready while the partitions copy a window. The
+  // trains start at every offset from 8 cycles before the accept to 64
+  // after it: one channel of each partition with two or three windows,
+  // then four channels of a partition at once with two windows and two
+  // with three, so that no copy meets more than eight records.
+  task automatic copy_meets_records();
+    int mismatches;
+    int offset[PARTITIONS];
+    int count[PARTITIONS];
+    int windows[PARTITIONS];
+    int dropped[PARTITIONS];
+    int value;
+    int trial;
+    mismatches = bench_log::errors;
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    write_register(REG_PIPELINE, pipeline_value(4, 1, 4, 2, 13));
+    clear_shapes();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, 50, 128, source.detector[ch]);
+    cycles(CONFIG_SETTLE + 20);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_pedestal(ch, 200);
+    cycles(400);
+    wait_quiet();
+
+    // records that the derandomizers dropped before are counted as skipped
+    for (int p = 0; p < PARTITIONS; p++) begin
+      records.close_missing(p);
+      read_register(REG_DROPPED + 4 * p, dropped[p]);
+    end
+    $display("[%0d] trains of windows against window copies start", cycle);
+
+    // one channel of each partition
+    trial = 0;
+    for (int n = 2; n <= 3; n++)
+      for (int earliest = -8; earliest <= 64; earliest += PARTITIONS) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          offset[p] = earliest + p > 64 ? 64 : earliest + p;
+          count[p] = 1;
+          windows[p] = n;
+        end
+        copy_group(offset, count, windows, trial % CHANNELS_PER_PARTITION);
+        trial++;
+      end
+
+    // several channels of a partition
+    for (int earliest = -8; earliest <= 64; earliest += 2) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        offset[p] = earliest + p / 2 > 64 ? 64 : earliest + p / 2;
+        count[p] = p % 2 == 0 ? 4 : 2;
+        windows[p] = p % 2 == 0 ? 2 : 3;
+      end
+      copy_group(offset, count, windows, trial % CHANNELS_PER_PARTITION);
+      trial++;
+    end
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_register(REG_DROPPED + 4 * p, value);
+      if (value != dropped[p])
+        fail($sformatf("copy and records: DROPPED %0d rose by %0d with the derandomizers empty", p, value - dropped[p]));
+    end
+    $display("[%0d] %0d accepts met trains of windows, %0d mismatches", cycle, trial, bench_log::errors - mismatches);
+  endtask
+
+  // Two copies in a row at the late limit while every channel makes a
+  // record every cycle or two, so that records pause both copies as often
+  // as they may. The rows before the accepts carry noise, so that a row
+  // overwritten before it was copied shows in the window words.
+  task automatic late_copies_paused();
+    int mismatches;
+    longint accepted;
+    mismatches = bench_log::errors;
+    for (int round = 0; round < 3; round++) begin
+      wait_quiet();
+      for (int ch = 0; ch < CHANNELS; ch++)
+        source.noise[ch] = 4;
+      cycles(300);
+      accepted = cycle + 60;
+      for (int ch = 0; ch < CHANNELS; ch++)
+        window_train(ch, accepted - 40 + (ch + round) % CHANNELS_PER_PARTITION, 20);
+      accept_at(accepted, WINDOW_AGE_MAX);
+      accept_at(accepted + 4, WINDOW_AGE_MAX);
+      cycles(200);
+      for (int ch = 0; ch < CHANNELS; ch++)
+        source.noise[ch] = 0;
+    end
+    wait_quiet();
+    $display("[%0d] two copies in a row at age %0d, paused by records, in 3 rounds, %0d mismatches", cycle, WINDOW_AGE_MAX,
+             bench_log::errors - mismatches);
   endtask
 
   task automatic test_late_accepts();
@@ -1488,7 +1737,65 @@ module l0tp_tb;
     if (model.settings.window_length != 5)
       fail("model missed the W written during the restore");
     pulse_train(cycle + 10, cycle + 600, 20, 40, 300, 2500);
+    gain_meets_window();
     finish_traffic();
+  endtask
+
+  // Gain writes that meet a window. One channel rests at 300 with gain
+  // 0x01F, and its window (E = 6500) opens from 4 cycles before to 12
+  // cycles after a write that changes only the gain, to 0x3E0 and back.
+  // The thresholds sit at the two energies, so that an energy from a mix
+  // of the two gains shows in the sector sums as well as in the record.
+  task automatic gain_meets_window();
+    localparam int CHANNEL = 9;
+    localparam int THRESHOLD = 40;
+    localparam int SUM = 6500;
+    int mismatches;
+    int gain[2];
+    int address;
+    int value;
+    int resp;
+    longint written;
+    longint opening;
+    mismatches = bench_log::errors;
+    gain = '{'h01F, 'h3E0};
+    address = REG_CHANNEL + 4 * CHANNEL;
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    write_register(REG_PIPELINE, pipeline_value(4, 2, 4, 2, 13));
+    write_register(REG_THRESHOLD_LOW, (SUM * gain[0]) >> GAIN_FRACTION_BITS);
+    write_register(REG_THRESHOLD_HIGH, (SUM * gain[1]) >> GAIN_FRACTION_BITS);
+    clear_shapes();
+    write_channel(CHANNEL, THRESHOLD, gain[0], source.detector[CHANNEL]);
+    cycles(CONFIG_SETTLE + 20);
+    set_pedestal(CHANNEL, 300);
+    cycles(300);
+    wait_quiet();
+    $display("[%0d] gain writes around windows start", cycle);
+
+    for (int offset = -4; offset <= 12; offset++)
+      for (int turn = 0; turn < 2; turn++) begin
+        written = axil_cycle_from(cycle + 30);
+        opening = written + offset;
+        source.add_trace(CHANNEL, opening, '{2300, 2100, 1800, 1500});
+        model.channel[CHANNEL].either_gain = '{gain[turn], gain[1 - turn]};
+        model.channel[CHANNEL].either_from = written - PARTITION_LATENCY;
+        model.channel[CHANNEL].either_to = written + 1000;
+        while (cycle < written)
+          @(tick);
+        value = channel_value(THRESHOLD, gain[1 - turn], source.detector[CHANNEL]);
+        axil_write(address, value, 4'hF, ORDER_TOGETHER, 0, resp, 1);
+        if (resp != RESP_OKAY)
+          fail($sformatf("gain write to %03h answered %0d", address, resp));
+        model.channel[CHANNEL].either_to = response_cycle + CONFIG_SETTLE;
+        schedule_apply(address, registers.write(address, value, 4'hF));
+        cycles(120);
+        if (!train_opened(CHANNEL, opening, 1))
+          fail($sformatf("model of channel %0d did not open a window in cycle %0d", CHANNEL, opening));
+      end
+    wait_quiet();
+    $display("[%0d] 34 gain writes met windows from 4 cycles before to 12 after them, %0d mismatches", cycle,
+             bench_log::errors - mismatches);
   endtask
 
   // Open windows on the samples next to both ends of the mask. At the
@@ -1579,7 +1886,7 @@ module l0tp_tb;
 
   task automatic test_power_off();
     int value;
-    watchdog = 40000;
+    watchdog = 60000;
     start_core();
     configure(pipeline_value(10, 2, 4, 2, 13), 3000, 20000, 100, 300, 40, 60, 64, 512, 2);
 
@@ -1668,11 +1975,110 @@ module l0tp_tb;
     masked_edges();
     pulse_train(cycle + 10, cycle + 400, 20, 40, 200, 3000);
     finish_traffic();
+
+    masked_until_stop();
+    lost_at_limit();
+    finish_traffic();
+  endtask
+
+  // MASKED against the windows opened from the request to the window stop.
+  // Pulses on every channel, a new one in about 30% of the cycles, run
+  // through a power-off with nothing else pending. MASKED read while off
+  // must have risen by exactly the masked windows of the model that opened
+  // up to the stop.
+  task automatic masked_until_stop();
+    int earlier[PARTITIONS];
+    int value;
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    write_register(REG_PIPELINE, pipeline_value(4, 1, 4, 2, 13));
+    for (int ch = 0; ch < CHANNELS; ch++)
+      write_channel(ch, 40, model.settings.gain[ch], source.detector[ch]);
+    cycles(CONFIG_SETTLE + 20);
+    for (int round = 0; round < 3; round++) begin
+      wait_quiet();
+      for (int p = 0; p < PARTITIONS; p++)
+        read_register(REG_MASKED + 4 * p, earlier[p]);
+
+      // every window of the pulses is masked, so no record is pending
+      pulse_train_background(cycle + 2, cycle + 200, 2, 5, 200, 3000);
+      power_off(0);
+      wait_background();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        read_register(REG_DROPPED + 4 * p, value);
+        read_dropped_total[p] += value;
+        read_register(REG_MASKED + 4 * p, value);
+        read_masked_total[p] += value;
+        $display("[%0d] MASKED %0d rose by %0d, %0d windows of the model opened from the request to the stop",
+                 cycle, p, value - earlier[p], epoch_masked[p]);
+        if (value - earlier[p] != epoch_masked[p])
+          fail($sformatf("MASKED %0d rose by %0d in a power-off with pulses on every channel, %0d windows opened from the request to the stop",
+                         p, value - earlier[p], epoch_masked[p]));
+      end
+      power_on(1);
+    end
+  endtask
+
+  // LOST at the drain limit against the records that never came out. The
+  // readout is stalled while pulses fill the derandomizers and through the
+  // request, and it is ready again 200 to 1,010 cycles after it, so that
+  // the merge takes words again as the drain reaches its limit. LOST and
+  // DROPPED together must rise by exactly the records of each partition
+  // that were never sent.
+  task automatic lost_at_limit();
+    int returns[$];
+    int dropped[PARTITIONS];
+    int lost[PARTITIONS];
+    int skipped[PARTITIONS];
+    int dropped_off[PARTITIONS];
+    int lost_off[PARTITIONS];
+    int value;
+    int missing;
+    longint requested;
+    returns = '{200, 600, 1010};
+    foreach (returns[i]) begin
+      ready_mode = READY_HIGH;
+      wait_quiet();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        read_register(REG_DROPPED + 4 * p, dropped[p]);
+        read_register(REG_LOST + 4 * p, lost[p]);
+        skipped[p] = records.skipped[p];
+      end
+      ready_mode = READY_LOW;
+      pulse_train(cycle + 10, cycle + 900, 8, 12, 300, 2000);
+      cycles(60);
+      raise_request();
+      requested = cycle;
+      $display("[%0d] power-off requested with the readout stalled until %0d cycles later", cycle, returns[i]);
+      while (cycle < requested + returns[i])
+        @(tick);
+      ready_mode = READY_HIGH;
+      wait_clamps_closed();
+      $display("[%0d] clamps closed %0d cycles after the request", cycle, last_off_cycles);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        read_register(REG_DROPPED + 4 * p, dropped_off[p]);
+        read_dropped_total[p] += dropped_off[p];
+        read_register(REG_MASKED + 4 * p, value);
+        read_masked_total[p] += value;
+        read_register(REG_LOST + 4 * p, lost_off[p]);
+      end
+      power_on(1);
+      wait_quiet();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        records.close_missing(p);
+        missing = records.skipped[p] - skipped[p];
+        $display("[%0d] partition %0d: LOST rose by %0d, DROPPED by %0d, %0d records never came out", cycle, p,
+                 lost_off[p] - lost[p], dropped_off[p] - dropped[p], missing);
+        if (lost_off[p] - lost[p] + dropped_off[p] - dropped[p] != missing)
+          fail($sformatf("LOST %0d rose by %0d and DROPPED by %0d at the drain limit (readout ready %0d cycles after the request), for %0d records that never came out",
+                         p, lost_off[p] - lost[p], dropped_off[p] - dropped[p], returns[i], missing));
+      end
+    end
   endtask
 
   task automatic test_power_cycle();
     int ages[$];
-    watchdog = 30000;
+    watchdog = 60000;
     start_core();
     configure(pipeline_value(12, 2, 4, 2, 13), 3000, 20000, 150, 500, 40, 60, 128, 400, 2);
     ready_mode = READY_HIGH;
@@ -1774,6 +2180,131 @@ module l0tp_tb;
     settling_window();
     pulse_train(cycle + 10, cycle + 400, 20, 40, 200, 3000);
     finish_traffic();
+
+    baseline_write_in_save();
+    finish_traffic();
+  endtask
+
+  // Steps after which the baseline of a channel held at rest, with no tail
+  // and shift k, goes from a loaded value to value (-1 if no count of
+  // steps from n_min to n_max gives it)
+  function automatic int decay_steps(int from, int value, int rest, int k, int n_min, int n_max);
+    int b;
+    b = from;
+    for (int n = 0; n <= n_max; n++) begin
+      if (n >= n_min && b == value)
+        return n;
+      b = sign_extend(b + rest * (1 << (BASELINE_FRACTION_BITS - k)) - (b >>> k), BASELINE_BITS);
+    end
+    return -1;
+  endfunction
+
+  // BASELINE writes around the save of a power-off. Every channel rests at
+  // 500 with k = 6, a fixed point at baseline 32000, and one channel is
+  // written with 39000 at each cycle from 40 cycles before power_off_ack
+  // rises to 6 after it, and 10 and 20 cycles before the request. A write
+  // answered after the request must read back while off as written, and
+  // one answered before it loads the running channel, whose decay the save
+  // keeps. After the next power-up the channel runs on from the value read
+  // while off.
+  task automatic baseline_write_in_save();
+    localparam int CHANNEL = 6;
+    localparam int NEIGHBOUR = 7;
+    localparam int REST = 500;
+    localparam int SHIFT = 6;
+    localparam int WRITTEN = 39000;
+
+    // A write answered this many cycles after the request pin rose was
+    // committed after the sequencer left RUNNING
+    localparam int DRAINING_CERTAIN = 10;
+    int mismatches;
+    int offsets[$];
+    int quiet;
+    int resp;
+    int saved;
+    int value;
+    int n_min;
+    longint requested;
+    longint written;
+    longint answered;
+    longint acknowledged;
+    mismatches = bench_log::errors;
+    ready_mode = READY_HIGH;
+    wait_quiet();
+    write_register(REG_PIPELINE, pipeline_value(4, 2, SHIFT, 2, 13));
+    clear_shapes();
+    cycles(CONFIG_SETTLE + 20);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      set_pedestal(ch, REST);
+    cycles(300);
+    sync_channels(1);
+    power_off_quiet();
+    quiet = last_off_cycles;
+    power_on_request();
+    wait_clamps_open();
+    $display("[%0d] BASELINE writes around the save start, a quiet power-off takes %0d cycles", cycle, quiet);
+
+    // the first two offsets count from the request, the others from power_off_ack rising
+    offsets = '{-20, -10};
+    for (int offset = -40; offset <= 6; offset++)
+      offsets.push_back(offset);
+    foreach (offsets[i]) begin
+      if (i < 2) begin
+        written = axil_cycle_from(cycle + 20);
+        requested = written - offsets[i];
+      end else begin
+        written = axil_cycle_from(cycle + 20 + quiet + offsets[i]);
+        requested = written - quiet - offsets[i];
+      end
+      fork
+        begin
+          while (cycle < requested)
+            @(tick);
+          raise_request();
+          wait_clamps_closed();
+          acknowledged = cycle;
+          if (last_off_cycles > QUIET_ACK_LIMIT)
+            fail($sformatf("power_off_ack rose %0d cycles after a quiet request, limit %0d", last_off_cycles, QUIET_ACK_LIMIT));
+        end
+        begin
+          while (cycle < written)
+            @(tick);
+          axil_write(REG_BASELINE + 4 * CHANNEL, WRITTEN, 4'hF, ORDER_TOGETHER, 0, resp, 1);
+          answered = response_cycle;
+          if (resp != RESP_OKAY)
+            fail($sformatf("BASELINE %0d write answered %0d", CHANNEL, resp));
+        end
+      join
+
+      // read the saved values while off
+      read_register(REG_BASELINE + 4 * CHANNEL, saved);
+      read_register(REG_BASELINE + 4 * NEIGHBOUR, value);
+      if (value != 64 * REST)
+        fail($sformatf("BASELINE %0d reads %0d while off, %0d expected", NEIGHBOUR, value, 64 * REST));
+      if (answered >= requested + DRAINING_CERTAIN) begin
+        if (saved != WRITTEN)
+          fail($sformatf("BASELINE %0d reads %0d while off after a write of %0d answered %0d cycles after the request, power_off_ack %0d cycles after it",
+                         CHANNEL, saved, WRITTEN, answered - requested, acknowledged - requested));
+      end else begin
+        n_min = answered < requested - 2 ? int'(requested - answered) + 16 : 0;
+        if (decay_steps(WRITTEN, saved, REST, SHIFT, n_min, int'(acknowledged - answered) + 8) < 0)
+          fail($sformatf("BASELINE %0d reads %0d while off after a write of %0d answered %0d cycles before the request, not its decay over %0d cycles or more",
+                         CHANNEL, saved, WRITTEN, requested - answered, n_min));
+      end
+
+      // the channel runs on from the saved value after the power-up
+      power_on_request();
+      wait_clamps_open();
+      read_register(REG_BASELINE + 4 * CHANNEL, value);
+      if (decay_steps(saved, value, REST, SHIFT, 0, last_on_cycles + 40) < 0)
+        fail($sformatf("BASELINE %0d reads %0d after the power-up, not the decay of the %0d read while off",
+                       CHANNEL, value, saved));
+      write_register(REG_BASELINE + 4 * CHANNEL, 64 * REST);
+      cycles(10);
+    end
+    sync_channels(1);
+    $display("[%0d] %0d BASELINE writes around the save done, %0d mismatches", cycle, offsets.size(),
+             bench_log::errors - mismatches);
   endtask
 
   // Power-up windows differ with the pedestals, so MASKED 3 is read after a
@@ -2020,11 +2551,17 @@ module l0tp_tb;
         fail($sformatf("%s answered %0d before the reset", where, resp));
       return 0;
     end
-    if (address_cycle < reset_release_cycle) begin
+    if (address_cycle >= reset_assert_cycle && address_cycle < reset_release_cycle + CORE_RELEASE_CYCLES) begin
+      fail($sformatf("%s: address taken during the core reset", where));
+      return 0;
+    end
+    if (address_cycle < reset_assert_cycle) begin
       if (resp != RESP_SLVERR)
         fail($sformatf("%s answered %0d, SLVERR expected", where, resp));
       return 0;
     end
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s answered %0d after the reset, OKAY expected", where, resp));
     return resp == RESP_OKAY;
   endfunction
 
@@ -2056,6 +2593,151 @@ module l0tp_tb;
     if (accept_mode != ACCEPT_OFF)
       fail("accept after the core reset not taken");
     accept_mode = ACCEPT_OFF;
+  endtask
+
+  // Present a write of THRESHOLD_HIGH or a read of THRESHOLD_LOW 0 to 3
+  // cycles before the core reset asserts, at the middle of a clk cycle or a
+  // quarter cycle later, and hold the reset for 6 cycles. An access whose
+  // address was taken before the assertion is answered SLVERR, and any
+  // other waits through the reset and is answered OKAY and done after it.
+  task automatic access_before_core_reset();
+    localparam int HELD = 6;
+    int mismatches;
+    int resp;
+    int data;
+    int value;
+    int written;
+    int offset;
+    bit landed;
+    int failed;
+    longint presented;
+    mismatches = bench_log::errors;
+    offset = 0;
+    failed = 0;
+    for (int lead = 0; lead < 4; lead++)
+      for (int quarter = 0; quarter < 2; quarter++)
+        for (int kind = 0; kind < 2; kind++) begin
+          written = 'hF0000 + 16 * lead + 2 * quarter;
+          address_cycle = -1;
+          response_shown = -1;
+          data = 0;
+          presented = axil_cycle_from(cycle + 4);
+          while (cycle < presented)
+            @(tick);
+          fork
+            if (kind == 0)
+              axil_write(REG_THRESHOLD_HIGH, written, 4'hF, ORDER_TOGETHER, 0, resp, 1);
+            else
+              axil_read(REG_THRESHOLD_LOW, data, resp, 1);
+            begin
+              cycles(lead);
+              #(quarter * period_ns / 4.0);
+              reset_assert_cycle = cycle;
+              rst_n = 0;
+              cycles(HELD);
+              reset_release_cycle = cycle;
+              rst_n = 1;
+            end
+          join
+          landed = core_cut_response(offset++, resp);
+          failed += resp == RESP_SLVERR;
+          if (resp < 0)
+            fail($sformatf("%s presented %0d cycles before the core reset never answered", kind == 0 ? "write" : "read", lead));
+          if (kind == 1 && landed && data != THRESHOLD_DEFAULT)
+            fail($sformatf("THRESHOLD_LOW read after the core reset as %05h", data));
+          after_core_reset();
+          if (kind == 0) begin
+            read_register(REG_THRESHOLD_HIGH, value);
+            if (landed ? value != written : value != written && value != THRESHOLD_DEFAULT)
+              fail($sformatf("THRESHOLD_HIGH reads %05h after a write presented %0d cycles before the core reset and answered %0d, %05h written",
+                             value, lead, resp, written));
+            registers.value[REG_THRESHOLD_HIGH] = value;
+            schedule_apply(REG_THRESHOLD_HIGH, value);
+          end
+        end
+    $display("[%0d] 16 accesses presented just before a core reset done, %0d answered SLVERR, %0d mismatches", cycle,
+             failed, bench_log::errors - mismatches);
+  endtask
+
+  // A write whose data is taken before the core reset and whose address
+  // comes after it is done and answered OKAY
+  task automatic data_before_core_reset();
+    int resp;
+    int value;
+    int written;
+    for (int turn = 0; turn < 2; turn++) begin
+      written = 'hE0000 + turn;
+      fork
+        axil_write(REG_THRESHOLD_HIGH, written, 4'hF, ORDER_DATA_FIRST, 8, resp);
+        begin
+          do
+            @(tick);
+          while (!data_handshake);
+          cycles(1 + turn);
+          #(turn * period_ns / 4.0);
+          reset_assert_cycle = cycle;
+          rst_n = 0;
+          cycles(6);
+          reset_release_cycle = cycle;
+          rst_n = 1;
+        end
+      join
+      if (resp != RESP_OKAY || address_cycle < reset_release_cycle)
+        fail($sformatf("write with its data taken before the core reset and its address in cycle %0d (reset released in cycle %0d) answered %0d, OKAY expected",
+                       address_cycle, reset_release_cycle, resp));
+      after_core_reset();
+      read_register(REG_THRESHOLD_HIGH, value);
+      if (value != written)
+        fail($sformatf("THRESHOLD_HIGH reads %05h after a write with its data taken before the core reset, %05h written", value, written));
+      registers.value[REG_THRESHOLD_HIGH] = value;
+      schedule_apply(REG_THRESHOLD_HIGH, value);
+    end
+  endtask
+
+  // The register interface reset alone in mid-traffic, asserted between
+  // clk edges. No response may follow it without a new access, a write cut
+  // by it leaves the old or the new value, and the next accesses are
+  // answered normally.
+  task automatic register_reset_in_traffic();
+    int mismatches;
+    int resp;
+    int value;
+    int old_value;
+    int written;
+    mismatches = bench_log::errors;
+    for (int i = 0; i < 8; i++) begin
+      old_value = registers.value[REG_THRESHOLD_HIGH];
+      written = 'hD0000 + i;
+      fork
+        if (i % 2 == 0)
+          axil_write(REG_THRESHOLD_HIGH, written, 4'hF, ORDER_TOGETHER, 0, resp);
+        else
+          axil_read(REG_THRESHOLD_LOW, value, resp);
+        begin
+          cycles(1 + i);
+          #(period_ns * (1 + i % 2) / 8.0);
+          axil_rst_n = 0;
+          cycles(8);
+          axil_rst_n = 1;
+        end
+      join
+      for (int edge_count = 1; edge_count <= 10; edge_count++) begin
+        axil_edge();
+        if (axil_bvalid === 1'b1 || axil_rvalid === 1'b1)
+          fail($sformatf("register response %0d axil_clk cycles after the register interface reset, with no access presented",
+                         edge_count));
+      end
+      read_register(REG_THRESHOLD_HIGH, value);
+      if (value != old_value && (i % 2 == 1 || value != written))
+        fail($sformatf("THRESHOLD_HIGH reads %05h after a register interface reset, %05h before it, %05h in the cut write",
+                       value, old_value, written));
+      registers.value[REG_THRESHOLD_HIGH] = value;
+      schedule_apply(REG_THRESHOLD_HIGH, value);
+      write_register(REG_THRESHOLD_HIGH, written ^ 'h100);
+      expect_register(REG_THRESHOLD_HIGH, written ^ 'h100);
+      expect_register(REG_PIPELINE, registers.value[REG_PIPELINE]);
+    end
+    $display("[%0d] register interface resets in mid-traffic done, %0d mismatches", cycle, bench_log::errors - mismatches);
   endtask
 
   // Set scan_mode right after a core reset, while the sequencer still holds
@@ -2239,6 +2921,10 @@ module l0tp_tb;
       fail($sformatf("write with its address taken before the core reset answered %0d", resp));
     after_core_reset();
     expect_register(REG_PIPELINE, PIPELINE_DEFAULT);
+
+    access_before_core_reset();
+    data_before_core_reset();
+    register_reset_in_traffic();
 
     wait_clamps_open();
     cycles(100);

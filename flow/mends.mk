@@ -1,0 +1,91 @@
+# Bench runs on the RTL of release 2.1
+
+MENDS_DIR ?= $(BUILD)/mends
+MENDS_RELEASE := 3876c62
+MENDS_TREE := $(MENDS_DIR)/release
+MENDS_BENCH := $(MENDS_DIR)/obj/l0tp_tb
+MENDS_JOBS ?= 4
+MENDS_PLUSARGS := +verilator+seed+1 +period_ns=6.4516
+VERILATOR ?= verilator
+
+# The sign-off command's bench options. The C++ is built without
+# optimization, because the optimized build of the bench's runs takes
+# several minutes and each run takes seconds.
+MENDS_OPTIONS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+  --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -CFLAGS -O0
+MENDS_MODELS := $(KIT)/sg13g2_sram/verilog/$(SRAM_1P).v $(KIT)/sg13g2_sram/verilog/$(SRAM_2P).v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/cells/sg13g2_cells.sv
+MENDS_SOURCES := tb/l0tp_model_pkg.sv tb/l0tp_stimulus_pkg.sv tb/l0tp_tb.sv
+
+# The runs that hold the tests of the six faults, and the messages of their
+# checks as fixed strings. Each required message must appear in its run,
+# and every mismatch of the run must contain one of the allowed ones.
+MENDS_RUNS := accepts window_length power_cycle power_off resets reset_while_off
+
+mends_faults_accepts := 1
+mends_required_accepts := 'records not sent'
+mends_allowed_accepts := 'copy and records:'
+
+mends_faults_window_length := 2
+mends_required_window_length := 'with the old gain nor' '(old gain) or low'
+mends_allowed_window_length := 'with the old gain nor' '(old gain) or low' 'in different cycles' \
+  'its lanes with the other'
+
+mends_faults_power_cycle := 3
+mends_required_power_cycle := 'while off after a write of'
+mends_allowed_power_cycle := 'while off after a write of'
+
+mends_faults_power_off := 4 and 5
+mends_required_power_off := 'windows opened from the request to the stop' 'records that never came out'
+mends_allowed_power_off := 'windows opened from the request to the stop' 'records that never came out'
+
+mends_faults_resets := 6
+mends_required_resets := 'register readies not 0 a quarter cycle after the core reset asserted' \
+  'address taken during the core reset' 'with its data taken before the core reset'
+mends_allowed_resets := 'register readies not 0 a quarter cycle after the core reset asserted' \
+  'register ready at an axil_clk edge during the core reset' 'address taken during the core reset' \
+  'with its data taken before the core reset' 'after a write presented' 'after the reset, OKAY expected'
+
+mends_faults_reset_while_off := 6
+mends_required_reset_while_off := 'register readies not 0 a quarter cycle after the core reset asserted'
+mends_allowed_reset_while_off := 'register readies not 0 a quarter cycle after the core reset asserted' \
+  'register ready at an axil_clk edge during the core reset'
+
+# Judge one run: it must end in BENCH FAIL with a failing exit, and show
+# the messages of its faults and no other mismatch
+mends_verdict = { log=$(MENDS_DIR)/$(1).log; why=; \
+  grep -q '^BENCH FAIL' $$log && ! grep -q '^simulator exit 0$$' $$log || why="it did not fail"; \
+  for text in $(mends_required_$(1)); do grep -qF -- "$$text" $$log || why="$$why, no '$$text'"; done; \
+  set --; for text in $(mends_allowed_$(1)); do set -- "$$@" -e "$$text"; done; \
+  other=$$(grep '^MISMATCH cycle' $$log | grep -cvF "$$@"); \
+  [ "$$other" -eq 0 ] || why="$$why, $$other other mismatches"; \
+  if [ -z "$$why" ]; then \
+    echo "mends-bad: $(1) rejected for fault $(mends_faults_$(1)), $$(grep -c '^MISMATCH cycle' $$log) mismatches"; \
+  else \
+    echo "mends-bad: $(1) not rejected for fault $(mends_faults_$(1)): $${why\#, }, log in $$log"; false; \
+  fi; }
+
+.PHONY: mends-bad
+
+# Build the bench on rtl/ of release 2.1, run the six runs and judge each
+mends-bad:
+	@command -v $(VERILATOR) > /dev/null || { echo "mends-bad: $(VERILATOR) not found"; exit 1; }
+	@echo "mends-bad: rtl/ of $(MENDS_RELEASE) into $(MENDS_TREE)"
+	@rm -rf $(MENDS_TREE) $(MENDS_DIR)/obj && mkdir -p $(MENDS_TREE)
+	@git archive $(MENDS_RELEASE) rtl | tar -x -C $(MENDS_TREE)
+	@echo "mends-bad: building the bench on it"
+	@$(VERILATOR) $(MENDS_OPTIONS) -j $(MENDS_JOBS) --top-module l0tp_tb --Mdir $(MENDS_DIR)/obj -o l0tp_tb \
+	  $(MENDS_MODELS) $(MENDS_TREE)/rtl/l0tp_pkg.sv \
+	  $$(ls $(MENDS_TREE)/rtl/common/*.sv $(MENDS_TREE)/rtl/partition/*.sv $(MENDS_TREE)/rtl/top/*.sv) \
+	  $(MENDS_SOURCES) > $(MENDS_DIR)/build.log 2>&1 || { tail -n 30 $(MENDS_DIR)/build.log; exit 1; }
+	@echo "mends-bad: running $(MENDS_RUNS), $(MENDS_JOBS) at a time"
+	@printf '%s\n' $(MENDS_RUNS) | xargs -P $(MENDS_JOBS) -I RUN sh -c \
+	  '{ $(MENDS_BENCH) +test=RUN $(MENDS_PLUSARGS) 2>&1; echo "simulator exit $$?"; } > $(MENDS_DIR)/RUN.log; \
+	   echo "mends-bad: RUN done, $$(grep -c "^MISMATCH cycle" $(MENDS_DIR)/RUN.log) mismatches"'
+	@rejected=0; missed=0; \
+	$(foreach run,$(MENDS_RUNS),if $(call mends_verdict,$(run)); then rejected=$$((rejected + 1)); \
+	  else missed=$$((missed + 1)); fi;) \
+	echo "mends-bad: $$rejected rejected, $$missed not rejected"; \
+	[ $$missed -eq 0 ]
