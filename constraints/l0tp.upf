@@ -29,10 +29,23 @@ add_power_state SS_CH -state OFF {-supply_expr {power == `{OFF} && ground == `{F
 
 # isolation: the AND clamps are instantiated in the RTL (l0tp_clamp_and) on
 # every partition output and placed in PD_AON at the partition pins, so the
-# strategy only names them
-set_isolation ISO_CH -domain PD_CH -applies_to outputs -clamp_value 0 \
+# strategies only name them. Each partition has its own enable, the net
+# clamp_enable[p] behind a kept buffer, which is 0 while the clamps isolate.
+set_isolation ISO_CH0 -domain PD_CH -elements {u_partition0} -applies_to outputs -clamp_value 0 \
   -isolation_supply_set SS_AON -location parent \
-  -isolation_signal u_sequencer/clamp_closed -isolation_sense high
-use_interface_cell ISO_CH_CELLS -strategy ISO_CH -domain PD_CH -lib_cells {sg13g2_and2_1}
+  -isolation_signal {clamp_enable[0]} -isolation_sense low
+set_isolation ISO_CH1 -domain PD_CH -elements {u_partition1} -applies_to outputs -clamp_value 0 \
+  -isolation_supply_set SS_AON -location parent \
+  -isolation_signal {clamp_enable[1]} -isolation_sense low
+set_isolation ISO_CH2 -domain PD_CH -elements {u_partition2} -applies_to outputs -clamp_value 0 \
+  -isolation_supply_set SS_AON -location parent \
+  -isolation_signal {clamp_enable[2]} -isolation_sense low
+set_isolation ISO_CH3 -domain PD_CH -elements {u_partition3} -applies_to outputs -clamp_value 0 \
+  -isolation_supply_set SS_AON -location parent \
+  -isolation_signal {clamp_enable[3]} -isolation_sense low
+use_interface_cell ISO_CH0_CELLS -strategy ISO_CH0 -domain PD_CH -lib_cells {sg13g2_and2_1}
+use_interface_cell ISO_CH1_CELLS -strategy ISO_CH1 -domain PD_CH -lib_cells {sg13g2_and2_1}
+use_interface_cell ISO_CH2_CELLS -strategy ISO_CH2 -domain PD_CH -lib_cells {sg13g2_and2_1}
+use_interface_cell ISO_CH3_CELLS -strategy ISO_CH3 -domain PD_CH -lib_cells {sg13g2_and2_1}
 
 # the partitions and the top run at the same voltage, so no level shifters

@@ -166,7 +166,7 @@ $(foreach mode,$(HANDOFF_PARTITION_MODES),$(eval $(call handoff_sdc_rule,$(PARTI
 HANDOFF_READ_TIMING := $(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(CORNERS),handoff-read-timing-$(TOP)-$(mode)-$(corner))) \
   $(foreach mode,$(HANDOFF_PARTITION_MODES),$(foreach corner,$(CORNERS),handoff-read-timing-$(PARTITION)-$(mode)-$(corner)))
 HANDOFF_READ_LEF := handoff-read-lef-$(TOP) handoff-read-lef-$(PARTITION)
-HANDOFF_READ := handoff-read-gds handoff-read-supply handoff-read-sdc handoff-read-views \
+HANDOFF_READ := handoff-read-gds handoff-read-supply handoff-read-isolation handoff-read-sdc handoff-read-views \
   $(HANDOFF_READ_LEF) $(HANDOFF_READ_TIMING)
 HANDOFF_READ_LOGS = $(patsubst handoff-read-%,$(HANDOFF_LOGS)/read_%.txt,$(HANDOFF_READ))
 
@@ -189,6 +189,17 @@ handoff-read-supply:
 	  > $(HANDOFF_LOGS)/read_supply.txt 2>&1 \
 	  || echo "read-back supply: FAIL, exit status $$?" >> $(HANDOFF_LOGS)/read_supply.txt; \
 	cat $(HANDOFF_LOGS)/read_supply.txt
+
+# Every name of the power intent against the delivered netlists, and each
+# partition output through its clamp to the isolation control
+HANDOFF_ISOLATION_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(HANDOFF_DIR)/$(PARTITION).lef
+handoff_isolation = $(HANDOFF_SCRIPT) isolation --upf $(1) --lef $(HANDOFF_ISOLATION_LEFS) \
+  --netlist $(HANDOFF_DIR)/$(TOP).v --pg-netlist $(HANDOFF_DIR)/$(TOP).pg.v
+
+handoff-read-isolation:
+	@$(call handoff_isolation,$(HANDOFF_DIR)/$(TOP).upf) > $(HANDOFF_LOGS)/read_isolation.txt 2>&1 \
+	  || echo "read-back isolation: FAIL, exit status $$?" >> $(HANDOFF_LOGS)/read_isolation.txt; \
+	cat $(HANDOFF_LOGS)/read_isolation.txt
 
 handoff-read-sdc:
 	@$(HANDOFF_SCRIPT) sdc $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
@@ -257,5 +268,22 @@ handoff-bad:
 	  echo "handoff-bad: rejected for the missing $(PARTITION).lef and the cut $(TOP).gds"; \
 	else \
 	  echo "handoff-bad: not rejected for the expected views"; exit 1; \
+	fi
+	@sed -e 's/{clamp_enable\[0\]} -isolation_sense low/u_sequencer\/clamp_closed -isolation_sense high/' \
+	  $(HANDOFF_DIR)/$(TOP).upf > $(HANDOFF_BAD_DIR)/$(TOP).missing_control.upf
+	@sed -e '/ISO_CH2 /,/-isolation_sense/s/-isolation_sense low/-isolation_sense high/' \
+	  $(HANDOFF_DIR)/$(TOP).upf > $(HANDOFF_BAD_DIR)/$(TOP).inverted_sense.upf
+	@{ $(call handoff_isolation,$(HANDOFF_BAD_DIR)/$(TOP).missing_control.upf); \
+	  $(call handoff_isolation,$(HANDOFF_BAD_DIR)/$(TOP).inverted_sense.upf); \
+	} > $(HANDOFF_BAD_DIR)/isolation.log 2>&1; \
+	cut -c 1-240 $(HANDOFF_BAD_DIR)/isolation.log; \
+	if grep -q '^read-back isolation: FAIL, ISO_CH0: isolation signal u_sequencer/clamp_closed is no net of $(TOP).v$$' \
+	    $(HANDOFF_BAD_DIR)/isolation.log \
+	  && grep -q '^read-back isolation: FAIL, ISO_CH2: no clamp found; ISO_CH2: 224 faults: enable of clamp .* so the clamp isolates while clamp_enable\[2\] is low' \
+	    $(HANDOFF_BAD_DIR)/isolation.log \
+	  && [ $$(grep -c '^read-back isolation: FAIL' $(HANDOFF_BAD_DIR)/isolation.log) -eq 2 ]; then \
+	  echo "handoff-bad: isolation read-back rejected the missing control and the inverted sense"; \
+	else \
+	  echo "handoff-bad: isolation read-back did not reject both power intents as expected"; exit 1; \
 	fi
 

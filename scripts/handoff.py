@@ -412,6 +412,251 @@ def command_supply(args):
     return status
 
 
+# Power intent names against the netlist
+
+UPF_OPTION = re.compile(r"-(\w+)(?:\s+(\{[^}]*\}|[^\s-][^\s]*))?")
+
+
+def upf_commands(path):
+    text = Path(path).read_text().replace("\\\n", " ")
+    commands = []
+    for line in text.splitlines():
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        options = {}
+        for name, value in UPF_OPTION.findall(line):
+            options[name] = value.strip("{}").split() if value.startswith("{") else value
+        commands.append((words[0], words[1] if len(words) > 1 and not words[1].startswith("-") else None,
+                         options))
+    return commands
+
+
+def lef_directions(lefs):
+    directions = {}
+    for lef in lefs:
+        macro = None
+        pin = None
+        for line in Path(lef).read_text(errors="replace").splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+                directions.setdefault(macro, {})
+            elif len(words) >= 2 and words[0] == "PIN" and macro:
+                pin = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and pin:
+                directions[macro][pin] = words[1].lower()
+            elif len(words) >= 2 and words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                directions[macro][pin] = "supply"
+            elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                pin = None
+    return directions
+
+
+def net_name(text):
+    return text.strip().lstrip("\\").strip()
+
+
+# Connections of one pin, bit by bit: a concatenation lists the bits from
+# the highest, as the LEF's bus pins name them
+def pin_bits(pins, pin, value):
+    value = value.strip()
+    if not value.startswith("{"):
+        return [(pin, net_name(value))]
+    nets = [net_name(part) for part in value.strip("{}").split(",")]
+    indexes = sorted((int(match.group(1)) for name in pins
+                      for match in [re.fullmatch(re.escape(pin) + r"\[(\d+)\]", name)] if match), reverse=True)
+    if len(indexes) != len(nets):
+        raise ValueError(f"pin {pin} has {len(indexes)} bits in the LEF and {len(nets)} nets")
+    return [(f"{pin}[{index}]", net) for index, net in zip(indexes, nets)]
+
+
+def netlist_nets(path, directions):
+    body = Path(path).read_text()
+    modules = re.findall(r"^\s*module\s+(\S+?)\s*[(;]", body, re.M)
+    instances, _ = netlist_instances(path)
+    drivers = {}
+    loads = {}
+    for port in re.findall(r"^\s*input\s+(?:\[[^]]*\]\s*)?(\S+?)\s*;", body, re.M):
+        drivers[net_name(port)] = ("port", port)
+    for name, (master, connections) in instances.items():
+        pins = directions.get(master, {})
+        for base, value in connections:
+            for pin, net in pin_bits(pins, base.lstrip("\\"), value):
+                if not net or pins.get(pin) == "supply":
+                    continue
+                if pins.get(pin) == "output":
+                    drivers[net] = (name, pin)
+                else:
+                    loads.setdefault(net, []).append((name, pin))
+    return modules, instances, drivers, loads
+
+
+BUFFER = re.compile(r"^sg13g2_(buf|dlygate\w*|dlyg\w*|inv)_\d+$")
+
+
+def trace_enable(net, signal, instances, drivers, limit=64):
+    inversions = 0
+    steps = 0
+    while net != signal:
+        driver = drivers.get(net)
+        if not driver or driver[0] == "port":
+            return None, inversions, steps, f"net {net} is driven by {driver[1] if driver else 'nothing'}"
+        master, connections = instances[driver[0]]
+        kind = BUFFER.match(master)
+        if not kind or steps >= limit:
+            return None, inversions, steps, f"net {net} is driven by {driver[0]} ({master})"
+        inputs = [net_name(value) for pin, value in connections if pin.lstrip("\\") == "A"]
+        if len(inputs) != 1:
+            return None, inversions, steps, f"{driver[0]} ({master}) has no single input A"
+        inversions += kind.group(1) == "inv"
+        steps += 1
+        net = inputs[0]
+    return net, inversions, steps, ""
+
+
+def command_isolation(args):
+    try:
+        commands = upf_commands(args.upf)
+        directions = lef_directions(args.lef)
+        modules, instances, drivers, loads = netlist_nets(args.netlist, directions)
+        pg_body = Path(args.pg_netlist).read_text()
+    except (OSError, ValueError) as error:
+        print(f"read-back isolation: FAIL, {error}")
+        return 1
+    pg_ports = {net_name(port) for port in re.findall(r"^\s*inout\s+(?:\[[^]]*\]\s*)?(\S+?)\s*;", pg_body, re.M)}
+    failures = []
+    named = 0
+    strategies = {}
+    domains = {}
+    supply_sets = set()
+    print(f"read-back isolation: {Path(args.upf).name} against {Path(args.netlist).name} "
+          f"({len(instances)} instances) and {Path(args.pg_netlist).name}")
+    for command, name, options in commands:
+        if command == "set_design_top":
+            named += 1
+            if name not in modules:
+                failures.append(f"design top {name} is no module of {Path(args.netlist).name}")
+        elif command == "create_power_domain":
+            domains[name] = options.get("elements", [])
+            for element in options.get("elements", []):
+                named += 1
+                if element not in instances:
+                    failures.append(f"domain {name}: element {element} is no instance")
+        elif command == "create_supply_port":
+            named += 1
+            if name not in pg_ports:
+                failures.append(f"supply port {name} is no port of {Path(args.pg_netlist).name}")
+        elif command == "create_supply_set":
+            supply_sets.add(name)
+        elif command == "set_isolation":
+            strategies[name] = options
+        elif command == "use_interface_cell":
+            strategy = options.get("strategy")
+            if strategy not in strategies:
+                failures.append(f"interface cell rule {name}: no strategy {strategy}")
+                continue
+            for cell in options.get("lib_cells", []):
+                named += 1
+                if cell not in directions:
+                    failures.append(f"interface cell rule {name}: cell {cell} is in no LEF")
+            strategies[strategy]["cells"] = options.get("lib_cells", [])
+        elif command not in ("upf_version", "create_supply_net", "connect_supply_net", "associate_supply_set",
+                             "add_power_state"):
+            failures.append(f"command {command} is not read by this check")
+    if not strategies:
+        failures.append("no isolation strategy")
+    for strategy, options in sorted(strategies.items()):
+        signal = options.get("isolation_signal")
+        signal = signal[0] if isinstance(signal, list) else signal
+        sense = options.get("isolation_sense", "high")
+        clamp = options.get("clamp_value")
+        cells = options.get("cells", [])
+        elements = options.get("elements") or domains.get(options.get("domain"), [])
+        if options.get("domain") not in domains:
+            failures.append(f"{strategy}: no domain {options.get('domain')}")
+        if options.get("isolation_supply_set") not in supply_sets:
+            failures.append(f"{strategy}: no supply set {options.get('isolation_supply_set')}")
+        if options.get("applies_to") != "outputs":
+            failures.append(f"{strategy}: applies to {options.get('applies_to')}, not outputs")
+        named += 1
+        if not signal or (signal not in drivers and signal not in loads):
+            failures.append(f"{strategy}: isolation signal {signal} is no net of {Path(args.netlist).name}")
+            continue
+        if not cells:
+            failures.append(f"{strategy}: no interface cell")
+            continue
+        and_clamp = all(re.match(r"^sg13g2_and\d_\d+$", cell) for cell in cells)
+        if not and_clamp or clamp != "0":
+            failures.append(f"{strategy}: clamp value {clamp} with cells {' '.join(cells)}; only AND clamps to 0 "
+                            "are read by this check")
+            continue
+        wanted = 0 if sense == "low" else 1
+        outputs = clamps = diodes = unconnected = 0
+        wrong = []
+        depth = 0
+        for element in elements:
+            named += 1
+            if element not in instances:
+                failures.append(f"{strategy}: element {element} is no instance")
+                continue
+            master, connections = instances[element]
+            pins = directions.get(master)
+            if not pins:
+                failures.append(f"{strategy}: {element} ({master}) is in no LEF")
+                continue
+            try:
+                connected = dict(bit for base, value in connections
+                                 for bit in pin_bits(pins, base.lstrip("\\"), value))
+            except ValueError as error:
+                failures.append(f"{strategy}: {element}: {error}")
+                continue
+            for pin, direction in sorted(pins.items()):
+                if direction != "output":
+                    continue
+                outputs += 1
+                net = connected.get(pin)
+                if not net:
+                    unconnected += 1
+                    continue
+                for load, load_pin in loads.get(net, []):
+                    load_master, load_connections = instances[load]
+                    if load_master.startswith("sg13g2_antenna"):
+                        diodes += 1
+                        continue
+                    if load_master not in cells:
+                        wrong.append(f"{element}/{pin} reaches {load} ({load_master}) without a clamp")
+                        continue
+                    others = [net_name(value) for other, value in load_connections
+                              if other.lstrip("\\") != load_pin and directions.get(load_master, {}).get(
+                                  other.lstrip("\\")) == "input"]
+                    if len(others) != 1:
+                        wrong.append(f"clamp {load} has {len(others)} enable inputs")
+                        continue
+                    root, inversions, steps, reason = trace_enable(others[0], signal, instances, drivers)
+                    if root is None:
+                        wrong.append(f"enable of clamp {load}: {reason}, not from {signal}")
+                    elif inversions % 2 != wanted:
+                        wrong.append(f"enable of clamp {load} passes {inversions} inverters, so the clamp "
+                                     f"isolates while {signal} is {'low' if wanted else 'high'}")
+                    else:
+                        clamps += 1
+                        depth = max(depth, steps)
+        print(f"read-back isolation {strategy}: {' '.join(elements)}, {outputs} outputs ({unconnected} unconnected), "
+              f"{clamps} clamps ({' '.join(cells)}) enabled from {signal} through at most {depth} buffers, "
+              f"isolating while it is {sense}, {diodes} antenna diodes")
+        if clamps == 0:
+            failures.append(f"{strategy}: no clamp found")
+        if wrong:
+            failures.append(f"{strategy}: {len(wrong)} faults: {'; '.join(wrong[:3])}")
+    if failures:
+        print(f"read-back isolation: FAIL, {'; '.join(failures)}")
+        return 1
+    print(f"read-back isolation: PASS, {named} names of the power intent resolved")
+    return 0
+
+
 # Constraints
 
 FOREIGN = re.compile(r"^\s*(source|array|proc|set)\s|\$::env|/opt/|/work/|/var/|/home/|at_mean_arrival|\[expr")
@@ -732,6 +977,12 @@ def main():
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--netlist", action="append", required=True)
     command.add_argument("--top", required=True)
+
+    command = commands.add_parser("isolation")
+    command.add_argument("--upf", required=True)
+    command.add_argument("--lef", nargs="+", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--pg-netlist", required=True)
 
     command = commands.add_parser("sdc")
     command.add_argument("files", nargs="+")
