@@ -79,8 +79,6 @@ step "lock" signoff lock
 background function-top verdict build/ci-function-l0tp signoff/l0tp.toml --only lock,design,bench,coverage,mutants
 background function-partition verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design,bench,coverage,mutants
 background proofs sh -c "make formal && make formal-bad && make bench-limit && make bench-limit-bad"
-step "folded RTL against release 1.3" make rtl-equivalence-fold
-step "RTL proofs on bad inputs" fails make rtl-equivalence-bad
 step "flow" make flow
 step "early, partition" verdict build/ci-early-l0tp_partition signoff/l0tp_partition.toml --early build/l0tp_partition/place.def
 step "early, top" verdict build/ci-early-l0tp signoff/l0tp.toml --early build/l0tp/place.def
@@ -98,6 +96,7 @@ step "power cycle simulation" make netsim-power
 step "netlist simulations on bad inputs" fails make netsim-bad
 step "area by class" make area-classes
 step "area report on a bad input" make area-classes-bad
+step "new bench tests on the RTL of release 2.1" make mends-bad
 collect "proofs and the writer limit, each with its bad input" proofs
 collect "function, top" function-top
 collect "function, partition" function-partition

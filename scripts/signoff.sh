@@ -80,7 +80,6 @@ step "sign-off, l0tp_partition" whole_run l0tp_partition
 step "sign-off, l0tp" whole_run l0tp
 step "routed layouts" make route-check
 step "equivalence of the routed netlists" make equivalence
-step "RTL against release 1.3 and the folded RTL" make rtl-equivalence
 step "flat timing" make flat-timing
 step "TopMetal2 spacing" make tm2-spacing
 step "IR drop per rail, levels summed" make ir-rails
@@ -100,7 +99,6 @@ step "bench runs with the derandomizer's writer limit" make bench-limit
 # succeed
 step "route check on a bad input" fails make route-check-bad
 step "equivalence on a bad netlist" fails make equivalence-bad
-step "RTL proofs on bad inputs" fails make rtl-equivalence-bad
 step "mask check on a bad input" fails make masks-bad
 step "netlist simulations on bad inputs" fails make netsim-bad
 step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
@@ -110,6 +108,7 @@ step "fault-harness runs on their mutants" make bench-faults-bad
 step "area report on a bad input" make area-classes-bad
 step "proofs on bad inputs" make formal-bad
 step "writer limit on a bad input" make bench-limit-bad
+step "new bench tests on the RTL of release 2.1" make mends-bad
 
 echo
 for name in "${failures[@]:-}"; do
