@@ -51,7 +51,7 @@ lib = { slow = "build/l0tp_partition/l0tp_partition_slow.lib", typical = "build/
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["functional", "channel_off"]
-reason = "outside resets, asserted asynchronously and released through a two-flop synchronizer in their own domain"
+reason = "outside resets, asserted asynchronously and released through a two-flop synchronizer in their own domain; the other domain takes an assertion only through two-flop synchronizers of the request, response and running flags, and the register readies through the slave reset synchronizer, which both resets feed"
 
 [[crossing]]
 scheme = "other"
