@@ -116,7 +116,10 @@ Each view is read back in a fresh session before the manifest is written:
 * the timing views as cells in OpenSTA, and each netlist timed with its
   parasitics and written constraints in every mode at every corner,
 * the supply netlists against the UPF, and the SDC files for commands that
-  need files of this project.
+  need files of this project,
+* every name that the UPF gives against ``l0tp.v`` and ``l0tp.pg.v``, and
+  every partition output through its clamp, with the clamp's enable traced
+  through buffers to the named isolation control.
 
 A read-back that fails fails the target, and no manifest is written. The
 manifest gives the verdict of each sign-off run, so a hand-off from a run
@@ -125,7 +128,9 @@ a run. To check a copy of the folder, run
 ``python3 scripts/handoff.py verify --dir DIR --manifest DIR/MANIFEST.json``.
 ``make handoff-bad`` cuts the top's GDS of the last hand-off to half its
 length, leaves out the partition's abstract, and succeeds only when the
-read-back rejects the copy for exactly those two views.
+read-back rejects the copy for exactly those two views. It also reads back a
+UPF that names release 2.1's isolation control and one with partition 2's
+sense inverted, and both must be rejected.
 
 Pins
 ----
@@ -244,10 +249,15 @@ domain       contents                                supplies      states
 
 The UPF declares no switch, because VDD_CH is switched by the chip. Every
 partition output passes an AND clamp (``sg13g2_and2_1``) on VDD_AON, placed
-in the top beside the partition pin, which holds it at 0 while
-``u_sequencer/clamp_closed`` is high. The clamps are instantiated in the RTL
-and the isolation strategy ``ISO_CH`` only names them, which means that
-no tool inserts isolation cells. Both supplies run at the same voltage,
+in the top beside the partition pin, which holds it at 0 while the
+partition's enable is 0. The enable of partition *p* is the net
+``clamp_enable[p]`` of the flat netlist, driven by a kept buffer and fanned
+out to the clamps through buffers only. It is 1 while the clamps are open
+or ``scan_mode`` is 1. Each partition has its own isolation strategy,
+``ISO_CH0`` to ``ISO_CH3``, with ``-isolation_signal {clamp_enable[p]}`` and
+``-isolation_sense low``. The clamps are instantiated in the RTL and the
+strategies only name them, which means that no tool inserts isolation
+cells. Both supplies run at the same voltage,
 and the design has no level shifters. No state is retained inside a
 partition. The power sequencer saves the baselines and counters into
 always-on registers before power-off and writes them back with the

@@ -115,10 +115,13 @@ Registers
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and
 ignore writes. Writes honour ``wstrb``, and writes to read-only registers are
 ignored with OKAY. An address not in the table, or not a multiple of four,
-reads 0 and answers SLVERR. While the core domain is in reset no address is
-taken (``axil_awready`` and ``axil_arready`` are 0), so an access presented
-then waits and is answered after the reset ends. An access whose address was
-taken before the core reset asserted answers SLVERR.
+reads 0 and answers SLVERR. While the core domain is in reset no address or
+data is taken (``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0
+from the assertion of ``rst_n``), so an access presented then waits, and is
+answered and done after the reset ends. An access whose address was taken
+before the core reset asserted answers SLVERR, and such a write may or may
+not have been done. A write whose data was taken before the core reset and
+whose address after it is done and answers OKAY.
 
 =============  ==================  ====  ==========  ======================================================
 address        name                type  default     fields
@@ -137,9 +140,12 @@ address        name                type  default     fields
                                                      (5 a partition, partition 0 lowest), [23:22] top
                                                      buffer failures
 0x028          ACCEPTS             RO    0           accepts taken
-0x040 + 4p     DROPPED p           RO    0           hit records partition p dropped for lack of room
-0x050 + 4p     MASKED p            RO    0           windows of partition p masked during power-off
-0x060 + 4p     LOST p              RO    0           words of partition p dropped at the drain limit
+0x040 + 4p     DROPPED p           RO    0           hit records of partition p dropped for lack of room, or
+                                                     because their channel still held the previous one
+0x050 + 4p     MASKED p            RO    0           windows of partition p opened while ``hit_mask`` was set,
+                                                     up to the window stop of the save
+0x060 + 4p     LOST p              RO    0           words left in partition p's derandomizer when the drain
+                                                     ended, none of which is sent
 0x100 + 4ch    CHANNEL ch          RW    0x00080FFF  [11:0] threshold θ, [21:12] gain g, [22] type τ; ch < 24
 0x200 + 4i     SHAPE 0, entry i    RW    0           [9:0], i = 0 to 31 (lead glass)
 0x280 + 4i     SHAPE 1, entry i    RW    0           [9:0], i = 0 to 31 (lead scintillator)
@@ -150,7 +156,8 @@ DROPPED, MASKED and the baselines live in the partitions while they run and
 are read over their status buses; while a partition is off the values saved
 at power-off are returned. A write of BASELINE sets the value restored at the
 next power-up and, when the partition is running, loads the channel's
-baseline at once. BIST takes the SRAMs from their function: start it only
+baseline at once. The save at power-off keeps a value written from the
+start of the drain on, instead of the live baseline. BIST takes the SRAMs from their function: start it only
 with ``readout_tready`` held and no accepts, and reset the core after it. It
 ends within 6,000 cycles.
 
@@ -191,10 +198,21 @@ accept while a partition lacks room     ``accept_ready`` is 0; the accept waits 
 accept during power-off or while off    taken if the queue has room; all four windows absent
 accept at age 16 or 192                 ok; at age 15 early, at age 193 late
 hit records beyond the reserved room    dropped and counted in DROPPED; windows are never refused for them
+hit record during a window copy         takes the write port, the copy pauses (8 times a copy at most);
+                                        the record follows the window's 25 words in the stream
 readout back-pressure                   packets wait in the buffers and derandomizers; records are dropped
                                         only as above; windows keep their order
-drain limit reached at power-off        remaining words counted in LOST; outstanding accepts complete with
-                                        absent windows, a partly written packet too
+drain limit reached at power-off        the merge takes no more words; those left are counted in LOST and
+                                        never sent; outstanding accepts complete with absent windows, a
+                                        partly written packet too
+BASELINE write during a power-off       sets the value restored at power-up, which the save keeps, and
+                                        loads a running channel's baseline at once
+CHANNEL write of the gain at a window   the energy uses the old gain or the new one, never a mix
+register access around a core reset     readies 0 from the assertion; a held address answers SLVERR;
+                                        data alone held is done and answers OKAY after the reset
+``axil_rst_n`` alone in mid-traffic     the slave forgets its transactions; the core completes a request
+                                        that it has started; registers keep their values; the next
+                                        access is answered normally
 register write during the restore       the master copy takes it at once and the partition holds the new
                                         value when the clamps open
 write of W or C during a pulse          takes effect at the next window (W) or the next energy (C)
@@ -219,8 +237,8 @@ pin                    dir    width   function
 ``timestamp``          in     32      ts(m) [31:0] in cycle m
 ``config_valid``       in     1       write of config_data to config_address in this cycle
 ``config_address``     in     8       0x00 + c channel c (c < 6), 0x08 block settings (PIPELINE's format),
-                                      0x10 + c baseline load of channel c, 0x20 + i shape 0,
-                                      0x40 + i shape 1
+                                      0x09 window stop, 0x10 + c baseline load of channel c,
+                                      0x20 + i shape 0, 0x40 + i shape 1
 ``config_data``        in     32      fields as in the matching register
 ``status_address``     in     4       0 to 5 baseline of channel c, 8 dropped, 9 masked, 11
                                       derandomizer occupancy; other addresses read 0
@@ -251,4 +269,12 @@ a row was presented before the partition's reset ended), the partition in
 [63:62] and T [31:0] in [47:16], then 24 window words, zero unless the
 status is ok. The top sends ``window_valid`` only while ``window_ready`` is 1
 and never in the three cycles after a request. ``window_ready`` is 0 while
-the partition is in reset.
+the partition is in reset. The 25 words of a window follow each other in the
+stream, and records taken while the window was copied come after them.
+
+A write to 0x09, with any data, stops the partition's windows. From the next
+cycle until the partition reset no channel opens a window, and a window that
+is already open completes and is counted. The masked count on the status bus
+includes every window opened up to the write when ``status_address`` is 9
+from the third cycle after the write, so ``status_data`` holds it from the
+fourth. Only the power sequencer writes 0x09.

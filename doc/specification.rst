@@ -96,7 +96,9 @@ valid flag, and the run counter R.
    s₀ + W − 1, with W taken at s₀, so a write of W takes effect at the next
    window. The hold-off covers s₀ + W to s₀ + W + 3. While ``hit_mask`` is
    set (power-off), windows open as usual but produce no energy and no
-   record, and each one is counted as a masked hit.
+   record, and each one is counted as a masked hit. From the cycle after
+   the power sequencer's window stop (Power sequence) until the partition
+   reset, no window opens.
 9. Window energy: E = Σ r[s₀ + i] for i = 0 to W − 1 (signed). The pulse
    amplitude is the largest residual of the window, A' = min(4095, max(0,
    max r)), and P' is the first sample at which it occurs.
@@ -106,7 +108,10 @@ valid flag, and the run counter R.
     partition reset. Until then the previous tail continues. Masked windows
     hand over too.
 11. Gain: energy = min(2¹⁸ − 1, (max(E, 0) · g) >> 7); the saturated flag is
-    set when (max(E, 0) · g) >> 7 ≥ 2¹⁸ − 1.
+    set when (max(E, 0) · g) >> 7 ≥ 2¹⁸ − 1. g is the gain that the working
+    copy holds in cycle s₀ + max(W + 3, 9), when the gain step starts, so a
+    CHANNEL write around a window gives the energy with the old gain or with
+    the new one, never a mix of the two.
 12. Constant-fraction timing on the residual:
     cf[n] = ((F · r[n − D]) >>> 4) − r[n]. The crossing of a window is the
     first sample *m* in s₀ to s₀ + W − 1 with cf[m − 1] < 0 and cf[m] ≥ 0.
@@ -198,15 +203,36 @@ Late and early apply to all four partitions at once. A window with any status
 but ok is sent as 24 zero words. A window is copied when its accept is taken,
 never later: the top sends the request to every running partition in the
 cycle after the accept, and the partition copies the 16 rows through the
-history's read port into 24 words of its derandomizer within 60 cycles. The
-96-bit rows are packed in order into 64-bit words: row *i* of the window is
-bits 96i+95 to 96i of a 1,536-bit vector, and word *j* is bits 64j+63 to 64j
-of it.
+history's read port into 24 words of its derandomizer. The 96-bit rows are
+packed in order into 64-bit words: row *i* of the window is bits 96i+95 to
+96i of a 1,536-bit vector, and word *j* is bits 64j+63 to 64j of it.
+
+A copy writes a header and the 24 words in 25 of its 27 cycles, and the
+derandomizer has one write port. While a copy runs, a hit record that waits
+in the arbiter takes the write port ahead of the copy, and the copy pauses
+for that cycle. A copy pauses at most 8 times, after which it keeps the port
+to its end and records wait. A copy so ends within 35 cycles of its start,
+and a request that waits behind another copy is copied within 69 cycles of
+its arrival. The history's read data passes the SRAM output and a register
+behind it, and only the SRAM output holds while no read is made, so the copy
+stops its reads one cycle before a paused write and reads the held slot in
+the pause.
+
+Every row of an ok window is read before the history writes over it. In
+cycle *c* the history writes the row of ts(c − 1), so a row T + i read in
+cycle *c* is intact while d = ts(c − 1) − (T + i) lies between 1 and 255.
+The largest d comes with the second of two copies in a row, both paused 8
+times: 1 cycle from the accept to the request, 35 to the start of the copy,
+8 from its start to the reads of rows 14 and 15 and 8 for the pauses, so
+d = A + 52 for an accept of age A. At the late limit (A = 192) this is 244,
+11 rows short of an overwrite. The window engine asserts in simulation that
+every row that it reads for an ok window has d between 1 and 244.
 
 To keep room for windows at any hit rate, a partition keeps space for two
 windows (2 × 25 entries) beyond those reserved for requests it holds. A hit
 record that would use that space is dropped and counted, so records never
-block accepts and never stall the channel pipelines.
+stall the channel pipelines, and they delay a window's copy by at most 8
+cycles.
 ``accept_ready`` is 0 when any running partition cannot take one more
 window, when the top's queue of four outstanding accepts is full, in the
 three cycles after each accept, and while the core domain is in reset.
@@ -231,8 +257,15 @@ bits     field
 =======  ===========================================================
 
 The six channels' records pass a round-robin arbiter into the
-derandomizer, a 256-entry FIFO in two 256x32 SRAMs side by side. Records of
-one channel leave in the order of their windows.
+derandomizer, a 256-entry FIFO in two 256x32 SRAMs side by side. A record is
+written in any cycle in which no window copy writes, the pauses of a copy
+included. The derandomizer keeps the 25 entries of a window together in the
+stream: a record written during a copy is stored behind the window's entries
+and becomes readable with the window's last word. A channel holds one
+record. A record that becomes ready while its channel still holds the
+previous one is dropped and counted in DROPPED, and so is a record that
+would use the room kept for two windows. Records of one channel leave in the
+order of their windows.
 
 Readout
 -------
@@ -254,7 +287,10 @@ and the partition is running, and in full by the restore sweep after each
 power-up. A status bus returns a running partition's baselines and counters.
 While a partition is off, reads return the values saved at power-off. A
 register write reaches the working copy of a running partition within 16
-cycles after its write response.
+cycles after its write response. A BASELINE write from the start of a
+power-off (the drain) until the partition resets assert sets the value
+restored at the next power-up, and the save keeps it. While the partition
+still runs, the write also loads the channel's baseline at once.
 
 Power sequence
 --------------
@@ -269,15 +305,42 @@ Power-off, on the request rising:
 2. The top drains the derandomizers into its buffers, as hit packets, until
    every partition reports itself empty and the merge is idle, after at
    least 32 cycles (so that windows still open in the channel pipelines
-   finish) and at most 1,024 cycles. Words left
-   at the limit are counted as lost, and outstanding accepts are completed
-   with the missing windows absent.
-3. The sequencer reads each partition's baselines and counters into
-   always-on registers (16 cycles).
-4. The clamps close, the partition resets are asserted and ``power_off_ack``
+   finish) and at most 1,024 cycles. Outstanding accepts are completed with
+   the missing windows absent.
+3. When the drain ends, the merge takes no more words from any partition. A
+   packet that it is building ends as it does when a clamp closes: a window
+   section is rewritten absent, and a hit packet is closed with the records
+   that it has. The sequencer writes the window stop (configuration address
+   0x09) to every partition, and from the cycle after that write no channel
+   opens a window until its partition reset.
+4. The sequencer reads each partition's baselines, DROPPED, derandomizer
+   occupancy and MASKED into always-on registers (29 cycles, table below).
+   The occupancy is added to LOST, and none of those words is sent. MASKED
+   is read last, 24 cycles after the stop reaches the partitions, which count
+   every window opened before it within 4.
+5. The clamps close, the partition resets are asserted and ``power_off_ack``
    rises. This is at most 1,100 cycles after the request, and at most 80
-   when nothing is pending in the partitions or the merge. The chip may then
-   switch VDD_CH off.
+   (63 in this design) when nothing is pending in the partitions or the
+   merge. The chip may then switch VDD_CH off.
+
+The save, in cycles from the end of the drain:
+
+=====  ==================================================================
+cycle  step
+=====  ==================================================================
+0      window stop sent, the merge takes no more words
+4      window stop at the partition pins
+13–18  baselines of channels 0 to 5
+21     DROPPED
+24     derandomizer occupancy, added to LOST
+25     MASKED, at the partition pins in cycle 28
+29     clamps closed, partition resets asserted, ``power_off_ack`` high
+=====  ==================================================================
+
+So a window whose first sample is presented on ``adc_sample`` at least 27
+cycles before ``power_off_ack`` rises is counted in MASKED, and later
+samples open no window. A BASELINE write made in the drain or the save is
+kept as written (Configuration and status).
 
 Power-up, on the request falling (VDD_CH stable):
 
@@ -321,9 +384,37 @@ Both outside resets are asserted asynchronously and released through a
 two-flop synchronizer in their own domain. No port accepts a transfer while
 the logic behind it is in reset: ``accept_ready``, ``axil_awready``,
 ``axil_wready`` and ``axil_arready`` are 0, and ``readout_tvalid`` and
-``primitive_valid`` are 0. An AXI4-Lite transaction whose address was taken
-before the core reset asserted completes with SLVERR. A core reset ends any
-readout packet in progress: its remaining words are not sent.
+``primitive_valid`` are 0. The register readies fall at the assertion of
+either reset, without waiting for a clock edge, and stay 0 until the core
+runs again. An access presented during a core reset waits, and is answered
+and done after it. An AXI4-Lite transaction whose address was taken before
+the core reset asserted completes with SLVERR, and a write answered so may
+or may not have been done. A write whose data was taken before the core
+reset and whose address is taken after it is done and answered OKAY. A core
+reset ends any readout packet in progress: its remaining words are not sent.
+
+Each domain sees the other's reset only through synchronized signals, and
+no register that one reset clears is read by the other domain's logic
+without a synchronizer:
+
+=================  ============================================================
+reset asserted     how the other domain takes it
+=================  ============================================================
+``rst_n``          The register readies clear at once, through the slave's
+                   reset synchronizer, which both resets feed. The core's
+                   running state reaches the slave through two ``axil_clk``
+                   flops, so the slave answers SLVERR to the accesses whose
+                   address it holds two edges later. The response flag
+                   crosses through two flops, and the response data and
+                   error have no reset, so a response that the slave has
+                   seen stays intact.
+``axil_rst_n``     The core sees the request flag fall through two ``clk``
+                   flops. The request's address, data, strobe and direction
+                   have no reset and hold until the response, so a request
+                   that the core has started is completed in full. It ends
+                   within 8 ``clk`` cycles, and the slave takes no new
+                   transfer for at least 14 after the reset asserts.
+=================  ============================================================
 
 Clocks and modes
 ----------------

@@ -102,12 +102,15 @@ hit records            Records are matched per partition as a multiset, and the 
                        ``readout_tlast`` are checked too.
 record count           Records that the model made but that never came out must equal
                        DROPPED plus LOST of their partition.
-MASKED and ACCEPTS     They must equal the model's masked windows and the accepts taken.
+MASKED and ACCEPTS     They must equal the model's masked windows, those opened up to the
+                       window stop of the save, and the accepts taken.
 readout stream         A word offered on ``readout_tdata`` stays unchanged until it is taken.
 accept handshake       ``accept_ready`` is 0 in the three cycles after an accept.
 resets                 While ``rst_n`` is low, ``accept_ready``, ``readout_tvalid`` and
                        ``primitive_valid`` are 0 and ``power_off_ack`` is 1. While
-                       ``axil_rst_n`` is low, no register handshake is offered.
+                       ``axil_rst_n`` is low, no register handshake is offered. The
+                       register readies are 0 a quarter cycle after ``rst_n`` falls and at
+                       every ``axil_clk`` edge during the core reset.
 power sequence         ``power_off_ack`` rises within 1,100 cycles of the request, and the
                        clamps open within 2,000 cycles of its fall. STATUS shows the
                        sequencer states in order, and counters and baselines are read
@@ -115,9 +118,9 @@ power sequence         ``power_off_ack`` rises within 1,100 cycles of the reques
 quiet power-off        With nothing pending, ``power_off_ack`` rises within 83 cycles of
                        the request (80 after the synchronizer, which takes up to 3).
 drain and accepts      An accept taken during the drain holds it until its 97-word packet
-                       is stored, one word a cycle, and the save of 16 cycles follows. So
-                       ``power_off_ack`` must not rise between 21 and 112 cycles after
-                       such an accept. Accepts of the last 20 cycles come during the
+                       is stored, one word a cycle, and the save of 29 cycles follows. So
+                       ``power_off_ack`` must not rise between 34 and 125 cycles after
+                       such an accept. Accepts of the last 33 cycles come during the
                        save, and a drain that reached its limit is exempt.
 register responses     Every access kind follows every other with no idle cycle between:
                        mapped and unmapped writes, mapped local reads (ID, STATUS,
@@ -209,7 +212,8 @@ A run is chosen with ``+test=NAME``. Cycles and Verilator times are those
 that the sign-off bench check measured on the bench of release 1.0, before
 the runs gained the cases under Primitive valid, for seed 1 at the nominal
 period with the RTL at six channels a partition. All twelve runs took 5.0 s
-together.
+together. The tests of release 2.2 raised the runs to 213,394 cycles and
+about 20 s.
 
 ===================  ====================================================  ==========  =======  =======
 run                  what it checks                                        review      cycles   seconds
@@ -228,13 +232,22 @@ run                  what it checks                                        revie
                      before each round lets the accepts of the round
                      before leave, so each round starts with two
                      accepts 4 cycles apart. Every window word is
-                     checked.
+                     checked. Then trains of two and three windows,
+                     W + 4 apart, on one channel and on several
+                     channels of a partition, from 8 cycles before an
+                     accept to 64 after it, with every record required
+                     to come out and DROPPED unchanged, and two copies
+                     in a row at age 192 while every channel makes
+                     records.
 ``window_length``    W written inside open windows (12 to 4, 4 to 12 and   R2          8,309    0.35
                      others, field values 0 and 15 included), C written
                      between pulses, PIPELINE written with W of 2, 3, 13
                      and 14, k of 0 and 7 and D of 0 followed by pulses,
                      and W written during a restore, with energies and
-                     primitives checked.
+                     primitives checked. Then CHANNEL writes that change
+                     only the gain, from 4 cycles before to 12 after a
+                     window, whose record and lanes must carry the
+                     old-gain or the new-gain energy.
 ``power_off``        Power-off with nothing pending, then with records     R3, S4      12,237   0.47
                      pending and the readout free, then with the readout
                      stalled for part of the drain and an accept during
@@ -243,12 +256,21 @@ run                  what it checks                                        revie
                      drain, so that only the merge keeps the drain going.
                      Last, the drain limit with the readout stalled
                      throughout, outstanding accepts and masked pulses.
-                     Counters are read while off.
+                     Counters are read while off. Then MASKED against
+                     the windows opened up to the window stop, with
+                     pulses in about 30% of the cycles on every channel,
+                     and LOST at the drain limit against the records
+                     never sent, with the readout ready again 200, 600
+                     and 1,010 cycles after the request.
 ``power_cycle``      A quiet power-off, saved baselines and counters,      R7          8,885    0.37
                      accepts while off, STATUS through the power-up,
                      accepts right after the restore on both sides of the
                      partition reset, a request during a power-up and
-                     accepts as the clamps open.
+                     accepts as the clamps open. Then a BASELINE write of
+                     39,000 in every cycle from 40 before
+                     ``power_off_ack`` to 6 after it: read exactly while
+                     off when answered 10 or more cycles after the
+                     request, otherwise as its decay.
 ``amplitudes``       Four amplitudes on a raised baseline at six phases,   R8, S3      2,963    0.14
                      with hit time and fine time equal across amplitudes,
                      and the no-crossing case at the default fraction.
@@ -266,7 +288,14 @@ run                  what it checks                                        revie
                      together. An accept and a register access follow
                      from the first cycle after each reset. A read
                      presented during a long core reset must wait for
-                     its end.
+                     its end. Then a write or a read presented 0 to 3
+                     cycles before ``rst_n`` falls, in mid-cycle, with
+                     ``rst_n`` low for 6 cycles (SLVERR if its address
+                     was taken before, otherwise answered OKAY and done
+                     after), a write whose data comes before the core
+                     reset and its address after it, and ``axil_rst_n``
+                     asserted between clock edges at 8 points of a
+                     transfer.
 ``registers``        Defaults, the whole map, strobes, AW before W and W   none        18,125   0.91
                      before AW, SLVERR on unmapped and unaligned
                      addresses, writes to read-only registers and a read
@@ -618,6 +647,25 @@ wires and vias on them. Its bad input, ``make masks-bad``, moves one spare
 scan flop of the release top's GDS 2.4 um east
 (``tests/cases/make_bad_gds.py``) and must be rejected for Activ, GatPoly
 and Cont.
+
+Release 2.2
+-----------
+
+Release 2.2 mends six faults of the release 2.1 RTL (records lost during a
+window copy, a mixed gain, a BASELINE write lost in the save, MASKED short
+of the last windows, LOST counting words that were sent, and the register
+interface against either reset) and the power intent's isolation control.
+The testbench is no longer locked. Each fault has a test in the run whose
+subject it shares (Runs), and ``make mends-bad`` builds the bench on
+``rtl/`` of release 2.1 (commit ``3876c62``, from git) and runs the six
+runs that hold the tests: each must fail with the messages of its fault and
+no other mismatch, and the target ends with ``mends-bad: N rejected, N not
+rejected``.
+
+The proofs of release 2.0 tie ``rtl/`` up to ``3876c62`` to release 1.3.
+The mends change the function, so those proofs run at that commit and are
+no longer part of ``make signoff``. The gated modules are still proved
+against their ungated copies with ``make formal``.
 
 Checks of the layouts
 ---------------------
