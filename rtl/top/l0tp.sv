@@ -97,6 +97,7 @@ module l0tp
   logic                             hit_mask;
   logic                             accept_enable;
   logic                             window_stop;
+  logic                             drain_end;
   logic                             stream_stop;
   logic                             save_valid;
   logic [3:0]                       save_address;
@@ -293,6 +294,7 @@ module l0tp
     .hit_mask          (hit_mask),
     .accept_enable     (accept_enable),
     .window_stop       (window_stop),
+    .drain_end         (drain_end),
     .stream_stop       (stream_stop),
     .save_valid        (save_valid),
     .save_address      (save_address),
@@ -519,6 +521,7 @@ module l0tp
     .accept_timestamp (accept_timestamp_buffered),
     .partition_on     (clamp_open),
     .accept_enable    (accept_enable),
+    .drain_end        (drain_end),
     .stream_stop      (stream_stop),
     .window_valid     (window_valid),
     .window_timestamp (window_timestamp),

@@ -8,6 +8,7 @@ module l0tp_merge
 
   // partition streams, behind the clamps
   input  logic [PARTITIONS-1:0]     partition_on,
+  input  logic                      drain_end,
   input  logic                      stream_stop,
   input  logic [PARTITIONS*64-1:0]  stream_data,
   input  logic [PARTITIONS-1:0]     stream_window,
@@ -415,7 +416,7 @@ module l0tp_merge
       address <= address_next;
       fill <= fill_next;
       statuses <= statuses_next;
-      stream_ready <= (ready_next | (retry_next & ~stream_valid)) & stream_open;
+      stream_ready <= (ready_next | (retry_next & ~stream_valid)) & stream_open & ~{PARTITIONS{drain_end}};
       parked <= parked_next;
       parked_status <= parked_status_next;
       parked_full <= parked_full_next;
@@ -425,5 +426,9 @@ module l0tp_merge
 
   assign swap_length = fill;
   assign building = state != IDLE;
+
+  // Check that no word is taken once the drain has ended, so that the
+  // occupancy that the save adds to LOST holds every word not sent
+  no_word_after_drain: assert property (@(posedge clk) !stream_stop || stream_ready == '0);
 
 endmodule

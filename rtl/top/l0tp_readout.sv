@@ -13,6 +13,7 @@ module l0tp_readout
   // partition state from the power sequencer
   input  logic [PARTITIONS-1:0]     partition_on,          // clamps open: the partition's stream, window_ready and stream_empty are real
   input  logic                      accept_enable,         // 0 from a power-off request on: later accepts go to no partition (absent)
+  input  logic                      drain_end,             // last cycle of the drain: no word is asked for after it
   input  logic                      stream_stop,           // 1 from the end of the drain: no more words are taken
   // to and from the partitions (their outputs arrive here after the clamps)
   output logic [PARTITIONS-1:0]     window_valid,          // one-cycle request, per partition
@@ -86,6 +87,7 @@ module l0tp_readout
     .clk            (clk),
     .rst_n          (rst_n),
     .partition_on   (partition_on),
+    .drain_end      (drain_end),
     .stream_stop    (stream_stop),
     .stream_data    (stream_data),
     .stream_window  (stream_window),

@@ -23,6 +23,7 @@ module l0tp_sequencer
 
   // end of the drain
   output logic                  window_stop,
+  output logic                  drain_end,
   output logic                  stream_stop,
 
   // status save and configuration restore
@@ -203,6 +204,10 @@ module l0tp_sequencer
 
   // stop the windows in the first cycle of the save
   assign window_stop = current == SAVING && count == '0;
+
+  // Flag the last cycle of the drain, so that the merge asks for no word
+  // that would arrive after it
+  assign drain_end = current == DRAINING && (drained || count == 10'(DRAIN_TIMEOUT_CYCLES - 1));
 
   // Sweep the status addresses, MASKED last. In the other cycles of the
   // save an address that is saved nowhere goes out, so that save_valid
