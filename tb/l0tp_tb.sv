@@ -638,11 +638,22 @@ module l0tp_tb;
   bit data_handshake;
   bit read_handshake;
 
+  // A reset held from time 0 gives the simulator no edge that clears the
+  // readies before the first clock edge, and a netlist run may start them
+  // at 1, so the edge check starts with the first assertion after time 0.
+  bit core_reset_asserted;
+
+  always @(negedge rst_n) begin
+    if ($realtime > 0.0)
+      core_reset_asserted = 1'b1;
+  end
+
   always @(posedge axil_clk) begin
     address_handshake <= axil_awvalid === 1'b1 && axil_awready === 1'b1;
     data_handshake <= axil_wvalid === 1'b1 && axil_wready === 1'b1;
     read_handshake <= axil_arvalid === 1'b1 && axil_arready === 1'b1;
-    if (rst_n === 1'b0 && !scan_state && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
+    if (core_reset_asserted && rst_n === 1'b0 && !scan_state
+        && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
       fail($sformatf("register ready at an axil_clk edge during the core reset: awready %b wready %b arready %b",
                      axil_awready, axil_wready, axil_arready));
   end
