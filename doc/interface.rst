@@ -120,7 +120,8 @@ data is taken (``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0
 from the assertion of ``rst_n``), so an access presented then waits, and is
 answered and done after the reset ends. An access whose address was taken
 before the core reset asserted answers SLVERR, and such a write may or may
-not have been done. A write whose data was taken before the core reset and
+not have been done, unless its response had already reached the interface,
+in which case it answers OKAY with its result. A write whose data was taken before the core reset and
 whose address after it is done and answers OKAY.
 
 =============  ==================  ====  ==========  ======================================================
@@ -208,7 +209,8 @@ drain limit reached at power-off        the merge takes no more words; those lef
 BASELINE write during a power-off       sets the value restored at power-up, which the save keeps, and
                                         loads a running channel's baseline at once
 CHANNEL write of the gain at a window   the energy uses the old gain or the new one, never a mix
-register access around a core reset     readies 0 from the assertion; a held address answers SLVERR;
+register access around a core reset     readies 0 from the assertion; a held address answers SLVERR,
+                                        or OKAY where the response had already reached the interface;
                                         data alone held is done and answers OKAY after the reset
 ``axil_rst_n`` alone in mid-traffic     the slave forgets its transactions; the core completes a request
                                         that it has started; registers keep their values; the next

@@ -389,7 +389,9 @@ either reset, without waiting for a clock edge, and stay 0 until the core
 runs again. An access presented during a core reset waits, and is answered
 and done after it. An AXI4-Lite transaction whose address was taken before
 the core reset asserted completes with SLVERR, and a write answered so may
-or may not have been done. A write whose data was taken before the core
+or may not have been done, unless the core's response had already reached
+the slave's synchronizer, in which case it completes OKAY with its result.
+A write whose data was taken before the core
 reset and whose address is taken after it is done and answered OKAY. A core
 reset ends any readout packet in progress: its remaining words are not sent.
 
@@ -407,7 +409,11 @@ reset asserted     how the other domain takes it
                    address it holds two edges later. The response flag
                    crosses through two flops, and the response data and
                    error have no reset, so a response that the slave has
-                   seen stays intact.
+                   seen stays intact. An assertion that falls in the setup
+                   or hold time of an ``axil_clk`` edge at which a transfer
+                   is offered leaves it open whether that transfer was
+                   taken, and the master can see it otherwise, as with any
+                   ready cleared without a clock.
 ``axil_rst_n``     The core sees the request flag fall through two ``clk``
                    flops. The request's address, data, strobe and direction
                    have no reset and hold until the response, so a request
