@@ -833,3 +833,71 @@ itself came to 70.1%, over its window of 66% to 68%, because its routed
 cells grew 1.265 times over the scan netlist where the strip is sized for
 1.207, and the frozen die-area goal leaves no room for the three more rows
 that would take it back (clock report, run 36; runs, Release 2.0).
+
+Review of the release 2.2 mends
+-------------------------------
+
+The mends of release 2.2 change the buffering of records, the power-off
+sequence and the register interface's reset crossings, so they had a review
+of their own, by a reviewer given only the specification, the interface
+description and the RTL changes since release 2.1. The reviewer worked
+cases through them cycle by cycle and confirmed the failing ones in
+simulation where zero-delay simulation can show them. The cases that held
+include the request payload against either reset at any moment, the spill
+addressing and the room accounting (``committed`` never above 256, at most
+8 records behind a window), the copy's pauses at every slot, the window
+stop against forwarded writes, and a BASELINE write racing its save step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The drain ends at its limit while the merge builds a window section.
+       ``stream_ready`` is a register, so the merge still takes a word in
+       the save's first cycle, while it rewrites the section absent. The
+       word leaves the derandomizer, is not sent and is not in the
+       occupancy that the save adds to LOST (8 of 11 trials).
+     - medium
+     - The sequencer flags the drain's last cycle and the merge asks for
+       no word in it. The assertion ``no_word_after_drain`` checks that no
+       stream is ready while the streams are stopped.
+     - ``power_off`` (a drain ending mid-section) in the runs with
+       assertions (``make bench-limit``)
+   * - Q2
+     - The core reset asserts within the setup or hold time of an
+       ``axil_clk`` edge at which AW, W or AR is offered. The ready is
+       cleared without a clock, so the slave's flops and the master can
+       each take the transfer or not, and the payload bits loaded at that
+       edge can mix old and new.
+     - high, if it strikes
+     - None in the design. The requirements ask for the readies to be 0
+       from the assertion, which a synchronous clear does not give, and
+       any ready cleared without a clock has this race at an edge. The
+       specification (Resets) states it.
+     - none; zero-delay simulation cannot show it
+   * - Q3
+     - The history margin of the specification (d = A + 52, 244 at the
+       late limit) takes a queued request that waits 35 cycles, where the
+       request arrives at least 4 cycles after the one ahead of it, which
+       gives A + 49.
+     - low
+     - None. A request can arrive in the cycle the copy ahead of it starts,
+       when that copy itself waited behind a third, and then waits the
+       whole 35 cycles. A directed trial at age 192 reached d = 244, and
+       the assertion ``row_in_history`` bounds d at 244.
+     - ``accepts`` (two paused copies at age 192) with assertions
+   * - Q4
+     - A read whose response the slave's synchronizer has taken before the
+       core reset asserts is answered OKAY with the right data two edges
+       later, where the interface description said SLVERR (32 of 600
+       trials).
+     - low
+     - The specification and the interface description allow OKAY with
+       the access's result in that case, and the bench accepts it.
+     - ``resets``
