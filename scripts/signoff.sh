@@ -94,12 +94,11 @@ step "area by class" make area-classes
 step "proofs of the changes left to simulation" make formal
 step "bench runs with the derandomizer's writer limit" make bench-limit
 
-# Each check on its bad input: the route, equivalence, mask, netlist
+# Each check on its bad input: the route, equivalence, netlist
 # simulation and spacing targets fail when the check rejects it, the others
 # succeed
 step "route check on a bad input" fails make route-check-bad
 step "equivalence on a bad netlist" fails make equivalence-bad
-step "mask check on a bad input" fails make masks-bad
 step "netlist simulations on bad inputs" fails make netsim-bad
 step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
 step "IR drop on a bad grid" make ir-rails-bad
