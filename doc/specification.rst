@@ -309,8 +309,10 @@ Power-off, on the request rising:
    the missing windows absent.
 3. When the drain ends, the merge takes no more words from any partition. A
    packet that it is building ends as it does when a clamp closes: a window
-   section is rewritten absent, and a hit packet is closed with the records
-   that it has. The sequencer writes the window stop (configuration address
+   packet ends with every section that is not complete rewritten absent, and
+   a hit packet is closed with the records that it has. The words that the
+   merge has already taken of those sections are neither sent nor counted in
+   LOST. The sequencer writes the window stop (configuration address
    0x09) to every partition, and from the cycle after that write no channel
    opens a window until its partition reset.
 4. The sequencer reads each partition's baselines, DROPPED, derandomizer

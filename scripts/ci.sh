@@ -97,6 +97,7 @@ step "netlist simulations on bad inputs" fails make netsim-bad
 step "area by class" make area-classes
 step "area report on a bad input" make area-classes-bad
 step "new bench tests on the RTL of release 2.1" make mends-bad
+step "drain assertion on the RTL before its fix" make drain-bad
 collect "proofs and the writer limit, each with its bad input" proofs
 collect "function, top" function-top
 collect "function, partition" function-partition

@@ -108,6 +108,7 @@ step "area report on a bad input" make area-classes-bad
 step "proofs on bad inputs" make formal-bad
 step "writer limit on a bad input" make bench-limit-bad
 step "new bench tests on the RTL of release 2.1" make mends-bad
+step "drain assertion on the RTL before its fix" make drain-bad
 
 echo
 for name in "${failures[@]:-}"; do

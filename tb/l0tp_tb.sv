@@ -834,6 +834,7 @@ module l0tp_tb;
   longint response_shown;
   longint reset_assert_cycle;
   longint reset_release_cycle;
+  int cut_answered_okay;
 
   task automatic cycles(int n);
     repeat (n) @(tick);
@@ -1229,14 +1230,18 @@ module l0tp_tb;
     power.clamps(cycle, ack_state);
   endfunction
 
+  // Let every outstanding window come out absent, as the drain limit may cut it
+  function automatic void allow_drain_cut();
+    finalize_deferred(1);
+    foreach (readout.windows[i])
+      for (int p = 0; p < PARTITIONS; p++)
+        readout.windows[i].allowed[p] |= ALLOW_ABSENT;
+    cut_windows += readout.windows.size();
+  endfunction
+
   task automatic power_off(bit drain_cut);
-    if (drain_cut) begin
-      finalize_deferred(1);
-      foreach (readout.windows[i])
-        for (int p = 0; p < PARTITIONS; p++)
-          readout.windows[i].allowed[p] |= ALLOW_ABSENT;
-      cut_windows += readout.windows.size();
-    end
+    if (drain_cut)
+      allow_drain_cut();
     raise_request();
     $display("[%0d] power-off requested", cycle);
     wait_clamps_closed();
@@ -2030,23 +2035,38 @@ module l0tp_tb;
     end
   endtask
 
-  // LOST at the drain limit against the records that never came out. The
+  // LOST at the drain limit against the words that never came out. The
   // readout is stalled while pulses fill the derandomizers and through the
   // request, and it is ready again 200 to 1,010 cycles after it, so that
   // the merge takes words again as the drain reaches its limit. LOST and
   // DROPPED together must rise by exactly the records of each partition
-  // that were never sent.
+  // that were never sent, plus the entries left of the window sections that
+  // the limit cut.
+  //
+  // In the first trials three accepts wait behind the records, and the
+  // readout returns so late that the drain ends while the merge builds a
+  // window packet. The words that the merge took of that packet are neither
+  // sent nor counted, so one cut section of each partition may have fewer
+  // than its 25 entries left. A word taken after the drain is not seen at
+  // the ports, only by the assertion in the merge that no stream is ready
+  // once the drain has ended.
   task automatic lost_at_limit();
     int returns[$];
+    int accepts[$];
     int dropped[PARTITIONS];
     int lost[PARTITIONS];
     int skipped[PARTITIONS];
+    int sections[PARTITIONS];
+    int copied[PARTITIONS];
     int dropped_off[PARTITIONS];
     int lost_off[PARTITIONS];
     int value;
     int missing;
+    int cut;
+    int left;
     longint requested;
-    returns = '{200, 600, 1010};
+    returns = '{990, 995, 998, 200, 600, 1010};
+    accepts = '{3, 3, 3, 0, 0, 0};
     foreach (returns[i]) begin
       ready_mode = READY_HIGH;
       wait_quiet();
@@ -2054,13 +2074,32 @@ module l0tp_tb;
         read_register(REG_DROPPED + 4 * p, dropped[p]);
         read_register(REG_LOST + 4 * p, lost[p]);
         skipped[p] = records.skipped[p];
+        sections[p] = readout.partition_ok[p];
+        copied[p] = 0;
       end
       ready_mode = READY_LOW;
-      pulse_train(cycle + 10, cycle + 900, 8, 12, 300, 2000);
-      cycles(60);
+      if (accepts[i] == 0) begin
+        pulse_train(cycle + 10, cycle + 900, 8, 12, 300, 2000);
+        cycles(60);
+      end else begin
+        // take the accepts behind records, with more records after them
+        pulse_train_background(cycle + 10, cycle + 400, 10, 16, 300, 2000);
+        cycles(40);
+        repeat (accepts[i]) begin
+          accept_once(60);
+          cycles(60);
+        end
+        wait_background();
+        cycles(60);
+        allow_drain_cut();
+        foreach (readout.windows[w])
+          for (int p = 0; p < PARTITIONS; p++)
+            copied[p] += (readout.windows[w].allowed[p] & ALLOW_OK) != 0;
+      end
       raise_request();
       requested = cycle;
-      $display("[%0d] power-off requested with the readout stalled until %0d cycles later", cycle, returns[i]);
+      $display("[%0d] power-off requested with the readout stalled until %0d cycles later, %0d windows held", cycle,
+               returns[i], accepts[i]);
       while (cycle < requested + returns[i])
         @(tick);
       ready_mode = READY_HIGH;
@@ -2075,14 +2114,17 @@ module l0tp_tb;
       end
       power_on(1);
       wait_quiet();
+
       for (int p = 0; p < PARTITIONS; p++) begin
         records.close_missing(p);
         missing = records.skipped[p] - skipped[p];
-        $display("[%0d] partition %0d: LOST rose by %0d, DROPPED by %0d, %0d records never came out", cycle, p,
-                 lost_off[p] - lost[p], dropped_off[p] - dropped[p], missing);
-        if (lost_off[p] - lost[p] + dropped_off[p] - dropped[p] != missing)
-          fail($sformatf("LOST %0d rose by %0d and DROPPED by %0d at the drain limit (readout ready %0d cycles after the request), for %0d records that never came out",
-                         p, lost_off[p] - lost[p], dropped_off[p] - dropped[p], returns[i], missing));
+        cut = copied[p] - (readout.partition_ok[p] - sections[p]);
+        left = lost_off[p] - lost[p] + dropped_off[p] - dropped[p] - missing;
+        $display("[%0d] partition %0d: LOST rose by %0d, DROPPED by %0d, %0d records never came out, %0d window sections cut",
+                 cycle, p, lost_off[p] - lost[p], dropped_off[p] - dropped[p], missing, cut);
+        if (left < (cut > 0 ? WINDOW_ENTRIES * (cut - 1) : 0) || left > WINDOW_ENTRIES * cut)
+          fail($sformatf("LOST %0d rose by %0d and DROPPED by %0d at the drain limit (readout ready %0d cycles after the request), for %0d records that never came out and %0d window sections cut",
+                         p, lost_off[p] - lost[p], dropped_off[p] - dropped[p], returns[i], missing, cut));
       end
     end
   endtask
@@ -2550,30 +2592,47 @@ module l0tp_tb;
     join
   endtask
 
-  // Check the response of an access cut by a core reset, and return whether it took effect
-  function automatic bit core_cut_response(int offset, int resp);
+  // Where an access cut by a core reset took effect
+  localparam int CUT_BEFORE = 0;
+  localparam int CUT_EITHER = 1;
+  localparam int CUT_AFTER = 2;
+
+  // Check the response of an access cut by a core reset, and return where it
+  // took effect. An access whose address was taken before the reset answers
+  // SLVERR, done or not, or OKAY only with the response that the core gave
+  // before the reset. Such a read returns the value from before the reset,
+  // and such a write is cleared by the reset.
+  function automatic int core_cut_response(int offset, int resp, int data = 0, bit read = 0, int read_before = 0,
+                                           int read_after = 0);
     string where;
+    int outcome;
     where = $sformatf("access cut by the core reset at offset %0d (address cycle %0d, response shown %0d, reset %0d to %0d)",
                       offset, address_cycle, response_shown, reset_assert_cycle, reset_release_cycle);
     if (resp < 0)
-      return 0;
+      return CUT_BEFORE;
     if (response_shown <= reset_assert_cycle) begin
       if (resp != RESP_OKAY)
         fail($sformatf("%s answered %0d before the reset", where, resp));
-      return 0;
-    end
-    if (address_cycle >= reset_assert_cycle && address_cycle < reset_release_cycle + CORE_RELEASE_CYCLES) begin
+      outcome = CUT_BEFORE;
+    end else if (address_cycle >= reset_assert_cycle && address_cycle < reset_release_cycle + CORE_RELEASE_CYCLES) begin
       fail($sformatf("%s: address taken during the core reset", where));
-      return 0;
+      return CUT_BEFORE;
+    end else if (address_cycle < reset_assert_cycle) begin
+      if (resp == RESP_SLVERR)
+        return CUT_EITHER;
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s answered %0d, SLVERR or OKAY expected", where, resp));
+      outcome = CUT_BEFORE;
+      cut_answered_okay++;
+    end else begin
+      if (resp != RESP_OKAY)
+        fail($sformatf("%s answered %0d after the reset, OKAY expected", where, resp));
+      outcome = resp == RESP_OKAY ? CUT_AFTER : CUT_BEFORE;
     end
-    if (address_cycle < reset_assert_cycle) begin
-      if (resp != RESP_SLVERR)
-        fail($sformatf("%s answered %0d, SLVERR expected", where, resp));
-      return 0;
-    end
-    if (resp != RESP_OKAY)
-      fail($sformatf("%s answered %0d after the reset, OKAY expected", where, resp));
-    return resp == RESP_OKAY;
+    if (read && resp == RESP_OKAY && data != (outcome == CUT_AFTER ? read_after : read_before))
+      fail($sformatf("%s read %08h with OKAY, %08h expected from %s the reset", where, data,
+                     outcome == CUT_AFTER ? read_after : read_before, outcome == CUT_AFTER ? "after" : "before"));
+    return outcome;
   endfunction
 
   // Present an accept and a register read from the first cycle after a core reset
@@ -2609,8 +2668,10 @@ module l0tp_tb;
   // Present a write of THRESHOLD_HIGH or a read of THRESHOLD_LOW 0 to 3
   // cycles before the core reset asserts, at the middle of a clk cycle or a
   // quarter cycle later, and hold the reset for 6 cycles. An access whose
-  // address was taken before the assertion is answered SLVERR, and any
-  // other waits through the reset and is answered OKAY and done after it.
+  // address was taken before the assertion is answered SLVERR, or OKAY as
+  // the core answered it before the reset, and any other waits through the
+  // reset and is answered OKAY and done after it. THRESHOLD_LOW is written
+  // first, so that a read shows on which side of the reset it was made.
   task automatic access_before_core_reset();
     localparam int HELD = 6;
     int mismatches;
@@ -2619,16 +2680,19 @@ module l0tp_tb;
     int value;
     int written;
     int offset;
-    bit landed;
+    int outcome;
     int failed;
     longint presented;
     mismatches = bench_log::errors;
     offset = 0;
     failed = 0;
+    cut_answered_okay = 0;
     for (int lead = 0; lead < 4; lead++)
       for (int quarter = 0; quarter < 2; quarter++)
         for (int kind = 0; kind < 2; kind++) begin
-          written = 'hF0000 + 16 * lead + 2 * quarter;
+          written = (kind == 0 ? 'hF0000 : 'hA0000) + 16 * lead + 2 * quarter;
+          if (kind == 1)
+            write_register(REG_THRESHOLD_LOW, written);
           address_cycle = -1;
           response_shown = -1;
           data = 0;
@@ -2650,24 +2714,23 @@ module l0tp_tb;
               rst_n = 1;
             end
           join
-          landed = core_cut_response(offset++, resp);
+          outcome = core_cut_response(offset++, resp, data, kind == 1, written, THRESHOLD_DEFAULT);
           failed += resp == RESP_SLVERR;
           if (resp < 0)
             fail($sformatf("%s presented %0d cycles before the core reset never answered", kind == 0 ? "write" : "read", lead));
-          if (kind == 1 && landed && data != THRESHOLD_DEFAULT)
-            fail($sformatf("THRESHOLD_LOW read after the core reset as %05h", data));
           after_core_reset();
           if (kind == 0) begin
             read_register(REG_THRESHOLD_HIGH, value);
-            if (landed ? value != written : value != written && value != THRESHOLD_DEFAULT)
+            if (outcome == CUT_EITHER ? value != written && value != THRESHOLD_DEFAULT
+                                      : value != (outcome == CUT_AFTER ? written : THRESHOLD_DEFAULT))
               fail($sformatf("THRESHOLD_HIGH reads %05h after a write presented %0d cycles before the core reset and answered %0d, %05h written",
                              value, lead, resp, written));
             registers.value[REG_THRESHOLD_HIGH] = value;
             schedule_apply(REG_THRESHOLD_HIGH, value);
           end
         end
-    $display("[%0d] 16 accesses presented just before a core reset done, %0d answered SLVERR, %0d mismatches", cycle,
-             failed, bench_log::errors - mismatches);
+    $display("[%0d] 16 accesses presented just before a core reset done, %0d answered SLVERR, %0d OKAY from before it, %0d mismatches",
+             cycle, failed, cut_answered_okay, bench_log::errors - mismatches);
   endtask
 
   // A write whose data is taken before the core reset and whose address
@@ -2823,6 +2886,8 @@ module l0tp_tb;
     int value;
     int old_value;
     int new_value;
+    int accepted;
+    int outcome;
     bit landed;
     watchdog = 60000;
     start_core();
@@ -2852,8 +2917,11 @@ module l0tp_tb;
     cycles(100);
     $display("[%0d] register interface resets done", cycle);
 
-    // reset the core alone in mid-traffic
-    for (int offset = 0; offset < 10; offset++) begin
+    // Reset the core alone in mid-traffic, up to 15 cycles into a write of
+    // PIPELINE or a read of ACCEPTS. The last offsets meet the core's
+    // response on its way to the register interface.
+    cut_answered_okay = 0;
+    for (int offset = 0; offset < 16; offset++) begin
       pulse_train_background(cycle + 10, cycle + 120, 20, 50, 200, 3000);
       accept_age_min = 20;
       accept_age_max = 120;
@@ -2864,19 +2932,25 @@ module l0tp_tb;
       for (int waited = 0; waited < 400 && readout.words_left < 40; waited++)
         @(tick);
       new_value = pipeline_value(6, 3, 4, 2, 13);
-      interrupted_access(offset % 2 == 0, REG_PIPELINE, new_value, offset, 1, 0, value, resp);
-      landed = core_cut_response(offset, resp);
+      accepted = accept_count;
+      interrupted_access(offset % 2 == 0, offset % 2 == 0 ? REG_PIPELINE : REG_ACCEPTS, new_value, offset, 1, 0,
+                         value, resp);
+      outcome = core_cut_response(offset, resp, value, offset % 2 == 1, accepted, 0);
       source.clear_pulses();
       after_core_reset();
-      expect_register(REG_PIPELINE, landed && offset % 2 == 0 ? new_value : PIPELINE_DEFAULT);
-      if (landed && offset % 2 == 0) begin
+      read_register(REG_PIPELINE, value);
+      landed = offset % 2 == 0 && (outcome == CUT_AFTER || (outcome == CUT_EITHER && value == new_value));
+      if (value != (landed ? new_value : PIPELINE_DEFAULT))
+        fail($sformatf("register %03h: expected %08h, seen %08h", REG_PIPELINE, landed ? new_value : PIPELINE_DEFAULT, value));
+      if (landed) begin
         registers.value[REG_PIPELINE] = new_value;
         schedule_apply(REG_PIPELINE, new_value);
       end
       wait_background();
       cycles(20);
     end
-    $display("[%0d] core resets done", cycle);
+    $display("[%0d] core resets in mid-traffic done, %0d accesses answered OKAY from before the reset", cycle,
+             cut_answered_okay);
 
     // reset both together
     for (int offset = 0; offset < 4; offset++) begin
