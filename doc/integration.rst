@@ -148,14 +148,14 @@ edge   layer   ports                                          pins  position (um
 =====  ======  =============================================  ====  ========================
 south  Metal2  ``adc_sample``                                 288   x = 26.40 to 3,714.72
 north  Metal4  ``clk``                                        1     x = 1,870.56
-north  Metal2  ``primitive_*``, ``accept_*``                  90    x = 1,731.84 to 2,050.56
-north  Metal4  ``primitive_*``, ``accept_*``                  57    x = 1,733.76 to 2,050.56
-north  Metal2  ``readout_*``                                  41    x = 2,897.28 to 2,952.00
-north  Metal4  ``readout_*``                                  26    x = 2,898.24 to 2,952.00
-west   Metal3  ``axil_*``, ``rst_n``                          61    y = 1,537.20 to 1,596.00
-west   Metal5  ``axil_*``, ``power_off_*``                    50    y = 1,537.20 to 1,596.00
-east   Metal3  ``scan_*``                                     30    y = 1,537.20 to 1,727.04
-east   Metal5  ``scan_*``                                     12    y = 1,537.20 to 1,726.20
+north  Metal2  ``primitive_*``, ``accept_*``                  93    x = 1,758.72 to 2,050.56
+north  Metal4  ``primitive_*``, ``accept_*``                  54    x = 1,771.20 to 2,050.56
+north  Metal2  ``readout_*``                                  44    x = 2,891.52 to 2,952.00
+north  Metal4  ``readout_*``                                  23    x = 2,891.52 to 2,952.00
+west   Metal3  ``axil_*``, ``power_off_ack``                  64    y = 1,537.20 to 1,596.00
+west   Metal5  ``axil_*``, ``rst_n``, ``power_off_request``   47    y = 1,537.20 to 1,596.00
+east   Metal3  ``scan_*``                                     28    y = 1,537.20 to 1,727.04
+east   Metal5  ``scan_*``                                     14    y = 1,537.20 to 1,727.04
 =====  ======  =============================================  ====  ========================
 
 The clock, reset, handshake and test control pins are placed here:
@@ -163,13 +163,13 @@ The clock, reset, handshake and test control pins are placed here:
 =======================  =====  ======  ===============
 port                     edge   layer   position (um)
 =======================  =====  ======  ===============
-``axil_clk``             west   Metal5  y = 1,568.28
-``rst_n``                west   Metal3  y = 1,540.56
-``axil_rst_n``           west   Metal3  y = 1,543.08
-``power_off_request``    west   Metal5  y = 1,595.16
-``power_off_ack``        west   Metal5  y = 1,594.32
-``scan_mode``            east   Metal3  y = 1,559.04
-``scan_enable``          east   Metal3  y = 1,666.56
+``axil_clk``             west   Metal3  y = 1,576.68
+``rst_n``                west   Metal5  y = 1,544.76
+``axil_rst_n``           west   Metal3  y = 1,545.60
+``power_off_request``    west   Metal5  y = 1,596.00
+``power_off_ack``        west   Metal3  y = 1,596.00
+``scan_mode``            east   Metal3  y = 1,556.52
+``scan_enable``          east   Metal3  y = 1,665.72
 =======================  =====  ======  ===============
 
 ``clk`` enters at the centre of the north edge. The west pins lie between

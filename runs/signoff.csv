@@ -1,30 +1,30 @@
 name,figure,value
 l0tp,bench_latency_cycles,24
 l0tp,bench_primitive_rate_mhz,155
-l0tp,cell_area_um2,625714
+l0tp,cell_area_um2,624542
 l0tp,core_area_um2,6.84445e+06
 l0tp,die_area_um2,6.91516e+06
 l0tp,excepted_endpoints,30
 l0tp,exceptions,11
-l0tp,hold_slack_ns,0.090496
+l0tp,hold_slack_ns,0.066932
 l0tp,max_delays_ns,69.3548
 l0tp,period_ns,6.4516
-l0tp,power_mw,212.626
-l0tp,setup_slack_ns,0.168829
-l0tp,synth_cells,22589
-l0tp,timed_endpoints,47955
-l0tp,wire_length_um,3.02284e+06
+l0tp,power_mw,206.63
+l0tp,setup_slack_ns,0.138991
+l0tp,synth_cells,22504
+l0tp,timed_endpoints,48030
+l0tp,wire_length_um,3.02751e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
-l0tp_partition,cell_area_um2,532505
+l0tp_partition,cell_area_um2,529364
 l0tp_partition,core_area_um2,1.34791e+06
 l0tp_partition,die_area_um2,1.36916e+06
 l0tp_partition,excepted_endpoints,0
 l0tp_partition,exceptions,4
-l0tp_partition,hold_slack_ns,0.117677
+l0tp_partition,hold_slack_ns,0.077923
 l0tp_partition,period_ns,6.4516
-l0tp_partition,power_mw,44.352
-l0tp_partition,setup_slack_ns,0.18607
-l0tp_partition,synth_cells,27051
-l0tp_partition,timed_endpoints,24073
-l0tp_partition,wire_length_um,2.13346e+06
+l0tp_partition,power_mw,43.138
+l0tp_partition,setup_slack_ns,0.175456
+l0tp_partition,synth_cells,27600
+l0tp_partition,timed_endpoints,24379
+l0tp_partition,wire_length_um,2.08296e+06
