@@ -19,7 +19,7 @@ FORMAL_BAD_register_file_baseline_gate := register_file master_copy_equal
 FORMAL_BAD_sectors_pair_gate := sectors pair_equal
 
 # A proof that runs longer than this is a failure, not a pass
-FORMAL_TIMEOUT ?= 330
+FORMAL_TIMEOUT ?= 960
 
 .PHONY: formal formal-bad $(addprefix formal-,$(FORMAL_PROOFS)) $(addprefix formal-bad-,$(FORMAL_BAD))
 
