@@ -92,33 +92,29 @@ mends-bad:
 
 # The merge of f6e3337 still asked for a word in the drain's last cycle, so
 # that a word of a cut window section was neither sent nor counted in LOST.
-# Its RTL is built with the merge's no_word_after_drain assertion added and
-# assertions on, and the power_off run must stop on that assertion. The
-# current RTL passes the same run in make bench-limit.
+# Its RTL is built with the merge's drain check bound in and assertions on,
+# and the power_off run must stop on that check. The current RTL passes the
+# same run in make bench-limit, which binds the same check.
 DRAIN_RELEASE := f6e3337
 DRAIN_DIR := $(MENDS_DIR)/drain
-DRAIN_MERGE := $(DRAIN_DIR)/release/rtl/top/l0tp_merge.sv
+DRAIN_CHECK := flow/formal/l0tp_merge_drain.sv
 
 .PHONY: drain-bad
 
 drain-bad:
 	@command -v $(VERILATOR) > /dev/null || { echo "drain-bad: $(VERILATOR) not found"; exit 1; }
-	@echo "drain-bad: rtl/ of $(DRAIN_RELEASE) into $(DRAIN_DIR)/release, with the assertion of the merge"
+	@echo "drain-bad: rtl/ of $(DRAIN_RELEASE) into $(DRAIN_DIR)/release, with the drain check of the merge bound in"
 	@rm -rf $(DRAIN_DIR) && mkdir -p $(DRAIN_DIR)/release
 	@git archive $(DRAIN_RELEASE) rtl | tar -x -C $(DRAIN_DIR)/release
-	@tail -n 1 $(DRAIN_MERGE) | grep -qx endmodule || { echo "drain-bad: $(DRAIN_MERGE) does not end in endmodule"; exit 1; }
-	@{ sed '$$d' $(DRAIN_MERGE); grep -h 'no_word_after_drain:' rtl/top/l0tp_merge.sv; echo; echo endmodule; } \
-	  > $(DRAIN_DIR)/merge.sv && mv $(DRAIN_DIR)/merge.sv $(DRAIN_MERGE)
-	@grep -q 'no_word_after_drain:' $(DRAIN_MERGE) || { echo "drain-bad: the assertion was not added"; exit 1; }
 	@echo "drain-bad: building the bench on it with assertions"
 	@$(VERILATOR) $(MENDS_OPTIONS) --assert -j $(MENDS_JOBS) --top-module l0tp_tb --Mdir $(DRAIN_DIR)/obj -o l0tp_tb \
 	  $(MENDS_MODELS) $(DRAIN_DIR)/release/rtl/l0tp_pkg.sv \
 	  $$(ls $(DRAIN_DIR)/release/rtl/common/*.sv $(DRAIN_DIR)/release/rtl/partition/*.sv $(DRAIN_DIR)/release/rtl/top/*.sv) \
-	  $(MENDS_SOURCES) > $(DRAIN_DIR)/build.log 2>&1 || { tail -n 30 $(DRAIN_DIR)/build.log; exit 1; }
+	  $(MENDS_SOURCES) $(DRAIN_CHECK) > $(DRAIN_DIR)/build.log 2>&1 || { tail -n 30 $(DRAIN_DIR)/build.log; exit 1; }
 	@echo "drain-bad: running power_off"
 	@{ $(DRAIN_DIR)/obj/l0tp_tb +test=power_off $(MENDS_PLUSARGS) 2>&1; echo "simulator exit $$?"; } > $(DRAIN_DIR)/power_off.log
 	@log=$(DRAIN_DIR)/power_off.log; \
-	if grep -q 'Assertion failed in .*u_merge.no_word_after_drain' $$log && ! grep -q '^simulator exit 0$$' $$log; then \
+	if grep -q 'Assertion failed in .*u_merge.u_drain_check.no_word_after_drain' $$log && ! grep -q '^simulator exit 0$$' $$log; then \
 	  echo "drain-bad: rejected, $$(grep -m 1 -o 'Assertion failed in [^:]*' $$log)," \
 	    "$$(grep '^\[[0-9]*\] power-off requested' $$log | tail -n 1 | sed 's/^\[[0-9]*\] //')"; \
 	else \

@@ -427,8 +427,4 @@ module l0tp_merge
   assign swap_length = fill;
   assign building = state != IDLE;
 
-  // Check that no word is taken once the drain has ended, so that the
-  // occupancy that the save adds to LOST holds every word not sent
-  no_word_after_drain: assert property (@(posedge clk) !stream_stop || stream_ready == '0);
-
 endmodule
