@@ -662,6 +662,13 @@ runs that hold the tests: each must fail with the messages of its fault and
 no other mismatch, and the target ends with ``mends-bad: N rejected, N not
 rejected``.
 
+The merge must take no word once the drain has ended, or LOST misses the
+words of a window section that the save cuts. Since the ports cannot show
+that word, a check module (``flow/formal/l0tp_merge_drain.sv``) asserts it
+and is bound into the merge in the bench runs built with assertions:
+``make bench-limit`` runs it on ``rtl/``, and ``make drain-bad`` on the RTL
+before the fix (commit ``f6e3337``), where ``power_off`` must stop on it.
+
 The proofs of release 2.0 tie ``rtl/`` up to ``3876c62`` to release 1.3.
 The mends change the function, so those proofs run at that commit and are
 no longer part of ``make signoff``. The gated modules are still proved

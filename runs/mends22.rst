@@ -87,3 +87,27 @@ A reviewer given the specification and the RTL changes found four faults
 mended in the RTL (the merge took one more word in the save's first cycle,
 which a window section then dropped uncounted, 8 of 11 trials). Q3 was
 answered with the derivation, and Q2 and Q4 with text in the specification.
+
+Release runs (runs 42 and 43)
+-----------------------------
+
+The first clean-clone ``make signoff`` (run 42, ``bd7f369``) stopped
+after the partition's sign-off, which failed one check:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 22 items passed, 425 s
+           fail synth/test=workload: fails from seed1, seed2, ones: %Error: l0tp_merge.sv:432:
+           Assertion failed in l0tp_tb.dut.u_readout.u_merge.no_word_after_drain
+
+The partition's netlist runs keep the top as RTL and start its registers at
+random. Before the reset took hold, the merge's stopped flag and readies
+held any values, so the drain assertion that design review Q1 added to the
+merge failed at the first edges of every run. The check now lives in a
+module that ``make bench-limit`` and ``make drain-bad`` bind into the
+merge, beside the derandomizer's writer limit. Synthesis ignores
+assertions, so the netlists and layouts of run 43 (``1fd467a``) equal run
+42's byte for byte. A trial run before it (``26bc880``) had shown the same
+kind of failure from the bench's own check of the register readies, at
+cycle 0 of the runs that start every register at 1; that check now starts
+with the first core reset after time 0.
