@@ -22,9 +22,11 @@ set row_top [expr {$south_strip + $partition_height}]
 
 # Hold the isolation clamps and the scan gates as they are. Timing repair
 # may otherwise rebuild a clamp into the logic behind it, and the clamp must
-# stay one always-on cell at each partition output.
-set held_cells [get_cells {g_clamp* u_scan_in_gate* u_scan_out_gate*}]
-puts "place: [llength $held_cells] clamp and scan gate cells held"
+# stay one always-on cell at each partition output. The buffers that drive
+# the clamp enables are held too, since repair would remove them and with
+# them the nets clamp_enable[p] that the power intent names.
+set held_cells [get_cells {g_clamp* u_scan_in_gate* u_scan_out_gate* u_clamp_enable_buffer*}]
+puts "place: [llength $held_cells] clamp, clamp enable and scan gate cells held"
 set_dont_touch $held_cells
 
 # Spare cells first, at fixed places that the placer keeps free
