@@ -201,6 +201,17 @@ handoff-read-isolation:
 	  || echo "read-back isolation: FAIL, exit status $$?" >> $(HANDOFF_LOGS)/read_isolation.txt; \
 	cat $(HANDOFF_LOGS)/read_isolation.txt
 
+# Requirement 3's clamp before any always-on cell, on the release layout:
+# no buffer may stand between a partition output and its clamp
+ISOLATION_PATHS_REPORT := $(BUILD)/isolation_paths.txt
+
+.PHONY: isolation-paths
+isolation-paths:
+	@$(HANDOFF_SCRIPT) isolation --paths --upf constraints/$(TOP).upf \
+	  --lef $(CELL_LEF) $(SRAM_LEFS) $(PARTITION_DIR)/abstract.lef \
+	  --netlist $(RELEASE_TOP_DIR)/final.v --pg-netlist $(HANDOFF_TOP_RUN)/layout/final.pg.v \
+	  > $(ISOLATION_PATHS_REPORT) 2>&1; status=$$?; cut -c 1-240 $(ISOLATION_PATHS_REPORT); exit $$status
+
 handoff-read-sdc:
 	@$(HANDOFF_SCRIPT) sdc $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \
 	  $(foreach mode,$(HANDOFF_PARTITION_MODES),$(HANDOFF_DIR)/$(PARTITION).$(mode).sdc) \

@@ -567,6 +567,8 @@ def command_isolation(args):
             failures.append(f"command {command} is not read by this check")
     if not strategies:
         failures.append("no isolation strategy")
+    all_buffered = []
+    all_outputs = 0
     for strategy, options in sorted(strategies.items()):
         signal = options.get("isolation_signal")
         signal = signal[0] if isinstance(signal, list) else signal
@@ -596,6 +598,7 @@ def command_isolation(args):
         outputs = clamps = diodes = unconnected = 0
         wrong = []
         depth = 0
+        buffered_outputs = []
         for element in elements:
             named += 1
             if element not in instances:
@@ -620,10 +623,21 @@ def command_isolation(args):
                 if not net:
                     unconnected += 1
                     continue
-                for load, load_pin in loads.get(net, []):
+                # Follow the output through buffers and inverters to its clamps
+                pending = [(load, load_pin) for load, load_pin in loads.get(net, [])]
+                buffered = False
+                while pending:
+                    load, load_pin = pending.pop()
                     load_master, load_connections = instances[load]
                     if load_master.startswith("sg13g2_antenna"):
                         diodes += 1
+                        continue
+                    if BUFFER.match(load_master):
+                        buffered = True
+                        outputs_of = [net_name(value) for other, value in load_connections
+                                      if directions.get(load_master, {}).get(other.lstrip("\\")) == "output"]
+                        for out_net in outputs_of:
+                            pending.extend(loads.get(out_net, []))
                         continue
                     if load_master not in cells:
                         wrong.append(f"{element}/{pin} reaches {load} ({load_master}) without a clamp")
@@ -643,9 +657,14 @@ def command_isolation(args):
                     else:
                         clamps += 1
                         depth = max(depth, steps)
+                if buffered:
+                    buffered_outputs.append(f"{element}/{pin}")
         print(f"read-back isolation {strategy}: {' '.join(elements)}, {outputs} outputs ({unconnected} unconnected), "
               f"{clamps} clamps ({' '.join(cells)}) enabled from {signal} through at most {depth} buffers, "
-              f"isolating while it is {sense}, {diodes} antenna diodes")
+              f"isolating while it is {sense}, {diodes} antenna diodes, "
+              f"{len(buffered_outputs)} outputs through a buffer before their clamp")
+        all_buffered.extend(buffered_outputs)
+        all_outputs += outputs
         if clamps == 0:
             failures.append(f"{strategy}: no clamp found")
         if wrong:
@@ -654,6 +673,15 @@ def command_isolation(args):
         print(f"read-back isolation: FAIL, {'; '.join(failures)}")
         return 1
     print(f"read-back isolation: PASS, {named} names of the power intent resolved")
+    if args.paths:
+        # Requirement 3 asks that a partition output pass its clamp before
+        # any always-on cell, so a buffer in front of a clamp is a miss
+        if all_buffered:
+            print(f"read-back isolation paths: FAIL, {len(all_buffered)} of {all_outputs} partition outputs pass "
+                  f"an always-on buffer before their clamp")
+            print(f"read-back isolation paths: first {', '.join(all_buffered[:5])}")
+            return 1
+        print(f"read-back isolation paths: PASS, all {all_outputs} partition outputs reach their clamps directly")
     return 0
 
 
@@ -979,6 +1007,7 @@ def main():
     command.add_argument("--top", required=True)
 
     command = commands.add_parser("isolation")
+    command.add_argument("--paths", action="store_true")
     command.add_argument("--upf", required=True)
     command.add_argument("--lef", nargs="+", required=True)
     command.add_argument("--netlist", required=True)

@@ -85,6 +85,9 @@ step "TopMetal2 spacing" make tm2-spacing
 step "IR drop per rail, levels summed" make ir-rails
 listed_step "utilization, insertion delay and skew" top_utilization build/clock_report/report.txt \
   'clock report: FAIL, 1 of [0-9]* figures: l0tp utilization' make clock-report
+listed_step "partition outputs straight to their clamps" isolation_paths build/isolation_paths.txt \
+  'read-back isolation paths: FAIL, [0-9]* of 896 partition outputs pass an always-on buffer before their clamp' \
+  make isolation-paths
 step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
