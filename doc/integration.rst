@@ -257,7 +257,11 @@ or ``scan_mode`` is 1. Each partition has its own isolation strategy,
 ``ISO_CH0`` to ``ISO_CH3``, with ``-isolation_signal {clamp_enable[p]}`` and
 ``-isolation_sense low``. The clamps are instantiated in the RTL and the
 strategies only name them, which means that no tool inserts isolation
-cells. Both supplies run at the same voltage,
+cells. In this layout 145 of the 896 partition outputs reach their clamp
+through an always-on buffer or inverter pair that routing repair inserted,
+so a power-aware check will find always-on cells before those clamps
+(``make isolation-paths`` lists them). Their inputs float while VDD_CH is
+off, and the clamp behind them still holds the output at 0. Both supplies run at the same voltage,
 and the design has no level shifters. No state is retained inside a
 partition. The power sequencer saves the baselines and counters into
 always-on registers before power-off and writes them back with the
@@ -440,8 +444,31 @@ query ``get_cells spare_*`` finds them in either level. Each spare flop
 is a scan flop on a chain, so logic that an ECO builds from it stays on
 scan. Their kinds and counts are given in Floorplan, section Spare cells.
 
-Changes since release 2.0
+Changes since release 2.1
 -------------------------
+
+Release 2.2 is a new layout of both levels, built from RTL that mends six
+faults of release 2.1 (specification, History, accepts and windows, Power
+sequence and Resets). The die, the partition's outline and pins, the
+supply taps and the keep-out are those of release 2.1. The top's signal
+pins keep their edges, layers and bands, and layout placed them anew
+within the bands (Pins gives every group). The partition pins are
+unchanged, and the configuration bus gains address 0x09, the window stop,
+which only the power sequencer writes. The power intent now has one
+isolation strategy a partition, each on the net ``clamp_enable[p]``, active
+low (Power domains and clamps). At the top's ports the register interface
+changes at a core reset: the readies fall at its assertion, and an access
+presented during the reset waits and is answered after it.
+
+At the workload the four partitions draw 172.55 mW from VDD_CH (43.14 mW
+each) and the top's own cells and SRAMs 34.21 mW from VDD_AON, 206.76 mW in
+all. At 1.25 times the workload power the rails carry 215.69 mW on VDD_CH
+and 42.76 mW on VDD_AON. At the slow corner the top's setup slack is
++0.182 ns, and at the fast corner its hold slack is +0.087 ns (sign-off,
+run 44).
+
+Changes from release 2.0 to release 2.1
+---------------------------------------
 
 Release 2.1 has release 2.0's RTL, partition layout, die, signal pins,
 supply taps and keep-out, so the tables on this page hold for both. Only the

@@ -669,6 +669,14 @@ and is bound into the merge in the bench runs built with assertions:
 ``make bench-limit`` runs it on ``rtl/``, and ``make drain-bad`` on the RTL
 before the fix (commit ``f6e3337``), where ``power_off`` must stop on it.
 
+The hand-off reads the power intent back against the delivered netlists
+(``handoff.py isolation``): every name must resolve, every partition output
+must reach only clamps and antenna diodes, through buffers at most, and
+every clamp's enable must trace through buffers to the named control with
+the parity of its sense. ``make handoff-bad`` gives it release 2.1's control
+name and an inverted sense. ``make isolation-paths`` runs the same reading
+on the release layout and fails on any buffer in front of a clamp.
+
 The proofs of release 2.0 tie ``rtl/`` up to ``3876c62`` to release 1.3.
 The mends change the function, so those proofs run at that commit and are
 no longer part of ``make signoff``. The gated modules are still proved

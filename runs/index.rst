@@ -477,6 +477,61 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 532,505 partition, 625,714 top
      - 6.915
+   * - 40, release 2.2 partition, first layout of the mended RTL
+     - after ``d99b38f``, the unread count from the pointer difference
+     - partition
+     - global route (stopped: setup)
+     - -2.555 (global route, repaired)
+     - -17.59
+     - +0.221
+     - 154 partition (global route)
+     - n/a
+     - n/a
+     - 1.369
+   * - 41, release 2.2 partition with the count of spilled records
+     - ``3bd05a2``
+     - partition
+     - GDS (``make flow``, partition stages)
+     - +0.063 (flow, routed)
+     - 0
+     - +0.044 (flow, fast)
+     - under 150
+     - 0
+     - 526,027 (62.99%)
+     - 1.369
+   * - 42, release 2.2, first clean-clone run
+     - ``bd7f369``
+     - both
+     - ``make signoff`` in a clean clone, stopped after the partition's sign-off
+     - +0.175 partition
+     - 0
+     - +0.078 partition
+     - under 150 partition (global route)
+     - 0 (0 at sign-off)
+     - 529,364 partition
+     - 6.915
+   * - 43, release 2.2, second clean-clone run
+     - ``1fd467a``
+     - both
+     - ``make signoff`` (29 passed) and ``make handoff`` (isolation read-back failed)
+     - +0.175 partition, +0.139 top
+     - 0
+     - +0.078 partition, +0.067 top
+     - under 150 partition (global route)
+     - 0 (0 at sign-off)
+     - 529,364 partition, 624,542 top
+     - 6.915
+   * - 44, release 2.2
+     - ``19a9e81``
+     - both
+     - ``make signoff`` in a clean clone
+     - +0.175 partition, +0.182 top
+     - 0
+     - +0.078 partition, +0.087 top
+     - under 150 partition (global route)
+     - 0 (0 at sign-off)
+     - 529,364 partition, 625,906 top
+     - 6.915
 
 Records
 -------
@@ -534,6 +589,10 @@ Records
   origin, for releases 1.3 and 2.0 and the trials of release 2.1, the
   measures with their estimates stated before the first trial and their
   measured savings, and what was not taken (runs 37 to 39).
+* ``mends22.rst``: the six RTL faults of release 2.1 and the power
+  intent's control, their mends and tests, the partition's trials with the
+  unread count across the SRAM stack, the design review and the first
+  release runs (runs 40 to 44).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
   ``2b8145d``), 1.2 (commit ``ce5617b``), 1.3 (commit ``58c5db0``), 2.0
   (commit ``78780ec``) and 2.1: the

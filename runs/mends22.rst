@@ -88,8 +88,8 @@ mended in the RTL (the merge took one more word in the save's first cycle,
 which a window section then dropped uncounted, 8 of 11 trials). Q3 was
 answered with the derivation, and Q2 and Q4 with text in the specification.
 
-Release runs (runs 42 and 43)
------------------------------
+Release runs (runs 42 to 44)
+----------------------------
 
 The first clean-clone ``make signoff`` (run 42, ``bd7f369``) stopped
 after the partition's sign-off, which failed one check:
@@ -111,3 +111,38 @@ assertions, so the netlists and layouts of run 43 (``1fd467a``) equal run
 kind of failure from the bench's own check of the register readies, at
 cycle 0 of the runs that start every register at 1; that check now starts
 with the first core reset after time 0.
+
+Run 43 signed off both levels (``signoff: 29 passed, 0 failed, 0 open``),
+and its hand-off failed the new isolation read-back:
+
+.. code-block:: text
+
+   read-back isolation: FAIL, ISO_CH0: isolation signal clamp_enable[0] is no net of l0tp.v; ...
+
+Placement's repair removes buffers, and it had removed the four kept
+buffers that drive the clamp enables, and with them the nets that the
+power intent names. The top's placement now holds them with the clamps
+(commit ``af3617d``). The read-back of that layout then resolved every name
+and showed the second finding of this release: 145 of the 896 partition
+outputs reached their clamp through a buffer or an inverter pair that the
+router's repair had put on the net, since the global placer puts the clamps
+near their loads and not at the partition pins.
+
+======================  ===========  ===========  ===========  ===========
+outputs through a       partition 0  partition 1  partition 2  partition 3
+buffer to their clamp
+======================  ===========  ===========  ===========  ===========
+layout of ``af3617d``   75           47           0            23
+======================  ===========  ===========  ===========  ===========
+
+Requirement 3 wants every partition output to pass its clamp before any
+always-on cell, so this is a miss of the layout, and it is older than this
+release: the routed netlist of release 2.1 (rebuilt from ``3876c62``) has
+136 of the 896 outputs buffered in front of their clamps. Placing each
+clamp at its partition pin and holding the net between them would mend
+it, and needs another layout of the top, which this release did not take.
+The read-back now follows an output through buffers to its clamps and
+checks the names, the clamps and their senses, and ``make
+isolation-paths`` fails on any buffer in front of a clamp. The miss is
+listed under ``isolation_paths`` in ``signoff/pending``, and run 44
+(``19a9e81``, the same layout) is the release run.

@@ -1,3 +1,88 @@
+Release 2.2
+===========
+
+Release 2.2 is commit ``19a9e81``: the RTL of release 2.1 with the mends
+of six faults, the power intent's isolation controls, and both levels laid
+out anew on the outline of release 2.1 (``runs/mends22.rst``).
+It is signed off: both levels give SIGNOFF PASS in a clean checkout, and
+every project check passes but the isolation paths, whose miss is listed
+open under ``isolation_paths``.
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``19a9e81`` (run 44), on this machine (102 minutes, with CI runs beside it for part
+of the time, and 2.4 minutes):
+
+.. code-block:: text
+
+   === layout of both levels: pass (687 s)
+   SIGNOFF PASS l0tp_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp: 31 passed; not applicable: frozen, rebuilt, faults
+   route check: 2 passed, 0 failed
+   equivalence: 2 passed, 0 failed
+   flat timing: 9 passed, 0 failed
+   ir rails: PASS
+   clock report: 48 of 48 figures passed
+   read-back isolation: PASS, 20 names of the power intent resolved
+   read-back isolation paths: FAIL, 145 of 896 partition outputs pass an always-on buffer before their clamp
+   === partition outputs straight to their clamps: open, the miss is listed as isolation_paths
+   mends-bad: 6 rejected, 0 not rejected
+   drain-bad: rejected, Assertion failed in l0tp_tb.dut.u_readout.u_merge.u_drain_check.no_word_after_drain
+   signoff: 29 passed, 0 failed, 1 open
+   read-back: 28 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit 19a9e81f56a00db4ac88fca7891b606a36a304ac
+   handoff-bad: isolation read-back rejected the missing control and the inverted sense
+
+Against release 2.1
+-------------------
+
+=====================================  ===================  ===================
+figure                                 release 2.1          release 2.2
+=====================================  ===================  ===================
+partition routed cells (um2)           532,505              529,364
+partition utilization                  63.4%                63.0%
+top routed cells (um2)                 625,714              625,910
+top utilization                        67.2%                67.2%
+partition setup, slow (ns)             +0.186               +0.175
+partition hold, fast (ns)              +0.118               +0.078
+top setup, slow (ns)                   +0.169               +0.182
+top hold, fast (ns)                    +0.090               +0.087
+flat timing, setup and hold (ns)       +0.062, +0.055       +0.128, +0.049
+power, partition (mW)                  44.35                43.14
+power, top with partitions (mW)        212.63               206.76
+summed IR at 1.25 times, VDD_CH (%)    0.661                0.649
+summed IR at 1.25 times, VSS (%)       0.941                0.940
+summed IR at 1.25 times, VDD_AON (%)   0.365                0.293
+die, partition outline, taps           run 39               unchanged
+=====================================  ===================  ===================
+
+Not run: ``signoff run --release`` on the two levels, which release 2.1
+also passed; the release stands on the clean-checkout run above.
+
+Open in release 2.2
+-------------------
+
+* 145 of the 896 partition outputs reach their clamp through an always-on
+  buffer or inverter pair that the router's repair inserted, where
+  requirement 3 wants the clamp first (``make isolation-paths``, listed
+  under ``isolation_paths`` in ``signoff/pending``). Release 2.1's layout
+  had 136. Placing each clamp at its partition pin would mend it, with
+  another layout of the top.
+* A core reset asserted within the setup or hold time of an ``axil_clk``
+  edge at which a register transfer is offered leaves it open whether that
+  transfer was taken (design review Q2). The specification states it; no
+  simulation here can show it.
+* The drain check (``no_word_after_drain``) and the history check of the
+  window engine run only in bench runs built with assertions
+  (``make bench-limit``, ``make drain-bad``), not in the sign-off's bench.
+* The derandomizer proof keeps one data bit of each SRAM word, and the
+  register-file and derandomizer proofs hold ``scan_enable`` low and BIST
+  off. The writers' limit and window protocol that the derandomizer proof
+  assumes are checked in simulation only.
+* The partition keeps release 1.3's 396-row outline.
+
 Release 2.1
 ===========
 
