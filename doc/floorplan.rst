@@ -100,9 +100,9 @@ edges stayed over capacity, most of them in that band. The 60 um band
 leaves 58.
 
 The outline is 910.08 x 1,504.44, 396 rows. The derivation at 62% gives
-392 to 394 rows for the release 2.0 netlists (specification, RTL freeze), but
-394-row outlines failed at global routing, so the outline of release 1.3 is
-kept.
+392 to 394 rows for the release 2.0 netlists (specification, RTL changes
+and outline), but 394-row outlines failed at global routing, so the
+396-row outline stays.
 
 Rows
 ----
@@ -447,7 +447,7 @@ spare cells, partition and top              168 and 216 cells, not counted
 worst setup slack at placement, top         +0.302 ns
 ==========================================  ==============================
 
-The partition keeps the outline that the RTL freeze gave it, since it is
+The partition keeps its 396-row outline, since it is
 within its window. A partition 8 rows shorter, at the old definition's 62%,
 left more than 150 gcell edges over capacity at global routing (runs,
 Utilization).

@@ -317,16 +317,19 @@ step  power controller                  block                                   
                                                                                       most 2,000
 ====  ================================  ============================================  ===================
 
-From the request until the clamps open, a window that a channel opens
-gives no energy and no record and is counted in MASKED. The primitives
-then carry no hits, and ``primitive_valid`` is 0 in every cycle whose
-primitive could lack a lane's energy (interface description, Primitive
-valid). Accepts
-are taken while the accept queue has room, and their packets carry all four windows
-absent. Keep ``readout_tready`` high during the drain, because
+From the request until the clamps open, a window that a channel opens (on
+the samples of cycles p + 1 to j − 3, p the request's first cycle and j the
+first with ``power_off_ack`` at 0 again) gives no energy and no record and
+is counted in MASKED. The primitives then carry no hits, and
+``primitive_valid`` is 0 in every cycle whose primitive could lack a lane's
+energy (interface description, Primitive valid). Accepts are taken while
+the accept queue has room; those taken while ``hit_mask`` is set, from
+cycle p + 3 to cycle j − 1, go to no partition, and their packets carry all
+four windows absent; one taken in cycle j is copied (interface description,
+When requests meet). Keep ``readout_tready`` high during the drain, because
 back-pressure stretches it. Words still in a partition at the drain limit
-are dropped and counted in LOST, and outstanding accepts then complete
-with the missing windows absent. While VDD_CH is off the top keeps its
+are dropped and counted in LOST, and outstanding accepts then complete with
+the missing windows absent. While VDD_CH is off the top keeps its
 timestamp, answers register accesses (DROPPED, MASKED and BASELINE return
 the values saved at power-off), sends what its buffers hold and takes
 accepts. A register write during the restore reaches the partitions by the

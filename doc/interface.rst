@@ -10,40 +10,41 @@ little-endian and all counters saturate.
 Ports
 -----
 
-=========================  =====  ========  ==============  ================================================
-port                       dir    width     clock           function
-=========================  =====  ========  ==============  ================================================
-``clk``                    in     1                         core clock, 155 MHz
-``rst_n``                  in     1         async assert    core reset, active low
-``adc_sample``             in     288       clk             channel c in bits 12c+11 to 12c, unsigned
-``primitive_valid``        out    1         clk             0 while a lane could lack its energy (below)
-``primitive_timestamp``    out    48        clk             ts(m − 24) in cycle m
-``primitive_low``          out    12        clk             sector sum above THRESHOLD_LOW
-``primitive_high``         out    12        clk             sector sum above THRESHOLD_HIGH
-``primitive_hit``          out    24        clk             channel's hit bit
-``accept_valid``           in     1         clk             Level-0 accept request
-``accept_ready``           out    1         clk             accept taken when both are 1
-``accept_timestamp``       in     48        clk             T, timestamp of the window's first sample
-``readout_tdata``          out    64        clk             AXI4-Stream data
-``readout_tvalid``         out    1         clk
-``readout_tready``         in     1         clk
-``readout_tlast``          out    1         clk             last word of a packet
-``axil_clk``               in     1                         register clock, 77.5 MHz, from clk divided by 2
-``axil_rst_n``             in     1         async assert    register interface reset, active low
-``axil_aw*``, ``axil_w*``  in/out           axil_clk        AXI4-Lite write: awaddr[11:0], wdata[31:0],
-                                                            wstrb[3:0], bresp[1:0]
-``axil_ar*``, ``axil_r*``  in/out           axil_clk        AXI4-Lite read: araddr[11:0], rdata[31:0],
-                                                            rresp[1:0]
-``power_off_request``      in     1         asynchronous    1 asks to switch VDD_CH off, 0 says it is on
-``power_off_ack``          out    1         clk             1 while the clamps are closed: from core reset to
-                                                            the end of the first power-up, and from each
-                                                            power-off to the end of the next power-up
-``scan_enable``            in     1         scan            shift enable
-``scan_mode``              in     1         static          test mode: clamps open, partition resets released
-``scan_in``                in     20        scan            chains 4p to 4p+3 in partition p, 16 to 18 top
-                                                            clk chains, 19 top axil_clk chain
-``scan_out``               out    20        scan            chain outputs, in the same order
-=========================  =====  ========  ==============  ================================================
+=========================  ======  ========  ==============  ================================================
+port                       dir     width     clock           function
+=========================  ======  ========  ==============  ================================================
+``clk``                    in      1                         core clock, 155 MHz
+``rst_n``                  in      1         async assert    core reset, active low
+``adc_sample``             in      288       clk             channel c in bits 12c+11 to 12c, unsigned
+``primitive_valid``        out     1         clk             0 while a lane could lack its energy (below)
+``primitive_timestamp``    out     48        clk             ts(m − 24) in cycle m; free until 24 cycles after the
+                                                             timestamp starts (``primitive_valid`` is 0 then)
+``primitive_low``          out     12        clk             sector sum above THRESHOLD_LOW
+``primitive_high``         out     12        clk             sector sum above THRESHOLD_HIGH
+``primitive_hit``          out     24        clk             channel's hit bit
+``accept_valid``           in      1         clk             Level-0 accept request
+``accept_ready``           out     1         clk             accept taken when both are 1
+``accept_timestamp``       in      48        clk             T, timestamp of the window's first sample
+``readout_tdata``          out     64        clk             AXI4-Stream data
+``readout_tvalid``         out     1         clk
+``readout_tready``         in      1         clk
+``readout_tlast``          out     1         clk             last word of a packet
+``axil_clk``               in      1                         register clock, 77.5 MHz, from clk divided by 2
+``axil_rst_n``             in      1         async assert    register interface reset, active low
+``axil_aw*``, ``axil_w*``  in/out            axil_clk        AXI4-Lite write: awaddr[11:0], wdata[31:0],
+                                                             wstrb[3:0], bresp[1:0]
+``axil_ar*``, ``axil_r*``  in/out            axil_clk        AXI4-Lite read: araddr[11:0], rdata[31:0],
+                                                             rresp[1:0]
+``power_off_request``      in      1         asynchronous    1 asks to switch VDD_CH off, 0 says it is on
+``power_off_ack``          out     1         clk             1 while the clamps are closed: from core reset to
+                                                             the end of the first power-up, and from each
+                                                             power-off to the end of the next power-up
+``scan_enable``            in      1         scan            shift enable
+``scan_mode``              in      1         static          test mode: clamps open, partition resets released
+``scan_in``                in      20        scan            chains 4p to 4p+3 in partition p, 16 to 18 top
+                                                             clk chains, 19 top axil_clk chain
+``scan_out``               out     20        scan            chain outputs, in the same order
+=========================  ======  ========  ==============  ================================================
 
 In functional use ``scan_enable`` and ``scan_mode`` are 0. Outputs are
 driven from registers, except ``scan_out`` in scan mode.
@@ -51,12 +52,10 @@ driven from registers, except ``scan_out`` in scan mode.
 Primitive valid
 ---------------
 
-From release 1.3, ``primitive_valid`` is 0 in every cycle whose primitive
-could lack a lane's energy because the lane was clamped or its window was
-masked, and 1 in every other cycle once the primitive timestamp is
-non-negative, at most 32 cycles after the core reset ends, but for the few
-cycles that this section names. It is driven
-from a register and is 0 from the assertion of the core reset.
+``primitive_valid`` is 0 in every cycle whose primitive could lack a
+lane's energy because the lane was clamped or its window was masked, and 1
+in every other cycle but for the cycles that this section names. It is
+driven from a register and is 0 from the assertion of the core reset.
 
 The primitive of cycle *m* uses the lanes of cycle m − 6, and a window
 opened by the sample of cycle *s* puts its energy into the primitives of
@@ -103,12 +102,6 @@ scan mode the clamps are held open, but ``hit_mask`` follows the sequencer
 and ``primitive_valid`` with it. The timestamp keeps counting through all
 of this, and the primitive's other fields are formed as in every cycle.
 
-Releases 1.1 and 1.2 differ here. Release 1.2 holds ``primitive_valid`` at 0
-only from cycle k + 6 to cycle j + 5, so its primitives can lack the masked
-windows' energy with ``primitive_valid`` at 1 from cycle p + 25 to k + 5
-and from j + 6 to j + 28. Release 1.1 holds it at 1 in every cycle from at
-most 32 cycles after the core reset ends.
-
 Registers
 ---------
 
@@ -119,10 +112,10 @@ reads 0 and answers SLVERR. While the core domain is in reset no address or
 data is taken (``axil_awready``, ``axil_wready`` and ``axil_arready`` are 0
 from the assertion of ``rst_n``), so an access presented then waits, and is
 answered and done after the reset ends. An access whose address was taken
-before the core reset asserted answers SLVERR, and such a write may or may
-not have been done, unless its response had already reached the interface,
-in which case it answers OKAY with its result. A write whose data was taken before the core reset and
-whose address after it is done and answers OKAY.
+before the core reset asserted answers SLVERR, and a write is not done,
+unless its response had already reached the interface, in which case it
+answers OKAY with its result. A write whose data was taken before the core
+reset and whose address after it is done and answers OKAY.
 
 =============  ==================  ====  ==========  ======================================================
 address        name                type  default     fields
@@ -133,10 +126,12 @@ address        name                type  default     fields
                                                      [3] clamps closed, [4] power_off_ack
 0x008          TIMESTAMP_LOW       RO                timestamp [31:0]; the read holds [47:32] for the next
 0x00C          TIMESTAMP_HIGH      RO                timestamp [47:32] held by the last TIMESTAMP_LOW read
-0x010          PIPELINE            RW    0x00008A1C  [3:0] W, [6:4] C − 1, [9:7] k, [11:10] D, [15:12] F
+0x010          PIPELINE            RW    0x00008A1C  [3:0] W, [6:4] C − 1, [9:7] k, [11:10] D, [15:12] F;
+                                                     fields read back as written; the partitions use the
+                                                     clamped values
 0x014          THRESHOLD_LOW       RW    0x000FFFFF  [19:0] low sector threshold
 0x018          THRESHOLD_HIGH      RW    0x000FFFFF  [19:0] high sector threshold
-0x020          BIST_CONTROL        WO                [0] 1 starts memory BIST on all 22 SRAMs
+0x020          BIST_CONTROL        WO                [0] 1 starts memory BIST on all 22 SRAMs; reads 0
 0x024          BIST_STATUS         RO    0           [0] done, [1] running, [21:2] partition SRAM failures
                                                      (5 a partition, partition 0 lowest), [23:22] top
                                                      buffer failures
@@ -145,8 +140,8 @@ address        name                type  default     fields
                                                      because their channel still held the previous one
 0x050 + 4p     MASKED p            RO    0           windows of partition p opened while ``hit_mask`` was set,
                                                      up to the window stop of the save
-0x060 + 4p     LOST p              RO    0           words left in partition p's derandomizer when the drain
-                                                     ended, none of which is sent
+0x060 + 4p     LOST p              RO    0           words of partition p, records and window words, left
+                                                     at the drain limit, none of which is sent
 0x100 + 4ch    CHANNEL ch          RW    0x00080FFF  [11:0] threshold θ, [21:12] gain g, [22] type τ; ch < 24
 0x200 + 4i     SHAPE 0, entry i    RW    0           [9:0], i = 0 to 31 (lead glass)
 0x280 + 4i     SHAPE 1, entry i    RW    0           [9:0], i = 0 to 31 (lead scintillator)
@@ -155,12 +150,17 @@ address        name                type  default     fields
 
 DROPPED, MASKED and the baselines live in the partitions while they run and
 are read over their status buses; while a partition is off the values saved
-at power-off are returned. A write of BASELINE sets the value restored at the
-next power-up and, when the partition is running, loads the channel's
-baseline at once. The save at power-off keeps a value written from the
-start of the drain on, instead of the live baseline. BIST takes the SRAMs from their function: start it only
-with ``readout_tready`` held and no accepts, and reset the core after it. It
-ends within 6,000 cycles.
+at power-off are returned. DROPPED and MASKED start again from 0 at each
+power-up, and LOST counts from the core reset. A write of BASELINE sets the
+value restored at the next power-up and, when the partition is running,
+loads the channel's baseline at once. A write with some strobes off merges
+into the value to be restored (the last value written or saved), and a
+running channel loads the merged value. The save at power-off keeps a value
+written from the start of the drain on, instead of the live baseline. A
+write of THRESHOLD_LOW or THRESHOLD_HIGH applies to the primitives from the
+cycle of its write response at the latest. BIST takes the SRAMs from their
+function: start it only with ``readout_tready`` held and no accepts, and
+reset the core after it. It ends within 6,000 cycles.
 
 Packets
 -------
@@ -196,7 +196,10 @@ When requests meet
 case                                    outcome
 ======================================  ===============================================================
 accept while a partition lacks room     ``accept_ready`` is 0; the accept waits on the port
-accept during power-off or while off    taken if the queue has room; all four windows absent
+accept during power-off or while off    taken if the queue has room; all four windows absent. An
+                                        accept taken while ``hit_mask`` is set (cycles p + 3 to j − 1,
+                                        Primitive valid) is sent to no partition; one taken in cycle j
+                                        is copied
 accept at age 16 or 192                 ok; at age 15 early, at age 193 late
 hit records beyond the reserved room    dropped and counted in DROPPED; windows are never refused for them
 hit record during a window copy         takes the write port, the copy pauses (8 times a copy at most);
@@ -209,12 +212,16 @@ drain limit reached at power-off        the merge takes no more words; those lef
 BASELINE write during a power-off       sets the value restored at power-up, which the save keeps, and
                                         loads a running channel's baseline at once
 CHANNEL write of the gain at a window   the energy uses the old gain or the new one, never a mix
-register access around a core reset     readies 0 from the assertion; a held address answers SLVERR,
-                                        or OKAY where the response had already reached the interface;
-                                        data alone held is done and answers OKAY after the reset
+register access around a core reset     readies 0 from the assertion; a held address answers SLVERR
+                                        and its write is not done, or OKAY where the response had
+                                        already reached the interface; data alone held is done and
+                                        answers OKAY after the reset
 ``axil_rst_n`` alone in mid-traffic     the slave forgets its transactions; the core completes a request
                                         that it has started; registers keep their values; the next
                                         access is answered normally
+write cut by ``axil_rst_n`` after its   done or not: the register holds its old or its new value
+address and data were taken, before
+its response
 register write during the restore       the master copy takes it at once and the partition holds the new
                                         value when the clamps open
 write of W or C during a pulse          takes effect at the next window (W) or the next energy (C)
@@ -267,7 +274,7 @@ pin                    dir    width   function
 
 A partition sends each window as 25 words with ``stream_window`` set: a
 header with the final status in bits [1:0] (the top's status, or absent when
-a row was presented before the partition's reset ended), the partition in
+that is ok and a row was presented before the partition's reset ended), the partition in
 [63:62] and T [31:0] in [47:16], then 24 window words, zero unless the
 status is ok. The top sends ``window_valid`` only while ``window_ready`` is 1
 and never in the three cycles after a request. ``window_ready`` is 0 while

@@ -156,24 +156,21 @@ channels with partition 0's first two. Each sector sum
 The primitive on the ports in cycle *m* uses the lanes of cycle m − 6 and
 carries ``primitive_timestamp`` = ts(m − 24). A hit opened by the sample of
 cycle s₀ therefore shows in the primitives of cycles s₀ + 24 to s₀ + 23 + C.
-The latency of 24 cycles is within the specification's 26.
-From release 1.3, ``primitive_valid`` is 0 in every cycle whose primitive
-could lack a lane's energy because the lane was clamped or its window was
-masked. A window opened by the sample of cycle s₀ is masked when
-``hit_mask`` is set in cycle s₀ + 2. Around a power-off requested in cycle
-*p* whose clamps open again in cycle *j* (the first cycle with
-``power_off_ack`` at 0), ``primitive_valid`` is 0 from cycle p + 25 to
-cycle j + 28, and after a core reset until cycle j + 28 of the first
-power-up. It is 1 in every other cycle once the primitive timestamp is
-non-negative, but for cycles j + 21 + C to j + 28 when C is below 8, and
-for a request made before cycle j + 25, which holds it at 0 until the next
-power-up's j + 28. It is 0 from the assertion of the core reset and driven
-from a register. The interface description (Primitive valid) gives the
-cycles around the request and both edges of ``power_off_ack``. While the
-partitions run, the primitive rate equals the clock rate. Release 1.2 holds
-``primitive_valid`` at 0 only while the primitive uses lanes captured behind
-closed clamps, and release 1.1 holds it at 1 from at most 32 cycles after
-the core reset ends, whatever the clamps.
+The latency of 24 cycles is within the specification's 26. Until 24
+cycles after the timestamp starts, ``primitive_timestamp`` is free
+(``primitive_valid`` is 0 then).
+
+``primitive_valid`` is 0 in every cycle whose primitive could lack a lane's
+energy because the lane was clamped or its window was masked, and 1 in
+every other cycle but for the cycles that the interface description
+(Primitive valid) names. A window opened by the sample of cycle s₀ is
+masked when ``hit_mask`` is set in cycle s₀ + 2. Around a power-off
+requested in cycle *p* whose clamps open again in cycle *j* (the first
+cycle with ``power_off_ack`` at 0), ``primitive_valid`` is 0 from cycle
+p + 25 to cycle j + 28, and after a core reset until cycle j + 28 of the
+first power-up. It is driven from a register and is 0 from the assertion
+of the core reset. While the partitions run, the primitive rate equals the
+clock rate.
 
 History, accepts and windows
 ----------------------------
@@ -194,18 +191,26 @@ status        when
 late          age > 192, because the oldest row may be overwritten before
               the copy ends
 early         age < 16, because the newest row may not be written yet
-absent        the partition is off or not running (clamps closed), or any
-              of the 16 rows was presented before its reset ended
+absent        the partition is off or not running (``hit_mask`` set, or
+              the clamps closed before its section is built), or any of
+              the 16 rows was presented before its reset ended
 ok            otherwise
 ============  ===========================================================
 
-Late and early apply to all four partitions at once. A window with any status
-but ok is sent as 24 zero words. A window is copied when its accept is taken,
-never later: the top sends the request to every running partition in the
-cycle after the accept, and the partition copies the 16 rows through the
-history's read port into 24 words of its derandomizer. The 96-bit rows are
-packed in order into 64-bit words: row *i* of the window is bits 96i+95 to
-96i of a 1,536-bit vector, and word *j* is bits 64j+63 to 64j of it.
+A partition that is off or not running gives absent whatever the age.
+Otherwise late and early apply to every partition at once, and rows
+presented before the partition's reset ended make a window absent only when
+it is neither late nor early. The first row written after a partition reset
+is the sample of cycle q + 19 (q + 20 when the synchronizer takes three
+cycles), q being the first cycle with ``power_off_request`` at 0, or of
+cycle r + 18 (r + 19) after a core reset, r being the first cycle with
+``rst_n`` at 1. A window with any status but ok is sent as 24 zero words. A
+window is copied when its accept is taken, never later: the top sends the
+request to every running partition in the cycle after the accept, and the
+partition copies the 16 rows through the history's read port into 24 words
+of its derandomizer. The 96-bit rows are packed in order into 64-bit words:
+row *i* of the window is bits 96i+95 to 96i of a 1,536-bit vector, and word
+*j* is bits 64j+63 to 64j of it.
 
 A copy writes a header and the 24 words in 25 of its 27 cycles, and the
 derandomizer has one write port. While a copy runs, a hit record that waits
@@ -235,7 +240,10 @@ stall the channel pipelines, and they delay a window's copy by at most 8
 cycles.
 ``accept_ready`` is 0 when any running partition cannot take one more
 window, when the top's queue of four outstanding accepts is full, in the
-three cycles after each accept, and while the core domain is in reset.
+three cycles after each accept, and while the core domain is in reset. An
+accept is outstanding until its window packet is written into the readout
+buffers, and a partition holds two window requests, so ``accept_ready`` is
+also 0 while a running partition holds two.
 
 Hit records
 -----------
@@ -276,6 +284,8 @@ other drains), and sends them on ``readout_*``. The packet formats are in the
 interface description. Window packets leave in the order of their accepts.
 Hit packets carry 1 to 16 records of one partition. The order of hit packets
 against window packets, and the grouping of records into packets, is free.
+The merge can leave the stream idle between packets, so the readout rate is
+free up to one word a cycle.
 
 Configuration and status
 ------------------------
@@ -347,10 +357,10 @@ kept as written (Configuration and status).
 Power-up, on the request falling (VDD_CH stable):
 
 1. The partition resets are held for 16 cycles.
-2. The resets are released and the restore sweep writes the channel
-   settings, the block settings, the saved baselines and both shapes into
-   every partition (77 writes at six channels, spread over 96 cycles, one
-   address a cycle).
+2. The resets are released and the restore sweep writes, in this order,
+   the channel settings, the block settings, the saved baselines and both
+   shapes into every partition (77 writes at six channels, spread over 96
+   cycles, one address a cycle).
    ``hit_mask`` stays set from the request until the clamps open, so a
    window that a channel opens while it settles is counted in MASKED.
 3. The channel pipelines run for 64 cycles with the restored baselines,
@@ -390,12 +400,12 @@ the logic behind it is in reset: ``accept_ready``, ``axil_awready``,
 either reset, without waiting for a clock edge, and stay 0 until the core
 runs again. An access presented during a core reset waits, and is answered
 and done after it. An AXI4-Lite transaction whose address was taken before
-the core reset asserted completes with SLVERR, and a write answered so may
-or may not have been done, unless the core's response had already reached
-the slave's synchronizer, in which case it completes OKAY with its result.
-A write whose data was taken before the core
-reset and whose address is taken after it is done and answered OKAY. A core
-reset ends any readout packet in progress: its remaining words are not sent.
+the core reset asserted completes with SLVERR, and a write answered so is
+not done, unless the core's response had already reached the slave's
+synchronizer, in which case it completes OKAY with its result. A write
+whose data was taken before the core reset and whose address is taken
+after it is done and answered OKAY. A core reset ends any readout packet in
+progress: its remaining words are not sent.
 
 Each domain sees the other's reset only through synchronized signals, and
 no register that one reset clears is read by the other domain's logic
@@ -450,17 +460,17 @@ Clock gates
 Every register group that holds its value in most cycles runs on an
 integrated clock gate, the wrapper ``l0tp_clock_gate`` around the kit's
 cell ``sg13g2_slgcp_1``. The gate's enable is exactly the load condition of
-its group, so every port behaves as in release 1.3, cycle for cycle. Where
-part of a load condition is too deep for an enable (the arbiter's grant,
-the sign of the fraction, a compare with a marker), the gate opens on a
-wider condition and the rest stays in the register's own logic, so the
-register still changes in the same cycles.
+its group, so a gated register changes in the same cycles as it would on
+the free clock, and no port sees the gates. Where part of a load condition
+is too deep for an enable (the arbiter's grant, the sign of the fraction, a
+compare with a marker), the gate opens on a wider condition and the rest
+stays in the register's own logic, so the register still changes in the
+same cycles.
 
 The test enable of every gate but the accept queue's is ``scan_enable`` or
 the block's reset, so shift clocks every flop, and every gated register is
 clocked while its reset is held. In capture a gate follows its functional
-enable. The accept queue's gate keeps ``scan_enable`` alone, as in release
-1.0.
+enable. The accept queue's gate keeps ``scan_enable`` alone.
 
 ==========  ================================  =====  =====  =============================================
 level       group                             gates  flops  enable
@@ -507,7 +517,7 @@ top         sector lanes                      24     456    lane input or stored
 top         sector pair sums                  12     252    either lane or the stored pair non-zero
 top         sector transports                 12     252    pair sum or stored transport non-zero
 top         sector sums                       12     264    either transport or the stored sum non-zero
-top         accept queue (release 1.0)        1      226    accept taken
+top         accept queue                      1      226    accept taken
 ==========  ================================  =====  =====  =============================================
 
 The channel rows count all six channels of a partition. The partition
@@ -527,15 +537,14 @@ functional enables.
 
 The derandomizer's two SRAMs read only in the cycles that issue a fetch. A
 macro holds its output between reads, and an unread entry is never written,
-so every word placed in the output entries is the one that release 1.3
-placed there.
+so every word placed in the output entries is the entry as it was written.
 
 Power
 -----
 
-Release 2.0 is a full-layer revision for power. At the workload (the locked
-testbench's traffic at the sign-off period, typical corner, with extracted
-parasitics) it must draw at least 15% less than release 1.3:
+At the workload (the locked testbench's traffic at the sign-off period,
+typical corner, with extracted parasitics) the block must draw at least 15%
+less than release 1.3:
 
 ================================  ============  ============
 level                             release 1.3   goal
@@ -561,17 +570,12 @@ Outside scan mode every ``scan_out`` port is 0. The partition chains pass
 the clamps and an AND with ``scan_mode``, and the top's own chains end in an
 AND with ``scan_mode`` that layout puts in place of the port's tie cell.
 
-RTL freeze
-----------
+RTL changes and outline
+-----------------------
 
-The RTL was frozen at commit ``550837b`` for releases 1.0 to 1.3, whose
-later fixes (ECO 1 and ECO 2) were metal changes. Release 2.0 lifts the
-freeze for the power changes, with the power record (runs/, Power at the
-workload) as their reason, and folds both ECO changes into the RTL. The
-RTL and testbench of release 2.0 (commit ``78780ec``) are frozen again for
-release 2.1, a physical revision. Any later change needs a reason from a
-sign-off report, a review finding or a failing test, and is recorded in
-runs/.
+A change of the RTL or the testbench needs a reason from a sign-off
+report, a review finding or a failing test, and is recorded in runs/ with
+the release that takes it.
 
 The netlists of release 2.0 give this outline at the utilization targets
 (62% of the partition's free core, 66% of the top's north strip), with scan
@@ -590,10 +594,7 @@ die                                           910.08 x 1,504.44 um    3,741.12 x
                                                                       6.915 mm², 2.02:1
 ============================================  ======================  ============================
 
-The partition's die is that of release 1.3. It keeps its 396 rows,
-because outlines of 394 rows failed at global routing with the
-clock-gated netlist (runs, Release 2.0). The top's north strip, sized from
-its cells, came to 83 rows, one more than in release 1.3. Up to release 1.0 the north strip was held at
-321.30 um, the floor that the register bus under the keep-out was given,
-and from release 1.1 it is sized from the top's routed cells (Floorplan,
-North strip).
+The partition keeps 396 rows, because outlines of 394 rows failed at
+global routing with the clock-gated netlist (runs, Release 2.0). The top's
+north strip is sized from the top's routed cells (Floorplan, North strip)
+and comes to 83 rows.

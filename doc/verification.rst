@@ -71,9 +71,9 @@ every cycle.
 Model and partition restarts
 ----------------------------
 
-The cycle in which a partition leaves reset inside a power-up cannot be seen
-at the ports, so the model stops its channels when ``power_off_ack`` rises and
-starts them again only at a quiet point after the clamps open. Every channel
+The model does not follow a partition through its power-up: it stops its
+channels when ``power_off_ack`` rises and starts them again only at a quiet
+point after the clamps open. Every channel
 is then held at a constant pedestal *p*, ``BASELINE`` is written with 64 *p*,
 which the baseline update leaves unchanged, and the model starts each channel
 from B = 64 *p*, L = *p* + θ, no window, no tail and a run counter of 0.
@@ -130,9 +130,25 @@ register responses     Every access kind follows every other with no idle cycle 
 time base              The timestamp is 0 within five cycles of the ``rst_n`` release.
 =====================  ====================================================================
 
-Some outcomes depend on cycles that the specification leaves open. The bench
-accepts either outcome in these cases and reports how many windows allowed
-two.
+In the cases below the bench accepts two outcomes and reports how many
+windows allowed two. The specification settles the first three: an accept
+taken while ``hit_mask`` is set (cycles p + 3 to j − 1) is sent to no
+partition and one taken in cycle j is copied (interface, When requests
+meet); the first row written after a partition reset is the sample of cycle
+q + 19 after the request falls in cycle q, or of cycle r + 18 after
+``rst_n`` rises in cycle r, one later when a synchronizer takes three
+cycles (specification, History, accepts and windows); and a late or early
+window stays late or early whatever its rows. The bench does not tell those
+outcomes apart, so a design that settled them otherwise would pass there:
+this is a weakness of the bench, not a freedom of the design. In the fourth
+the outcome depends on how far the merge had come when the drain ended, and
+the specification leaves the merge's order and pace free. In the fifth the
+model does not run the channels through the settle after the restore (Model
+and partition restarts), so it bounds the masked windows instead of
+counting them. In the sixth the answer turns on whether the core's response
+had reached the slave's synchronizer when the reset asserted, which the
+ports do not show (specification, Resets). In the last the specification
+allows both outcomes (interface, When requests meet).
 
 ============================================  ===============================================
 case                                          outcomes accepted
@@ -159,8 +175,8 @@ register write cut by ``axil_rst_n``          the old or the new value
 Primitive valid
 ---------------
 
-The bench judges ``primitive_valid`` by the rule of release 1.3 (interface
-description, Primitive valid). Take p as the first cycle with the request
+The bench judges ``primitive_valid`` by the rule of the interface
+description (Primitive valid). Take p as the first cycle with the request
 pin at 1 and j as the first cycle with ``power_off_ack`` at 0 again.
 
 The bench takes the clamps as closed in the cycles in which it sees

@@ -21,14 +21,14 @@ without it a partition sends one word every second cycle, and because the
 merge builds each packet from one partition, the readout carried 0.39 words a
 cycle in the ``workload`` run instead of about 0.75.
 
-============================  ================  ================
-figure                        run 3             run 5
-============================  ================  ================
-partition flops               3,960             3,704
-partition cell area, synth    437,414 um²       412,389 um²
-partition outline             910.08 x 1,564.92 910.08 x 1,504.44
-die                           7.170 mm²         6.943 mm², 2.02:1
-============================  ================  ================
+============================  ==================  ==================
+figure                        run 3               run 5
+============================  ==================  ==================
+partition flops               3,960               3,704
+partition cell area, synth    437,414 um²         412,389 um²
+partition outline             910.08 x 1,564.92   910.08 x 1,504.44
+die                           7.170 mm²           6.943 mm², 2.02:1
+============================  ==================  ==================
 
 Top-level paths
 ---------------

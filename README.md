@@ -26,7 +26,8 @@ and passed every project check and bad input but one, which is listed open
 (`signoff: 29 passed, 0 failed, 1 open`, 102 minutes); `make handoff` in
 the same clone built the integrator's 39 views and read each back (28 of
 28, the power intent's names among them), its manifest naming the release
-commit. `runs/release.rst` gives the lines of these runs.
+commit. `runs/release.rst` gives the lines of these runs. Later commits
+change documents only.
 
 Release 2.2 mends six faults of the release 2.1 RTL and the power intent's
 isolation control, and lays out both levels anew on the same outline:
@@ -65,8 +66,13 @@ whether that transfer was taken, as with any ready cleared without a clock
 assertion that checks LOST runs only in the bench runs built with
 assertions (`make bench-limit`, `make drain-bad`). The derandomizer proof
 keeps one data bit of each SRAM word, and the register-file and
-derandomizer proofs hold `scan_enable` low (`flow/formal/README.rst`). The
-partition keeps release 1.3's 396-row outline.
+derandomizer proofs hold `scan_enable` low (`flow/formal/README.rst`). In
+three cases that the specification settles (an accept at either edge of
+`hit_mask`, a window whose first row lies near the end of a partition
+reset, and a late or early window whose rows precede that reset), the
+bench accepts two outcomes and so does not check which one the design
+gives (`doc/verification.rst`, Checks). The partition keeps release 1.3's
+396-row outline.
 
 ## Targets and results
 
