@@ -48,7 +48,6 @@ package l0tp_pkg;
   localparam int WINDOW_AGE_MAX = 192;
   localparam int DERANDOMIZER_ENTRIES = 256;
   localparam int RESERVED_WINDOWS = 2;
-  localparam int COPY_PAUSES = 8;
 
   // window status codes
   localparam logic [1:0] WINDOW_OK = 2'd0;

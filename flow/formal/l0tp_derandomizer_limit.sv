@@ -13,11 +13,14 @@ module l0tp_derandomizer_limit
   input  logic [8:0] occupancy
 );
 
+  // Records written behind a window fit beside it in the memory
+  localparam int SPILL_LIMIT = DERANDOMIZER_ENTRIES - WINDOW_ENTRIES;
+
   logic       data_word;
   logic       paused_record;
   logic       window_open;
   logic [4:0] window_words;
-  logic [3:0] window_records;
+  logic [7:0] window_records;
   logic [8:0] window_rest;
 
   assign data_word = window_write && !window_header;
@@ -37,7 +40,7 @@ module l0tp_derandomizer_limit
       window_open <= !window_last;
       window_words <= window_words + 5'd1;
     end else if (paused_record) begin
-      window_records <= window_records + 4'd1;
+      window_records <= window_records + 8'd1;
     end
   end
 
@@ -61,7 +64,7 @@ module l0tp_derandomizer_limit
                                     : window_open && window_last == (32'(window_words) == WINDOW_WORDS - 1)));
 
   window_pauses: assert property (@(posedge clk) disable iff (!rst_n)
-    paused_record |-> 32'(window_records) < COPY_PAUSES);
+    paused_record |-> 32'(window_records) < SPILL_LIMIT);
 
 endmodule
 

@@ -103,12 +103,15 @@ module l0tp_derandomizer_proof
     assume (bist_enable == '0);
   end
 
-  // Follow the window being written at the inputs
+  // Follow the window being written at the inputs. The records written
+  // behind a window fit beside it in the memory.
+  localparam int SPILL_LIMIT = DERANDOMIZER_ENTRIES - WINDOW_ENTRIES;
+
   logic       data_word;
   logic       paused_record;
   logic       window_open;
   logic [4:0] window_words;
-  logic [3:0] window_records;
+  logic [7:0] window_records;
   logic [8:0] window_rest;
 
   assign data_word = window_write && !window_header;
@@ -127,7 +130,7 @@ module l0tp_derandomizer_proof
       window_open <= !window_last;
       window_words <= window_words + 5'd1;
     end else if (paused_record) begin
-      window_records <= window_records + 4'd1;
+      window_records <= window_records + 8'd1;
     end
   end
 
@@ -143,8 +146,8 @@ module l0tp_derandomizer_proof
   end
 
   // Take the window protocol of the window engine. A header opens a
-  // window, 24 words follow with window_last on the last, and at most
-  // COPY_PAUSES records come between them.
+  // window, 24 words follow with window_last on the last, and fewer than
+  // SPILL_LIMIT records come between them.
   always_comb begin
     if (window_write && window_header) begin
       assume (!window_open && !window_last);
@@ -153,7 +156,7 @@ module l0tp_derandomizer_proof
       assume (window_open && window_last == (32'(window_words) == WINDOW_WORDS - 1));
     end
     if (paused_record) begin
-      assume (32'(window_records) < COPY_PAUSES);
+      assume (32'(window_records) < SPILL_LIMIT);
     end
   end
 
@@ -292,7 +295,7 @@ module l0tp_derandomizer_proof
     window_tracked: assert (window_open == (u_gated.write_marker || (u_gated.filling && !u_gated.write_last))
                             && (!u_gated.write_marker || (!u_gated.filling && window_words == '0 && window_records == '0))
                             && (!pending_word || u_gated.filling)
-                            && 32'(window_records) <= COPY_PAUSES
+                            && 32'(window_records) <= SPILL_LIMIT
                             && (!u_gated.filling
                                 || (window_gap >= 8'd1 && 32'(window_gap) <= WINDOW_WORDS
                                     && 32'(window_words) + 32'(window_gap) == WINDOW_WORDS + 32'(pending_word)

@@ -58,7 +58,7 @@ module l0tp_derandomizer
   logic [7:0]                         spill_pointer;
   logic                               filling;
   logic                               write_spill;
-  logic [3:0]                         spilled;
+  logic [7:0]                         spilled;
   logic [8:0]                         written;
 
   logic [7:0]                         read_pointer;
@@ -154,12 +154,12 @@ module l0tp_derandomizer
     end else if (write_marker) begin
       spilled <= '0;
     end else if (write_spill) begin
-      spilled <= spilled + 4'd1;
+      spilled <= spilled + 8'd1;
     end
   end
 
   // Count the entries that become unread, in order. The last word of a
-  // window brings the records behind it, at most COPY_PAUSES of them.
+  // window brings the records behind it.
   always_comb begin
     if (write_last) begin
       written = 9'(spilled) + 9'd1;

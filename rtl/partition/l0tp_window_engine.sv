@@ -55,6 +55,12 @@ module l0tp_window_engine
   // Rows read by an ok window stay this many rows clear of the history's
   // write address (specification, History, accepts and windows)
   localparam int HISTORY_MARGIN = 11;
+  localparam int ROW_REACH = HISTORY_ROWS - 1 - HISTORY_MARGIN;
+
+  // Cycles from a slot to the last read of its window and of the window
+  // after it, less the rows between, and one for the pause
+  localparam int COPY_REACH = int'(LAST_READ) - (WINDOW_ROWS - 1) + 1;
+  localparam int QUEUED_REACH = int'(LAST_SLOT) + 2 + COPY_REACH;
 
   logic [1:0]        request_count;
   logic [1:0][31:0]  request_timestamp;
@@ -80,9 +86,13 @@ module l0tp_window_engine
   logic              copy_clock;
   logic              pause_next;
   logic              paused;
-  logic [3:0]        pause_count;
+  logic [9:0]        copy_reach;
+  logic [9:0]        queued_reach;
+  logic              copy_margin;
+  logic              queued_margin;
 
   logic [8:0]        age;
+  logic [8:0]        queued_age;
   logic              rows_missing;
   logic [1:0]        final_status;
   logic [63:0]       header_word;
@@ -147,25 +157,28 @@ module l0tp_window_engine
   assign window_copied = active && slot == LAST_SLOT;
   assign copy_load = start || (active && !pause_next);
 
-  // Give the write port to a record expected in the next cycle, up to
-  // COPY_PAUSES times a copy. The read data passes the SRAM output and the
-  // wrapper's register, and only the first holds while no read is made, so
-  // the reads stop a cycle ahead of the write: the slot before a pause
-  // writes and holds without its read, and reads in the pause.
-  assign pause_next = active && slot != LAST_SLOT && record_expected
-                      && 32'(pause_count) < COPY_PAUSES;
+  // Give the write port to a record expected in the next cycle while the
+  // history margin allows. A pause delays every read still to come, and
+  // the last read of a window has the largest d, so the pause must leave
+  // that read within ROW_REACH for the window copied and for an ok request
+  // waiting behind it. A request that arrives in the cycle of a pause is
+  // counted from the next cycle, which its age at arrival leaves room for.
+  // The read data passes the SRAM output and the wrapper's register, and
+  // only the first holds while no read is made, so the reads stop a cycle
+  // ahead of the write: the slot before a pause writes and holds without
+  // its read, and reads in the pause.
+  assign queued_age = timestamp - request_timestamp[1][8:0];
+  assign copy_reach = 10'(age) + 10'(COPY_REACH) - 10'(slot);
+  assign queued_reach = 10'(queued_age) + 10'(QUEUED_REACH) - 10'(slot);
+  assign copy_margin = copy_status != WINDOW_OK || slot > LAST_READ || 32'(copy_reach) <= ROW_REACH;
+  assign queued_margin = request_count != 2'd2 || request_status[1] != WINDOW_OK || 32'(queued_reach) <= ROW_REACH;
+  assign pause_next = active && slot != LAST_SLOT && record_expected && copy_margin && queued_margin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       paused <= 1'b0;
-      pause_count <= '0;
     end else begin
       paused <= pause_next;
-      if (start) begin
-        pause_count <= '0;
-      end else if (pause_next) begin
-        pause_count <= pause_count + 4'd1;
-      end
     end
   end
 
