@@ -1,4 +1,4 @@
-# Bench runs on the RTL of release 2.1
+# Bench runs on the RTL of earlier releases
 
 MENDS_DIR ?= $(BUILD)/mends
 MENDS_RELEASE := 3876c62
@@ -26,7 +26,7 @@ MENDS_RUNS := accepts window_length power_cycle power_off resets reset_while_off
 
 mends_faults_accepts := 1
 mends_required_accepts := 'records not sent'
-mends_allowed_accepts := 'copy and records:'
+mends_allowed_accepts := 'copy and records:' 'copy under load:' 'records lost against the drop rule'
 
 mends_faults_window_length := 2
 mends_required_window_length := 'with the old gain nor' '(old gain) or low'
@@ -53,19 +53,23 @@ mends_required_reset_while_off := 'register readies not 0 a quarter cycle after 
 mends_allowed_reset_while_off := 'register readies not 0 a quarter cycle after the core reset asserted' \
   'register ready at an axil_clk edge during the core reset'
 
-# Judge one run: it must end in BENCH FAIL with a failing exit, and show
-# the messages of its faults and no other mismatch
-mends_verdict = { log=$(MENDS_DIR)/$(1).log; why=; \
+# Judge one run (name, log, required messages, allowed messages, fault): it
+# must end in BENCH FAIL with a failing exit, and show the required messages
+# and no mismatch without an allowed one
+bench_verdict = { log=$(2); why=; \
   grep -q '^BENCH FAIL' $$log && ! grep -q '^simulator exit 0$$' $$log || why="it did not fail"; \
-  for text in $(mends_required_$(1)); do grep -qF -- "$$text" $$log || why="$$why, no '$$text'"; done; \
-  set --; for text in $(mends_allowed_$(1)); do set -- "$$@" -e "$$text"; done; \
+  for text in $(3); do grep -qF -- "$$text" $$log || why="$$why, no '$$text'"; done; \
+  set --; for text in $(4); do set -- "$$@" -e "$$text"; done; \
   other=$$(grep '^MISMATCH cycle' $$log | grep -cvF "$$@"); \
   [ "$$other" -eq 0 ] || why="$$why, $$other other mismatches"; \
   if [ -z "$$why" ]; then \
-    echo "mends-bad: $(1) rejected for fault $(mends_faults_$(1)), $$(grep -c '^MISMATCH cycle' $$log) mismatches"; \
+    echo "$(1) rejected for $(5), $$(grep -c '^MISMATCH cycle' $$log) mismatches"; \
   else \
-    echo "mends-bad: $(1) not rejected for fault $(mends_faults_$(1)): $${why\#, }, log in $$log"; false; \
+    echo "$(1) not rejected for $(5): $${why\#, }, log in $$log"; false; \
   fi; }
+
+mends_verdict = $(call bench_verdict,mends-bad: $(1),$(MENDS_DIR)/$(1).log,$(mends_required_$(1)),\
+  $(mends_allowed_$(1)),fault $(mends_faults_$(1)))
 
 .PHONY: mends-bad
 
@@ -120,3 +124,30 @@ drain-bad:
 	else \
 	  echo "drain-bad: not rejected, log in $$log"; exit 1; \
 	fi
+
+# Release 2.2 let records pause a copy 8 times only, so young windows
+# copied beside busy channels lost records with the derandomizer nearly
+# empty. The accepts run on its RTL must fail on the check of records
+# beside young copies and on the drop rule, and on nothing else.
+RECORDS_RELEASE := 19a9e81
+RECORDS_DIR := $(MENDS_DIR)/records
+RECORDS_REQUIRED := 'copy under load:' 'records lost against the drop rule'
+RECORDS_ALLOWED := $(RECORDS_REQUIRED)
+RECORDS_FAULT := records lost beside young copies
+
+.PHONY: records-bad
+
+records-bad:
+	@command -v $(VERILATOR) > /dev/null || { echo "records-bad: $(VERILATOR) not found"; exit 1; }
+	@echo "records-bad: rtl/ of $(RECORDS_RELEASE) into $(RECORDS_DIR)/release"
+	@rm -rf $(RECORDS_DIR) && mkdir -p $(RECORDS_DIR)/release
+	@git archive $(RECORDS_RELEASE) rtl | tar -x -C $(RECORDS_DIR)/release
+	@echo "records-bad: building the bench on it"
+	@$(VERILATOR) $(MENDS_OPTIONS) -j $(MENDS_JOBS) --top-module l0tp_tb --Mdir $(RECORDS_DIR)/obj -o l0tp_tb \
+	  $(MENDS_MODELS) $(RECORDS_DIR)/release/rtl/l0tp_pkg.sv \
+	  $$(ls $(RECORDS_DIR)/release/rtl/common/*.sv $(RECORDS_DIR)/release/rtl/partition/*.sv $(RECORDS_DIR)/release/rtl/top/*.sv) \
+	  $(MENDS_SOURCES) > $(RECORDS_DIR)/build.log 2>&1 || { tail -n 30 $(RECORDS_DIR)/build.log; exit 1; }
+	@echo "records-bad: running accepts"
+	@{ $(RECORDS_DIR)/obj/l0tp_tb +test=accepts $(MENDS_PLUSARGS) 2>&1; echo "simulator exit $$?"; } > $(RECORDS_DIR)/accepts.log
+	@$(call bench_verdict,records-bad: accepts,$(RECORDS_DIR)/accepts.log,$(RECORDS_REQUIRED),$(RECORDS_ALLOWED),$(RECORDS_FAULT))
+	@grep -m 1 -o 'copy under load: .*' $(RECORDS_DIR)/accepts.log | sed 's/^/records-bad: first, /'

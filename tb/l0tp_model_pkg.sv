@@ -817,6 +817,12 @@ package l0tp_model_pkg;
     int seen[PARTITIONS];
     int skipped[PARTITIONS];
     int extra[PARTITIONS];
+
+    // Window start and partition of each record found missing, until the
+    // bench has judged it
+    longint lost_start[$];
+    int lost_partition[$];
+
     longint tolerated_from[$];
     longint tolerated_to[$];
     int forbidden_channel[$];
@@ -842,6 +848,8 @@ package l0tp_model_pkg;
         skipped[p] = 0;
         extra[p] = 0;
       end
+      lost_start.delete();
+      lost_partition.delete();
       tolerated_from.delete();
       tolerated_to.delete();
       forbidden_channel.delete();
@@ -869,10 +877,17 @@ package l0tp_model_pkg;
       produced[p]++;
     endfunction
 
+    function void note_lost(int p, int c, int i);
+      lost_start.push_back(start[p][c][i]);
+      lost_partition.push_back(p);
+    endfunction
+
     // Count the records of partition p that never came out as skipped
     function void close_missing(int p);
       for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
         skipped[p] += expected[p][c].size();
+        foreach (expected[p][c][i])
+          note_lost(p, c, i);
         expected[p][c].delete();
         other[p][c].delete();
         start[p][c].delete();
@@ -954,6 +969,8 @@ package l0tp_model_pkg;
         return;
       end
       skipped[p] += found;
+      for (int i = 0; i < found; i++)
+        note_lost(p, c, i);
       for (int i = 0; i <= found; i++) begin
         void'(expected[p][c].pop_front());
         void'(other[p][c].pop_front());

@@ -56,6 +56,26 @@ module l0tp_tb;
   // opens a few windows per channel before the clamps open
   localparam int POWER_UP_WINDOWS = 6;
 
+  // Lost records. A record is taken as ready from its window's first sample
+  // to LOST_READY_SPAN cycles later, since the ports do not show when. A
+  // copy refuses a waiting record only when a pause would leave the last row
+  // of a window that the partition holds unread after d = 244, which is
+  // cycle o + 260 for a window whose first row is the sample of cycle o.
+  // Two copies of 27 cycles at most lie between a refusal and that read, and
+  // the records left waiting are written within about 15 cycles of the last
+  // copy's end, so a drop beside a copy is allowed from o + 195 to o + 275,
+  // margins included.
+  localparam int LOST_READY_SPAN = 48;
+  localparam int COPY_DROP_FIRST = 195;
+  localparam int COPY_DROP_LAST = 275;
+  localparam int ROOM_MARGIN = 8;
+  localparam int ROOM_LOG_CYCLES = 1 << 18;
+
+  // Lost records are judged only this long after a power event, because the
+  // windows of a power-up give records that the model does not know, and
+  // records cut at the drain limit are counted in LOST
+  localparam int POWER_QUIET = 2048;
+
   // Ports
   real period_ns;
   logic clk = 1'b0;
@@ -253,6 +273,16 @@ module l0tp_tb;
   int latency_count;
   longint window_log[CHANNEL_SLOTS][$];
 
+  // drop rule: first cycles of the windows of accepts, the cycles in which
+  // a derandomizer could lack room, and the lost records judged
+  longint copy_origins[$];
+  bit room_short[PARTITIONS][ROOM_LOG_CYCLES];
+  longint last_power_event;
+  int lost_by_room;
+  int lost_by_copy;
+  int lost_exempt;
+  int lost_against_rule;
+
   function automatic longint ts_of(longint n);
     return n + ts_offset;
   endfunction
@@ -277,6 +307,8 @@ module l0tp_tb;
     drive_readout();
     drive_accept();
     drive_samples();
+    log_room();
+    judge_lost_records();
     check_register_port();
     if (cycle > watchdog) begin
       fail($sformatf("watchdog at %0d cycles in test %s", watchdog, test_name));
@@ -308,6 +340,8 @@ module l0tp_tb;
     power_ups = 0;
     cut_windows = 0;
     drain_accepts.delete();
+    copy_origins.delete();
+    last_power_event = cycle;
     for (int p = 0; p < PARTITIONS; p++) begin
       epoch_masked[p] = 0;
       model_masked_total[p] = 0;
@@ -402,6 +436,7 @@ module l0tp_tb;
       if (!request_state)
         fail("power_off_ack rose without a power-off request");
       last_off_cycles = cycle - request_rise_cycle;
+      last_power_event = cycle;
       check_drain_accepts();
       partitions_off();
     end else if (power_off_ack === 1'b0 && ack_state) begin
@@ -412,6 +447,7 @@ module l0tp_tb;
       if (request_state)
         fail("power_off_ack fell while the request is high");
       last_on_cycles = cycle - power_up_start;
+      last_power_event = cycle;
       power_ups++;
       records.tolerate(ts_of(power_up_start) - 8, ts_of(cycle) + 8);
     end else if (power_off_ack !== 1'b0 && power_off_ack !== 1'b1)
@@ -735,6 +771,8 @@ module l0tp_tb;
     for (int p = 0; p < PARTITIONS; p++)
       w.data_known[p] = ts_known && history.words(p, cycle_of(t), w.data[p]);
     deferred.push_back(w);
+    if (ts_known && ts_of(cycle) - longint'(t) >= WINDOW_AGE_MIN && ts_of(cycle) - longint'(t) <= WINDOW_AGE_MAX)
+      copy_origins.push_back(cycle_of(t));
     if (request_state && !ack_state)
       drain_accepts.push_back(cycle);
     if (cycle - accept_present_cycle > accept_wait_max)
@@ -826,6 +864,69 @@ module l0tp_tb;
         fail("register interface handshake not 0 during its reset");
     end else
       axil_low_cycles = 0;
+  endfunction
+
+  // Mark the cycles in which a derandomizer could lack room for a record.
+  // Its records are at most those made and neither seen nor found lost,
+  // and every accept not yet read out holds or reserves one window there.
+  // ROOM_MARGIN covers the exact compare, which the specification leaves
+  // open.
+  function automatic void log_room();
+    int windows;
+    int held;
+    if (cycle >= ROOM_LOG_CYCLES)
+      return;
+    windows = deferred.size() + readout.windows.size() + (readout.words_left > 0 && readout.window_packet ? 1 : 0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      held = records.produced[p] - records.seen[p] - records.skipped[p] + WINDOW_ENTRIES * windows;
+      room_short[p][cycle] = held + ROOM_MARGIN >= DERANDOMIZER_ENTRIES - RESERVED_WINDOWS * WINDOW_ENTRIES;
+    end
+  endfunction
+
+  // A record may be lost only where the derandomizer could lack room, or
+  // where a copy could have used its pauses
+  function automatic void judge_lost_records();
+    longint start;
+    int p;
+    bit room;
+    bit copy;
+    int against[PARTITIONS];
+    longint earliest[PARTITIONS];
+    longint latest[PARTITIONS];
+    for (int q = 0; q < PARTITIONS; q++)
+      against[q] = 0;
+    while (records.lost_start.size() > 0) begin
+      start = records.lost_start.pop_front();
+      p = records.lost_partition.pop_front();
+      if (start <= last_power_event + POWER_QUIET || start + LOST_READY_SPAN >= ROOM_LOG_CYCLES) begin
+        lost_exempt++;
+        continue;
+      end
+      room = 0;
+      for (longint n = start; n <= start + LOST_READY_SPAN; n++)
+        room |= room_short[p][n];
+      copy = 0;
+      foreach (copy_origins[i])
+        copy |= start <= copy_origins[i] + COPY_DROP_LAST && start + LOST_READY_SPAN >= copy_origins[i] + COPY_DROP_FIRST;
+      if (room)
+        lost_by_room++;
+      else if (copy)
+        lost_by_copy++;
+      else begin
+        lost_against_rule++;
+        if (against[p] == 0 || start < earliest[p])
+          earliest[p] = start;
+        if (against[p] == 0 || start > latest[p])
+          latest[p] = start;
+        against[p]++;
+      end
+    end
+
+    // report each partition once for the records found lost together
+    for (int q = 0; q < PARTITIONS; q++)
+      if (against[q] > 0)
+        fail($sformatf("records lost against the drop rule: partition %0d, %0d records of windows from cycle %0d to %0d, with room in the derandomizer and no copy near its history limit",
+                       q, against[q], earliest[q], latest[q]));
   endfunction
 
   // Bench tasks
@@ -1208,6 +1309,7 @@ module l0tp_tb;
   endfunction
 
   function automatic void raise_request();
+    last_power_event = cycle;
     power_off_request = 1;
     request_state = 1;
     request_rise_cycle = cycle;
@@ -1218,6 +1320,7 @@ module l0tp_tb;
 
   // Scan mode opens and closes the clamps in the cycle it is driven in
   function automatic void scan_on();
+    last_power_event = cycle;
     scan_mode = 1;
     scan_state = 1;
     scan_suspended = 1;
@@ -1225,6 +1328,7 @@ module l0tp_tb;
   endfunction
 
   function automatic void scan_off();
+    last_power_event = cycle;
     scan_mode = 0;
     scan_state = 0;
     power.clamps(cycle, ack_state);
@@ -1356,6 +1460,9 @@ module l0tp_tb;
         break;
       end
     end
+    for (int p = 0; p < PARTITIONS; p++)
+      records.close_missing(p);
+    judge_lost_records();
     for (int p = 0; p < PARTITIONS; p++) begin
       read_register(REG_DROPPED + 4 * p, dropped[p]);
       read_register(REG_MASKED + 4 * p, masked[p]);
@@ -1385,6 +1492,9 @@ module l0tp_tb;
   endtask
 
   task automatic finish_run();
+    judge_lost_records();
+    $display("lost records: %0d where room could be short, %0d beside a copy near its history limit, %0d near a power event, %0d against the drop rule",
+             lost_by_room, lost_by_copy, lost_exempt, lost_against_rule);
     $display("primitive_valid checked in %0d cycles: fell %0d times for %0d falls due 25 cycles after a request, rose %0d times for %0d rises due 29 cycles after power_off_ack fell",
              valid_checks, valid_falls, falls_due, valid_rises, rises_due);
     if (valid_falls != falls_due || valid_rises != rises_due)
@@ -1492,6 +1602,7 @@ module l0tp_tb;
     ready_mode = READY_HIGH;
     late_accept_stream();
     copy_meets_records();
+    copies_under_load();
     late_copies_paused();
     finish_traffic();
   endtask
@@ -1587,7 +1698,7 @@ module l0tp_tb;
   // trains start at every offset from 8 cycles before the accept to 64
   // after it: one channel of each partition with two or three windows,
   // then four channels of a partition at once with two windows and two
-  // with three, so that no copy meets more than eight records.
+  // with three.
   task automatic copy_meets_records();
     int mismatches;
     int offset[PARTITIONS];
@@ -1646,6 +1757,105 @@ module l0tp_tb;
         fail($sformatf("copy and records: DROPPED %0d rose by %0d with the derandomizers empty", p, value - dropped[p]));
     end
     $display("[%0d] %0d accepts met trains of windows, %0d mismatches", cycle, trial, bench_log::errors - mismatches);
+  endtask
+
+  // Trains of 24 windows, on three channels of each partition in step or
+  // on all six a cycle apart, which start lead[p] cycles before the first
+  // accept. The accepts come at the given cycles from the first, at once
+  // where exact is set and otherwise as soon as accept_ready allows. The
+  // derandomizers start empty and the readout is ready, so every record
+  // must come out and DROPPED must not rise.
+  task automatic load_group(string what, int lead[PARTITIONS], bit staggered, int gaps[$], bit exact, int age);
+    localparam int WINDOWS = 24;
+    longint first;
+    int dropped[PARTITIONS];
+    int seen[PARTITIONS];
+    int skipped[PARTITIONS];
+    int made[PARTITIONS];
+    int channels;
+    int most;
+    int missing;
+    int value;
+    int ch;
+    string summary;
+    string cycles_taken;
+    wait_quiet();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      records.close_missing(p);
+      read_register(REG_DROPPED + 4 * p, dropped[p]);
+      seen[p] = records.seen[p];
+      skipped[p] = records.skipped[p];
+      made[p] = records.produced[p];
+    end
+
+    // place the trains
+    channels = staggered ? CHANNELS_PER_PARTITION : 3;
+    most = 0;
+    foreach (lead[p])
+      most = lead[p] > most ? lead[p] : most;
+    first = cycle + most + 20;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int k = 0; k < channels; k++) begin
+        ch = p * CHANNELS_PER_PARTITION + (staggered ? k : (2 * p + k) % CHANNELS_PER_PARTITION);
+        window_train(ch, first - lead[p] + (staggered ? k : 0), WINDOWS);
+      end
+
+    // take the accepts
+    foreach (gaps[i]) begin
+      if (exact)
+        accept_at(first + gaps[i], age);
+      else begin
+        while (cycle < first + gaps[i] - 1)
+          @(tick);
+        accept_once(age);
+      end
+      cycles_taken = {cycles_taken, i == 0 ? "" : " ", $sformatf("%0d", last_accept_cycle - first)};
+    end
+
+    // let the trains end and the readout drain
+    wait_quiet();
+
+    // check every partition
+    summary = "";
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int k = 0; k < channels; k++) begin
+        ch = p * CHANNELS_PER_PARTITION + (staggered ? k : (2 * p + k) % CHANNELS_PER_PARTITION);
+        if (!train_opened(ch, first - lead[p] + (staggered ? k : 0), WINDOWS))
+          fail($sformatf("copy under load: %s, model of channel %0d did not open %0d windows 8 cycles apart",
+                         what, ch, WINDOWS));
+      end
+      records.close_missing(p);
+      missing = records.skipped[p] - skipped[p];
+      read_register(REG_DROPPED + 4 * p, value);
+      summary = {summary, $sformatf(", partition %0d (lead %0d) %0d made %0d seen DROPPED +%0d", p, lead[p],
+                                    records.produced[p] - made[p], records.seen[p] - seen[p], value - dropped[p])};
+      if (missing != 0)
+        fail($sformatf("copy under load: %s, partition %0d, trains from %0d cycles before the first accept: %0d of %0d records missing",
+                       what, p, lead[p], missing, records.produced[p] - made[p]));
+      if (value != dropped[p])
+        fail($sformatf("copy under load: %s, DROPPED %0d rose by %0d with the derandomizer empty at the start",
+                       what, p, value - dropped[p]));
+    end
+    $display("[%0d] %s: accepts at age %0d in cycles %s from the first%s", cycle, what, age, cycles_taken, summary);
+  endtask
+
+  // Records at the most the channels can make while young windows are
+  // copied: three channels in step against one accept, eight accepts and
+  // two accepts in a row, then all six channels a cycle apart, whose
+  // records take 6 of every 8 cycles, against one accept and two in a row.
+  // The leads spread the accepts over the trains.
+  task automatic copies_under_load();
+    int mismatches;
+    int gaps[$];
+    mismatches = bench_log::errors;
+    $display("[%0d] trains of 24 windows against young copies start", cycle);
+    load_group("three channels in step, one accept", '{40, 16, 112, 184}, 0, '{0}, 1, 50);
+    gaps = '{0, 24, 48, 72, 96, 120, 144, 168};
+    load_group("three channels in step, eight accepts", '{8, 8, 8, 8}, 0, gaps, 0, 50);
+    load_group("three channels in step, two accepts 4 cycles apart", '{40, 16, 88, 136}, 0, '{0, 4}, 1, 50);
+    load_group("six channels a cycle apart, one accept", '{40, 16, 88, 136}, 1, '{0}, 1, 50);
+    load_group("six channels a cycle apart, two accepts 4 cycles apart", '{40, 16, 88, 136}, 1, '{0, 4}, 1, 50);
+    $display("[%0d] young copies under load in 5 groups, %0d mismatches", cycle, bench_log::errors - mismatches);
   endtask
 
   // Two copies in a row at the late limit while every channel makes a
@@ -3510,6 +3720,11 @@ module l0tp_tb;
     last_on_cycles = 0;
     power_ups = 0;
     cut_windows = 0;
+    last_power_event = 0;
+    lost_by_room = 0;
+    lost_by_copy = 0;
+    lost_exempt = 0;
+    lost_against_rule = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       epoch_masked[p] = 0;
       model_masked_total[p] = 0;
