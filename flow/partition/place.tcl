@@ -4,6 +4,11 @@ set level l0tp_partition
 source flow/common.tcl
 
 read_stage floorplan
+
+# Spread the cells a little more than the flow's density, since the global
+# routes of the channel between the second and third history SRAMs ran 228
+# edges over capacity at 0.70 and 45 at 0.67 (runs/mends23.rst)
+set place_density 0.67
 read_constraints
 set_dont_use $dont_use_cells
 set_level_routing_layers
