@@ -98,6 +98,7 @@ step "area by class" make area-classes
 step "area report on a bad input" make area-classes-bad
 step "new bench tests on the RTL of release 2.1" make mends-bad
 step "drain assertion on the RTL before its fix" make drain-bad
+step "record test on the RTL of release 2.2" make records-bad
 collect "proofs and the writer limit, each with its bad input" proofs
 collect "function, top" function-top
 collect "function, partition" function-partition

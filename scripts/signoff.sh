@@ -112,6 +112,7 @@ step "proofs on bad inputs" make formal-bad
 step "writer limit on a bad input" make bench-limit-bad
 step "new bench tests on the RTL of release 2.1" make mends-bad
 step "drain assertion on the RTL before its fix" make drain-bad
+step "record test on the RTL of release 2.2" make records-bad
 
 echo
 for name in "${failures[@]:-}"; do
