@@ -901,3 +901,83 @@ stop against forwarded writes, and a BASELINE write racing its save step.
      - The specification and the interface description allow OKAY with
        the access's result in that case, and the bench accepts it.
      - ``resets``
+
+Review of the release 2.3 record buffering
+------------------------------------------
+
+Release 2.3 lets a window copy pause for waiting records as long as the
+history margin allows, where release 2.2 stopped after 8 pauses. The change
+had a review of its own, by a reviewer given only the specification, the
+interface description and the RTL change. The reviewer worked the cases
+through a partition bench and a top-level bench of its own and through the
+project's bench with assertions. The cases that held include the pause
+bound at every slot from 0 to 25 (d reached 244 and never 245, and either
+reach made one smaller gave 245), a request pushed in the cycle of a pause
+at every slot, late, early and absent windows active and queued, ages up to
+262 with no wrap, the heaviest record rate at six channels (at most 78
+pauses, 105 cycles and 72 records behind a window, ``committed`` up to 256
+with no overflow), a partition reset after 10 to 73 pauses, and every
+channel-level drop within 12 cycles of a refused pause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Six channels of partition 0 each open a window every 8 cycles, and
+       bursts of four accepts are held at the port at age 150. The third
+       accept waits for the first copy, which now pauses 72 to 78 times,
+       and is taken at age 234, so its windows are late (20 of 20 bursts,
+       none in release 2.2). With three busy channels none turns late
+       (12 of 20 in release 2.2).
+     - medium
+     - None in the design. Not pausing while a second request is held
+       would keep the wait short, but it drops records (22% to 38% in the
+       reviewer's pair case), which the record rule allows only at the
+       history margin. The specification (History, accepts and windows)
+       and the interface description (When requests meet) state the wait,
+       up to 136 cycles.
+     - none in the project's bench; the reviewer's top-level bench
+   * - R2
+     - A build with 7 or 8 channels a partition, each opening a window
+       every 8 cycles, keeps a record waiting in every cycle. A late or
+       early copy then never leaves slot 0, and an ok copy pauses without
+       end after its last read, so its window never completes.
+     - medium, latent
+     - None in release 2.3, which is built with six channels, whose
+       records take at most 6 of every 8 cycles. A build with more
+       channels needs a cap on the pauses of a copy (218, what an ok copy
+       of the youngest age can use), which also keeps the count of
+       records behind a window within its 8 bits.
+     - the reviewer's partition bench at 7 and 8 channels
+   * - R3
+     - With the readout stalled so that the room kept for two windows is
+       reached, copies paused 76 to 77 times for records that were then
+       dropped for room, and lasted 103 cycles instead of 27.
+     - low
+     - None in release 2.3. Holding the arbiter's ``record_expected`` at 0
+       without room ends it, but the partition laid out with that gate
+       left 254 gcell edges over capacity after global routing (run 46),
+       so the release keeps the layout of the change as reviewed. The
+       specification counts such pauses with the records.
+     - the reviewer's partition bench (back-pressure case)
+   * - R4
+     - The pause condition adds two 9-bit subtractions and compares in
+       front of the copy's clock gate and the history SRAMs' read enables.
+     - low
+     - None needed. The partition closed at +0.048 ns setup after the ECO
+       stage (run 45).
+     - the sign-off timing of the partition
+   * - R5
+     - The documents said that a lone copy can pause 234 − A times, where
+       that holds only up to its last read (a copy at age 192 paused 55
+       times), and gave no wait for a request behind another copy.
+     - low
+     - The specification says "before its last read" and gives the
+       wait of 136 cycles.
+     - this review

@@ -137,7 +137,7 @@ address        name                type  default     fields
                                                      buffer failures
 0x028          ACCEPTS             RO    0           accepts taken
 0x040 + 4p     DROPPED p           RO    0           hit records of partition p dropped for lack of room, or
-                                                     because their channel still held the previous one
+                                                     when the next came while a copy could not pause
 0x050 + 4p     MASKED p            RO    0           windows of partition p opened while ``hit_mask`` was set,
                                                      up to the window stop of the save
 0x060 + 4p     LOST p              RO    0           words of partition p, records and window words, left
@@ -196,13 +196,17 @@ When requests meet
 case                                    outcome
 ======================================  ===============================================================
 accept while a partition lacks room     ``accept_ready`` is 0; the accept waits on the port
+accept while a partition holds two      ``accept_ready`` is 0 until the first copy ends, up to 136
+requests                                cycles when records pause it; the age counts at the
+                                        accept's taking, so a held accept can turn late
 accept during power-off or while off    taken if the queue has room; all four windows absent. An
                                         accept taken while ``hit_mask`` is set (cycles p + 3 to j − 1,
                                         Primitive valid) is sent to no partition; one taken in cycle j
                                         is copied
 accept at age 16 or 192                 ok; at age 15 early, at age 193 late
 hit records beyond the reserved room    dropped and counted in DROPPED; windows are never refused for them
-hit record during a window copy         takes the write port, the copy pauses (8 times a copy at most);
+hit record during a window copy         takes the write port and the copy pauses, while the history
+                                        margin allows (specification, History, accepts and windows);
                                         the record follows the window's 25 words in the stream
 readout back-pressure                   packets wait in the buffers and derandomizers; records are dropped
                                         only as above; windows keep their order

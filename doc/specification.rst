@@ -215,29 +215,42 @@ row *i* of the window is bits 96i+95 to 96i of a 1,536-bit vector, and word
 A copy writes a header and the 24 words in 25 of its 27 cycles, and the
 derandomizer has one write port. While a copy runs, a hit record that waits
 in the arbiter takes the write port ahead of the copy, and the copy pauses
-for that cycle. A copy pauses at most 8 times, after which it keeps the port
-to its end and records wait. A copy so ends within 35 cycles of its start,
-and a request that waits behind another copy is copied within 69 cycles of
-its arrival. The history's read data passes the SRAM output and a register
-behind it, and only the SRAM output holds while no read is made, so the copy
-stops its reads one cycle before a paused write and reads the held slot in
-the pause.
+for that cycle, as long as the history margin below allows the pause. A
+pause delays every read still to come by one cycle. The history's read data
+passes the SRAM output and a register behind it, and only the SRAM output
+holds while no read is made, so the copy stops its reads one cycle before a
+paused write and reads the held slot in the pause. A copy lasts 27 cycles
+and one more for each pause. Each pause is given to a record, which is
+written or, when the room kept for two windows is reached, dropped. The six
+channels give at most one record each in 8 cycles, so a copy pauses at most
+108 times and ends within 135 cycles of its start. A request that waits
+behind another copy starts within 136 cycles of its arrival, and while a
+partition holds two requests ``accept_ready`` stays 0 (see below), so under
+a heavy record load an accept held at the port can wait that long and age
+past the late limit while it waits.
 
 Every row of an ok window is read before the history writes over it. In
 cycle *c* the history writes the row of ts(c − 1), so a row T + i read in
 cycle *c* is intact while d = ts(c − 1) − (T + i) lies between 1 and 255.
-The largest d comes with the second of two copies in a row, both paused 8
-times: 1 cycle from the accept to the request, 35 to the start of the copy,
-8 from its start to the reads of rows 14 and 15 and 8 for the pauses, so
-d = A + 52 for an accept of age A. At the late limit (A = 192) this is 244,
-11 rows short of an overwrite. The window engine asserts in simulation that
-every row that it reads for an ok window has d between 1 and 244.
+Every read of an ok window keeps d at 244 or less, 11 rows short of an
+overwrite. The last read of a window has the largest d, so before each
+pause the window engine checks that the last reads of the window being
+copied and of an ok request waiting behind it would still meet that bound
+after the pause. Without pauses, the last row of a copy that starts as soon
+as its request arrives is read at d = A + 10 for an accept of age A, and
+the last row of a request that arrives while the copy ahead of it is in slot
+*s* (the copy's cycle count from its start, 0 to 25) at d = A + 36 − *s* at
+most. A copy with no request behind it can so pause 234 − A times before its
+last read, and two copies in a row can pause 208 − A + *s* times together
+before the second copy's last read once the second request waits, 16 times
+at the late limit (A = 192) when the second request arrives as the first
+copy starts. The window engine asserts in simulation that every row
+that it reads for an ok window has d between 1 and 244.
 
 To keep room for windows at any hit rate, a partition keeps space for two
 windows (2 × 25 entries) beyond those reserved for requests it holds. A hit
 record that would use that space is dropped and counted, so records never
-stall the channel pipelines, and they delay a window's copy by at most 8
-cycles.
+stall the channel pipelines.
 ``accept_ready`` is 0 when any running partition cannot take one more
 window, when the top's queue of four outstanding accepts is full, in the
 three cycles after each accept, and while the core domain is in reset. An
@@ -270,9 +283,18 @@ written in any cycle in which no window copy writes, the pauses of a copy
 included. The derandomizer keeps the 25 entries of a window together in the
 stream: a record written during a copy is stored behind the window's entries
 and becomes readable with the window's last word. A channel holds one
-record. A record that becomes ready while its channel still holds the
-previous one is dropped and counted in DROPPED, and so is a record that
-would use the room kept for two windows. Records of one channel leave in the
+record, and a record that becomes ready while its channel still holds the
+previous one is dropped and counted in DROPPED. A record is otherwise
+dropped and counted only when it would use the room kept for two windows.
+The records alone never need the write port in every cycle, and a waiting
+record takes it within 6 cycles unless a copy keeps it, so a record waits
+long enough for its channel's next one only when a copy may not pause. That
+needs the copies of the windows that the partition holds to have paused as
+often as the history margin allows (234 − A times for a lone copy of age A,
+208 − A + *s* for two in a row), and each pause is given to a record. With
+one accept of age 50, for example, a copy would have to meet 184 records,
+more than the 108 that the channels can give.
+Records of one channel leave in the
 order of their windows.
 
 Readout
@@ -485,7 +507,7 @@ partition   channel divider operands and      12     228    armed crossing or di
 partition   channel tail amplitude            6      72     tail hand-over at the end of the hold-off
 partition   derandomizer output entries       1      198    word taken by the stream or fetched word
                                                             placed
-partition   derandomizer write side and       2      42     word written (pointer), first word of a
+partition   derandomizer write side and       2      59     word written (pointer), first word of a
             markers                                         window written (markers)
 partition   derandomizer read side            1      15     fetch issued
 partition   configuration                     8      174    write to that channel's settings (six

@@ -102,6 +102,12 @@ hit records            Records are matched per partition as a multiset, and the 
                        ``readout_tlast`` are checked too.
 record count           Records that the model made but that never came out must equal
                        DROPPED plus LOST of their partition.
+record drop rule       A record that never came out must have been ready while the
+                       derandomizer could lack room (its records and reserved windows
+                       bounded from above, with 8 entries of margin), or 195 to 275
+                       cycles after the first sample of an accepted window, where a
+                       copy may have used its pauses. Records within 2,048 cycles of a
+                       power event are not judged.
 MASKED and ACCEPTS     They must equal the model's masked windows, those opened up to the
                        window stop of the save, and the accepts taken.
 readout stream         A word offered on ``readout_tdata`` stays unchanged until it is taken.
@@ -229,7 +235,8 @@ that the sign-off bench check measured on the bench of release 1.0, before
 the runs gained the cases under Primitive valid, for seed 1 at the nominal
 period with the RTL at six channels a partition. All twelve runs took 5.0 s
 together. The tests of release 2.2 raised the runs to 213,394 cycles and
-about 20 s.
+about 20 s, and the record test of release 2.3 the ``accepts`` run from
+45,000 to 51,421 cycles (24.0 s for the twelve runs at 4 threads).
 
 ===================  ====================================================  ==========  =======  =======
 run                  what it checks                                        review      cycles   seconds
@@ -254,7 +261,11 @@ run                  what it checks                                        revie
                      accept to 64 after it, with every record required
                      to come out and DROPPED unchanged, and two copies
                      in a row at age 192 while every channel makes
-                     records.
+                     records. Last, trains of 24 windows on three
+                     channels of each partition in step and on all six
+                     a cycle apart, against one, eight and two close
+                     accepts of age 50, with every record required to
+                     come out and DROPPED unchanged.
 ``window_length``    W written inside open windows (12 to 4, 4 to 12 and   R2          8,309    0.35
                      others, field values 0 and 15 included), C written
                      between pulses, PIPELINE written with W of 2, 3, 13
@@ -692,6 +703,17 @@ every clamp's enable must trace through buffers to the named control with
 the parity of its sense. ``make handoff-bad`` gives it release 2.1's control
 name and an inverted sense. ``make isolation-paths`` runs the same reading
 on the release layout and fails on any buffer in front of a clamp.
+
+Release 2.3
+-----------
+
+Release 2.3 mends the records that release 2.2 still dropped while a window
+was copied, and the buffers that its layout put in front of 145 clamps.
+``make records-bad`` builds the bench on ``rtl/`` of release 2.2 (commit
+``19a9e81``) and runs ``accepts``, which must fail with the messages of the
+record test (``copy under load``, ``records lost against the drop rule``)
+and no other mismatch. On release 2.2 it gives 164 mismatches, for example
+4 of 72 records missing at one accept on three channels in step.
 
 The proofs of release 2.0 tie ``rtl/`` up to ``3876c62`` to release 1.3.
 The mends change the function, so those proofs run at that commit and are
