@@ -204,13 +204,39 @@ handoff-read-isolation:
 # Requirement 3's clamp before any always-on cell, on the release layout:
 # no buffer may stand between a partition output and its clamp
 ISOLATION_PATHS_REPORT := $(BUILD)/isolation_paths.txt
+ISOLATION_PATHS_LEFS = $(CELL_LEF) $(SRAM_LEFS) $(PARTITION_DIR)/abstract.lef
+isolation_paths = $(HANDOFF_SCRIPT) isolation --paths --upf constraints/$(TOP).upf \
+  --lef $(ISOLATION_PATHS_LEFS) --netlist $(1) --pg-netlist $(2)
 
-.PHONY: isolation-paths
+.PHONY: isolation-paths isolation-paths-bad
 isolation-paths:
-	@$(HANDOFF_SCRIPT) isolation --paths --upf constraints/$(TOP).upf \
-	  --lef $(CELL_LEF) $(SRAM_LEFS) $(PARTITION_DIR)/abstract.lef \
-	  --netlist $(RELEASE_TOP_DIR)/final.v --pg-netlist $(HANDOFF_TOP_RUN)/layout/final.pg.v \
+	@$(call isolation_paths,$(RELEASE_TOP_DIR)/final.v,$(HANDOFF_TOP_RUN)/layout/final.pg.v) \
 	  > $(ISOLATION_PATHS_REPORT) 2>&1; status=$$?; cut -c 1-240 $(ISOLATION_PATHS_REPORT); exit $$status
+
+# The bad netlists are copies of the release top's two netlists with one
+# always-on buffer between a partition output and its clamp. The target
+# succeeds when, and only when, the read-back rejects them for exactly that
+# output.
+ISOLATION_BAD_DIR := $(BUILD)/isolation_bad
+
+isolation-paths-bad:
+	@mkdir -p $(ISOLATION_BAD_DIR)
+	@python3 tests/cases/make_bad_isolation.py --netlist $(RELEASE_TOP_DIR)/final.v \
+	  --pg-netlist $(HANDOFF_TOP_RUN)/layout/final.pg.v --lef $(ISOLATION_PATHS_LEFS) \
+	  --out $(ISOLATION_BAD_DIR) | tee $(ISOLATION_BAD_DIR)/made.txt
+	@$(call isolation_paths,$(ISOLATION_BAD_DIR)/final.v,$(ISOLATION_BAD_DIR)/final.pg.v) \
+	  > $(ISOLATION_BAD_DIR)/report.txt 2>&1; \
+	cut -c 1-240 $(ISOLATION_BAD_DIR)/report.txt; \
+	output=$$(sed -n 's/^bad isolation: buffer between \([^ ]*\) and its clamp$$/\1/p' $(ISOLATION_BAD_DIR)/made.txt); \
+	if [ -n "$$output" ] \
+	  && grep -q '^read-back isolation: PASS' $(ISOLATION_BAD_DIR)/report.txt \
+	  && grep -qx 'read-back isolation paths: FAIL, 1 of [0-9]* partition outputs pass an always-on buffer before their clamp' \
+	    $(ISOLATION_BAD_DIR)/report.txt \
+	  && grep -qxF "read-back isolation paths: first $$output" $(ISOLATION_BAD_DIR)/report.txt; then \
+	  echo "isolation-paths-bad: rejected for the buffer in front of the clamp of $$output"; \
+	else \
+	  echo "isolation-paths-bad: not rejected for exactly the buffered output $$output"; exit 1; \
+	fi
 
 handoff-read-sdc:
 	@$(HANDOFF_SCRIPT) sdc $(foreach mode,$(HANDOFF_TOP_MODES),$(HANDOFF_DIR)/$(TOP).$(mode).sdc) \

@@ -85,9 +85,7 @@ step "TopMetal2 spacing" make tm2-spacing
 step "IR drop per rail, levels summed" make ir-rails
 listed_step "utilization, insertion delay and skew" top_utilization build/clock_report/report.txt \
   'clock report: FAIL, 1 of [0-9]* figures: l0tp utilization' make clock-report
-listed_step "partition outputs straight to their clamps" isolation_paths build/isolation_paths.txt \
-  'read-back isolation paths: FAIL, [0-9]* of 896 partition outputs pass an always-on buffer before their clamp' \
-  make isolation-paths
+step "partition outputs straight to their clamps" make isolation-paths
 step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
@@ -106,6 +104,7 @@ step "netlist simulations on bad inputs" fails make netsim-bad
 step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
 step "IR drop on a bad grid" make ir-rails-bad
 step "clock report on a bad layout" make clock-report-bad
+step "isolation paths on a bad netlist" make isolation-paths-bad
 step "fault-harness runs on their mutants" make bench-faults-bad
 step "area report on a bad input" make area-classes-bad
 step "proofs on bad inputs" make formal-bad

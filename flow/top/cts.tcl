@@ -563,6 +563,7 @@ proc clock_report {} {
 }
 
 estimate_parasitics -placement
+check_clamps cts
 clock_report
 report_clock_skew > $build_dir/cts_skew.rpt
 report_corner_timing cts

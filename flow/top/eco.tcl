@@ -270,6 +270,7 @@ for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
   set counts [report_modes eco_round_$round]
 }
 check_placement -verbose
+check_clamps eco
 report_modes eco_after
 remove_parasitics
 puts "eco: [violation_total $counts] endpoints below their margins after [expr {$round - 1}] rounds"

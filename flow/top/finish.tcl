@@ -15,6 +15,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_clamps final
 
 write_stage final
 write_verilog -remove_cells $fill_cells $build_dir/final.v

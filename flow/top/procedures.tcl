@@ -84,3 +84,62 @@ proc cut_rows_in {x1 y1 x2 y2} {
     }
   }
 }
+
+# Partition output pins, as the abstract gives their direction
+proc partition_outputs {} {
+  set outputs {}
+  foreach partition [instances_of $::partition_master] {
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net != "NULL" && ![$net isSpecial]} {
+        lappend outputs $iterm
+      }
+    }
+  }
+  return $outputs
+}
+
+# Pins that a partition output drives, antenna diodes aside
+proc output_loads {iterm} {
+  set loads {}
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {$inst != [$iterm getInst] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+proc pin_label {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Check that each partition output still drives its clamp alone, with the
+# clamp held where placement put it
+proc check_clamps {stage} {
+  set faults {}
+  set farthest 0.0
+  set outputs [partition_outputs]
+  foreach iterm $outputs {
+    set loads [output_loads $iterm]
+    if {[llength $loads] != 1} {
+      lappend faults "[pin_label $iterm] drives [llength $loads] cells"
+      continue
+    }
+    set clamp [[lindex $loads 0] getInst]
+    if {[$clamp getPlacementStatus] ne "FIRM" || ![[$iterm getNet] isDoNotTouch]} {
+      lappend faults "[pin_label $iterm] reaches [$clamp getName] ([[$clamp getMaster] getName]), which is not held"
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set box [$clamp getBBox]
+    set distance [dbu_um [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts [format "%s clamps: %d partition outputs, %d faults, each clamp within %.2f um of its pin" \
+    $stage [llength $outputs] [llength $faults] $farthest]
+  if {[llength $faults] > 0} {
+    error "$stage clamps: [join [lrange $faults 0 4] {; }]"
+  }
+}

@@ -78,13 +78,18 @@ puts "route: $trimmed rails cut back from the SRAM sides"
 # Antenna diodes at the partition boundary. The partition's abstract carries
 # no antenna areas, so a diode goes beside each partition input and beside
 # each top gate that a partition output drives. Each is dropped at its pin
-# and legalized with the rest.
+# and legalized with the rest. The database refuses a new pin on a held
+# net, such as one from a partition pin to its clamp, so the hold is lifted
+# while the diode is joined.
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
   global block diode diodes
   set inst [odb::dbInst_create $block $diode partition_diode_$diodes]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr diodes
@@ -166,6 +171,7 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 check_antennas -report_file $build_dir/route_global_antennas.rpt
 
 estimate_parasitics -global_routing
+check_clamps grt
 report_corner_timing grt
 write_stage grt
 puts "route: global route [expr {[clock seconds] - $started}] s"
@@ -216,5 +222,6 @@ if {[sta::worst_slack -corner slow -max] < $setup_margin || [sta::worst_slack -m
   write_stage route
   extract_corners
 }
+check_clamps route
 report_corner_timing route
 puts "route: [expr {[clock seconds] - $started}] s"
