@@ -293,7 +293,13 @@ drives its ``scan_out`` port through an ``sg13g2_and2_2`` with ``scan_mode``
 in place of the tie cell that holds the port low in the netlist, so the port
 stays 0 outside scan mode as the netlist has it. The clamps and the scan
 gates are held (dont_touch) from placement on, since timing repair once
-rebuilt a clamp into the logic behind it. Placement repair then builds the
+rebuilt a clamp into the logic behind it. Before global placement each
+clamp is put on the free sites nearest its partition pin in the three rows
+above the partitions, with two free sites after it for the wires of the
+partition inputs and the antenna diodes, and the net from the pin to the
+clamp is held as well. Left to the placer, the clamps went beside their
+loads and repair buffered the long wire in front of them, an always-on cell
+ahead of the clamp that requirement 3 forbids. Placement repair then builds the
 buffer tree of ``scan_enable`` within the cells' fan-out limit of 8.
 
 =====  ===========  ===========  =====================

@@ -257,11 +257,12 @@ or ``scan_mode`` is 1. Each partition has its own isolation strategy,
 ``ISO_CH0`` to ``ISO_CH3``, with ``-isolation_signal {clamp_enable[p]}`` and
 ``-isolation_sense low``. The clamps are instantiated in the RTL and the
 strategies only name them, which means that no tool inserts isolation
-cells. In this layout 145 of the 896 partition outputs reach their clamp
-through an always-on buffer or inverter pair that routing repair inserted,
-so a power-aware check will find always-on cells before those clamps
-(``make isolation-paths`` lists them). Their inputs float while VDD_CH is
-off, and the clamp behind them still holds the output at 0. Both supplies run at the same voltage,
+cells. Each clamp sits in the three rows above the partitions, on the free
+sites nearest its partition pin, and the net from the pin to the clamp is
+held from placement on, so every partition output drives its clamp's input
+directly with no always-on cell between (``make isolation-paths``). The net
+carries one antenna diode, which routing adds at the partition boundary.
+Both supplies run at the same voltage,
 and the design has no level shifters. No state is retained inside a
 partition. The power sequencer saves the baselines and counters into
 always-on registers before power-off and writes them back with the

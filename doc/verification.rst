@@ -715,6 +715,13 @@ record test (``copy under load``, ``records lost against the drop rule``)
 and no other mismatch. On release 2.2 it gives 164 mismatches, for example
 4 of 72 records missing at one accept on three channels in step.
 
+``make isolation-paths`` fails on the layout of release 2.2 (run 44, 145 of
+896 partition outputs through a buffer) and is an ordinary step of ``make
+signoff``. Its bad input, ``make isolation-paths-bad``, copies the release
+netlists with one ``sg13g2_buf_1`` put between the first clamped partition
+output and its clamp (``tests/cases/make_bad_isolation.py``), and the
+read-back must reject exactly that output.
+
 The proofs of release 2.0 tie ``rtl/`` up to ``3876c62`` to release 1.3.
 The mends change the function, so those proofs run at that commit and are
 no longer part of ``make signoff``. The gated modules are still proved
