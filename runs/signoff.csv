@@ -1,30 +1,30 @@
 name,figure,value
 l0tp,bench_latency_cycles,24
 l0tp,bench_primitive_rate_mhz,155
-l0tp,cell_area_um2,625910
+l0tp,cell_area_um2,638215
 l0tp,core_area_um2,6.84445e+06
 l0tp,die_area_um2,6.91516e+06
 l0tp,excepted_endpoints,30
 l0tp,exceptions,11
-l0tp,hold_slack_ns,0.086868
+l0tp,hold_slack_ns,0.107733
 l0tp,max_delays_ns,69.3548
 l0tp,period_ns,6.4516
-l0tp,power_mw,206.76
-l0tp,setup_slack_ns,0.18217
-l0tp,synth_cells,22504
+l0tp,power_mw,208.885
+l0tp,setup_slack_ns,0.194786
+l0tp,synth_cells,22500
 l0tp,timed_endpoints,48030
-l0tp,wire_length_um,3.0283e+06
+l0tp,wire_length_um,3.07357e+06
 l0tp_partition,bench_latency_cycles,24
 l0tp_partition,bench_primitive_rate_mhz,155
-l0tp_partition,cell_area_um2,529364
+l0tp_partition,cell_area_um2,530830
 l0tp_partition,core_area_um2,1.34791e+06
 l0tp_partition,die_area_um2,1.36916e+06
 l0tp_partition,excepted_endpoints,0
 l0tp_partition,exceptions,4
-l0tp_partition,hold_slack_ns,0.077923
+l0tp_partition,hold_slack_ns,0.075982
 l0tp_partition,period_ns,6.4516
-l0tp_partition,power_mw,43.138
-l0tp_partition,setup_slack_ns,0.175456
-l0tp_partition,synth_cells,27600
+l0tp_partition,power_mw,43.4793
+l0tp_partition,setup_slack_ns,0.184992
+l0tp_partition,synth_cells,27553
 l0tp_partition,timed_endpoints,24379
-l0tp_partition,wire_length_um,2.08296e+06
+l0tp_partition,wire_length_um,2.12754e+06

@@ -145,11 +145,13 @@ proc pin_of {cell name} {
 
 # Useful skew: a register that is still short of the setup margin, while the
 # paths that it starts have room, gets its clock later through a buffer of
-# its own, up to 0.3 ns after the mean. The clock check allows 0.5 ns at a
-# register on a port path. Returns the count of buffers added.
+# its own, up to 0.25 ns after the mean. With 0.3 ns the top's clk skew
+# reached 0.516 ns at sign-off (run 47), over the 0.50 ns budget, and the
+# hold repair behind the late clocks took the top to 68.6% utilization.
+# Returns the count of buffers added.
 proc delay_register_clocks {margin estimate} {
   set added 0
-  set latest [expr {[mean_clock_arrival clk slow] + 0.3}]
+  set latest [expr {[mean_clock_arrival clk slow] + 0.25}]
   for {set pass 0} {$pass < 5} {incr pass} {
     foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max $margin] {
       set cell [[get_property $path endpoint] instance]
