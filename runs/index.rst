@@ -532,6 +532,50 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 529,364 partition, 625,906 top
      - 6.915
+   * - 45, release 2.3 partition, densities 0.70, 0.68, 0.66, 0.64 and 0.67
+     - ``88da43f`` with trial scripts
+     - partition
+     - global route (stopped) at four densities; GDS at 0.67
+     - -0.155 at 0.67 (global route, repaired); +0.048 (ECO stage)
+     - 0
+     - +0.050 (ECO stage, fast)
+     - 228, 253, 209, 83; 44 at 0.67
+     - 0
+     - n/a
+     - 1.369
+   * - 46, release 2.3 partition with no pause without room
+     - ``0e114da`` with the arbiter's gate
+     - partition
+     - global route (stopped: overflow)
+     - -0.273 (global route, repaired)
+     - -2.94
+     - +0.229
+     - 254
+     - n/a
+     - n/a
+     - 1.369
+   * - 47, release 2.3, clamps at the partition pins
+     - ``63c0c42``
+     - both
+     - sign-off of both levels on the ``make flow`` layouts
+     - +0.185 partition, +0.195 top
+     - 0
+     - +0.076 partition, +0.108 top
+     - under 150 partition (global route)
+     - 0 (0 at sign-off)
+     - 530,830 partition, 638,215 top (68.6%, over)
+     - 6.915
+   * - 48, release 2.3
+     - ``6425637``
+     - both
+     - ``make signoff`` in a clean clone
+     - +0.185 partition, +0.161 top
+     - 0
+     - +0.076 partition, +0.088 top
+     - 44 partition (global route)
+     - 0 (0 at sign-off)
+     - 530,830 partition, 631,068 top
+     - 6.915
 
 Records
 -------
@@ -593,6 +637,10 @@ Records
   intent's control, their mends and tests, the partition's trials with the
   unread count across the SRAM stack, the design review and the first
   release runs (runs 40 to 44).
+* ``mends23.rst``: the records lost during window copies and the clamps
+  behind repair buffers in release 2.2, their mends and tests, the
+  partition's density trials, the top's useful-skew cap and the release
+  run (runs 45 to 48).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
   ``2b8145d``), 1.2 (commit ``ce5617b``), 1.3 (commit ``58c5db0``), 2.0
   (commit ``78780ec``) and 2.1: the

@@ -93,3 +93,57 @@ pause while the room kept for two windows is reached. With that one gate in
 the arbiter (run 46, density 0.67, the same scripts), global routing left
 254 gcell edges over capacity and −0.273 ns after its repair, so the gate
 was not taken and the release keeps the netlist of run 45.
+
+Clamps at the partition pins (runs 47 and 48)
+---------------------------------------------
+
+Release 2.2's placer put each clamp near its loads, and repair then
+buffered the long net from the partition pin to the clamp, so 145 of the
+896 partition outputs passed an always-on buffer before their clamp. ``make
+isolation-paths`` on run 44's layout:
+
+.. code-block:: text
+
+   read-back isolation paths: FAIL, 145 of 896 partition outputs pass an always-on buffer before their clamp
+   read-back isolation paths: first u_partition0/bist_done, u_partition0/bist_fail[0], u_partition0/bist_fail[1], u_partition0/bist_fail[2], u_partition0/bist_fail[3]
+
+Placement now puts each clamp on the free sites nearest its pin in the
+three rows above the partitions (512 in the first row, 384 in the second,
+each within 3.60 um of its pin to the side), holds it, and marks the net
+from the pin as do-not-touch. Every later stage checks that each output
+still drives its clamp alone and that both are held (``cts clamps: 896
+partition outputs, 0 faults, each clamp within 10.11 um of its pin``, and
+the same at global route, route, ECO and fill).
+
+The first layout with the clamps at the pins (run 47, commit ``63c0c42``)
+passed the sign-off command at the top but for the partition's report, and
+``make isolation-paths`` passed, but the clock report missed two figures:
+
+==========================  ===================  ==========================
+figure                      run 47 (+0.3 ns)     trial at +0.25 ns
+==========================  ===================  ==========================
+clock buffers for useful    230                  212
+skew at global route
+top slow clk skew           0.516 ns (sign-off)  0.412 ns (flow extraction)
+hold buffers (um2)          13,394               7,591
+top utilization             68.6%                67.8%
+setup, hold after the ECO   met                  +0.101 ns, +0.053 ns
+==========================  ===================  ==========================
+
+The clamps take their rows above the partitions, and the logic that sat
+there moved north. Global routing then left more registers under the
+setup margin, and useful skew delayed their clocks up to 0.3 ns past the
+mean. The skew passed its budget of 0.50 ns, and the hold repair behind the
+late clocks added 8,290 um2 against release 2.2. Capping the delay at
+0.25 ns kept both within their limits; a trial that only lowered the
+setup margin of useful skew to 0.05 ns still gave 0.507 ns skew and 68.3%.
+
+Release run (run 48)
+--------------------
+
+``make signoff`` in a clean clone of ``6425637`` gave SIGNOFF PASS at both
+levels and ``signoff: 32 passed, 0 failed, 0 open`` in 101 minutes, and
+``make handoff`` read all 28 views back (``runs/release.rst``). The top
+gave 67.8% utilization and 0.402 ns slow clk skew in the clock report, and
+``make isolation-paths`` passed with all 896 outputs straight to their
+clamps.
