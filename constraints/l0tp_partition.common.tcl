@@ -43,7 +43,7 @@ constrain_outputs $core_clock $pin_budget(to_top) [get_ports status_data*]
 constrain_outputs $core_clock $pin_budget(energy) [get_ports energy_bus*]
 
 # Window requests
-constrain_inputs $core_clock $pin_budget(from_top) [get_ports {window_valid window_timestamp* window_status*}]
+constrain_inputs $core_clock $pin_budget(from_top) [get_ports {window_valid window_waiting window_timestamp* window_status*}]
 constrain_outputs $core_clock $pin_budget(to_top) [get_ports window_ready]
 
 # Readout stream

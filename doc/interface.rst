@@ -137,7 +137,10 @@ address        name                type  default     fields
                                                      buffer failures
 0x028          ACCEPTS             RO    0           accepts taken
 0x040 + 4p     DROPPED p           RO    0           hit records of partition p dropped for lack of room, or
-                                                     when the next came while a copy could not pause
+                                                     when the channel's next came while a copy could not
+                                                     pause: a held window's history margin spent, an
+                                                     accept waiting while the partition held two requests,
+                                                     or 108 pauses made (seven or eight channels only)
 0x050 + 4p     MASKED p            RO    0           windows of partition p opened while ``hit_mask`` was set,
                                                      up to the window stop of the save
 0x060 + 4p     LOST p              RO    0           words of partition p, records and window words, left
@@ -196,18 +199,21 @@ When requests meet
 case                                    outcome
 ======================================  ===============================================================
 accept while a partition lacks room     ``accept_ready`` is 0; the accept waits on the port
-accept while a partition holds two      ``accept_ready`` is 0 until the first copy ends, up to 136
-requests                                cycles when records pause it; the age counts at the
-                                        accept's taking, so a held accept can turn late
+accept while a partition holds two      ``accept_ready`` is 0 until the first copy ends; the copy
+requests                                no longer pauses for records, and the accept is taken within
+                                        29 cycles of the cycle it is presented in
 accept during power-off or while off    taken if the queue has room; all four windows absent. An
                                         accept taken while ``hit_mask`` is set (cycles p + 3 to j − 1,
                                         Primitive valid) is sent to no partition; one taken in cycle j
                                         is copied
 accept at age 16 or 192                 ok; at age 15 early, at age 193 late
 hit records beyond the reserved room    dropped and counted in DROPPED; windows are never refused for them
-hit record during a window copy         takes the write port and the copy pauses, while the history
-                                        margin allows (specification, History, accepts and windows);
-                                        the record follows the window's 25 words in the stream
+hit record during a window copy         takes the write port and the copy pauses, unless the history
+                                        margin is spent, an accept waits while the partition holds two
+                                        requests, or the copy has paused 108 times (specification,
+                                        History, accepts and windows); the copy ends within 135
+                                        cycles, and the record follows the window's 25 words in the
+                                        stream
 readout back-pressure                   packets wait in the buffers and derandomizers; records are dropped
                                         only as above; windows keep their order
 drain limit reached at power-off        the merge takes no more words; those left are counted in LOST and
@@ -262,6 +268,7 @@ pin                    dir    width   function
 ``window_timestamp``   in     32      T [31:0]
 ``window_status``      in     2       the top's status (ok, late or early)
 ``window_ready``       out    1       the partition can take one more request
+``window_waiting``     in     1       an accept waited on the top's port in the previous cycle
 ``stream_data``        out    64      record or window word
 ``stream_window``      out    1       the word belongs to a window (header or data)
 ``stream_valid``       out    1

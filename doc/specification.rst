@@ -215,19 +215,30 @@ row *i* of the window is bits 96i+95 to 96i of a 1,536-bit vector, and word
 A copy writes a header and the 24 words in 25 of its 27 cycles, and the
 derandomizer has one write port. While a copy runs, a hit record that waits
 in the arbiter takes the write port ahead of the copy, and the copy pauses
-for that cycle, as long as the history margin below allows the pause. A
-pause delays every read still to come by one cycle. The history's read data
-passes the SRAM output and a register behind it, and only the SRAM output
-holds while no read is made, so the copy stops its reads one cycle before a
-paused write and reads the held slot in the pause. A copy lasts 27 cycles
-and one more for each pause. Each pause is given to a record, which is
-written or, when the room kept for two windows is reached, dropped. The six
-channels give at most one record each in 8 cycles, so a copy pauses at most
-108 times and ends within 135 cycles of its start. A request that waits
-behind another copy starts within 136 cycles of its arrival, and while a
-partition holds two requests ``accept_ready`` stays 0 (see below), so under
-a heavy record load an accept held at the port can wait that long and age
-past the late limit while it waits.
+for that cycle, unless one of three conditions holds:
+
+* the pause would take the last read of the window being copied, or of an ok
+  request waiting behind it, past the history margin below;
+* the partition holds two requests and, in the cycle before, an accept
+  waited on the port (``accept_valid`` 1 and ``accept_ready`` 0);
+* the copy has paused 108 times.
+
+A pause delays every read still to come by one cycle. The history's read
+data passes the SRAM output and a register behind it, and only the SRAM
+output holds while no read is made, so the copy stops its reads one cycle
+before a paused write and reads the held slot in the pause. A copy lasts 27
+cycles and one more for each pause, so it ends within 135 cycles of its
+start at every channel count from 4 to 8, and a request that waits behind
+another copy starts within 136 cycles of its arrival. Each pause is given to
+a record, which is written or, when the room kept for two windows is
+reached, dropped.
+
+While a partition holds two requests, ``accept_ready`` stays 0 (see below)
+until the first copy ends. The copy makes no pause from the cycle after an
+accept is presented, so the accept is taken within 29 cycles of that cycle:
+the copy ends within 26 cycles and ``accept_ready`` rises 3 cycles after its
+last one. Pauses never hold an accept on the port, and an accept presented
+at age 163 or less that waits only for such a partition is taken ok.
 
 Every row of an ok window is read before the history writes over it. In
 cycle *c* the history writes the row of ts(c − 1), so a row T + i read in
@@ -286,16 +297,26 @@ and becomes readable with the window's last word. A channel holds one
 record, and a record that becomes ready while its channel still holds the
 previous one is dropped and counted in DROPPED. A record is otherwise
 dropped and counted only when it would use the room kept for two windows.
-The records alone never need the write port in every cycle, and a waiting
-record takes it within 6 cycles unless a copy keeps it, so a record waits
-long enough for its channel's next one only when a copy may not pause. That
-needs the copies of the windows that the partition holds to have paused as
-often as the history margin allows (234 − A times for a lone copy of age A,
-208 − A + *s* for two in a row), and each pause is given to a record. With
-one accept of age 50, for example, a copy would have to meet 184 records,
-more than the 108 that the channels can give.
-Records of one channel leave in the
-order of their windows.
+A waiting record takes the write port within one cycle a channel (6 cycles
+with six channels) unless a copy keeps it, so a record waits long enough for
+its channel's next one only beside a copy that may not pause, for one of the
+three conditions above:
+
+* the history margin of the windows that the partition holds is spent. The
+  copies must then have paused 234 − A times for a lone copy of age A, or
+  208 − A + *s* for two in a row, and each pause is given to a record. With
+  one accept of age 50, for example, a copy would have to meet 184 records,
+  more than six channels can give.
+* an accept waits on the port while the partition holds two requests.
+* the copy has paused 108 times. The six channels give at most one record
+  each in 8 cycles and hold one each when the copy starts, so at most 108
+  records during a copy of 135 cycles, and the limit is reached only with
+  seven or eight channels a partition. Eight channels can want the write
+  port in every cycle.
+
+Three channels at one record in 8 cycles beside one or two young copies,
+with no accept waiting on the port, so lose no record. Records of one
+channel leave in the order of their windows.
 
 Readout
 -------

@@ -27,6 +27,7 @@ module l0tp_partition
   input  logic [PARTITION_TIMESTAMP_BITS-1:0] window_timestamp,
   input  logic [1:0]                    window_status,
   output logic                          window_ready,
+  input  logic                          window_waiting,   // an accept waits on the top's port
 
   // readout stream
   output logic [63:0]                   stream_data,
@@ -230,6 +231,7 @@ module l0tp_partition
     .window_timestamp     (window_timestamp),
     .window_status        (window_status),
     .window_ready         (window_ready),
+    .window_waiting       (window_waiting),
     .history_read_enable  (history_read_enable),
     .history_read_address (history_read_address),
     .history_rows         (history_rows),

@@ -15,6 +15,7 @@ module l0tp_window_engine
   input  logic [31:0]                 window_timestamp,
   input  logic [1:0]                  window_status,
   output logic                        window_ready,
+  input  logic                        window_waiting,     // an accept waits on the port
 
   // history read port
   output logic [2:0]                  history_read_enable,
@@ -51,6 +52,11 @@ module l0tp_window_engine
   localparam int READY_LIMIT = DERANDOMIZER_ENTRIES - WINDOW_ENTRIES;
   localparam int REQUEST_DEPTH = 2;
   localparam int WINDOW_LIMIT = 4;
+
+  // Pauses a copy may make, whatever its status: as many as six channels
+  // can ask for during one copy, so that with more channels a copy still
+  // ends within LAST_SLOT + 1 + PAUSE_LIMIT cycles of its start
+  localparam int PAUSE_LIMIT = 108;
 
   // Rows read by an ok window stay this many rows clear of the history's
   // write address (specification, History, accepts and windows)
@@ -90,6 +96,9 @@ module l0tp_window_engine
   logic [9:0]        queued_reach;
   logic              copy_margin;
   logic              queued_margin;
+  logic [6:0]        pauses;
+  logic              pause_room;
+  logic              accept_held;
 
   logic [8:0]        age;
   logic [8:0]        queued_age;
@@ -172,13 +181,28 @@ module l0tp_window_engine
   assign queued_reach = 10'(queued_age) + 10'(QUEUED_REACH) - 10'(slot);
   assign copy_margin = copy_status != WINDOW_OK || slot > LAST_READ || 32'(copy_reach) <= ROW_REACH;
   assign queued_margin = request_count != 2'd2 || request_status[1] != WINDOW_OK || 32'(queued_reach) <= ROW_REACH;
-  assign pause_next = active && slot != LAST_SLOT && record_expected && copy_margin && queued_margin;
+
+  // No pause while the partition holds two requests and an accept waits on
+  // the port: window_ready stays 0 until the copy ends, so each pause would
+  // keep that accept a cycle longer. The top registers the accept's wait,
+  // so a pause decided in the cycle that the accept is presented still
+  // stands. Nor more than PAUSE_LIMIT pauses in one copy.
+  assign accept_held = window_waiting && request_count == 2'd2;
+  assign pause_room = 32'(pauses) < PAUSE_LIMIT;
+  assign pause_next = active && slot != LAST_SLOT && record_expected && copy_margin && queued_margin
+                      && pause_room && !accept_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       paused <= 1'b0;
+      pauses <= '0;
     end else begin
       paused <= pause_next;
+      if (start) begin
+        pauses <= '0;
+      end else if (pause_next) begin
+        pauses <= pauses + 7'd1;
+      end
     end
   end
 

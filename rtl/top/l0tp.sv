@@ -120,6 +120,7 @@ module l0tp
   logic [PARTITIONS-1:0]            window_valid;
   logic [31:0]                      window_timestamp;
   logic [1:0]                       window_status;
+  logic                             window_waiting;
   logic [PARTITIONS-1:0]            stream_ready;
   logic                             bist_start;
 
@@ -333,6 +334,7 @@ module l0tp
     .window_timestamp (window_timestamp),
     .window_status    (window_status),
     .window_ready     (window_ready_raw[0]),
+    .window_waiting   (window_waiting),
     .stream_data      (stream_data_raw[0]),
     .stream_window    (stream_window_raw[0]),
     .stream_valid     (stream_valid_raw[0]),
@@ -364,6 +366,7 @@ module l0tp
     .window_timestamp (window_timestamp),
     .window_status    (window_status),
     .window_ready     (window_ready_raw[1]),
+    .window_waiting   (window_waiting),
     .stream_data      (stream_data_raw[1]),
     .stream_window    (stream_window_raw[1]),
     .stream_valid     (stream_valid_raw[1]),
@@ -395,6 +398,7 @@ module l0tp
     .window_timestamp (window_timestamp),
     .window_status    (window_status),
     .window_ready     (window_ready_raw[2]),
+    .window_waiting   (window_waiting),
     .stream_data      (stream_data_raw[2]),
     .stream_window    (stream_window_raw[2]),
     .stream_valid     (stream_valid_raw[2]),
@@ -426,6 +430,7 @@ module l0tp
     .window_timestamp (window_timestamp),
     .window_status    (window_status),
     .window_ready     (window_ready_raw[3]),
+    .window_waiting   (window_waiting),
     .stream_data      (stream_data_raw[3]),
     .stream_window    (stream_window_raw[3]),
     .stream_valid     (stream_valid_raw[3]),
@@ -527,6 +532,7 @@ module l0tp
     .window_timestamp (window_timestamp),
     .window_status    (window_status),
     .window_ready     (window_ready),
+    .window_waiting   (window_waiting),
     .stream_data      (stream_data),
     .stream_window    (stream_window),
     .stream_valid     (stream_valid),

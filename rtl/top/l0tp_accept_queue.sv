@@ -23,6 +23,7 @@ module l0tp_accept_queue
   output logic [31:0]               window_timestamp,
   output logic [1:0]                window_status,
   input  logic [PARTITIONS-1:0]     window_ready,
+  output logic                      window_waiting,
 
   // oldest accept, to the merge
   output logic                      pending,
@@ -198,6 +199,17 @@ module l0tp_accept_queue
   end
 
   assign window_timestamp = entry_timestamp[0][31:0];
+
+  // Tell the partitions that an accept waits on the port, so that a
+  // partition holding two requests stops giving its copy's cycles to
+  // records (specification, History, accepts and windows)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_waiting <= 1'b0;
+    end else begin
+      window_waiting <= accept_valid && !accept_ready;
+    end
+  end
 
   // Capture the readiness behind the clamps. A partition lowers it only in
   // answer to a request, and the extra cycle fits in the hold-off.

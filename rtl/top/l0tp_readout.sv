@@ -20,6 +20,7 @@ module l0tp_readout
   output logic [31:0]               window_timestamp,
   output logic [1:0]                window_status,         // ok, late or early
   input  logic [PARTITIONS-1:0]     window_ready,
+  output logic                      window_waiting,        // an accept waits on the port, registered
   input  logic [PARTITIONS*64-1:0]  stream_data,
   input  logic [PARTITIONS-1:0]     stream_window,
   input  logic [PARTITIONS-1:0]     stream_valid,
@@ -77,6 +78,7 @@ module l0tp_readout
     .window_timestamp (window_timestamp),
     .window_status    (window_status),
     .window_ready     (window_ready),
+    .window_waiting   (window_waiting),
     .pending          (accept_pending),
     .head_timestamp   (head_timestamp),
     .head_asked       (head_asked),
