@@ -115,10 +115,12 @@ puts "global route: $overflow gcell edges over capacity"
 # About 70 edges stay over capacity where the global router gives the SRAM
 # edges no upright room and at the mouths of the SRAM channels. The detailed
 # router clears them in its first passes, so only more than 150 edges, or a
-# setup miss at the slow corner beyond 0.2 ns, stops the run. Misses up to
-# 0.2 ns on the reset tree's recovery paths close in the routed repair rounds
-# and the ECO stage (run 45 went from -0.155 ns here to +0.048 ns).
-if {$overflow > 150 || [sta::worst_slack -max -scene slow] < -0.2} {
+# setup miss at the slow corner beyond 0.35 ns, stops the run. Such misses
+# close in the routed repair rounds and the ECO stage: the reset tree's
+# recovery paths (run 45, -0.155 ns here, +0.048 ns at the end), and a
+# configuration input whose wire runs round the SRAM stack (run 49, -0.297 ns
+# here, +0.044 ns after the first routed repair).
+if {$overflow > 150 || [sta::worst_slack -max -scene slow] < -0.35} {
   error "global route not ready for detailed routing: $overflow gcell edges over capacity"
 }
 
