@@ -86,13 +86,17 @@ proc free_clock_pins {insts names} {
 set sram_clock_pins [free_clock_pins $srams {A_CLK A_BIST_CLK}]
 set partition_clock_pins [free_clock_pins $partitions {clk}]
 
-# Build the trees, with at most 8 pins on a leaf (the kit's fanout limit)
+# Build the trees, with at most 8 pins on a leaf (the kit's fanout limit).
+# Name the inverters with the buffers: left to itself the tree builder kept
+# to buffers on one placement and its cells took 7,064 um2 more (run 49).
 set clock_root_buffer sg13g2_buf_16
 set clock_leaf_fanout 8
 set clock_buffer_distance 200
+set clock_cells {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
+  sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -sink_clustering_size $clock_leaf_fanout \
-  -distance_between_buffers $clock_buffer_distance
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_cells \
+  -sink_clustering_size $clock_leaf_fanout -distance_between_buffers $clock_buffer_distance
 report_cts -out_file $build_dir/cts_tree.rpt
 
 # Mend a clock net that drives registers with no buffer between
