@@ -132,7 +132,10 @@ drain-bad:
 RECORDS_RELEASE := 19a9e81
 RECORDS_DIR := $(MENDS_DIR)/records
 RECORDS_REQUIRED := 'copy under load:' 'records lost against the drop rule'
-RECORDS_ALLOWED := $(RECORDS_REQUIRED)
+# Release 2.2 holds the third and fourth accepts of a burst 34 cycles, within
+# its own 35 but over the 29 of release 2.4, so the burst test's messages
+# are allowed beside the record test's.
+RECORDS_ALLOWED := $(RECORDS_REQUIRED) 'accept burst:'
 RECORDS_FAULT := records lost beside young copies
 
 .PHONY: records-bad
@@ -151,3 +154,77 @@ records-bad:
 	@{ $(RECORDS_DIR)/obj/l0tp_tb +test=accepts $(MENDS_PLUSARGS) 2>&1; echo "simulator exit $$?"; } > $(RECORDS_DIR)/accepts.log
 	@$(call bench_verdict,records-bad: accepts,$(RECORDS_DIR)/accepts.log,$(RECORDS_REQUIRED),$(RECORDS_ALLOWED),$(RECORDS_FAULT))
 	@grep -m 1 -o 'copy under load: .*' $(RECORDS_DIR)/accepts.log | sed 's/^/records-bad: first, /'
+
+# Build the bench on a copy of rtl/ in a folder (folder, channels a
+# partition) and run accepts on it. The channel count is set in the copied
+# package, so the bench reads it from there.
+bench_channels = grep -q '^  localparam int CHANNELS_PER_PARTITION = [0-9]*;' $(1)/rtl/l0tp_pkg.sv \
+  || { echo "no CHANNELS_PER_PARTITION line in $(1)/rtl/l0tp_pkg.sv"; exit 1; }; \
+  sed -i 's/^\(  localparam int CHANNELS_PER_PARTITION = \)[0-9]*;/\1$(2);/' $(1)/rtl/l0tp_pkg.sv
+
+bench_build = $(VERILATOR) $(MENDS_OPTIONS) -j $(MENDS_JOBS) --top-module l0tp_tb --Mdir $(1)/obj -o l0tp_tb \
+  $(MENDS_MODELS) $(1)/rtl/l0tp_pkg.sv $$(ls $(1)/rtl/common/*.sv $(1)/rtl/partition/*.sv $(1)/rtl/top/*.sv) \
+  $(MENDS_SOURCES) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
+
+bench_accepts = { $(1)/obj/l0tp_tb +test=accepts $(MENDS_PLUSARGS) 2>&1; echo "simulator exit $$?"; } > $(1)/accepts.log
+
+# The specification accepts four to eight channels a partition, and only
+# above six can the records of one copy reach its pause limit. The accepts
+# run on rtl/ at eight channels must pass.
+EIGHT_DIR := $(MENDS_DIR)/eight
+
+.PHONY: bench-eight
+
+bench-eight:
+	@command -v $(VERILATOR) > /dev/null || { echo "bench-eight: $(VERILATOR) not found"; exit 1; }
+	@echo "bench-eight: rtl/ into $(EIGHT_DIR) at 8 channels a partition"
+	@rm -rf $(EIGHT_DIR) && mkdir -p $(EIGHT_DIR) && cp -R rtl $(EIGHT_DIR)/rtl
+	@$(call bench_channels,$(EIGHT_DIR),8)
+	@echo "bench-eight: building the bench on it"
+	@$(call bench_build,$(EIGHT_DIR))
+	@echo "bench-eight: running accepts"
+	@$(call bench_accepts,$(EIGHT_DIR))
+	@log=$(EIGHT_DIR)/accepts.log; \
+	if grep -q '^BENCH PASS' $$log && grep -q '^simulator exit 0$$' $$log; then \
+	  echo "bench-eight: accepts passed, $$(grep -m 1 -o '[0-9]* cycles, [0-9]* accepts' $$log)"; \
+	else \
+	  echo "bench-eight: accepts failed, $$(grep -c '^MISMATCH cycle' $$log) mismatches, log in $$log"; exit 1; \
+	fi
+
+# Release 2.3 let records pause a copy while an accept waited behind two
+# requests, so that the accept waited up to 84 cycles at six channels and
+# turned late, and at eight channels a late copy paused for as long as
+# records came. The accepts run on its RTL must fail at six channels on the
+# waits of the accept bursts, and at eight also on those of the long
+# trains, and on nothing else.
+WAITS_RELEASE := 6425637
+WAITS_DIR := $(MENDS_DIR)/waits
+WAITS_CHANNELS := 6 8
+
+waits_required_6 := 'accept burst: partition 0: accept 3 (age 150 presented) waited' \
+  'accept burst: partition 0: accept 3 (age 150 presented) taken late'
+waits_allowed_6 := 'accept burst:'
+waits_required_8 := $(waits_required_6) 'long trains: partition 0: accept 3 (age 200 presented) waited' \
+  'long trains: partition 0: accept 4 (age 100 presented) waited'
+waits_allowed_8 := 'accept burst:' 'long trains:'
+
+waits_verdict = $(call bench_verdict,waits-bad: accepts at $(1) channels,$(WAITS_DIR)/$(1)/accepts.log,\
+  $(waits_required_$(1)),$(waits_allowed_$(1)),accepts held behind copies that records paused)
+
+.PHONY: waits-bad
+
+waits-bad:
+	@command -v $(VERILATOR) > /dev/null || { echo "waits-bad: $(VERILATOR) not found"; exit 1; }
+	@rm -rf $(WAITS_DIR)
+	@$(foreach count,$(WAITS_CHANNELS),echo "waits-bad: rtl/ of $(WAITS_RELEASE) into $(WAITS_DIR)/$(count) at $(count) channels a partition"; \
+	  mkdir -p $(WAITS_DIR)/$(count) && git archive $(WAITS_RELEASE) rtl | tar -x -C $(WAITS_DIR)/$(count) || exit 1; \
+	  $(call bench_channels,$(WAITS_DIR)/$(count),$(count)); \
+	  echo "waits-bad: building the bench at $(count) channels"; \
+	  $(call bench_build,$(WAITS_DIR)/$(count));)
+	@echo "waits-bad: running accepts at $(WAITS_CHANNELS) channels"
+	@$(foreach count,$(WAITS_CHANNELS),$(call bench_accepts,$(WAITS_DIR)/$(count)) &) wait
+	@rejected=0; missed=0; \
+	$(foreach count,$(WAITS_CHANNELS),if $(call waits_verdict,$(count)); then rejected=$$((rejected + 1)); \
+	  else missed=$$((missed + 1)); fi;) \
+	echo "waits-bad: $$rejected rejected, $$missed not rejected"; \
+	[ $$missed -eq 0 ]

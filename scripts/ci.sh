@@ -99,6 +99,8 @@ step "area report on a bad input" make area-classes-bad
 step "new bench tests on the RTL of release 2.1" make mends-bad
 step "drain assertion on the RTL before its fix" make drain-bad
 step "record test on the RTL of release 2.2" make records-bad
+step "accepts at eight channels a partition" make bench-eight
+step "accept tests on the RTL of release 2.3, six and eight channels" make waits-bad
 collect "proofs and the writer limit, each with its bad input" proofs
 collect "function, top" function-top
 collect "function, partition" function-partition

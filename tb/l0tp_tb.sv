@@ -71,6 +71,27 @@ module l0tp_tb;
   localparam int ROOM_MARGIN = 8;
   localparam int ROOM_LOG_CYCLES = 1 << 18;
 
+  // A copy also refuses a waiting record while an accept waits on the port
+  // and the partition holds two requests, and once it has paused 108 times.
+  // A copy starts when its request arrives, two cycles after the accept, or
+  // in the cycle after the copy ahead of it ends, and lasts 135 cycles at
+  // most, so COPY_SPAN after the later of its accept and the end of the
+  // copy ahead bounds its end with two cycles to spare. The records left
+  // waiting, one a channel, are written within WAIT_DROP_LAST cycles of the
+  // accept's last cycle on the port, or PAUSE_DROP_LAST cycles of the
+  // copy's end, margins included.
+  localparam int COPY_SPAN = 139;
+  localparam int WAIT_DROP_LAST = 16;
+  localparam int PAUSE_DROP_LAST = 16;
+
+  // Six channels give at most 108 records in one copy, so only a partition
+  // with more channels reaches the pause limit
+  localparam int PAUSE_LIMIT_CHANNELS = 6;
+
+  // An accept held on the port behind two requests is taken within this
+  // many cycles of the cycle it is first presented in
+  localparam int HELD_ACCEPT_WAIT = 29;
+
   // Lost records are judged only this long after a power event, because the
   // windows of a power-up give records that the model does not know, and
   // records cut at the drain limit are counted in LOST
@@ -280,8 +301,20 @@ module l0tp_tb;
   longint last_power_event;
   int lost_by_room;
   int lost_by_copy;
+  int lost_by_wait;
+  int lost_by_pause_limit;
   int lost_exempt;
   int lost_against_rule;
+
+  // accept cycles and the bounds of their copies' ends, and the cycles in
+  // which an accept waited while a partition could hold two requests
+  longint copy_first[$];
+  longint copy_last[$];
+  bit accept_held[ROOM_LOG_CYCLES];
+
+  // waits and ages of the accepts taken
+  longint taken_wait[$];
+  longint taken_age[$];
 
   function automatic longint ts_of(longint n);
     return n + ts_offset;
@@ -773,6 +806,13 @@ module l0tp_tb;
     deferred.push_back(w);
     if (ts_known && ts_of(cycle) - longint'(t) >= WINDOW_AGE_MIN && ts_of(cycle) - longint'(t) <= WINDOW_AGE_MAX)
       copy_origins.push_back(cycle_of(t));
+    copy_first.push_back(cycle);
+    if (copy_last.size() > 0 && copy_last[$] > cycle)
+      copy_last.push_back(copy_last[$] + COPY_SPAN);
+    else
+      copy_last.push_back(cycle + COPY_SPAN);
+    taken_wait.push_back(cycle - accept_present_cycle);
+    taken_age.push_back(ts_known ? ts_of(cycle) - longint'(t) : 0);
     if (request_state && !ack_state)
       drain_accepts.push_back(cycle);
     if (cycle - accept_present_cycle > accept_wait_max)
@@ -816,8 +856,19 @@ module l0tp_tb;
     end
     accept_valid = present;
     accept_timestamp = t;
+    if (present && accept_ready !== 1'b1 && !core_low && cycle < ROOM_LOG_CYCLES && requests_held(cycle) >= 2)
+      accept_held[cycle] = 1;
     if (present && accept_ready === 1'b1 && !core_low)
       accept_taken(t);
+  endfunction
+
+  // Accepts whose copies may not have ended by cycle n
+  function automatic int requests_held(longint n);
+    int held;
+    held = 0;
+    for (int i = copy_last.size() - 1; i >= 0 && copy_last[i] >= n; i--)
+      held++;
+    return held;
   endfunction
 
   function automatic void drive_samples();
@@ -884,12 +935,15 @@ module l0tp_tb;
   endfunction
 
   // A record may be lost only where the derandomizer could lack room, or
-  // where a copy could have used its pauses
+  // beside a copy that could not pause for it
   function automatic void judge_lost_records();
     longint start;
     int p;
     bit room;
     bit copy;
+    bit waiting;
+    bit limit;
+    string limit_note;
     int against[PARTITIONS];
     longint earliest[PARTITIONS];
     longint latest[PARTITIONS];
@@ -908,10 +962,21 @@ module l0tp_tb;
       copy = 0;
       foreach (copy_origins[i])
         copy |= start <= copy_origins[i] + COPY_DROP_LAST && start + LOST_READY_SPAN >= copy_origins[i] + COPY_DROP_FIRST;
+      waiting = 0;
+      for (longint n = start - WAIT_DROP_LAST; n <= start + LOST_READY_SPAN; n++)
+        waiting |= n >= 0 && accept_held[n];
+      limit = 0;
+      if (CHANNELS_PER_PARTITION > PAUSE_LIMIT_CHANNELS)
+        foreach (copy_first[i])
+          limit |= start <= copy_last[i] + PAUSE_DROP_LAST && start + LOST_READY_SPAN >= copy_first[i];
       if (room)
         lost_by_room++;
       else if (copy)
         lost_by_copy++;
+      else if (waiting)
+        lost_by_wait++;
+      else if (limit)
+        lost_by_pause_limit++;
       else begin
         lost_against_rule++;
         if (against[p] == 0 || start < earliest[p])
@@ -923,10 +988,13 @@ module l0tp_tb;
     end
 
     // report each partition once for the records found lost together
+    limit_note = "";
+    if (CHANNELS_PER_PARTITION > PAUSE_LIMIT_CHANNELS)
+      limit_note = " and no copy at its pause limit";
     for (int q = 0; q < PARTITIONS; q++)
       if (against[q] > 0)
-        fail($sformatf("records lost against the drop rule: partition %0d, %0d records of windows from cycle %0d to %0d, with room in the derandomizer and no copy near its history limit",
-                       q, against[q], earliest[q], latest[q]));
+        fail($sformatf("records lost against the drop rule: partition %0d, %0d records of windows from cycle %0d to %0d, with room in the derandomizer, no copy near its history limit, no accept waiting behind two requests%s",
+                       q, against[q], earliest[q], latest[q], limit_note));
   endfunction
 
   // Bench tasks
@@ -1493,8 +1561,8 @@ module l0tp_tb;
 
   task automatic finish_run();
     judge_lost_records();
-    $display("lost records: %0d where room could be short, %0d beside a copy near its history limit, %0d near a power event, %0d against the drop rule",
-             lost_by_room, lost_by_copy, lost_exempt, lost_against_rule);
+    $display("lost records: %0d where room could be short, %0d beside a copy near its history limit, %0d beside an accept waiting behind two requests, %0d beside a copy at its pause limit, %0d near a power event, %0d against the drop rule",
+             lost_by_room, lost_by_copy, lost_by_wait, lost_by_pause_limit, lost_exempt, lost_against_rule);
     $display("primitive_valid checked in %0d cycles: fell %0d times for %0d falls due 25 cycles after a request, rose %0d times for %0d rises due 29 cycles after power_off_ack fell",
              valid_checks, valid_falls, falls_due, valid_rises, rises_due);
     if (valid_falls != falls_due || valid_rises != rises_due)
@@ -1558,7 +1626,7 @@ module l0tp_tb;
   task automatic test_accepts();
     int taken;
     longint ages[$];
-    watchdog = 60000;
+    watchdog = 75000;
     start_core();
     configure(pipeline_value(12, 2, 4, 2, 8), 3000, 20000, 100, 300, 40, 60, 128, 128, 0);
 
@@ -1604,6 +1672,8 @@ module l0tp_tb;
     copy_meets_records();
     copies_under_load();
     late_copies_paused();
+    accept_bursts();
+    long_trains();
     finish_traffic();
   endtask
 
@@ -1788,8 +1858,9 @@ module l0tp_tb;
       made[p] = records.produced[p];
     end
 
-    // place the trains
-    channels = staggered ? CHANNELS_PER_PARTITION : 3;
+    // Place the trains. Staggered trains use six channels at any count,
+    // since more would reach the pause limit, where records may be lost.
+    channels = staggered ? PAUSE_LIMIT_CHANNELS : 3;
     most = 0;
     foreach (lead[p])
       most = lead[p] > most ? lead[p] : most;
@@ -1883,6 +1954,206 @@ module l0tp_tb;
     wait_quiet();
     $display("[%0d] two copies in a row at age %0d, paused by records, in 3 rounds, %0d mismatches", cycle, WINDOW_AGE_MAX,
              bench_log::errors - mismatches);
+  endtask
+
+  // Present accepts of the given ages from cycle a on, each in the cycle
+  // after the one before is taken, and hold each on the port until taken
+  task automatic hold_accepts(longint a, longint ages[$]);
+    int taken;
+    int waited;
+    while (cycle < a - 1)
+      @(tick);
+    taken = 0;
+    accept_age_min = ages[0];
+    accept_remaining = ages.size();
+    accept_present_cycle = cycle + 1;
+    hold_fresh = 1;
+    accept_mode = ACCEPT_HOLD;
+    waited = 0;
+    while (accept_mode != ACCEPT_OFF) begin
+      @(tick);
+      if (last_accept_cycle == cycle) begin
+        taken++;
+        if (taken < ages.size())
+          accept_age_min = ages[taken];
+        waited = 0;
+      end else if (++waited > 3000) begin
+        fail($sformatf("accept at age %0d held on the port for %0d cycles and never taken", accept_age_min, waited));
+        accept_remaining = 0;
+        accept_mode = ACCEPT_OFF;
+      end
+    end
+  endtask
+
+  // DROPPED of partition p and its records found missing, and the lost
+  // records judged so far by reason
+  task automatic record_counts(int p, output int dropped, output int skipped, output int judged[4]);
+    records.close_missing(p);
+    read_register(REG_DROPPED + 4 * p, dropped);
+    skipped = records.skipped[p];
+    judge_lost_records();
+    judged = '{lost_by_room, lost_by_copy, lost_by_wait, lost_by_pause_limit};
+  endtask
+
+  // Check that DROPPED of partition p rose by its records that did not
+  // come out, and list them with the reasons that the judge found
+  task automatic check_dropped(string what, int p, int dropped, int skipped, int judged[4], output int lost,
+                               output string reasons);
+    int now_dropped;
+    int now_skipped;
+    int now_judged[4];
+    record_counts(p, now_dropped, now_skipped, now_judged);
+    lost = now_skipped - skipped;
+    if (now_dropped - dropped != lost)
+      fail($sformatf("%s: DROPPED %0d rose by %0d, %0d records did not come out", what, p, now_dropped - dropped, lost));
+    reasons = $sformatf("room %0d, history %0d, waiting accept %0d, pause limit %0d", now_judged[0] - judged[0],
+                        now_judged[1] - judged[1], now_judged[2] - judged[2], now_judged[3] - judged[3]);
+  endtask
+
+  // Compare the waits and ages of the accepts taken since taken_wait was
+  // cleared with the rule for accepts held behind two requests, and list
+  // them. An accept presented at age 192 or less must be taken ok.
+  function automatic string judge_waits(string what, longint ages[$], ref longint wait_most, ref longint age_most);
+    string list;
+    list = "";
+    if (taken_wait.size() != ages.size()) begin
+      fail($sformatf("%s: %0d of %0d accepts taken", what, taken_wait.size(), ages.size()));
+      return list;
+    end
+    foreach (taken_wait[i]) begin
+      if (taken_wait[i] > HELD_ACCEPT_WAIT)
+        fail($sformatf("%s: accept %0d (age %0d presented) waited %0d cycles on the port, limit %0d",
+                       what, i + 1, ages[i], taken_wait[i], HELD_ACCEPT_WAIT));
+      if (ages[i] <= WINDOW_AGE_MAX && taken_age[i] > WINDOW_AGE_MAX)
+        fail($sformatf("%s: accept %0d (age %0d presented) taken late at age %0d", what, i + 1, ages[i], taken_age[i]));
+      list = {list, i == 0 ? "" : ", ", $sformatf("%0d/%0d", taken_wait[i], taken_age[i])};
+      wait_most = taken_wait[i] > wait_most ? taken_wait[i] : wait_most;
+      if (ages[i] <= WINDOW_AGE_MAX)
+        age_most = taken_age[i] > age_most ? taken_age[i] : age_most;
+    end
+    return list;
+  endfunction
+
+  // Four accepts at age 150 back to back, about 40 cycles into trains of 24
+  // windows on every channel of one partition in step, with the settings
+  // that copy_meets_records leaves (W = 4, C = 1, threshold 50, gain 128,
+  // every channel at 200). The third and the fourth wait while the
+  // partition holds two requests, so the copy ahead of each must stop
+  // pausing for records. One burst a partition, each 2 cycles later in the
+  // trains than the one before.
+  task automatic accept_bursts();
+    localparam int WINDOWS = 24;
+    localparam int AGE = 150;
+    int mismatches;
+    int dropped;
+    int skipped;
+    int judged[4];
+    int lost;
+    int lost_total;
+    longint start;
+    longint wait_most;
+    longint age_most;
+    longint ages[$];
+    string what;
+    string list;
+    string reasons;
+    mismatches = bench_log::errors;
+    wait_most = 0;
+    age_most = 0;
+    lost_total = 0;
+    ages = '{AGE, AGE, AGE, AGE};
+    ready_mode = READY_HIGH;
+    $display("[%0d] bursts of four accepts at age %0d against trains of %0d windows start", cycle, AGE, WINDOWS);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      what = $sformatf("accept burst: partition %0d", p);
+      wait_quiet();
+      record_counts(p, dropped, skipped, judged);
+
+      // place the trains and take the burst
+      start = cycle + 20;
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++)
+        window_train(p * CHANNELS_PER_PARTITION + c, start, WINDOWS);
+      taken_wait.delete();
+      taken_age.delete();
+      hold_accepts(start + 40 + 2 * p, ages);
+      wait_quiet();
+
+      // check the trains, the accepts and the records
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++)
+        if (!train_opened(p * CHANNELS_PER_PARTITION + c, start, WINDOWS))
+          fail($sformatf("%s: model of channel %0d did not open %0d windows 8 cycles apart", what,
+                         p * CHANNELS_PER_PARTITION + c, WINDOWS));
+      list = judge_waits(what, ages, wait_most, age_most);
+      check_dropped(what, p, dropped, skipped, judged, lost, reasons);
+      lost_total += lost;
+      $display("[%0d] %s, %0d cycles into the trains: waits/ages %s, %0d records dropped (%s)", cycle, what,
+               40 + 2 * p, list, lost, reasons);
+    end
+    $display("[%0d] %0d bursts of accepts, longest wait %0d cycles, oldest ok accept at age %0d, %0d records dropped, %0d mismatches",
+             cycle, PARTITIONS, wait_most, age_most, lost_total, bench_log::errors - mismatches);
+  endtask
+
+  // Trains of 250 windows on every channel of one partition in step, which
+  // at eight channels want the write port in every cycle. Accepts come at
+  // age 50, 100 cycles later at 100 and then at 200 (late), and at 100
+  // again 440 and 740 cycles after the first. Partitions 0 and 3 only, to
+  // keep the run short.
+  task automatic long_trains();
+    localparam int WINDOWS = 250;
+    int mismatches;
+    int dropped;
+    int skipped;
+    int judged[4];
+    int lost;
+    int lost_total;
+    longint start;
+    longint wait_most;
+    longint age_most;
+    longint ages[$];
+    int loaded[$];
+    string what;
+    string list;
+    string reasons;
+    mismatches = bench_log::errors;
+    wait_most = 0;
+    age_most = 0;
+    lost_total = 0;
+    ages = '{50, 100, 200, 100, 100};
+    loaded = '{0, PARTITIONS - 1};
+    $display("[%0d] trains of %0d windows on every channel of a partition start", cycle, WINDOWS);
+    foreach (loaded[i]) begin
+      what = $sformatf("long trains: partition %0d", loaded[i]);
+      wait_quiet();
+      record_counts(loaded[i], dropped, skipped, judged);
+
+      // place the trains
+      start = cycle + 20;
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++)
+        window_train(loaded[i] * CHANNELS_PER_PARTITION + c, start, WINDOWS);
+      taken_wait.delete();
+      taken_age.delete();
+
+      // take the accepts
+      hold_accepts(start + 60, '{50});
+      hold_accepts(start + 160, '{100, 200});
+      hold_accepts(start + 500, '{100});
+      hold_accepts(start + 800, '{100});
+      while (cycle < start + 8 * WINDOWS)
+        @(tick);
+      wait_quiet();
+
+      // check the trains, the accepts and the records
+      for (int c = 0; c < CHANNELS_PER_PARTITION; c++)
+        if (!train_opened(loaded[i] * CHANNELS_PER_PARTITION + c, start, WINDOWS))
+          fail($sformatf("%s: model of channel %0d did not open %0d windows 8 cycles apart", what,
+                         loaded[i] * CHANNELS_PER_PARTITION + c, WINDOWS));
+      list = judge_waits(what, ages, wait_most, age_most);
+      check_dropped(what, loaded[i], dropped, skipped, judged, lost, reasons);
+      lost_total += lost;
+      $display("[%0d] %s: waits/ages %s, %0d records dropped (%s)", cycle, what, list, lost, reasons);
+    end
+    $display("[%0d] long trains on %0d partitions, longest wait %0d cycles, oldest ok accept at age %0d, %0d records dropped, %0d mismatches",
+             cycle, loaded.size(), wait_most, age_most, lost_total, bench_log::errors - mismatches);
   endtask
 
   task automatic test_late_accepts();
