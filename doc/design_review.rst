@@ -981,3 +981,68 @@ channel-level drop within 12 cycles of a refused pause.
      - The specification says "before its last read" and gives the
        wait of 136 cycles.
      - this review
+
+Review of the release 2.4 record buffering
+------------------------------------------
+
+Release 2.4 keeps release 2.3's history-margin pauses and adds two limits:
+no pause while the partition holds two requests and an accept waits on the
+port, and at most 108 pauses a copy. The change had a review of its own,
+by a reviewer given only the specification, the interface description and
+the RTL change, who worked the cases through a top-level bench and a
+partition bench of its own and through the project's bench. The cases that
+held include the 29-cycle bound (480 trials each at 6 and 8 channels over
+the gap after the second accept, the pulse phase and the number of busy
+channels; waits of 21 to 29 cycles, with 29 reached cycle by cycle as the
+specification derives it), every accept presented at age 163 taken ok with
+the history assertion quiet, the pause limit never reached at 4, 5 or 6
+channels (at most 30, 53 and 94 pauses, and at most 106 records that six
+channels can give in cycles S + 2 to S + 134 of a copy), copies of every
+status ending after 108 pauses in 135 cycles at 7 and 8 channels, no drop
+with room and no refused pause before it, and no drop from the new flag
+while a partition holds one request or in the three-channel case of
+release 2.2. The reviewer did not time the new partition pin, which the
+constraints budget with the other ``window_*`` pins and the sign-off runs
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The flag that stops the pauses rises for any accept held on the
+       port. With the readout held for 300 to 700 cycles, three channels
+       a partition at one record in 8 cycles and seven accepts, partition
+       0 refused 70 pauses, 23 of them while the accept waited for room
+       in the top's full queue of four.
+     - low
+     - None in release 2.4. Qualified with room in the queue, the flag
+       cut the refusals to 47 with every accept's wait unchanged, but the
+       records dropped in all hardly changed (227 as built, 231 with the
+       gate, since room runs short at once), and the top laid out with the
+       gate came to 68.1% utilization against the window's 68% (run 51). The
+       specification states the flag as built.
+     - the reviewer's top-level bench
+   * - R2
+     - The count of a copy's pauses (7 flops a partition) runs on the
+       free clock, where the specification (Clock gates) puts every group
+       that holds its value in most cycles on a gate.
+     - low
+     - The specification lists it as the exception, with the reason: its
+       load condition is the pause decision, which already feeds the copy
+       state's gate.
+     - this review
+   * - R3
+     - At eight channels a partition, ``power_off`` and ``power_cycle``
+       each miss one MASKED count (17 expected, 16 seen). Release 2.3's
+       RTL gives the same, so the change did not cause it.
+     - low, latent
+     - None in release 2.4, which is built with six channels. ``make
+       bench-eight`` runs ``accepts`` alone at eight channels, and the
+       miss is listed as open.
+     - the reviewer's runs of the project's bench at eight channels

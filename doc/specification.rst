@@ -565,7 +565,11 @@ top         accept queue                      1      226    accept taken
 
 The channel rows count all six channels of a partition. The partition
 holds 65 gates over 1,536 flops, and the top 188 gates plus the accept
-queue's gate. The register interface on ``axil_clk`` has no gate. A sector stage computes zero from zero inputs, so
+queue's gate. The register interface on ``axil_clk`` has no gate. The
+window engine's count of a copy's pauses (7 flops a partition) runs on the
+free clock: it loads in up to 108 cycles of a copy, and its load condition
+is the pause decision, which already sits in front of the copy state's
+gate. A sector stage computes zero from zero inputs, so
 a group whose input and stored value are both zero would only load zeros
 again. The sector enables are therefore exact whatever a lane carries,
 and they need no assumption about the partitions.

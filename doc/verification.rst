@@ -236,7 +236,9 @@ the runs gained the cases under Primitive valid, for seed 1 at the nominal
 period with the RTL at six channels a partition. All twelve runs took 5.0 s
 together. The tests of release 2.2 raised the runs to 213,394 cycles and
 about 20 s, and the record test of release 2.3 the ``accepts`` run from
-45,000 to 51,421 cycles (24.0 s for the twelve runs at 4 threads).
+45,000 to 51,421 cycles (24.0 s for the twelve runs at 4 threads). The
+tests of release 2.4 raised it to 59,519 cycles (22.5 s alone at -O0, 18.4
+s before).
 
 ===================  ====================================================  ==========  =======  =======
 run                  what it checks                                        review      cycles   seconds
@@ -265,7 +267,11 @@ run                  what it checks                                        revie
                      channels of each partition in step and on all six
                      a cycle apart, against one, eight and two close
                      accepts of age 50, with every record required to
-                     come out and DROPPED unchanged.
+                     come out and DROPPED unchanged. Then four accepts
+                     of age 150 held back to back on trains of 24
+                     windows on every channel of a partition, and trains
+                     of 250 windows against accepts of age 50, 100, 200
+                     and 100, each accept taken within 29 cycles.
 ``window_length``    W written inside open windows (12 to 4, 4 to 12 and   R2          8,309    0.35
                      others, field values 0 and 15 included), C written
                      between pulses, PIPELINE written with W of 2, 3, 13
@@ -726,6 +732,31 @@ The proofs of release 2.0 tie ``rtl/`` up to ``3876c62`` to release 1.3.
 The mends change the function, so those proofs run at that commit and are
 no longer part of ``make signoff``. The gated modules are still proved
 against their ungated copies with ``make formal``.
+
+Release 2.4
+-----------
+
+Release 2.4 stops a copy pausing for records while an accept waits on the
+port behind two requests, and after 108 pauses. The ``accepts`` run holds
+four accepts of age 150 back to back on trains of 24 windows on every
+channel of a partition, one burst a partition (``accept_bursts``), and runs
+trains of 250 windows on partitions 0 and 3 with accepts of age 50, 100,
+200 (late) and 100 (``long_trains``). Every accept must be taken within 29
+cycles of the cycle it is first presented in, one taken at age 192 or less
+must come out ok, and DROPPED must equal the records that did not come
+out. The drop-rule judge also allows a record lost beside an accept that
+waits while a partition may hold two requests and, above six channels, one
+lost beside a copy that may be at its pause limit. These reasons follow the
+existing ones, which are as strict as before.
+
+``make bench-eight`` copies ``rtl/`` with ``CHANNELS_PER_PARTITION`` set
+to 8 in the copied package and runs ``accepts``, which must pass. ``make
+waits-bad`` runs ``accepts`` on the RTL of release 2.3 (commit
+``6425637``) at six and at eight channels and must see it fail with the
+messages of the two new tests only. There the third accept of a burst waits
+84 cycles and is taken late at age 234, and at eight channels the late
+accept of the long trains waits 137 cycles and the accept 440 cycles in
+waits 1,516.
 
 Checks of the layouts
 ---------------------

@@ -16,7 +16,7 @@ from outline import INSTANCE, KEYWORDS, SCAN_TWINS
 ADDED = [
     ("clock tree buffers and inverters", ["clkbuf_*", "clkload*", "clock_balance*", "clock_root_delay*",
                                           "axil_clock_delay*", "partition_root_clock_buffer*",
-                                          "*_clock_buffer", "*_clock_delay*", "sram_clock_*"]),
+                                          "*_clock_buffer", "*_clock_delay*", "sram_clock_*", "clock_mend*"]),
     ("useful-skew clock buffers", ["late_clock*"]),
     ("hold buffers and delay cells", ["hold*"]),
     ("setup-repair buffers", ["rebuffer*", "split*"]),
