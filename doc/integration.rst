@@ -448,6 +448,23 @@ query ``get_cells spare_*`` finds them in either level. Each spare flop
 is a scan flop on a chain, so logic that an ECO builds from it stays on
 scan. Their kinds and counts are given in Floorplan, section Spare cells.
 
+Changes in release 2.4
+----------------------
+
+Release 2.4 is a new layout of both levels on release 2.3's die, outline,
+supply taps, keep-out and pin bands. The top's ports do not change. At the
+accept port, an accept held while a partition holds two requests is taken
+within 29 cycles of the cycle it is first presented in, where release 2.3
+could hold it for up to 136 cycles and past the late limit. Records that
+cannot be written meanwhile are dropped and counted in DROPPED
+(specification, History, accepts and windows). Inside the top each
+partition gains the input ``window_waiting``.
+
+At the workload the top with its partitions draws 207.30 mW, 43.07 mW in
+each partition. At the slow corner the sign-off setup slack is +0.100 ns at
+the top and +0.190 ns in the partition, and the fast-corner hold slack
++0.086 ns and +0.066 ns.
+
 Changes since release 2.1
 -------------------------
 

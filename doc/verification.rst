@@ -106,8 +106,15 @@ record drop rule       A record that never came out must have been ready while t
                        derandomizer could lack room (its records and reserved windows
                        bounded from above, with 8 entries of margin), or 195 to 275
                        cycles after the first sample of an accepted window, where a
-                       copy may have used its pauses. Records within 2,048 cycles of a
-                       power event are not judged.
+                       copy may have used its pauses, or within 16 cycles after an
+                       accept waited on the port while a partition could hold two
+                       requests, or, above six channels a partition, beside a copy that
+                       could be at its pause limit (to 16 cycles after its latest end).
+                       The reasons are tried in that order, so a loss is counted under
+                       the first that allows it. Records within 2,048 cycles of a power
+                       event are not judged.
+accept waits           In ``accept_bursts`` and ``long_trains`` every accept is taken
+                       within 29 cycles of the cycle it is first presented in.
 MASKED and ACCEPTS     They must equal the model's masked windows, those opened up to the
                        window stop of the save, and the accepts taken.
 readout stream         A word offered on ``readout_tdata`` stays unchanged until it is taken.
