@@ -49,8 +49,14 @@ if {[llength $history] != 3 || [llength $derandomizer] != 2} {
 # capacity in one 100 um square), at 60 um they did not.
 set north_band 60.0
 set logic_channel 50.0
+# Each pair of SRAMs faces north edge to north edge. Their wells and Metal2
+# come within 0.005 and 0.03 um of that edge, so abutted pairs break the
+# kit's rules NW.b (0.62 um between wells of one net) and M2.b (0.21 um).
+# The gap keeps the wells 1.8 um apart (NW.b1, wells of different nets) and
+# is a whole number of manufacturing-grid steps.
+set sram_pair_gap 2.0
 set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($dbu)}]
-set stack_height [expr {5 * $sram_height + 2 * $logic_channel}]
+set stack_height [expr {5 * $sram_height + 2 * $logic_channel + 2 * $sram_pair_gap}]
 set stack_x $core_margin_x
 set stack_room [expr {$die_height - 2 * $core_margin_y - $north_band - $stack_height}]
 set stack_y [expr {$core_margin_y + floor($stack_room / $row_height) * $row_height}]
@@ -59,8 +65,8 @@ lassign $history h0 h1 h2
 lassign $derandomizer d0 d1
 set y $stack_y
 foreach {name orient gap} [list \
-    $h0 R0 0 $h1 MX $logic_channel \
-    $h2 R0 0 $d0 MX $logic_channel \
+    $h0 R0 $sram_pair_gap $h1 MX $logic_channel \
+    $h2 R0 $sram_pair_gap $d0 MX $logic_channel \
     $d1 R0 0] {
   set inst [$block findInst $name]
   $inst setOrient $orient

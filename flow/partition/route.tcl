@@ -60,14 +60,16 @@ foreach inst [$block getInsts] {
 }
 set stack [lsort -integer -index 0 $stack]
 
-# Open bands reach 6 um into the SRAMs for the wires to their pin edges
+# Open bands reach 6 um into the SRAMs for the wires to their pin edges.
+# They open the logic channels only, not the 2 um gaps between the SRAMs'
+# north edges, which hold no pins.
 set reach [expr {round(6.0 * $dbu)}]
 set mouth [expr {$stack_east + round(50.0 * $dbu)}]
 set open_bands {}
 for {set index 0} {$index < [llength $stack] - 1} {incr index} {
   set low [lindex $stack $index 1]
   set high [lindex $stack [expr {$index + 1}] 0]
-  if {$high - $low > $dbu} {
+  if {$high - $low > 10 * $dbu} {
     lappend open_bands [list [expr {$low - $reach}] [expr {$high + $reach}] $mouth]
   }
 }
