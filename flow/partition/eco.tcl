@@ -72,6 +72,104 @@ proc route_changes {snapshot round} {
   write_signoff_parasitics eco
 }
 
+# Pins over their slew limit at the slow corner, as instance terminals
+proc slew_violators {} {
+  sta::with_output_to_variable text {
+    report_check_types -violators -max_slew -scenes slow
+  }
+  set found {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set name [string map {\\ {}} $name]
+    set slash [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+# Channels between the SRAMs: the low and high edge of each gap wider than
+# 10 um, and the east edge of the stack
+proc sram_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set stack {}
+  set east 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::sram_masters [[$inst getMaster] getName]] >= 0} {
+      set box [$inst getBBox]
+      lappend stack [list [$box yMin] [$box yMax]]
+      set east [expr {max($east, [$box xMax])}]
+    }
+  }
+  set stack [lsort -integer -index 0 $stack]
+  set channels {}
+  for {set index 0} {$index < [llength $stack] - 1} {incr index} {
+    set low [lindex $stack $index 1]
+    set high [lindex $stack [expr {$index + 1}] 0]
+    if {$high - $low > 10 * $dbu} {
+      lappend channels [list $low $high]
+    }
+  }
+  return [list $channels $east]
+}
+
+# Put a buffer at the mouth of the channel that holds each pin over its slew
+# limit, reach um east of the stack, and drive the pin from it. Returns the
+# snapshot before the change followed by the new buffers, or nothing.
+proc channel_mouth_buffers {master_name reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [sram_channels] channels east
+  set snapshot ""
+  set added {}
+  # SRAM pins lie on the SRAM's edge, just inside it
+  set inside [expr {round(6.0 * $dbu)}]
+  foreach iterm [slew_violators] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set channel ""
+    foreach candidate $channels {
+      lassign $candidate low high
+      if {$pin_y >= $low - $inside && $pin_y <= $high + $inside && $pin_x < $east} {
+        set channel $candidate
+      }
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {$channel eq ""} {
+      puts "eco: $pin_name is over its slew limit outside the SRAM channels; no mouth buffer"
+      continue
+    }
+    if {$snapshot eq ""} {
+      set snapshot [eco_snapshot]
+      global_route -start_incremental
+    }
+    lassign $channel low high
+    set net [$iterm getNet]
+    set name "channel_mouth_[llength $added]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_buffer]
+    set output [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {$east + round($reach * $dbu)}] [expr {($low + $high) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend added ${name}_buffer
+    puts [format "eco: %s, %s at the channel mouth (%.2f, %.2f) for %s" ${name}_buffer $master_name \
+      [expr {($east + round($reach * $dbu)) / double($dbu)}] [expr {($low + $high) / 2.0 / $dbu}] $pin_name]
+  }
+  if {$snapshot eq ""} {
+    return {}
+  }
+  global_connect
+  return [concat [list $snapshot] $added]
+}
+
 # A register whose output still exceeds its load limit takes the stronger
 # twin, which repair_design leaves to the routed repair: the SRAM read
 # registers stand at the SRAM pins
@@ -156,6 +254,8 @@ if {[violation_total $before] == 0 && $balanced == 0 && [limit_violations] == 0}
 # stage's rounds do.
 set setup_margin 0.05
 set hold_margin 0.05
+set channel_mouth_buffer sg13g2_buf_8
+set channel_mouth_reach 10.0
 
 # Limits first, with 5% in hand, so that the timing rounds repair what the
 # buffers cost: sign-off's extraction read one SRAM read register's net at
@@ -167,6 +267,18 @@ repair_design -cap_margin 5 -slew_margin 5
 route_changes $snapshot "limits"
 read_mode functional
 puts "eco: [limit_violations] pins over their slew, load or fanout limit after the limits round"
+
+# A pin in a channel between SRAMs that stays over its slew limit is fed by
+# a wire that runs round the SRAM stack and in at the channel's mouth: the
+# repair buffers along a straight line through the SRAMs, and the placement
+# puts those buffers back outside the stack. A buffer at the mouth splits
+# the wire in two.
+set mouth_buffers [channel_mouth_buffers $channel_mouth_buffer $channel_mouth_reach]
+if {[llength $mouth_buffers] > 0} {
+  route_changes [lindex $mouth_buffers 0] "channel mouths"
+  read_mode functional
+  puts "eco: [limit_violations] pins over their slew, load or fanout limit after the channel mouths"
+}
 set counts [report_modes eco_limits]
 
 for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
