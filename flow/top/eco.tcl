@@ -107,7 +107,9 @@ proc route_changes {snapshot round} {
 }
 
 # Take buffers out of the chain ahead of the axil_clk tree, the first of the
-# chain each time, whose loads move to the port's net
+# chain each time, whose loads move to the port's net. The clock stage keeps
+# the chain out of the repairs (don't-touch), so each edit lifts that and
+# puts it back.
 proc remove_axil_delays {count} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm axil_clk] getNet]
@@ -124,10 +126,15 @@ proc remove_axil_delays {count} {
     set output_net [[$first findITerm X] getNet]
     foreach iterm [$output_net getITerms] {
       if {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $port_net
+        $load setDoNotTouch $held
       }
     }
+    $first setDoNotTouch 0
     odb::dbInst_destroy $first
     odb::dbNet_destroy $output_net
   }
