@@ -80,6 +80,10 @@ background function-top verdict build/ci-function-l0tp signoff/l0tp.toml --only 
 background function-partition verdict build/ci-function-l0tp_partition signoff/l0tp_partition.toml --only lock,design,bench,coverage,mutants
 background proofs sh -c "make formal && make formal-bad && make bench-limit && make bench-limit-bad"
 step "flow" make flow
+# The kit's decks on the SRAM edges read only the routed GDS files, so they
+# run beside the checks that follow the flow
+background drc-cuts make drc-cuts
+background drc-cuts-bad fails make drc-cuts-bad
 step "early, partition" verdict build/ci-early-l0tp_partition signoff/l0tp_partition.toml --early build/l0tp_partition/place.def
 step "early, top" verdict build/ci-early-l0tp signoff/l0tp.toml --early build/l0tp/place.def
 step "floorplan, partition" make check-floorplan-partition
@@ -102,6 +106,8 @@ step "record test on the RTL of release 2.2" make records-bad
 step "accepts at eight channels a partition" make bench-eight
 step "accept tests on the RTL of release 2.3, six and eight channels" make waits-bad
 collect "proofs and the writer limit, each with its bad input" proofs
+collect "SRAM edges, the kit's decks on cuts" drc-cuts
+collect "SRAM edge check on a bad input" drc-cuts-bad
 collect "function, top" function-top
 collect "function, partition" function-partition
 

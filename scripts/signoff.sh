@@ -82,6 +82,7 @@ step "routed layouts" make route-check
 step "equivalence of the routed netlists" make equivalence
 step "flat timing" make flat-timing
 step "TopMetal2 spacing" make tm2-spacing
+step "SRAM edges, the kit's decks on cuts" make drc-cuts
 step "IR drop per rail, levels summed" make ir-rails
 listed_step "utilization, insertion delay and skew" top_utilization build/clock_report/report.txt \
   'clock report: FAIL, 1 of [0-9]* figures: l0tp utilization' make clock-report
@@ -102,6 +103,7 @@ step "route check on a bad input" fails make route-check-bad
 step "equivalence on a bad netlist" fails make equivalence-bad
 step "netlist simulations on bad inputs" fails make netsim-bad
 step "TopMetal2 spacing on a bad input" fails make tm2-spacing-bad
+step "SRAM edge check on a bad input" fails make drc-cuts-bad
 step "IR drop on a bad grid" make ir-rails-bad
 step "clock report on a bad layout" make clock-report-bad
 step "isolation paths on a bad netlist" make isolation-paths-bad
