@@ -7,11 +7,16 @@ layout with CONTEXT_UM more on every side, the cuts are laid side by side in
 composite layouts of at most CHUNK_MM2 each, and the kit's run_drc.py runs
 on each composite with its main and its extra rules (the full set, without
 density, which means nothing on a cut), flat, since its extra rules took
-four times as long in its hierarchical mode on these cuts. A marker counts where it touches a
-band; markers that lie wholly in the context ring come from the cut itself
-(wires and wells cut short) and are counted apart. The check fails on any
-counted marker, on a run that did not end, and on an SRAM count other than
-the one expected.
+four times as long in its hierarchical mode on these cuts.
+
+A marker counts where it touches a band, once however many bands hold it.
+Markers wholly in the context ring come from the cut itself (wires and
+wells cut short) and are counted apart. Each SRAM master is also cut alone,
+upright at the origin, the same way: a marker that it gives there, of the
+same rule and at the same place in its own coordinates, is the kit's
+layout's own (the 256x64 readout SRAM has Metal1 pin shapes off the 5 nm
+grid) and is listed apart. The check fails on any other marker, on a deck
+run that did not end, and on an SRAM count other than the one expected.
 """
 
 import argparse
@@ -55,7 +60,8 @@ def sram_outlines(layout, top, masters):
                 if boundary is None or child.bbox_per_layer(boundary).empty():
                     raise SystemExit(f"{child.name} has no placement boundary on {BOUNDARY[0]}/{BOUNDARY[1]}")
                 for placed in instance.cell_inst.each_cplx_trans():
-                    outlines.append((child.name, child.bbox_per_layer(boundary).transformed(transform * placed)))
+                    outlines.append((child.name, child.bbox_per_layer(boundary).transformed(transform * placed),
+                                     transform * placed))
             elif child.child_cells() > 0:
                 for placed in instance.cell_inst.each_cplx_trans():
                     walk(child, transform * placed)
@@ -169,10 +175,21 @@ def main():
     band = int(round(BAND_UM / dbu))
     context = int(round(CONTEXT_UM / dbu))
     windows = []
-    for index, (master, box) in enumerate(outlines):
+    for index, (master, box, placement) in enumerate(outlines):
         for side, inner in bands(box, band):
             windows.append({"label": f"SRAM {index} ({master}) {side} edge", "inner": inner,
-                            "cut": inner.enlarged(context, context)})
+                            "cut": inner.enlarged(context, context), "source": top.cell_index(),
+                            "master": master, "to_master": placement.inverted(), "bare": False})
+    # Each SRAM alone, upright at the origin, cut the same way: what the
+    # decks find on its bands there is the kit's layout's own
+    for master in sorted({outline[0] for outline in outlines}):
+        bare = layout.create_cell(f"bare_{master}")
+        bare.insert(kdb.CellInstArray(layout.cell(master).cell_index(), kdb.Trans()))
+        box = layout.cell(master).bbox_per_layer(layout.find_layer(*BOUNDARY))
+        for side, inner in bands(box, band):
+            windows.append({"label": f"{master} alone, {side} edge", "inner": inner,
+                            "cut": inner.enlarged(context, context), "source": bare.cell_index(),
+                            "master": master, "to_master": kdb.ICplxTrans(), "bare": True})
     chunks = pack(windows, dbu, int(round(ROW_WIDTH_UM / dbu)), int(round(SPACING_UM / dbu)),
                   int(round(args.chunk_mm2 * 1e6 / dbu / dbu)))
 
@@ -181,7 +198,7 @@ def main():
     for number, chunk in enumerate(chunks):
         composite = layout.create_cell(f"drc_cuts_{number}")
         for window in chunk:
-            clipped = layout.clip(top.cell_index(), window["cut"])
+            clipped = layout.clip(window["source"], window["cut"])
             composite.insert(kdb.CellInstArray(clipped, kdb.Trans(window["shift"])))
             window["placed"] = window["inner"].moved(window["shift"])
             window["placed_cut"] = window["cut"].moved(window["shift"])
@@ -190,9 +207,11 @@ def main():
         options.select_cell(composite.cell_index())
         layout.write(path, options)
         jobs.append((number, path, composite.name, chunk))
+    design_windows = [window for window in windows if not window["bare"]]
     area = sum(window["cut"].area() for window in windows) * dbu * dbu / 1e6
-    say(name, f"{len(outlines)} SRAMs, {len(windows)} edge bands of {BAND_UM:g} um with {CONTEXT_UM:g} um "
-        f"of context, {area:.3f} mm2 in {len(jobs)} composites")
+    say(name, f"{len(outlines)} SRAMs, {len(design_windows)} edge bands of {BAND_UM:g} um with {CONTEXT_UM:g} um "
+        f"of context, and {len(windows) - len(design_windows)} of the SRAMs alone; {area:.3f} mm2 in "
+        f"{len(jobs)} composites")
 
     # The kit's decks on each composite
     results = {}
@@ -202,11 +221,11 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             results[futures[future]] = future.result()
 
-    counted = Counter()
+    # Markers on the bands: (rule, window, box in the layout's coordinates)
+    found = []
+    unplaced = Counter()
     context_markers = Counter()
-    places = defaultdict(list)
     errors = []
-    seen = set()
     for number, path, cell, chunk in jobs:
         status, log = results[number]
         with open(log, errors="replace") as stream:
@@ -224,8 +243,7 @@ def main():
             rule = database.category_by_id(item.category_id()).name()
             boxes, located = marker_boxes(database, item)
             if not located:
-                counted[rule] += 1
-                places[rule].append(f"composite {number}, no place given")
+                unplaced[f"{rule} (composite {number}, no place given)"] += 1
                 continue
             for marker in boxes:
                 marker_dbu = marker.to_itype(dbu)
@@ -235,30 +253,53 @@ def main():
                         owner = window
                         break
                 if owner is None:
-                    counted[rule] += 1
-                    places[rule].append(f"composite {number} at ({marker.center().x:.3f}, {marker.center().y:.3f}), "
-                                        "outside every cut")
-                    continue
-                if marker_dbu.overlaps(owner["placed"]) or owner["placed"].contains(marker_dbu.center()):
-                    # Bands overlap at the corners and where SRAMs face
-                    # each other, so a marker counts once, where it lies
-                    original = marker_dbu.moved(-owner["shift"])
-                    key = (rule, original.left, original.bottom, original.right, original.top)
-                    if key in seen:
-                        continue
-                    seen.add(key)
-                    counted[rule] += 1
-                    centre = original.center()
-                    places[rule].append(f"({centre.x * dbu:.3f}, {centre.y * dbu:.3f}) um, {owner['label']}")
-                else:
+                    unplaced[f"{rule} (composite {number} at ({marker.center().x:.3f}, {marker.center().y:.3f}), "
+                             "outside every cut)"] += 1
+                elif marker_dbu.overlaps(owner["placed"]) or owner["placed"].contains(marker_dbu.center()):
+                    found.append((rule, owner, marker_dbu.moved(-owner["shift"])))
+                elif not owner["bare"]:
                     context_markers[rule] += 1
+
+    # The SRAMs' own markers, in each master's coordinates
+    kit_own = set()
+    for rule, window, box in found:
+        if window["bare"]:
+            kit_own.add((window["master"], rule, box.left, box.bottom, box.right, box.top))
+
+    counted = Counter()
+    kit_counted = Counter()
+    places = defaultdict(list)
+    seen = set()
+    for rule, window, box in found:
+        if window["bare"]:
+            continue
+        # Bands overlap at the corners and where SRAMs face each other, so
+        # a marker counts once, where it lies
+        key = (rule, box.left, box.bottom, box.right, box.top)
+        if key in seen:
+            continue
+        seen.add(key)
+        local = box.transformed(window["to_master"])
+        if (window["master"], rule, local.left, local.bottom, local.right, local.top) in kit_own:
+            kit_counted[rule] += 1
+            continue
+        counted[rule] += 1
+        centre = box.center()
+        places[rule].append(f"({centre.x * dbu:.3f}, {centre.y * dbu:.3f}) um, {window['label']}")
+    for label, count in unplaced.items():
+        counted[label] += count
 
     for error in errors:
         say(name, f"error: {error}")
     for rule in sorted(counted):
         shown = sorted(set(places[rule]))
-        say(name, f"violation: {rule}, {counted[rule]} markers, at {'; '.join(shown[:4])}"
+        say(name, f"violation: {rule}, {counted[rule]} markers"
+            + (f", at {'; '.join(shown[:4])}" if shown else "")
             + (", and more" if len(shown) > 4 else ""))
+    kit_total = sum(kit_counted.values())
+    say(name, f"{kit_total} markers that the SRAM gives alone, at the same place in its own layout, "
+        "listed apart as the kit's" + (f" ({', '.join(f'{rule} {count}' for rule, count in sorted(kit_counted.items()))})"
+                                       if kit_total else ""))
     left_out = sum(context_markers.values())
     say(name, f"{left_out} markers wholly in the context rings, left out as cut edges"
         + (f" ({', '.join(f'{rule} {count}' for rule, count in sorted(context_markers.items()))})" if left_out else ""))
@@ -269,7 +310,7 @@ def main():
         say(name, f"FAIL, {sum(counted.values())} markers of {len(counted)} rules on the SRAM edges: "
             + ", ".join(sorted(counted)))
         return 1
-    say(name, f"PASS, no marker on the {len(windows)} SRAM edge bands")
+    say(name, f"PASS, no marker on the {len(design_windows)} SRAM edge bands but the kit's own")
     return 0
 
 
