@@ -91,7 +91,12 @@ Partition
 
 The partition stacks its five SRAMs at the west edge, the three history
 SRAMs below the two of the derandomizer, with a 50 um logic channel after
-each pair of them. The channel pipelines fill the band south of the stack
+each pair of them. The two SRAMs of a pair face each other north edge to
+north edge, 2.0 apart: the SRAM's wells come within 0.005 and its Metal2
+within 0.03 of that edge, so abutted SRAMs break the kit's rules NW.b
+(0.62 between wells of one net) and M2.b (0.21), and 2.0 keeps the wells
+apart by the 1.8 of NW.b1 as well. The gaps hold no rows, pins or Metal1
+routes (``make drc-cuts`` checks every SRAM edge with the kit's decks). The channel pipelines fill the band south of the stack
 and the strip east of it. The band between the stack and the north edge is
 60 um tall. It carries the north pins down to the logic east of the stack.
 With the clock-gated netlist of release 2.0, global routing ran out of

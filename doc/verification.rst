@@ -799,6 +799,9 @@ target                 what it checks                                           
                        SRAM lead and the partitions' balance to the top             register behind two delay cells
 ``tm2-spacing``        TopMetal2 lines beside a line wider than 5 um, along more    ``tm2-spacing-bad``
                        than 50 um, at least 5 um apart, on the top's GDS
+``drc-cuts``           the kit's DRC decks, main and extra rules, on bands 8 um     ``drc-cuts-bad``: two of the kit's
+                       either side of every SRAM edge, cut from each level's GDS    history SRAMs abutted north edge to
+                       (5 SRAMs in the partition, 22 in the top)                    north edge, which break NW.b and M2.b
 ``masks``              the XOR of two GDS files of a metal-only change, layer by    ``masks-bad``: the release top's GDS
                        layer, with no front-end or cell layer changed               with one spare scan flop moved 2.4 um
 ``bench-faults``       ``bist_fault`` and ``timestamp_wrap`` under the fault        ``bench-faults-bad``: mutants 1 and 29
@@ -835,7 +838,9 @@ flow, since they read only the RTL and the testbench, and then runs:
   bad input,
 * the four netlist simulations and ``netsim-bad``,
 * ``area-classes`` and its bad input,
-* beside the flow, ``formal`` and ``bench-limit``, each with its bad input.
+* beside the flow, ``formal`` and ``bench-limit``, each with its bad input,
+* after the flow and beside the checks that follow it, ``drc-cuts`` and its
+  bad input.
 
 The power proofs, ``masks-bad``, ``bench-faults`` and the other checks of
 the table run only in ``make signoff``.
@@ -865,6 +870,23 @@ Sign-off's IR check, by contrast, draws each partition's current from the
 centres and ends of its pin shapes, so at the top it reads a lower drop on
 the trunks: 0.155% on VDD_CH against 0.653% from ``ir-rails`` at the
 workload (``make signoff`` on commit ``78f2928``).
+
+``drc-cuts`` stands in where the sign-off command's ``drc`` does not look.
+That check passed layouts in which the two SRAMs of each partition pair
+abutted, while the kit's decks, run on a cut of the GDS, find NW.b and M2.b
+along the abutment (the SRAM's wells come within 0.005 um and its Metal2
+within 0.03 um of its north edge). The check cuts a band 8 um either side
+of each SRAM edge with 6 um of context round it, lays the cuts side by
+side in composites of at most 0.08 mm2, and runs the kit's ``run_drc.py``
+on each, flat and without density, which means nothing on a cut. A marker
+that touches a band counts once. Markers wholly in the context ring come
+from the cut (wires and wells cut short) and are counted apart, as are the
+markers that an SRAM gives when cut alone at the origin, at the same place
+in its own coordinates: the kit's 256x64 readout SRAM has 1,024 Metal1 pin
+vertices off the 5 nm grid, which the extra rules report at its west edge.
+A deck run that does not reach its end lines, a missing marker database or
+an SRAM count other than the level's fails the check. It looks only at the
+SRAM edges: the rest of each die is left to the sign-off command's ``drc``.
 
 ``clock-report`` times each level and corner in a session of its own with the
 functional constraints. Latency is the mean of the early and late rising
