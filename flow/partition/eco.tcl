@@ -170,6 +170,122 @@ proc channel_mouth_buffers {master_name reach} {
   return [concat [list $snapshot] $added]
 }
 
+# Reset pins below 0 ns of recovery slack, as instance terminals
+proc recovery_violators {} {
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    set pin [get_property $path endpoint]
+    set name [string map {\\ {}} [get_full_name $pin]]
+    set slash [string last / $name]
+    if {![regexp {^(RESET_B|SET_B)$} [string range $name [expr {$slash + 1}] end]]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      lappend found [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    }
+  }
+  return $found
+}
+
+# The buffers and inverters that carry a pin's net back to a port, from the
+# port's side, each as {instance x y} at its centre
+proc driver_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+      return {}
+    }
+    set box [$driver getBBox]
+    set chain [linsert $chain 0 [list $driver [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Whether a box (dbu) meets an SRAM, round which a wire would have to run
+proc box_meets_macro {x0 y0 x1 y1} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $::sram_masters [[$inst getMaster] getName]] >= 0} {
+      set box [$inst getBBox]
+      if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A reset net that repair_design buffered as a tree can double back: the
+# chain to a register runs past the register's branch and returns. For each
+# reset pin below 0 ns of recovery slack, the buffer after the longest
+# detour of its chain (over min_saving um of wire against the straight
+# distance, where the straight box between the two meets no SRAM) takes
+# its input from the buffer before the detour, on a chain
+# of like cells (buffers only, or inverters in pairs), so the sense stays.
+# Returns the snapshot before the change and the number of bypasses, or
+# nothing.
+proc reset_bypasses {min_saving} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set done [dict create]
+  set snapshot ""
+  foreach iterm [recovery_violators] {
+    set chain [driver_chain $iterm]
+    set best ""
+    set best_saving [expr {$min_saving * $dbu}]
+    for {set i 0} {$i < [llength $chain] - 2} {incr i} {
+      lassign [lindex $chain $i] from from_x from_y
+      set along 0
+      set inverters 0
+      for {set j [expr {$i + 1}]} {$j < [llength $chain]} {incr j} {
+        lassign [lindex $chain [expr {$j - 1}]] previous x0 y0
+        lassign [lindex $chain $j] to x1 y1
+        incr along [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$j == $i + 1} {
+          continue
+        }
+        if {[regexp {^sg13g2_inv_} [[$previous getMaster] getName]]} {
+          incr inverters
+        }
+        set saving [expr {$along - abs($x1 - $from_x) - abs($y1 - $from_y)}]
+        if {$saving > $best_saving && $inverters % 2 == 0
+            && ![box_meets_macro [expr {min($from_x, $x1)}] [expr {min($from_y, $y1)}] \
+              [expr {max($from_x, $x1)}] [expr {max($from_y, $y1)}]]} {
+          set best [list $from $to]
+          set best_saving $saving
+        }
+      }
+    }
+    if {$best eq "" || [dict exists $done [[lindex $best 1] getName]]} {
+      continue
+    }
+    lassign $best from to
+    if {$snapshot eq ""} {
+      set snapshot [eco_snapshot]
+      global_route -start_incremental
+    }
+    set input [$to findITerm A]
+    $input disconnect
+    $input connect [[$from findITerm [expr {[$from findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    dict set done [$to getName] 1
+    puts [format "eco: %s takes its input from %s, %.0f um of reset wire saved, for %s" [$to getName] \
+      [$from getName] [expr {$best_saving / double($dbu)}] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  if {$snapshot eq ""} {
+    return {}
+  }
+  return [list $snapshot [dict size $done]]
+}
+
 # A register whose output still exceeds its load limit takes the stronger
 # twin, which repair_design leaves to the routed repair: the SRAM read
 # registers stand at the SRAM pins
@@ -256,6 +372,7 @@ set setup_margin 0.05
 set hold_margin 0.05
 set channel_mouth_buffer sg13g2_buf_8
 set channel_mouth_reach 10.0
+set reset_min_saving 150.0
 
 # Limits first, with 5% in hand, so that the timing rounds repair what the
 # buffers cost: sign-off's extraction read one SRAM read register's net at
@@ -280,6 +397,14 @@ if {[llength $mouth_buffers] > 0} {
   puts "eco: [limit_violations] pins over their slew, load or fanout limit after the channel mouths"
 }
 set counts [report_modes eco_limits]
+
+# Reset chains that double back (reset_bypasses)
+read_mode functional
+set bypasses [reset_bypasses $reset_min_saving]
+if {[llength $bypasses] > 0} {
+  route_changes [lindex $bypasses 0] "reset bypasses"
+  set counts [report_modes eco_bypasses]
+}
 
 for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
   set snapshot [eco_snapshot]
