@@ -66,7 +66,8 @@ clock-report:
 
 # The bad layout is the partition run's DEF with one register behind two
 # delay cells in its clock. The target succeeds when, and only when, the check
-# rejects it for exactly the skew of that register at both corners.
+# rejects it for exactly the skew of that register at both corners, and for
+# the partition's utilization while signoff/pending lists that miss.
 CLOCK_BAD_DIR ?= $(CLOCK_REPORT_DIR)/bad
 CLOCK_BAD_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 
@@ -79,8 +80,12 @@ clock-report-bad:
 	@-$(call clock_judge,$(CLOCK_BAD_DIR),$(PARTITION),) > $(CLOCK_BAD_DIR)/report.txt; \
 	  cat $(CLOCK_BAD_DIR)/report.txt
 	@pin=$$(sed -n 's/^clock report: \(.*\) behind two .*/\1/p' $(CLOCK_BAD_DIR)/bad_layout.log); \
+	expected="$(PARTITION) slow clk skew, $(PARTITION) fast clk skew"; count=2; \
+	if grep -q '^partition_utilization ' signoff/pending; then \
+	  expected="$(PARTITION) utilization, $$expected"; count=3; \
+	fi; \
 	if [ -n "$$pin" ] \
-	  && grep -q "^clock report: FAIL, 2 of [0-9]* figures: $(PARTITION) slow clk skew, $(PARTITION) fast clk skew$$" \
+	  && grep -q "^clock report: FAIL, $$count of [0-9]* figures: $$expected$$" \
 	    $(CLOCK_BAD_DIR)/report.txt \
 	  && [ $$(grep -F "latest $$pin " $(CLOCK_BAD_DIR)/report.txt | grep -c 'FAIL$$') -eq 2 ]; then \
 	  echo "clock-report-bad: rejected for the skew of $$pin at both corners"; \

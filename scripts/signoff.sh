@@ -84,8 +84,8 @@ step "flat timing" make flat-timing
 step "TopMetal2 spacing" make tm2-spacing
 step "SRAM edges, the kit's decks on cuts" make drc-cuts
 step "IR drop per rail, levels summed" make ir-rails
-listed_step "utilization, insertion delay and skew" top_utilization build/clock_report/report.txt \
-  'clock report: FAIL, 1 of [0-9]* figures: l0tp utilization' make clock-report
+listed_step "utilization, insertion delay and skew" partition_utilization build/clock_report/report.txt \
+  'clock report: FAIL, 1 of [0-9]* figures: l0tp_partition utilization' make clock-report
 step "partition outputs straight to their clamps" make isolation-paths
 step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
