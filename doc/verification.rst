@@ -822,7 +822,7 @@ then these checks and their bad inputs, and ends with ``signoff: N passed,
 N failed, N open``. It runs ``masks`` only through its bad input, since the
 check needs the two GDS files of a change. A miss of a project check that
 stands in ``signoff/pending`` under the project's own key (a key without a
-colon, such as ``top_utilization``) is counted open, and only when the
+colon, such as ``partition_utilization``) is counted open, and only when the
 check's report names exactly that miss. A row under which the check passes
 fails the run until it is removed, as the sign-off command treats its own
 rows.

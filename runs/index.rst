@@ -576,6 +576,105 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 530,830 partition, 631,068 top
      - 6.915
+   * - 49, release 2.4, the mended RTL
+     - ``85a7529``
+     - both
+     - GDS of both levels (partition gate stopped it at -0.2; routed with the gate at -0.35)
+     - -0.297 partition (global route, repaired); +0.037 partition, +0.056 top (ECO stage)
+     - 0
+     - +0.031 partition, +0.052 top (ECO stage, fast)
+     - 138 partition
+     - 0
+     - 531,349 partition, 632,476 top (68.2%, over)
+     - 6.915
+   * - 50, release 2.4 top, clock tree cells named
+     - ``96b7925``
+     - top
+     - GDS
+     - +0.099 (ECO stage)
+     - 0
+     - +0.055 (ECO stage, fast)
+     - n/a
+     - 0
+     - 627,224 top (67.7%)
+     - 6.915
+   * - 51, release 2.4 top, waiting flag only with room in the queue
+     - ``96b7925`` with the accept queue's gate
+     - top
+     - GDS
+     - +0.119 (ECO stage)
+     - 0
+     - +0.052 (ECO stage, fast)
+     - n/a
+     - 0
+     - 631,014 top (68.1%, over)
+     - 6.915
+   * - 52, release run of the mended RTL
+     - ``6c63795``
+     - both
+     - ``make signoff`` in a clean clone: SIGNOFF PASS at both levels; end line not recorded (machine replaced)
+     - n/a
+     - n/a
+     - n/a
+     - 138 partition (global route)
+     - 0 (sign-off)
+     - n/a
+     - 6.915
+   * - 53, rebuild, SRAM pairs abutted
+     - ``944b1fa``
+     - both
+     - GDS; the kit's decks on a cut find NW.b and M2.b at the abutment
+     - +0.037 partition, +0.099 top (ECO stage)
+     - 0
+     - +0.031 partition, +0.055 top (ECO stage, fast)
+     - n/a
+     - NW.b 4, M2.b 11 (one cut)
+     - n/a
+     - 6.915
+   * - 54, SRAM pairs 2 um apart
+     - ``b404eb5``
+     - partition
+     - GDS
+     - -0.069 (ECO stage), +0.011 (sign-off)
+     - -0.706 (ECO stage)
+     - +0.046 (ECO stage, fast)
+     - 12 (global route)
+     - n/a
+     - n/a
+     - 6.915
+   * - 55, channel-mouth buffer, top anew
+     - ``3dbc953`` (figures at ``0506a83``)
+     - both
+     - GDS; sign-off in the working tree, SIGNOFF PASS at both levels
+     - +0.010 partition, +0.150 top (sign-off)
+     - 0
+     - +0.088 partition, +0.083 top (sign-off)
+     - 12 partition
+     - 0 (sign-off; ``make drc-cuts`` clean)
+     - 538,677 partition, 629,880 top
+     - 6.915
+   * - 56, reset chains cut short
+     - ``6b62701`` (figures at ``967d25a``)
+     - both
+     - GDS; sign-off checks size, placement, routing, power, slack and electrical pass at both levels
+     - +0.129 partition, +0.139 top (sign-off)
+     - 0
+     - +0.089 partition, +0.079 top (sign-off)
+     - 12 partition
+     - 0 (sign-off routing)
+     - 538,552 partition, 625,621 top
+     - 6.915
+   * - 57, release 2.4
+     - ``967d25a``
+     - both
+     - ``make signoff`` in a clean clone: SIGNOFF PASS at both levels, 34 passed, 2 failed (partition utilization)
+     - +0.129 partition, +0.139 top (sign-off); flat +0.079
+     - 0
+     - +0.089 partition, +0.079 top (sign-off); flat +0.052
+     - 12 partition (global route)
+     - 0 (0 at sign-off)
+     - 538,552 partition (64.7%, over), 625,621 top (67.2%)
+     - 6.915
 
 Records
 -------
@@ -641,9 +740,15 @@ Records
   behind repair buffers in release 2.2, their mends and tests, the
   partition's density trials, the top's useful-skew cap and the release
   run (runs 45 to 48).
+* ``mends24.rst``: the accepts held behind copies paused for records and
+  the copies without end at eight channels in release 2.3, their mends
+  and tests, the partition's gate before detailed routing, the top's
+  clock tree cells, the review's gate that was laid out and not taken, the
+  SRAM pairs that abutted, their gap and the SRAM edge check, and the
+  release runs (runs 49 to 57).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
   ``2b8145d``), 1.2 (commit ``ce5617b``), 1.3 (commit ``58c5db0``), 2.0
-  (commit ``78780ec``) and 2.1: the
+  (commit ``78780ec``) and 2.1 to 2.4: the
   clean-checkout
   ``make signoff`` and ``make handoff``, the release bars, the exit
   criteria and what is open.

@@ -13,58 +13,88 @@ SRAMs.
 
 ![Routed top level](doc/layout.png)
 
-The routed top level of release 2.3: four partitions along the south, the
+The routed top level of release 2.4: four partitions along the south, the
 top's logic, the isolation clamps and the two readout SRAMs in the north
 strip, the keep-out at the northwest corner (picture made by `make
-doc/layout.png` from run 48, commit `6425637`).
+doc/layout.png` from run 57, commit `967d25a`).
 
-## Release 2.3
+## Release 2.4
 
-**Release 2.3 is commit `6425637`, signed off.** `make signoff` in a clean
-clone of it (run 48) gave SIGNOFF PASS for `l0tp_partition` and `l0tp`
-and passed every project check and bad input with nothing open
-(`signoff: 32 passed, 0 failed, 0 open`, 101 minutes); `make handoff` in the same
-clone built the integrator's 39 views and read each back (28 of 28, the power intent's names among them), its
-manifest naming the release commit. `runs/release.rst` gives the lines of
-these runs. Later commits change documents only.
+**Release 2.4 is commit `967d25a`. It is not signed off: one project
+check misses.** `make signoff` in a clean clone of it (run 57) gave SIGNOFF
+PASS for `l0tp_partition` and `l0tp` and ended `signoff: 34 passed, 2
+failed, 0 open` (135 minutes). Both failures are the partition's
+utilization, 64.7% of its rows against 62% with up to 2 points over (`make
+clock-report`, and its bad input, whose expected verdict did not allow that
+miss); over the core less the SRAMs, without the rows cut round them, it
+is 61.9%. The miss is now listed in `signoff/pending` as
+`partition_utilization`, so `make signoff` counts it open, and the bad
+input allows exactly that miss while it is listed. `make handoff` in the
+same clone built the integrator's 39 views and read each back (28 of 28),
+its manifest naming the release commit. `runs/release.rst` gives the lines
+of these runs. Later commits change documents, the listing of that miss
+and the clock report's bad input only.
 
-Release 2.3 mends the two faults that release 2.2 kept, and lays out both
-levels anew on the same outline:
+Release 2.4 mends the two faults that release 2.3's record buffering
+brought, parts the SRAM pairs of the partition, and lays out both levels
+anew on the same outline:
 
-- A window copy gives the derandomizer's write port to a waiting hit record
-  whenever the pause keeps every read of the ok windows that the partition
-  holds within the history margin (d at most 244), in place of 8 pauses a
-  copy. A record is dropped only for lack of room, or when its channel's
-  next record comes while a copy may no longer pause, which needs a copy of
-  an accept of age A to have paused 234 − A times (specification, Hit
-  records). The bench's record test fails on release 2.2 (`make
-  records-bad`), and the change had a design review of its own
-  (`doc/design_review.rst`, Review of the release 2.3 record buffering).
-- Each isolation clamp is placed at its partition pin and the net between
-  them is held, so all 896 partition outputs drive their clamps directly
-  (`make isolation-paths`, which fails on release 2.2's layout, with its
-  bad input `make isolation-paths-bad`).
+- A window copy no longer pauses for records while the partition holds two
+  requests and an accept waits on the port. The top registers the wait and
+  sends it to the partitions (`window_waiting`), so such an accept is
+  taken within 29 cycles of the cycle it is presented in, against 84 and a
+  late window in release 2.3.
+- A copy pauses at most 108 times, so it ends within 135 cycles at every
+  channel count from 4 to 8. With eight channels a partition a release 2.3
+  copy paused for as long as records came.
+- Beyond lack of room, a record is dropped only beside a copy that may not
+  pause: the held windows' history margin is spent, an accept waits behind
+  two requests, or the copy has paused 108 times, which only seven or eight
+  channels reach (specification, History, accepts and windows; Hit
+  records). The bench's `accepts` run fails on release 2.3 at six and at
+  eight channels (`make waits-bad`), passes at eight (`make bench-eight`),
+  and the change had a design review of its own (`doc/design_review.rst`,
+  Review of the release 2.4 record buffering).
+- The two SRAMs of each pair in the partition stand 2.0 um apart, north
+  edge to north edge. Abutted, as in every earlier release, their wells
+  and Metal2 break the kit's rules NW.b and M2.b along the whole
+  abutment, in each partition and so in the top; the sign-off command's
+  `drc` passed those layouts. `make drc-cuts` runs the kit's decks, main
+  and extra rules, on every SRAM edge of both levels, and rejects two
+  abutted SRAMs (`make drc-cuts-bad`).
 
-The layouts needed three changes of the flow, each recorded in
-`runs/mends23.rst`: the partition places at a density of 0.67 instead of
-0.70 and repairs slew and load after global routing, and the top's useful
-skew delays a clock at most 0.25 ns past the mean.
+The layouts needed six changes of the flow, recorded in
+`runs/mends24.rst`: the partition's gate before detailed routing lets
+setup misses up to 0.35 ns through, the top's clock tree is built from a
+named list of inverters and buffers, the partition's floorplan parts the
+SRAM pairs, the partition's ECO puts a buffer at a channel's mouth for an
+SRAM pin still over its slew limit and cuts short a reset chain that
+doubles back, and the top's ECO lifts the don't-touch of the `axil_clk`
+delay chain when it takes buffers out of it.
 
-Open in release 2.3, each listed in `runs/release.rst`:
+Open in release 2.4, each listed in `runs/release.rst`:
 
-- With four to six busy channels a copy can pause up to 108 times, so a
-  partition that holds two requests keeps `accept_ready` at 0 for up to
-  136 cycles, and an accept held at the port meanwhile can age past the
-  late limit (design review R1). The documents state it, and the project's
-  bench does not run such a burst.
-- A build with seven or eight channels a partition would need a cap on a
-  copy's pauses (R2), and a copy also pauses for records that are then
-  dropped for room (R3). A gate for R3 left the partition unroutable at
-  global routing (run 46).
+- The partition's utilization is 64.7% of its rows against 62% (up to 64%):
+  parting the SRAM pairs moved the stack one row, and its halos cut about
+  four rows of 712 um beside it (run 57). Listed in `signoff/pending`.
+- While an accept waits behind two requests, or once a copy has paused 108
+  times, records that the write port cannot take are dropped and counted
+  in DROPPED (61 to 63 records a burst of four accepts in the bench's six
+  busy channels). The flag that stops the pauses also rises when the
+  accept waits for the top's full queue, where no pause delays it (design
+  review R1; its gate put the top over its utilization window, run 51).
+- A copy also pauses for records that are then dropped for room (release
+  2.3's R3). A gate for it left the partition unroutable at global
+  routing (run 46).
+- At eight channels a partition the `power_off` and `power_cycle` runs
+  each miss one MASKED count (design review R3, the same on release 2.3);
+  `make bench-eight` runs only `accepts` at eight channels.
 - The bench judges each lost record against the drop rule with margins,
-  since the ports show neither pauses nor ready times, and it cannot tell
-  release 2.3 from 2.2 at the late limit, where both allow 16 pauses for
-  two copies in a row (`doc/verification.rst`, Checks).
+  since the ports show neither pauses nor ready times. The new reasons
+  follow the old ones, and at six channels every record lost in the new
+  tests falls under the older reasons first. The new tests run one burst a
+  partition and the long trains on two partitions (`doc/verification.rst`,
+  Checks).
 - A core reset asserted within the setup or hold time of an `axil_clk`
   edge at which a register transfer is offered leaves it open whether that
   transfer was taken (specification, Resets); no simulation here can show
@@ -79,47 +109,61 @@ Open in release 2.3, each listed in `runs/release.rst`:
   reset, and a late or early window whose rows precede that reset), the
   bench accepts two outcomes (`doc/verification.rst`, Checks).
 - The partition keeps release 1.3's 396-row outline.
+- The sign-off command's `drc` did not show the faults at the abutted
+  SRAMs. `make drc-cuts` stands in at the SRAM edges only, the rest of each
+  die is checked by the sign-off `drc` alone, and it lists apart the 48
+  markers of Metal1 pin shapes off the 5 nm grid that the kit's readout
+  SRAM gives by itself (`doc/verification.rst`, Checks of the layouts).
+- `signoff run --release` was not run.
 
 ## Targets and results
 
-Figures for release 2.3 come from `make signoff` in a clean clone of
-`6425637` (run 48): the sign-off runs `build/signoff/l0tp_partition` and
-`build/signoff/l0tp` and the own checks on them. Release 2.2's come from
-run 44. `runs/signoff.csv` holds the sign-off figures of both levels.
+Figures for release 2.4 come from `make signoff` in a clean clone of
+`967d25a` (run 57): the sign-off runs `build/signoff/l0tp_partition` and
+`build/signoff/l0tp` and the own checks on them. Release 2.3's come from
+run 48. `runs/signoff.csv` holds the sign-off figures of both levels.
 
-| target | limit | release 2.2 | release 2.3 | state |
+| target | limit | release 2.3 | release 2.4 | state |
 |---|---|---|---|---|
-| power at the workload, partition | at most 48.68 mW (15% under release 1.3) | 43.14 mW | 43.48 mW | met |
-| power at the workload, top with partitions | at most 246.26 mW (15% under release 1.3) | 206.76 mW | 208.28 mW | met |
-| core clock at the slow corner, setup | 0 ns slack | +0.175 ns partition, +0.182 ns top | +0.185 ns partition, +0.161 ns top (sign-off, every mode) | met |
-| hold at the fast corner | 0 ns slack | +0.078 ns partition, +0.087 ns top | +0.076 ns partition, +0.088 ns top | met |
-| flat timing across the hierarchy | 0 ns slack | +0.128 ns setup, +0.049 ns hold | +0.083 ns setup (slow), +0.049 ns hold (fast), every mode at three corners | met |
+| power at the workload, partition | at most 48.68 mW (15% under release 1.3) | 43.48 mW | 43.15 mW | met |
+| power at the workload, top with partitions | at most 246.26 mW (15% under release 1.3) | 208.28 mW | 207.29 mW | met |
+| core clock at the slow corner, setup | 0 ns slack | +0.185 ns partition, +0.161 ns top | +0.129 ns partition, +0.139 ns top (sign-off, every mode) | met |
+| hold at the fast corner | 0 ns slack | +0.076 ns partition, +0.088 ns top | +0.089 ns partition, +0.079 ns top | met |
+| flat timing across the hierarchy | 0 ns slack | +0.083 ns setup, +0.049 ns hold | +0.079 ns setup (slow), +0.052 ns hold (fast), every mode at three corners | met |
 | primitive rate | 155 MHz | 155.0 MHz | 155.0 MHz (`workload`) | met |
 | sample-to-primitive latency | at most 26 cycles | 24 cycles | 24 cycles (`workload`) | met |
 | die area and shape | at most 6,943,500 um2, about 2:1 | 3,741.12 x 1,848.42 um | 3,741.12 x 1,848.42 um, 6,915,161 um2, 2.02:1 | met |
-| utilization | 62% partition, 66% top (up to 2 points over) | 63.0%, 67.2% | 63.2%, 67.8% (routed, `make clock-report`) | met |
+| utilization | 62% partition, 66% top (up to 2 points over) | 63.2%, 67.8% | 64.7% partition (61.9% over the core less the SRAMs), 67.2% top (routed, `make clock-report`) | partition missed, listed as `partition_utilization` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 5.00 um | nearest 5.00 um (`make tm2-spacing`) | met |
-| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.649%, VSS 0.940%, VDD_AON 0.293% | VDD_CH 0.635%, VSS 0.926%, VDD_AON 0.205% (`make ir-rails`) | met |
-| clock trees | the flow's budgets (`make clock-report`) | 48 of 48 figures | 48 of 48 figures (clk skew 0.252 ns partition, 0.402 ns top, slow) | met |
-| DRC, LVS, router violations, antennas | clean | clean | clean at both levels | met |
+| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.635%, VSS 0.926%, VDD_AON 0.205% | VDD_CH 0.651%, VSS 1.026%, VDD_AON 0.290% (`make ir-rails`) | met |
+| clock trees | the flow's budgets (`make clock-report`) | 48 of 48 figures | 47 of 48 figures, the miss the partition's utilization; top clk skew 0.210 ns, partition 0.250 ns (slow) | met but for utilization |
+| DRC, LVS, router violations, antennas | clean | clean (sign-off) | clean at both levels (sign-off) | met |
+| the kit's DRC decks at every SRAM edge | no marker | not run; the SRAM pairs abutted, which breaks NW.b and M2.b | no marker on the 20 partition and 88 top bands but the kit's own 48 (`make drc-cuts`) | met |
 | equivalence of the routed netlists to the RTL | proved | proved | proved at both levels | met |
 | gated modules against their ungated copies | proved | 3 proofs | 3 proofs by k-induction (`make formal`) | met |
-| coverage | 90% lines and branches | 98.79% / 98.02% (top) | 98.47% lines, 97.85% branches (top); 99.35% / 98.06% (partition) | met |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 (top) | 28 of 30, 17 of 20 (top); 27 of 30, 19 of 20 (partition) | met |
+| coverage | 90% lines and branches | 98.47% / 97.85% (top) | 98.48% lines, 97.87% branches (top); 99.35% / 98.08% (partition) | met |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (top) | 28 of 30, 17 of 20 (top); 28 of 30, 19 of 20 (partition) | met |
 | netlist simulations | pass | pass | scan shift through all 20 chains, reset, BIST of all 22 SRAMs, power cycle, each with its bad input | met |
-| tests of the faults of the release before | each fails on it | 6 of 6 runs rejected on release 2.1 | `accepts` rejected on release 2.2 (`make records-bad`, 164 mismatches of the record test); the six of release 2.1 still rejected | met |
-| records during window copies | none dropped while the derandomizer has room, except where the history margin allows no pause | dropped after 8 pauses a copy | every record out in the bench's five load cases (72 of 72 a partition on three channels in step, 144 of 144 on six), DROPPED unchanged | met |
+| tests of the faults of the release before | each fails on it | `accepts` rejected on release 2.2 | `accepts` rejected on release 2.3 at six and eight channels (`make waits-bad`, 12 and 22 mismatches of the two new tests); release 2.2 and 2.1 still rejected | met |
+| accepts held behind two requests | taken within 35 cycles (release 2.2's bound) | up to 84 cycles, late at age 234 | within 29 cycles in every burst (`accepts`, and at eight channels `make bench-eight`) | met |
+| a copy's length | a bound at every channel count from 4 to 8 | none at 7 or 8 (1,516-cycle wait) | 135 cycles, 108 pauses; at eight channels the longest accept wait 29 cycles | met |
+| records during window copies | none dropped while the derandomizer has room, except beside a copy that may not pause | every record out in the five load cases | the five load cases unchanged (every record out, DROPPED unchanged); DROPPED equal to the records lost in the new tests | met |
 | isolation: names of the power intent in the hand-off netlist | every name resolves | 20 names, 896 clamps | 20 names, 896 clamps with their enables traced to `clamp_enable[p]` (hand-off read-back) | met |
-| isolation: clamp before any always-on cell (requirement 3) | every partition output | 751 of 896 direct, 145 through a buffer | 896 of 896 direct (`make isolation-paths`, and its bad input) | met |
+| isolation: clamp before any always-on cell (requirement 3) | every partition output | 896 of 896 direct | 896 of 896 direct (`make isolation-paths`, and its bad input) | met |
 | spare cells | a planned set, out of utilization | 168 partition, 216 top | 168 partition, 216 top, every spare flop on a chain | met |
 
 ## Earlier releases
 
 Each builds from its own commit with `make signoff`, and `runs/release.rst`
-describes them.
+describes them. Every one of them abuts the two SRAMs of each partition
+pair north edge to north edge (its floorplan script), which breaks the
+kit's NW.b and M2.b along the abutment; the kit's decks found both on the
+layout of commit `944b1fa`, which has the same floorplan, and were not run
+on the releases' own layouts.
 
 | release | commit | content |
 |---|---|---|
+| 2.3 | `6425637` | records paused as long as the history margin allows, clamps at the partition pins; signed off, with accepts held past the late limit and unbounded copies at eight channels |
 | 2.2 | `19a9e81` | six faults of release 2.1 mended, both levels laid out anew; signed off with the isolation paths open |
 | 2.1 | `be5fa15` | release 2.0's RTL with the top's area recovered, 67.2% utilization; signed off |
 | 2.0 | `78780ec` | clock-gated RTL, both levels laid out anew, 26.5% less power; not signed off, the top's utilization missed |
@@ -150,12 +194,14 @@ checkout.
 | `make signoff` | `make flow`, the sign-off command on both levels, then every own check below and its bad input; ends with `signoff: N passed, N failed, N open`, where open counts project checks whose miss stands in `signoff/pending` |
 | `make mends-bad`, `make drain-bad` | the bench on the RTL of release 2.1, which each test of the six faults must reject, and the drain assertion on the RTL before its fix |
 | `make records-bad` | the bench's `accepts` run on the RTL of release 2.2, which the record test must reject |
+| `make waits-bad`, `make bench-eight` | the bench's `accepts` run on the RTL of release 2.3 at six and eight channels a partition, which the accept tests must reject, and on `rtl/` at eight channels, which must pass |
 | `make isolation-paths`, `make isolation-paths-bad` | the clamp-first read-back of requirement 3 on the release layout, and on a copy with one buffer put in front of a clamp |
 | `make route-check`, `make equivalence`, `make netsim` | checks of the routed layouts and netlists |
 | `make bench-faults` | the two bench runs that need a fault inside the design, under the fault harness |
 | `make formal`, `make bench-limit` | the proofs of the three changes that the equivalence checker cannot decide, and the derandomizer writers' limit checked in every bench run |
 | `make area-classes` | the routed cell area of both levels by class and stage of origin |
 | `make flat-timing`, `make ir-rails`, `make clock-report`, `make tm2-spacing` | own checks that read the sign-off runs under `build/signoff` |
+| `make drc-cuts`, `make drc-cuts-bad` | the kit's DRC decks on bands cut round every SRAM edge of both levels' GDS, and on two abutted SRAMs |
 | `make check-floorplan` | the floorplan check on both placed levels |
 | `make rtl-equivalence`, `make masks` | kept for earlier releases, outside `make signoff` and CI (see Earlier releases) |
 | `make handoff` | the integrator's views from the layouts and sign-off runs, with a manifest, read back once, the power intent's names against the netlists included |
@@ -166,9 +212,12 @@ checkout.
 lock,design,bench,coverage,mutants` on both levels beside the flow,
 `make flow`, `signoff run --early` on each level's placed DEF, and then
 the floorplan, route and equivalence checks, the four netlist simulations,
-the area report, `make mends-bad`, `make drain-bad` and `make records-bad`, each check with its
-bad input; the proofs and the writer-limit runs go beside the flow. It
-ends with a line `N passed, N failed`, in about 25 minutes (24 passed at `6425637`, in a clean clone with an empty HOME, beside a sign-off run).
+the area report, `make mends-bad`, `make drain-bad`, `make records-bad`,
+`make bench-eight` and `make waits-bad`, each check with its bad input;
+the proofs and the writer-limit runs go beside the flow, and `make
+drc-cuts` with its bad input beside the checks after it. It ends with a
+line `N passed, N failed`, in about CI_MIN minutes (CI_COUNT passed at
+`CI_COMMIT`, in a clean clone with an empty HOME).
 `doc/verification.rst` (Checks of the layouts) describes the project's own
 checks.
 
