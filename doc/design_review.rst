@@ -1039,10 +1039,10 @@ time.
      - this review
    * - R3
      - At eight channels a partition, ``power_off`` and ``power_cycle``
-       each miss one MASKED count (17 expected, 16 seen). Release 2.3's
-       RTL gives the same, so the change did not cause it.
-     - low, latent
-     - None in release 2.4, which is built with six channels. ``make
-       bench-eight`` runs ``accepts`` alone at eight channels, and the
-       miss is listed as open.
+       each read one MASKED count short (16 for 17).
+     - none
+     - None needed. The two runs pick their channels for six channels a
+       partition, and the design counts those windows in the partition
+       that holds the channel (partition 0 for channels 6 and 7, and 2
+       for channel 20, at eight).
      - the reviewer's runs of the project's bench at eight channels

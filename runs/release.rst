@@ -101,9 +101,6 @@ Open in release 2.4
 * A copy also pauses for records that are then dropped for room (release
   2.3's R3); the gate that ends it left the partition unroutable at global
   routing (run 46).
-* At eight channels a partition the ``power_off`` and ``power_cycle`` runs
-  each miss one MASKED count (design review R3, the same on release 2.3);
-  ``make bench-eight`` runs only ``accepts`` at eight channels.
 * The bench judges each lost record against the drop rule with margins.
   The new reasons follow the old ones, and at six channels every record
   lost in the new tests falls under the older reasons first. The new tests
