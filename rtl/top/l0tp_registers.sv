@@ -215,6 +215,7 @@ module l0tp_registers
   logic        read_new;
   logic        status_kind;
   logic        status_live;
+  logic        status_saving;
   logic        status_wait;
   logic        lookup_kind;
   logic        status_read_now;
@@ -358,12 +359,15 @@ module l0tp_registers
   assign read_new = request_new && !request_write_q;
 
   // Partition status is read over the bus while the clamps are open and
-  // from the saved copy otherwise. It waits while the sequencer saves it.
+  // from the saved copy otherwise. It waits while the sequencer saves it,
+  // until the last saved word has loaded, four cycles after its address.
   assign status_kind = is_baseline || is_dropped || is_masked;
   assign status_live = status_kind && partition_on[request_partition];
-  assign status_wait = status_kind && save_valid;
+  assign status_saving = save_valid || status_save_issued || status_save_sent || status_save_returned
+                      || status_save_last;
+  assign status_wait = status_kind && status_saving;
   assign lookup_kind = is_channel || is_shape || (is_baseline && !status_live);
-  assign status_read_now = read_new && status_live && !save_valid;
+  assign status_read_now = read_new && status_live && !status_saving;
   assign lookup_read_now = read_new && lookup_kind && !status_wait && !forward_pending && !window_stop;
   assign local_read_now = read_new && !lookup_kind && !status_live && !status_wait;
 
