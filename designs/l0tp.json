@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=registers",
       "+test=bist",
-      "+test=reset_while_off"
+      "+test=reset_while_off",
+      "+test=save_reads"
     ]
   },
   "spec": "doc/specification.rst",

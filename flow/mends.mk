@@ -166,12 +166,16 @@ bench_build = $(VERILATOR) $(MENDS_OPTIONS) -j $(MENDS_JOBS) --top-module l0tp_t
   $(MENDS_MODELS) $(1)/rtl/l0tp_pkg.sv $$(ls $(1)/rtl/common/*.sv $(1)/rtl/partition/*.sv $(1)/rtl/top/*.sv) \
   $(MENDS_SOURCES) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }
 
-bench_accepts = { $(1)/obj/l0tp_tb +test=accepts $(MENDS_PLUSARGS) 2>&1; echo "simulator exit $$?"; } > $(1)/accepts.log
+# Run one test of a bench built in a folder (folder, test) into test.log there
+bench_run = { $(1)/obj/l0tp_tb +test=$(2) $(MENDS_PLUSARGS) 2>&1; echo "simulator exit $$?"; } > $(1)/$(2).log
+
+bench_accepts = $(call bench_run,$(1),accepts)
 
 # The specification accepts four to eight channels a partition, and only
 # above six can the records of one copy reach its pause limit. The accepts
-# run on rtl/ at eight channels must pass.
+# and save_reads runs on rtl/ at eight channels must pass.
 EIGHT_DIR := $(MENDS_DIR)/eight
+EIGHT_RUNS := accepts save_reads
 
 .PHONY: bench-eight
 
@@ -182,14 +186,19 @@ bench-eight:
 	@$(call bench_channels,$(EIGHT_DIR),8)
 	@echo "bench-eight: building the bench on it"
 	@$(call bench_build,$(EIGHT_DIR))
-	@echo "bench-eight: running accepts"
-	@$(call bench_accepts,$(EIGHT_DIR))
-	@log=$(EIGHT_DIR)/accepts.log; \
-	if grep -q '^BENCH PASS' $$log && grep -q '^simulator exit 0$$' $$log; then \
-	  echo "bench-eight: accepts passed, $$(grep -m 1 -o '[0-9]* cycles, [0-9]* accepts' $$log)"; \
-	else \
-	  echo "bench-eight: accepts failed, $$(grep -c '^MISMATCH cycle' $$log) mismatches, log in $$log"; exit 1; \
-	fi
+	@echo "bench-eight: running $(EIGHT_RUNS)"
+	@$(foreach run,$(EIGHT_RUNS),$(call bench_run,$(EIGHT_DIR),$(run)) &) wait
+	@failed=0; \
+	for run in $(EIGHT_RUNS); do \
+	  log=$(EIGHT_DIR)/$$run.log; \
+	  if grep -q '^BENCH PASS' $$log && grep -q '^simulator exit 0$$' $$log; then \
+	    echo "bench-eight: $$run passed, $$(grep -m 1 -o '[0-9]* cycles, [0-9]* accepts' $$log)"; \
+	  else \
+	    echo "bench-eight: $$run failed, $$(grep -c '^MISMATCH cycle' $$log 2> /dev/null) mismatches, log in $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # Release 2.3 let records pause a copy while an accept waited behind two
 # requests, so that the accept waited up to 84 cycles at six channels and
@@ -227,4 +236,36 @@ waits-bad:
 	$(foreach count,$(WAITS_CHANNELS),if $(call waits_verdict,$(count)); then rejected=$$((rejected + 1)); \
 	  else missed=$$((missed + 1)); fi;) \
 	echo "waits-bad: $$rejected rejected, $$missed not rejected"; \
+	[ $$missed -eq 0 ]
+
+# Release 2.4 ended the wait of a partition status read on the save one
+# step before the last saved word, MASKED, had loaded. A MASKED read that
+# the save held was answered after power_off_ack rose with the count saved
+# at the power-off before. The save_reads run on its RTL must fail at six
+# and eight channels on those reads, and on nothing else.
+SAVES_RELEASE := 967d25a
+SAVES_DIR := $(MENDS_DIR)/saves
+SAVES_CHANNELS := 6 8
+SAVES_REQUIRED := 'the count saved at the power-off before'
+SAVES_ALLOWED := $(SAVES_REQUIRED)
+
+saves_verdict = $(call bench_verdict,saves-bad: save_reads at $(1) channels,$(SAVES_DIR)/$(1)/save_reads.log,\
+  $(SAVES_REQUIRED),$(SAVES_ALLOWED),MASKED answered from the save before)
+
+.PHONY: saves-bad
+
+saves-bad:
+	@command -v $(VERILATOR) > /dev/null || { echo "saves-bad: $(VERILATOR) not found"; exit 1; }
+	@rm -rf $(SAVES_DIR)
+	@$(foreach count,$(SAVES_CHANNELS),echo "saves-bad: rtl/ of $(SAVES_RELEASE) into $(SAVES_DIR)/$(count) at $(count) channels a partition"; \
+	  mkdir -p $(SAVES_DIR)/$(count) && git archive $(SAVES_RELEASE) rtl | tar -x -C $(SAVES_DIR)/$(count) || exit 1; \
+	  $(call bench_channels,$(SAVES_DIR)/$(count),$(count)); \
+	  echo "saves-bad: building the bench at $(count) channels"; \
+	  $(call bench_build,$(SAVES_DIR)/$(count));)
+	@echo "saves-bad: running save_reads at $(SAVES_CHANNELS) channels"
+	@$(foreach count,$(SAVES_CHANNELS),$(call bench_run,$(SAVES_DIR)/$(count),save_reads) &) wait
+	@rejected=0; missed=0; \
+	$(foreach count,$(SAVES_CHANNELS),if $(call saves_verdict,$(count)); then rejected=$$((rejected + 1)); \
+	  else missed=$$((missed + 1)); fi;) \
+	echo "saves-bad: $$rejected rejected, $$missed not rejected"; \
 	[ $$missed -eq 0 ]

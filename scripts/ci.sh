@@ -103,8 +103,9 @@ step "area report on a bad input" make area-classes-bad
 step "new bench tests on the RTL of release 2.1" make mends-bad
 step "drain assertion on the RTL before its fix" make drain-bad
 step "record test on the RTL of release 2.2" make records-bad
-step "accepts at eight channels a partition" make bench-eight
+step "accepts and save reads at eight channels a partition" make bench-eight
 step "accept tests on the RTL of release 2.3, six and eight channels" make waits-bad
+step "save reads on the RTL of release 2.4, six and eight channels" make saves-bad
 collect "proofs and the writer limit, each with its bad input" proofs
 collect "SRAM edges, the kit's decks on cuts" drc-cuts
 collect "SRAM edge check on a bad input" drc-cuts-bad

@@ -1271,12 +1271,12 @@ module l0tp_tb;
     return -1;
   endfunction
 
-  // Send random pulses on every channel from cycle first to last
+  // Send random pulses on every channel but the quiet ones from cycle first to last
   task automatic pulse_train(longint first, longint last, int spacing_min, int spacing_max, int amplitude_min,
-                             int amplitude_max);
+                             int amplitude_max, logic [CHANNELS-1:0] quiet = '0);
     longint next[CHANNELS];
     for (int ch = 0; ch < CHANNELS; ch++)
-      next[ch] = first + $urandom_range(spacing_max);
+      next[ch] = quiet[ch] ? last : first + $urandom_range(spacing_max);
     while (cycle < last) begin
       for (int ch = 0; ch < CHANNELS; ch++)
         while (next[ch] < cycle + 100 && next[ch] < last) begin
@@ -1290,11 +1290,11 @@ module l0tp_tb;
   int background_trains;
 
   task automatic pulse_train_background(longint first, longint last, int spacing_min, int spacing_max,
-                                        int amplitude_min, int amplitude_max);
+                                        int amplitude_min, int amplitude_max, logic [CHANNELS-1:0] quiet = '0);
     background_trains++;
     fork
       begin
-        pulse_train(first, last, spacing_min, spacing_max, amplitude_min, amplitude_max);
+        pulse_train(first, last, spacing_min, spacing_max, amplitude_min, amplitude_max, quiet);
         background_trains--;
       end
     join_none
@@ -3959,6 +3959,270 @@ module l0tp_tb;
     finish_traffic();
   endtask
 
+  // Partition status read back to back through the save of a power-off.
+  // The save copies the baselines, DROPPED and MASKED into the top, MASKED
+  // last, and a read that it holds must return the value saved now, never
+  // the one kept from the power-off before.
+
+  // A window is in the count on the status pins within this many cycles of
+  // its first sample, the margin that the save leaves after the window stop
+  localparam int MASKED_COUNT_LAG = 28;
+  localparam int SAVE_ROUNDS = 5;
+
+  typedef struct {
+    int address;
+    int value;
+    longint taken;
+    longint shown;
+  } save_read_t;
+
+  // The model clears its masked windows as the clamps close, so keep them
+  // from the last cycle before
+  longint save_masked_start[PARTITIONS][$];
+
+  // Partitions whose MASKED read a save has held
+  bit save_held_masked[PARTITIONS];
+
+  task automatic keep_masked_starts();
+    while (!ack_state) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        save_masked_start[p] = model.masked_start[p];
+      @(tick);
+    end
+  endtask
+
+  function automatic int kept_masked(int p, longint last);
+    int n;
+    n = 0;
+    foreach (save_masked_start[p][i])
+      if (save_masked_start[p][i] <= last)
+        n++;
+    return n;
+  endfunction
+
+  // Channel of partition p that takes no pulse in the last round
+  function automatic int quiet_channel(int p);
+    return p * CHANNELS_PER_PARTITION + CHANNELS_PER_PARTITION - 1;
+  endfunction
+
+  // Judge one read against the live value and the value saved now. MASKED
+  // counts on from the count read before the request by the model's masked
+  // windows, DROPPED stays 0 since every window is masked, and the
+  // baseline of a quiet channel stays at 64 times its pedestal.
+  function automatic void judge_save_read(int round, save_read_t r, longint ack, int base[PARTITIONS],
+                                         int earlier_masked[PARTITIONS], int earlier_baseline[PARTITIONS]);
+    string name;
+    string kind;
+    int p;
+    int low;
+    int high;
+    int saved;
+    int previous;
+    if (r.address >= REG_BASELINE) begin
+      p = (r.address - REG_BASELINE) / 4 / CHANNELS_PER_PARTITION;
+      name = $sformatf("BASELINE %0d", (r.address - REG_BASELINE) / 4);
+      kind = "baseline";
+      low = (64 * source.pedestal[(r.address - REG_BASELINE) / 4]) & 'h7FFFF;
+      high = low;
+      saved = low;
+      previous = earlier_baseline[p];
+    end else if (r.address >= REG_MASKED) begin
+      p = (r.address - REG_MASKED) / 4;
+      name = $sformatf("MASKED %0d", p);
+      kind = "count";
+      low = base[p] + kept_masked(p, r.taken - MASKED_COUNT_LAG);
+      high = base[p] + kept_masked(p, r.shown);
+      saved = base[p] + epoch_masked[p];
+      previous = earlier_masked[p];
+    end else begin
+      p = (r.address - REG_DROPPED) / 4;
+      name = $sformatf("DROPPED %0d", p);
+      kind = "count";
+      low = 0;
+      high = 0;
+      saved = 0;
+      previous = 0;
+    end
+
+    // expect the saved value once the clamps have closed, the live one before
+    if (r.shown >= ack) begin
+      if (r.value == saved)
+        return;
+      if (r.value == previous)
+        fail($sformatf("save reads: power-off %0d: %s taken %0d cycles before power_off_ack rose and answered %0d after it with %0d, the %s saved at the power-off before, not %0d",
+                       round, name, ack - r.taken, r.shown - ack, r.value, kind, saved));
+      else
+        fail($sformatf("save reads: power-off %0d: %s answered %0d cycles after power_off_ack rose with %0d, saved %0d",
+                       round, name, r.shown - ack, r.value, saved));
+      return;
+    end
+    if (r.value < low || r.value > high)
+      fail($sformatf("save reads: power-off %0d: %s read live %0d cycles before power_off_ack rose with %0d, live value %0d to %0d",
+                     round, name, ack - r.shown, r.value, low, high));
+  endfunction
+
+  // Raise the request and read the given addresses in turn, each
+  // presented in the cycle after the response before, from 3 cycles after
+  // the request until a whole pass has been answered after power_off_ack
+  // rose. Then judge every read and read the saved values once more.
+  task automatic reads_through_save(int round, int addresses[$], int base[PARTITIONS],
+                                    int earlier_masked[PARTITIONS], int earlier_baseline[PARTITIONS],
+                                    output int saved_masked[PARTITIONS], output int saved_baseline_read[PARTITIONS]);
+    save_read_t reads[$];
+    save_read_t r;
+    longint requested;
+    longint ack;
+    int resp;
+    int after;
+    int held;
+    int value;
+
+    // read through the drain and the save
+    raise_request();
+    requested = cycle;
+    $display("[%0d] power-off %0d requested, reading %0d addresses in turn", cycle, round, addresses.size());
+    fork
+      keep_masked_starts();
+    join_none
+    while (cycle < requested + 3)
+      @(tick);
+    after = 0;
+    while (after < addresses.size()) begin
+      r.address = addresses[reads.size() % addresses.size()];
+      axil_read(r.address, r.value, resp, 1);
+      if (resp != RESP_OKAY) begin
+        fail($sformatf("save reads: power-off %0d: read of %03h answered %0d", round, r.address, resp));
+        break;
+      end
+      r.taken = address_cycle;
+      r.shown = response_shown;
+      reads.push_back(r);
+      if (ack_state)
+        after++;
+      if (cycle - requested > ACK_RISE_LIMIT + 400) begin
+        fail("save reads: power_off_ack never rose");
+        finish_run();
+      end
+    end
+    wait_clamps_closed();
+    ack = request_rise_cycle + last_off_cycles;
+
+    // judge each read, and list those that the save held
+    held = 0;
+    foreach (reads[i]) begin
+      judge_save_read(round, reads[i], ack, base, earlier_masked, earlier_baseline);
+      if (reads[i].taken < ack && reads[i].shown >= ack) begin
+        held++;
+        if (reads[i].address >= REG_MASKED && reads[i].address < REG_MASKED + 4 * PARTITIONS)
+          save_held_masked[(reads[i].address - REG_MASKED) / 4] = 1;
+        $display("[%0d] power-off %0d: read of %03h taken %0d cycles before power_off_ack rose, answered %0d after it with %0d",
+                 cycle, round, reads[i].address, ack - reads[i].taken, reads[i].shown - ack, reads[i].value);
+      end
+    end
+    $display("[%0d] power-off %0d: %0d reads, power_off_ack rose %0d cycles after the request", cycle, round,
+             reads.size(), last_off_cycles);
+    if (held == 0)
+      fail($sformatf("save reads: power-off %0d: no read taken before power_off_ack rose was answered after it", round));
+
+    // Read the saved values while off. A saved value equal to the one
+    // before would let a stale answer pass, so the stimulus must avoid it.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_register(REG_DROPPED + 4 * p, value);
+      read_dropped_total[p] += value;
+      read_register(REG_MASKED + 4 * p, value);
+      read_masked_total[p] += value;
+      saved_masked[p] = base[p] + epoch_masked[p];
+      if (value != saved_masked[p])
+        fail($sformatf("save reads: power-off %0d: MASKED %0d read while off %0d, expected %0d (%0d before the request and %0d windows to the stop)",
+                       round, p, value, saved_masked[p], base[p], epoch_masked[p]));
+      read_register(REG_BASELINE + 4 * quiet_channel(p), saved_baseline_read[p]);
+      $display("[%0d] power-off %0d: MASKED %0d saved %0d (%0d before the request and %0d windows to the stop), %0d at the power-off before",
+               cycle, round, p, saved_masked[p], base[p], epoch_masked[p], earlier_masked[p]);
+      if (saved_masked[p] == earlier_masked[p])
+        fail($sformatf("save reads: power-off %0d: MASKED %0d saved %0d as at the power-off before, so a stale answer would pass",
+                       round, p, saved_masked[p]));
+      if (addresses.size() > PARTITIONS) begin
+        if (saved_baseline_read[p] != 64 * source.pedestal[quiet_channel(p)])
+          fail($sformatf("save reads: power-off %0d: BASELINE %0d read while off %0d, expected %0d", round,
+                         quiet_channel(p), saved_baseline_read[p], 64 * source.pedestal[quiet_channel(p)]));
+        if (saved_baseline_read[p] == earlier_baseline[p])
+          fail($sformatf("save reads: power-off %0d: BASELINE %0d saved %0d as at the power-off before, so a stale answer would pass",
+                         round, quiet_channel(p), saved_baseline_read[p]));
+      end
+    end
+  endtask
+
+  // Power-offs with pulses on every channel from the request on, sparse and
+  // dense in turn, so that each saves a MASKED count far from the one
+  // before. A power-up leaves about two masked windows a channel and the
+  // core reset none, so the first round is sparse. The reads start one
+  // partition later in each round, so that the save holds the MASKED read
+  // of each partition in one round or another. The last round also reads
+  // DROPPED and the baseline of a quiet channel of each partition, whose
+  // pedestal rises while off.
+  task automatic test_save_reads();
+    int spacing_min[SAVE_ROUNDS];
+    int spacing_max[SAVE_ROUNDS];
+    int addresses[$];
+    int base[PARTITIONS];
+    int earlier_masked[PARTITIONS];
+    int earlier_baseline[PARTITIONS];
+    int saved_masked[PARTITIONS];
+    int saved_baseline_read[PARTITIONS];
+    logic [CHANNELS-1:0] quiet;
+    watchdog = 30000;
+    spacing_min = '{14, 2, 14, 2, 14};
+    spacing_max = '{24, 5, 24, 5, 24};
+    start_core();
+    configure(pipeline_value(4, 1, 4, 2, 13), 3000, 20000, 150, 300, 40, 40, 128, 128, 0);
+    ready_mode = READY_HIGH;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      earlier_masked[p] = 0;
+      earlier_baseline[p] = 0;
+      save_held_masked[p] = 0;
+    end
+
+    for (int round = 1; round <= SAVE_ROUNDS; round++) begin
+      // take the count of the power-up before
+      wait_quiet();
+      for (int p = 0; p < PARTITIONS; p++)
+        read_register(REG_MASKED + 4 * p, base[p]);
+
+      // choose MASKED alone, or in the last round each partition's three status kinds
+      addresses.delete();
+      quiet = '0;
+      for (int p = 0; p < PARTITIONS; p++)
+        if (round < SAVE_ROUNDS)
+          addresses.push_back(REG_MASKED + 4 * ((p + round - 1) % PARTITIONS));
+        else begin
+          addresses.push_back(REG_MASKED + 4 * p);
+          addresses.push_back(REG_DROPPED + 4 * p);
+          addresses.push_back(REG_BASELINE + 4 * quiet_channel(p));
+          quiet[quiet_channel(p)] = 1;
+        end
+
+      // pulse from the request on, so that every window is masked and none gives a record
+      pulse_train_background(cycle + 2, cycle + 200, spacing_min[round - 1], spacing_max[round - 1], 300, 1500, quiet);
+      reads_through_save(round, addresses, base, earlier_masked, earlier_baseline, saved_masked, saved_baseline_read);
+      wait_background();
+      earlier_masked = saved_masked;
+      earlier_baseline = saved_baseline_read;
+
+      // Raise the quiet channels while off, by less than their threshold,
+      // so that their baseline moves away from the one just saved
+      if (round == SAVE_ROUNDS - 1)
+        for (int p = 0; p < PARTITIONS; p++)
+          set_pedestal(quiet_channel(p), source.pedestal[quiet_channel(p)] + 12);
+      power_on(1);
+    end
+
+    for (int p = 0; p < PARTITIONS; p++)
+      if (!save_held_masked[p])
+        fail($sformatf("save reads: no MASKED %0d read was held by a save", p));
+    pulse_train(cycle + 10, cycle + 300, 20, 40, 300, 1500);
+    finish_traffic();
+  endtask
+
   // Set every bench variable, since netlist runs fill the others at random
   function automatic void clear_state();
     ts_known = 0;
@@ -4089,6 +4353,7 @@ module l0tp_tb;
       "bist": test_bist();
       "late_accepts": test_late_accepts();
       "reset_while_off": test_reset_while_off();
+      "save_reads": test_save_reads();
       "bist_fault": test_bist_fault();
       "timestamp_wrap": test_timestamp_wrap();
       default: fail($sformatf("unknown test %s", test_name));
