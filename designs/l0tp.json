@@ -71,8 +71,7 @@
       "+test=resets",
       "+test=registers",
       "+test=bist",
-      "+test=reset_while_off",
-      "+test=save_reads"
+      "+test=reset_while_off"
     ]
   },
   "spec": "doc/specification.rst",

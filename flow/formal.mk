@@ -118,7 +118,7 @@ formal-bad:
 LIMIT_DIR ?= $(BUILD)/bench_limit
 LIMIT_CHECK := flow/formal/l0tp_derandomizer_limit.sv flow/formal/l0tp_merge_drain.sv
 LIMIT_TESTS := workload accepts window_length power_off power_cycle amplitudes baseline_step \
-  full_rate resets registers bist late_accepts reset_while_off save_reads
+  full_rate resets registers bist late_accepts reset_while_off
 LIMIT_FAULT_TESTS := bist_fault timestamp_wrap
 LIMIT_JOBS ?= 4
 

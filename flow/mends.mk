@@ -35,7 +35,9 @@ mends_allowed_window_length := 'with the old gain nor' '(old gain) or low' 'in d
 
 mends_faults_power_cycle := 3
 mends_required_power_cycle := 'while off after a write of'
-mends_allowed_power_cycle := 'while off after a write of'
+# The reads through the save follow in the same run, and release 2.1 also
+# answered a held MASKED read from the save before
+mends_allowed_power_cycle := 'while off after a write of' 'save reads:'
 
 mends_faults_power_off := 4 and 5
 mends_required_power_off := 'windows opened from the request to the stop' 'records that never came out'

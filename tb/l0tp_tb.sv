@@ -4170,7 +4170,7 @@ module l0tp_tb;
     int saved_masked[PARTITIONS];
     int saved_baseline_read[PARTITIONS];
     logic [CHANNELS-1:0] quiet;
-    watchdog = 30000;
+    watchdog = cycle + 30000;
     spacing_min = '{14, 2, 14, 2, 14};
     spacing_max = '{24, 5, 24, 5, 24};
     start_core();
@@ -4344,7 +4344,12 @@ module l0tp_tb;
       "accepts": test_accepts();
       "window_length": test_window_length();
       "power_off": test_power_off();
-      "power_cycle": test_power_cycle();
+      // The sign-off bench takes twelve runs at most, so the reads through
+      // the save follow the power cycles in one run
+      "power_cycle": begin
+        test_power_cycle();
+        test_save_reads();
+      end
       "amplitudes": test_amplitudes();
       "baseline_step": test_baseline_step();
       "full_rate": test_full_rate();
