@@ -62,10 +62,10 @@ proc read_mode {mode {wires 1}} {
 }
 
 # Setup is repaired up to a margin, since flat timing across the levels
-# reads the top's paths about 0.05 ns worse than the top alone (run 30:
-# +0.022 ns at sign-off and -0.027 ns flat for the path from clamp_open[0]
-# through the clamps to the readout merge).
-set setup_margin 0.1
+# reads the top's paths worse than the top alone: the path from
+# clamp_open[0] through the clamps to the readout merge by 0.05 ns in run 30
+# and by 0.074 ns in run 58 (+0.137 ns at sign-off, +0.063 ns flat).
+set setup_margin 0.13
 
 # Report each mode, and count the endpoints below the setup margin and
 # below 0 ns of hold
@@ -250,7 +250,7 @@ if {[violation_total $before] == 0 && $balanced == 0} {
 # routes the changed nets and extracts anew.
 set hold_margin 0.1
 set counts $before
-for {set round 1} {$round <= 3 && [violation_total $counts] > 0} {incr round} {
+for {set round 1} {$round <= 4 && [violation_total $counts] > 0} {incr round} {
   set snapshot [eco_snapshot]
   global_route -start_incremental
   foreach {mode setup hold} $counts {
