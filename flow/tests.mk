@@ -59,7 +59,6 @@ $(NETSIM_BAD_NETLISTS) &: $(NETSIM_TOP) $(NETSIM_PARTITION) tests/cases/make_bad
 	@python3 -B tests/cases/make_bad_netlists.py --top $(NETSIM_TOP) --partition $(NETSIM_PARTITION) --out $(NETSIM_BAD)
 
 $(eval $(call netsim_probes,$(NETSIM_DIR)/probes,$(NETSIM_TOP),$(NETSIM_PARTITION)))
-$(eval $(call netsim_probes,$(NETSIM_BAD)/scan,$(NETSIM_TOP),$(NETSIM_BAD)/bad_scan_partition.v))
 $(eval $(call netsim_probes,$(NETSIM_BAD)/clamp,$(NETSIM_BAD)/bad_clamp_top.v,$(NETSIM_PARTITION)))
 
 # Run a bench: name, bench, top netlist, partition netlist, probe folder,
@@ -122,11 +121,14 @@ netsim:
 	[ $$failed -eq 0 ]
 
 # Faulty inputs
-NETSIM_BAD_SCAN_INPUTS := $(NETSIM_TOP) $(NETSIM_BAD)/bad_scan_partition.v $(NETSIM_BAD)/scan/probes.svh
+# The bad scan netlist runs with the probes of the good one, since its
+# chain 2 forks at the scan input, which the probes refuse, and the bench
+# must find that chain one flop short
+NETSIM_BAD_SCAN_INPUTS := $(NETSIM_TOP) $(NETSIM_BAD)/bad_scan_partition.v $(NETSIM_DIR)/probes/probes.svh
 NETSIM_BAD_CLAMP_INPUTS := $(NETSIM_BAD)/bad_clamp_top.v $(NETSIM_PARTITION) $(NETSIM_BAD)/clamp/probes.svh
 
 netsim-scan-bad: $(NETSIM_BAD_SCAN_INPUTS)
-	$(call netsim_simulate,$@,scan_shift_tb.sv,$(NETSIM_TOP),$(NETSIM_BAD)/bad_scan_partition.v,$(NETSIM_BAD)/scan,)
+	$(call netsim_simulate,$@,scan_shift_tb.sv,$(NETSIM_TOP),$(NETSIM_BAD)/bad_scan_partition.v,$(NETSIM_DIR)/probes,)
 	$(call netsim_reject,$@,[ $$(grep -c '^FAIL' $(NETSIM_DIR)/$@.log) -eq 4 ] \
 	  && [ $$(grep -Ec '^FAIL .*chain (2|6|10|14): ' $(NETSIM_DIR)/$@.log) -eq 4 ],\
 	  a flop missing from chain 2 of each partition and no other fault)
@@ -158,14 +160,20 @@ netsim-power-bad: $(NETSIM_BAD_CLAMP_INPUTS)
 # hit_mask is set, judged by the rule of release 1.3. Both must be found.
 netsim-power-valid-bad: $(NETSIM_BAD)/bad_valid_top.v $(NETSIM_INPUTS)
 	$(call netsim_simulate,$@,power_cycle_tb.sv,$(NETSIM_BAD)/bad_valid_top.v,$(NETSIM_PARTITION),$(NETSIM_DIR)/probes,$(NETSIM_POWER_PLUSARGS))
-	$(call netsim_reject,$@,grep -q '^FAIL .*primitive_valid wrong in [0-9]* of [0-9]* cycles (rule of release 1.3): [1-9][0-9]* with hit_mask set, [1-9][0-9]* in the hold-off' $(NETSIM_DIR)/$@.log,\
+	$(call netsim_reject,$@,grep -q '^FAIL .*primitive_valid wrong in [0-9]* of [0-9]* cycles (rule of release 1.3): [1-9][0-9]* with hit_mask set. [1-9][0-9]* in the hold-off' $(NETSIM_DIR)/$@.log,\
 	  primitive_valid at 1 with hit_mask set and in the hold-off)
 
-# Every faulty input, each run whatever the others gave
+# Every faulty input, each run whatever the others gave. A run counts as
+# rejected only on its verdict line, so that a run that stops on an error
+# of its own counts as not rejected.
 netsim-bad:
+	@mkdir -p $(NETSIM_DIR)
 	@rejected=0; missed=0; \
 	for run in scan scan-mode reset bist power power-valid; do \
-	  if $(MAKE) --no-print-directory netsim-$$run-bad; then missed=$$((missed + 1)); else rejected=$$((rejected + 1)); fi; \
+	  $(MAKE) --no-print-directory netsim-$$run-bad > $(NETSIM_DIR)/netsim-$$run-bad.verdict 2>&1; \
+	  cat $(NETSIM_DIR)/netsim-$$run-bad.verdict; \
+	  if grep -q "^netsim-$$run-bad: rejected for" $(NETSIM_DIR)/netsim-$$run-bad.verdict; then \
+	    rejected=$$((rejected + 1)); else missed=$$((missed + 1)); fi; \
 	done; \
 	echo "netsim-bad: $$rejected rejected, $$missed not rejected"; \
-	[ $$missed -ne 0 ]
+	[ $$missed -eq 0 ]

@@ -48,12 +48,25 @@ verdict() {
   grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\)' "$out.log" && [ $status -eq 0 ]
 }
 
-# expect a command to fail
+# expect a bad input to be rejected: a failure with its rejection line
 fails() {
-  if "$@"; then
+  local log status
+  log=$(mktemp)
+  "$@" 2>&1 | tee "$log"
+  status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ]; then
     echo "expected a failure"
+    rm -f "$log"
     return 1
   fi
+
+  # A bad input that stops on an error of its own is no rejection
+  if ! grep -q '^[a-z0-9-]*: rejected' "$log"; then
+    echo "failed without a line that names the rejection"
+    rm -f "$log"
+    return 1
+  fi
+  rm -f "$log"
   return 0
 }
 
@@ -97,7 +110,7 @@ step "scan shift simulation" make netsim-scan
 step "reset simulation" make netsim-reset
 step "memory BIST simulation" make netsim-bist
 step "power cycle simulation" make netsim-power
-step "netlist simulations on bad inputs" fails make netsim-bad
+step "netlist simulations on bad inputs" make netsim-bad
 step "area by class" make area-classes
 step "area report on a bad input" make area-classes-bad
 step "new bench tests on the RTL of release 2.1" make mends-bad
