@@ -411,8 +411,12 @@ branch that goes later raises the mean and with it the port budgets. The
 new buffers are named ``clock_balance*``.
 
 It then times setup and hold at the slow and fast corners in the
-functional and shift modes, and repairs any endpoint below 0 ns (at the
-top, setup below 0.1 ns) on the routed database in up to three rounds. At
+functional and shift modes, and repairs any endpoint below 0 ns on the
+routed database in up to three rounds. At the top it repairs setup below
+0.13 ns, in up to four rounds, because flat timing reads the path from
+``clamp_open[0]`` through the clamps to the readout merge about 0.07 ns
+worse than the top alone, and the flow's own timing reads it about 0.035
+ns worse than sign-off. At
 the top each round first gives useful skew, as the routing stage does, to
 registers that still miss the setup margin while the paths that they start
 have room. Each round legalizes only the new and resized cells, routes

@@ -221,6 +221,8 @@ drain limit reached at power-off        the merge takes no more words; those lef
                                         partly written packet too
 BASELINE write during a power-off       sets the value restored at power-up, which the save keeps, and
                                         loads a running channel's baseline at once
+DROPPED, MASKED or BASELINE read        waits until the last saved word has loaded, then returns the
+during the save                         value saved at this power-off
 CHANNEL write of the gain at a window   the energy uses the old gain or the new one, never a mix
 register access around a core reset     readies 0 from the assertion; a held address answers SLVERR
                                         and its write is not done, or OKAY where the response had

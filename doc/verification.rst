@@ -117,6 +117,10 @@ accept waits           In ``accept_bursts`` and ``long_trains`` every accept is 
                        within 29 cycles of the cycle it is first presented in.
 MASKED and ACCEPTS     They must equal the model's masked windows, those opened up to the
                        window stop of the save, and the accepts taken.
+reads through a save   In ``save_reads`` a MASKED, DROPPED or BASELINE read answered
+                       after ``power_off_ack`` rose must return the value saved at that
+                       power-off, and one answered before it the live value (MASKED
+                       within the model's windows up to 28 cycles before the address).
 readout stream         A word offered on ``readout_tdata`` stays unchanged until it is taken.
 accept handshake       ``accept_ready`` is 0 in the three cycles after an accept.
 resets                 While ``rst_n`` is low, ``accept_ready``, ``readout_tvalid`` and
@@ -245,7 +249,9 @@ together. The tests of release 2.2 raised the runs to 213,394 cycles and
 about 20 s, and the record test of release 2.3 the ``accepts`` run from
 45,000 to 51,421 cycles (24.0 s for the twelve runs at 4 threads). The
 tests of release 2.4 raised it to 59,519 cycles (22.5 s alone at -O0, 18.4
-s before).
+s before). The reads through the save of release 2.5 raised ``power_cycle``
+to 44,397 cycles (17.7 s alone at -O0). ``save_reads``, which ends it, is
+the one run that the sign-off bench does not take by its own name.
 
 ===================  ====================================================  ==========  =======  =======
 run                  what it checks                                        review      cycles   seconds
@@ -310,7 +316,8 @@ run                  what it checks                                        revie
                      39,000 in every cycle from 40 before
                      ``power_off_ack`` to 6 after it: read exactly while
                      off when answered 10 or more cycles after the
-                     request, otherwise as its decay.
+                     request, otherwise as its decay. Then the
+                     ``save_reads`` run, after a core reset.
 ``amplitudes``       Four amplitudes on a raised baseline at six phases,   R8, S3      2,963    0.14
                      with hit time and fine time equal across amplitudes,
                      and the no-crossing case at the default fraction.
@@ -356,6 +363,18 @@ run                  what it checks                                        revie
                      accept gives four absent windows. Settings and
                      baselines written while off must be restored when
                      the request falls. Pulses and accepts follow.
+``save_reads``       Five power-offs with pulses from each request on,     none        8,617    4.2 (-O0)
+                     sparse and dense in turn, so that every partition
+                     saves a MASKED count other than the one before.
+                     From 3 cycles after the request until a whole pass
+                     is answered after ``power_off_ack`` rose, MASKED of
+                     each partition is read back to back, starting one
+                     partition later each time, so that the save holds
+                     a read of each partition once. The last power-off
+                     also reads DROPPED and the baseline of a quiet
+                     channel whose pedestal rose while off. It is not
+                     in the sign-off bench's twelve runs but ends
+                     ``power_cycle``.
 ===================  ====================================================  ==========  =======  =======
 
 The review column names the findings of the design review that each run
@@ -789,9 +808,9 @@ target                 what it checks                                           
                                                                                     inverted
 ``flat-timing``        both levels' netlists and parasitics linked flat, in every   the routed top of run 13, which it
                        mode at every corner                                         failed at -0.332 ns
-``netsim``             scan shift of all 20 chains, reset from X, BIST of the 22    ``netsim-bad``
-                       SRAMs and a power cycle of the final netlists, with a cold
-                       start, a core reset while off and the restore after it
+``netsim``             scan shift of all 20 chains, reset from X, BIST of the 22    ``netsim-bad``: six faulty netlists
+                       SRAMs and a power cycle of the final netlists, with a cold   or runs, the scan netlist with the
+                       start, a core reset while off and the restore after it       good netlist's chain lengths
 ``ir-rails``           static drop per rail at 1.25 times the workload power, the   ``ir-rails-bad``: the VSS trunks over
                        partition's and the top's drops added, against 2%            ``u_partition1`` cut to 2 um, at 2.5
                                                                                     times the workload power
@@ -825,7 +844,9 @@ stands in ``signoff/pending`` under the project's own key (a key without a
 colon, such as ``partition_utilization``) is counted open, and only when the
 check's report names exactly that miss. A row under which the check passes
 fails the run until it is removed, as the sign-off command treats its own
-rows.
+rows. A bad input counts as rejected only when its target fails and prints
+its rejection line, so that a run that stops on an error of its own is a
+miss.
 
 ``make ci`` (``scripts/ci.sh``) runs on every landing. It starts the
 sign-off command's function checks on both levels

@@ -675,6 +675,39 @@ without the SRAMs.
      - 0 (0 at sign-off)
      - 538,552 partition (64.7%, over), 625,621 top (67.2%)
      - 6.915
+   * - 58, mended register file, top anew
+     - ``19bd8bf``
+     - both
+     - GDS; sign-off in the working tree: top 29 passed, ``levels`` failed on the partition run's bench, edited during it
+     - +0.129 partition, +0.137 top (sign-off); flat +0.063
+     - 0
+     - +0.089 partition, +0.088 top (sign-off); flat +0.056
+     - 12 partition (global route)
+     - 0 (sign-off)
+     - 538,552 partition, 628,495 top (67.5%)
+     - 6.915
+   * - 59, top ECO setup margin 0.13 ns
+     - ``2662814``
+     - top
+     - GDS; sign-off ``--only`` size, placement, slack, power, electrical, routing; area recovery tried twice, nothing resized
+     - +0.163 (sign-off); flat +0.090
+     - 0
+     - +0.088 (sign-off); flat +0.056
+     - n/a
+     - 0 (sign-off routing)
+     - 628,728 top
+     - 6.915
+   * - 60, release 2.5
+     - ``cd16647``
+     - both
+     - ``make signoff`` in a clean clone: SIGNOFF PASS at both levels, 36 passed, 0 failed, 1 open (partition utilization)
+     - +0.129 partition, +0.163 top (sign-off); flat +0.090
+     - 0
+     - +0.089 partition, +0.088 top (sign-off); flat +0.056
+     - 12 partition (global route)
+     - 0 (0 at sign-off)
+     - 538,552 partition (64.7%, over), 628,728 top (67.5%)
+     - 6.915
 
 Records
 -------
@@ -746,9 +779,13 @@ Records
   clock tree cells, the review's gate that was laid out and not taken, the
   SRAM pairs that abutted, their gap and the SRAM edge check, and the
   release runs (runs 49 to 57).
+* ``mends25.rst``: the MASKED read answered from the save before in
+  release 2.4, its mend and test, the top laid out anew, its ECO's setup
+  margin and the area recovery that resized nothing, and the release run
+  (runs 58 to 60).
 * ``release.rst``: releases 1.0 (commit ``7872d55``), 1.1 (commit
   ``2b8145d``), 1.2 (commit ``ce5617b``), 1.3 (commit ``58c5db0``), 2.0
-  (commit ``78780ec``) and 2.1 to 2.4: the
+  (commit ``78780ec``) and 2.1 to 2.5: the
   clean-checkout
   ``make signoff`` and ``make handoff``, the release bars, the exit
   criteria and what is open.

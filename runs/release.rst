@@ -1,3 +1,95 @@
+Release 2.5
+===========
+
+Release 2.5 is commit ``cd16647``: release 2.4 with the register file's
+wait on the save mended (a partition status read held by the save is
+answered only after the last saved word has loaded) and the top laid out
+anew, its ECO repairing setup to 0.13 ns (``runs/mends25.rst``). The
+partition is release 2.4's. It is not signed off: both levels give
+SIGNOFF PASS in a clean checkout, and every project check passes but the
+partition's utilization (64.7% of its rows against 62% to 64%), which
+stays listed in ``signoff/pending``.
+
+Clean-checkout run
+------------------
+
+``make signoff`` and then ``make handoff`` in a clean clone of
+``cd16647`` (run 60), on this machine (126 minutes and 2.3 minutes). The
+sign-off command's ``lock`` is not applicable in a clone outside the
+project's folder; CI's ``signoff lock`` step passes in the project's own
+checkout. The run's ``netsim-bad`` line rests on four real rejections:
+two of its six runs stopped before their verdict, which the target then
+took for a rejection (``runs/mends25.rst``, Release run). The target
+mended after the release commit rejects all six.
+
+.. code-block:: text
+
+   === layout of both levels: pass (356 s)
+   SIGNOFF PASS l0tp_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS l0tp: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   route check: 2 passed, 0 failed
+   equivalence: 2 passed, 0 failed
+   flat timing: 9 passed, 0 failed
+   drc cuts l0tp_partition: PASS, no marker on the 20 SRAM edge bands but the kit's own
+   drc cuts l0tp: PASS, no marker on the 88 SRAM edge bands but the kit's own
+   ir rails: PASS
+   clock report: FAIL, 1 of 48 figures: l0tp_partition utilization
+   read-back isolation paths: PASS, all 896 partition outputs reach their clamps directly
+   saves-bad: save_reads at 6 channels rejected for MASKED answered from the save before, 4 mismatches
+   saves-bad: save_reads at 8 channels rejected for MASKED answered from the save before, 4 mismatches
+   signoff: 36 passed, 0 failed, 1 open
+   read-back: 28 passed, 0 failed, log in build/handoff/readback.log
+   handoff manifest: 39 views, commit cd166472553ddac038a7a3f22a796f0d75f9c0ac
+   handoff-bad: isolation read-back rejected the missing control and the inverted sense
+
+Against release 2.4
+-------------------
+
+=====================================  ===================  ===================
+figure                                 release 2.4          release 2.5
+=====================================  ===================  ===================
+partition routed cells (um2)           538,552              538,552
+partition utilization                  64.7% (missed)       64.7% (missed)
+top routed cells (um2)                 625,621              628,728
+top utilization                        67.2%                67.5%
+partition setup, slow (ns)             +0.129               +0.129
+partition hold, fast (ns)              +0.089               +0.089
+top setup, slow (ns)                   +0.139               +0.163
+top hold, fast (ns)                    +0.079               +0.088
+flat timing, setup and hold (ns)       +0.079, +0.052       +0.090, +0.056
+top slow clk skew (ns)                 0.374                0.327
+power, partition (mW)                  43.15                43.15
+power, top with partitions (mW)        207.29               206.75
+summed IR at 1.25 times, VDD_CH (%)    0.651                0.651
+summed IR at 1.25 times, VSS (%)       1.026                1.028
+summed IR at 1.25 times, VDD_AON (%)   0.290                0.287
+coverage, top (lines, branches)        98.48%, 97.87%       98.48%, 97.87%
+mutants caught, top (all, control)     28 of 30, 17 of 20   28 of 30, 17 of 20
+=====================================  ===================  ===================
+
+The top's cell area and the summed VSS drop are the two figures that
+release 2.5 does not hold at release 2.4's, both from the top's new
+placement. A step that sizes down cells on paths with setup slack to
+spare resized none.
+
+Not run: ``signoff run --release`` on the two levels; the release stands
+on the clean-checkout run above.
+
+Open in release 2.5
+-------------------
+
+* The partition's utilization, as in release 2.4 (below), listed as
+  ``partition_utilization``.
+* The top's cell area is 0.5% over release 2.4's (utilization 67.5%
+  against 67.2%, within the window's 68%), and the summed VSS drop 0.002
+  points over.
+* ``save_reads`` reads with fixed timing (``power_off_ack`` 65 cycles
+  after each request, the held read taken 18 cycles before it). DROPPED is
+  0 at every power-off of the run, so a stale DROPPED could not show. A
+  LOST read is not held by the save: one answered in the save before the
+  occupancy is added returns the count without that power-off's words.
+* Release 2.4's other open items below stand.
+
 Release 2.4
 ===========
 
@@ -66,7 +158,7 @@ partition hold, fast (ns)              +0.076               +0.089
 top setup, slow (ns)                   +0.161               +0.139
 top hold, fast (ns)                    +0.088               +0.079
 flat timing, setup and hold (ns)       +0.083, +0.049       +0.079, +0.052
-top slow clk skew (ns)                 0.402                0.210
+top slow clk skew (ns)                 0.402                0.374
 power, partition (mW)                  43.48                43.15
 power, top with partitions (mW)        208.28               207.29
 summed IR at 1.25 times, VDD_CH (%)    0.635                0.651

@@ -13,70 +13,68 @@ SRAMs.
 
 ![Routed top level](doc/layout.png)
 
-The routed top level of release 2.4: four partitions along the south, the
+The routed top level of release 2.5: four partitions along the south, the
 top's logic, the isolation clamps and the two readout SRAMs in the north
 strip, the keep-out at the northwest corner (picture made by `make
-doc/layout.png` from run 57, commit `967d25a`).
+doc/layout.png` from run 60, commit `cd16647`).
 
-## Release 2.4
+## Release 2.5
 
-**Release 2.4 is commit `967d25a`. It is not signed off: one project
-check misses.** `make signoff` in a clean clone of it (run 57) gave SIGNOFF
-PASS for `l0tp_partition` and `l0tp` and ended `signoff: 34 passed, 2
-failed, 0 open` (135 minutes). Both failures are the partition's
-utilization, 64.7% of its rows against 62% with up to 2 points over (`make
-clock-report`, and its bad input, whose expected verdict did not allow that
-miss); over the core less the SRAMs, without the rows cut round them, it
-is 61.9%. The miss is now listed in `signoff/pending` as
-`partition_utilization`, so `make signoff` counts it open, and the bad
-input allows exactly that miss while it is listed. `make handoff` in the
-same clone built the integrator's 39 views and read each back (28 of 28),
-its manifest naming the release commit. `runs/release.rst` gives the lines
-of these runs. Later commits change documents, the listing of that miss
-and the clock report's bad input only.
+**Release 2.5 is commit `cd16647`. It is not signed off: one project
+check misses.** `make signoff` in a clean clone of it (run 60) gave SIGNOFF
+PASS for `l0tp_partition` and `l0tp` and ended `signoff: 36 passed, 0
+failed, 1 open` (126 minutes). The miss is release 2.4's: the partition's utilization is 64.7%
+of its rows against 62% with up to 2 points over (`make clock-report`),
+61.9% over the core less the SRAMs, without the rows cut round them. It
+stays listed in `signoff/pending` as `partition_utilization`, so `make
+signoff` counts it open. `make handoff` in the same clone built the
+integrator's 39 views and read each back (28 of 28), its manifest
+naming the release commit. `runs/release.rst` gives the lines of these
+runs. Later commits change documents and the checks of bad inputs: a run
+that stops on an error of its own no longer counts as a rejection. Two of
+the six runs of `make netsim-bad` had done so in the release run, as in
+release 2.4's, and both now reach their verdict (`runs/mends25.rst`).
 
-Release 2.4 mends the two faults that release 2.3's record buffering
-brought, parts the SRAM pairs of the partition, and lays out both levels
-anew on the same outline:
+Release 2.5 mends a fault of the register file and lays out the top anew;
+the partition is release 2.4's:
 
-- A window copy no longer pauses for records while the partition holds two
-  requests and an accept waits on the port. The top registers the wait and
-  sends it to the partitions (`window_waiting`), so such an accept is
-  taken within 29 cycles of the cycle it is presented in, against 84 and a
-  late window in release 2.3.
-- A copy pauses at most 108 times, so it ends within 135 cycles at every
-  channel count from 4 to 8. With eight channels a partition a release 2.3
-  copy paused for as long as records came.
-- Beyond lack of room, a record is dropped only beside a copy that may not
-  pause: the held windows' history margin is spent, an accept waits behind
-  two requests, or the copy has paused 108 times, which only seven or eight
-  channels reach (specification, History, accepts and windows; Hit
-  records). The bench's `accepts` run fails on release 2.3 at six and at
-  eight channels (`make waits-bad`), passes at eight (`make bench-eight`),
-  and the change had a design review of its own (`doc/design_review.rst`,
-  Review of the release 2.4 record buffering).
-- The two SRAMs of each pair in the partition stand 2.0 um apart, north
-  edge to north edge. Abutted, as in every earlier release, their wells
-  and Metal2 break the kit's rules NW.b and M2.b along the whole
-  abutment, in each partition and so in the top; the sign-off command's
-  `drc` passed those layouts. `make drc-cuts` runs the kit's decks, main
-  and extra rules, on every SRAM edge of both levels, and rejects two
-  abutted SRAMs (`make drc-cuts-bad`).
+- A partition status read (BASELINE, DROPPED, MASKED) that arrives during
+  the save at power-off now waits until the last saved word has loaded.
+  Release 2.4 (and 2.3) ended the wait one step early, so that a MASKED
+  read held by the save was answered after `power_off_ack` rose with the
+  count saved at the power-off before. The bench's `save_reads` run reads
+  MASKED back to back through five power-offs; it fails on release 2.4 at
+  six and eight channels (`make saves-bad`) and passes at both (`make
+  bench-eight`). It ends the `power_cycle` run, since the sign-off bench
+  takes twelve runs at most.
+- The top's ECO now repairs setup to 0.13 ns in the flow's timing, against
+  0.1 ns before: laid out anew, the top kept its worst path, from
+  `clamp_open[0]` through the clamps to the readout merge, at +0.137 ns
+  alone and +0.063 ns in flat timing (run 58). It is now +0.163 ns and
+  +0.090 ns.
 
-The layouts needed six changes of the flow, recorded in
-`runs/mends24.rst`: the partition's gate before detailed routing lets
-setup misses up to 0.35 ns through, the top's clock tree is built from a
-named list of inverters and buffers, the partition's floorplan parts the
-SRAM pairs, the partition's ECO puts a buffer at a channel's mouth for an
-SRAM pin still over its slew limit and cuts short a reset chain that
-doubles back, and the top's ECO lifts the don't-touch of the `axil_clk`
-delay chain when it takes buffers out of it.
+Every figure of release 2.4 is met or bettered but the top's cell area,
+which is 0.5% larger (628,728 against 625,621 um², utilization 67.5%
+against 67.2%, within the limit's 68%), and the summed IR drop on VSS
+(1.028% against 1.026%). The new placement brought 5,039 um² of setup
+buffers at the clock tree stage where release 2.4 had none, and a step
+that sizes down cells with slack to spare resized none
+(`runs/mends25.rst`).
 
-Open in release 2.4, each listed in `runs/release.rst`:
+Open in release 2.5, each listed in `runs/release.rst`:
 
 - The partition's utilization is 64.7% of its rows against 62% (up to 64%):
   parting the SRAM pairs moved the stack one row, and its halos cut about
-  four rows of 712 um beside it (run 57). Listed in `signoff/pending`.
+  four rows of 712 um beside it (run 57, unchanged). Listed in
+  `signoff/pending`.
+- The top's cell area is 0.5% over release 2.4's and the summed VSS drop
+  0.002 points over, as above.
+- `save_reads` reads with fixed timing: `power_off_ack` rises 65 cycles
+  after each request and the held read is taken 18 cycles before it.
+  DROPPED is 0 at every power-off of the run, so a stale DROPPED could not
+  show. A LOST read is not held by the save, and one answered in the save
+  before the occupancy is added returns the count without that
+  power-off's words.
 - While an accept waits behind two requests, or once a copy has paused 108
   times, records that the write port cannot take are dropped and counted
   in DROPPED (61 to 63 records a burst of four accepts in the bench's six
@@ -115,35 +113,36 @@ Open in release 2.4, each listed in `runs/release.rst`:
 
 ## Targets and results
 
-Figures for release 2.4 come from `make signoff` in a clean clone of
-`967d25a` (run 57): the sign-off runs `build/signoff/l0tp_partition` and
-`build/signoff/l0tp` and the own checks on them. Release 2.3's come from
-run 48. `runs/signoff.csv` holds the sign-off figures of both levels.
+Figures for release 2.5 come from `make signoff` in a clean clone of
+`cd16647` (run 60): the sign-off runs `build/signoff/l0tp_partition` and
+`build/signoff/l0tp` and the own checks on them. Release 2.4's come from
+run 57. `runs/signoff.csv` holds the sign-off figures of both levels.
 
-| target | limit | release 2.3 | release 2.4 | state |
+| target | limit | release 2.4 | release 2.5 | state |
 |---|---|---|---|---|
-| power at the workload, partition | at most 48.68 mW (15% under release 1.3) | 43.48 mW | 43.15 mW | met |
-| power at the workload, top with partitions | at most 246.26 mW (15% under release 1.3) | 208.28 mW | 207.29 mW | met |
-| core clock at the slow corner, setup | 0 ns slack | +0.185 ns partition, +0.161 ns top | +0.129 ns partition, +0.139 ns top (sign-off, every mode) | met |
-| hold at the fast corner | 0 ns slack | +0.076 ns partition, +0.088 ns top | +0.089 ns partition, +0.079 ns top | met |
-| flat timing across the hierarchy | 0 ns slack | +0.083 ns setup, +0.049 ns hold | +0.079 ns setup (slow), +0.052 ns hold (fast), every mode at three corners | met |
+| power at the workload, partition | at most 48.68 mW (15% under release 1.3) | 43.15 mW | 43.15 mW | met |
+| power at the workload, top with partitions | at most 246.26 mW (15% under release 1.3) | 207.29 mW | 206.75 mW | met |
+| core clock at the slow corner, setup | 0 ns slack | +0.129 ns partition, +0.139 ns top | +0.129 ns partition, +0.163 ns top (sign-off, every mode) | met |
+| hold at the fast corner | 0 ns slack | +0.089 ns partition, +0.079 ns top | +0.089 ns partition, +0.088 ns top | met |
+| flat timing across the hierarchy | 0 ns slack | +0.079 ns setup, +0.052 ns hold | +0.090 ns setup (slow), +0.056 ns hold (fast), every mode at three corners | met |
 | primitive rate | 155 MHz | 155.0 MHz | 155.0 MHz (`workload`) | met |
 | sample-to-primitive latency | at most 26 cycles | 24 cycles | 24 cycles (`workload`) | met |
 | die area and shape | at most 6,943,500 um2, about 2:1 | 3,741.12 x 1,848.42 um | 3,741.12 x 1,848.42 um, 6,915,161 um2, 2.02:1 | met |
-| utilization | 62% partition, 66% top (up to 2 points over) | 63.2%, 67.8% | 64.7% partition (61.9% over the core less the SRAMs), 67.2% top (routed, `make clock-report`) | partition missed, listed as `partition_utilization` |
+| utilization | 62% partition, 66% top (up to 2 points over) | 64.7%, 67.2% | 64.7% partition (61.9% over the core less the SRAMs), 67.5% top (routed, `make clock-report`) | partition missed, listed as `partition_utilization` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 5.00 um | nearest 5.00 um (`make tm2-spacing`) | met |
-| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.635%, VSS 0.926%, VDD_AON 0.205% | VDD_CH 0.651%, VSS 1.026%, VDD_AON 0.290% (`make ir-rails`) | met |
-| clock trees | the flow's budgets (`make clock-report`) | 48 of 48 figures | 47 of 48 figures, the miss the partition's utilization; top clk skew 0.210 ns, partition 0.250 ns (slow) | met but for utilization |
-| DRC, LVS, router violations, antennas | clean | clean (sign-off) | clean at both levels (sign-off) | met |
-| the kit's DRC decks at every SRAM edge | no marker | not run; the SRAM pairs abutted, which breaks NW.b and M2.b | no marker on the 20 partition and 88 top bands but the kit's own 48 (`make drc-cuts`) | met |
-| equivalence of the routed netlists to the RTL | proved | proved | proved at both levels | met |
+| static IR drop, levels summed at 1.25 times power | 2% per rail | VDD_CH 0.651%, VSS 1.026%, VDD_AON 0.290% | VDD_CH 0.651%, VSS 1.028%, VDD_AON 0.287% (`make ir-rails`) | met |
+| clock trees | the flow's budgets (`make clock-report`) | 47 of 48 figures; top clk skew 0.374 ns | 47 of 48 figures, the miss the partition's utilization; top clk skew 0.327 ns, partition 0.250 ns (slow) | met but for utilization |
+| DRC, LVS, router violations, antennas | clean | clean at both levels (sign-off) | clean at both levels (sign-off) | met |
+| the kit's DRC decks at every SRAM edge | no marker | no marker but the kit's own 48 | no marker on the 20 partition and 88 top bands but the kit's own 48 (`make drc-cuts`) | met |
+| equivalence of the routed netlists to the RTL | proved | proved at both levels | proved at both levels | met |
 | gated modules against their ungated copies | proved | 3 proofs | 3 proofs by k-induction (`make formal`) | met |
-| coverage | 90% lines and branches | 98.47% / 97.85% (top) | 98.48% lines, 97.87% branches (top); 99.35% / 98.08% (partition) | met |
+| coverage | 90% lines and branches | 98.48% / 97.87% (top) | 98.48% lines, 97.87% branches (top); 99.35% / 98.08% (partition) | met |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 (top) | 28 of 30, 17 of 20 (top); 28 of 30, 19 of 20 (partition) | met |
-| netlist simulations | pass | pass | scan shift through all 20 chains, reset, BIST of all 22 SRAMs, power cycle, each with its bad input | met |
-| tests of the faults of the release before | each fails on it | `accepts` rejected on release 2.2 | `accepts` rejected on release 2.3 at six and eight channels (`make waits-bad`, 12 and 22 mismatches of the two new tests); release 2.2 and 2.1 still rejected | met |
-| accepts held behind two requests | taken within 35 cycles (release 2.2's bound) | up to 84 cycles, late at age 234 | within 29 cycles in every burst (`accepts`, and at eight channels `make bench-eight`) | met |
-| a copy's length | a bound at every channel count from 4 to 8 | none at 7 or 8 (1,516-cycle wait) | 135 cycles, 108 pauses; at eight channels the longest accept wait 29 cycles | met |
+| netlist simulations | pass | pass | scan shift through all 20 chains, reset, BIST of all 22 SRAMs, power cycle, each with its bad input (in run 60 four of the six bad inputs reached their verdict; all six since `ad84a3e`) | met |
+| partition status read through the save at power-off | the value saved at that power-off (interface description, Registers) | MASKED answered with the count of the power-off before | live or newly saved value in every read (`save_reads` at six and eight channels) | met |
+| tests of the faults of the release before | each fails on it | `accepts` rejected on release 2.3 | `save_reads` rejected on release 2.4 at six and eight channels (`make saves-bad`, 4 mismatches each); releases 2.3, 2.2 and 2.1 still rejected | met |
+| accepts held behind two requests | taken within 35 cycles (release 2.2's bound) | within 29 cycles | within 29 cycles in every burst (`accepts`, and at eight channels `make bench-eight`) | met |
+| a copy's length | a bound at every channel count from 4 to 8 | 135 cycles, 108 pauses | 135 cycles, 108 pauses; at eight channels the longest accept wait 29 cycles | met |
 | records during window copies | none dropped while the derandomizer has room, except beside a copy that may not pause | every record out in the five load cases | the five load cases unchanged (every record out, DROPPED unchanged); DROPPED equal to the records lost in the new tests | met |
 | isolation: names of the power intent in the hand-off netlist | every name resolves | 20 names, 896 clamps | 20 names, 896 clamps with their enables traced to `clamp_enable[p]` (hand-off read-back) | met |
 | isolation: clamp before any always-on cell (requirement 3) | every partition output | 896 of 896 direct | 896 of 896 direct (`make isolation-paths`, and its bad input) | met |
@@ -152,14 +151,15 @@ run 48. `runs/signoff.csv` holds the sign-off figures of both levels.
 ## Earlier releases
 
 Each builds from its own commit with `make signoff`, and `runs/release.rst`
-describes them. Every one of them abuts the two SRAMs of each partition
-pair north edge to north edge (its floorplan script), which breaks the
+describes them. Releases 2.3 and earlier abut the two SRAMs of each
+partition pair north edge to north edge (its floorplan script), which breaks the
 kit's NW.b and M2.b along the abutment; the kit's decks found both on the
 layout of commit `944b1fa`, which has the same floorplan, and were not run
 on the releases' own layouts.
 
 | release | commit | content |
 |---|---|---|
+| 2.4 | `967d25a` | record buffering mended again, SRAM pairs parted by 2.0 um, both levels laid out anew; not signed off, the partition's utilization missed, and a MASKED read held by the save answered with the count of the power-off before |
 | 2.3 | `6425637` | records paused as long as the history margin allows, clamps at the partition pins; signed off, with accepts held past the late limit and unbounded copies at eight channels |
 | 2.2 | `19a9e81` | six faults of release 2.1 mended, both levels laid out anew; signed off with the isolation paths open |
 | 2.1 | `be5fa15` | release 2.0's RTL with the top's area recovered, 67.2% utilization; signed off |
@@ -191,7 +191,8 @@ checkout.
 | `make signoff` | `make flow`, the sign-off command on both levels, then every own check below and its bad input; ends with `signoff: N passed, N failed, N open`, where open counts project checks whose miss stands in `signoff/pending` |
 | `make mends-bad`, `make drain-bad` | the bench on the RTL of release 2.1, which each test of the six faults must reject, and the drain assertion on the RTL before its fix |
 | `make records-bad` | the bench's `accepts` run on the RTL of release 2.2, which the record test must reject |
-| `make waits-bad`, `make bench-eight` | the bench's `accepts` run on the RTL of release 2.3 at six and eight channels a partition, which the accept tests must reject, and on `rtl/` at eight channels, which must pass |
+| `make waits-bad`, `make bench-eight` | the bench's `accepts` run on the RTL of release 2.3 at six and eight channels a partition, which the accept tests must reject, and `accepts` and `save_reads` on `rtl/` at eight channels, which must pass |
+| `make saves-bad` | the bench's `save_reads` run on the RTL of release 2.4 at six and eight channels, which must fail on a read answered from the save before |
 | `make isolation-paths`, `make isolation-paths-bad` | the clamp-first read-back of requirement 3 on the release layout, and on a copy with one buffer put in front of a clamp |
 | `make route-check`, `make equivalence`, `make netsim` | checks of the routed layouts and netlists |
 | `make bench-faults` | the two bench runs that need a fault inside the design, under the fault harness |
@@ -210,7 +211,8 @@ lock,design,bench,coverage,mutants` on both levels beside the flow,
 `make flow`, `signoff run --early` on each level's placed DEF, and then
 the floorplan, route and equivalence checks, the four netlist simulations,
 the area report, `make mends-bad`, `make drain-bad`, `make records-bad`,
-`make bench-eight` and `make waits-bad`, each check with its bad input;
+`make bench-eight`, `make waits-bad` and `make saves-bad`, each check with
+its bad input (a bad input counts as rejected only on its verdict line);
 the proofs and the writer-limit runs go beside the flow, and `make
 drc-cuts` with its bad input beside the checks after it. It ends with a
 line `N passed, N failed`, in about 40 minutes (28 passed, 0 failed at
