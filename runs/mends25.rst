@@ -24,8 +24,8 @@ partition back to back from 3 cycles after the request until a whole pass
 has been answered after ``power_off_ack`` rose. A read answered after the
 acknowledge must return the count saved at that power-off, one answered
 before it the live count. On release 2.4's RTL it fails at six and eight
-channels a partition, 4 mismatches each (``make saves-bad``), the first
-at six channels:
+channels a partition, 4 mismatches each (``make saves-bad``, run 60); the
+second at six channels (the first answers with 0, the reset value):
 
 .. code-block:: text
 
@@ -38,7 +38,7 @@ thirteenth failed its design check in the first top run of run 58. It now
 ends the ``power_cycle`` run, which passes on ``rtl/`` (44,397 cycles), and
 keeps its own name for ``make saves-bad`` and ``make bench-eight``. Release
 2.1's RTL also fails the save reads, so ``make mends-bad`` allows their
-messages in that run. In the RTL as mended, only MASKED showed the fault:
+messages in that run. On release 2.4's RTL only MASKED showed the fault:
 the baselines, DROPPED and the occupancy that LOST adds had loaded before
 the old wait ended, so the run's DROPPED and BASELINE reads pass on both.
 DROPPED is 0 at every power-off of the run, since every window is masked.
