@@ -215,8 +215,9 @@ the area report, `make mends-bad`, `make drain-bad`, `make records-bad`,
 its bad input (a bad input counts as rejected only on its verdict line);
 the proofs and the writer-limit runs go beside the flow, and `make
 drc-cuts` with its bad input beside the checks after it. It ends with a
-line `N passed, N failed`, in about 40 minutes (28 passed, 0 failed at
-`5639dee` in 38 minutes, in a clean clone with an empty HOME).
+line `N passed, N failed`, in about 40 minutes (29 passed, 0 failed at
+`ad84a3e` in 37 minutes, in a clean clone with an empty HOME; later
+commits change documents only).
 `doc/verification.rst` (Checks of the layouts) describes the project's own
 checks.
 
